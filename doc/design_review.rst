@@ -1,0 +1,194 @@
+Surgeonfish-FPE design review
+=============================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and again later from the plan alone. Each finding
+below is a concrete failing case, checked against the plan and fixed in it.
+No requirement was eased. The last column names the test or run that covers
+the case. Tests are the bench runs listed in the README, the unit benches under
+tests/unit, and the model's own tests.
+
+Serious findings
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A read at the edge where the stall is set loses its data: the wrapper's
+       output register was gated by the stall, and the macro output is valid
+       for one cycle only.
+     - serious
+     - The wrapper keeps an unstalled hold register that saves the macro
+       output when a read has just been performed and the stall is set.
+     - Wrapper assertion (read data reaches rdata after exactly two active
+       cycles); bench runs with one-cycle and long stalls, bit-exact.
+   * - 2
+     - Under report backpressure a beat is sent twice (TREADY only
+       registered), or the stall never clears (buffer gated by the stall).
+     - serious
+     - m_axis_tready drives only the output register's load and the read
+       pointer. The buffer and output register are never stalled. The stall's
+       next state comes from the registered occupancy.
+     - Bench runs with TREADY toggling every cycle and held low for hundreds
+       of cycles; report unit bench.
+   * - 3
+     - A seed packet between two repetitions of a cell deadlocks, because it
+       waits for that cell's spectrum. Seeds for every cell cost a fifth of
+       the throughput.
+     - serious
+     - A seed packet waits only for cells whose repetitions have all arrived,
+       and applies to the cell being summed. Seeds are sent once an occasion.
+     - Framing case with a seed packet between repetitions; the workload sends
+       one seed packet.
+   * - 4
+     - A reset in mid-cell leaves N undefined or makes the decoder drop every
+       later cell; a report cut by the reset merges with the next one.
+     - serious
+     - Configuration-loaded flag; beats dropped and counted until a
+       configuration arrives; a cell starts only at a first repetition; a
+       change of cell index or a short repetition closes the partial cell with
+       an error; every report beat carries its beat number.
+     - Reset case: reset in mid-cell and mid-report, then an access in the
+       first cycle after reset, with the model predicting every later report.
+   * - 5
+     - At 6, 7, 9 or 10 lanes the spectrum scans delays twice or misses them,
+       and a product pass wraps rows.
+     - serious
+     - ceil(256 / LANES) batches with positions past 255 idle; product passes
+       with rows past 31 idle; the COV bank multiplexer at other lane counts.
+     - Model and RTL at LANES = 4, 6, 8 and 10 on one short case each, outside
+       the bench.
+   * - 6
+     - The cycle budget was below its own arithmetic (phasor rotation on the
+       busy lane multiplier, Gram-Schmidt on one single-port bank, idle lanes
+       while results drain).
+     - serious
+     - A rotation multiplier in each lane; product columns as 16-bit entries
+       under a column exponent, two a word, with both SUB banks in
+       Gram-Schmidt; shadow accumulators.
+     - The workload's FIGURE cycles_per_cell against the goal, with each
+       phase's cycles in the run record.
+   * - 7
+     - Gram-Schmidt of dependent columns gives q1 = -q0 and energies up to 64,
+       and moves the peak; 1.0 is not representable in Q1.15.
+     - serious
+     - A column whose residual energy falls below a fixed fraction of its
+       energy before projection is zeroed; the reciprocal square root is
+       defined at zero; seeds and phasors in Q2.14; the energy format keeps
+       headroom above 32.
+     - Multipath case with a rank-1 noiseless path (energy at most 32 plus
+       rounding) and one, two and three paths at their true delays.
+   * - 8
+     - A Booth multiplier with its whole tree in one cycle misses 678 ps at SS
+       by about 120 ps.
+     - serious
+     - The broadcast operand is Booth-encoded once at the spine root, and the
+       tree is split over two edges, keeping seven edges from address to
+       accumulator.
+     - Placed timing at SS with OCV on the lane tree and the spine; SLVT share
+       by the project's script.
+   * - 9
+     - The seed table does not fit at the spine foot.
+     - serious
+     - The seed table stands at the east edge under COV bank 7, pins facing
+       west.
+     - The floorplan check holds its position.
+   * - 10
+     - The SRAM capture register overwrites a word that the stalled pipeline
+       has not taken: SUB reads in consecutive cycles lose word A and use B
+       twice when the stall is set between them.
+     - serious
+     - The bank output register is stalled, and the unstalled hold register
+       keeps the word read in the cycle the stall was set; the output register
+       loads it when the stall ends (fix 1 covers a single read only).
+     - Wrapper assertion and unit bench with stalls that start between two
+       consecutive reads; bench runs with random stalls, bit-exact.
+   * - 11
+     - After a framing error the decoder cannot tell a first repetition: it
+       starts a cell at subcarrier 0 of repetition 4 and sums two occasions
+       with good status.
+     - serious
+     - A first-repetition flag in TUSER[18]. A cell starts only on
+       subcarrier 0 with the flag set, and such a beat also starts the new
+       cell when it closes a partial one.
+     - Framing case: a repetition that ends early, followed by the rest of the
+       occasion and a new first repetition.
+   * - 12
+     - The covariance was conjugated against the steering vectors, so delays
+       were mirrored (paths at 20 and 40 reported at 236 and 216) and the
+       later path was reported first.
+     - serious
+     - Lag sums and recursion use h[i] conj(h[j]); the seed's sign is defined
+       in the interface (z_m = exp(-j 2 pi m / 256)).
+     - Multipath case with two paths of known, unequal delay and power.
+   * - 13
+     - The rank test deletes a weak first path for good: with the first four
+       unit vectors as the start and a 2^-20 limit, a path 30 dB below the
+       main one and one bin earlier is zeroed in the first iteration.
+     - serious
+     - The start columns are unit vectors 0, 8, 16 and 24, and the drop limit
+       is 2^-22, about ten times the residual that 16-bit rounding leaves in a
+       dependent column (about 2^-25.4, measured with the model). A first try
+       at 2^-26 kept rounding-noise columns at K = 1 and let the energy reach
+       50.7, which the model's tests showed.
+     - Multipath case with a path 30 dB weaker one bin before the main path,
+       against the floating-point reference.
+   * - 14
+     - The phasor recurrence p[n+1] = p[n] z cannot run at one rotation every
+       four cycles: a real product pipelined for 678 ps and the sums take more
+       than four cycles, and the next rotation needs the last result.
+     - serious
+     - Two interleaved chains, p[n] = p[n-2] w with w = z^2, give each
+       rotation eight cycles. The interface defines the phasor so.
+     - Lane unit bench against the model's phasors; bench runs bit-exact.
+
+Lesser findings
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 15
+     - A rising plateau (E = 10, 20, 20, 30) counted as a peak.
+     - lesser
+     - A peak is greater than the position before and than the first different
+       energy after; a plateau counts once, at its first position.
+     - Spectrum unit bench with hand-made energies; corner case in the model.
+   * - 16
+     - About 1,300 SRAM inputs need about 50 ps of hold at FF, about 3,000 to
+       4,000 hold buffers.
+     - lesser
+     - Room at each macro pin edge, and the cell estimate raised.
+     - Hold at FF in the first routed run.
+   * - 17
+     - The kit's models of the macros are unusable (writes OR into the old
+       word, or an empty stub).
+     - lesser
+     - The project's own behavioural models.
+     - Used by every bench; a model test.
+   * - 18
+     - A cell processed before any seed packet reads an unwritten seed table.
+     - lesser
+     - The spectrum is skipped and the report carries the no-seed status.
+     - Framing case with a cell before any seed packet.
+   * - 19
+     - The plan's accumulator forwards an in-flight write to a read of the same
+       word, which no legal beat order reaches.
+     - lesser
+     - Beats of a repetition arrive in ascending order, so a word is read
+       again no sooner than 16 cycles after its write; no forwarding path is
+       built, and a beat out of order is a framing error.
+     - Framing case with an out-of-order subcarrier index.

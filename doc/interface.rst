@@ -1,0 +1,397 @@
+Surgeonfish-FPE interface
+=========================
+
+The first-path estimator takes comb PRS channel estimates of each cell on an
+AXI4-Stream input, sums the repetitions of a cell coherently, builds a smoothed
+32x32 covariance, finds a four-column signal subspace, scans 256 steering
+vectors against it and reports the earliest peaks on a second AXI4-Stream. This
+note gives everything that is seen at the ports: the ports, the packet formats,
+the arithmetic of every reported value, and the outcome wherever two requests
+meet. A testbench can be written from it alone.
+
+Ports
+-----
+
+All ports are synchronous to ``core_clk``. All times are in ``core_clk`` cycles.
+
+================  ===  =====  ====================================================
+Port              Dir  Width  Function
+================  ===  =====  ====================================================
+core_clk          in   1      the only clock, 678 ps in function, 5 ns in scan shift
+rst_n             in   1      synchronous reset, active low
+s_axis_tdata      in   128    estimate, configuration or seed beat
+s_axis_tuser      in   19     beat kind, indices and first-repetition flag
+s_axis_tlast      in   1      last beat of a repetition or of a packet
+s_axis_tvalid     in   1      source has a beat
+s_axis_tready     out  1      block takes the beat, driven from a register
+m_axis_tdata      out  64     report beat
+m_axis_tlast      out  1      last beat of a cell's report
+m_axis_tvalid     out  1      block has a report beat, driven from a register
+m_axis_tready     in   1      sink takes the beat
+scan_en           in   1      scan shift enable, 0 in function
+scan_in           in   8      scan chain inputs
+scan_out          out  8      scan chain outputs, 0 in the RTL
+================  ===  =====  ====================================================
+
+A beat moves on either stream in a cycle where TVALID and TREADY are both 1.
+The block never lowers ``m_axis_tvalid`` or changes ``m_axis_tdata`` and
+``m_axis_tlast`` while a beat waits to be taken. The source must do the same on
+the input stream.
+
+Input stream
+------------
+
+TUSER
+~~~~~
+
+========  ======================================================================
+Bits      Field
+========  ======================================================================
+[9:0]     index: the first subcarrier of an estimate beat, or the first seed of a
+          seed beat; ignored in a configuration beat
+[15:10]   cell index (0 to 63); ignored in configuration and seed beats
+[17:16]   kind: 0 estimate, 1 configuration, 2 seeds, 3 reserved
+[18]      first repetition: set on subcarrier 0 of the first repetition of a
+          cell, and on no other beat
+========  ======================================================================
+
+Estimate beats
+~~~~~~~~~~~~~~
+
+An estimate beat carries four consecutive comb subcarriers k0 to k0+3, where k0
+is TUSER[9:0]. Subcarrier k0+s is in TDATA[32s+31:32s], I in the low 16 bits
+and Q in the high 16 bits, two's complement. The bus order is therefore the
+pin order: ascending by subcarrier, I before Q, LSB first.
+
+A cell is sent as R repetitions of N comb subcarriers. Each repetition is N/4
+beats in ascending order of k0 (0, 4, ..., N-4), all with the cell's index, and
+TLAST on the last beat. TUSER[18] is set on the first beat of the first
+repetition alone. Beats of other kinds may come between any two beats of a
+cell.
+
+Configuration beat
+~~~~~~~~~~~~~~~~~~
+
+A configuration packet is one beat with TLAST set.
+
+==========  =========  ===========================================================
+Bits        Field      Legal values
+==========  =========  ===========================================================
+[10:0]      N          comb subcarriers a repetition, 32 to 1,024, a multiple of 4
+[16:11]     R          repetitions a cell, 1 to 32
+[24:17]     window     first delay of the search window, 0 to 255
+[28:25]     iterations orthogonal iterations, 1 to 15
+[32:29]     comb       comb size, any value; copied into the report header
+[52:33]     threshold  first-path threshold, unsigned U6.14 energy
+[127:53]    reserved   ignored
+==========  =========  ===========================================================
+
+A configuration beat is taken at any time, also in the middle of a cell. It
+applies to the next cell that starts. A cell keeps the configuration that was
+current at its first beat. A beat with an illegal field, or without TLAST, is
+malformed: it is dropped and counted, and the previous configuration stays.
+
+Seed packet
+~~~~~~~~~~~
+
+A seed packet is 64 beats that carry the 256 steering seeds z_0 to z_255, four
+a beat. The beat with index TUSER[9:0] = 4b carries z_4b to z_4b+3, seed z_4b+s
+in TDATA[32s+31:32s] (I low, Q high, Q2.14, so 1.0 is 16384). The beats come in
+ascending order of index, 0 to 252, with TLAST on the last beat alone. For the
+delay grid of the spectrum, z_m = exp(-j 2 pi m / 256), rounded to Q2.14.
+
+- A seed beat with index 0 and TLAST clear starts a packet, also in the middle
+  of another one. It clears the seed-loaded flag, because the seed table
+  changes from then on.
+- The packet is complete when the beat with index 252 and TLAST arrives after
+  all earlier beats in order. The seed-loaded flag is then set.
+- A seed beat whose index is not the next one expected, or whose TLAST does not
+  match, breaks the packet. It is dropped and counted, the seeds written so far
+  stay in the table, and the flag stays clear until a complete packet arrives.
+  A seed beat other than a start while no packet is open is dropped and counted,
+  and the flag keeps its value.
+
+Seed beats are taken at most once every four cycles. The first seed beat of a
+packet also waits until the spectrum of every cell whose repetitions have all
+arrived has ended, because those cells still use the old seeds. The packet then
+applies to the cell whose repetitions are arriving and to every later cell.
+A seed packet between two repetitions of a cell therefore cannot deadlock the
+stream. Seeds are normally sent once an occasion. A change between cells costs
+the time for the earlier cells' spectra to end.
+
+Malformed beats
+~~~~~~~~~~~~~~~
+
+A beat of kind 3 is dropped and counted. Malformed configuration and seed beats
+are described above. The dropped-beat count in the next report header includes
+them. A beat that closes a partial cell and is dropped is counted in that
+cell's own header. Because a complete cell's header is written when its
+processing ends, beats dropped while it is processed count in it too.
+
+Input flow control
+~~~~~~~~~~~~~~~~~~
+
+``s_axis_tready`` is a register. It is 1 in a cycle only if the beat presented
+in the previous cycle can be taken, so the block waits for TVALID before it
+raises TREADY. In the cycle after a beat is taken TREADY is 0, so the block
+takes at most one beat every other cycle. That is the full input rate. TREADY
+is also 0:
+
+- while the internal reset is asserted, and in the cycle after it ends;
+- in the three cycles after a seed beat is taken;
+- while the block is stalled by the report stream (see Stall);
+- for the first beat of a cell while both halves of the accumulation buffer are
+  taken (one cell being processed and one complete and waiting);
+- for the first seed beat of a packet, as described above.
+
+Input bubbles stall nothing. The accumulator waits for the next beat.
+
+Cells
+-----
+
+Cell framing
+~~~~~~~~~~~~
+
+The decoder follows the estimate beats of one cell at a time.
+
+1. With no cell open, an estimate beat with subcarrier index 0 and TUSER[18]
+   set starts a cell, with the cell index of the beat and the current
+   configuration. Its TLAST is ignored. Every other estimate beat is dropped and counted. While no
+   legal configuration has been received since reset, every estimate beat is
+   dropped and counted.
+2. In an open cell, the expected beat has the cell's index, the next subcarrier
+   index, TUSER[18] clear, and TLAST set exactly on the last beat of a
+   repetition. It is summed into the cell. After the last beat of repetition R
+   the cell is complete and is processed.
+3. Any other estimate beat closes the open cell as partial, with the framing
+   error status. A partial cell is reported with the number of complete
+   repetitions and no peaks, and its sums are not processed. If the beat that
+   closes the cell has subcarrier 0 and TUSER[18] set, it starts a new cell at
+   once. Otherwise it is dropped and counted, and the decoder waits for such a
+   beat (step 1).
+
+Because a cell starts only at a first repetition, a repetition that ends early
+does not lead to a mix of two occasions. The rest of the broken occasion is
+dropped until the next first repetition.
+
+Cells are reported in the order in which they started or were closed.
+
+Accumulation
+~~~~~~~~~~~~
+
+Each subcarrier k of the cell has a 24-bit complex sum S[k]. The first
+repetition writes S[k] = x[k] (sign-extended). Each later repetition writes
+S[k] = sat24(S[k] + x[k]) for I and Q separately. With at most 32
+repetitions of 16-bit values a sum stays within 21 bits, so the saturation
+never acts on legal input, and the input exponent is at most 8.
+
+The sums live in one half of a buffer of two halves. One cell sums into one
+half while the previous cell is processed from the other. Beats arrive in
+ascending subcarrier order, so a word of the buffer is read again no sooner than
+N/4 beats (16 cycles at N = 32) after it was written, and every read sees the
+previous repetition's sum.
+
+Numerics
+--------
+
+Notation
+~~~~~~~~
+
+- All values are two's complement integers. A complex value has I and Q parts of
+  equal width, and every operation on it acts on I and Q separately.
+- ``rshr(x, s)`` is a right shift that rounds half up: ``(x + 2^(s-1)) >> s``
+  with an arithmetic shift, for s > 0, and x for s = 0.
+- ``satW(x)`` clamps x to ``[-2^(W-1), 2^(W-1) - 1]``; ``usatW(x)`` clamps to
+  ``[0, 2^W - 1]``.
+- ``bitlen(x)`` of x >= 0 is the number of bits of x (bitlen(0) = 0).
+- Every right shift of a value is a rshr followed by saturation to its
+  destination width. Products and sums are exact unless a width is given.
+- ``conj(a)`` negates Q. Inside a product or a sum of products it is exact, as
+  is every product. Where a conjugate is stored (the lower triangle of A), the
+  negation of the most negative value saturates.
+
+Input exponent and lane operands
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+M is the largest of \|I\| and \|Q\| over the N sums of the cell.
+
+- e_in = max(0, bitlen(M) - 13), from 0 to 8.
+- h[k] = sat16(rshr(S[k], e_in)), for k = 0 to N-1.
+
+Covariance
+~~~~~~~~~~
+
+K = N - 31.
+
+- Lag sums, for j = 0 to 31, in order of k:
+  r[j] = sum over k = 0 to K-1 of h[k] conj(h[k+j]),
+  accumulated as sat40(acc + term), with each term exact.
+- First row: R[0][j] = r[j].
+- Recursion, for 0 <= i <= j <= 30:
+  R[i+1][j+1] = sat40(R[i][j] - h[i] conj(h[j]) + h[K+i] conj(h[K+j])).
+- Block exponent: D is the largest I part of R[i][i] over i, and
+  e_cov = max(0, bitlen(D) - 23).
+- Rq[i][j] = sat24(rshr(R[i][j], e_cov)) for j >= i.
+- Forward-backward average, for j >= i:
+  A[i][j] = sat24(rshr(Rq[i][j] + Rq[31-j][31-i], 1)),
+  and for j < i, A[i][j] = conj(A[j][i]).
+- Lane operand: R16[i][j] = sat16(rshr(A[i][j], 8)).
+
+Orthogonal iteration
+~~~~~~~~~~~~~~~~~~~~
+
+The subspace has four columns V[.][c], c = 0 to 3, of 32 entries each, Q1.15.
+Let U = min(LANES, 8).
+
+Products. The first product copies four columns of R16, spread over the
+aperture: P[i][c] = R16[i][8c] * 2^15. Each later product is
+P[i][c] = sum over j = 0 to 31 of R16[i][j] V[j][c], accumulated in order of j
+as sat40(acc + term). The product is formed on the lanes in passes of 4U rows:
+row i of pass p is i = 4Up + Ua + l, with a = 0 to 3 and l = 0 to U-1 (rows
+past 31 are idle), so there are ceil(32 / 4U) passes a column (one at U = 8).
+
+Column scaling. For each column c and pass p, Mpc is the largest \|I\| or \|Q\|
+of P over the pass's rows, epc = max(0, bitlen(Mpc) - 15) and the stored value
+is s[i][c] = sat16(rshr(P[i][c], epc)). The column exponent is
+ec = max over p of epc, and the column is a_c[i] = sat16(rshr(s[i][c], ec - epc)).
+At U = 8 each column is one pass, so a_c = s.
+
+Modified Gram-Schmidt. E0_c = sum over i of \|a_c[i]\|^2 (exact) is taken
+before any projection. Then, for c = 0 to 3 in order:
+
+1. n_c = sum over i of \|a_c[i]\|^2 (exact, with a_c as updated so far).
+2. If n_c = 0 or n_c * 2^22 < E0_c, the column is dropped: q_c = 0.
+3. Else q_c[i] = sat16(rshr(a_c[i] * y, 7 + t/2)), with y and t from the
+   reciprocal square root of n_c below.
+4. If q_c is not zero, for each k = c+1 to 3:
+   r = sum over i of conj(q_c[i]) a_k[i] (exact complex),
+   r20 = sat20(rshr(r, 15)), and
+   a_k[i] = sat16(a_k[i] - rshr(r20 q_c[i], 15)) for every i.
+
+The new subspace is V[.][c] = q_c. A dropped column stays zero in every later
+iteration, because its product is zero. A column that depends on earlier ones
+keeps about 2^-25.4 of its energy after this fixed-point Gram-Schmidt, mostly
+from the 16-bit rounding of q (measured with the model on rank-1 cells). The
+limit 2^-22 lies about ten times above that floor. A path 30 dB below the main
+one and one IFFT bin earlier leaves about 2^-19 in its start column, and half a
+bin earlier about 2^-20.7, so its column is kept.
+
+Reciprocal square root of n >= 1:
+
+1. L = bitlen(n), t = L - 16, and if t is odd, t = t + 1.
+2. u = n * 2^(-t) if t < 0, else u = min(2^16 - 1, rshr(n, t)); u lies in
+   [2^14, 2^16).
+3. Seed: y = round(2^22 / sqrt((b + 0.5) * 2^10)), where b is the top six
+   bits of u (b = 16 to 63) and round is to nearest with halves up.
+4. Two Newton steps, each: w = rshr(y * y, 16), z = rshr(u * w, 14),
+   y = min(2^16 - 1, max(0, rshr(y * (3 * 2^14 - z), 15))).
+
+Spectrum
+~~~~~~~~
+
+The spectrum runs only if the seed-loaded flag is set when it starts. For each
+search position s = 0 to 255 the delay is m = (window + s) mod 256, with seed
+z = z_m.
+
+- Phasor: p[0] = 1.0 (I = 16384, Q = 0), p[1] = z, w = rot(z, z) and
+  p[n] = rot(p[n-2], w) for n = 2 to 31, where
+  rot(a, b) = sat16(rshr(a b, 14)) with the exact complex product a b.
+- For each column c: acc_c = sum over n = 0 to 31 of conj(V[n][c]) p[n], in
+  order of n, as sat40(acc + term).
+- Energy: E[s] = usat20(rshr(sum over c of (ic^2 + qc^2), 14)), with
+  ic = sat18(rshr(I of acc_c, 15)) and qc = sat18(rshr(Q of acc_c, 15)).
+  E is U6.14. For orthonormal columns it lies between 0 and 32 plus rounding.
+
+Peaks
+~~~~~
+
+A peak is a search position s with 1 <= s <= 254, E[s] > E[s-1], and E[s]
+greater than E[t] at the first t > s with E[t] != E[s]. If no such t exists up
+to 255, s is not a peak. A plateau therefore counts once, at its first
+position, and the first and last positions of the window are never peaks.
+
+- The first path is the peak with the smallest s whose energy is strictly
+  greater than the threshold.
+- The four peaks are the four peaks with the smallest s, whatever their
+  energy.
+
+Report stream
+-------------
+
+Each cell gives four 64-bit beats, beat numbers 0 to 3, in order. TLAST is set
+on beat 3 alone. Bits [63:62] of every beat hold its beat number, so a sink can
+find the next header after a reset.
+
+Header, beat 0:
+
+=========  =====================================================================
+Bits       Field
+=========  =====================================================================
+[63:62]    0
+[61:56]    cell index
+[52]       status: framing error, the cell is partial
+[53]       status: no seeds, the spectrum was skipped
+[54]       status: no first path, no peak above the threshold
+[55]       0
+[51:48]    e_in (0 for a partial cell)
+[47:43]    e_cov (0 for a partial cell)
+[42:37]    complete repetitions received
+[36:33]    comb
+[32:25]    window
+[24:21]    iterations
+[20:16]    0
+[15:0]     beats dropped since the previous header was written, saturating
+           at 65,535
+=========  =====================================================================
+
+First path, beat 1: [61] found, [60:53] delay m, [52:33] energy E, all other
+bits 0.
+
+Peaks, beats 2 and 3: beat 2 holds peaks 0 and 1, beat 3 peaks 2 and 3. The
+first of the two is in [61] valid, [60:53] delay m, [52:33] energy; the second
+in [30] valid, [29:22] delay m, [21:2] energy. All other bits are 0.
+
+Fields of a peak or first path that was not found are 0. A partial cell and a
+cell without seeds have no first path and no peaks. Bit 54 is set only when the
+spectrum ran.
+
+``m_axis_tvalid`` and the beat come from the output register. The report
+buffer behind it holds one whole report. ``m_axis_tready`` may stay low for any
+time and may toggle every cycle. Every beat is sent exactly once and in order.
+
+Stall
+-----
+
+When the report buffer has little room left, a stall register holds the whole
+processing pipeline and the accumulator, and ``s_axis_tready`` goes low. It is
+set from the buffer's occupancy alone, never from the ``m_axis_tready`` pin,
+and clears when the sink has taken enough beats. A stall changes no result and
+loses no beat. It only delays the stream.
+
+Reset
+-----
+
+``rst_n`` is registered and reaches the units two cycles later. While the
+internal reset is asserted and in the cycle after it ends, ``s_axis_tready``
+and ``m_axis_tvalid`` are 0. Reset clears:
+
+- the open cell, the cells waiting for processing and the one being processed;
+- the report buffer, so a report cut by the reset is not finished;
+- the configuration-loaded and seed-loaded flags and the dropped-beat count.
+
+The SRAM contents stay as they are but are never used again without being
+written first. After reset the source must send a configuration packet, and a
+seed packet before the spectrum can run. Until a configuration arrives, every
+estimate beat is dropped and counted. A beat presented in the first cycle after
+reset ends waits one cycle (TREADY is 0 in that cycle) and is then taken. The
+block has one clock domain, so there is no reset of one domain alone.
+
+Throughput
+----------
+
+At LANES = 8 a cell of N = 1,024 subcarriers, 8 iterations and 256 delays is
+processed in about 17,000 cycles, and the next cell sums at the full input rate
+meanwhile. The goal is at most 17,850 cycles from the last report beat of one
+cell to that of the next in a sustained stream of cells of eight repetitions.
+The lag sums, the products and the spectrum take time in proportion to
+1/LANES (the products use at most eight lanes).

@@ -1,0 +1,229 @@
+Surgeonfish-FPE specification
+=============================
+
+Surgeonfish-FPE is the super-resolution first-path estimator of the handset
+modem's PRS positioning chain. It sums the comb channel estimates of a cell
+over its repetitions, builds a forward-backward smoothed 32x32 covariance,
+finds a four-column signal subspace by orthogonal iteration, scans 256
+steering vectors against it and reports the earliest peaks. The modem has one
+instance, which serves every cell of a positioning occasion.
+
+The block is one flat level, ``fpe`` (top module ``fpe_top``), in ASAP7 at
+1.475 GHz (678 ps) at the SS corner, with 15 SRAM macros. Its ports, packet
+formats and arithmetic are in the Surgeonfish-FPE interface. This note covers
+the implementation: units, memories, pipeline, cycle budget, stall, reset,
+clocking, scan, power and floorplan.
+
+Units
+-----
+
+=====================  ==================  ====================================================
+Unit                   Instance            Function
+=====================  ==================  ====================================================
+fpe_decoder            u_decoder           beat kinds, framing, configuration, seeds, TREADY
+fpe_accumulator        u_accumulator       24-bit sums into one half of the ACC buffer
+fpe_sequencer          u_sequencer         phases of a cell, muxes of the shared lanes and banks
+fpe_lane_array         u_lanes             LANES complex MAC lanes (fpe_lane), Booth root
+fpe_covariance         u_covariance        lag sums on the lanes, recursion, averaging
+fpe_subspace           u_subspace          products on the lanes, Gram-Schmidt
+fpe_spectrum           u_spectrum          256 delays on the lanes, energies, peaks
+fpe_report             u_report            report buffer and output register
+fpe_stall              u_stall             next state of the stall
+fpe_sram_*             u_*_ram_*           SRAM wrappers with output and hold registers
+fpe_clock_gate         (in units)          clock gate around the kit's ICG cell
+=====================  ==================  ====================================================
+
+A cell is processed in four phases, one after the other:
+
+1. LAG. The covariance builder reads the cell's sums from its ACC half,
+   scales them to 16 bits by the input exponent and feeds the lanes. The
+   broadcast operand is h[k]; the lane-local operand h[k+j] moves along a
+   chain from lane to lane. Lane l computes lag LANES p + l in pass p.
+2. REC. The builder forms the other 496 entries of the upper triangle by the
+   shift recursion on two complex multipliers of its own, finds the block
+   exponent from the diagonal, averages each entry with its forward-backward
+   partner on the same diagonal and writes the full Hermitian matrix to the
+   COV banks. The ACC half is handed back once it has been read for the last
+   time.
+3. ITER. The subspace unit runs the configured iterations. Each product
+   R V runs on the lanes column by column; lane l holds four rows in its four
+   accumulators while the column entry V[j][c] is broadcast. The product is
+   drained from the lanes' shadow registers, scaled by its column exponent
+   and written to the free SUB bank. Modified Gram-Schmidt then runs on two
+   complex MACs of the unit, with both SUB banks in use.
+4. SPEC. Lane l scans delay (window + LANES b + l) mod 256 in batch b. It
+   rotates its own phasor from its seed while the subspace entries are
+   broadcast. The spectrum unit drains the four column sums of every lane,
+   forms the energies in search order and finds the peaks.
+
+Processing of a cell starts when its repetitions have all arrived and the
+previous cell's spectrum has ended. The next cell sums into the other ACC half
+meanwhile.
+
+Memories
+--------
+
+================  =================  =====  ================================================
+Instances         Macro              Count  Contents and address map
+================  =================  =====  ================================================
+u_acc_ram_0..3    fakeram_256x128    4      ACC buffer, halves (0,1) and (2,3). Word w of a
+                                            half holds subcarriers 2w and 2w+1 as 24-bit
+                                            complex values in bits [47:0] and [95:48]; it is
+                                            in bank w mod 2 at address w div 2. A beat with
+                                            first subcarrier k0 is one word in each bank at
+                                            address k0/4.
+u_cov_ram_0..7    fakeram7_128x64    8      Covariance A[i][j] (24-bit complex) in bank
+                                            i mod 8 at address 32 (i div 8) + j.
+u_sub_ram_0..1    fakeram7_128x64    2      Subspace and product columns, two 16-bit
+                                            complex entries a word: column c, rows 2k and
+                                            2k+1 at word 16c + k. The bank that holds V
+                                            alternates; Gram-Schmidt uses both.
+u_seed_ram        fakeram7_256x32    1      Seed z_m (Q2.14 complex) at address m.
+================  =================  =====  ================================================
+
+Each SRAM wrapper registers the macro output (the bank output register) and
+keeps an unstalled hold register beside it. The macro's output is valid only
+in the cycle after a read. When a read has just been performed and the stall
+is set, the hold register saves the output, and the output register loads it
+when the stall ends. A stream of reads in consecutive cycles therefore keeps
+every word across a stall that starts at any cycle. The macro's enable is the
+request and not the stall, so no request is performed while stalled.
+
+The kit's simulation models are not used. The project's own behavioural
+models (tb/models) overwrite on a write and give X on the output when the
+macro was not read at the previous edge.
+
+Pipeline
+--------
+
+From a COV or SUB read address to a lane accumulator update takes seven
+edges:
+
+====  ===========================================  ==========================================
+Edge  Broadcast operand (SUB bank)                 Lane-local operand (COV bank)
+====  ===========================================  ==========================================
+1     address register to the macro                address register to the macro
+2     bank output register at the spine root       bank output register beside the bank
+3     lane operand register (Booth digits)         lane operand register, R rounded to 16 bits
+4     partial products, first two 4:2 levels, carry-save register
+5     remaining compression, carry-save register
+6     carry-skip addition, product register
+7     accumulator update
+====  ==================================================================================
+
+The broadcast operand is Booth-encoded once at the spine root, after the phase
+multiplexer, and the digits are registered in every lane. In each lane the real
+part of the complex product comes from one compressor tree over both real
+products, and likewise the imaginary part. A conjugate or a subtraction is a
+sign choice of the Booth digits, so -32768 is never negated. The lane's four
+accumulators (40-bit complex, saturating) each have a shadow that takes the old
+value when a pass clears the accumulator, so a finished pass drains while the
+next one runs. The multipliers follow the reference paper on a high-speed
+low-power multiplier (sections Wallace tree structure and Adder architecture).
+
+Each lane also has a rotation multiplier, one real 16x16 product a cycle. The
+phasor recurrence runs as two interleaved chains, p[n] = p[n-2] w with
+w = z^2, because a rotation takes more than four cycles through a multiplier
+pipelined for 678 ps; with two chains each rotation has eight cycles.
+
+Cycle budget
+------------
+
+One cell of N = 1,024, 8 iterations and 256 delays at LANES = 8:
+
+=====================  =========================================================  ======
+Phase                  Work                                                       Cycles
+=====================  =========================================================  ======
+LAG                    4 passes of K = 993 products, chain fill and drain         4,050
+REC                    diagonal 0 for the exponent, 528 entries, averaging and    1,100
+                       writes of 1,024 entries
+ITER                   copy of 4 columns, 7 products of 4 x 128 ops, 8 Gram-      7,400
+                       Schmidt passes of about 420 cycles
+SPEC                   32 batches of 128 ops plus seed and batch overhead         4,300
+sequencing             starts, last drains, report                                  100
+total                                                                             16,950
+=====================  =========================================================  ======
+
+The goal is at most 17,850 cycles a cell in the sustained workload. The
+measured figure and each phase's cycles are in the run records.
+
+Stall
+-----
+
+The stall is one register that acts in the cycle after it is set, at every
+pipeline enable, every clock-gate enable and the enables of all 15 SRAM
+macros. Its next state is computed in fpe_stall from registers of the report
+unit only: stall_next = (buffer occupancy >= 3). The report buffer holds four
+beats behind the output register, and at most one beat is written a cycle, so
+the beat written in the cycle in which the stall is set still fits.
+
+The next state goes to one copy of the stall register in each unit, lane and
+SRAM wrapper, placed among its loads, so the next state has one cycle to
+cross the die and each copy has one cycle to reach its enables.
+``s_axis_tready`` is a register loaded from the same next state, so no beat is
+taken while the pipeline is stalled. Two kinds of register are never stalled:
+the SRAM wrappers' hold registers and the report buffer with its output
+register. ``m_axis_tready`` drives only the output register's load enable and
+the buffer's read pointer (318 ps remain after the 340 ps budget and the
+20 ps uncertainty).
+
+Reset
+-----
+
+``rst_n`` is registered near its pin and pipelined through two more stages to
+the units. The reset is synchronous and clears control state only. While the
+internal reset is asserted and in the cycle after it ends, ``s_axis_tready``
+and ``m_axis_tvalid`` are low. The interface lists what a reset clears.
+
+Clocks and scan
+---------------
+
+- ``core_clk`` is the only clock. One tree is built from the middle of the
+  south edge, with a trunk up the broadcast spine and branches into the lane
+  rows. The SRAM clock pins are taken off before the tree is built and hung
+  on the register tree afterwards. Skew is at most 60 ps.
+- Register banks of 16 bits or more are clock gated by fpe_clock_gate, with
+  enable = active and not stalled and test enable = ``scan_en``.
+- Full scan with eight balanced chains on ``scan_in`` and ``scan_out``. Flops
+  are swapped to scan flops after the floorplan and stitched by location after
+  the first global placement. In ``shift``, ``scan_en`` is 1 by case analysis;
+  in ``func`` it is 0.
+
+Power
+-----
+
+- Rails on M1 and M2, straps on M5 and M6 (also across the macros, whose supply
+  pins are on M4), a mesh on M8 and M9. M7 carries signals, apart from the vias
+  that join M6 to M8.
+- For static IR drop we assume VDD and VSS bumps of the modem top on
+  interleaved 50 um grids over the block, each fed on the M9 straps under its
+  pad, and macro powers of 2.0 mW for each 256x128, 0.9 mW for each 128x64 and
+  0.5 mW for the 256x32. The limit is 3% for each rail.
+
+Floorplan
+---------
+
+The die is a 1.6:1 rectangle with the long edge to the south, sized for 62%
+utilization (standard cells plus macros over the die). The macros take
+4 x 1,404.5 + 10 x 361.2 + 351.1 = 9,581 um2. The plan's first estimate of
+13,500 um2 of cells gives 37,227 um2 of die, 244 x 153 um. The floorplan
+script computes the die from the synthesized cell area in the same way, and
+the figure of the first synthesis is recorded in the run records.
+
+- The ACC buffer stands flush with the north and west edges as two facing
+  pairs (pins toward a shared channel), with the accumulator and decoder below
+  it, next to the input pins.
+- Lanes 0 to 3 and 4 to 7 form two columns on either side of a vertical
+  broadcast spine. COV bank l stands at the outer end of lane l, its pins
+  facing the lane (MY on the west, R0 on the east).
+- The SUB banks sit as a facing pair at the foot of the spine, the root of the
+  broadcast. The covariance builder is west of them, the spectrum unit east.
+  The seed table stands at the east edge under COV bank 7, in R0 with its pins
+  facing west.
+- Macros are placed only in R0 or MY, so that their M4 pins face a channel.
+  Channels between facing pins are at least 8 um, halos at least 2 um, and the
+  placer gets soft blockages in the channel mouths. Each macro pin edge keeps
+  room for hold buffers.
+- All signal pins are on the south edge, on M4 and M6: ``s_axis`` in the west
+  half, ``m_axis`` in the east half, ``core_clk``, ``rst_n`` and scan in the
+  middle, in the order of the pin-order file that the hand-off carries.
