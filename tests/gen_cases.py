@@ -1,0 +1,507 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import os
+import sys
+
+import numpy as np
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(os.path.dirname(HERE), "model"))
+
+import fpe_model as fpe  # noqa: E402
+
+CASES = os.path.join(HERE, "cases")
+ENERGY_ONE = 1 << 14
+HALF_SCALE = 16 * ENERGY_ONE
+
+
+def standard_seeds(offset=0.0):
+    seeds = []
+    for m in range(fpe.POSITIONS):
+        angle = -2 * math.pi * (m + offset) / fpe.POSITIONS
+        seeds.append((round(16384 * math.cos(angle)), round(16384 * math.sin(angle))))
+    return seeds
+
+
+SEEDS = standard_seeds()
+
+
+# CHANNEL SYNTHESIS
+
+def clean_channel(n, paths):
+    k = np.arange(n)
+    h = np.zeros(n, dtype=complex)
+    for gain, delay in paths:
+        h += gain * np.exp(-2j * np.pi * k * delay / fpe.POSITIONS)
+    return h
+
+
+def repetitions(n, reps, paths, amplitude, snr_db=None, seed=0):
+    rng = np.random.default_rng(seed)
+    clean = clean_channel(n, paths)
+    peak = max(np.max(np.abs(clean.real)), np.max(np.abs(clean.imag)), 1e-12)
+    clean = clean * (amplitude / peak)
+    power = np.mean(np.abs(clean) ** 2)
+    out = []
+    for _ in range(reps):
+        x = clean.copy()
+        if snr_db is not None:
+            sigma = math.sqrt(power / 10 ** (snr_db / 10) / 2)
+            x = x + sigma * (rng.standard_normal(n) + 1j * rng.standard_normal(n))
+        out.append([(int(np.clip(np.round(v.real), -32768, 32767)),
+                     int(np.clip(np.round(v.imag), -32768, 32767))) for v in x])
+    return out
+
+
+def float_reference(samples, window, threshold):
+    h = np.sum(np.array([[complex(i, q) for i, q in rep] for rep in samples]), axis=0)
+    n = len(h)
+    k_count = n - fpe.APERTURE + 1
+    snapshots = np.array([h[k:k + fpe.APERTURE] for k in range(k_count)])
+    covariance = snapshots.T @ snapshots.conj()
+    exchange = np.eye(fpe.APERTURE)[::-1]
+    covariance = 0.5 * (covariance + exchange @ covariance.conj() @ exchange)
+    values, vectors = np.linalg.eigh(covariance)
+    if values[-1] <= 0:
+        return None
+    keep = [c for c in range(fpe.APERTURE - 1, fpe.APERTURE - 1 - fpe.COLUMNS, -1)
+            if values[c] > values[-1] * 2.0 ** -22]
+    basis = vectors[:, keep]
+    n_index = np.arange(fpe.APERTURE)
+    energies = []
+    for s in range(fpe.POSITIONS):
+        m = (window + s) % fpe.POSITIONS
+        steering = np.exp(-2j * np.pi * m * n_index / fpe.POSITIONS)
+        energies.append(float(np.sum(np.abs(basis.conj().T @ steering) ** 2)))
+    for s in range(1, fpe.POSITIONS - 1):
+        if energies[s] > energies[s - 1] and energies[s] > energies[s + 1]:
+            if energies[s] > threshold / ENERGY_ONE:
+                return (window + s) % fpe.POSITIONS, energies[s]
+    return None
+
+
+# CASE SCRIPTS
+
+class Script:
+    def __init__(self, name, title):
+        self.name = name
+        self.title = title
+        self.model = fpe.StreamModel()
+        self.words = []
+        self.rows = []
+
+    def add(self, kind, tlast=0, tuser=0, data=0, value=0):
+        if kind == fpe.EVENT_BEAT:
+            word = (tlast << 149) | (tuser << 130) | data
+        else:
+            word = value & 0xFFFFFFFF
+        self.words.append((kind << 150) | word)
+        self.model.event(kind, tlast, tuser, data, value)
+
+    def beat(self, kind, tlast=0, index=0, cell=0, first=0, data=0):
+        tuser = (first << 18) | (kind << 16) | (cell << 10) | index
+        self.add(fpe.EVENT_BEAT, tlast, tuser, data)
+
+    def config(self, n, reps, window=0, iterations=1, comb=0, threshold=HALF_SCALE, tlast=1):
+        self.beat(fpe.KIND_CONFIG, tlast, data=fpe.encode_config(n, reps, window, iterations, comb, threshold))
+
+    def seeds(self, table=SEEDS, stop=None, skip=None):
+        last = fpe.POSITIONS // 4 - 1
+        for b in range(last + 1):
+            if stop is not None and b == stop:
+                return
+            index = 4 * b
+            if skip is not None and b == skip:
+                continue
+            self.beat(fpe.KIND_SEED, int(b == last), index, data=fpe.pack_lanes(table[index:index + 4]))
+
+    def estimate(self, cell, index, samples, first=0, tlast=0):
+        self.beat(fpe.KIND_ESTIMATE, tlast, index, cell, first, fpe.pack_lanes(samples[index:index + 4]))
+
+    def repetition(self, cell, samples, first=False, stop=None):
+        beats = len(samples) // 4
+        for b in range(beats):
+            if stop is not None and b == stop:
+                return
+            self.estimate(cell, 4 * b, samples, int(first and b == 0), int(b == beats - 1))
+
+    def cell(self, cell, reps_samples, between=None):
+        for r, samples in enumerate(reps_samples):
+            if between is not None and r in between:
+                between[r]()
+            self.repetition(cell, samples, first=(r == 0))
+
+    def wait_out(self, count=None):
+        if count is None:
+            count = len(self.model.expected)
+        self.add(fpe.EVENT_WAIT_OUT, value=count)
+
+    def reset(self, cycles=5):
+        self.add(fpe.EVENT_RESET, value=cycles)
+
+    def end(self):
+        self.add(fpe.EVENT_END)
+
+    def note(self, purpose, size="", truth="", samples=None, window=0, threshold=HALF_SCALE, back=0):
+        end = len(self.model.expected) - 4 * back
+        self.rows.append({"purpose": purpose, "size": size, "truth": truth, "samples": samples,
+                          "window": window, "threshold": threshold,
+                          "beats": list(self.model.expected[end - 4:end])})
+
+    def write(self):
+        with open(os.path.join(CASES, self.name + ".in"), "w") as handle:
+            handle.write(f"// {self.name}: event script\n")
+            for word in self.words:
+                handle.write(f"{word:038x}\n")
+        with open(os.path.join(CASES, self.name + ".exp"), "w") as handle:
+            handle.write(f"// {self.name}: expected report beats\n")
+            handle.write(fpe.format_expected(self.model.expected))
+
+
+def describe_report(beats):
+    header = beats[0][1]
+    flags = []
+    for bit, label in ((52, "partial"), (53, "no seeds"), (54, "no first path")):
+        if header >> bit & 1:
+            flags.append(label)
+    first = beats[1][1]
+    text = f"cell {header >> 56 & 0x3F}, {header >> 37 & 0x3F} reps, e_in {header >> 48 & 0xF}"
+    text += f", e_cov {header >> 43 & 0x1F}, dropped {header & 0xFFFF}"
+    if flags:
+        text += ", " + ", ".join(flags)
+    if first >> 61 & 1:
+        text += f", first path {first >> 53 & 0xFF} (E {(first >> 33 & 0xFFFFF) / ENERGY_ONE:.3f})"
+    peaks = []
+    for word in (beats[2][1], beats[3][1]):
+        for valid, delay in ((61, 53), (30, 22)):
+            if word >> valid & 1:
+                peaks.append(f"{word >> delay & 0xFF}")
+    if peaks:
+        text += ", peaks " + " ".join(peaks)
+    return text
+
+
+# CASES
+
+def workload():
+    script = Script("workload", "Sustained workload, two back-to-back cells")
+    paths = [(1.0, 37.0), (0.6, 52.5)]
+    script.config(1024, 8, window=0, iterations=8, comb=4)
+    script.seeds()
+    for cell in range(2):
+        samples = repetitions(1024, 8, paths, 6000, snr_db=20, seed=100 + cell)
+        script.cell(cell, samples)
+        script.note("N 1,024, 8 iterations, two paths at 20 dB", "1024 x 8", "37, 52.5", samples)
+    script.end()
+    return script
+
+
+def multipath():
+    script = Script("multipath", "Multipath channels")
+    script.config(64, 2, window=0, iterations=2, comb=2)
+    script.seeds()
+
+    cells = [
+        ("one path", [(1.0, 45.0)], 64, 2, 0, 25, 1),
+        ("two paths, the weaker first", [(0.5, 30.0), (1.0, 47.0)], 64, 2, 0, 40, 2),
+        ("three paths", [(0.7, 20.0), (1.0, 36.0), (0.5, 60.0)], 96, 2, 0, 25, 3),
+        ("path 30 dB below the main one, one bin before it", [(10 ** -1.5, 92.0), (1.0, 100.0)],
+         128, 2, 64, None, 4),
+        ("path 30 dB below the main one, one bin before it", [(10 ** -1.5, 92.0), (1.0, 100.0)],
+         128, 2, 64, 45, 7),
+        ("rank-1 noiseless single path, duplicate columns dropped", [(1.0, 70.0)], 64, 1, 0, None, 5),
+        ("path near 255 with window 240, peak next to the wrap", [(1.0, 255.3)], 64, 2, 240, 25, 6),
+    ]
+    for number, (purpose, paths, n, iterations, window, snr, seed) in enumerate(cells):
+        reps = 2
+        threshold = HALF_SCALE
+        script.config(n, reps, window=window, iterations=iterations, comb=2, threshold=threshold)
+        samples = repetitions(n, reps, paths, 7000, snr_db=snr, seed=seed)
+        script.cell(number, samples)
+        truth = ", ".join(f"{d:g}" for _, d in paths)
+        snr_text = "noiseless" if snr is None else f"{snr} dB"
+        script.note(f"{purpose} ({snr_text})", f"{n} x {reps}, {iterations} it", truth, samples,
+                    window, threshold)
+    script.end()
+    return script
+
+
+# Sidelobe peaks of a path between grid points often tie with their neighbour.
+def find_plateau():
+    config = {"n": 32, "reps": 1, "window": 0, "iterations": 1, "comb": 0, "threshold": 0}
+    for trial in range(64):
+        delay = 60 + trial + 0.5
+        gain = complex(math.cos(2 * math.pi * trial / 37), math.sin(2 * math.pi * trial / 37))
+        samples = repetitions(32, 1, [(gain, delay)], 3000 + 97 * trial)
+        result = fpe.process_cell(samples[0], config, SEEDS, True, trace=True)
+        energies = result["trace_spectrum"]["E"]
+        for s in result["trace_spectrum"]["peak_positions"]:
+            if energies[s] == energies[s + 1] and energies[s] < energies[s - 1] + 400:
+                return samples, delay, s, energies[s]
+    raise RuntimeError("no plateau found")
+
+
+def corners():
+    script = Script("corners", "Sizes and numeric corners")
+    script.seeds()
+
+    # short and long apertures
+    script.config(32, 1, window=0, iterations=1, comb=1)
+    samples = repetitions(32, 1, [(1.0, 40.0), (0.5, 80.0)], 9000, snr_db=30, seed=11)
+    script.cell(0, samples)
+    script.note("N 32 (K = 1), one repetition", "32 x 1, 1 it", "40, 80", samples)
+
+    script.config(1024, 1, window=0, iterations=1, comb=1)
+    samples = repetitions(1024, 1, [(1.0, 40.0), (0.5, 80.0)], 9000, snr_db=10, seed=12)
+    script.cell(1, samples)
+    script.note("N 1,024, one repetition, one iteration", "1024 x 1, 1 it", "40, 80", samples)
+
+    # full scale over 32 repetitions
+    script.config(32, 32, window=0, iterations=2, comb=1)
+    samples = repetitions(32, 32, [(1.0, 16.0)], 40000)
+    script.cell(2, samples)
+    script.note("full-scale input clipped to +32767/-32768, 32 repetitions", "32 x 32, 2 it", "16",
+                samples)
+
+    script.config(32, 32, window=0, iterations=1, comb=1)
+    samples = [[(32767, -32768)] * 32 for _ in range(32)]
+    script.cell(3, samples)
+    script.note("constant +32767/-32768 on every subcarrier, 32 repetitions", "32 x 32, 1 it", "0",
+                samples)
+
+    # all zero
+    script.config(32, 1, window=0, iterations=2, comb=1)
+    samples = [[(0, 0)] * 32]
+    script.cell(4, samples)
+    script.note("all-zero input, no peaks", "32 x 1, 2 it", "none", samples)
+
+    # threshold equal to the first path's energy
+    paths = [(1.0, 40.0), (1.0, 60.0)]
+    config = {"n": 64, "reps": 1, "window": 0, "iterations": 2, "comb": 1, "threshold": HALF_SCALE}
+    for seed in range(20, 60):
+        samples = repetitions(64, 1, paths, 7000, snr_db=15, seed=seed)
+        result = fpe.process_cell(samples[0], config, SEEDS, True, trace=True)
+        energies = result["trace_spectrum"]["E"]
+        peaks = [s for s in result["trace_spectrum"]["peak_positions"] if energies[s] > HALF_SCALE]
+        if len(peaks) >= 2 and energies[peaks[1]] > energies[peaks[0]]:
+            break
+    threshold = energies[peaks[0]]
+    script.config(64, 1, window=0, iterations=2, comb=1, threshold=threshold)
+    script.cell(5, samples)
+    script.note(f"threshold equal to the energy at delay {peaks[0]}, so the first path is the next peak",
+                "64 x 1, 2 it", "40, 60", samples, 0, threshold)
+
+    # window edges
+    window = 100
+    for number, (purpose, delays) in enumerate((
+            ("path on position 0 of the window, no peak there", [window]),
+            ("path on position 255 of the window, no peak there", [window + 255]),
+            ("path on position 1, a peak", [window + 1]),
+            ("path on position 254, a peak", [window + 254]))):
+        paths = [(1.0, float(d % 256)) for d in delays]
+        script.config(64, 1, window=window, iterations=2, comb=1)
+        samples = repetitions(64, 1, paths, 8000)
+        script.cell(6 + number, samples)
+        script.note(purpose, "64 x 1, 2 it", ", ".join(f"{d % 256}" for d in delays), samples, window)
+
+    # plateau on a sidelobe peak
+    samples, delay, position, energy = find_plateau()
+    window = (position - 4) % 256
+    threshold = energy - 1
+    script.config(32, 1, window=window, iterations=1, comb=1, threshold=threshold)
+    script.cell(10, samples)
+    script.note(f"plateau: equal energies at delays {position} and {position + 1}, one peak at {position}",
+                "32 x 1, 1 it", f"{delay:g}", samples, window, threshold)
+
+    script.end()
+    return script
+
+
+def framing():
+    script = Script("framing", "Decoder framing and malformed beats")
+    paths = [(1.0, 50.0)]
+    a = repetitions(32, 2, paths, 5000, snr_db=30, seed=31)
+
+    # drops before any configuration
+    script.estimate(0, 0, a[0], first=1)
+    script.estimate(0, 4, a[0])
+    script.beat(fpe.KIND_RESERVED, 1, data=123)
+    script.config(30, 2)
+    script.config(32, 0)
+    script.config(32, 2, iterations=0)
+    script.config(1028, 2)
+    script.config(32, 2, tlast=0)
+    script.config(32, 2, window=0, iterations=1, comb=3)
+    script.seeds()
+    script.cell(0, a)
+    script.note("after 2 estimate beats before configuration, a kind-3 beat and 5 malformed configurations",
+                "32 x 2", "50", a)
+
+    # repetition ends early
+    script.wait_out()
+    b = repetitions(32, 2, paths, 5000, snr_db=30, seed=32)
+    script.repetition(1, b[0], first=True)
+    script.repetition(1, b[1], stop=3)
+    script.estimate(1, 12, b[1], tlast=1)
+    script.wait_out()
+    for index in (16, 20, 24, 28):
+        script.estimate(1, index, b[1], tlast=int(index == 28))
+    script.note("TLAST early in repetition 2, partial with 1 repetition", "32 x 2", "")
+
+    # cell index change in the middle
+    c = repetitions(32, 2, paths, 5000, snr_db=30, seed=33)
+    script.repetition(2, c[0], first=True)
+    script.repetition(2, c[1], stop=3)
+    script.estimate(3, 12, c[1])
+    script.wait_out()
+    script.estimate(3, 16, c[1])
+    script.note("cell index changes in repetition 2, partial with 1 repetition", "32 x 2", "")
+
+    # first-repetition restart
+    d = repetitions(32, 2, paths, 5000, snr_db=30, seed=34)
+    script.repetition(4, d[0], first=True, stop=5)
+    script.cell(5, d)
+    script.note("first-repetition restart after 5 beats, partial with 0 repetitions", "32 x 2", "", back=1)
+    script.note("the cell that restarted it", "32 x 2", "50", d)
+
+    # configuration between cells and inside a cell
+    e = repetitions(64, 1, [(1.0, 70.0), (0.7, 90.0)], 6000, snr_db=25, seed=35)
+    script.config(64, 1, window=60, iterations=2, comb=5, threshold=12 * ENERGY_ONE)
+    script.cell(6, e)
+    script.note("configuration changed between cells", "64 x 1, 2 it", "70, 90", e, 60, 12 * ENERGY_ONE)
+    f = repetitions(64, 2, [(1.0, 70.0), (0.7, 90.0)], 6000, snr_db=25, seed=36)
+    script.config(64, 2, window=60, iterations=1, comb=6, threshold=12 * ENERGY_ONE)
+    script.cell(7, f, between={1: lambda: script.config(32, 1, window=10, iterations=1, comb=7)})
+    script.note("configuration beat between its repetitions applies to the next cell", "64 x 2, 1 it",
+                "70, 90", f, 60, 12 * ENERGY_ONE)
+    g = repetitions(32, 1, paths, 5000, snr_db=30, seed=37)
+    script.cell(8, g)
+    script.note("the next cell takes that configuration", "32 x 1", "50", g, 10)
+
+    # seeds: a packet between repetitions, a broken packet, a change between cells
+    shifted = standard_seeds(offset=4.0)
+    h = repetitions(32, 2, paths, 5000, snr_db=30, seed=38)
+    script.config(32, 2, window=0, iterations=1, comb=8)
+    script.cell(9, h, between={1: lambda: script.seeds(shifted)})
+    script.note("seed packet shifted by 4 delays between its repetitions", "32 x 2", "50 (46 on these seeds)",
+                h)
+    script.cell(10, h)
+    script.note("the next cell keeps the shifted seeds", "32 x 2", "50 (46 on these seeds)", h)
+    script.wait_out()
+    script.seeds(SEEDS, skip=9)
+    script.cell(11, h)
+    script.note("seed packet broken at index 36 (indices 0 to 32 written, 54 beats dropped), no seeds", "32 x 2", "", h)
+    script.wait_out()
+    script.seeds(SEEDS, stop=10)
+    script.beat(fpe.KIND_SEED, 0, 0, data=fpe.pack_lanes(SEEDS[0:4]))
+    script.seeds(SEEDS)
+    script.cell(12, h)
+    script.note("seed packet restarted at index 0, then complete", "32 x 2", "50", h)
+    script.end()
+    return script
+
+
+def reset():
+    script = Script("reset", "Reset in mid-traffic")
+    paths = [(1.0, 33.0), (0.5, 48.0)]
+    a = repetitions(32, 2, paths, 5000, snr_db=30, seed=41)
+
+    # reset before any configuration, then a cell without seeds
+    script.reset(4)
+    script.config(32, 2, window=0, iterations=1, comb=9)
+    script.cell(0, a)
+    script.note("reset before any configuration, no seeds since reset", "32 x 2", "33, 48", a)
+
+    # reset in the middle of a cell
+    script.seeds()
+    script.repetition(1, a[0], first=True)
+    script.repetition(1, a[1], stop=3)
+    script.wait_out()
+    script.reset(3)
+    script.config(32, 2, window=0, iterations=1, comb=10)
+    script.estimate(2, 0, a[0], first=1)
+    script.wait_out()
+    script.reset(6)
+
+    # configuration in the first cycle after reset
+    script.config(32, 2, window=0, iterations=1, comb=11)
+    script.seeds()
+    script.cell(3, a)
+    script.note("after a reset in a cell, a configuration in the first cycle after reset", "32 x 2",
+                "33, 48", a)
+
+    # reset cutting a report after 2 beats
+    script.cell(4, a)
+    script.note("report cut after 2 beats by a reset", "32 x 2", "33, 48", a)
+    script.cell(5, a)
+    script.note("complete but lost to the reset", "32 x 2", "33, 48", a)
+    script.wait_out(len(script.model.expected) - 6)
+    script.reset(5)
+
+    # new cells after it
+    script.estimate(6, 0, a[0], first=1)
+    script.config(32, 2, window=0, iterations=1, comb=12)
+    script.seeds()
+    script.cell(7, a)
+    script.note("after the cut report, one estimate beat dropped before configuration", "32 x 2", "33, 48",
+                a)
+    script.end()
+    return script
+
+
+GROUPS = [workload, multipath, corners, framing, reset]
+
+
+def write_readme(scripts):
+    lines = [
+        "Test cases",
+        "==========",
+        "",
+        "This file is generated by tests/gen_cases.py and must not be edited by hand.",
+        "Each case NAME is an event script NAME.in and the expected report beats NAME.exp.",
+        "The expected beats hold for LANES = 8, because the column exponents depend on the lane count.",
+        "Delays are in search-grid steps (one eighth of an IFFT bin).",
+        "The float reference is the first peak above the threshold of a float subspace spectrum",
+        "of the same sums (forward-backward covariance, four eigenvectors).",
+        "",
+    ]
+    for script in scripts:
+        beats = script.model.expected
+        lines += [script.name, "-" * len(script.name), "", script.title + ".", "",
+                  f"{len(script.words)} events, {len(beats)} report beats.", ""]
+        lines += [".. list-table::", "   :header-rows: 1", "",
+                  "   * - Row", "     - Purpose", "     - Size", "     - True delays",
+                  "     - Float reference", "     - Model"]
+        for number, row in enumerate(script.rows):
+            report = describe_report(row["beats"])
+            reference = ""
+            if row["samples"] is not None and row["truth"] not in ("", "none"):
+                found = float_reference(row["samples"], row["window"], row["threshold"])
+                reference = f"{found[0]} (E {found[1]:.3f})" if found else "none"
+            lines += [f"   * - {number}", f"     - {row['purpose']}", f"     - {row['size']}",
+                      f"     - {row['truth']}", f"     - {reference}", f"     - {report}"]
+        lines.append("")
+    with open(os.path.join(CASES, "README.rst"), "w") as handle:
+        handle.write("\n".join(lines))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("names", nargs="*", help="case groups to write, all if none")
+    args = parser.parse_args()
+    os.makedirs(CASES, exist_ok=True)
+    scripts = []
+    for group in GROUPS:
+        if args.names and group.__name__ not in args.names:
+            continue
+        script = group()
+        script.write()
+        scripts.append(script)
+        print(f"{script.name}: {len(script.words)} events, {len(script.model.expected)} report beats")
+    if not args.names:
+        write_readme(scripts)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,384 @@
+import glob
+import math
+import os
+import random
+import sys
+
+import pytest
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+REPO = os.path.dirname(HERE)
+sys.path.insert(0, os.path.join(REPO, "model"))
+
+import fpe_model as fpe  # noqa: E402
+
+SEEDS = [(round(16384 * math.cos(-2 * math.pi * m / 256)), round(16384 * math.sin(-2 * math.pi * m / 256)))
+         for m in range(256)]
+ONE = 1 << 14
+
+
+def random_cell(n, rng, bits=14):
+    top = 1 << (bits - 1)
+    return [(rng.randrange(-top, top), rng.randrange(-top, top)) for _ in range(n)]
+
+
+def path_cell(n, paths, amplitude):
+    samples = []
+    for k in range(n):
+        value = sum(g * complex(math.cos(-2 * math.pi * k * d / 256), math.sin(-2 * math.pi * k * d / 256))
+                    for g, d in paths)
+        samples.append((round(amplitude * value.real), round(amplitude * value.imag)))
+    return samples
+
+
+def config(n, iterations=2, window=0, threshold=16 * ONE, reps=1):
+    return {"n": n, "reps": reps, "window": window, "iterations": iterations, "comb": 0,
+            "threshold": threshold}
+
+
+# PRIMITIVES
+
+def test_rshr_rounds_half_up():
+    assert fpe.rshr(-3, 1) == -1
+    assert fpe.rshr(-1, 1) == 0
+    assert fpe.rshr(1, 1) == 1
+    assert fpe.rshr(3, 1) == 2
+    assert fpe.rshr(-5, 2) == -1
+    assert fpe.rshr(-6, 2) == -1
+    assert fpe.rshr(-7, 2) == -2
+    assert fpe.rshr(7, 0) == 7
+
+
+def test_saturation():
+    assert fpe.sat(40000, 16) == 32767
+    assert fpe.sat(-40000, 16) == -32768
+    assert fpe.sat(-32768, 16) == -32768
+    assert fpe.usat(-1, 20) == 0
+    assert fpe.usat(1 << 20, 20) == (1 << 20) - 1
+    assert fpe.conj((5, -32768), 16) == (5, 32767)
+    assert fpe.cshift_sat((65535, -65537), 1, 16) == (32767, -32768)
+
+
+def test_input_exponent():
+    assert fpe.input_exponent([(0, 0)]) == 0
+    assert fpe.input_exponent([(4095, -4096)]) == 0
+    assert fpe.input_exponent([(0, 8192)]) == 1
+    assert fpe.input_exponent([(-(1 << 23), 0)]) == 11
+
+
+# COVARIANCE
+
+def test_recursion_matches_direct_sums():
+    rng = random.Random(1)
+    for n in (32, 47 * 4, 256):
+        h = random_cell(n, rng)
+        _, upper, _, _, _ = fpe.covariance(h, n)
+        k_count = n - 31
+        for i in range(32):
+            for j in range(i, 32):
+                direct = [0, 0]
+                for k in range(k_count):
+                    a, b = h[k + i], h[k + j]
+                    direct[0] += a[0] * b[0] + a[1] * b[1]
+                    direct[1] += a[1] * b[0] - a[0] * b[1]
+                assert upper[i][j - i] == tuple(direct), (n, i, j)
+
+
+def test_averaged_matrix_is_hermitian():
+    rng = random.Random(2)
+    h = random_cell(128, rng)
+    _, _, e_cov, averaged, lane = fpe.covariance(h, 128)
+    assert e_cov > 0
+    for i in range(32):
+        assert averaged[i][i][1] == 0
+        assert lane[i][i][1] == 0
+        for j in range(32):
+            assert averaged[j][i] == fpe.conj(averaged[i][j], 24)
+            assert averaged[i][j] == averaged[31 - j][31 - i]
+
+
+# SUBSPACE
+
+def iterate(sums, n, iterations, lanes=8):
+    result = fpe.process_cell(sums, config(n, iterations), SEEDS, True, lanes, trace=True)
+    return result, result["trace"]["iterations"][-1]
+
+
+def test_subspace_is_orthonormal():
+    rng = random.Random(3)
+    for lanes in (4, 8):
+        _, last = iterate(random_cell(96, rng), 96, 3, lanes)
+        q = last["q"]
+        assert not any(last["dropped"])
+        for c in range(4):
+            for k in range(4):
+                real = sum(a[0] * b[0] + a[1] * b[1] for a, b in zip(q[c], q[k]))
+                imag = sum(a[0] * b[1] - a[1] * b[0] for a, b in zip(q[c], q[k]))
+                target = (1 << 30) if c == k else 0
+                # A few LSB of each 16-bit entry over 32 entries.
+                assert abs(real - target) < 8 * 32 * 32768, (lanes, c, k, real)
+                assert abs(imag) < 8 * 32 * 32768, (lanes, c, k, imag)
+
+
+def test_energy_bounded_for_full_rank():
+    rng = random.Random(4)
+    result, _ = iterate(random_cell(128, rng), 128, 2)
+    assert max(result["trace_spectrum"]["E"]) <= 32 * ONE + 256
+
+
+def test_rank_one_drops_dependent_columns():
+    result, last = iterate(path_cell(64, [(1.0, 70.0)], 14000), 64, 1)
+    assert last["dropped"] == [False, True, True, True]
+    energies = result["trace_spectrum"]["E"]
+    assert max(energies) <= 32 * ONE + 512
+    assert result["first"]["delay"] == 70
+
+
+def test_weak_path_keeps_its_column():
+    result, last = iterate(path_cell(128, [(10 ** -1.5, 92.0), (1.0, 100.0)], 14000), 128, 2)
+    assert last["dropped"][:2] == [False, False]
+    peaks = fpe.find_peaks(result["trace_spectrum"]["E"])
+    assert 92 in peaks and 100 in peaks
+    assert result["first"]["delay"] == 92
+
+
+def test_energy_bounded_for_rank_two():
+    sys.path.insert(0, HERE)
+    import gen_cases
+
+    reps = gen_cases.repetitions(32, 2, [(1.0, 33.0), (0.5, 48.0)], 5000, snr_db=30, seed=41)
+    cell = [(a[0] + b[0], a[1] + b[1]) for a, b in zip(*reps)]
+    result, _ = iterate(cell, 32, 1)
+    assert max(result["trace_spectrum"]["E"]) <= 32 * ONE + 512
+
+
+# RECIPROCAL SQUARE ROOT
+
+def test_seed_table_formula():
+    for index in range(16, 64):
+        y = fpe.RSQRT_SEEDS[index]
+        # Exact test of round(2^17 / sqrt(index + 0.5)) with halves up.
+        assert (2 * y - 1) ** 2 * (2 * index + 1) <= 2 ** 37 < (2 * y + 1) ** 2 * (2 * index + 1)
+
+
+def test_rsqrt_accuracy():
+    rng = random.Random(5)
+    values = list(range(1, 70000)) + [rng.randrange(1, 1 << 40) for _ in range(20000)]
+    for n in values:
+        y, t = fpe.rsqrt(n)
+        assert t % 2 == 0
+        exact = 2.0 ** (22 + t / 2) / math.sqrt(n)
+        assert abs(y - exact) <= exact * 2.0 ** -12, n
+
+
+def test_rsqrt_table_file_is_current(tmp_path):
+    fresh = tmp_path / "seed.sv"
+    fpe.write_rsqrt_table(str(fresh))
+    with open(os.path.join(REPO, "rtl", "fpe_rsqrt_seed.sv")) as handle:
+        assert handle.read() == fresh.read_text()
+
+
+# SPECTRUM
+
+def test_phasors_follow_the_delay_grid():
+    worst = 0
+    for m in range(256):
+        sequence = fpe.phasors(SEEDS[m])
+        for n, (i, q) in enumerate(sequence):
+            angle = -2 * math.pi * m * n / 256
+            worst = max(worst, abs(i - 16384 * math.cos(angle)), abs(q - 16384 * math.sin(angle)))
+    assert worst < 32
+
+
+def test_energy_of_a_steering_vector():
+    subspace = [[(0, 0)] * 32 for _ in range(4)]
+    for n in range(32):
+        angle = -2 * math.pi * 40 * n / 256
+        subspace[0][n] = (round(32768 / math.sqrt(32) * math.cos(angle)),
+                          round(32768 / math.sqrt(32) * math.sin(angle)))
+    energies, _, _ = fpe.spectrum(subspace, SEEDS, 0)
+    assert abs(energies[40] - 32 * ONE) < 512
+    assert energies[48] < ONE // 64
+
+
+# PEAKS
+
+def test_peak_rules():
+    energies = [0] * 256
+    energies[0] = 900
+    energies[1] = 10
+    energies[3:6] = [50, 60, 40]
+    energies[10:14] = [70, 80, 80, 20]
+    energies[20:24] = [30, 90, 90, 95]
+    energies[254] = 5
+    energies[255] = 1
+    assert fpe.find_peaks(energies) == [4, 11, 23, 254]
+    peaks, first, four = fpe.select_paths(energies, 79, 250)
+    assert first == {"position": 11, "delay": 5, "energy": 80}
+    assert [p["delay"] for p in four] == [254, 5, 17, 248]
+    _, first, _ = fpe.select_paths(energies, 95, 0)
+    assert first is None
+
+
+def test_peak_edges_and_trailing_plateau():
+    energies = [0] * 256
+    energies[255] = 9
+    energies[252:255] = [3, 7, 7]
+    assert fpe.find_peaks(energies) == []
+    energies[1] = 4
+    energies[255] = 0
+    assert fpe.find_peaks(energies) == [1, 253]
+    assert fpe.find_peaks([5] * 256) == []
+
+
+# STREAM FRAMING
+
+class Stream:
+    def __init__(self):
+        self.model = fpe.StreamModel()
+
+    def beat(self, kind, tlast=0, index=0, cell=0, first=0, data=0):
+        tuser = (first << 18) | (kind << 16) | (cell << 10) | index
+        self.model.event(fpe.EVENT_BEAT, tlast, tuser, data)
+
+    def config(self, n=32, reps=1, tlast=1, **fields):
+        self.beat(fpe.KIND_CONFIG, tlast, data=fpe.encode_config(n, reps, **{"window": 0, "iterations": 1,
+                                                                            **fields}))
+
+    def seeds(self):
+        for b in range(64):
+            self.beat(fpe.KIND_SEED, int(b == 63), 4 * b, data=fpe.pack_lanes(SEEDS[4 * b:4 * b + 4]))
+
+    def repetition(self, cell, first=True, beats=8, stop=None, n=32):
+        for b in range(n // 4):
+            if stop is not None and b == stop:
+                return
+            self.beat(fpe.KIND_ESTIMATE, int(b == n // 4 - 1), 4 * b, cell, int(first and b == 0),
+                      fpe.pack_lanes([(100 * b + s, -50 * s) for s in range(4)]))
+
+    def wait(self):
+        self.model.event(fpe.EVENT_WAIT_OUT, value=len(self.model.expected))
+
+    def headers(self):
+        return [data for _, data in self.model.expected[0::4]]
+
+
+def field(word, low, width):
+    return (word >> low) & ((1 << width) - 1)
+
+
+def test_drops_before_configuration_and_malformed():
+    stream = Stream()
+    stream.repetition(1)
+    stream.beat(fpe.KIND_RESERVED, 1)
+    stream.config(n=36, reps=1)
+    stream.config(n=34, reps=1)
+    stream.config(n=32, reps=33)
+    stream.config(n=32, reps=1, tlast=0)
+    stream.config(n=32, reps=1, window=7)
+    stream.seeds()
+    stream.repetition(2)
+    header = stream.headers()[0]
+    assert field(header, 0, 16) == 8 + 1 + 3
+    assert field(header, 56, 6) == 2
+    assert field(header, 25, 8) == 7
+    assert field(header, 52, 4) == 0
+
+
+def test_early_tlast_makes_partial_and_counts_the_closing_beat():
+    stream = Stream()
+    stream.config(reps=2)
+    stream.seeds()
+    stream.repetition(3)
+    stream.beat(fpe.KIND_ESTIMATE, 1, 0, 3, 0)
+    header = stream.headers()[0]
+    assert field(header, 52, 1) == 1
+    assert field(header, 37, 6) == 1
+    assert field(header, 0, 16) == 1
+    assert field(header, 43, 9) == 0
+    assert stream.model.expected[1][1] == 1 << 62
+    assert stream.model.expected[3] == (1, 3 << 62)
+    with pytest.raises(fpe.AmbiguousScript):
+        stream.beat(fpe.KIND_ESTIMATE, 1, 4, 3, 0)
+
+
+def test_restart_and_cell_change():
+    stream = Stream()
+    stream.config(reps=2)
+    stream.seeds()
+    stream.repetition(4, stop=3)
+    stream.repetition(5)
+    stream.repetition(5, first=False)
+    assert [field(h, 56, 6) for h in stream.headers()] == [4, 5]
+    assert [field(h, 52, 1) for h in stream.headers()] == [1, 0]
+    stream.wait()
+    stream.repetition(6)
+    stream.beat(fpe.KIND_ESTIMATE, 0, 0, 7, 0)
+    assert field(stream.headers()[2], 37, 6) == 1
+    assert field(stream.headers()[2], 0, 16) == 1
+
+
+def test_seed_flag_and_broken_packet():
+    stream = Stream()
+    stream.config()
+    stream.repetition(1)
+    assert field(stream.headers()[0], 53, 1) == 1
+    assert field(stream.headers()[0], 54, 1) == 0
+    stream.wait()
+    stream.beat(fpe.KIND_SEED, 0, 0, data=0)
+    stream.beat(fpe.KIND_SEED, 0, 8, data=0)
+    stream.beat(fpe.KIND_SEED, 1, 252, data=0)
+    stream.repetition(2)
+    assert field(stream.headers()[1], 53, 1) == 1
+    assert field(stream.headers()[1], 0, 16) == 2
+    stream.wait()
+    stream.seeds()
+    stream.repetition(3)
+    assert field(stream.headers()[2], 53, 1) == 0
+
+
+def test_configuration_applies_to_the_next_cell():
+    stream = Stream()
+    stream.config(reps=2, comb=3)
+    stream.seeds()
+    stream.repetition(1)
+    stream.config(reps=1, comb=9)
+    stream.repetition(1, first=False)
+    stream.repetition(2)
+    assert [field(h, 33, 4) for h in stream.headers()] == [3, 9]
+
+
+def test_reset_cuts_report_and_clears_state():
+    stream = Stream()
+    stream.config()
+    stream.seeds()
+    stream.repetition(1)
+    stream.repetition(2)
+    stream.model.event(fpe.EVENT_WAIT_OUT, value=6)
+    stream.model.event(fpe.EVENT_RESET, value=3)
+    assert len(stream.model.expected) == 6
+    stream.repetition(3)
+    stream.config()
+    stream.repetition(4)
+    assert len(stream.model.expected) == 10
+    header = stream.model.expected[6][1]
+    assert field(header, 56, 6) == 4
+    assert field(header, 0, 16) == 8
+    assert field(header, 53, 1) == 1
+
+
+def test_reset_without_wait_is_ambiguous():
+    stream = Stream()
+    stream.config()
+    stream.repetition(1)
+    with pytest.raises(fpe.AmbiguousScript):
+        stream.model.event(fpe.EVENT_RESET, value=3)
+
+
+# CASE FILES
+
+@pytest.mark.parametrize("path", sorted(glob.glob(os.path.join(HERE, "cases", "*.in"))))
+def test_case_files_are_current(path):
+    with open(path[:-3] + ".exp") as handle:
+        stored = [line for line in handle if not line.startswith("//")]
+    assert "".join(stored) == fpe.format_expected(fpe.run_case(path).expected)
