@@ -1,0 +1,24 @@
+// Next state of the global stall from the report buffer's registers.
+module fpe_stall (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic [2:0] occupancy,
+  input  logic       out_valid,   // not used by the present rule
+  input  logic       ready_q,     // not used by the present rule
+  output logic       stall_next
+);
+
+  // STALL RULE
+  // One more beat can be written in the cycle that stall_q is set, so three
+  // beats already waiting is the limit for a buffer of four.
+  assign stall_next = (occupancy >= 3'd3);
+
+  // ASSERTIONS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (occupancy <= 3'd4)
+        else $error("fpe_stall: occupancy %0d beyond the buffer", occupancy);
+    end
+  end
+
+endmodule
