@@ -1,0 +1,514 @@
+// Modified Gram-Schmidt of the four scaled product columns on two complex MACs.
+module fpe_subspace_gs #(
+  parameter int LANES = 8
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        stall_q,
+  input  logic        scan_en,
+  input  logic        start,
+  input  logic        early_ready,      // columns 0 to 2 written by the drain
+  input  logic        all_ready,        // every column written
+  input  logic [4:0]  pass_exponent [8],
+  input  logic [63:0] sub_rdata0,
+  input  logic [63:0] sub_rdata1,
+  output logic        read_next,        // request for the SUB request registers
+  output logic        read_bank_next,
+  output logic [6:0]  read_addr_next,
+  output logic        write_next,
+  output logic        write_bank_next,
+  output logic [6:0]  write_addr_next,
+  output logic [63:0] write_data_next,
+  output logic        busy,
+  output logic        done,
+  output logic [3:0]  dropped
+);
+
+  localparam int UNITS  = (LANES < 8) ? LANES : 8;
+  localparam int PASSES = (32 + 4 * UNITS - 1) / (4 * UNITS);
+  localparam int DEPTH  = 12;           // read issue to the last result register
+  localparam int LAST_STEP = 16;
+
+  typedef enum logic [1:0] {ENERGY, SCALE, DOT, UPDATE} kind_t;
+  typedef enum logic [1:0] {WRITE_NONE, WRITE_SCALED, WRITE_KEPT, WRITE_UPDATED} write_t;
+  typedef enum logic [1:0] {WAIT_NONE, WAIT_EARLY, WAIT_ALL, WAIT_OPERAND} wait_t;
+
+  typedef struct packed {
+    kind_t      kind;
+    logic [1:0] column;     // q column of a scale, dot or update
+    logic [1:0] target;     // column that is read
+    logic       read_bank;
+    logic       align;      // target not yet updated, so its pass exponents apply
+    write_t     write;
+    logic       write_bank;
+    logic       energy;     // also sum the energy of what is read or written
+    wait_t      wait_for;
+  } step_t;
+
+  typedef struct packed {
+    logic       valid;
+    logic       first;
+    logic       last;
+    kind_t      kind;
+    logic [1:0] column;
+    logic [1:0] target;
+    logic [3:0] word;
+    logic       read_bank;
+    logic       align;
+    write_t     write;
+    logic       write_bank;
+    logic       energy;
+  } tag_t;
+
+  typedef enum logic [1:0] {IDLE, RUN, FINISH} state_t;
+
+  logic               active;
+  state_t             state;
+  logic [4:0]         step_index;
+  logic [3:0]         word;
+  step_t              step;
+  logic               step_ready;
+  logic               issue;
+  tag_t               tag [DEPTH];
+  logic [3:0]         write_busy [2];
+  logic               in_flight;
+
+  logic [63:0]        kept [16];        // q of the current column
+  logic signed [19:0] r20_re [4];
+  logic signed [19:0] r20_im [4];
+  logic [3:0]         r_valid;
+  logic signed [39:0] r_sum_re;
+  logic signed [39:0] r_sum_im;
+  logic [36:0]        energy_sum;
+  logic [36:0]        energy_first [4];
+  logic               root_pending;
+  logic               root_start;
+  logic [36:0]        root_energy;
+  logic [36:0]        root_energy_first;
+  logic               root_ready;
+  logic               root_dropped;
+  logic [15:0]        root;
+  logic [4:0]         root_shift;
+
+  logic [63:0]        read_word;
+  logic signed [15:0] entry_re [2];
+  logic signed [15:0] entry_im [2];
+  logic signed [15:0] kept_re [2];
+  logic signed [15:0] kept_im [2];
+  logic [4:0]         align_shift;
+
+  logic               mac_valid;
+  logic [1:0]         mac_mode;
+  logic signed [19:0] mac_x_re [2];
+  logic signed [19:0] mac_x_im [2];
+  logic signed [15:0] mac_b_re [2];
+  logic signed [15:0] mac_b_im [2];
+  logic signed [15:0] mac_out_re [2];
+  logic signed [15:0] mac_out_im [2];
+  logic signed [39:0] mac_acc_re [2];
+  logic signed [39:0] mac_acc_im [2];
+
+  logic               energy_valid;
+  logic               energy_first_term;
+  logic signed [15:0] energy_re [2];
+  logic signed [15:0] energy_im [2];
+  logic [36:0]        energy_out [2];
+
+  logic               kept_clk;
+
+  assign active = !stall_q;
+
+  // PROGRAM
+  // Column k is kept at word 64 + 16k and moves to the other bank with every
+  // update. Columns 0 to 2 start in bank 1 and column 3 in bank 0, so that q
+  // can be written to bank 0 while only bank 1 is read. E0 of column 0 and q0
+  // are formed while the drain still writes column 3 into bank 0, so q0 is
+  // written later with the first dot product, and q1 likewise because column 1
+  // is in bank 0 by then. E0 of columns 1 to 3 is summed during their first
+  // dot product, which reads them before any update.
+  always_comb begin
+    step = '{kind: ENERGY, column: 2'd0, target: 2'd0, read_bank: 1'b1, align: 1'b1,
+             write: WRITE_NONE, write_bank: 1'b0, energy: 1'b1, wait_for: WAIT_EARLY};
+    case (step_index)
+      5'd1:  step = '{SCALE,  2'd0, 2'd0, 1'b1, 1'b1, WRITE_NONE,    1'b0, 1'b0, WAIT_OPERAND};
+      5'd2:  step = '{DOT,    2'd0, 2'd1, 1'b1, 1'b1, WRITE_KEPT,    1'b0, 1'b1, WAIT_ALL};
+      5'd3:  step = '{DOT,    2'd0, 2'd2, 1'b1, 1'b1, WRITE_NONE,    1'b0, 1'b1, WAIT_NONE};
+      5'd4:  step = '{DOT,    2'd0, 2'd3, 1'b0, 1'b1, WRITE_NONE,    1'b0, 1'b1, WAIT_NONE};
+      5'd5:  step = '{UPDATE, 2'd0, 2'd1, 1'b1, 1'b1, WRITE_UPDATED, 1'b0, 1'b1, WAIT_OPERAND};
+      5'd6:  step = '{UPDATE, 2'd0, 2'd2, 1'b1, 1'b1, WRITE_UPDATED, 1'b0, 1'b0, WAIT_OPERAND};
+      5'd7:  step = '{UPDATE, 2'd0, 2'd3, 1'b0, 1'b1, WRITE_UPDATED, 1'b1, 1'b0, WAIT_OPERAND};
+      5'd8:  step = '{SCALE,  2'd1, 2'd1, 1'b0, 1'b0, WRITE_NONE,    1'b0, 1'b0, WAIT_OPERAND};
+      5'd9:  step = '{DOT,    2'd1, 2'd2, 1'b0, 1'b0, WRITE_NONE,    1'b0, 1'b0, WAIT_NONE};
+      5'd10: step = '{DOT,    2'd1, 2'd3, 1'b1, 1'b0, WRITE_KEPT,    1'b0, 1'b0, WAIT_NONE};
+      5'd11: step = '{UPDATE, 2'd1, 2'd2, 1'b0, 1'b0, WRITE_UPDATED, 1'b1, 1'b1, WAIT_OPERAND};
+      5'd12: step = '{UPDATE, 2'd1, 2'd3, 1'b1, 1'b0, WRITE_UPDATED, 1'b0, 1'b0, WAIT_OPERAND};
+      5'd13: step = '{SCALE,  2'd2, 2'd2, 1'b1, 1'b0, WRITE_SCALED,  1'b0, 1'b0, WAIT_OPERAND};
+      5'd14: step = '{DOT,    2'd2, 2'd3, 1'b0, 1'b0, WRITE_NONE,    1'b0, 1'b0, WAIT_NONE};
+      5'd15: step = '{UPDATE, 2'd2, 2'd3, 1'b0, 1'b0, WRITE_UPDATED, 1'b1, 1'b1, WAIT_OPERAND};
+      5'd16: step = '{SCALE,  2'd3, 2'd3, 1'b1, 1'b0, WRITE_SCALED,  1'b0, 1'b0, WAIT_OPERAND};
+      default: begin
+      end
+    endcase
+  end
+
+  // STEP START
+  // A step reads a bank only after the writes of earlier steps to it are gone.
+  // A scale waits for its root, an update for its dot product.
+  always_comb begin
+    step_ready = (write_busy[step.read_bank] == 4'd0);
+    case (step.wait_for)
+      WAIT_EARLY: step_ready = step_ready && early_ready;
+      WAIT_ALL:   step_ready = step_ready && all_ready;
+      WAIT_OPERAND: begin
+        if (step.kind == SCALE) begin
+          step_ready = step_ready && root_ready && !root_pending && !root_start;
+        end else begin
+          step_ready = step_ready && r_valid[step.target];
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  assign issue = (state == RUN) && (word != 4'd0 || step_ready);
+
+  assign read_next      = active && issue;
+  assign read_bank_next = step.read_bank;
+  assign read_addr_next = {1'b1, step.target, word};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state         <= IDLE;
+      done          <= 1'b0;
+      write_busy[0] <= '0;
+      write_busy[1] <= '0;
+    end else if (active) begin
+      done <= 1'b0;
+      for (int bank = 0; bank < 2; bank++) begin
+        if (issue && step.write != WRITE_NONE && step.write_bank == 1'(bank)) begin
+          write_busy[bank] <= 4'd7;
+        end else if (write_busy[bank] != 4'd0) begin
+          write_busy[bank] <= write_busy[bank] - 4'd1;
+        end
+      end
+      case (state)
+        IDLE: begin
+          if (start) begin
+            state      <= RUN;
+            step_index <= '0;
+            word       <= '0;
+          end
+        end
+        RUN: begin
+          if (issue) begin
+            word <= word + 4'd1;
+            if (word == 4'd15) begin
+              step_index <= step_index + 5'd1;
+              if (step_index == 5'(LAST_STEP)) begin
+                state <= FINISH;
+              end
+            end
+          end
+        end
+        default: begin
+          if (!in_flight) begin
+            state <= IDLE;
+            done  <= 1'b1;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign busy = (state != IDLE);
+
+  // A scale is complete once its write has left, at stage 7.
+  always_comb begin
+    in_flight = 1'b0;
+    for (int stage = 0; stage < DEPTH; stage++) begin
+      in_flight = in_flight || (tag[stage].valid && (stage < 8 || tag[stage].kind != SCALE));
+    end
+  end
+
+  // TAG PIPELINE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int stage = 0; stage < DEPTH; stage++) begin
+        tag[stage].valid <= 1'b0;
+      end
+    end else if (active) begin
+      tag[0] <= '{valid: issue, first: word == 4'd0, last: word == 4'd15, kind: step.kind,
+                  column: step.column, target: step.target, word: word,
+                  read_bank: step.read_bank, align: step.align, write: step.write,
+                  write_bank: step.write_bank, energy: step.energy};
+      for (int stage = 1; stage < DEPTH; stage++) begin
+        tag[stage] <= tag[stage-1];
+      end
+    end
+  end
+
+  // OPERANDS
+  // Entries of a column that no update has rewritten are still under their
+  // pass exponent and are aligned to the column exponent as they are read.
+  always_comb begin
+    logic [4:0] column_exponent;
+    logic [4:0] pass_exp;
+    column_exponent = pass_exponent[2 * tag[2].target];
+    pass_exp        = pass_exponent[2 * tag[2].target];
+    if (PASSES > 1) begin
+      if (pass_exponent[2 * tag[2].target + 1] > column_exponent) begin
+        column_exponent = pass_exponent[2 * tag[2].target + 1];
+      end
+      if (32'(tag[2].word) >= 2 * UNITS) begin
+        pass_exp = pass_exponent[2 * tag[2].target + 1];
+      end
+    end
+    align_shift = tag[2].align ? (column_exponent - pass_exp) : 5'd0;
+  end
+
+  function automatic logic signed [15:0] align_entry(input logic signed [15:0] value,
+                                                     input logic [4:0] amount);
+    logic signed [16:0] shifted;
+    if (amount == 5'd0) begin
+      return value;
+    end
+    shifted = (17'(value) >>> (amount - 5'd1)) + 17'sd1;
+    return 16'(shifted >>> 1);
+  endfunction
+
+  function automatic logic signed [15:0] negate_sat(input logic signed [15:0] value);
+    return (value == -16'sh8000) ? 16'sh7fff : -value;
+  endfunction
+
+  assign read_word = tag[2].read_bank ? sub_rdata1 : sub_rdata0;
+
+  always_comb begin
+    for (int entry = 0; entry < 2; entry++) begin
+      entry_re[entry] = align_entry(read_word[32*entry +: 16], align_shift);
+      entry_im[entry] = align_entry(read_word[32*entry+16 +: 16], align_shift);
+      kept_re[entry]  = kept[tag[2].word][32*entry +: 16];
+      kept_im[entry]  = kept[tag[2].word][32*entry+16 +: 16];
+      case (tag[2].kind)
+        SCALE: begin
+          mac_x_re[entry] = 20'(root);
+          mac_x_im[entry] = '0;
+          mac_b_re[entry] = entry_re[entry];
+          mac_b_im[entry] = entry_im[entry];
+        end
+        DOT: begin
+          mac_x_re[entry] = 20'(kept_re[entry]);
+          mac_x_im[entry] = 20'(negate_sat(kept_im[entry]));
+          mac_b_re[entry] = entry_re[entry];
+          mac_b_im[entry] = entry_im[entry];
+        end
+        default: begin
+          mac_x_re[entry] = r20_re[tag[2].target];
+          mac_x_im[entry] = r20_im[tag[2].target];
+          mac_b_re[entry] = kept_re[entry];
+          mac_b_im[entry] = kept_im[entry];
+        end
+      endcase
+    end
+  end
+
+  assign mac_valid = tag[2].valid && tag[2].kind != ENERGY;
+  assign mac_mode  = (tag[2].kind == SCALE) ? 2'd0 : (tag[2].kind == DOT) ? 2'd1 : 2'd2;
+
+  // MACS
+  for (genvar entry = 0; entry < 2; entry++) begin : g_mac
+    fpe_subspace_mac u_mac (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .stall_q     (stall_q),
+      .scan_en     (scan_en),
+      .in_valid    (mac_valid),
+      .in_mode     (mac_mode),
+      .in_first    (tag[2].first),
+      .x_re        (mac_x_re[entry]),
+      .x_im        (mac_x_im[entry]),
+      .b_re        (mac_b_re[entry]),
+      .b_im        (mac_b_im[entry]),
+      .a_re        (entry_re[entry]),
+      .a_im        (entry_im[entry]),
+      .scale_shift (root_shift),
+      .out_re      (mac_out_re[entry]),
+      .out_im      (mac_out_im[entry]),
+      .acc_re      (mac_acc_re[entry]),
+      .acc_im      (mac_acc_im[entry])
+    );
+  end
+
+  // ENERGIES
+  // E0 sums what is read, the residual energy of the next column what its
+  // first update writes.
+  always_comb begin
+    if (tag[2].valid && (tag[2].kind == ENERGY || (tag[2].kind == DOT && tag[2].energy))) begin
+      energy_valid      = 1'b1;
+      energy_first_term = tag[2].first;
+      energy_re         = entry_re;
+      energy_im         = entry_im;
+    end else begin
+      energy_valid      = tag[6].valid && tag[6].kind == UPDATE && tag[6].energy;
+      energy_first_term = tag[6].first;
+      energy_re         = mac_out_re;
+      energy_im         = mac_out_im;
+    end
+  end
+
+  for (genvar entry = 0; entry < 2; entry++) begin : g_energy
+    fpe_subspace_energy u_energy (
+      .clk      (clk),
+      .rst_n    (rst_n),
+      .stall_q  (stall_q),
+      .scan_en  (scan_en),
+      .in_valid (energy_valid),
+      .in_first (energy_first_term),
+      .in_re    (energy_re[entry]),
+      .in_im    (energy_im[entry]),
+      .energy   (energy_out[entry])
+    );
+  end
+
+  // KEPT COLUMN
+  fpe_clock_gate u_kept_gate (
+    .clk         (clk),
+    .enable      (tag[6].valid && tag[6].kind == SCALE && active),
+    .test_enable (scan_en),
+    .gated_clk   (kept_clk)
+  );
+
+  always_ff @(posedge kept_clk) begin
+    kept[tag[6].word] <= {mac_out_im[1], mac_out_re[1], mac_out_im[0], mac_out_re[0]};
+  end
+
+  // WRITES
+  assign write_next      = active && tag[6].valid && tag[6].write != WRITE_NONE;
+  assign write_bank_next = tag[6].write_bank;
+  assign write_addr_next = (tag[6].write == WRITE_UPDATED) ? {1'b1, tag[6].target, tag[6].word}
+                                                           : {1'b0, tag[6].column, tag[6].word};
+  assign write_data_next = (tag[6].write == WRITE_KEPT) ? kept[tag[6].word]
+                         : {mac_out_im[1], mac_out_re[1], mac_out_im[0], mac_out_re[0]};
+
+  // PROJECTION COEFFICIENT
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      r_valid <= '0;
+    end else if (active) begin
+      if (issue && word == 4'd0 && step.kind == DOT) begin
+        r_valid[step.target] <= 1'b0;
+      end
+      if (tag[7].valid && tag[7].last && tag[7].kind == DOT) begin
+        r_valid[tag[7].target] <= 1'b1;
+      end
+    end
+  end
+
+  function automatic logic signed [19:0] round_sat20(input logic signed [39:0] value);
+    logic signed [39:0] rounded;
+    rounded = (value + 40'sd16384) >>> 15;
+    if (rounded > 40'sd524287) begin
+      return 20'sh7ffff;
+    end else if (rounded < -40'sd524288) begin
+      return -20'sh80000;
+    end else begin
+      return rounded[19:0];
+    end
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (active) begin
+      if (tag[6].valid && tag[6].last && tag[6].kind == DOT) begin
+        r_sum_re <= mac_acc_re[0] + mac_acc_re[1];
+        r_sum_im <= mac_acc_im[0] + mac_acc_im[1];
+      end
+      if (tag[7].valid && tag[7].last && tag[7].kind == DOT) begin
+        r20_re[tag[7].target] <= round_sat20(r_sum_re);
+        r20_im[tag[7].target] <= round_sat20(r_sum_im);
+      end
+    end
+  end
+
+  // ENERGY SUMS AND ROOT REQUESTS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      root_pending <= 1'b0;
+      root_start   <= 1'b0;
+    end else if (active) begin
+      root_start <= 1'b0;
+      if (issue && word == 4'd0 && step.energy && (step.kind == UPDATE || step.kind == ENERGY)) begin
+        root_pending <= 1'b1;
+      end
+      if ((tag[7].valid && tag[7].last && tag[7].kind == ENERGY && tag[7].target == 2'd0)
+          || (tag[11].valid && tag[11].last && tag[11].kind == UPDATE && tag[11].energy)) begin
+        root_pending <= 1'b0;
+        root_start   <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (active) begin
+      if ((tag[6].valid && tag[6].last && (tag[6].kind == ENERGY || (tag[6].kind == DOT && tag[6].energy)))
+          || (tag[10].valid && tag[10].last && tag[10].kind == UPDATE && tag[10].energy)) begin
+        energy_sum <= energy_out[0] + energy_out[1];
+      end
+      if (tag[7].valid && tag[7].last && (tag[7].kind == ENERGY || (tag[7].kind == DOT && tag[7].energy))) begin
+        energy_first[tag[7].target] <= energy_sum;
+      end
+      if (tag[7].valid && tag[7].last && tag[7].kind == ENERGY && tag[7].target == 2'd0) begin
+        root_energy       <= energy_sum;
+        root_energy_first <= energy_sum;
+      end
+      if (tag[11].valid && tag[11].last && tag[11].kind == UPDATE && tag[11].energy) begin
+        root_energy       <= energy_sum;
+        root_energy_first <= energy_first[tag[11].target];
+      end
+    end
+  end
+
+  fpe_rsqrt u_rsqrt (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .stall_q      (stall_q),
+    .scan_en      (scan_en),
+    .start        (root_start),
+    .energy       (root_energy),
+    .energy_first (root_energy_first),
+    .ready        (root_ready),
+    .dropped      (root_dropped),
+    .root         (root),
+    .shift        (root_shift)
+  );
+
+  // DROPPED COLUMNS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dropped <= '0;
+    end else if (active) begin
+      if (start) begin
+        dropped <= '0;
+      end else if (issue && word == 4'd0 && step.kind == SCALE) begin
+        dropped[step.column] <= root_dropped;
+      end
+    end
+  end
+
+  // ASSERTIONS
+  always_ff @(posedge clk) begin
+    if (rst_n && active) begin
+      assert (!(start && state != IDLE))
+        else $error("fpe_subspace_gs: start while busy");
+      assert (!(read_next && write_next && read_bank_next == write_bank_next))
+        else $error("fpe_subspace_gs: read and write of one bank in a cycle");
+      assert (!(tag[2].valid && tag[2].energy && tag[2].kind != UPDATE && tag[6].valid
+                && tag[6].energy && tag[6].kind == UPDATE))
+        else $error("fpe_subspace_gs: two energy sums at once");
+      if (tag[2].valid && tag[2].kind == UPDATE) begin
+        assert (r_valid[tag[2].target])
+          else $error("fpe_subspace_gs: update before its dot product");
+      end
+    end
+  end
+
+endmodule
