@@ -34,20 +34,20 @@ shift $((OPTIND - 1))
 
 # SOURCES AND RUNS
 if [[ -f design.json ]]; then
-  mapfile -t design_sources < <(python3 -c '
+  mapfile -t design_sources < <(${PYTHON:-python3} -c '
 import json
 d = json.load(open("design.json"))
 for f in d.get("files") or []: print(f)
 for f in (d.get("bench") or {}).get("files") or []: print(f)')
-  mapfile -t design_includes < <(python3 -c '
+  mapfile -t design_includes < <(${PYTHON:-python3} -c '
 import json
 d = json.load(open("design.json"))
 for f in (d.get("inc") or []) + ((d.get("bench") or {}).get("inc") or []): print("-I" + f)')
-  mapfile -t design_runs < <(python3 -c '
+  mapfile -t design_runs < <(${PYTHON:-python3} -c '
 import json
 d = json.load(open("design.json"))
 for p in (d.get("bench") or {}).get("plusargs") or []: print(p)')
-  period_ns=$(python3 -c '
+  period_ns=$(${PYTHON:-python3} -c '
 import json
 d = json.load(open("design.json"))
 c = d.get("clocks") or [{}]
@@ -62,7 +62,8 @@ fi
 if [[ -n $source_list ]]; then
   mapfile -t sources < <(grep -v '^\s*$' "$source_list")
 elif (( ${#design_sources[@]} > 0 )); then
-  sources=("${design_sources[@]}")
+  # Sign-off adds the macro models from its configuration; this script adds the same files.
+  sources=(tb/models/*.sv "${design_sources[@]}")
 else
   sources=(rtl/*.sv tb/models/*.sv tb/fpe_tb.sv)
 fi
