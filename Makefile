@@ -1,0 +1,95 @@
+THREADS ?= 4
+LANES ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+BUILD_DIR := build/fpe
+LOG_DIR := $(BUILD_DIR)/logs
+RTL_FILES := $(sort $(filter %_pkg.sv,$(wildcard rtl/*.sv))) $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
+SDC_FILE := constraints/fpe_func.sdc
+
+export THREADS LANES PLATFORM_DIR BUILD_DIR RTL_FILES SDC_FILE
+
+include tools/tools.mk
+
+.DEFAULT_GOAL := place
+
+.PHONY: synth die macros pdn pins floorplan scan place route_check image check-floorplan test-floorplan-check clean FORCE
+
+synth: $(BUILD_DIR)/synth.v
+die: $(BUILD_DIR)/2_1_floorplan.odb
+macros: $(BUILD_DIR)/2_2_macros.odb
+pdn: $(BUILD_DIR)/2_3_pdn.odb
+pins floorplan: $(BUILD_DIR)/2_floorplan.odb
+scan: $(BUILD_DIR)/3_scan.odb
+place: $(BUILD_DIR)/placed.def
+route_check: $(BUILD_DIR)/route_check.guide
+image: doc/fpe_placed.png
+
+# CONTENT STAMPS
+# A stage reruns when the sha256 of its inputs changes, not when a date does. The stamp is
+# rewritten only if its content differs, so an identical rebuild stops the chain there.
+define stamp
+$(BUILD_DIR)/$(1).stamp: $(2) FORCE | $(LOG_DIR)
+	@{ sha256sum $(2) /dev/null; echo "$(3)"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+LAYOUT_COMMON := flow/setup.tcl flow/wires.tcl tools/tools.mk
+
+$(eval $(call stamp,synth,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(SDC_FILE),LANES=$(LANES) PLATFORM_DIR=$(PLATFORM_DIR)))
+$(eval $(call stamp,die,$(BUILD_DIR)/synth.v flow/floorplan.tcl $(LAYOUT_COMMON),PLATFORM_DIR=$(PLATFORM_DIR)))
+$(eval $(call stamp,macros,$(BUILD_DIR)/2_1_floorplan.odb flow/macros.tcl $(LAYOUT_COMMON)))
+$(eval $(call stamp,pdn,$(BUILD_DIR)/2_2_macros.odb flow/pdn.tcl $(LAYOUT_COMMON)))
+$(eval $(call stamp,pins,$(BUILD_DIR)/2_3_pdn.odb flow/pins.tcl flow/fpe.pins $(LAYOUT_COMMON)))
+$(eval $(call stamp,scan,$(BUILD_DIR)/2_floorplan.odb flow/scan.tcl $(LAYOUT_COMMON)))
+$(eval $(call stamp,place,$(BUILD_DIR)/3_scan.odb flow/place.tcl $(SDC_FILE) $(LAYOUT_COMMON)))
+$(eval $(call stamp,route_check,$(BUILD_DIR)/4_placed.odb flow/route_check.tcl $(LAYOUT_COMMON)))
+$(eval $(call stamp,image,$(BUILD_DIR)/placed.def flow/image.tcl tools/tools.mk))
+
+$(LOG_DIR):
+	mkdir -p $@
+
+# Each stage writes its log and shows the end of it on failure.
+run = $(1) > $(LOG_DIR)/$(2).log 2>&1 || { tail -n 30 $(LOG_DIR)/$(2).log; exit 1; }
+
+# STAGES
+$(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.stamp
+	OUT_DIR=$(BUILD_DIR) $(call run,$(SYNTH_RUN),synth)
+
+$(BUILD_DIR)/2_1_floorplan.odb: $(BUILD_DIR)/die.stamp
+	$(call run,$(LAYOUT_RUN) flow/floorplan.tcl,die)
+
+$(BUILD_DIR)/2_2_macros.odb: $(BUILD_DIR)/macros.stamp
+	$(call run,$(LAYOUT_RUN) flow/macros.tcl,macros)
+
+$(BUILD_DIR)/2_3_pdn.odb: $(BUILD_DIR)/pdn.stamp
+	$(call run,$(LAYOUT_RUN) flow/pdn.tcl,pdn)
+
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/pins.stamp
+	$(call run,$(LAYOUT_RUN) flow/pins.tcl,pins)
+
+$(BUILD_DIR)/3_scan.odb: $(BUILD_DIR)/scan.stamp
+	$(call run,$(LAYOUT_RUN) flow/scan.tcl,scan)
+
+$(BUILD_DIR)/placed.def: $(BUILD_DIR)/place.stamp
+	$(call run,$(LAYOUT_RUN) flow/place.tcl,place)
+
+$(BUILD_DIR)/4_placed.odb: $(BUILD_DIR)/placed.def
+
+$(BUILD_DIR)/route_check.guide: $(BUILD_DIR)/route_check.stamp
+	$(call run,$(LAYOUT_RUN) flow/route_check.tcl,route_check)
+
+doc/fpe_placed.png: $(BUILD_DIR)/image.stamp
+	IMAGE=$(abspath $(BUILD_DIR))/placed_full.png $(call run,$(IMAGE_RUN) flow/image.tcl,image)
+	$(IMAGE_SHRINK) $(BUILD_DIR)/placed_full.png -resize 640x -colors 64 $@
+
+# CHECKS
+check-floorplan: $(BUILD_DIR)/placed.def
+	python3 flow/check_floorplan.py $< --size-report $(BUILD_DIR)/floorplan_size.txt
+
+test-floorplan-check: $(BUILD_DIR)/placed.def
+	sh tests/check_floorplan_faults.sh $< $(BUILD_DIR)/floorplan-faults
+
+clean:
+	rm -rf $(BUILD_DIR)

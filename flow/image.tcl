@@ -1,0 +1,18 @@
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L SL R} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeram_256x128 fakeram7_128x64 fakeram7_256x32} {
+    read_lef $platform/lef/$macro.lef
+}
+read_def $::env(BUILD_DIR)/placed.def
+
+# PICTURE
+# Supply nets and taps are hidden, so the picture shows the cells, the macros and the pins.
+gui::show "
+    gui::set_display_controls {Nets/*} visible false
+    gui::set_display_controls {Instances/Physical/*} visible false
+    gui::set_display_controls {Misc/Instances/names} visible false
+    save_image -width 1600 $::env(IMAGE)
+" false
