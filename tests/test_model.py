@@ -381,4 +381,7 @@ def test_reset_without_wait_is_ambiguous():
 def test_case_files_are_current(path):
     with open(path[:-3] + ".exp") as handle:
         stored = [line for line in handle if not line.startswith("//")]
-    assert "".join(stored) == fpe.format_expected(fpe.run_case(path).expected)
+    sys.path.insert(0, HERE)
+    import gen_cases
+
+    assert "".join(stored) == fpe.format_expected(fpe.run_case(path, gen_cases.LANES).expected)
