@@ -521,8 +521,16 @@ module fpe_accumulator (
   assign finish_e_in = (stage8.last && magnitude_length > 5'd13) ? 4'(magnitude_length - 5'd13) : 4'd0;
 
   // ASSERTIONS
+  // The checks wait one edge past the first reset, because random start values can hold rst_n high
+  // before the reset has reached this unit. The flag is read by assertions only.
+  logic [1:0] reset_seen = 2'b00;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    reset_seen <= {reset_seen[0], reset_seen[0] | (rst_n === 1'b0)};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b1 && reset_seen[1]) begin
       if (active) begin
         assert (!(read_now && write_now)) else $error("ACC read and write in one cycle");
         if (cmd_start) begin
@@ -538,10 +546,10 @@ module fpe_accumulator (
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen[1])
                    stall_q |=> $stable(acc_req_ce) && $stable(acc_req_we) && $stable(acc_req_addr))
     else $error("ACC request moved under a stall");
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) stall_q |=> $stable(stage5) && $stable(count))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen[1]) stall_q |=> $stable(stage5) && $stable(count))
     else $error("pipeline moved under a stall");
 
 endmodule

@@ -635,6 +635,14 @@ module fpe_covariance #(
     );
 
     // ASSERTIONS
+    // The checks wait one edge past the first reset, because random start values can hold rst_n high
+    // before the reset has reached this unit. The flag is read by assertions only.
+    logic [1:0] reset_seen = 2'b00;
+
+    always_ff @(posedge clk) begin
+        reset_seen <= {reset_seen[0], reset_seen[0] | (rst_n === 1'b0)};
+    end
+
     logic        past_stall_q;
     logic        past_rst_n_q;
     logic [1:0]  past_acc_ce_q;
@@ -653,7 +661,7 @@ module fpe_covariance #(
         past_cov_addr_q <= cov_addr;
         past_control_q <= {lane_valid, lane_clear, lane_local, done};
         past_count_q <= count_q;
-        if (rst_n && past_rst_n_q) begin
+        if (rst_n === 1'b1 && reset_seen[1] && past_rst_n_q === 1'b1) begin
             if (past_stall_q) begin
                 assert (acc_rd_ce === past_acc_ce_q && {acc_rd_addr1, acc_rd_addr0} === past_acc_addr_q)
                     else $error("ACC request changed under a stall");

@@ -573,8 +573,16 @@ module fpe_covariance_recursion (
     end
 
     // ASSERTIONS
+    // The checks wait one edge past the first reset, because random start values can hold rst_n high
+    // before the reset has reached this unit. The flag is read by assertions only.
+    logic [1:0] reset_seen = 2'b00;
+
     always_ff @(posedge clk) begin
-        if (rst_n) begin
+        reset_seen <= {reset_seen[0], reset_seen[0] | (rst_n === 1'b0)};
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst_n === 1'b1 && reset_seen[1]) begin
             for (int b = 0; b < 8; b++) begin
                 assert ($countones({write_enable[0] && write_row[0][2:0] == 3'(b), write_enable[1] && write_row[1][2:0] == 3'(b),
                                     write_enable[2] && write_row[2][2:0] == 3'(b), write_enable[3] && write_row[3][2:0] == 3'(b)}) <= 1)

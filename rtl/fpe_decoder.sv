@@ -508,8 +508,16 @@ module fpe_decoder (
   end
 
   // ASSERTIONS
+  // The checks wait one edge past the first reset, because random start values can hold rst_n high
+  // before the reset has reached this unit. The flag is read by assertions only.
+  logic [1:0] reset_seen = 2'b00;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    reset_seen <= {reset_seen[0], reset_seen[0] | (rst_n === 1'b0)};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b1 && reset_seen[1]) begin
       if (stall_q) begin
         assert (!take) else $error("beat taken while stalled");
       end
@@ -527,10 +535,10 @@ module fpe_decoder (
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen[1])
                    stall_q |=> $stable(in_valid) && $stable(cmd_sum) && $stable(cmd_close) && $stable(dropped))
     else $error("decoder state moved under a stall");
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen[1])
                    stall_q |=> $stable(seed_wr_ce) && $stable(seed_wr_addr) && $stable(seed_wr_data))
     else $error("seed request moved under a stall");
 

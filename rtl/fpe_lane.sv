@@ -318,6 +318,14 @@ module fpe_lane (
   end
 
   // ASSERTIONS
+  // The checks wait one edge past the first reset, because random start values can hold rst_n high
+  // before the reset has reached this unit. The flag is read by assertions only.
+  logic [1:0] reset_seen = 2'b00;
+
+  always_ff @(posedge clk) begin
+    reset_seen <= {reset_seen[0], reset_seen[0] | (rst_n === 1'b0)};
+  end
+
   localparam int STATE_BITS = 4 + 6 + 12 + 4 + 48 + 16 + 32 + 2 * (4 * 33 + 2) + 4 * 33 + 2 * 33 + 9 * 80;
 
   logic [STATE_BITS-1:0] state;
@@ -332,11 +340,11 @@ module fpe_lane (
   assign enables = {operand_enable, local_enable, stage4_enable, stage5_enable, product_enable,
                     accumulator_enable, shadow_enable, accumulate, drain_enable};
 
-  stall_holds_lane: assert property (@(posedge clk) (stall_q && rst_n) |=> (state === $past(state)))
+  stall_holds_lane: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen[1]) stall_q |=> (state === $past(state)))
     else $error("lane state changed under stall");
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n === 1'b1 && reset_seen[1]) begin
       stall_gates_closed: assert (!stall_q || enables == '0)
         else $error("clock gate enabled under stall");
     end

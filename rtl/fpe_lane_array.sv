@@ -227,6 +227,14 @@ module fpe_lane_array #(
   end
 
   // ASSERTIONS
+  // The checks wait one edge past the first reset, because random start values can hold rst_n high
+  // before the reset has reached this unit. The flag is read by assertions only.
+  logic [1:0] reset_seen = 2'b00;
+
+  always_ff @(posedge clk) begin
+    reset_seen <= {reset_seen[0], reset_seen[0] | (rst_n === 1'b0)};
+  end
+
   // Active-cycle count and due mask, read only by the latency check. An op issued in
   // active cycle t sets bit t+6, which the check reads and clears in cycle t+6. At most
   // seven ops are in flight, so the 16 bits cannot alias.
@@ -244,7 +252,7 @@ module fpe_lane_array #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n === 1'b1 && reset_seen[1]) begin
       seven_edge_latency: assert (stall_q || (accumulate[0] == check_due[check_time]))
         else $error("accumulator update not 7 active cycles after issue");
       root_stall_gates: assert (!stall_q || (!seed_enable && !drain_enable))
@@ -252,7 +260,7 @@ module fpe_lane_array #(
     end
   end
 
-  root_stall_holds: assert property (@(posedge clk) (stall_q && rst_n) |=>
+  root_stall_holds: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen[1]) stall_q |=>
                                      ({root_valid, root_local, root_phasor_start, root_op, root_acc, root_clear,
                                        root_cov_offset, seed_we_q, seed_data_q, drain_lane_q, drain_data} ===
                                       $past({root_valid, root_local, root_phasor_start, root_op, root_acc, root_clear,

@@ -107,13 +107,22 @@ module fpe_report (
     end
   end
 
-  assign m_axis_tdata  = out_q[63:0];
-  assign m_axis_tlast  = out_q[64];
+  // out_q has no reset and is X until the first beat, so the beat is masked while no beat is offered.
+  assign m_axis_tdata  = out_q[63:0] & {64{out_valid}};
+  assign m_axis_tlast  = out_q[64] & out_valid;
   assign m_axis_tvalid = out_valid;
 
   // ASSERTIONS
+  // The checks wait one edge past the first reset, because random start values can hold rst_n high
+  // before the reset has reached this unit. The flag is read by assertions only.
+  logic [1:0] reset_seen = 2'b00;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    reset_seen <= {reset_seen[0], reset_seen[0] | (rst_n === 1'b0)};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b1 && reset_seen[1]) begin
       assert (!(write_take && occupancy == 3'(DEPTH)))
         else $error("fpe_report: beat written into a full buffer");
       assert (occupancy <= 3'(DEPTH))
@@ -125,12 +134,12 @@ module fpe_report (
 
   // A waiting beat stays, and the beats held change only by writes and sends.
   property p_beat_held;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen[1])
       out_valid && !m_axis_tready |=> out_valid && $stable(out_q);
   endproperty
 
   property p_beats_conserved;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen[1])
       1'b1 |=> ({1'b0, occupancy} + {3'b0, out_valid})
                == $past({1'b0, occupancy} + {3'b0, out_valid} + {3'b0, write_take}
                         - {3'b0, out_valid & m_axis_tready});

@@ -394,6 +394,14 @@ module fpe_rotator (
   end
 
   // ASSERTIONS
+  // The checks wait one edge past the first reset, because random start values can hold rst_n high
+  // before the reset has reached this unit. The flag is read by assertions only.
+  logic [1:0] reset_seen = 2'b00;
+
+  always_ff @(posedge clk) begin
+    reset_seen <= {reset_seen[0], reset_seen[0] | (rst_n === 1'b0)};
+  end
+
   localparam int STATE_BITS = 467;
 
   logic [STATE_BITS-1:0] state;
@@ -403,11 +411,11 @@ module fpe_rotator (
                   stage1_digits, stage1_factor, stage2_valid, stage2_slot, stage2_kind, stage2_parity, stage2_sum, stage2_carry,
                   stage2_negative_top, stage3_valid, stage3_slot, stage3_kind, stage3_parity, stage3_product, hold, real_part};
 
-  stall_holds_rotator: assert property (@(posedge clk) (stall_q && rst_n) |=> (state === $past(state)))
+  stall_holds_rotator: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen[1]) stall_q |=> (state === $past(state)))
     else $error("rotator state changed under stall");
 
   always_ff @(posedge clk) begin
-    if (rst_n && !stall_q) begin
+    if (rst_n === 1'b1 && reset_seen[1] && !stall_q) begin
       phasor_ready: assert (!advance || start || queue_count != 2'd0)
         else $error("phasor taken from an empty queue");
       queue_room: assert (!write_rotate || take || queue_count != 2'd3)

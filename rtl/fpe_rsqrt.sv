@@ -177,8 +177,16 @@ module fpe_rsqrt (
   assign shift   = 5'(6'sd7 + (t_q >>> 1));
 
   // ASSERTIONS
+  // The checks wait one edge past the first reset, because random start values can hold rst_n high
+  // before the reset has reached this unit. The flag is read by assertions only.
+  logic [1:0] reset_seen = 2'b00;
+
   always_ff @(posedge clk) begin
-    if (rst_n && active) begin
+    reset_seen <= {reset_seen[0], reset_seen[0] | (rst_n === 1'b0)};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b1 && reset_seen[1] && active) begin
       assert (!(start && state != IDLE))
         else $error("fpe_rsqrt: start while busy");
       if (state == NEWTON && step == 5'd0) begin

@@ -539,8 +539,16 @@ module fpe_sequencer (
   assign seed_ram_wdata = seed_wr_data;
 
   // ASSERTIONS
+  // The checks wait one edge past the first reset, because random start values can hold rst_n high
+  // before the reset has reached this unit. The flag is read by assertions only.
+  logic [1:0] reset_seen = 2'b00;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    reset_seen <= {reset_seen[0], reset_seen[0] | (rst_n === 1'b0)};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b1 && reset_seen[1]) begin
       if (phase_spec) begin
         assert (!seed_wr_ce) else $error("seed write while the spectrum runs");
       end
@@ -555,9 +563,9 @@ module fpe_sequencer (
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) stall_q |=> $stable(state) && $stable(beat))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen[1]) stall_q |=> $stable(state) && $stable(beat))
     else $error("state moved under a stall");
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) stall_q |=> $stable(wr_valid) && $stable(wr_data[63:16]))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen[1]) stall_q |=> $stable(wr_valid) && $stable(wr_data[63:16]))
     else $error("report write moved under a stall");
 
 endmodule

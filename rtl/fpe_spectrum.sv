@@ -294,8 +294,16 @@ module fpe_spectrum #(
   assign done = finished;
 
   // ASSERTIONS
+  // The checks wait one edge past the first reset, because random start values can hold rst_n high
+  // before the reset has reached this unit. The flag is read by assertions only.
+  logic [1:0] reset_seen = 2'b00;
+
   always_ff @(posedge clk) begin
-    if (rst_n && active) begin
+    reset_seen <= {reset_seen[0], reset_seen[0] | (rst_n === 1'b0)};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b1 && reset_seen[1] && active) begin
       assert (!(start && phase != IDLE))
         else $error("fpe_spectrum: start while busy");
       assert (!(finished && (seed_position != 9'd256 || drain_position != 9'd256)))
@@ -306,12 +314,12 @@ module fpe_spectrum #(
   // The stall acts in the cycle after stall_q is set: nothing that issues
   // to the lanes, the SRAMs or the drain may move in a held cycle.
   property p_stall_copy;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen[1])
       1'b1 |=> stall_q == $past(stall_next);
   endproperty
 
   property p_stall_holds;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen[1])
       stall_q |=> $stable({phase, slot_cycle, batch, seed_position, drain_position,
                            lane_valid, lane_acc, lane_clear, lane_local, lane_phasor_start,
                            sub_ce, sub_addr0, seed_ce, seed_addr, lane_seed_we,

@@ -149,8 +149,16 @@ module fpe_spectrum_peaks (
   end
 
   // ASSERTIONS
+  // The checks wait one edge past the first reset, because random start values can hold rst_n high
+  // before the reset has reached this unit. The flag is read by assertions only.
+  logic [1:0] reset_seen = 2'b00;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    reset_seen <= {reset_seen[0], reset_seen[0] | (rst_n === 1'b0)};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b1 && reset_seen[1]) begin
       assert (!(take && position == 9'd256))
         else $error("fpe_spectrum_peaks: energy beyond position 255");
       assert (!(take && clear))

@@ -93,21 +93,29 @@ module fpe_sram_256x128 (
   end
 
   // ASSERTIONS
+  // The checks wait one edge past the first reset, because random start values can hold rst_n high
+  // before the reset has reached this unit. The flag is read by assertions only.
+  logic [1:0] reset_seen = 2'b00;
+
+  always_ff @(posedge clk) begin
+    reset_seen <= {reset_seen[0], reset_seen[0] | (rst_n === 1'b0)};
+  end
+
   // A read performed at an edge reaches rdata at the end of the next active cycle, from the macro
   // or, after a stall, from the hold register.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) stall_q |-> !macro_ce)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen[1]) stall_q |-> !macro_ce)
    else $error("macro enabled while stalled");
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(read_done_q && hold_valid_q))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen[1]) !(read_done_q && hold_valid_q))
    else $error("read result overwrites a held word");
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_done_q && stall_q |=> hold_valid_q)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen[1]) read_done_q && stall_q |=> hold_valid_q)
    else $error("read result not held");
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (read_done_q || hold_valid_q) && !stall_q |-> rdata_load)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen[1]) (read_done_q || hold_valid_q) && !stall_q |-> rdata_load)
    else $error("read result not loaded");
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) rdata_load && hold_valid_q |=> rdata == $past(hold_q))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen[1]) rdata_load && hold_valid_q |=> rdata == $past(hold_q))
    else $error("held word lost");
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) rdata_load && !hold_valid_q |=> rdata == $past(macro_rdata))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen[1]) rdata_load && !hold_valid_q |=> rdata == $past(macro_rdata))
    else $error("read word lost");
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) stall_q |=> $stable(rdata))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen[1]) stall_q |=> $stable(rdata))
    else $error("bank output register moved under a stall");
 
 endmodule

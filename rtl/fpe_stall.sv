@@ -14,8 +14,16 @@ module fpe_stall (
   assign stall_next = (occupancy >= 3'd3);
 
   // ASSERTIONS
+  // The checks wait one edge past the first reset, because random start values can hold rst_n high
+  // before the reset has reached this unit. The flag is read by assertions only.
+  logic [1:0] reset_seen = 2'b00;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    reset_seen <= {reset_seen[0], reset_seen[0] | (rst_n === 1'b0)};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b1 && reset_seen[1]) begin
       assert (occupancy <= 3'd4)
         else $error("fpe_stall: occupancy %0d beyond the buffer", occupancy);
     end

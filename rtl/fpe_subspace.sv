@@ -277,8 +277,16 @@ module fpe_subspace #(
   end
 
   // ASSERTIONS
+  // The checks wait one edge past the first reset, because random start values can hold rst_n high
+  // before the reset has reached this unit. The flag is read by assertions only.
+  logic [1:0] reset_seen = 2'b00;
+
   always_ff @(posedge clk) begin
-    if (rst_n && active) begin
+    reset_seen <= {reset_seen[0], reset_seen[0] | (rst_n === 1'b0)};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b1 && reset_seen[1] && active) begin
       assert (!(start && state != IDLE))
         else $error("fpe_subspace: start while busy");
       assert (!(start && (cfg_iterations == 4'd0)))
@@ -300,12 +308,12 @@ module fpe_subspace #(
   // The stall acts in the cycle after stall_q is set: no request to the lanes,
   // the drain or the SRAMs may move at the edge that ends a held cycle.
   property p_stall_copy;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen[1])
       1'b1 |=> stall_q == $past(stall_next);
   endproperty
 
   property p_stall_holds;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen[1])
       stall_q |=> $stable({state, iteration, done, lane_valid, lane_op, lane_acc, lane_clear,
                            lane_local, lane_cov_offset, cov_rd_ce, cov_rd_addr, sub_ce, sub_we,
                            sub_addr0, sub_addr1, sub_wdata0, sub_wdata1, drain_lane, drain_acc,

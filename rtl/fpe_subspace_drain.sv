@@ -339,8 +339,16 @@ module fpe_subspace_drain #(
   end
 
   // ASSERTIONS
+  // The checks wait one edge past the first reset, because random start values can hold rst_n high
+  // before the reset has reached this unit. The flag is read by assertions only.
+  logic [1:0] reset_seen = 2'b00;
+
   always_ff @(posedge clk) begin
-    if (rst_n && active) begin
+    reset_seen <= {reset_seen[0], reset_seen[0] | (rst_n === 1'b0)};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b1 && reset_seen[1] && active) begin
       assert (!(trigger && state != IDLE))
         else $error("fpe_subspace_drain: pass moved to the shadows before the last one drained");
       assert (!(round_valid && round_row[0] && write_valid && !write_grant))

@@ -495,8 +495,16 @@ module fpe_subspace_gs #(
   end
 
   // ASSERTIONS
+  // The checks wait one edge past the first reset, because random start values can hold rst_n high
+  // before the reset has reached this unit. The flag is read by assertions only.
+  logic [1:0] reset_seen = 2'b00;
+
   always_ff @(posedge clk) begin
-    if (rst_n && active) begin
+    reset_seen <= {reset_seen[0], reset_seen[0] | (rst_n === 1'b0)};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b1 && reset_seen[1] && active) begin
       assert (!(start && state != IDLE))
         else $error("fpe_subspace_gs: start while busy");
       assert (!(read_next && write_next && read_bank_next == write_bank_next))

@@ -130,7 +130,7 @@ def write_case(folder, name, cells):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases"))
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "cases", "accumulator"))
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
     write_case(args.out, "cells", make_case(random.Random(5), 14))

@@ -1,32 +1,34 @@
 #!/usr/bin/env bash
 set -euo pipefail
 
-root=$(cd "$(dirname "$0")/../../.." && pwd)
-here=$root/tests/unit/accumulator
-out=$root/build/top_rtl/accumulator
-models=${MODELS:-$root/tb/models}
-mkdir -p "$out"
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+build=${BUILD:-$root/build/unit/accumulator}
+cases=$root/tests/cases/accumulator
+mkdir -p "$build"
 
-python3 "$here/accumulator_cases.py" --out "$here/cases"
+${PYTHON:-python3} "$here/accumulator_cases.py" --out "$cases"
 
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --assert \
-  --top-module tb_accumulator -Mdir "$out/obj" -o tb_accumulator \
-  "$root/rtl/fpe_clock_gate.sv" "$models/ICGx1_ASAP7_75t_L.sv" "$models/fakeram_256x128.sv" \
-  "$root/rtl/fpe_sram_256x128.sv" "$root/rtl/fpe_accumulator.sv" "$here/tb_accumulator.sv" \
-  > "$out/build.log" 2>&1 || {
-  tail -20 "$out/build.log"
+# BUILD
+verilator --binary --timing -j "${JOBS:-4}" -Wno-fatal -Wno-lint -Wno-style --assert \
+  --top-module tb_accumulator -Mdir "$build/obj" -o tb_accumulator \
+  "$root/tb/models/ICGx1_ASAP7_75t_L.sv" "$root/tb/models/fakeram_256x128.sv" \
+  "$root/rtl/fpe_clock_gate.sv" "$root/rtl/fpe_sram_256x128.sv" "$root/rtl/fpe_accumulator.sv" \
+  "$here/tb_accumulator.sv" > "$build/build.log" 2>&1 || {
+  tail -20 "$build/build.log"
   exit 1
 }
 
+# RUNS
 passed=0
 failed=0
-for case_file in "$here"/cases/*.in; do
+for case_file in "$cases"/*.in; do
   name=$(basename "$case_file" .in)
   for run in "0 1" "1 3" "1 11" "1 29"; do
     set -- $run
-    log=$out/$name.stall$1.seed$2.log
-    if "$out/obj/tb_accumulator" +CASE="$case_file" +LOG="$log" +STALL="$1" +SEED="$2" > "$log.out" 2>&1 &&
-       ! grep -q "Error\|ERROR" "$log.out" && diff -q "$here/cases/$name.exp" "$log" > /dev/null; then
+    log=$build/$name.stall$1.seed$2.log
+    if "$build/obj/tb_accumulator" +CASE="$case_file" +LOG="$log" +STALL="$1" +SEED="$2" > "$log.out" 2>&1 &&
+       ! grep -q "Error\|ERROR" "$log.out" && diff -q "$cases/$name.exp" "$log" > /dev/null; then
       passed=$((passed + 1))
     else
       echo "FAIL $name stall=$1 seed=$2 (see $log)"

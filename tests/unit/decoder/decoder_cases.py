@@ -224,7 +224,7 @@ def write_case(folder, name, beats, repeat=1):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases"))
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "cases", "decoder"))
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
     write_case(args.out, "clean", make_stream(random.Random(1), 6, False))

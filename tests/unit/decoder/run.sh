@@ -1,38 +1,41 @@
 #!/usr/bin/env bash
 set -euo pipefail
 
-root=$(cd "$(dirname "$0")/../../.." && pwd)
-here=$root/tests/unit/decoder
-out=$root/build/top_rtl/decoder
-models=${MODELS:-$root/tb/models}
-mkdir -p "$out"
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+build=${BUILD:-$root/build/unit/decoder}
+cases=$root/tests/cases/decoder
+mkdir -p "$build"
 
-python3 "$here/decoder_cases.py" --out "$here/cases"
+${PYTHON:-python3} "$here/decoder_cases.py" --out "$cases"
 
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --assert \
-  --top-module tb_decoder -Mdir "$out/obj" -o tb_decoder \
-  "$root/rtl/fpe_clock_gate.sv" "$models/ICGx1_ASAP7_75t_L.sv" \
-  "$root/rtl/fpe_decoder.sv" "$here/tb_decoder.sv" > "$out/build.log" 2>&1 || {
-  tail -20 "$out/build.log"
+# BUILD
+verilator --binary --timing -j "${JOBS:-4}" -Wno-fatal -Wno-lint -Wno-style --assert \
+  --top-module tb_decoder -Mdir "$build/obj" -o tb_decoder \
+  "$root/tb/models/ICGx1_ASAP7_75t_L.sv" "$root/rtl/fpe_clock_gate.sv" \
+  "$root/rtl/fpe_decoder.sv" "$here/tb_decoder.sv" > "$build/build.log" 2>&1 || {
+  tail -20 "$build/build.log"
   exit 1
 }
 
+# Seed writes (W lines) are compared as a stream of their own, since stalls move them among the other lines.
 split_compare() {
   local expected=$1 got=$2
   diff <(grep -v '^W' "$expected") <(grep -v '^W' "$got") > /dev/null &&
     diff <(grep '^W' "$expected") <(grep '^W' "$got") > /dev/null
 }
 
+# RUNS
 passed=0
 failed=0
-for case_file in "$here"/cases/*.in; do
+for case_file in "$cases"/*.in; do
   name=$(basename "$case_file" .in)
   for run in "0 1" "1 7" "1 23"; do
     set -- $run
-    log=$out/$name.stall$1.seed$2.log
-    if "$out/obj/tb_decoder" +CASE="$case_file" +LOG="$log" +STALL="$1" +SEED="$2" > "$log.out" 2>&1 &&
+    log=$build/$name.stall$1.seed$2.log
+    if "$build/obj/tb_decoder" +CASE="$case_file" +LOG="$log" +STALL="$1" +SEED="$2" > "$log.out" 2>&1 &&
        ! grep -q "Error\|ERROR" "$log.out" &&
-       split_compare "$here/cases/$name.exp" "$log"; then
+       split_compare "$cases/$name.exp" "$log"; then
       passed=$((passed + 1))
     else
       echo "FAIL $name stall=$1 seed=$2 (see $log)"

@@ -1,12 +1,13 @@
 #!/usr/bin/env bash
 set -euo pipefail
 
-root=$(cd "$(dirname "$0")/../../.." && pwd)
-cd "$root"
-out=build/tb/models_unit
-mkdir -p "$out"
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+build=${BUILD:-$root/build/unit/models}
+mkdir -p "$build"
 
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module models_tb -j 4 --Mdir "$out/obj" -o Vmodels_tb \
-  tb/models/*.sv tests/unit/models/ram_check.sv tests/unit/models/models_tb.sv > "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; exit 1; }
-"$out/obj/Vmodels_tb" | tee "$out/run.log"
-grep -q "^MODELS PASS" "$out/run.log"
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module models_tb -j "${JOBS:-4}" \
+  --Mdir "$build/obj" -o Vmodels_tb "$root"/tb/models/*.sv "$here/ram_check.sv" "$here/models_tb.sv" \
+  > "$build/build.log" 2>&1 || { tail -20 "$build/build.log"; exit 1; }
+"$build/obj/Vmodels_tb" | tee "$build/run.log"
+grep -q "^MODELS PASS" "$build/run.log"

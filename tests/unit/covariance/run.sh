@@ -3,15 +3,16 @@ set -euo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-build=$root/build/covariance/unit
+build=${BUILD:-$root/build/unit/covariance}
+cases=$root/tests/cases/covariance
 mkdir -p "$build"
 
-python3 "$here/gen_cases.py" --out "$here/cases" > "$build/cases.txt"
+${PYTHON:-python3} "$here/gen_cases.py" --out "$cases" > "$build/cases.txt"
 
 sources=(
-    "$here/models/ICGx1_ASAP7_75t_L.sv"
-    "$here/models/fakeram_256x128.sv"
-    "$here/models/fakeram7_128x64.sv"
+    "$root/tb/models/ICGx1_ASAP7_75t_L.sv"
+    "$root/tb/models/fakeram_256x128.sv"
+    "$root/tb/models/fakeram7_128x64.sv"
     "$root/rtl/fpe_clock_gate.sv"
     "$root/rtl/fpe_sram_256x128.sv"
     "$root/rtl/fpe_sram_128x64.sv"
@@ -37,7 +38,7 @@ sources=(
 build_bench() {
     local lanes=$1 lane_rtl=$2
     local name="lanes${lanes}_rtl${lane_rtl}"
-    verilator --binary --timing --assert -j 4 --build-jobs 4 -O1 -CFLAGS -O0 \
+    verilator --binary --timing --assert -j "${JOBS:-4}" -O1 -CFLAGS -O0 --x-assign unique \
         -Wno-fatal -Wno-lint -Wno-style -Wno-LATCH \
         --top-module tb_fpe_covariance -GLANES="$lanes" -GLANE_RTL="$lane_rtl" \
         -Mdir "$build/obj_$name" -o sim "${sources[@]}" > "$build/build_$name.log" 2>&1 \
@@ -51,7 +52,7 @@ run_case() {
     local bench=$1 name=$2 n=$3 e_in=$4 extra=$5
     local log_free="$build/${name}_${bench}_free.log"
     local log_stall="$build/${name}_${bench}_stall.log"
-    local args=(+case="$here/cases/$name" +n="$n" +e_in="$e_in" $extra)
+    local args=(+case="$cases/$name" +n="$n" +e_in="$e_in" +verilator+rand+reset+2 $extra)
     local ok=1
     "$build/obj_$bench/sim" "${args[@]}" +stall=0 > "$log_free" 2>&1 || ok=0
     "$build/obj_$bench/sim" "${args[@]}" +stall=1 +seed="$((n + e_in * 7))" > "$log_stall" 2>&1 || ok=0

@@ -279,22 +279,22 @@ module tb_fpe_covariance;
         void'($urandom(stall_seed));
         errors = 0;
 
-        $readmemh({case_dir, "/acc0.hex"}, u_acc_ram_0.u_macro.mem);
-        $readmemh({case_dir, "/acc1.hex"}, u_acc_ram_1.u_macro.mem);
+        $readmemh({case_dir, "/acc0.hex"}, u_acc_ram_0.u_macro.memory);
+        $readmemh({case_dir, "/acc1.hex"}, u_acc_ram_1.u_macro.memory);
         $readmemh({case_dir, "/expect_r.hex"}, expect_r);
         $readmemh({case_dir, "/expect_a.hex"}, expect_a);
         $readmemh({case_dir, "/expect_e_cov.hex"}, expect_e_cov);
         for (int b = 0; b < 8; b++) begin
             for (int a = 0; a < 128; a++) begin
                 case (b)
-                    0: g_cov[0].u_cov_ram.u_macro.mem[a] = 64'hdead_beef_dead_beef;
-                    1: g_cov[1].u_cov_ram.u_macro.mem[a] = 64'hdead_beef_dead_beef;
-                    2: g_cov[2].u_cov_ram.u_macro.mem[a] = 64'hdead_beef_dead_beef;
-                    3: g_cov[3].u_cov_ram.u_macro.mem[a] = 64'hdead_beef_dead_beef;
-                    4: g_cov[4].u_cov_ram.u_macro.mem[a] = 64'hdead_beef_dead_beef;
-                    5: g_cov[5].u_cov_ram.u_macro.mem[a] = 64'hdead_beef_dead_beef;
-                    6: g_cov[6].u_cov_ram.u_macro.mem[a] = 64'hdead_beef_dead_beef;
-                    default: g_cov[7].u_cov_ram.u_macro.mem[a] = 64'hdead_beef_dead_beef;
+                    0: g_cov[0].u_cov_ram.u_macro.memory[a] = 64'hdead_beef_dead_beef;
+                    1: g_cov[1].u_cov_ram.u_macro.memory[a] = 64'hdead_beef_dead_beef;
+                    2: g_cov[2].u_cov_ram.u_macro.memory[a] = 64'hdead_beef_dead_beef;
+                    3: g_cov[3].u_cov_ram.u_macro.memory[a] = 64'hdead_beef_dead_beef;
+                    4: g_cov[4].u_cov_ram.u_macro.memory[a] = 64'hdead_beef_dead_beef;
+                    5: g_cov[5].u_cov_ram.u_macro.memory[a] = 64'hdead_beef_dead_beef;
+                    6: g_cov[6].u_cov_ram.u_macro.memory[a] = 64'hdead_beef_dead_beef;
+                    default: g_cov[7].u_cov_ram.u_macro.memory[a] = 64'hdead_beef_dead_beef;
                 endcase
             end
         end
@@ -327,14 +327,14 @@ module tb_fpe_covariance;
                 int a;
                 a = 32 * (i / 8) + j;
                 case (i % 8)
-                    0: word = g_cov[0].u_cov_ram.u_macro.mem[a];
-                    1: word = g_cov[1].u_cov_ram.u_macro.mem[a];
-                    2: word = g_cov[2].u_cov_ram.u_macro.mem[a];
-                    3: word = g_cov[3].u_cov_ram.u_macro.mem[a];
-                    4: word = g_cov[4].u_cov_ram.u_macro.mem[a];
-                    5: word = g_cov[5].u_cov_ram.u_macro.mem[a];
-                    6: word = g_cov[6].u_cov_ram.u_macro.mem[a];
-                    default: word = g_cov[7].u_cov_ram.u_macro.mem[a];
+                    0: word = g_cov[0].u_cov_ram.u_macro.memory[a];
+                    1: word = g_cov[1].u_cov_ram.u_macro.memory[a];
+                    2: word = g_cov[2].u_cov_ram.u_macro.memory[a];
+                    3: word = g_cov[3].u_cov_ram.u_macro.memory[a];
+                    4: word = g_cov[4].u_cov_ram.u_macro.memory[a];
+                    5: word = g_cov[5].u_cov_ram.u_macro.memory[a];
+                    6: word = g_cov[6].u_cov_ram.u_macro.memory[a];
+                    default: word = g_cov[7].u_cov_ram.u_macro.memory[a];
                 endcase
                 if (word !== {16'd0, expect_a[32*i+j]}) begin
                     errors++;

@@ -93,7 +93,7 @@ module tb_fpe_subspace;
     initial begin
       #1;
       for (int word = 0; word < 128; word++) begin
-        u_ram.u_macro.mem[word] = cov_image[128*bank + word];
+        u_ram.u_macro.memory[word] = cov_image[128*bank + word];
       end
     end
   end
@@ -125,8 +125,8 @@ module tb_fpe_subspace;
   initial begin
     #1;
     for (int word = 0; word < 128; word++) begin
-      u_sub0.u_macro.mem[word] = {$urandom, $urandom};
-      u_sub1.u_macro.mem[word] = {$urandom, $urandom};
+      u_sub0.u_macro.memory[word] = {$urandom, $urandom};
+      u_sub1.u_macro.memory[word] = {$urandom, $urandom};
     end
   end
 
@@ -195,7 +195,7 @@ module tb_fpe_subspace;
     if (rst_n && !dut.stall_q && dut.u_gs.done) begin
       $fdisplay(out_file, "iteration %0d", iteration_count);
       for (int word = 0; word < 64; word++) begin
-        $fdisplay(out_file, "%016h", u_sub0.u_macro.mem[word]);
+        $fdisplay(out_file, "%016h", u_sub0.u_macro.memory[word]);
       end
       $fwrite(out_file, "exponents");
       for (int column = 0; column < 4; column++) begin

@@ -90,20 +90,20 @@ module tb_fpe_spectrum;
     .drain_data        (drain_data)
   );
 
-  spectrum_sram_model #(.ADDR_BITS(7), .DATA_BITS(64)) u_sub0 (
-    .clk (clk), .rst_n (rst_n), .stall_next (stall_next),
+  fpe_sram_128x64 u_sub0 (
+    .clk (clk), .rst_n (rst_n), .stall_next (stall_next), .scan_en (1'b0),
     .req_ce (sub_ce[0]), .req_we (1'b0), .req_addr (sub_addr0), .req_wdata (64'd0),
     .rdata (sub_rdata0)
   );
 
-  spectrum_sram_model #(.ADDR_BITS(7), .DATA_BITS(64)) u_sub1 (
-    .clk (clk), .rst_n (rst_n), .stall_next (stall_next),
+  fpe_sram_128x64 u_sub1 (
+    .clk (clk), .rst_n (rst_n), .stall_next (stall_next), .scan_en (1'b0),
     .req_ce (sub_ce[1]), .req_we (1'b0), .req_addr (sub_addr1), .req_wdata (64'd0),
     .rdata (sub_rdata1)
   );
 
-  spectrum_sram_model #(.ADDR_BITS(8), .DATA_BITS(32)) u_seed (
-    .clk (clk), .rst_n (rst_n), .stall_next (stall_next),
+  fpe_sram_256x32 u_seed (
+    .clk (clk), .rst_n (rst_n), .stall_next (stall_next), .scan_en (1'b0),
     .req_ce (seed_ce), .req_we (1'b0), .req_addr (seed_addr), .req_wdata (32'd0),
     .rdata (seed_rdata)
   );
@@ -193,10 +193,10 @@ module tb_fpe_spectrum;
 
   task automatic run_case(input int index, input bit with_stalls, output longint cycles);
     for (int word = 0; word < 128; word++) begin
-      u_sub0.memory[word] = sub_words[index * 256 + word];
-      u_sub1.memory[word] = sub_words[index * 256 + 128 + word];
+      u_sub0.u_macro.memory[word] = sub_words[index * 256 + word];
+      u_sub1.u_macro.memory[word] = sub_words[index * 256 + 128 + word];
     end
-    for (int word = 0; word < 256; word++) u_seed.memory[word] = seed_words[index * 256 + word];
+    for (int word = 0; word < 256; word++) u_seed.u_macro.memory[word] = seed_words[index * 256 + word];
     @(negedge clk);
     v_bank        <= config_words[index * 32][0];
     cfg_window    <= config_words[index * 32 + 1][7:0];

@@ -1,9 +1,9 @@
 #!/bin/bash
-# Builds the subspace unit testbench at 8 and 4 lanes and checks every case with and without stalls.
 set -e
 here=$(cd "$(dirname "$0")" && pwd)
 repo=$(cd "$here/../../.." && pwd)
-build=$repo/build/subspace
+build=${BUILD:-$repo/build/unit/subspace}
+cases=$repo/tests/cases/subspace
 mkdir -p "$build"
 
 rtl="$repo/rtl/fpe_subspace.sv $repo/rtl/fpe_subspace_product.sv $repo/rtl/fpe_subspace_drain.sv
@@ -11,18 +11,18 @@ rtl="$repo/rtl/fpe_subspace.sv $repo/rtl/fpe_subspace_product.sv $repo/rtl/fpe_s
      $repo/rtl/fpe_rsqrt.sv $repo/rtl/fpe_rsqrt_seed.sv $repo/rtl/fpe_clock_gate.sv
      $repo/rtl/fpe_sram_128x64.sv"
 bench="$here/tb_fpe_subspace.sv $here/subspace_lanes_model.sv
-       $here/models/fakeram7_128x64.sv $here/models/ICGx1_ASAP7_75t_L.sv"
+       $repo/tb/models/fakeram7_128x64.sv $repo/tb/models/ICGx1_ASAP7_75t_L.sv"
 
-python3 "$here/subspace_cases.py" generate "$here/cases" > /dev/null
+${PYTHON:-python3} "$here/subspace_cases.py" generate "$cases" > /dev/null
 
-# The two builds run side by side, two threads each.
+# The two builds run side by side, each with half the jobs.
 build_lanes() {
   local lanes=$1
   local binary=$build/lanes$lanes/sim
   if [ -x "$binary" ] && [ -z "$(find $rtl $bench -newer "$binary")" ]; then
     return 0
   fi
-  verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style \
+  verilator --binary --timing --assert -j $(( (${JOBS:-4} + 1) / 2 )) --x-assign unique -Wno-fatal -Wno-lint -Wno-style \
     --top-module tb_fpe_subspace -GLANES=$lanes \
     --Mdir "$build/lanes$lanes" -o sim $rtl $bench > "$build/lanes$lanes.build.log" 2>&1 \
     || { tail -30 "$build/lanes$lanes.build.log"; return 1; }
@@ -40,14 +40,14 @@ for lanes in 8 4; do
       seed=$((seed + 1))
       result=$build/$name.lanes$lanes.stall$stall.txt
       log=$build/$name.lanes$lanes.stall$stall.log
-      if ! "$build/lanes$lanes/sim" +cov="$here/cases/$name.cov.hex" +out="$result" \
-           +stall=$stall +verilator+seed+$((lanes * 100 + seed)) > "$log" 2>&1; then
+      if ! "$build/lanes$lanes/sim" +cov="$cases/$name.cov.hex" +out="$result" \
+           +stall=$stall +verilator+rand+reset+2 +verilator+seed+$((lanes * 100 + seed)) > "$log" 2>&1; then
         echo "FAIL $name lanes $lanes stall $stall (simulation)"; tail -5 "$log"; failed=1; continue
       fi
       if grep -q "%Error\|Assertion failed" "$log"; then
         echo "FAIL $name lanes $lanes stall $stall (assertion)"; grep -m 5 "%Error\|Assertion" "$log"; failed=1; continue
       fi
-      if python3 "$here/subspace_cases.py" check "$here/cases/$name.lanes$lanes.exp" "$result"; then
+      if ${PYTHON:-python3} "$here/subspace_cases.py" check "$cases/$name.lanes$lanes.exp" "$result"; then
         echo "PASS $name lanes $lanes stall $stall: $(grep CYCLES "$log")"
       else
         echo "FAIL $name lanes $lanes stall $stall (results)"; failed=1
@@ -59,10 +59,10 @@ done
 for count in 1 15; do
   result=$build/full.iterations$count.txt
   log=$build/full.iterations$count.log
-  "$build/lanes8/sim" +cov="$here/cases/full.cov.hex" +out="$result" +stall=1 +iterations=$count \
-    +verilator+seed+$((900 + count)) > "$log" 2>&1 || true
+  "$build/lanes8/sim" +cov="$cases/full.cov.hex" +out="$result" +stall=1 +iterations=$count \
+    +verilator+rand+reset+2 +verilator+seed+$((900 + count)) > "$log" 2>&1 || true
   if ! grep -q "%Error\|Assertion failed" "$log" \
-     && python3 "$here/subspace_cases.py" check "$here/cases/full.iterations$count.lanes8.exp" "$result"; then
+     && ${PYTHON:-python3} "$here/subspace_cases.py" check "$cases/full.iterations$count.lanes8.exp" "$result"; then
     echo "PASS full lanes 8 iterations $count stall 1: $(grep CYCLES "$log")"
   else
     echo "FAIL full lanes 8 iterations $count"; failed=1
