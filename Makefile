@@ -1,5 +1,5 @@
 THREADS ?= 4
-LANES ?= 8
+LANES ?= $(shell sed -n "s/.*parameter int LANES = \([0-9]*\).*/\1/p" rtl/fpe_top.sv)
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
@@ -14,7 +14,8 @@ include tools/tools.mk
 
 .DEFAULT_GOAL := place
 
-.PHONY: synth die macros pdn pins floorplan scan place route_check image check-floorplan test-floorplan-check clean FORCE
+.PHONY: synth die macros pdn pins floorplan scan place route_check image check-floorplan test-floorplan-check clean FORCE \
+	test-model test-units test-lanes bench function early ci lane-paths
 
 synth: $(BUILD_DIR)/synth.v
 die: $(BUILD_DIR)/2_1_floorplan.odb
@@ -24,6 +25,7 @@ pins floorplan: $(BUILD_DIR)/2_floorplan.odb
 scan: $(BUILD_DIR)/3_scan.odb
 place: $(BUILD_DIR)/placed.def
 route_check: $(BUILD_DIR)/route_check.guide
+lane-paths: $(BUILD_DIR)/lane_paths.txt
 image: doc/fpe_placed.png
 
 # CONTENT STAMPS
@@ -45,6 +47,7 @@ $(eval $(call stamp,pins,$(BUILD_DIR)/2_3_pdn.odb flow/pins.tcl flow/fpe.pins $(
 $(eval $(call stamp,scan,$(BUILD_DIR)/2_floorplan.odb flow/scan.tcl $(LAYOUT_COMMON)))
 $(eval $(call stamp,place,$(BUILD_DIR)/3_scan.odb flow/place.tcl $(SDC_FILE) $(LAYOUT_COMMON)))
 $(eval $(call stamp,route_check,$(BUILD_DIR)/4_placed.odb flow/route_check.tcl $(LAYOUT_COMMON)))
+$(eval $(call stamp,lane_paths,$(BUILD_DIR)/4_placed.odb flow/lane_paths.tcl $(SDC_FILE) $(LAYOUT_COMMON)))
 $(eval $(call stamp,image,$(BUILD_DIR)/placed.def flow/image.tcl tools/tools.mk))
 
 $(LOG_DIR):
@@ -80,16 +83,45 @@ $(BUILD_DIR)/4_placed.odb: $(BUILD_DIR)/placed.def
 $(BUILD_DIR)/route_check.guide: $(BUILD_DIR)/route_check.stamp
 	$(call run,$(LAYOUT_RUN) flow/route_check.tcl,route_check)
 
+$(BUILD_DIR)/lane_paths.txt: $(BUILD_DIR)/lane_paths.stamp
+	$(call run,$(LAYOUT_RUN) flow/lane_paths.tcl,lane_paths)
+
 doc/fpe_placed.png: $(BUILD_DIR)/image.stamp
 	IMAGE=$(abspath $(BUILD_DIR))/placed_full.png $(call run,$(IMAGE_RUN) flow/image.tcl,image)
 	$(IMAGE_SHRINK) $(BUILD_DIR)/placed_full.png -resize 640x -colors 64 $@
 
 # CHECKS
 check-floorplan: $(BUILD_DIR)/placed.def
-	python3 flow/check_floorplan.py $< --size-report $(BUILD_DIR)/floorplan_size.txt
+	$(PYTHON) flow/check_floorplan.py $< --size-report $(BUILD_DIR)/floorplan_size.txt
 
 test-floorplan-check: $(BUILD_DIR)/placed.def
-	sh tests/check_floorplan_faults.sh $< $(BUILD_DIR)/floorplan-faults
+	PYTHON=$(PYTHON) sh tests/check_floorplan_faults.sh $< $(BUILD_DIR)/floorplan-faults
+
+# TESTS
+PYTHON ?= python3
+SIGNOFF_OUT := build/signoff
+
+test-model:
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
+
+test-units:
+	PYTHON=$(PYTHON) bash tests/unit/run_all.sh
+
+test-lanes:
+	PYTHON=$(PYTHON) bash tests/lanes/run.sh
+
+bench:
+	PYTHON=$(PYTHON) bash tests/run_bench.sh -o build/bench
+
+# The sign-off command judges the bench, mutants and the design's description; it reads the lock itself.
+function:
+	signoff run signoff/fpe.toml --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/function
+
+early: $(BUILD_DIR)/placed.def
+	signoff run signoff/fpe.toml --early $< -j $(THREADS) --out $(SIGNOFF_OUT)/early
+
+# What CI runs on every landing.
+ci: test-model test-units test-lanes function place check-floorplan test-floorplan-check route_check lane-paths early
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -8,7 +8,7 @@ status=0
 expect_fail() {
     case_name=$1
     pattern=$2
-    if python3 flow/check_floorplan.py "$work/$case_name.def" > "$work/$case_name.log"; then
+    if ${PYTHON:-python3} flow/check_floorplan.py "$work/$case_name.def" > "$work/$case_name.log"; then
         echo "$case_name: the check passed a faulty floorplan"
         status=1
     elif grep -q "$pattern" "$work/$case_name.log"; then
