@@ -141,7 +141,12 @@ is also 0:
 - in the three cycles after a seed beat is taken;
 - while the block is stalled by the report stream (see Stall);
 - for the first beat of a cell while both halves of the accumulation buffer are
-  taken (one cell being processed and one complete and waiting);
+  taken (one cell being processed and one complete and waiting), and for one
+  more pair of cycles after a half is freed;
+- for estimate beats while four closed cells wait for processing;
+- in every other active cycle, because the accumulator reads a word in one
+  cycle and writes it back in the next, so a beat that arrives in the wrong
+  cycle waits one cycle;
 - for the first seed beat of a packet, as described above.
 
 Input bubbles stall nothing. The accumulator waits for the next beat.
@@ -355,7 +360,8 @@ Fields of a peak or first path that was not found are 0. A partial cell and a
 cell without seeds have no first path and no peaks. Bit 54 is set only when the
 spectrum ran.
 
-``m_axis_tvalid`` and the beat come from the output register. The report
+``m_axis_tvalid`` and the beat come from the output register. While
+``m_axis_tvalid`` is 0, ``m_axis_tdata`` and ``m_axis_tlast`` are 0. The report
 buffer behind it holds one whole report. ``m_axis_tready`` may stay low for any
 time and may toggle every cycle. Every beat is sent exactly once and in order.
 
@@ -371,9 +377,12 @@ loses no beat. It only delays the stream.
 Reset
 -----
 
-``rst_n`` is registered and reaches the units two cycles later. While the
-internal reset is asserted and in the cycle after it ends, ``s_axis_tready``
-and ``m_axis_tvalid`` are 0. Reset clears:
+``rst_n`` passes a register near its pin and two more before it reaches the
+units, so the internal reset follows ``rst_n`` by three cycles, and ``rst_n``
+must stay low for at least three cycles. While the internal reset is asserted
+and in the cycle after it ends, ``s_axis_tready`` and ``m_axis_tvalid`` are 0.
+In the three cycles after ``rst_n`` falls a beat can still move on either
+stream, and the reset then discards it. Reset clears:
 
 - the open cell, the cells waiting for processing and the one being processed;
 - the report buffer, so a report cut by the reset is not finished;
@@ -383,7 +392,8 @@ The SRAM contents stay as they are but are never used again without being
 written first. After reset the source must send a configuration packet, and a
 seed packet before the spectrum can run. Until a configuration arrives, every
 estimate beat is dropped and counted. A beat presented in the first cycle after
-reset ends waits one cycle (TREADY is 0 in that cycle) and is then taken. The
+``rst_n`` rises waits until TREADY rises, at least four cycles, and is then
+taken. The
 block has one clock domain, so there is no reset of one domain alone.
 
 Throughput

@@ -129,23 +129,28 @@ pipelined for 678 ps; with two chains each rotation has eight cycles.
 Cycle budget
 ------------
 
-One cell of N = 1,024, 8 iterations and 256 delays at LANES = 8:
+One cell of N = 1,024, 8 iterations and 256 delays at LANES = 8 (the plan's
+lane count; the budget scales with 1/LANES for LAG, products and SPEC):
 
-=====================  =========================================================  ======
-Phase                  Work                                                       Cycles
-=====================  =========================================================  ======
-LAG                    4 passes of K = 993 products, chain fill and drain         4,050
-REC                    diagonal 0 for the exponent, 528 entries, averaging and    1,100
-                       writes of 1,024 entries
-ITER                   copy of 4 columns, 7 products of 4 x 128 ops, 8 Gram-      7,400
-                       Schmidt passes of about 420 cycles
-SPEC                   32 batches of 128 ops plus seed and batch overhead         4,300
-sequencing             starts, last drains, report                                  100
-total                                                                             16,950
-=====================  =========================================================  ======
+=========  ===========================================================  ======  ========
+Phase      Work                                                         Budget  Measured
+=========  ===========================================================  ======  ========
+LAG        4 passes of K = 993 products, chain fill and drain           4,050   4,030
+REC        diagonal 0 for the exponent, 528 entries, averaging and      1,100   622
+           writes of 1,024 entries
+ITER       copy of 4 columns, 7 products of 4 x 128 ops, 8 Gram-        7,400   7,197
+           Schmidt passes of about 414 cycles
+SPEC       32 batches of 128 ops and 4 idle cycles, seed preload        4,300   4,307
+other      starts, last drains, report                                  100     about 11
+total                                                                   16,950  16,166
+=========  ===========================================================  ======  ========
 
-The goal is at most 17,850 cycles a cell in the sustained workload. The
-measured figure and each phase's cycles are in the run records.
+The measured column comes from the unit benches and the workload run of the
+bench at LANES = 8 (run r002).
+
+The goal is at most 17,850 cycles a cell in the sustained workload. The bench
+measured 16,166 cycles at LANES = 8 and 27,878 at LANES = 4, the default (run
+r002, with each phase's cycles).
 
 Stall
 -----
@@ -195,6 +200,10 @@ Power
 - Rails on M1 and M2, straps on M5 and M6 (also across the macros, whose supply
   pins are on M4), a mesh on M8 and M9. M7 carries signals, apart from the vias
   that join M6 to M8.
+- The grid as built (flow/pdn.tcl): rails of 0.018 um on M1 and M2 along the
+  rows, M5 straps of 0.12 um and M6 straps of 0.288 um at a 5.4 um pitch, M7
+  straps of 0.544 um at 10.8 um only to join M6 to M8, and M8 and M9 straps of
+  1.6 um at 10.8 um. The macros' M4 supply pins join the M5 straps above them.
 - For static IR drop we assume VDD and VSS bumps of the modem top on
   interleaved 50 um grids over the block, each fed on the M9 straps under its
   pad, and macro powers of 2.0 mW for each 256x128, 0.9 mW for each 128x64 and
@@ -206,24 +215,39 @@ Floorplan
 The die is a 1.6:1 rectangle with the long edge to the south, sized for 62%
 utilization (standard cells plus macros over the die). The macros take
 4 x 1,404.5 + 10 x 361.2 + 351.1 = 9,581 um2. The plan's first estimate of
-13,500 um2 of cells gives 37,227 um2 of die, 244 x 153 um. The floorplan
-script computes the die from the synthesized cell area in the same way, and
-the figure of the first synthesis is recorded in the run records.
+13,500 um2 of cells gave 37,227 um2 of die, about 244 x 153 um.
 
-- The ACC buffer stands flush with the north and west edges as two facing
-  pairs (pins toward a shared channel), with the accumulator and decoder below
-  it, next to the input pins.
-- Lanes 0 to 3 and 4 to 7 form two columns on either side of a vertical
-  broadcast spine. COV bank l stands at the outer end of lane l, its pins
-  facing the lane (MY on the west, R0 on the east).
-- The SUB banks sit as a facing pair at the foot of the spine, the root of the
-  broadcast. The covariance builder is west of them, the spectrum unit east.
-  The seed table stands at the east edge under COV bank 7, in R0 with its pins
-  facing west.
-- Macros are placed only in R0 or MY, so that their M4 pins face a channel.
-  Channels between facing pins are at least 8 um, halos at least 2 um, and the
-  placer gets soft blockages in the channel mouths. Each macro pin edge keeps
-  room for hold buffers.
-- All signal pins are on the south edge, on M4 and M6: ``s_axis`` in the west
-  half, ``m_axis`` in the east half, ``core_clk``, ``rst_n`` and scan in the
-  middle, in the order of the pin-order file that the hand-off carries.
+The floorplan script computes the die from the synthesized cell area. At
+LANES = 4 the first synthesis gave 16,245 um2 of cells, and the scan swap adds
+1,744 um2 (every DFFHQN counted at the size of its SDFH twin). So the die is
+(16,245 + 1,744 + 9,581) / 0.62 = 44,468 um2, which at 1.6:1 gives
+266.8 x 166.6 um after snapping to rows and sites (aspect 1.601, utilization
+62.0%). At LANES = 8 the same derivation gave 292.2 x 182.8 um.
+
+Macro positions (lower-left corners in um at LANES = 4, from run r003):
+
+===================  =============  ======  =========================================
+Macros               x              y       Orientation and pins
+===================  =============  ======  =========================================
+ACC 0, 1, 2, 3       1.1, 35.7,     81.5    MY, R0, MY, R0: two facing pairs, flush
+                     52.5, 87.2             north and west
+COV 0 to 3           104.0          143.9,  MY, pins east toward lanes 0 to 3
+                                    122.3,
+                                    100.7,
+                                    79.1
+COV 4 to 7           248.9          same    R0, pins west toward lanes 4 to 7
+SUB 0, 1             159.1, 193.8   57.5    MY and R0, a facing pair at the spine foot
+seed table           257.3          37.1    R0 at the east edge under COV 7, pins west
+===================  =============  ======  =========================================
+
+- Channels between facing pin edges are 18 um (ACC pairs and the SUB pair);
+  the rule is at least 8 um. Halos are 2 um, and soft blockages cover the
+  channel mouths.
+- The lanes take the area between the two COV columns, above the spine foot.
+  The placer puts each lane where its nets pull it; the plan's rows are not
+  fenced, because the lanes are larger than the rows of the plan.
+- Signal pins (236) are on the south edge, on M4 and M6 alternately, in the
+  order of the pin-order file flow/fpe.pins: the input stream (150 pins) over
+  the west half, core_clk, rst_n and scan (19 pins at 1 um pitch) around the
+  middle with core_clk at the centre, the report stream (67 pins) over the
+  east half. TDATA runs from west to east by subcarrier, I before Q, LSB first.
