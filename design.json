@@ -67,10 +67,11 @@
       "+case=multipath +seed=7 +bubble=20 +bp_hold=400",
       "+case=corners +seed=2 +bp_toggle",
       "+case=corners +seed=8 +bubble=10 +bp_toggle +bp_hold=300",
-      "+case=framing +seed=3 +bubble=50 +bp_hold=1",
+      "+case=framing +seed=3 +bubble=50 +bp_hold=1 +sink_wait=2",
       "+case=framing +seed=9 +bubble=25 +bp=60",
       "+case=reset +seed=4 +bp_hold=300",
-      "+case=reset +seed=10 +bubble=30 +bp=40"
+      "+case=reset +seed=10 +bubble=30 +bp=40",
+      "+case=stall +sink_wait=4"
     ]
   },
   "spec": "doc/spec.rst",

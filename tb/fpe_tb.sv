@@ -73,6 +73,7 @@ module fpe_tb;
   int unsigned bp_percent = 0;
   int unsigned bp_hold = 0;
   bit bp_toggle = 1'b0;
+  int unsigned sink_wait = 0;
   longint unsigned max_cycles = 400_000;
   longint unsigned watchdog_cycles = 100_000;
 
@@ -85,6 +86,7 @@ module fpe_tb;
     void'($value$plusargs("bp_hold=%d", bp_hold));
     void'($value$plusargs("max_cycles=%d", max_cycles));
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    void'($value$plusargs("sink_wait=%d", sink_wait));
     bp_toggle = $test$plusargs("bp_toggle");
   endtask
 
@@ -150,8 +152,9 @@ module fpe_tb;
       end
     end
 
-    $display("case %s: %0d events, %0d report beats, seed %0d, bubble %0d%%, bp %0d%%, bp_toggle %0d, bp_hold %0d, period %0.3f ns",
-             case_name, script_count, expected_count, seed, bubble_percent, bp_percent, bp_toggle, bp_hold, period_ns);
+    $display("case %s: %0d events, %0d report beats, seed %0d, bubble %0d%%, bp %0d%%, bp_toggle %0d, bp_hold %0d, sink_wait %0d, period %0.3f ns",
+             case_name, script_count, expected_count, seed, bubble_percent, bp_percent, bp_toggle, bp_hold, sink_wait,
+             period_ns);
   endtask
 
   // SCRIPT STATE
@@ -183,6 +186,7 @@ module fpe_tb;
   // SINK STATE
   int unsigned hold_left = 0;
   bit after_single = 1'b0;
+  int unsigned valid_seen = 0;
 
   // FIGURES
   longint unsigned last_beat_cycle [2];
@@ -349,7 +353,7 @@ module fpe_tb;
   endtask
 
   // SINK STEP
-  task automatic step_sink(input bit out_valid);
+  task automatic step_sink(input bit out_valid, input bit out_taken);
     bit ready;
     int unsigned draw;
 
@@ -377,6 +381,16 @@ module fpe_tb;
         ready = 1'b0;
         after_single = 1'b1;
       end
+    end
+
+    // A slow sink raises TREADY only after a beat has waited sink_wait cycles
+    if (sink_wait > 0) begin
+      if (out_valid && !out_taken)
+        valid_seen++;
+      else
+        valid_seen = 0;
+      if (valid_seen < sink_wait)
+        ready = 1'b0;
     end
 
     if (received >= cut_limit[pc])
@@ -450,7 +464,7 @@ module fpe_tb;
     previous_out_last = m_axis_tlast;
 
     step_script();
-    step_sink(m_axis_tvalid === 1'b1);
+    step_sink(m_axis_tvalid === 1'b1, out_taken);
 
     if (cycle - last_move > watchdog_cycles)
       fail($sformatf("nothing moved for %0d cycles: event %0d of %0d (type %0d), %0d of %0d report beats",

@@ -374,6 +374,24 @@ def framing():
     script.note("first-repetition restart after 5 beats, partial with 0 repetitions", "32 x 2", "", back=1)
     script.note("the cell that restarted it", "32 x 2", "50", d)
 
+    # an occasion broken by an early TLAST: its later repetitions are dropped, and the next
+    # occasion of the same cell starts at its first repetition
+    o = repetitions(32, 8, paths, 5000, snr_db=30, seed=39)
+    script.wait_out()
+    script.config(32, 4, window=0, iterations=1, comb=9)
+    script.repetition(12, o[0], first=True)
+    script.repetition(12, o[1])
+    script.repetition(12, o[2], stop=3)
+    script.estimate(12, 12, o[2], tlast=1)
+    script.wait_out()
+    for index in (16, 20, 24, 28):
+        script.estimate(12, index, o[2], tlast=int(index == 28))
+    script.repetition(12, o[3])
+    script.note("TLAST early in repetition 3 of 4, partial with 2 repetitions", "32 x 4", "")
+    script.cell(12, o[4:8])
+    script.note("the rest of the occasion dropped (12 beats), the next occasion complete", "32 x 4", "50",
+                o[4:8])
+
     # configuration between cells and inside a cell
     e = repetitions(64, 1, [(1.0, 70.0), (0.7, 90.0)], 6000, snr_db=25, seed=35)
     script.config(64, 1, window=60, iterations=2, comb=5, threshold=12 * ENERGY_ONE)
@@ -459,7 +477,48 @@ def reset():
     return script
 
 
-GROUPS = [workload, multipath, corners, framing, reset]
+# A short cell without seeds is reported about 3,000 cycles after it completes, while the long cell
+# behind it sums. A slow sink then stalls the pipeline in the cycle after a read of the long cell
+# only for some processing times. Two iterations give that timing, one iteration does not.
+SHORT_ITERATIONS = 2
+LONG_N = 256
+LONG_REPS = 28
+HOLD_BACK_BEATS = 200
+
+
+def stall():
+    script = Script("stall", "Report stalls while a cell sums, for runs with a slow sink (+sink_wait)")
+    paths = [(1.0, 40.0), (0.5, 75.0)]
+
+    for pair in range(2):
+        short = repetitions(32, 1, paths, 6000, snr_db=30, seed=51 + pair)
+        long = repetitions(LONG_N, LONG_REPS, paths, 6000, snr_db=30, seed=61 + pair)
+
+        # short cell, after a seed packet start that clears the seed flag
+        if pair > 0:
+            script.seeds(stop=1)
+        script.config(32, 1, window=0, iterations=SHORT_ITERATIONS, comb=13)
+        script.cell(2 * pair, short)
+        script.note("short cell without seeds, reported while the long cell sums",
+                    f"32 x 1, {SHORT_ITERATIONS} it", "40, 75", short)
+
+        # Repeated configuration beats hold the second long cell back until the short cell has
+        # released its half, so the two long cells sum in different halves of the buffer.
+        for _ in range(1 + pair * HOLD_BACK_BEATS):
+            script.config(LONG_N, LONG_REPS, window=0, iterations=1, comb=14)
+
+        # seeds before the last repetition, so the long cell's sums reach its peaks
+        for r in range(LONG_REPS - 1):
+            script.repetition(2 * pair + 1, long[r], first=(r == 0))
+        script.seeds()
+        script.repetition(2 * pair + 1, long[-1])
+        script.note(f"long cell, stalled by the report in repetition 2 or later (half {1 - pair})",
+                    f"{LONG_N} x {LONG_REPS}, 1 it", "40, 75", long)
+    script.end()
+    return script
+
+
+GROUPS = [workload, multipath, corners, framing, reset, stall]
 
 
 def write_readme(scripts):
