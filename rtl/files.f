@@ -1,4 +1,5 @@
 rtl/fpe_clock_gate.sv
+rtl/fpe_sram_port.sv
 rtl/fpe_sram_256x128.sv
 rtl/fpe_sram_128x64.sv
 rtl/fpe_sram_256x32.sv

@@ -13,7 +13,7 @@ ${PYTHON:-python3} "$here/accumulator_cases.py" --out "$cases"
 verilator --binary --timing -j "${JOBS:-4}" -Wno-fatal -Wno-lint -Wno-style --assert \
   --top-module tb_accumulator -Mdir "$build/obj" -o tb_accumulator \
   "$root/tb/models/ICGx1_ASAP7_75t_L.sv" "$root/tb/models/fakeram_256x128.sv" \
-  "$root/rtl/fpe_clock_gate.sv" "$root/rtl/fpe_sram_256x128.sv" "$root/rtl/fpe_accumulator.sv" \
+  "$root/rtl/fpe_clock_gate.sv" "$root/rtl/fpe_sram_port.sv" "$root/rtl/fpe_sram_256x128.sv" "$root/rtl/fpe_accumulator.sv" \
   "$here/tb_accumulator.sv" > "$build/build.log" 2>&1 || {
   tail -20 "$build/build.log"
   exit 1

@@ -14,6 +14,7 @@ sources=(
     "$root/tb/models/fakeram_256x128.sv"
     "$root/tb/models/fakeram7_128x64.sv"
     "$root/rtl/fpe_clock_gate.sv"
+    "$root/rtl/fpe_sram_port.sv"
     "$root/rtl/fpe_sram_256x128.sv"
     "$root/rtl/fpe_sram_128x64.sv"
     "$root/rtl/fpe_booth_encoder.sv"

@@ -25,7 +25,7 @@ stale() {
 rtl=("$root/tb/models/ICGx1_ASAP7_75t_L.sv" "$root/rtl/fpe_clock_gate.sv"
      "$root/rtl/fpe_spectrum.sv" "$root/rtl/fpe_spectrum_energy.sv" "$root/rtl/fpe_spectrum_peaks.sv")
 memories=("$root/tb/models/fakeram7_128x64.sv" "$root/tb/models/fakeram7_256x32.sv"
-          "$root/rtl/fpe_sram_128x64.sv" "$root/rtl/fpe_sram_256x32.sv")
+          "$root/rtl/fpe_sram_port.sv" "$root/rtl/fpe_sram_128x64.sv" "$root/rtl/fpe_sram_256x32.sv")
 flags=(--binary --timing --assert -j "${JOBS:-4}" --x-assign unique -Wno-fatal -Wno-lint -Wno-style)
 
 # PEAK RULES

@@ -9,7 +9,7 @@ mkdir -p "$build"
 rtl="$repo/rtl/fpe_subspace.sv $repo/rtl/fpe_subspace_product.sv $repo/rtl/fpe_subspace_drain.sv
      $repo/rtl/fpe_subspace_gs.sv $repo/rtl/fpe_subspace_mac.sv $repo/rtl/fpe_subspace_energy.sv
      $repo/rtl/fpe_rsqrt.sv $repo/rtl/fpe_rsqrt_seed.sv $repo/rtl/fpe_clock_gate.sv
-     $repo/rtl/fpe_sram_128x64.sv"
+     $repo/rtl/fpe_sram_port.sv $repo/rtl/fpe_sram_128x64.sv"
 bench="$here/tb_fpe_subspace.sv $here/subspace_lanes_model.sv
        $repo/tb/models/fakeram7_128x64.sv $repo/tb/models/ICGx1_ASAP7_75t_L.sv"
 
