@@ -40,7 +40,6 @@ module fpe_accumulator (
   output logic         cell_half,
   output logic [5:0]   cell_index,
   output logic [5:0]   cell_reps,
-  output logic         cell_saturation,
   output logic [3:0]   cell_e_in,
   output logic [10:0]  cell_n,
   output logic [7:0]   cell_window,
@@ -114,7 +113,6 @@ module fpe_accumulator (
 
   logic [DEPTH-1:0] entry_ready;
   info_t            entry_info [DEPTH];
-  logic [DEPTH-1:0] entry_saturation;
   logic [3:0]       entry_e_in [DEPTH];
   info_t            push_info;
   info_t            head;
@@ -124,7 +122,6 @@ module fpe_accumulator (
   logic             push;
   logic             finish;
   logic [1:0]       finish_ptr;
-  logic             finish_saturation;
   logic [3:0]       finish_e_in;
 
   assign push = active & (cmd_close | cmd_last);
@@ -189,7 +186,6 @@ module fpe_accumulator (
 
   always_ff @(posedge clk) begin
     if (active & finish) begin
-      entry_saturation[finish_ptr] <= finish_saturation;
       entry_e_in[finish_ptr] <= finish_e_in;
     end
   end
@@ -200,7 +196,6 @@ module fpe_accumulator (
   assign cell_half = head.half;
   assign cell_index = head.index;
   assign cell_reps = head.reps;
-  assign cell_saturation = entry_saturation[read_ptr];
   assign cell_e_in = entry_e_in[read_ptr];
   assign cell_n = head.n;
   assign cell_window = head.window;
@@ -322,7 +317,6 @@ module fpe_accumulator (
   logic [127:0] old0;
   logic [127:0] old1;
   logic [23:0]  new_part [8];
-  logic [7:0]   part_saturated;
 
   // The half select fans out to 256 multiplexers ahead of the adders, so each part has its own
   // pair of copies. A first repetition selects neither half and adds to zero.
@@ -360,13 +354,10 @@ module fpe_accumulator (
         s = old1[24 * (p - 4) +: 24];
       end
       total = 25'(s) + 25'(x);
-      part_saturated[p] = 1'b0;
       if (total > 25'sd8388607) begin
         new_part[p] = 24'h7fffff;
-        part_saturated[p] = 1'b1;
       end else if (total < -25'sd8388608) begin
         new_part[p] = 24'h800000;
-        part_saturated[p] = 1'b1;
       end else begin
         new_part[p] = total[23:0];
       end
@@ -415,40 +406,6 @@ module fpe_accumulator (
   always_ff @(posedge wdata_clk) begin
     acc_req_wdata0 <= {32'd0, new_part[3], new_part[2], new_part[1], new_part[0]};
     acc_req_wdata1 <= {32'd0, new_part[7], new_part[6], new_part[5], new_part[4]};
-  end
-
-  // SATURATION STATUS
-  // The part flags are registered first, so the cell status is one stage behind the sums.
-  logic [7:0] saturated6;
-  logic       cell_saturated;
-  logic       saturation7;
-  logic       saturation8;
-
-  always_ff @(posedge clk) begin
-    if (active) begin
-      saturated6 <= part_saturated;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cell_saturated <= 1'b0;
-    end else if (active) begin
-      if (stage6.start) begin
-        cell_saturated <= 1'b0;
-      end else if (stage6.sum) begin
-        cell_saturated <= cell_saturated | (|saturated6);
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (active) begin
-      if (stage6.close | stage6.last) begin
-        saturation7 <= stage6.close ? cell_saturated : (cell_saturated | (|saturated6));
-      end
-      saturation8 <= saturation7;
-    end
   end
 
   // LARGEST MAGNITUDE
@@ -517,7 +474,6 @@ module fpe_accumulator (
 
   assign finish = stage8.close | stage8.last;
   assign finish_ptr = stage8.entry;
-  assign finish_saturation = saturation8;
   assign finish_e_in = (stage8.last && magnitude_length > 5'd13) ? 4'(magnitude_length - 5'd13) : 4'd0;
 
   // ASSERTIONS

@@ -11,7 +11,6 @@ module fpe_sequencer (
   input  logic          cell_half,
   input  logic [5:0]    cell_index,
   input  logic [5:0]    cell_reps,
-  input  logic          cell_saturation,
   input  logic [3:0]    cell_e_in,
   input  logic [10:0]   cell_n,
   input  logic [7:0]    cell_window,
@@ -202,7 +201,6 @@ module fpe_sequencer (
   logic        info_partial;
   logic [5:0]  info_index;
   logic [5:0]  info_reps;
-  logic        info_saturation;
   logic [3:0]  info_e_in;
   logic [7:0]  info_window;
   logic [3:0]  info_iterations;
@@ -328,7 +326,6 @@ module fpe_sequencer (
     proc_half <= cell_half;
     info_index <= cell_index;
     info_reps <= cell_reps;
-    info_saturation <= cell_saturation;
     info_e_in <= cell_partial ? 4'd0 : cell_e_in;
     cov_n <= cell_n;
     info_window <= cell_window;
@@ -370,7 +367,6 @@ module fpe_sequencer (
     case (beat)
       2'd0: begin
         beat_data[61:56] = info_index;
-        beat_data[55] = info_saturation;
         beat_data[54] = spectrum_ran & ~spec_first_found;
         beat_data[53] = info_no_seed;
         beat_data[52] = info_partial;

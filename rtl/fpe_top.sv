@@ -126,7 +126,6 @@ module fpe_top #(
   logic         cell_half;
   logic [5:0]   cell_index;
   logic [5:0]   cell_reps;
-  logic         cell_saturation;
   logic [3:0]   cell_e_in;
   logic [10:0]  cell_n;
   logic [7:0]   cell_window;
@@ -169,7 +168,6 @@ module fpe_top #(
     .cell_half       (cell_half),
     .cell_index      (cell_index),
     .cell_reps       (cell_reps),
-    .cell_saturation (cell_saturation),
     .cell_e_in       (cell_e_in),
     .cell_n          (cell_n),
     .cell_window     (cell_window),
@@ -398,7 +396,6 @@ module fpe_top #(
     .cell_half              (cell_half),
     .cell_index             (cell_index),
     .cell_reps              (cell_reps),
-    .cell_saturation        (cell_saturation),
     .cell_e_in              (cell_e_in),
     .cell_n                 (cell_n),
     .cell_window            (cell_window),

@@ -40,7 +40,6 @@ class Cells:
         scale = rng.choice([8, 300, 4000, 32768])
         sign = rng.choice([-1, 1])
         sums = [(0, 0)] * n
-        saturation = False
         magnitude = 0
         beats = n // 4
         total = beats * reps
@@ -48,7 +47,7 @@ class Cells:
         for r in range(reps):
             for b in range(beats):
                 if cut is not None and position == cut:
-                    return (index, r, config, saturation)
+                    return (index, r, config)
                 words = []
                 data = 0
                 for s in range(4):
@@ -64,8 +63,6 @@ class Cells:
                     else:
                         old = sums[k]
                         value = (sat24(old[0] + i), sat24(old[1] + q))
-                        if value != (old[0] + i, old[1] + q):
-                            saturation = True
                     sums[k] = value
                     if r == reps - 1:
                         magnitude = max(magnitude, abs(value[0]), abs(value[1]))
@@ -76,12 +73,12 @@ class Cells:
                 if last:
                     info = (index, reps & 0x3F, n) + config[2:]
                 if close:
-                    pindex, preps, pconfig, _ = previous
+                    pindex, preps, pconfig = previous
                     info = (pindex, preps) + pconfig[:1] + pconfig[2:]
                 self.command(1, int(r == 0), int(r == reps - 1), last, start, close, b, data, info)
                 position += 1
         e_in = max(0, bitlen(magnitude) - 13)
-        self.expected.append(self.header(0, index, reps & 0x3F, config, saturation, e_in))
+        self.expected.append(self.header(0, index, reps & 0x3F, config, e_in))
         for w in range(n // 2):
             pair = 0
             for s in range(2):
@@ -90,9 +87,9 @@ class Cells:
             self.expected.append(f"S {w:03x} {pair:024x}")
         return None
 
-    def header(self, partial, index, reps, config, saturation, e_in):
+    def header(self, partial, index, reps, config, e_in):
         n, _, window, iterations, comb, threshold = config
-        return (f"C {partial} {index:02x} {reps:02x} {int(saturation)} {e_in:x} {n:03x} {window:02x} "
+        return (f"C {partial} {index:02x} {reps:02x} {e_in:x} {n:03x} {window:02x} "
                 f"{iterations:x} {comb:x} {threshold:05x}")
 
 
@@ -108,8 +105,8 @@ def make_case(rng, count):
             cut = rng.randrange(1, (n // 4) * reps)
         partial = cells.cell(rng.randrange(64), n, reps, cut)
         if partial is not None:
-            index, done_reps, config, saturation = partial
-            cells.expected.append(cells.header(1, index, done_reps, config, saturation, 0))
+            index, done_reps, config = partial
+            cells.expected.append(cells.header(1, index, done_reps, config, 0))
             if rng.random() < 0.5:
                 info = (index, done_reps, config[0]) + config[2:]
                 cells.command(0, 0, 0, 0, 0, 1, 0, 0, info)

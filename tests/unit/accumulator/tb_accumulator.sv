@@ -36,7 +36,6 @@ module tb_accumulator;
   logic         cell_half;
   logic [5:0]   cell_index;
   logic [5:0]   cell_reps;
-  logic         cell_saturation;
   logic [3:0]   cell_e_in;
   logic [10:0]  cell_n;
   logic [7:0]   cell_window;
@@ -214,9 +213,8 @@ module tb_accumulator;
       if (wait_cycles > 0) begin
         wait_cycles <= wait_cycles - 1;
       end else if (!reader_busy && cell_valid && !cell_pop) begin
-        $fwrite(log_file, "C %0d %02x %02x %0d %x %03x %02x %x %x %05x\n", cell_partial, cell_index,
-                cell_reps, cell_saturation, cell_e_in, cell_n, cell_window, cell_iterations,
-                cell_comb, cell_threshold);
+        $fwrite(log_file, "C %0d %02x %02x %x %03x %02x %x %x %05x\n", cell_partial, cell_index,
+                cell_reps, cell_e_in, cell_n, cell_window, cell_iterations, cell_comb, cell_threshold);
         cell_pop <= 1'b1;
         if (!cell_partial) begin
           reader_busy <= 1'b1;
