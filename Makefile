@@ -115,7 +115,7 @@ bench:
 
 # The sign-off command judges the bench, mutants and the design's description; it reads the lock itself.
 function:
-	signoff run signoff/fpe.toml --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/function
+	signoff run signoff/fpe.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/function
 
 early: $(BUILD_DIR)/placed.def
 	signoff run signoff/fpe.toml --early $< -j $(THREADS) --out $(SIGNOFF_OUT)/early

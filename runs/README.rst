@@ -1,0 +1,61 @@
+Runs
+====
+
+One row a run that decided something. Timing is at SS (0.63 V, 100 C) with 5%
+OCV and 20 ps setup uncertainty; before the clock tree the clock is ideal.
+Area is the placed design's area as the layout tool reports it, macros
+(9,581 um2) included. Each run has a record beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Note
+   * - r001
+     - working tree before e7c7240
+     - placement, LANES = 8
+     - +24 (-84 before repair)
+     - 0
+     - not run
+     - 0
+     - not run
+     - 34,284
+     - first synthesis: 140,999 cells
+   * - r002
+     - 53f9a2a
+     - synthesis at LANES = 4 and 6; bench at 4 and 8
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - lane count set to 4
+   * - r003
+     - 443bce1
+     - placement, LANES = 4
+     - +23.8 (-88.6 before repair)
+     - 0
+     - not run
+     - 0
+     - not run
+     - 28,276
+     - 120,235 placed cells, SLVT 9.2%
+   * - r004
+     - 443bce1
+     - bench, coverage and mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 10 bench runs pass; mutants 23 of 30
