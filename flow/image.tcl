@@ -10,9 +10,18 @@ read_def $::env(BUILD_DIR)/placed.def
 
 # PICTURE
 # Supply nets and taps are hidden, so the picture shows the cells, the macros and the pins.
+# The main units are highlighted in the viewer's first five colours: lanes green, subspace
+# unit yellow, covariance builder cyan, spectrum unit magenta, accumulator and decoder red.
 gui::show "
     gui::set_display_controls {Nets/*} visible false
     gui::set_display_controls {Instances/Physical/*} visible false
     gui::set_display_controls {Misc/Instances/names} visible false
+    select -type Inst -name {u_lanes*} -highlight 0
+    select -type Inst -name {u_subspace*} -highlight 1
+    select -type Inst -name {u_covariance*} -highlight 2
+    select -type Inst -name {u_spectrum*} -highlight 3
+    select -type Inst -name {u_accumulator*} -highlight 4
+    select -type Inst -name {u_decoder*} -highlight 4
+    gui::clear_selections
     save_image -width 1600 $::env(IMAGE)
 " false

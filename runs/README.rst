@@ -40,17 +40,17 @@ Area is the placed design's area as the layout tool reports it, macros
      - n/a
      - lane count set to 4
    * - r003
-     - 443bce1
+     - a20e4fe
      - placement, LANES = 4
-     - +23.8 (-88.6 before repair)
+     - +22.3 (-59.8 before repair)
      - 0
      - not run
      - 0
      - not run
-     - 28,276
-     - 120,235 placed cells, SLVT 9.2%
+     - 28,254
+     - 119,796 placed cells, SLVT 9.2%
    * - r004
-     - 443bce1
+     - a20e4fe
      - bench, coverage and mutants
      - n/a
      - n/a

@@ -1,17 +1,18 @@
 r004: bench, coverage and mutants at LANES = 4
 ==============================================
 
-The sign-off command's function checks on commit 443bce1:
-``signoff run signoff/fpe.toml --only lock,design,bench,mutants`` (and
-coverage in an earlier run of the same tests on 8557f20).
+The sign-off command's function checks,
+``signoff run signoff/fpe.toml --only lock,design,bench,coverage,mutants``, on
+commit a20e4fe in a clean clone (CI's make function). Commit 443bce1 gave the
+same draw, the same 23 catches and the same survivors.
 
 ::
 
   PASS  lock         2 of 2 items passed
   PASS  design       14 of 14 items passed
   PASS  bench        13 of 13 items passed
-  PASS  coverage     3 of 3 items passed                     (8557f20)
-  FAIL  mutants      1 of 2 items passed
+  PASS  coverage     3 of 3 items passed
+  OPEN  mutants      1 of 2 items passed
         fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
         note: survivors were not tried for equivalence: the design has a loop or a cell
               that the prover cannot model

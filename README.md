@@ -11,8 +11,11 @@ an AXI4-Stream input of 128 bits and a report stream of 64 bits.
 ![Placed layout](doc/fpe_placed.png)
 
 The picture is the placed design (run r003): the ACC buffer in the north-west,
-the COV banks in two columns, the SUB pair at the foot of the spine and the
-seed table at the east edge under COV bank 7. The design is not routed yet.
+the COV banks in two columns (the west one against the ACC buffer), the SUB
+pair at the foot of the spine and the seed table at the east edge under COV
+bank 7. Lanes are green, the subspace unit yellow, the covariance builder
+cyan, the spectrum unit magenta, the accumulator and decoder red. The design
+is not routed yet.
 
 ## Status
 
@@ -39,11 +42,11 @@ Open (each stands in signoff/pending or below):
 
 ## Targets
 
-Figures come from commit `443bce1` unless a run says otherwise.
+Figures come from commit `a20e4fe` unless a run says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, placed, ideal clock | WNS >= -34 ps at 678 ps | +23.8 ps after repair (-88.6 ps before) | r003 |
+| Setup at SS, placed, ideal clock | WNS >= -34 ps at 678 ps | +22.3 ps after repair (-59.8 ps before) | r003 |
 | Hold at FF | >= 0 | not run (no clock tree) | |
 | Clock skew | <= 60 ps | not run (no clock tree) | |
 | Port budgets | 270 ps input stream, 340 ps report stream | in the SDC; early sign-off passes | r004 |
@@ -53,7 +56,7 @@ Figures come from commit `443bce1` unless a run says otherwise.
 | Signal layers | M1 to M7 | global route on M2 to M7, 0 overflow | r003 |
 | Static IR drop | <= 3% a rail | not run | |
 | Cycles a cell (workload) | <= 17,850 | 27,878 at LANES = 4 (16,166 at LANES = 8) | r002 |
-| Cells | about 82,000 placed | 109,041 synthesized, 120,235 placed (LANES = 4) | r002, r003 |
+| Cells | about 82,000 placed | 108,736 synthesized, 119,796 placed (LANES = 4) | r002, r003 |
 | Bench, bit-exact | every run | 10 of 10 runs pass | r004 |
 | Mutants | 26 of 30, 14 of 20 in control | 23 of 30 (open, see signoff/pending), control 19 of 20 | r004 |
 
