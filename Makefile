@@ -11,6 +11,8 @@ SDC_FILE := constraints/fpe_func.sdc
 export THREADS LANES PLATFORM_DIR BUILD_DIR RTL_FILES SDC_FILE
 
 include tools/tools.mk
+include flow/scan.mk
+include flow/route.mk
 
 .DEFAULT_GOAL := place
 

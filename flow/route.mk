@@ -1,0 +1,1 @@
+# ROUTE STAGES
