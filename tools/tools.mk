@@ -10,3 +10,13 @@ LAYOUT_RUN = laypnr -exit
 # The layout tool draws no picture, so OpenROAD's GUI renders the placed DEF off screen.
 IMAGE_RUN = QT_QPA_PLATFORM=offscreen openroad -exit
 IMAGE_SHRINK = convert
+
+# FOUR-STATE SIMULATION
+# $(call FOURSTATE_SIM,TOP,FILES) compiles and runs at once; registers start unknown and the run
+# exits 1 on $error.
+FOURSTATE_SIM = poppy sim --top $(1) --seed 1 --threads $(THREADS) $(2)
+
+# EQUIVALENCE
+# tools/equiv.sh NETLIST WORK_DIR synthesizes again with stages, writes the reference and the job,
+# and proves the netlist in functional mode.
+EQUIV_RUN = bash tools/equiv.sh
