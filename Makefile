@@ -16,8 +16,8 @@ include flow/route.mk
 
 .DEFAULT_GOAL := place
 
-.PHONY: synth die macros pdn pins floorplan scan place route_check image check-floorplan test-floorplan-check clean FORCE \
-	test-model test-units test-lanes bench function early ci lane-paths
+.PHONY: synth die macros pdn pins floorplan scan global-place stitch place route_check image check-floorplan test-floorplan-check clean FORCE \
+	test-model test-units test-lanes bench function early ci lane-paths fourstate equiv
 
 synth: $(BUILD_DIR)/synth.v
 die: $(BUILD_DIR)/2_1_floorplan.odb
@@ -25,6 +25,8 @@ macros: $(BUILD_DIR)/2_2_macros.odb
 pdn: $(BUILD_DIR)/2_3_pdn.odb
 pins floorplan: $(BUILD_DIR)/2_floorplan.odb
 scan: $(BUILD_DIR)/3_scan.odb
+global-place: $(BUILD_DIR)/3_1_global.odb
+stitch: $(BUILD_DIR)/3_2_stitched.odb
 place: $(BUILD_DIR)/placed.def
 route_check: $(BUILD_DIR)/route_check.guide
 lane-paths: $(BUILD_DIR)/lane_paths.txt
@@ -47,7 +49,9 @@ $(eval $(call stamp,macros,$(BUILD_DIR)/2_1_floorplan.odb flow/macros.tcl $(LAYO
 $(eval $(call stamp,pdn,$(BUILD_DIR)/2_2_macros.odb flow/pdn.tcl $(LAYOUT_COMMON)))
 $(eval $(call stamp,pins,$(BUILD_DIR)/2_3_pdn.odb flow/pins.tcl flow/fpe.pins $(LAYOUT_COMMON)))
 $(eval $(call stamp,scan,$(BUILD_DIR)/2_floorplan.odb flow/scan.tcl $(LAYOUT_COMMON)))
-$(eval $(call stamp,place,$(BUILD_DIR)/3_scan.odb flow/place.tcl $(SDC_FILE) $(LAYOUT_COMMON)))
+$(eval $(call stamp,global_place,$(BUILD_DIR)/3_scan.odb flow/place_global.tcl $(SDC_FILE) $(LAYOUT_COMMON)))
+$(eval $(call stamp,stitch,$(BUILD_DIR)/3_1_global.odb flow/scan_stitch.tcl $(LAYOUT_COMMON)))
+$(eval $(call stamp,place,$(BUILD_DIR)/3_2_stitched.odb flow/place.tcl $(SDC_FILE) $(LAYOUT_COMMON)))
 $(eval $(call stamp,route_check,$(BUILD_DIR)/4_placed.odb flow/route_check.tcl $(LAYOUT_COMMON)))
 $(eval $(call stamp,lane_paths,$(BUILD_DIR)/4_placed.odb flow/lane_paths.tcl $(SDC_FILE) $(LAYOUT_COMMON)))
 $(eval $(call stamp,image,$(BUILD_DIR)/placed.def flow/image.tcl tools/tools.mk))
@@ -76,6 +80,14 @@ $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/pins.stamp
 
 $(BUILD_DIR)/3_scan.odb: $(BUILD_DIR)/scan.stamp
 	$(call run,$(LAYOUT_RUN) flow/scan.tcl,scan)
+
+$(BUILD_DIR)/3_1_global.odb: $(BUILD_DIR)/global_place.stamp
+	$(call run,$(LAYOUT_RUN) flow/place_global.tcl,global_place)
+
+$(BUILD_DIR)/3_2_stitched.odb: $(BUILD_DIR)/stitch.stamp
+	$(call run,$(LAYOUT_RUN) flow/scan_stitch.tcl,stitch)
+
+$(BUILD_DIR)/scan_chains.txt: $(BUILD_DIR)/3_2_stitched.odb
 
 $(BUILD_DIR)/placed.def: $(BUILD_DIR)/place.stamp
 	$(call run,$(LAYOUT_RUN) flow/place.tcl,place)
@@ -119,11 +131,20 @@ bench:
 function:
 	signoff run signoff/fpe.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/function
 
+# Registers start unknown; no control output may stay unknown once reset has passed.
+fourstate:
+	$(call FOURSTATE_SIM,fourstate_tb,$(RTL_FILES) $(wildcard tb/models/*.sv) tests/fourstate/fourstate_tb.sv)
+
+# The stitched netlist against the RTL, with scan_en held at 0 and scan_out taken off.
+equiv: $(BUILD_DIR)/fpe_placed.v
+	$(EQUIV_RUN) $< $(BUILD_DIR)/equiv
+
 early: $(BUILD_DIR)/placed.def
 	signoff run signoff/fpe.toml --early $< -j $(THREADS) --out $(SIGNOFF_OUT)/early
 
 # What CI runs on every landing.
-ci: test-model test-units test-lanes function place check-floorplan test-floorplan-check route_check lane-paths early
+ci: test-model test-units test-lanes fourstate function place check-floorplan test-floorplan-check route_check lane-paths \
+	check-scan test-scan-check scan-sim equiv early
 
 clean:
 	rm -rf $(BUILD_DIR)
