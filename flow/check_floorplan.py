@@ -16,7 +16,8 @@ ASPECT_TOLERANCE = 0.01
 HALO = 2.0
 CHANNEL = 8.0
 PIN_LAYERS = {"M4", "M6"}
-PIN_DEPTH = 0.2
+# A pin must be as deep as the layer's second legal width, so that a via lands on its track inside the die.
+PIN_DEPTH = {"M4": 0.12, "M6": 0.16}
 TOP_SIGNAL_LAYER = 7
 MACRO_ORIENTATIONS = {"N", "FN"}  # R0 and MY
 SEED_MASTER = "fakeram7_256x32"
@@ -196,7 +197,7 @@ def main():
             faults.append(f"pin {name} on {pin_layer}, the pin file says {layer}")
         if abs(y1 - die[1]) > 1e-3:
             faults.append(f"pin {name} is not on the south edge")
-        if y2 - y1 < PIN_DEPTH:
+        if y2 - y1 < PIN_DEPTH.get(pin_layer, max(PIN_DEPTH.values())) - 1e-6:
             faults.append(f"pin {name} reaches only {y2 - y1:.3f} um into the die")
         half = die[0] + die_width / 2
         if group == "west" and centre >= half or group == "east" and centre <= half:

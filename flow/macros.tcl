@@ -12,6 +12,9 @@ set core_top [ord::dbu_to_microns [$core yMax]]
 set halo 2.0
 set channel 18.0
 set mouth 8.0
+# Macros that stand back to back keep a few sites apart, because their M4 obstructions
+# reach the edge and break the spacing rule when they touch.
+set back_gap 0.216
 
 # MACRO LOOKUP
 proc find_macro {master pattern} {
@@ -52,7 +55,7 @@ set acc_bottom [expr {$core_top - $acc_height}]
 set x $core_left
 foreach index {0 1 2 3} orientation {MY R0 MY R0} {
     place_at [find_macro fakeram_256x128 "acc_ram_${index}\[./\]u_macro\$"] $x $acc_bottom $orientation
-    set x [expr {$x + $acc_width + ($orientation eq "MY" ? $channel : 0)}]
+    set x [expr {$x + $acc_width + ($orientation eq "MY" ? $channel : $back_gap)}]
 }
 set acc_right $x
 

@@ -35,10 +35,13 @@ set span(middle) [list $middle_start $middle_end]
 set span(west) [list [expr {$core_left + $gap}] [expr {$middle_start - $gap}]]
 set span(east) [list [expr {$middle_end + $gap}] [expr {$core_right - $gap}]]
 
-# Both pin layers run east to west, so each pin reaches 0.288 um (M4) or 0.384 um (M6) into the die,
-# deep enough for a via from the vertical layer above or below. Pins sit on that layer's tracks.
-set pin_size(M4) {0.072 0.288}
-set pin_size(M6) {0.096 0.384}
+# Both pin layers run east to west, so each pin is drawn the right way: a bar along the edge,
+# 0.288 um (M4) or 0.384 um (M6) long, as wide as the second width of the layer's table (0.12 um on
+# M4, 0.16 um on M6), so that its centre line lies on the layer's second track and the router's via
+# to it stays inside the die. Pins drawn across the edge broke the width table and the on-grid rule,
+# and bars on the first track put the via's enclosure outside the die.
+set pin_size(M4) {0.288 0.12}
+set pin_size(M6) {0.384 0.16}
 set track(M4) {0.012 0.048}
 set track(M6) {0.016 0.064}
 
