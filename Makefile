@@ -11,8 +11,6 @@ SDC_FILE := constraints/fpe_func.sdc
 export THREADS LANES PLATFORM_DIR BUILD_DIR RTL_FILES SDC_FILE
 
 include tools/tools.mk
-include flow/scan.mk
-include flow/route.mk
 
 .DEFAULT_GOAL := place
 
@@ -40,6 +38,10 @@ $(BUILD_DIR)/$(1).stamp: $(2) FORCE | $(LOG_DIR)
 	@{ sha256sum $(2) /dev/null; echo "$(3)"; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
+
+# Later stages keep their rules beside their scripts.
+include flow/scan.mk
+include flow/route.mk
 
 LAYOUT_COMMON := flow/setup.tcl flow/wires.tcl tools/tools.mk
 
@@ -144,7 +146,7 @@ early: $(BUILD_DIR)/placed.def
 
 # What CI runs on every landing.
 ci: test-model test-units test-lanes fourstate function place check-floorplan test-floorplan-check route_check lane-paths \
-	check-scan test-scan-check scan-sim equiv early
+	check-scan test-scan-check scan-sim equiv gds check-clock early
 
 clean:
 	rm -rf $(BUILD_DIR)

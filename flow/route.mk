@@ -1,1 +1,41 @@
 # ROUTE STAGES
+GDS_RUN = klayout -zz -r
+
+.PHONY: cts route finish gds check-clock
+
+cts: $(BUILD_DIR)/5_cts.odb
+route: $(BUILD_DIR)/5_route.odb
+finish: $(BUILD_DIR)/final.def
+gds: $(BUILD_DIR)/final.gds
+
+ROUTE_COMMON := flow/setup.tcl flow/wires.tcl tools/tools.mk
+
+$(eval $(call stamp,cts,$(BUILD_DIR)/4_placed.odb flow/cts.tcl $(SDC_FILE) $(ROUTE_COMMON)))
+$(eval $(call stamp,route,$(BUILD_DIR)/5_cts.odb flow/route.tcl $(SDC_FILE) $(ROUTE_COMMON)))
+$(eval $(call stamp,finish,$(BUILD_DIR)/5_route.odb flow/finish.tcl $(ROUTE_COMMON)))
+$(eval $(call stamp,gds,$(BUILD_DIR)/final.def flow/gds.py,PLATFORM_DIR=$(PLATFORM_DIR)))
+
+$(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/cts.stamp
+	$(call run,$(LAYOUT_RUN) flow/cts.tcl,cts)
+
+$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/route.stamp
+	$(call run,$(LAYOUT_RUN) flow/route.tcl,route)
+
+$(BUILD_DIR)/final.def: $(BUILD_DIR)/finish.stamp
+	$(call run,$(LAYOUT_RUN) flow/finish.tcl,finish)
+
+$(BUILD_DIR)/6_final.odb $(BUILD_DIR)/final.v: $(BUILD_DIR)/final.def
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.stamp
+	$(call run,$(GDS_RUN) flow/gds.py -rd def_file=$(abspath $(BUILD_DIR))/final.def -rd gds_file=$(abspath $@) -rd platform_dir=$(PLATFORM_DIR),gds)
+
+# CLOCK CHECK
+# One corner a run: make check-clock CLOCK_CORNER=ff, with SKEW_LIMIT in ps and CLOCK_DB to check another database.
+CLOCK_CORNER ?= ss
+SKEW_LIMIT ?= 60
+CLOCK_DB ?= $(BUILD_DIR)/6_final.odb
+export CLOCK_CORNER SKEW_LIMIT CLOCK_DB
+
+check-clock: $(CLOCK_DB)
+	$(call run,$(LAYOUT_RUN) flow/check_clock.tcl,check_clock_$(CLOCK_CORNER))
+	cat $(BUILD_DIR)/clock_$(CLOCK_CORNER).txt

@@ -1,0 +1,168 @@
+set platform $::env(PLATFORM_DIR)
+set build $::env(BUILD_DIR)
+set lib_dir $platform/lib/NLDM
+set macro_masters {fakeram_256x128 fakeram7_128x64 fakeram7_256x32}
+
+set_thread_count $::env(THREADS)
+
+# LIBERTY AT SS AND FF
+# Setup is repaired at SS and hold at both corners, so both are loaded from here on. The SRAMs
+# have a typical view only, which serves both corners under the SDC's macro derates.
+define_corners ss ff
+foreach corner {ss ff} {
+    set tag [string toupper $corner]
+    foreach vt {LVT SLVT RVT} {
+        foreach group {AO INVBUF OA SIMPLE} {
+            set date [expr {$group eq "INVBUF" ? "220122" : "211120"}]
+            read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$date.lib.gz
+        }
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+    }
+    foreach macro $macro_masters {
+        read_liberty -corner $corner $lib_dir/$macro.lib
+    }
+}
+set_dont_use {FAx1* *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+
+read_db $build/4_placed.odb
+source flow/wires.tcl
+read_sdc constraints/fpe_func.sdc
+
+# PORT BUFFERS
+# Every switching port gets a buffer of its own, which later repairs keep. scan_en is held by
+# case analysis in this mode, so buffer_ports passes it by and it gets its buffer by hand.
+buffer_ports -inputs -outputs
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net scan_en -buffer_name scan_en_port_buffer -net_name scan_en_buffered
+detailed_placement
+
+# CLOCK WIRES
+# The tree is routed on M4 to M7, and the platform's default of 51 ohm/um for clock wires is
+# far above M5's 19 and would overstate every clock wire.
+set_wire_rc -clock -layer M5
+
+# SRAM CLOCK PINS
+# The builder would put the 15 SRAM clock pins on a tree of their own, clocked well before the
+# registers that talk to them. They come off the clock net here and join the register tree below.
+set block [ord::get_db_block]
+set clock_net [$block findNet core_clk]
+set sram_pins {}
+foreach iterm [$clock_net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend sram_pins $iterm
+    }
+}
+foreach iterm $sram_pins {
+    $iterm disconnect
+}
+puts "cts: [llength $sram_pins] SRAM clock pins taken off core_clk"
+
+# Registers that hang on core_clk itself, not behind a clock gate, give the leaf nets for the SRAMs.
+set free_registers {}
+foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential] && ![string match ICG* [[$inst getMaster] getName]]} {
+        lappend free_registers $inst
+    }
+}
+
+# TRUNK
+# The placer put the lanes west of the spine's foot and the covariance builder, with the 2,560
+# registers behind u_covariance.u_lag_gate, across the north between the COV columns. The centre
+# of the clocked cells is about 49 um west of the spine (x = 185 um) at mid height, and a trunk
+# up the spine would reach the lanes only through long side branches. The builder therefore
+# draws the trunk from core_clk in the middle of the south edge toward the sink clusters as
+# they stand, and the centre is printed so that a new placement can be compared.
+set sum_x 0.0
+set sum_y 0.0
+set sinks 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isSequential]} {
+        lassign [$inst getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr sinks
+    }
+}
+puts [format "cts: %d clocked cells, centre at (%.1f, %.1f) um" $sinks \
+    [ord::dbu_to_microns [expr {round($sum_x / $sinks)}]] [ord::dbu_to_microns [expr {round($sum_y / $sinks)}]]]
+
+# CLOCK TREE
+# A BUFx12 tree on M5 wires gave about 300 ps of insertion at 52,000 cells on this platform, so
+# BUFx12f leads the list, with BUFx24 at the root for the 23,900 sinks. Skew is bounded at 40 ps
+# to leave 20 ps of the 60 ps limit for routing and extraction.
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
+    -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L} \
+    -max_skew 40 -sink_clustering_size 24 -sink_clustering_max_diameter 40
+
+# SRAM LEAVES
+# Each SRAM gets a clock buffer of its own beside its clock pin, fed from the net that feeds the
+# nearest leaf buffer of free registers. The SRAM is then clocked at the depth of its neighbours,
+# where a stub on a shared leaf net had put the east COV banks 60 to 120 ps late. Leaves behind
+# clock gates are left out, since the SRAMs must see every edge.
+set leaf_drivers {}
+foreach inst $free_registers {
+    set net [[$inst findITerm CLK] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            dict set leaf_drivers [[$iterm getInst] getName] [$iterm getInst]
+        }
+    }
+}
+foreach iterm $sram_pins {
+    lassign [$iterm getAvgXY] -> pin_x pin_y
+    set best ""
+    set best_distance 1e12
+    dict for {name driver} $leaf_drivers {
+        lassign [$driver getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best $driver
+        }
+    }
+    set feed [[$best findITerm A] getNet]
+    $iterm connect $feed
+    set macro [[$iterm getInst] getName]
+    set suffix [string map {. _ [ _ ] _} [lindex [split $macro .] 0]]
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [get_pins $macro/clk] \
+        -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
+        -buffer_name clkbuf_sram_$suffix -net_name clknet_sram_$suffix
+    puts [format "cts: %s clk fed from %s, %.1f um from that leaf buffer" $macro [$feed getName] [ord::dbu_to_microns $best_distance]]
+}
+detailed_placement
+
+# PORT BUDGETS
+set ::clock_tree_built 1
+read_sdc constraints/fpe_func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew > $build/cts_skew_before_repair.txt
+report_worst_slack -max >> $build/cts_skew_before_repair.txt
+report_worst_slack -min >> $build/cts_skew_before_repair.txt
+
+# TIMING REPAIR
+# Setup is aimed 10 ps and hold 15 ps past zero, to leave room for the routed wires. Hold is
+# repaired at SS and FF together.
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 15
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+set summary $build/cts_summary.txt
+report_clock_skew > $summary
+report_clock_latency >> $summary
+report_worst_slack -max >> $summary
+report_tns -max >> $summary
+report_worst_slack -min >> $summary
+report_checks -path_delay min -scenes ff -format end -group_path_count 3 >> $summary
+report_design_area >> $summary
+report_check_types -max_slew -max_capacitance -max_fanout >> $summary
+report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_expanded > $build/cts_timing.txt
+report_checks -path_delay min -scenes ff -group_path_count 5 -format full_clock_expanded >> $build/cts_timing.txt
+
+write_db $build/5_cts.odb
