@@ -59,3 +59,13 @@ Area is the placed design's area as the layout tool reports it, macros
      - n/a
      - n/a
      - 10 bench runs pass; mutants 23 of 30
+   * - r005
+     - c44988a
+     - GDS (scan, tree, route, fill)
+     - +18.2 (routed, extracted)
+     - 0
+     - +8.8 (SS and FF)
+     - 0
+     - 0
+     - see the record
+     - skew 40 ps at SS; 8 chains; equivalent to the RTL

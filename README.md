@@ -10,7 +10,7 @@ an AXI4-Stream input of 128 bits and a report stream of 64 bits.
 
 ![Placed layout](doc/fpe_placed.png)
 
-The picture is the placed design (run r003): the ACC buffer in the north-west,
+The picture is the placed design (run r005): the ACC buffer in the north-west,
 the COV banks in two columns (the west one against the ACC buffer), the SUB
 pair at the foot of the spine and the seed table at the east edge under COV
 bank 7. Lanes are green, the subspace unit yellow, the covariance builder
@@ -19,9 +19,11 @@ is not routed yet.
 
 ## Status
 
-The design is **not signed off**. This is the trial netlist: RTL, model,
-testbench, constraints and the flow through placement at full size. Clock
-tree, routing, GDS and the whole sign-off run come next.
+The design is **not signed off**. The trial netlist is complete: RTL, model,
+testbench, constraints and the flow at full size. The flow now also stitches
+the scan chains, builds the clock tree, routes and writes the GDS with no
+router violation (run r005); the whole sign-off run on that layout comes
+next.
 
 Closed:
 
@@ -37,26 +39,30 @@ Open (each stands in signoff/pending or below):
 - Throughput at the chosen lane count (see the table).
 - The cell count is far above the estimate of about 82,000 at every legal
   lane count (run r002).
-- Clock tree, skew, hold at FF, routing, IR drop, DRC, LVS, gate simulation,
-  equivalence: not run yet.
+- The whole sign-off run on the routed layout (DRC and LVS decks, IR drop,
+  power, gate simulation, extracted slack in both modes) has not been run;
+  hold in the shift mode is not repaired yet.
 
 ## Targets
 
-Figures come from commit `a20e4fe` unless a run says otherwise.
+Figures come from commit `c44988a` (run r005) unless a row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, placed, ideal clock | WNS >= -34 ps at 678 ps | +22.3 ps after repair (-59.8 ps before) | r003 |
-| Hold at FF | >= 0 | not run (no clock tree) | |
-| Clock skew | <= 60 ps | not run (no clock tree) | |
-| Port budgets | 270 ps input stream, 340 ps report stream | in the SDC; early sign-off passes | r004 |
-| SLVT share | <= 28% of cells | 9.2% | r003 |
-| Outline | 1.6:1, 62% utilization | 266.8 x 166.6 um, 1.601, 62.0% | r003 |
-| Pins | south edge, M4 and M6, pin-order file | floorplan check passes | r003 |
-| Signal layers | M1 to M7 | global route on M2 to M7, 0 overflow | r003 |
+| Setup at SS, placed, ideal clock | WNS >= -34 ps at 678 ps | +27.1 ps after repair (-63.0 ps before) | r005 |
+| Setup at SS, routed | >= 0 | +18.2 ps, extracted, func mode | r005 |
+| Hold at FF | >= 0 | +8.8 ps after routing, extracted, func mode (shift mode not repaired) | r005 |
+| Clock skew | <= 60 ps | 40.3 / 29.7 / 26.5 ps at SS / TT / FF (own script) | r005 |
+| Port budgets | 270 ps input stream, 340 ps report stream | in the SDC; early sign-off passes | r003 |
+| SLVT share | <= 28% of cells | 9.0% placed, 10.7% routed | r005 |
+| Outline | 1.6:1, 62% utilization | 266.7 x 166.6 um, 1.601, 62.0% | r005 |
+| Pins | south edge, M4 and M6, pin-order file | floorplan check passes | r005 |
+| Signal layers | M1 to M7 | routed on M2 to M7, 0 overflow, 0 router violations | r005 |
 | Static IR drop | <= 3% a rail | not run | |
+| Scan | 8 balanced chains | 8 chains of 2,987 and 2,988 flops; shift simulation passes | r005 |
+| Equivalence | placed netlist equal to the RTL | equivalent (scan_en at 0) | r005 |
 | Cycles a cell (workload) | <= 17,850 | 27,878 at LANES = 4 (16,166 at LANES = 8) | r002 |
-| Cells | about 82,000 placed | 108,736 synthesized, 119,796 placed (LANES = 4) | r002, r003 |
+| Cells | about 82,000 placed | 108,736 synthesized, 118,901 placed, 130,495 routed (LANES = 4) | r002, r005 |
 | Bench, bit-exact | every run | 10 of 10 runs pass | r004 |
 | Mutants | 26 of 30, 14 of 20 in control | 23 of 30 (open, see signoff/pending), control 19 of 20 | r004 |
 
@@ -74,9 +80,17 @@ packages). It runs:
 - `make test-units`: the unit benches (tests/unit/run_all.sh).
 - `make test-lanes`: model and RTL at LANES = 4, 6, 8 and 10 on one case each.
 - `make function`: `signoff run signoff/fpe.toml --only lock,design,bench,coverage,mutants`.
+- `make fourstate`: a four-state simulation of the RTL in which no control
+  output is unknown after reset.
 - `make place check-floorplan test-floorplan-check route_check lane-paths`:
-  the flow at full size through placement, the floorplan check and its fault
-  test, pin access and a global route, and the lane pipeline's paths.
+  the flow at full size through placement with the scan chains stitched, the
+  floorplan check and its fault test, pin access and a global route, and the
+  lane pipeline's paths.
+- `make check-scan test-scan-check scan-sim equiv`: the chain check and its
+  fault test, a shift through every chain of the placed netlist, and the
+  placed netlist proved equal to the RTL with scan_en at 0.
+- `make gds check-clock`: clock tree, routing, fill and the GDS merge, and the
+  skew and insertion check at SS.
 - `make early`: `signoff run --early` on the placed DEF.
 
 The bench (tb/fpe_tb.sv) has these runs, from design.json:
