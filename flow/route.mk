@@ -8,7 +8,7 @@ route: $(BUILD_DIR)/5_route.odb
 finish: $(BUILD_DIR)/final.def
 gds: $(BUILD_DIR)/final.gds
 
-ROUTE_COMMON := flow/setup.tcl flow/wires.tcl tools/tools.mk
+ROUTE_COMMON := flow/setup.tcl flow/setup_corners.tcl flow/wires.tcl tools/tools.mk
 
 $(eval $(call stamp,cts,$(BUILD_DIR)/4_placed.odb flow/cts.tcl $(SDC_FILE) $(ROUTE_COMMON)))
 $(eval $(call stamp,route,$(BUILD_DIR)/5_cts.odb flow/route.tcl $(SDC_FILE) $(ROUTE_COMMON)))
