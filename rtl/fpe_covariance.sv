@@ -308,9 +308,11 @@ module fpe_covariance #(
                         scale_sum(read_data[47:24], shift_q, round_q), scale_sum(read_data[23:0], shift_q, round_q)};
 
     // OPERAND WINDOWS
-    // Two words a stream, word w in half w mod 2, subcarrier 2w in the low 32 bits.
-    logic [63:0] window_a_q [2];
-    logic [63:0] window_b_q [2];
+    // Two words a stream, word w in half w mod 2, subcarrier 2w in the low 32 bits. The word arrays
+    // here and below are packed, so that each word is a register of its own under its clock gate
+    // and never an array with a write port a word.
+    logic [1:0][63:0] window_a_q;
+    logic [1:0][63:0] window_b_q;
 
     for (genvar h = 0; h < 2; h++) begin : g_window
         logic window_a_clk;
@@ -383,8 +385,8 @@ module fpe_covariance #(
 
     // RECURSION OPERANDS
     // h[0..30] and h[K..N-1] are picked off the chain stream as it passes.
-    logic [31:0] h_low_q [31];
-    logic [31:0] h_high_q [31];
+    logic [30:0][31:0] h_low_q;
+    logic [30:0][31:0] h_high_q;
     logic [10:0] high_offset;
     logic        low_hit;
     logic        high_hit;

@@ -424,8 +424,9 @@ module fpe_covariance_recursion (
 
     // DIAGONAL BUFFER
     // Entries of the first half of a diagonal (2i + d < 31, so i < 16) wait here for their partner
-    // 31 - d - i, which comes later and writes both.
-    logic [47:0] diagonal_q [16];
+    // 31 - d - i, which comes later and writes both. The buffer is packed, so that each entry is a
+    // register of its own under its clock gate.
+    logic [15:0][47:0] diagonal_q;
     logic [47:0] partner;
 
     assign partner = s6_control_q[2] ? {scaled_q[1], scaled_q[0]} : diagonal_q[s6_partner_q[3:0]];
