@@ -13,8 +13,10 @@ set halo 2.0
 set channel 18.0
 set mouth 8.0
 # Macros that stand back to back keep a few sites apart, because their M4 obstructions
-# reach the edge and break the spacing rule when they touch.
+# reach the edge and break the spacing rule when they touch. Stacked macros keep a halo apart
+# for the same reason: the seed table's supply bars met those of COV bank 7 on M4.
 set back_gap 0.216
+set stack_gap $halo
 
 # MACRO LOOKUP
 proc find_macro {master pattern} {
@@ -65,11 +67,11 @@ set acc_right $x
 set west_column $acc_right
 set east_column [expr {$core_right - $bank_width}]
 foreach row {0 1 2 3} {
-    set y [expr {$core_top - ($row + 1) * $bank_height}]
+    set y [expr {$core_top - ($row + 1) * $bank_height - $row * $stack_gap}]
     place_at [find_macro fakeram7_128x64 "cov_ram_${row}\[./\]u_macro\$"] $west_column $y MY
     place_at [find_macro fakeram7_128x64 "cov_ram_[expr {$row + 4}]\[./\]u_macro\$"] $east_column $y R0
 }
-set lanes_bottom [expr {$core_top - 4 * $bank_height}]
+set lanes_bottom [expr {$core_top - 4 * $bank_height - 3 * $stack_gap}]
 
 # SUB BANKS
 # A facing pair at the foot of the broadcast spine, midway between the two lane columns.
@@ -80,7 +82,7 @@ place_at [find_macro fakeram7_128x64 {sub_ram_1[./]u_macro$}] [expr {$spine + $c
 
 # SEED TABLE
 # On the east edge under bank 7, pins west toward the spectrum unit.
-place_at [find_macro fakeram7_256x32 {seed_ram[./]u_macro$}] [expr {$core_right - $seed_width}] [expr {$lanes_bottom - $seed_height}] R0
+place_at [find_macro fakeram7_256x32 {seed_ram[./]u_macro$}] [expr {$core_right - $seed_width}] [expr {$lanes_bottom - $stack_gap - $seed_height}] R0
 
 # CHANNEL MOUTHS
 # Soft blockages keep global placement from packing the open ends of the channels,

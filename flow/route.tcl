@@ -29,7 +29,7 @@ check_antennas -report_file $build/route_antennas.rpt
 check_placement -verbose
 
 # DETAILED ROUTE
-detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 write_db $build/5_route.odb
 
 # REPORTS
