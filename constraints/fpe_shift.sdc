@@ -22,24 +22,17 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 set_load 10 [get_ports {m_axis_tdata[*] m_axis_tlast m_axis_tvalid}]
 
-# SCAN
-# The tester times scan_in against its own strobe, so the chain heads get one shift period.
-set_max_delay 5000 -from [get_ports {scan_in[*]}]
-# The tester samples scan_out within one shift period of the launching edge.
-set_max_delay 5000 -to [get_ports {scan_out[*]}]
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
 
-# INPUT STREAM
-# The stream is idle while the chains shift, so its inputs are only bounded by the shift period.
-set_max_delay 5000 -from [get_ports {s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid}]
-# TREADY is idle while the chains shift and is only bounded by the shift period.
-set_max_delay 5000 -to [get_ports s_axis_tready]
-
-# REPORT STREAM
-# The report stream is idle while the chains shift, so its outputs are only bounded by the shift period.
-set_max_delay 5000 -to [get_ports {m_axis_tdata[*] m_axis_tlast m_axis_tvalid}]
-# TREADY of the sink is idle while the chains shift and is only bounded by the shift period.
-set_max_delay 5000 -from [get_ports m_axis_tready]
-
-# RESET
-# The reset is held steady by the tester during shift, so it is only bounded by the shift period.
-set_max_delay 5000 -from [get_ports rst_n]
+# PORTS
+# The tester launches and strobes every port once a shift cycle, so each side of a port path
+# gets half of the 5 ns shift period. The streams and the reset are held steady while the chains
+# shift, and take the same budget, so that every port path is timed for setup and for hold.
+set shift_budget 2500
+set inputs [get_ports {scan_in[*] s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid m_axis_tready rst_n}]
+set outputs [get_ports {scan_out[*] s_axis_tready m_axis_tdata[*] m_axis_tlast m_axis_tvalid}]
+set_input_delay {*}$outside -max $shift_budget $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max $shift_budget $outputs
+set_output_delay {*}$outside -min 0 $outputs
