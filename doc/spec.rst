@@ -209,6 +209,28 @@ Power
   pad, and macro powers of 2.0 mW for each 256x128, 0.9 mW for each 128x64 and
   0.5 mW for the 256x32. The limit is 3% for each rail.
 
+Bump model
+~~~~~~~~~~
+
+The modem top's bumps are not placed yet, so the static IR analysis uses a
+model of them. Each rail has its bumps on a 50 um grid centred on the die, and
+the VSS grid is shifted by half a pitch (25 um) in x and in y from the VDD
+grid. On the 266.7 x 166.6 um die that gives 5 x 3 bumps a rail:
+
+====  ===================================  =====================
+Rail  Bump centres x (um)                  y (um)
+====  ===================================  =====================
+VDD   20.8, 70.8, 120.8, 170.8, 220.8      20.8, 70.8, 120.8
+VSS   45.8, 95.8, 145.8, 195.8, 245.8      45.8, 95.8, 145.8
+====  ===================================  =====================
+
+We take each pad as 16 um square. A pad feeds every M9 strap of its own rail
+that runs under it (one or two, as the straps of a rail are 10.8 um apart) at
+points 4 um apart along the strap, five points a strap. The sign-off
+configuration lists these points under ``[power]``. They are written by
+flow/bumps.py from the routed DEF, and ``make bumps`` fails when the grid has
+moved away from them.
+
 Floorplan
 ---------
 

@@ -39,3 +39,10 @@ export CLOCK_CORNER SKEW_LIMIT CLOCK_DB
 check-clock: $(CLOCK_DB)
 	$(call run,$(LAYOUT_RUN) flow/check_clock.tcl,check_clock_$(CLOCK_CORNER))
 	cat $(BUILD_DIR)/clock_$(CLOCK_CORNER).txt
+
+# BUMP MODEL
+# The feed points under [power] in signoff/fpe.toml must be those of the current grid.
+.PHONY: bumps
+bumps: $(BUILD_DIR)/final.def
+	$(PYTHON) flow/bumps.py $< > $(BUILD_DIR)/bumps.toml
+	sed -n '/^\[power\]/,$$p' signoff/fpe.toml | tail -n +2 | diff - $(BUILD_DIR)/bumps.toml
