@@ -86,6 +86,13 @@ foreach {name time} $order {
 }
 close $report
 
+# TARGET LINE
+if {[info exists ::env(CLOCK_TARGETS)]} {
+    set targets [open $::env(CLOCK_TARGETS) a]
+    puts $targets [format "clock_skew_%s %.1fps %sps %s" $corner $skew $limit [expr {$skew > $limit ? "FAIL" : "PASS"}]]
+    close $targets
+}
+
 if {$skew > $limit} {
     error [format "clock skew %.1f ps at %s exceeds %s ps" $skew $corner $limit]
 }

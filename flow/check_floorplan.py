@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import collections
 import glob
 import os
 import re
@@ -9,7 +10,9 @@ UTILIZATION = 0.62
 # The die is sized from the synthesized cells at exactly 62%; snapping to rows and sites moves
 # that by well under half a point. Placement then adds taps (about 1.5 points) and the buffers
 # and upsizing of timing repair (up to 5% of the cell area, about 2.5 points), so a placed
-# design may read up to 5 points over the target and never under it.
+# design may read up to 5 points over the target and never under it. The routed design adds the
+# clock tree and hold buffers (about 2.7 points) and is held to the same bound, with its fill and
+# decap cells left out of the count.
 PLACED_ALLOWANCE = 0.05
 ASPECT = 1.6
 ASPECT_TOLERANCE = 0.01
@@ -21,6 +24,7 @@ PIN_DEPTH = {"M4": 0.12, "M6": 0.16}
 TOP_SIGNAL_LAYER = 7
 MACRO_ORIENTATIONS = {"N", "FN"}  # R0 and MY
 SEED_MASTER = "fakeram7_256x32"
+FILL_MASTERS = ("FILLER", "DECAP")
 
 
 def read_lef_sizes(paths):
@@ -37,6 +41,23 @@ def read_lef_sizes(paths):
     return sizes
 
 
+def read_lef_vias(paths):
+    vias = {}
+    for path in paths:
+        name = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "VIA":
+                    name = words[1]
+                    vias[name] = set()
+                elif name and words[:1] == ["END"]:
+                    name = None
+                elif name and len(words) >= 2 and words[0] == "LAYER" and re.fullmatch(r"M\d+", words[1]):
+                    vias[name].add(words[1])
+    return vias
+
+
 def statements(text):
     for statement in text.split(";"):
         statement = statement.strip()
@@ -48,7 +69,10 @@ def read_def(path):
     with open(path) as handle:
         text = handle.read()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    die = [float(value) / units for value in re.search(r"DIEAREA\s*\(\s*(\S+)\s+(\S+)\s*\)\s*\(\s*(\S+)\s+(\S+)\s*\)", text).groups()]
+    corners = re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", re.search(r"DIEAREA(.*?);", text, re.S).group(1))
+    xs = [float(x) / units for x, _ in corners]
+    ys = [float(y) / units for _, y in corners]
+    die = [min(xs), min(ys), max(xs), max(ys)]
 
     components = []
     section = re.search(r"\nCOMPONENTS \d+ ;(.*?)\nEND COMPONENTS", text, re.S).group(1)
@@ -71,11 +95,18 @@ def read_def(path):
         else:
             pins[statement.split()[1].replace("\\", "")] = None
 
+    vias = {}
+    section = re.search(r"\nVIAS \d+ ;(.*?)\nEND VIAS", text, re.S)
+    for statement in statements(section.group(1) if section else ""):
+        vias[statement.split()[1]] = set(re.findall(r"\b(M\d+)\b", statement))
+
     wired_layers = set()
+    used_vias = set()
     section = re.search(r"\nNETS \d+ ;(.*?)\nEND NETS", text, re.S)
     if section:
         wired_layers = set(re.findall(r"(?:ROUTED|NEW)\s+(M\d+)", section.group(1)))
-    return die, components, pins, wired_layers
+        used_vias = set(re.findall(r"\)\s+([A-Za-z]\w*)", section.group(1)))
+    return die, len(corners), components, pins, wired_layers, vias, used_vias
 
 
 def overlap(low1, high1, low2, high2):
@@ -89,55 +120,74 @@ def main():
     parser.add_argument("--settings", default="flow/wires.tcl")
     parser.add_argument("--size-report", help="floorplan_size.txt of the floorplan stage")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
+    parser.add_argument("--routed", action="store_true", help="the DEF must hold signal wires")
+    parser.add_argument("--targets", help="write one line a target to this file")
     args = parser.parse_args()
 
     faults = []
-    sizes = read_lef_sizes(glob.glob(os.path.join(args.platform, "lef", "*.lef")))
-    die, components, pins, wired_layers = read_def(args.def_file)
+
+    def fault(group, text):
+        faults.append((group, text))
+
+    lefs = glob.glob(os.path.join(args.platform, "lef", "*.lef"))
+    sizes = read_lef_sizes(lefs)
+    die, die_points, components, pins, wired_layers, def_vias, used_vias = read_def(args.def_file)
+    vias = read_lef_vias(lefs)
+    vias.update(def_vias)
     die_width, die_height = die[2] - die[0], die[3] - die[1]
 
     # OUTLINE
+    # Width over height, so an aspect of 1.6 puts the long edge south.
     aspect = die_width / die_height
     print(f"die {die_width:.3f} x {die_height:.3f} um, aspect {aspect:.4f}")
+    if die_points != 2:
+        fault("outline", f"the die is a polygon of {die_points} points, not a rectangle")
     if abs(aspect - ASPECT) > ASPECT_TOLERANCE:
-        faults.append(f"aspect ratio {aspect:.4f}, not {ASPECT}")
+        fault("outline", f"aspect ratio {aspect:.4f}, not {ASPECT}")
 
     # UTILIZATION
     macros = []
     cells = []
+    fill = []
     for name, master, x, y, orientation in components:
         width, height = sizes[master]
         if master.startswith("fakeram"):
             macros.append((name, master, x, y, x + width, y + height, orientation))
+        elif master.startswith(FILL_MASTERS):
+            fill.append((name, x, y, x + width, y + height))
         else:
             cells.append((name, x, y, x + width, y + height))
     macro_area = sum((m[4] - m[2]) * (m[5] - m[3]) for m in macros)
     cell_area = sum((c[3] - c[1]) * (c[4] - c[2]) for c in cells)
     placed = (macro_area + cell_area) / (die_width * die_height)
-    print(f"utilization {placed:.4f} ({len(cells)} cells {cell_area:.0f} um2, {len(macros)} macros {macro_area:.0f} um2)")
+    print(f"utilization {placed:.4f} ({len(cells)} cells {cell_area:.0f} um2, {len(macros)} macros {macro_area:.0f} um2,"
+          f" {len(fill)} fill and decap cells left out)")
     if cells and not UTILIZATION - 0.005 <= placed <= UTILIZATION + PLACED_ALLOWANCE:
-        faults.append(f"utilization {placed:.4f} outside {UTILIZATION} to {UTILIZATION + PLACED_ALLOWANCE}")
+        fault("cell_utilization", f"utilization {placed:.4f} outside {UTILIZATION} to {UTILIZATION + PLACED_ALLOWANCE}")
+    if args.routed and not cells:
+        fault("cell_utilization", "no standard cells in a routed design")
+    sized = None
     if args.size_report:
         with open(args.size_report) as report:
             sized = float(dict(line.split(None, 1) for line in report if line.strip())["die_utilization"])
         print(f"sized utilization {sized:.4f}")
         if abs(sized - UTILIZATION) > 0.005:
-            faults.append(f"die sized for {sized:.4f}, not {UTILIZATION}")
+            fault("die_utilization", f"die sized for {sized:.4f}, not {UTILIZATION}")
 
     # MACROS
     if len(macros) != 15:
-        faults.append(f"{len(macros)} macros, not 15")
+        fault("macro_count", f"{len(macros)} macros, not 15")
     for name, master, x1, y1, x2, y2, orientation in macros:
         if orientation not in MACRO_ORIENTATIONS:
-            faults.append(f"{name} in orientation {orientation}, only R0 (N) and MY (FN) let its pins face a channel")
+            fault("macros", f"{name} in orientation {orientation}, only R0 (N) and MY (FN) let its pins face a channel")
         if x1 < die[0] or y1 < die[1] or x2 > die[2] or y2 > die[3]:
-            faults.append(f"{name} leaves the die")
+            fault("macros", f"{name} leaves the die")
 
     # HALOS
     for name, master, mx1, my1, mx2, my2, _ in macros:
-        for cell, cx1, cy1, cx2, cy2 in cells:
+        for cell, cx1, cy1, cx2, cy2 in cells + fill:
             if overlap(cx1, cx2, mx1 - HALO, mx2 + HALO) > 1e-3 and overlap(cy1, cy2, my1 - HALO, my2 + HALO) > 1e-3:
-                faults.append(f"{cell} inside the {HALO} um halo of {name}")
+                fault("halos", f"{cell} inside the {HALO} um halo of {name}")
 
     # CHANNELS
     # The pins are on the left edge of the master: west in R0 and east in MY. The strip in front of
@@ -148,28 +198,28 @@ def main():
         else:
             strip = (x2, x2 + CHANNEL)
         if strip[0] < die[0] or strip[1] > die[2]:
-            faults.append(f"pins of {name} face the die edge")
+            fault("channels", f"pins of {name} face the die edge")
         for other, _, ox1, oy1, ox2, oy2, _ in macros:
             if other != name and overlap(strip[0], strip[1], ox1, ox2) > 1e-3 and overlap(y1, y2, oy1, oy2) > 1e-3:
-                faults.append(f"pins of {name} face {other} across less than {CHANNEL} um")
+                fault("channels", f"pins of {name} face {other} across less than {CHANNEL} um")
 
     # SEED TABLE
     seeds = [m for m in macros if m[1] == SEED_MASTER]
     banks = [m for m in macros if re.search(r"cov_ram_7\b", m[0])]
     if len(seeds) != 1 or len(banks) != 1:
-        faults.append("seed table or COV bank 7 not found")
+        fault("seed_table", "seed table or COV bank 7 not found")
     else:
         seed, bank = seeds[0], banks[0]
         if abs(seed[4] - bank[4]) > 0.06 or die[2] - seed[4] > 1.2:
-            faults.append(f"{seed[0]} is not on the east edge under {bank[0]}")
+            fault("seed_table", f"{seed[0]} is not on the east edge under {bank[0]}")
         if seed[5] > bank[3] + 1e-3 or overlap(seed[2], seed[4], bank[2], bank[4]) <= 0:
-            faults.append(f"{seed[0]} is not under {bank[0]}")
+            fault("seed_table", f"{seed[0]} is not under {bank[0]}")
         between = [m[0] for m in macros if m not in (seed, bank)
                    and overlap(m[2], m[4], seed[2], seed[4]) > 0 and seed[5] <= m[3] and m[5] <= bank[3]]
         if between:
-            faults.append(f"{', '.join(between)} between {seed[0]} and {bank[0]}")
+            fault("seed_table", f"{', '.join(between)} between {seed[0]} and {bank[0]}")
         if seed[6] != "N":
-            faults.append(f"{seed[0]} must be R0 so that its pins face west")
+            fault("seed_table", f"{seed[0]} must be R0 so that its pins face west")
 
     # PINS
     order = []
@@ -180,35 +230,35 @@ def main():
                 order.append(words)
     if sorted(name for name, _, _ in order) != sorted(pins):
         missing = set(pins) ^ {name for name, _, _ in order}
-        faults.append(f"pin file and design differ in {len(missing)} ports, such as {sorted(missing)[:3]}")
+        fault("pins", f"pin file and design differ in {len(missing)} ports, such as {sorted(missing)[:3]}")
     for (name, layer, _), (next_name, next_layer, _) in zip(order, order[1:]):
         if layer == next_layer:
-            faults.append(f"pins {name} and {next_name} are neighbours on one layer, {layer}")
+            fault("pins", f"pins {name} and {next_name} are neighbours on one layer, {layer}")
     placed_pins = []
     for name, layer, group in order:
         shape = pins.get(name)
         if shape is None:
-            faults.append(f"pin {name} not placed")
+            fault("pins", f"pin {name} not placed")
             continue
         pin_layer, x1, y1, x2, y2 = shape
         centre = (x1 + x2) / 2
         placed_pins.append((centre, name))
         if pin_layer != layer or pin_layer not in PIN_LAYERS:
-            faults.append(f"pin {name} on {pin_layer}, the pin file says {layer}")
+            fault("pins", f"pin {name} on {pin_layer}, the pin file says {layer}")
         if abs(y1 - die[1]) > 1e-3:
-            faults.append(f"pin {name} is not on the south edge")
+            fault("pins", f"pin {name} is not on the south edge")
         if y2 - y1 < PIN_DEPTH.get(pin_layer, max(PIN_DEPTH.values())) - 1e-6:
-            faults.append(f"pin {name} reaches only {y2 - y1:.3f} um into the die")
+            fault("pins", f"pin {name} reaches only {y2 - y1:.3f} um into the die")
         half = die[0] + die_width / 2
         if group == "west" and centre >= half or group == "east" and centre <= half:
-            faults.append(f"pin {name} is not in the {group} half")
+            fault("pins", f"pin {name} is not in the {group} half")
         if group == "middle" and abs(centre - half) > die_width / 8:
-            faults.append(f"pin {name} is not in the middle of the south edge")
+            fault("pins", f"pin {name} is not in the middle of the south edge")
     by_place = [name for _, name in sorted(placed_pins)]
     file_order = [name for name, _, _ in order if pins.get(name)]
     for place, (placed_name, wanted) in enumerate(zip(by_place, file_order)):
         if placed_name != wanted:
-            faults.append(f"pin {place} from the west is {placed_name}, the pin file says {wanted}")
+            fault("pins", f"pin {place} from the west is {placed_name}, the pin file says {wanted}")
             break
 
     # ROUTING LAYERS
@@ -216,18 +266,45 @@ def main():
         text = settings.read()
     for kind, top in re.findall(r"set_routing_layers.*?-(signal|clock)\s+M\d+-M(\d+)", text):
         if int(top) > TOP_SIGNAL_LAYER:
-            faults.append(f"{kind} routing reaches M{top}")
+            fault("signal_layers", f"{kind} routing reaches M{top}")
     if "-signal" not in text:
-        faults.append("the settings set no signal routing layers")
-    for layer in wired_layers:
+        fault("signal_layers", "the settings set no signal routing layers")
+    # A via reaches the metal above its segment, so its layers count as wired too.
+    for via in used_vias & set(vias):
+        wired_layers |= vias[via]
+    wired = sorted(wired_layers, key=lambda layer: int(layer[1:]))
+    print("signal wires on", " ".join(wired) if wired else "no layer")
+    for layer in wired:
         if int(layer[1:]) > TOP_SIGNAL_LAYER:
-            faults.append(f"signal wires on {layer}")
+            fault("signal_layers", f"signal wires on {layer}")
+    if args.routed and not wired:
+        fault("signal_layers", "no signal wires in a routed design")
 
-    for fault in faults[:50]:
-        print("FAIL", fault)
+    for _, text in faults[:50]:
+        print("FAIL", text)
     if len(faults) > 50:
         print(f"FAIL and {len(faults) - 50} more")
     print("floorplan check:", "FAIL" if faults else "PASS")
+
+    # TARGET LINES
+    if args.targets:
+        failed = collections.Counter(group for group, _ in faults)
+        lines = [
+            ("outline", f"{aspect:.4f}", f"{ASPECT}+-{ASPECT_TOLERANCE}"),
+            ("cell_utilization", f"{placed:.4f}", f"{UTILIZATION - 0.005:.3f}..{UTILIZATION + PLACED_ALLOWANCE:.2f}"),
+            ("macro_count", f"{len(macros)}", "15"),
+            ("macros", f"{failed['macros']}_faults", "R0/MY_inside_die"),
+            ("halos", f"{failed['halos']}_faults", f"{HALO}um"),
+            ("channels", f"{failed['channels']}_faults", f"{CHANNEL}um"),
+            ("seed_table", f"{failed['seed_table']}_faults", "east_edge_under_COV7"),
+            ("pins", f"{failed['pins']}_faults", "south,M4/M6,pin_file"),
+            ("signal_layers", f"{wired[0]}-{wired[-1]}" if wired else "none", f"M1-M{TOP_SIGNAL_LAYER}"),
+        ]
+        if sized is not None:
+            lines.insert(1, ("die_utilization", f"{sized:.4f}", f"{UTILIZATION}+-0.005"))
+        with open(args.targets, "a") as targets:
+            for name, value, limit in lines:
+                targets.write(f"{name} {value} {limit} {'FAIL' if name in failed else 'PASS'}\n")
     return 1 if faults else 0
 
 

@@ -82,6 +82,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("chains")
+    parser.add_argument("--targets", help="write the target lines to this file")
     args = parser.parse_args()
 
     instances, drivers, aliases = read_netlist(args.netlist)
@@ -95,7 +96,8 @@ def main():
     for chain, length in zip(chains, lengths):
         if chain["length"] != length:
             errors.append("chain %d: header says %d flops, %d listed" % (chain["index"], chain["length"], length))
-    if lengths and max(lengths) - min(lengths) > 1:
+    balanced = bool(lengths) and max(lengths) - min(lengths) <= 1
+    if lengths and not balanced:
         errors.append("chains are not balanced: %d to %d flops" % (min(lengths), max(lengths)))
 
     # EVERY FLOP IN ONE CHAIN
@@ -158,6 +160,15 @@ def main():
             break
         if source != ("port", "core_clk") or inverted:
             errors.append("%s: clocked from %s, not core_clk" % (name, source))
+
+    # TARGET LINES
+    if args.targets:
+        spread = "%d..%d" % (min(lengths), max(lengths)) if lengths else "none"
+        with open(args.targets, "a") as targets:
+            targets.write("scan_chains %d %d %s\n" % (len(chains), CHAIN_COUNT, "PASS" if len(chains) == CHAIN_COUNT else "FAIL"))
+            targets.write("scan_balance %s max-min<=1 %s\n" % (spread, "PASS" if balanced else "FAIL"))
+            others = len(errors) - (len(chains) != CHAIN_COUNT) - (bool(lengths) and not balanced)
+            targets.write("scan_links %d_faults 0 %s\n" % (others, "FAIL" if others else "PASS"))
 
     for message in errors[:40]:
         print("FAIL " + message)

@@ -8,7 +8,8 @@ status=0
 expect_fail() {
     case_name=$1
     pattern=$2
-    if ${PYTHON:-python3} flow/check_floorplan.py "$work/$case_name.def" > "$work/$case_name.log"; then
+    shift 2
+    if ${PYTHON:-python3} flow/check_floorplan.py "$work/$case_name.def" "$@" > "$work/$case_name.log"; then
         echo "$case_name: the check passed a faulty floorplan"
         status=1
     elif grep -q "$pattern" "$work/$case_name.log"; then
@@ -36,5 +37,67 @@ awk '
   second="$(grep -A3 '^    - s_axis_tdata\[1\] + NET' "$placed" | sed -n 's/.*FIXED ( \([0-9]*\) .*/\1/p')" \
   "$placed" > "$work/swapped_pins.def"
 expect_fail swapped_pins "pin 0 from the west"
+
+# DIE
+die=$(sed -n 's/^DIEAREA ( 0 0 ) ( \([0-9]*\) \([0-9]*\) ) ;/\1 \2/p' "$placed")
+width=${die% *}
+height=${die#* }
+
+# die narrowed to 1.5:1
+sed "s/^DIEAREA .*/DIEAREA ( 0 0 ) ( $((height * 3 / 2)) $height ) ;/" "$placed" > "$work/narrow_die.def"
+expect_fail narrow_die "aspect ratio 1.50"
+
+# die with a notch in the north-east corner
+sed "s/^DIEAREA .*/DIEAREA ( 0 0 ) ( $width 0 ) ( $width $((height - 5000)) ) ( $((width - 5000)) $height ) ( 0 $height ) ;/" "$placed" > "$work/notched_die.def"
+expect_fail notched_die "not a rectangle"
+
+# die 10% larger each way, so the cells fill only about 52% of it
+sed "s/^DIEAREA .*/DIEAREA ( 0 0 ) ( $((width * 11 / 10)) $((height * 11 / 10)) ) ;/" "$placed" > "$work/large_die.def"
+expect_fail large_die "FAIL utilization 0.5"
+
+# die 4% smaller each way, so the cells fill about 69% of it
+sed "s/^DIEAREA .*/DIEAREA ( 0 0 ) ( $((width * 96 / 100)) $((height * 96 / 100)) ) ;/" "$placed" > "$work/small_die.def"
+expect_fail small_die "FAIL utilization 0.6[89]"
+
+# die sized for 58%
+cp "$placed" "$work/sized_low.def"
+printf 'utilization 0.58\ndie_utilization 0.5802\n' > "$work/sized_low.txt"
+expect_fail sized_low "die sized for 0.5802" --size-report "$work/sized_low.txt"
+
+# MACROS AND CELLS
+# the first standard cell put 1 um west of COV bank 7
+bank=$(sed -n 's/.*u_cov_ram_7[./]u_macro fakeram7_128x64 + FIXED ( \([0-9]*\) \([0-9]*\) ).*/\1 \2/p' "$placed")
+awk -v x=$((${bank% *} - 1000)) -v y=$((${bank#* } + 1080)) '
+    /^COMPONENTS/ { inside = 1 }
+    inside && !moved && $3 ~ /_ASAP7_75t_/ && $3 !~ /^TAPCELL/ { sub(/PLACED \( [0-9]+ [0-9]+ \)/, "PLACED ( " x " " y " )"); moved = 1 }
+    { print }
+' "$placed" > "$work/cell_in_halo.def"
+expect_fail cell_in_halo "inside the 2.0 um halo of u_cov_ram_7"
+
+# ACC bank 0 in R0, its pins facing the west edge
+sed 's/\(u_acc_ram_0[./]u_macro fakeram_256x128 + FIXED ( [0-9]* [0-9]* )\) FN ;/\1 N ;/' "$placed" > "$work/pins_to_edge.def"
+expect_fail pins_to_edge "pins of u_acc_ram_0.u_macro face the die edge"
+
+# PINS
+# bit 5 of the input stream 2 um above the south edge
+awk '
+    /^    - s_axis_tdata\[5\] \+ NET/ { bit = 1 }
+    bit && /FIXED/ { sub(/FIXED \( [0-9]+ [0-9]+/, "FIXED ( " $4 " 2080"); bit = 0 }
+    { print }
+' "$placed" > "$work/pin_off_edge.def"
+expect_fail pin_off_edge "pin s_axis_tdata\[5\] is not on the south edge"
+
+# bit 5 of the input stream on M5
+awk '
+    /^    - s_axis_tdata\[5\] \+ NET/ { bit = 1 }
+    bit && /LAYER M6/ { sub(/LAYER M6/, "LAYER M5"); bit = 0 }
+    { print }
+' "$placed" > "$work/pin_on_m5.def"
+expect_fail pin_on_m5 "pin s_axis_tdata\[5\] on M5"
+
+# SETTINGS
+cp "$placed" "$work/signal_on_m8.def"
+sed 's/-signal M2-M7/-signal M2-M8/' flow/wires.tcl > "$work/signal_on_m8.tcl"
+expect_fail signal_on_m8 "signal routing reaches M8" --settings "$work/signal_on_m8.tcl"
 
 exit $status
