@@ -15,7 +15,7 @@ include tools/tools.mk
 .DEFAULT_GOAL := place
 
 .PHONY: synth die macros pdn pins floorplan scan global-place stitch place route_check image check-floorplan test-floorplan-check clean FORCE \
-	test-model test-units test-lanes bench function early ci lane-paths fourstate equiv
+	test-model test-units test-lanes bench function early ci lane-paths fourstate equiv signoff
 
 synth: $(BUILD_DIR)/synth.v
 die: $(BUILD_DIR)/2_1_floorplan.odb
@@ -28,7 +28,7 @@ stitch: $(BUILD_DIR)/3_2_stitched.odb
 place: $(BUILD_DIR)/placed.def
 route_check: $(BUILD_DIR)/route_check.guide
 lane-paths: $(BUILD_DIR)/lane_paths.txt
-image: doc/fpe_placed.png
+image: doc/fpe_routed.png
 
 # CONTENT STAMPS
 # A stage reruns when the sha256 of its inputs changes, not when a date does. The stamp is
@@ -42,6 +42,8 @@ endef
 # Later stages keep their rules beside their scripts.
 include flow/scan.mk
 include flow/route.mk
+include flow/checks.mk
+include flow/views.mk
 
 LAYOUT_COMMON := flow/setup.tcl flow/wires.tcl tools/tools.mk
 
@@ -56,7 +58,7 @@ $(eval $(call stamp,stitch,$(BUILD_DIR)/3_1_global.odb flow/scan_stitch.tcl $(LA
 $(eval $(call stamp,place,$(BUILD_DIR)/3_2_stitched.odb flow/place.tcl $(SDC_FILE) $(LAYOUT_COMMON)))
 $(eval $(call stamp,route_check,$(BUILD_DIR)/4_placed.odb flow/route_check.tcl $(LAYOUT_COMMON)))
 $(eval $(call stamp,lane_paths,$(BUILD_DIR)/4_placed.odb flow/lane_paths.tcl $(SDC_FILE) $(LAYOUT_COMMON)))
-$(eval $(call stamp,image,$(BUILD_DIR)/placed.def flow/image.tcl tools/tools.mk))
+$(eval $(call stamp,image,$(BUILD_DIR)/final.def flow/image.tcl tools/tools.mk))
 
 $(LOG_DIR):
 	mkdir -p $@
@@ -102,9 +104,9 @@ $(BUILD_DIR)/route_check.guide: $(BUILD_DIR)/route_check.stamp
 $(BUILD_DIR)/lane_paths.txt: $(BUILD_DIR)/lane_paths.stamp
 	$(call run,$(LAYOUT_RUN) flow/lane_paths.tcl,lane_paths)
 
-doc/fpe_placed.png: $(BUILD_DIR)/image.stamp
-	IMAGE=$(abspath $(BUILD_DIR))/placed_full.png $(call run,$(IMAGE_RUN) flow/image.tcl,image)
-	$(IMAGE_SHRINK) $(BUILD_DIR)/placed_full.png -resize 640x -colors 64 $@
+doc/fpe_routed.png: $(BUILD_DIR)/image.stamp
+	IMAGE=$(abspath $(BUILD_DIR))/routed_full.png $(call run,$(IMAGE_RUN) flow/image.tcl,image)
+	$(IMAGE_SHRINK) $(BUILD_DIR)/routed_full.png -resize 640x -colors 64 $@
 
 # CHECKS
 check-floorplan: $(BUILD_DIR)/placed.def
@@ -137,16 +139,31 @@ function:
 fourstate:
 	$(call FOURSTATE_SIM,fourstate_tb,$(RTL_FILES) $(wildcard tb/models/*.sv) tests/fourstate/fourstate_tb.sv)
 
-# The stitched netlist against the RTL, with scan_en held at 0 and scan_out taken off.
-equiv: $(BUILD_DIR)/fpe_placed.v
+# The routed netlist, the last of the flow, against the RTL, with scan_en held at 0 and scan_out taken off.
+equiv: $(BUILD_DIR)/final.v
 	$(EQUIV_RUN) $< $(BUILD_DIR)/equiv
 
 early: $(BUILD_DIR)/placed.def
 	signoff run signoff/fpe.toml --early $< -j $(THREADS) --out $(SIGNOFF_OUT)/early
 
-# What CI runs on every landing.
-ci: test-model test-units test-lanes fourstate function place check-floorplan test-floorplan-check route_check lane-paths \
-	check-scan test-scan-check scan-sim equiv gds check-clock early
+# What CI runs on every landing. The RTL checks and the flow share no files, so they run side by
+# side, each in order; the RTL side writes its log to build/ci-function.log.
+CI_FUNCTION := test-model test-units test-lanes fourstate function
+CI_FLOW := place check-floorplan route_check lane-paths check-scan test-scan-check scan-sim gds equiv \
+	route-gate test-route-gate targets test-target-checks early
+
+ci:
+	mkdir -p build
+	{ $(MAKE) -j1 $(CI_FUNCTION) > build/ci-function.log 2>&1; echo $$? > build/ci-function.status; } & \
+	$(MAKE) -j1 $(CI_FLOW); flow=$$?; wait; \
+	cat build/ci-function.log; echo "RTL checks exit $$(cat build/ci-function.status), flow exit $$flow"; \
+	test $$flow -eq 0 && test "$$(cat build/ci-function.status)" -eq 0
+
+# SIGN-OFF
+# From a clean checkout: the flow to GDS, the hand-off views, the project's own checks and the
+# whole sign-off run.
+signoff: gds views bumps route-gate targets
+	signoff run signoff/fpe.toml -j $(THREADS)
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -1,0 +1,73 @@
+set platform $::env(PLATFORM_DIR)
+set build $::env(BUILD_DIR)
+set lib_dir $platform/lib/NLDM
+set macro_masters {fakeram_256x128 fakeram7_128x64 fakeram7_256x32}
+set corner $::env(VIEW_CORNER)
+set views $::env(VIEW_DIR)
+set design fpe_top
+
+set_thread_count $::env(THREADS)
+
+proc lap {step start} {
+    puts $::times [format "%-8s %-6s %7.1f s" $::corner $step [expr {([clock milliseconds] - $start) / 1000.0}]]
+    flush $::times
+}
+set times [open $views/times_$corner.txt w]
+
+# LIBERTY AT ONE CORNER
+# Each corner is written in a session of its own, because with both corners loaded the FF model
+# took its minimum period from SS.
+set start [clock milliseconds]
+set tag [string toupper $corner]
+foreach vt {LVT SLVT RVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+        set date [expr {$group eq "INVBUF" ? "220122" : "211120"}]
+        read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$date.lib.gz
+    }
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+}
+foreach macro $macro_masters {
+    read_liberty $lib_dir/$macro.lib
+}
+lap liberty $start
+
+set start [clock milliseconds]
+read_db $build/6_final.odb
+source flow/wires.tcl
+lap read_db $start
+
+# CONSTRAINTS
+# The SDC given here has no set_driving_cell, so that no model counts the clock port's driver
+# into its arcs.
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
+
+# ABSTRACT
+# The abstract does not depend on the corner, so only the SS session writes it.
+if {$corner eq "ss"} {
+    set start [clock milliseconds]
+    write_abstract_lef -bloat_occupied_layers $views/$design.lef
+    lap lef $start
+}
+
+# PARASITICS
+# The full extraction keeps the coupling capacitances for the SPEF, and the timer gets the
+# parasitics by reading that file back.
+set start [clock milliseconds]
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+lap extract $start
+
+set start [clock milliseconds]
+write_spef $views/${design}_$corner.spef
+read_spef $views/${design}_$corner.spef
+lap spef $start
+
+# TIMING MODEL
+set start [clock milliseconds]
+write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+lap lib $start
+
+report_worst_slack -max
+report_worst_slack -min
+close $times

@@ -1,0 +1,287 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+
+DESIGN = "fpe_top"
+CLOCK = "core_clk"
+PERIOD = 678.0
+# scan_en is held low by case analysis in the functional SDC, so the model gives it no arc.
+UNTIMED_INPUTS = {"scan_en"}
+SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
+
+
+def read_pins(path):
+    order = []
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) == 3:
+                order.append((words[0], words[1]))
+    return order
+
+
+def read_die(path):
+    units = None
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
+            if match:
+                units = float(match.group(1))
+            match = re.match(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+            if match:
+                x0, y0, x1, y1 = (float(value) / units for value in match.groups())
+                return x1 - x0, y1 - y0
+    raise SystemExit(f"{path}: no DIEAREA")
+
+
+def read_lef(path):
+    macro = {"pins": {}, "size": None, "name": None, "obstructions": False}
+    pin = None
+    layer = None
+    with open(path) as handle:
+        for line in handle:
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro["name"] = words[1]
+            elif words[0] == "SIZE":
+                macro["size"] = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN":
+                pin = {"direction": None, "use": None, "rects": []}
+                macro["pins"][words[1]] = pin
+            elif words[0] == "OBS":
+                macro["obstructions"] = True
+                pin = None
+            elif pin is not None and words[0] == "DIRECTION":
+                pin["direction"] = words[1]
+            elif pin is not None and words[0] == "USE":
+                pin["use"] = words[1]
+            elif words[0] == "LAYER":
+                layer = words[1]
+            elif pin is not None and words[0] == "RECT":
+                pin["rects"].append((layer, *map(float, words[1:5])))
+            elif words[0] == "END" and len(words) > 1 and pin is not None and words[1] in macro["pins"]:
+                pin = None
+    return macro
+
+
+# LIBERTY
+# A small reader of groups, simple attributes and complex attributes, enough for one model cell.
+TOKEN = re.compile(r'\s*(?:(/\*.*?\*/)|("(?:[^"\\]|\\.)*")|([{}();:,])|([^\s{}();:,"]+))', re.S)
+
+
+def tokens(text):
+    text = text.replace("\\\n", " ")
+    position = 0
+    while True:
+        match = TOKEN.match(text, position)
+        if not match or match.end() == position:
+            break
+        position = match.end()
+        comment, string, symbol, word = match.groups()
+        if comment:
+            continue
+        yield string[1:-1] if string else (symbol or word)
+
+
+def parse_group(stream):
+    group = {"attrs": {}, "groups": []}
+    for token in stream:
+        if token == "}":
+            return group
+        name = token
+        following = next(stream)
+        if following == ":":
+            value = next(stream)
+            group["attrs"][name] = value
+            if next(stream) != ";":
+                raise ValueError(f"missing ; after {name}")
+        elif following == "(":
+            args = []
+            for token in stream:
+                if token == ")":
+                    break
+                if token != ",":
+                    args.append(token)
+            after = next(stream)
+            if after == "{":
+                child = parse_group(stream)
+                child["type"] = name
+                child["args"] = args
+                group["groups"].append(child)
+            else:
+                group["attrs"][name] = args
+        else:
+            raise ValueError(f"unexpected {following} after {name}")
+    return group
+
+
+def read_liberty(path):
+    with open(path) as handle:
+        stream = tokens(handle.read())
+    top = parse_group(stream)
+    return top["groups"][0]
+
+
+def numbers(group, names):
+    found = []
+    for table in group["groups"]:
+        if table["type"] in names:
+            for row in table["attrs"].get("values", []):
+                found.extend(float(value) for value in row.split(","))
+    return found
+
+
+def model_pins(library):
+    cell = next(group for group in library["groups"] if group["type"] == "cell")
+    pins = {}
+    for group in cell["groups"]:
+        if group["type"] == "pin":
+            pins[group["args"][0]] = group
+        elif group["type"] == "bus":
+            for member in group["groups"]:
+                if member["type"] == "pin":
+                    pins[member["args"][0]] = member
+    return cell, pins
+
+
+def summarize(path, faults):
+    library = read_liberty(path)
+    cell, pins = model_pins(library)
+    if cell["args"][0] != DESIGN:
+        faults.append(f"{path}: cell {cell['args'][0]}, not {DESIGN}")
+    if library["attrs"].get("time_unit") != "1ps":
+        faults.append(f"{path}: time unit {library['attrs'].get('time_unit')}")
+    result = {"pins": pins, "clock_to_out": {}, "setup": {}, "hold": {}, "insertion": [], "period": []}
+    for name, pin in pins.items():
+        arcs = {}
+        for timing in pin["groups"]:
+            if timing["type"] == "timing":
+                arcs.setdefault(timing["attrs"].get("timing_type"), []).append(timing)
+        direction = pin["attrs"].get("direction")
+        if name == CLOCK:
+            for timing in arcs.get("max_clock_tree_path", []) + arcs.get("min_clock_tree_path", []):
+                result["insertion"] += numbers(timing, {"cell_rise", "cell_fall"})
+            for timing in arcs.get("minimum_period", []):
+                result["period"] += numbers(timing, {"rise_constraint", "fall_constraint"})
+            continue
+        if direction == "output":
+            delays = [value for timing in arcs.get("rising_edge", [])
+                      if timing["attrs"].get("related_pin") == CLOCK
+                      for value in numbers(timing, {"cell_rise", "cell_fall"})]
+            if delays:
+                result["clock_to_out"][name] = min(delays)
+            else:
+                faults.append(f"{path}: output {name} has no clock-to-out arc")
+        elif direction == "input" and name not in UNTIMED_INPUTS:
+            for check, kind in (("setup", "setup_rising"), ("hold", "hold_rising")):
+                values = [value for timing in arcs.get(kind, [])
+                          if timing["attrs"].get("related_pin") == CLOCK
+                          for value in numbers(timing, {"rise_constraint", "fall_constraint"})]
+                if values:
+                    result[check][name] = max(values)
+                else:
+                    faults.append(f"{path}: input {name} has no {check} arc")
+    return result
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Checks the hand-off views against the DEF and the pin order.")
+    parser.add_argument("--views", required=True)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--pins", required=True)
+    parser.add_argument("--times", nargs="*", default=[])
+    arguments = parser.parse_args()
+
+    faults = []
+    lines = []
+    order = read_pins(arguments.pins)
+    names = [name for name, _ in order]
+
+    # ABSTRACT
+    lef = read_lef(f"{arguments.views}/{DESIGN}.lef")
+    die = read_die(arguments.def_file)
+    if lef["name"] != DESIGN:
+        faults.append(f"LEF macro {lef['name']}, not {DESIGN}")
+    if not lef["size"] or any(abs(a - b) > 0.0005 for a, b in zip(lef["size"], die)):
+        faults.append(f"LEF size {lef['size']} against the DEF's die {die}")
+    signals = {name: pin for name, pin in lef["pins"].items() if pin["use"] == "SIGNAL"}
+    if set(signals) != set(names):
+        faults.append(f"LEF signal pins differ from the pin order: missing {sorted(set(names) - set(signals))[:5]},"
+                      f" extra {sorted(set(signals) - set(names))[:5]}")
+    for name, use in SUPPLIES.items():
+        if lef["pins"].get(name, {}).get("use") != use:
+            faults.append(f"LEF supply pin {name} is missing or not {use}")
+    south = 0
+    centres = []
+    for name, layer in order:
+        rects = signals.get(name, {}).get("rects", [])
+        if any(rect[0] == layer and rect[2] == 0.0 for rect in rects):
+            south += 1
+            centres.append((rects[0][1] + rects[0][3]) / 2)
+        else:
+            faults.append(f"LEF pin {name} is not on {layer} at the south edge")
+    if centres != sorted(centres) or len(set(centres)) != len(centres):
+        faults.append("LEF pins do not run west to east in the order of the pin file")
+    if not lef["obstructions"]:
+        faults.append("LEF has no obstructions")
+    lines.append(f"lef   size {lef['size'][0]:.3f} x {lef['size'][1]:.3f} um (DEF die {die[0]:.3f} x {die[1]:.3f}),"
+                 f" {len(signals)} signal pins, {south} on the south edge in pin order, supplies"
+                 f" {' '.join(sorted(set(lef['pins']) - set(signals)))}")
+
+    # TIMING MODELS
+    models = {}
+    for corner in ("ss", "ff"):
+        path = f"{arguments.views}/{DESIGN}_{corner}.lib"
+        model = summarize(path, faults)
+        models[corner] = model
+        if set(model["pins"]) != set(names):
+            faults.append(f"{path}: ports differ from the pin order")
+        for name, pin in model["pins"].items():
+            lef_direction = lef["pins"].get(name, {}).get("direction", "").lower()
+            if pin["attrs"].get("direction") != lef_direction:
+                faults.append(f"{path}: {name} is {pin['attrs'].get('direction')}, {lef_direction} in the LEF")
+        clock_to_out = model["clock_to_out"].values()
+        setup = model["setup"].values()
+        hold = model["hold"].values()
+        for label, values, low, high in (("clock-to-out", clock_to_out, 0.0, PERIOD),
+                                         ("setup", setup, -PERIOD, PERIOD),
+                                         ("hold", hold, -PERIOD, PERIOD)):
+            if values and not all(low < value < high for value in values):
+                faults.append(f"{path}: {label} outside {low:.0f} to {high:.0f} ps")
+        insertion = model["insertion"] or [0.0]
+        if not model["period"] or not 0.0 < max(model["period"]) <= PERIOD:
+            faults.append(f"{path}: minimum period {model['period']} is missing or above {PERIOD:.0f} ps")
+        lines.append(f"lib {corner} {len(model['pins'])} ports, {len(model['setup'])} inputs with setup and"
+                     f" {len(model['hold'])} with hold, {len(model['clock_to_out'])} outputs with clock-to-out;"
+                     f" clock-to-out {min(clock_to_out):.1f} to {max(clock_to_out):.1f} ps, setup up to"
+                     f" {max(setup):.1f} ps, hold up to {max(hold):.1f} ps, clock insertion"
+                     f" {min(insertion):.1f} to {max(insertion):.1f} ps, minimum period {max(model['period'] or [0.0]):.1f} ps")
+
+    # SS AGAINST FF
+    slower = [name for name, value in models["ss"]["clock_to_out"].items()
+              if value > models["ff"]["clock_to_out"].get(name, float("inf"))]
+    if len(slower) != len(models["ss"]["clock_to_out"]):
+        faults.append(f"clock-to-out at SS is not above FF on {len(models['ss']['clock_to_out']) - len(slower)} outputs")
+    if max(models["ss"]["setup"].values()) <= max(models["ff"]["setup"].values()):
+        faults.append("the worst setup at SS is not above that at FF")
+    if max(models["ss"]["period"] or [0.0]) <= max(models["ff"]["period"] or [0.0]):
+        faults.append("the minimum period at SS is not above that at FF")
+    lines.append(f"ss against ff: clock-to-out slower at SS on {len(slower)} of {len(models['ss']['clock_to_out'])} outputs")
+
+    for path in arguments.times:
+        with open(path) as handle:
+            lines.extend("time  " + line.rstrip() for line in handle if line.strip())
+
+    for line in lines:
+        print(line)
+    for fault in faults:
+        print(f"FAULT {fault}")
+    print("views pass" if not faults else f"views fail: {len(faults)} faults")
+    return 1 if faults else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
