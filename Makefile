@@ -163,7 +163,7 @@ ci:
 # From a clean checkout: the flow to GDS, the hand-off views, the project's own checks and the
 # whole sign-off run.
 signoff: gds views bumps route-gate targets
-	signoff run signoff/fpe.toml -j $(THREADS)
+	signoff run signoff/fpe.toml --record -j $(THREADS)
 
 clean:
 	rm -rf $(BUILD_DIR)

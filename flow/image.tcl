@@ -6,14 +6,17 @@ foreach vt {L SL R} {
 foreach macro {fakeram_256x128 fakeram7_128x64 fakeram7_256x32} {
     read_lef $platform/lef/$macro.lef
 }
-read_def $::env(BUILD_DIR)/placed.def
+read_def $::env(BUILD_DIR)/final.def
 
 # PICTURE
-# Supply nets and taps are hidden, so the picture shows the cells, the macros and the pins.
-# The main units are highlighted in the viewer's first five colours: lanes green, subspace
-# unit yellow, covariance builder cyan, spectrum unit magenta, accumulator and decoder red.
+# Supply nets, fill and taps are hidden, so the picture shows the cells, the signal and clock
+# wires, the macros and the pins. The main units are highlighted in the viewer's first five
+# colours: lanes green, subspace unit yellow, covariance builder cyan, spectrum unit magenta,
+# accumulator and decoder red.
 gui::show "
     gui::set_display_controls {Nets/*} visible false
+    gui::set_display_controls {Nets/Signal} visible true
+    gui::set_display_controls {Nets/Clock} visible true
     gui::set_display_controls {Instances/Physical/*} visible false
     gui::set_display_controls {Misc/Instances/names} visible false
     select -type Inst -name {u_lanes*} -highlight 0

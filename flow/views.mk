@@ -40,8 +40,12 @@ $(VIEWS_DIR)/fpe.pins: flow/fpe.pins
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
+$(VIEWS_DIR)/fpe_scan_chains.txt: $(BUILD_DIR)/scan_chains.txt
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/,fpe_top.lef fpe_top_ss.lib fpe_top_ff.lib fpe_top_ss.spef fpe_top_ff.spef \
-	fpe_top.v fpe_func.sdc fpe_shift.sdc fpe.pins)
+	fpe_top.v fpe_func.sdc fpe_shift.sdc fpe.pins fpe_scan_chains.txt)
 
 $(VIEWS_DIR)/check.txt: $(VIEW_FILES) $(BUILD_DIR)/final.def flow/views_check.py
 	$(PYTHON) flow/views_check.py --views $(VIEWS_DIR) --def $(BUILD_DIR)/final.def --pins flow/fpe.pins \

@@ -8,14 +8,13 @@ steering vectors against it and reports the earliest peaks. It is one flat
 block, `fpe_top`, in ASAP7 at 1.475 GHz (678 ps at SS), with 15 SRAM macros,
 an AXI4-Stream input of 128 bits and a report stream of 64 bits.
 
-![Placed layout](doc/fpe_placed.png)
+![Routed layout](doc/fpe_routed.png)
 
-The picture is the placed design (run r005): the ACC buffer in the north-west,
+The picture is the routed design (run r007): the ACC buffer in the north-west,
 the COV banks in two columns (the west one against the ACC buffer), the SUB
 pair at the foot of the spine and the seed table at the east edge under COV
 bank 7. Lanes are green, the subspace unit yellow, the covariance builder
-cyan, the spectrum unit magenta, the accumulator and decoder red. The design
-is not routed yet.
+cyan, the spectrum unit magenta, the accumulator and decoder red.
 
 ## Status
 
