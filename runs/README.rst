@@ -69,3 +69,13 @@ Area is the placed design's area as the layout tool reports it, macros
      - 0
      - see the record
      - skew 40 ps at SS; 8 chains; equivalent to the RTL
+   * - r006
+     - 1898224
+     - whole sign-off on the r005 layout
+     - +21.9 (func, SS, extracted)
+     - 0
+     - +7.8 (FF)
+     - 0
+     - 1 (sample of 92 windows)
+     - see the record
+     - SIGNOFF FAIL: rtl, drc, exceptions, record; fixed in 538fdf3 to 3be5192
