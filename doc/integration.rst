@@ -46,9 +46,9 @@ Pins and clock
   ======  =========  =========  =========
   Corner  Earliest   Mean       Latest
   ======  =========  =========  =========
-  SS      239.8 ps   253.6 ps   282.8 ps
-  TT      177.5 ps   188.1 ps   209.7 ps
-  FF      141.7 ps   151.4 ps   169.3 ps
+  SS      239.5 ps   252.6 ps   283.2 ps
+  TT      177.2 ps   187.3 ps   210.3 ps
+  FF      141.7 ps   150.7 ps   169.6 ps
   ======  =========  =========  =========
 
 - The port budgets of the specification (270 ps on the input stream and its

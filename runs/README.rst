@@ -79,3 +79,13 @@ Area is the placed design's area as the layout tool reports it, macros
      - 1 (sample of 92 windows)
      - see the record
      - SIGNOFF FAIL: rtl, drc, exceptions, record; fixed in 538fdf3 to 3be5192
+   * - r007
+     - 49520d7
+     - whole sign-off on the rebuilt layout
+     - +20.7 (func, SS, extracted)
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 44,422 die, 19,718 cells
+     - SIGNOFF FAIL: ir (VDD 4.02%), sdc (shift port budget); see the record

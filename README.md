@@ -18,52 +18,62 @@ cyan, the spectrum unit magenta, the accumulator and decoder red.
 
 ## Status
 
-The design is **not signed off**. The trial netlist is complete: RTL, model,
-testbench, constraints and the flow at full size. The flow now also stitches
-the scan chains, builds the clock tree, routes and writes the GDS with no
-router violation (run r005); the whole sign-off run on that layout comes
-next.
+The design is **not signed off**. The whole sign-off run on the routed layout
+(run r007, commit `49520d7`) ended in SIGNOFF FAIL with two failed checks,
+`ir` (VDD drop 4.02% against 3% with the bump model) and `sdc` (the locked
+limits give the shift mode no port budget), and two open ones, `mutants` and
+`goals`. Every miss stands in signoff/pending with its figure.
+
+The RTL is frozen at commit `538fdf3`, with the outline that the floorplan
+script derives from the synthesized area: a die of 266.652 x 166.590 um
+(44,421.6 um2), aspect 1.6006, sized for 62.03% utilization of cells and
+macros. The routed design fills 66.3% of the free core (run r007). The
+design has one level, so flat timing is the level's own timing.
 
 Closed:
 
-- Specification, interface and review table (doc/).
-- Bit-exact model and generated cases; the bench passes every run bit-exact.
-- RTL of every unit at full size; placed timing at SS within 5% of the period
-  with scan flops, clock gates, 5% OCV and 20 ps setup uncertainty.
-- Constraints for `func` and `shift`; the early sign-off run passes on the
-  placed DEF.
+- Specification, interface, review table and integration notes (doc/).
+- Bit-exact model; the bench passes every run on the RTL and, in the sign-off
+  run, on the synthesized and routed netlists.
+- Scan (8 chains), clock tree, routing, fill and GDS with no router or deck
+  DRC violation; setup and hold met in both modes at SS, TT and FF.
+- Equivalence of the routed netlist to the RTL; coverage.
+- Hand-off views (`make views`): LEF, Liberty at SS and FF, SPEF, netlist,
+  SDC of both modes, pin order, scan chains.
 
-Open (each stands in signoff/pending or below):
+Open (each stands in signoff/pending):
 
-- Throughput at the chosen lane count (see the table).
+- Static IR drop on VDD (4.02%).
+- Shift port budgets, which the locked limits do not give.
+- Mutants, 23 of 30 caught against a bar of 26.
+- Throughput at the chosen lane count.
 - The cell count is far above the estimate of about 82,000 at every legal
-  lane count (run r002).
-- The whole sign-off run on the routed layout (DRC and LVS decks, IR drop,
-  power, gate simulation, extracted slack in both modes) has not been run;
-  hold in the shift mode is not repaired yet.
+  lane count, and the locked cell limit of 164,000 is twice the estimate.
 
 ## Targets
 
-Figures come from commit `c44988a` (run r005) unless a row names another run.
+Figures come from commit `49520d7` (run r007) unless a row names another run.
+Rows marked "own" come from the project's checks (`make targets`) on the same
+build.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, placed, ideal clock | WNS >= -34 ps at 678 ps | +27.1 ps after repair (-63.0 ps before) | r005 |
-| Setup at SS, routed | >= 0 | +18.2 ps, extracted, func mode | r005 |
-| Hold at FF | >= 0 | +8.8 ps after routing, extracted, func mode (shift mode not repaired) | r005 |
-| Clock skew | <= 60 ps | 40.3 / 29.7 / 26.5 ps at SS / TT / FF (own script) | r005 |
-| Port budgets | 270 ps input stream, 340 ps report stream | in the SDC; early sign-off passes | r003 |
-| SLVT share | <= 28% of cells | 9.0% placed, 10.7% routed | r005 |
-| Outline | 1.6:1, 62% utilization | 266.7 x 166.6 um, 1.601, 62.0% | r005 |
-| Pins | south edge, M4 and M6, pin-order file | floorplan check passes | r005 |
-| Signal layers | M1 to M7 | routed on M2 to M7, 0 overflow, 0 router violations | r005 |
-| Static IR drop | <= 3% a rail | not run | |
-| Scan | 8 balanced chains | 8 chains of 2,987 and 2,988 flops; shift simulation passes | r005 |
-| Equivalence | placed netlist equal to the RTL | equivalent (scan_en at 0) | r005 |
-| Cycles a cell (workload) | <= 17,850 | 27,878 at LANES = 4 (16,166 at LANES = 8) | r002 |
-| Cells | about 82,000 placed | 108,736 synthesized, 118,901 placed, 130,495 routed (LANES = 4) | r002, r005 |
-| Bench, bit-exact | every run | 10 of 10 runs pass | r004 |
-| Mutants | 26 of 30, 14 of 20 in control | 23 of 30 (open, see signoff/pending), control 19 of 20 | r004 |
+| Setup at SS, routed | >= 0 at 678 ps | +20.7 ps, extracted, both modes pass | r007 |
+| Hold at FF | >= 0 | +8.9 ps, extracted, both modes pass | r007 |
+| Clock skew | <= 60 ps | 43.8 / 33.1 / 27.9 ps at SS / TT / FF (own) | r007 |
+| Port budgets | 270 ps input stream, 340 ps report stream | func passes; shift has no locked budget | r007 |
+| SLVT share | <= 28% of cells | 10.87% (own) | r007 |
+| Outline | 1.6:1, 62% utilization | 266.7 x 166.6 um, 1.6006, sized 62.03% (own) | r007 |
+| Pins | south edge, M4 and M6, pin-order file | pass (own) | r007 |
+| Signal layers | M1 to M7 | M2 to M7, 0 overflow, 0 DRC | r007 |
+| Static IR drop | <= 3% a rail | VDD 4.02%, VSS passes (bump model) | r007 |
+| Scan | 8 balanced chains | 8 chains of 2,987 and 2,988 flops (own); shift simulation passes | r007 |
+| Equivalence | routed netlist equal to the RTL | equivalent (scan_en at 0) | r007 |
+| Cycles a cell (workload) | <= 17,850 | 27,878 at LANES = 4 (16,166 at LANES = 8) | r007, r002 |
+| Cells | about 82,000 placed | 108,721 synthesized, 131,389 routed (LANES = 4) | r007 |
+| Bench, bit-exact | every run | 13 of 13 items; gate simulation 20 of 20 | r007 |
+| Mutants | 26 of 30 | 23 of 30 (open) | r007 |
+| Power, workload | | 109.1 mW at TT, macros by the specification's figures (estimate) | r007 |
 
 The lane count is 4, the legal value nearest the cell estimate (run r002).
 At 4 lanes the workload misses the cycle goal, which 8 lanes meet; 8 lanes
@@ -73,24 +83,23 @@ build machine.
 ## Tests
 
 The test command is `make ci` (what `.ci/run` calls after installing its
-packages). It runs:
+packages). Two halves run side by side:
 
-- `make test-model`: the model's own tests (pytest).
-- `make test-units`: the unit benches (tests/unit/run_all.sh).
-- `make test-lanes`: model and RTL at LANES = 4, 6, 8 and 10 on one case each.
-- `make function`: `signoff run signoff/fpe.toml --only lock,design,bench,coverage,mutants`.
-- `make fourstate`: a four-state simulation of the RTL in which no control
-  output is unknown after reset.
-- `make place check-floorplan test-floorplan-check route_check lane-paths`:
-  the flow at full size through placement with the scan chains stitched, the
-  floorplan check and its fault test, pin access and a global route, and the
-  lane pipeline's paths.
-- `make check-scan test-scan-check scan-sim equiv`: the chain check and its
-  fault test, a shift through every chain of the placed netlist, and the
-  placed netlist proved equal to the RTL with scan_en at 0.
-- `make gds check-clock`: clock tree, routing, fill and the GDS merge, and the
-  skew and insertion check at SS.
-- `make early`: `signoff run --early` on the placed DEF.
+- RTL: `make test-model test-units test-lanes fourstate function`, the
+  model's tests, the unit benches, the lane counts 4 to 10, the four-state
+  simulation after reset and `signoff run --only
+  lock,design,bench,coverage,mutants`.
+- Flow: `make place check-floorplan route_check lane-paths check-scan
+  test-scan-check scan-sim gds equiv route-gate test-route-gate targets
+  test-target-checks early`, the flow at full size to GDS, the floorplan and
+  chain checks, the shift simulation through every chain, equivalence of the
+  routed netlist, the route gate (unconstrained endpoints, unmatched
+  constraints, macros, supplies, unrouted nets, DRC and slack against
+  signoff/pending), the target checks, each with its fault test, and
+  `signoff run --early` on the placed DEF.
+
+`make signoff` rebuilds everything from a clean checkout, writes the views
+and runs the whole sign-off command with `--record`.
 
 The bench (tb/fpe_tb.sv) has these runs, from design.json:
 
@@ -117,7 +126,7 @@ platform of OpenROAD-flow-scripts.
 
 ## Layout
 
-- `doc/`: specification, interface, review table.
+- `doc/`: specification, interface, review table, integration notes.
 - `rtl/`: SystemVerilog, one module per file; `rtl/files.f` lists them.
 - `model/`: the bit-exact model. `tests/`: case generator, cases, unit benches.
 - `tb/`: the top-level bench and the project's SRAM and ICG models.
