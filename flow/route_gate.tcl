@@ -25,19 +25,8 @@ proc wanted {check} {
     expr {$check in $::checks}
 }
 
-# LIBERTY AT ONE CORNER
-# One corner a session, as in the clock check, so that no arrival mixes SS and FF.
-set tag [string toupper $corner]
-foreach vt {LVT SLVT RVT} {
-    foreach group {AO INVBUF OA SIMPLE} {
-        set date [expr {$group eq "INVBUF" ? "220122" : "211120"}]
-        read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$date.lib.gz
-    }
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
-}
-foreach macro $macro_masters {
-    read_liberty $lib_dir/$macro.lib
-}
+# LIBERTY
+source flow/liberty_corner.tcl
 
 read_db $database
 source flow/wires.tcl

@@ -1,6 +1,6 @@
 # HAND-OFF VIEWS
 VIEWS_DIR = $(BUILD_DIR)/views
-VIEWS_COMMON := flow/views.tcl flow/wires.tcl tools/tools.mk
+VIEWS_COMMON := flow/views.tcl flow/liberty_corner.tcl flow/wires.tcl tools/tools.mk
 
 .PHONY: views test-views route-gate test-route-gate
 
@@ -60,7 +60,7 @@ test-views: $(VIEWS_DIR)/check.txt
 # Each session loads one corner: functional mode at SS also runs the checks of the layout, FF
 # adds its own slack, and shift mode is timed at both.
 $(eval $(call stamp,route_gate,$(BUILD_DIR)/6_final.odb $(BUILD_DIR)/route_drc.rpt constraints/fpe_func.sdc \
-	constraints/fpe_shift.sdc flow/route_gate.tcl flow/wires.tcl tools/tools.mk,PLATFORM_DIR=$(PLATFORM_DIR)))
+	constraints/fpe_shift.sdc flow/route_gate.tcl flow/liberty_corner.tcl flow/wires.tcl tools/tools.mk,PLATFORM_DIR=$(PLATFORM_DIR)))
 
 define gate_session
 	GATE_MODE=$(1) GATE_CORNER=$(2) GATE_CHECKS="$(3)" GATE_REPORT=$(BUILD_DIR)/route_gate_$(1)_$(2).txt \

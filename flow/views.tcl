@@ -14,21 +14,11 @@ proc lap {step start} {
 }
 set times [open $views/times_$corner.txt w]
 
-# LIBERTY AT ONE CORNER
+# LIBERTY
 # Each corner is written in a session of its own, because with both corners loaded the FF model
 # took its minimum period from SS.
 set start [clock milliseconds]
-set tag [string toupper $corner]
-foreach vt {LVT SLVT RVT} {
-    foreach group {AO INVBUF OA SIMPLE} {
-        set date [expr {$group eq "INVBUF" ? "220122" : "211120"}]
-        read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$date.lib.gz
-    }
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
-}
-foreach macro $macro_masters {
-    read_liberty $lib_dir/$macro.lib
-}
+source flow/liberty_corner.tcl
 lap liberty $start
 
 set start [clock milliseconds]
