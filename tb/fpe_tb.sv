@@ -244,6 +244,10 @@ module fpe_tb;
 
   // REPORT CHECKS
   task automatic check_report(input bit out_taken, input bit near_reset);
+    // idle beat is zero
+    if (reset_acted && m_axis_tvalid === 1'b0 && (m_axis_tdata !== 64'd0 || m_axis_tlast !== 1'b0))
+      fail($sformatf("m_axis_tdata %h, m_axis_tlast %b while m_axis_tvalid is 0", m_axis_tdata, m_axis_tlast));
+
     if (!near_reset && previous_out_valid && !previous_out_ready) begin
       if (m_axis_tvalid !== 1'b1)
         fail($sformatf("m_axis_tvalid fell while report beat %0d waited", received));
