@@ -62,7 +62,7 @@ Pins and clock
 Supplies
 --------
 
-VDD and VSS come in on the M9 straps (1.6 um wide at a 10.8 um pitch per pair),
+VDD and VSS come in on the M9 straps (1.7 um wide at a 5.4 um pitch per pair),
 which the LEF gives as pins. The top feeds them from its bumps. The block's
 static IR analysis assumes the bump model of the specification (section
 Power, Bump model). The SRAM macros get their supply through the M5 straps

@@ -203,7 +203,12 @@ Power
 - The grid as built (flow/pdn.tcl): rails of 0.018 um on M1 and M2 along the
   rows, M5 straps of 0.12 um and M6 straps of 0.288 um at a 5.4 um pitch, M7
   straps of 0.544 um at 10.8 um only to join M6 to M8, and M8 and M9 straps of
-  1.6 um at 10.8 um. The macros' M4 supply pins join the M5 straps above them.
+  1.7 um at 5.4 um, 1 um apart. The macros' M4 supply pins join the M5 straps
+  above them.
+- M8 and M9 carry no signals, so their straps are as wide and as close as the
+  rules allow. M9 is thin (0.4 ohm a square), and with straps of 1.6 um at
+  10.8 um the bump model below dropped 4.0% on VDD at the north-east macros,
+  which lie farthest from a VDD bump.
 - For static IR drop we assume VDD and VSS bumps of the modem top on
   interleaved 50 um grids over the block, each fed on the M9 straps under its
   pad, and macro powers of 2.0 mW for each 256x128, 0.9 mW for each 128x64 and
@@ -225,7 +230,7 @@ VSS   45.8, 95.8, 145.8, 195.8, 245.8      45.8, 95.8, 145.8
 ====  ===================================  =====================
 
 We take each pad as 16 um square. A pad feeds every M9 strap of its own rail
-that runs under it (one or two, as the straps of a rail are 10.8 um apart) at
+that runs under it (three, as the straps of a rail are 5.4 um apart) at
 points 4 um apart along the strap, five points a strap. The sign-off
 configuration lists these points under ``[power]``. They are written by
 flow/bumps.py from the routed DEF, and ``make bumps`` fails when the grid has
