@@ -41,14 +41,14 @@ Pins and clock
   east half, and ``core_clk``, ``rst_n`` and the scan ports the middle.
 - ``core_clk`` enters at the middle of the south edge. The tree is built inside
   the block, so the top only has to reach the pin. Insertion delay from the
-  pin to the registers (run r007):
+  pin to the registers (run r008):
 
   ======  =========  =========  =========
   Corner  Earliest   Mean       Latest
   ======  =========  =========  =========
-  SS      239.5 ps   252.6 ps   283.2 ps
-  TT      177.2 ps   187.3 ps   210.3 ps
-  FF      141.7 ps   150.7 ps   169.6 ps
+  SS      244.3 ps   256.9 ps   287.2 ps
+  TT      180.3 ps   190.3 ps   212.1 ps
+  FF      143.8 ps   153.0 ps   171.1 ps
   ======  =========  =========  =========
 
 - The port budgets of the specification (270 ps on the input stream and its

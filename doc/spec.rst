@@ -285,5 +285,5 @@ RTL freeze
 The RTL is frozen at commit ``538fdf3``. The outline is fixed with it: a die
 of 266.652 x 166.590 um (44,421.6 um2, aspect 1.6006), sized by the rule
 above for 62.03% utilization of cells and macros. In the routed design of run
-r007 the cells fill 66.3% of the free core. Later changes to the RTL or the
+r008 the cells fill 66.3% of the free core. Later changes to the RTL or the
 outline go through an ECO with its own sign-off configuration.

@@ -89,3 +89,23 @@ Area is the placed design's area as the layout tool reports it, macros
      - 0
      - 44,422 die, 19,718 cells
      - SIGNOFF FAIL: ir (VDD 4.02%), sdc (shift port budget); see the record
+   * - r008
+     - 962b397
+     - whole sign-off on the layout with the denser M8 and M9 mesh
+     - +17.8 (func, SS, extracted)
+     - 0
+     - +5.3 (FF)
+     - 0
+     - 0
+     - 44,422 die, 19,740 cells
+     - IR drop VDD 2.25%, VSS 1.26%; ir failed only on its stale pending row; see the record
+   * - r009
+     - 97480c7
+     - whole sign-off on the r008 layout, pending list up to date
+     - +17.8 (func, SS, extracted)
+     - 0
+     - +5.3 (FF)
+     - 0
+     - 0
+     - 44,422 die, 19,740 cells
+     - SIGNOFF OPEN: mutants, sdc (shift port budget), goals; see the record

@@ -10,7 +10,7 @@ an AXI4-Stream input of 128 bits and a report stream of 64 bits.
 
 ![Routed layout](doc/fpe_routed.png)
 
-The picture is the routed design (run r007): the ACC buffer in the north-west,
+The picture is the routed design (run r008): the ACC buffer in the north-west,
 the COV banks in two columns (the west one against the ACC buffer), the SUB
 pair at the foot of the spine and the seed table at the east edge under COV
 bank 7. Lanes are green, the subspace unit yellow, the covariance builder
@@ -19,15 +19,17 @@ cyan, the spectrum unit magenta, the accumulator and decoder red.
 ## Status
 
 The design is **not signed off**. The whole sign-off run on the routed layout
-(run r007, commit `49520d7`) ended in SIGNOFF FAIL with two failed checks,
-`ir` (VDD drop 4.02% against 3% with the bump model) and `sdc` (the locked
-limits give the shift mode no port budget), and two open ones, `mutants` and
-`goals`. Every miss stands in signoff/pending with its figure.
+(run r009, commit `97480c7`, the layout of run r008 at commit `962b397`)
+ended in SIGNOFF OPEN: every check passed except three that stand in
+signoff/pending with their figures, `mutants` (23 of 30 against 26), `sdc`
+(the locked limits give the shift mode no port budget) and `goals` (cycles a
+cell at LANES = 4). Static IR drop, which failed in run r007, passes since
+the M8 and M9 mesh was made denser (run r008).
 
 The RTL is frozen at commit `538fdf3`, with the outline that the floorplan
 script derives from the synthesized area: a die of 266.652 x 166.590 um
 (44,421.6 um2), aspect 1.6006, sized for 62.03% utilization of cells and
-macros. The routed design fills 66.3% of the free core (run r007). The
+macros. The routed design fills 66.3% of the free core (run r008). The
 design has one level, so flat timing is the level's own timing.
 
 Closed:
@@ -40,40 +42,44 @@ Closed:
 - Equivalence of the routed netlist to the RTL; coverage.
 - Hand-off views (`make views`): LEF, Liberty at SS and FF, SPEF, netlist,
   SDC of both modes, pin order, scan chains.
+- Static IR drop with the bump model of the specification: VDD 2.25%, VSS
+  1.26% (run r008).
 
 Open (each stands in signoff/pending):
 
-- Static IR drop on VDD (4.02%).
 - Shift port budgets, which the locked limits do not give.
-- Mutants, 23 of 30 caught against a bar of 26.
+- Mutants, 23 of 30 caught against a bar of 26. No better test was found for
+  the seven survivors: by analysis and simulation probes three change no
+  output and four lie in states that no input reaches (signoff/pending gives
+  each reason). This is not a proof.
 - Throughput at the chosen lane count.
 - The cell count is far above the estimate of about 82,000 at every legal
   lane count, and the locked cell limit of 164,000 is twice the estimate.
 
 ## Targets
 
-Figures come from commit `49520d7` (run r007) unless a row names another run.
+Figures come from commit `962b397` (run r008) unless a row names another run.
 Rows marked "own" come from the project's checks (`make targets`) on the same
 build.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, routed | >= 0 at 678 ps | +20.7 ps, extracted, both modes pass | r007 |
-| Hold at FF | >= 0 | +8.9 ps, extracted, both modes pass | r007 |
-| Clock skew | <= 60 ps | 43.8 / 33.1 / 27.9 ps at SS / TT / FF (own) | r007 |
-| Port budgets | 270 ps input stream, 340 ps report stream | func passes; shift has no locked budget | r007 |
-| SLVT share | <= 28% of cells | 10.87% (own) | r007 |
-| Outline | 1.6:1, 62% utilization | 266.7 x 166.6 um, 1.6006, sized 62.03% (own) | r007 |
-| Pins | south edge, M4 and M6, pin-order file | pass (own) | r007 |
-| Signal layers | M1 to M7 | M2 to M7, 0 overflow, 0 DRC | r007 |
-| Static IR drop | <= 3% a rail | VDD 4.02%, VSS passes (bump model) | r007 |
-| Scan | 8 balanced chains | 8 chains of 2,987 and 2,988 flops (own); shift simulation passes | r007 |
-| Equivalence | routed netlist equal to the RTL | equivalent (scan_en at 0) | r007 |
-| Cycles a cell (workload) | <= 17,850 | 27,878 at LANES = 4 (16,166 at LANES = 8) | r007, r002 |
-| Cells | about 82,000 placed | 108,721 synthesized, 131,389 routed (LANES = 4) | r007 |
-| Bench, bit-exact | every run | 13 of 13 items; gate simulation 20 of 20 | r007 |
-| Mutants | 26 of 30 | 23 of 30 (open) | r007 |
-| Power, workload | | 109.1 mW at TT, macros by the specification's figures (estimate) | r007 |
+| Setup at SS, routed | >= 0 at 678 ps | +17.8 ps, extracted, both modes pass | r008 |
+| Hold at FF | >= 0 | +5.3 ps, extracted, both modes pass | r008 |
+| Clock skew | <= 60 ps | 42.8 / 31.9 / 27.3 ps at SS / TT / FF (own) | r008 |
+| Port budgets | 270 ps input stream, 340 ps report stream | func passes; shift has no locked budget | r008 |
+| SLVT share | <= 28% of cells | 10.54% (own) | r008 |
+| Outline | 1.6:1, 62% utilization | 266.7 x 166.6 um, 1.6006, sized 62.03% (own) | r008 |
+| Pins | south edge, M4 and M6, pin-order file | pass (own) | r008 |
+| Signal layers | M1 to M7 | M2 to M7, 0 overflow, 0 DRC | r008 |
+| Static IR drop | <= 3% a rail | VDD 2.25%, VSS 1.26% (bump model) | r008 |
+| Scan | 8 balanced chains | 8 chains of 2,987 and 2,988 flops (own); shift simulation passes | r008 |
+| Equivalence | routed netlist equal to the RTL | equivalent (scan_en at 0) | r008 |
+| Cycles a cell (workload) | <= 17,850 | 27,878 at LANES = 4 (16,166 at LANES = 8) | r008, r002 |
+| Cells | about 82,000 placed | 108,721 synthesized, 131,583 routed (LANES = 4) | r008 |
+| Bench, bit-exact | every run | 13 of 13 items; gate simulation 20 of 20 | r008 |
+| Mutants | 26 of 30 | 23 of 30 (open) | r008 |
+| Power, workload | | 109.1 mW at TT, macros by the specification's figures (estimate) | r008 |
 
 The lane count is 4, the legal value nearest the cell estimate (run r002).
 At 4 lanes the workload misses the cycle goal, which 8 lanes meet; 8 lanes
