@@ -160,9 +160,10 @@ ci:
 	test $$flow -eq 0 && test "$$(cat build/ci-function.status)" -eq 0
 
 # SIGN-OFF
-# From a clean checkout: the flow to GDS, the hand-off views, the project's own checks and the
-# whole sign-off run.
-signoff: gds views bumps route-gate targets
+# From a clean checkout: the flow to GDS, the hand-off views, the project's own checks (route
+# gate, targets, shift simulation through every chain, four-state simulation after reset) and
+# the whole sign-off run.
+signoff: gds views bumps route-gate targets scan-sim fourstate
 	signoff run signoff/fpe.toml --record -j $(THREADS)
 
 clean:

@@ -104,8 +104,10 @@ packages). Two halves run side by side:
   signoff/pending), the target checks, each with its fault test, and
   `signoff run --early` on the placed DEF.
 
-`make signoff` rebuilds everything from a clean checkout, writes the views
-and runs the whole sign-off command with `--record`.
+`make signoff` rebuilds everything from a clean checkout, writes the views,
+runs the project's own checks (route gate, targets, the shift simulation
+through every chain and the four-state simulation) and then the whole
+sign-off command with `--record`.
 
 The bench (tb/fpe_tb.sv) has these runs, from design.json:
 
