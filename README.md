@@ -56,6 +56,15 @@ Open (each stands in signoff/pending):
 - The cell count is far above the estimate of about 82,000 at every legal
   lane count, and the locked cell limit of 164,000 is twice the estimate.
 
+Known weaknesses, not failures:
+
+- The placer puts the lane array in the south-west quarter (mean position
+  81 x 50 um) and the covariance builder in the north-east, not the lanes
+  between the COV columns as the floorplan of the specification draws them.
+  Timing is met as placed (run r008).
+- Hold slack at FF is +5.3 ps (run r008). Flat timing at the modem top may
+  read a few picoseconds worse than the block alone.
+
 ## Targets
 
 Figures come from commit `962b397` (run r008) unless a row names another run.
