@@ -45,6 +45,8 @@ load_ff = 10
 [[timing.port]]
 name = "*"
 modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
