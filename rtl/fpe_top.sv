@@ -1,6 +1,6 @@
 // First-path estimator top level: reset pipeline, SRAM banks and units.
 module fpe_top #(
-  parameter int LANES = 4
+  parameter int LANES = 8
 ) (
   input  logic         core_clk,
   input  logic         rst_n,

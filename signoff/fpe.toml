@@ -37,121 +37,121 @@ reason = "scan chains are stitched after placement; the RTL ties scan_out low an
 [power]
 # VDD: 15 bumps, 225 feed points
 sources.VDD = [
-    ["M9", 28.080, 12.795], ["M9", 28.080, 16.795], ["M9", 28.080, 20.795], ["M9", 28.080, 24.795],
-    ["M9", 28.080, 28.795], ["M9", 22.680, 12.795], ["M9", 22.680, 16.795], ["M9", 22.680, 20.795],
-    ["M9", 22.680, 24.795], ["M9", 22.680, 28.795], ["M9", 17.280, 12.795], ["M9", 17.280, 16.795],
-    ["M9", 17.280, 20.795], ["M9", 17.280, 24.795], ["M9", 17.280, 28.795], ["M9", 76.680, 12.795],
-    ["M9", 76.680, 16.795], ["M9", 76.680, 20.795], ["M9", 76.680, 24.795], ["M9", 76.680, 28.795],
-    ["M9", 71.280, 12.795], ["M9", 71.280, 16.795], ["M9", 71.280, 20.795], ["M9", 71.280, 24.795],
-    ["M9", 71.280, 28.795], ["M9", 65.880, 12.795], ["M9", 65.880, 16.795], ["M9", 65.880, 20.795],
-    ["M9", 65.880, 24.795], ["M9", 65.880, 28.795], ["M9", 125.280, 12.795], ["M9", 125.280, 16.795],
-    ["M9", 125.280, 20.795], ["M9", 125.280, 24.795], ["M9", 125.280, 28.795], ["M9", 119.880, 12.795],
-    ["M9", 119.880, 16.795], ["M9", 119.880, 20.795], ["M9", 119.880, 24.795], ["M9", 119.880, 28.795],
-    ["M9", 114.480, 12.795], ["M9", 114.480, 16.795], ["M9", 114.480, 20.795], ["M9", 114.480, 24.795],
-    ["M9", 114.480, 28.795], ["M9", 173.880, 12.795], ["M9", 173.880, 16.795], ["M9", 173.880, 20.795],
-    ["M9", 173.880, 24.795], ["M9", 173.880, 28.795], ["M9", 168.480, 12.795], ["M9", 168.480, 16.795],
-    ["M9", 168.480, 20.795], ["M9", 168.480, 24.795], ["M9", 168.480, 28.795], ["M9", 163.080, 12.795],
-    ["M9", 163.080, 16.795], ["M9", 163.080, 20.795], ["M9", 163.080, 24.795], ["M9", 163.080, 28.795],
-    ["M9", 227.880, 12.795], ["M9", 227.880, 16.795], ["M9", 227.880, 20.795], ["M9", 227.880, 24.795],
-    ["M9", 227.880, 28.795], ["M9", 222.480, 12.795], ["M9", 222.480, 16.795], ["M9", 222.480, 20.795],
-    ["M9", 222.480, 24.795], ["M9", 222.480, 28.795], ["M9", 217.080, 12.795], ["M9", 217.080, 16.795],
-    ["M9", 217.080, 20.795], ["M9", 217.080, 24.795], ["M9", 217.080, 28.795], ["M9", 28.080, 62.795],
-    ["M9", 28.080, 66.795], ["M9", 28.080, 70.795], ["M9", 28.080, 74.795], ["M9", 28.080, 78.795],
-    ["M9", 22.680, 62.795], ["M9", 22.680, 66.795], ["M9", 22.680, 70.795], ["M9", 22.680, 74.795],
-    ["M9", 22.680, 78.795], ["M9", 17.280, 62.795], ["M9", 17.280, 66.795], ["M9", 17.280, 70.795],
-    ["M9", 17.280, 74.795], ["M9", 17.280, 78.795], ["M9", 76.680, 62.795], ["M9", 76.680, 66.795],
-    ["M9", 76.680, 70.795], ["M9", 76.680, 74.795], ["M9", 76.680, 78.795], ["M9", 71.280, 62.795],
-    ["M9", 71.280, 66.795], ["M9", 71.280, 70.795], ["M9", 71.280, 74.795], ["M9", 71.280, 78.795],
-    ["M9", 65.880, 62.795], ["M9", 65.880, 66.795], ["M9", 65.880, 70.795], ["M9", 65.880, 74.795],
-    ["M9", 65.880, 78.795], ["M9", 125.280, 62.795], ["M9", 125.280, 66.795], ["M9", 125.280, 70.795],
-    ["M9", 125.280, 74.795], ["M9", 125.280, 78.795], ["M9", 119.880, 62.795], ["M9", 119.880, 66.795],
-    ["M9", 119.880, 70.795], ["M9", 119.880, 74.795], ["M9", 119.880, 78.795], ["M9", 114.480, 62.795],
-    ["M9", 114.480, 66.795], ["M9", 114.480, 70.795], ["M9", 114.480, 74.795], ["M9", 114.480, 78.795],
-    ["M9", 173.880, 62.795], ["M9", 173.880, 66.795], ["M9", 173.880, 70.795], ["M9", 173.880, 74.795],
-    ["M9", 173.880, 78.795], ["M9", 168.480, 62.795], ["M9", 168.480, 66.795], ["M9", 168.480, 70.795],
-    ["M9", 168.480, 74.795], ["M9", 168.480, 78.795], ["M9", 163.080, 62.795], ["M9", 163.080, 66.795],
-    ["M9", 163.080, 70.795], ["M9", 163.080, 74.795], ["M9", 163.080, 78.795], ["M9", 227.880, 62.795],
-    ["M9", 227.880, 66.795], ["M9", 227.880, 70.795], ["M9", 227.880, 74.795], ["M9", 227.880, 78.795],
-    ["M9", 222.480, 62.795], ["M9", 222.480, 66.795], ["M9", 222.480, 70.795], ["M9", 222.480, 74.795],
-    ["M9", 222.480, 78.795], ["M9", 217.080, 62.795], ["M9", 217.080, 66.795], ["M9", 217.080, 70.795],
-    ["M9", 217.080, 74.795], ["M9", 217.080, 78.795], ["M9", 28.080, 112.795], ["M9", 28.080, 116.795],
-    ["M9", 28.080, 120.795], ["M9", 28.080, 124.795], ["M9", 28.080, 128.795], ["M9", 22.680, 112.795],
-    ["M9", 22.680, 116.795], ["M9", 22.680, 120.795], ["M9", 22.680, 124.795], ["M9", 22.680, 128.795],
-    ["M9", 17.280, 112.795], ["M9", 17.280, 116.795], ["M9", 17.280, 120.795], ["M9", 17.280, 124.795],
-    ["M9", 17.280, 128.795], ["M9", 76.680, 112.795], ["M9", 76.680, 116.795], ["M9", 76.680, 120.795],
-    ["M9", 76.680, 124.795], ["M9", 76.680, 128.795], ["M9", 71.280, 112.795], ["M9", 71.280, 116.795],
-    ["M9", 71.280, 120.795], ["M9", 71.280, 124.795], ["M9", 71.280, 128.795], ["M9", 65.880, 112.795],
-    ["M9", 65.880, 116.795], ["M9", 65.880, 120.795], ["M9", 65.880, 124.795], ["M9", 65.880, 128.795],
-    ["M9", 125.280, 112.795], ["M9", 125.280, 116.795], ["M9", 125.280, 120.795], ["M9", 125.280, 124.795],
-    ["M9", 125.280, 128.795], ["M9", 119.880, 112.795], ["M9", 119.880, 116.795], ["M9", 119.880, 120.795],
-    ["M9", 119.880, 124.795], ["M9", 119.880, 128.795], ["M9", 114.480, 112.795], ["M9", 114.480, 116.795],
-    ["M9", 114.480, 120.795], ["M9", 114.480, 124.795], ["M9", 114.480, 128.795], ["M9", 173.880, 112.795],
-    ["M9", 173.880, 116.795], ["M9", 173.880, 120.795], ["M9", 173.880, 124.795], ["M9", 173.880, 128.795],
-    ["M9", 168.480, 112.795], ["M9", 168.480, 116.795], ["M9", 168.480, 120.795], ["M9", 168.480, 124.795],
-    ["M9", 168.480, 128.795], ["M9", 163.080, 112.795], ["M9", 163.080, 116.795], ["M9", 163.080, 120.795],
-    ["M9", 163.080, 124.795], ["M9", 163.080, 128.795], ["M9", 227.880, 112.795], ["M9", 227.880, 116.795],
-    ["M9", 227.880, 120.795], ["M9", 227.880, 124.795], ["M9", 227.880, 128.795], ["M9", 222.480, 112.795],
-    ["M9", 222.480, 116.795], ["M9", 222.480, 120.795], ["M9", 222.480, 124.795], ["M9", 222.480, 128.795],
-    ["M9", 217.080, 112.795], ["M9", 217.080, 116.795], ["M9", 217.080, 120.795], ["M9", 217.080, 124.795],
-    ["M9", 217.080, 128.795],
+    ["M9", 38.880, 20.895], ["M9", 38.880, 24.895], ["M9", 38.880, 28.895], ["M9", 38.880, 32.895],
+    ["M9", 38.880, 36.895], ["M9", 33.480, 20.895], ["M9", 33.480, 24.895], ["M9", 33.480, 28.895],
+    ["M9", 33.480, 32.895], ["M9", 33.480, 36.895], ["M9", 28.080, 20.895], ["M9", 28.080, 24.895],
+    ["M9", 28.080, 28.895], ["M9", 28.080, 32.895], ["M9", 28.080, 36.895], ["M9", 87.480, 20.895],
+    ["M9", 87.480, 24.895], ["M9", 87.480, 28.895], ["M9", 87.480, 32.895], ["M9", 87.480, 36.895],
+    ["M9", 82.080, 20.895], ["M9", 82.080, 24.895], ["M9", 82.080, 28.895], ["M9", 82.080, 32.895],
+    ["M9", 82.080, 36.895], ["M9", 76.680, 20.895], ["M9", 76.680, 24.895], ["M9", 76.680, 28.895],
+    ["M9", 76.680, 32.895], ["M9", 76.680, 36.895], ["M9", 141.480, 20.895], ["M9", 141.480, 24.895],
+    ["M9", 141.480, 28.895], ["M9", 141.480, 32.895], ["M9", 141.480, 36.895], ["M9", 136.080, 20.895],
+    ["M9", 136.080, 24.895], ["M9", 136.080, 28.895], ["M9", 136.080, 32.895], ["M9", 136.080, 36.895],
+    ["M9", 130.680, 20.895], ["M9", 130.680, 24.895], ["M9", 130.680, 28.895], ["M9", 130.680, 32.895],
+    ["M9", 130.680, 36.895], ["M9", 190.080, 20.895], ["M9", 190.080, 24.895], ["M9", 190.080, 28.895],
+    ["M9", 190.080, 32.895], ["M9", 190.080, 36.895], ["M9", 184.680, 20.895], ["M9", 184.680, 24.895],
+    ["M9", 184.680, 28.895], ["M9", 184.680, 32.895], ["M9", 184.680, 36.895], ["M9", 179.280, 20.895],
+    ["M9", 179.280, 24.895], ["M9", 179.280, 28.895], ["M9", 179.280, 32.895], ["M9", 179.280, 36.895],
+    ["M9", 238.680, 20.895], ["M9", 238.680, 24.895], ["M9", 238.680, 28.895], ["M9", 238.680, 32.895],
+    ["M9", 238.680, 36.895], ["M9", 233.280, 20.895], ["M9", 233.280, 24.895], ["M9", 233.280, 28.895],
+    ["M9", 233.280, 32.895], ["M9", 233.280, 36.895], ["M9", 227.880, 20.895], ["M9", 227.880, 24.895],
+    ["M9", 227.880, 28.895], ["M9", 227.880, 32.895], ["M9", 227.880, 36.895], ["M9", 38.880, 70.895],
+    ["M9", 38.880, 74.895], ["M9", 38.880, 78.895], ["M9", 38.880, 82.895], ["M9", 38.880, 86.895],
+    ["M9", 33.480, 70.895], ["M9", 33.480, 74.895], ["M9", 33.480, 78.895], ["M9", 33.480, 82.895],
+    ["M9", 33.480, 86.895], ["M9", 28.080, 70.895], ["M9", 28.080, 74.895], ["M9", 28.080, 78.895],
+    ["M9", 28.080, 82.895], ["M9", 28.080, 86.895], ["M9", 87.480, 70.895], ["M9", 87.480, 74.895],
+    ["M9", 87.480, 78.895], ["M9", 87.480, 82.895], ["M9", 87.480, 86.895], ["M9", 82.080, 70.895],
+    ["M9", 82.080, 74.895], ["M9", 82.080, 78.895], ["M9", 82.080, 82.895], ["M9", 82.080, 86.895],
+    ["M9", 76.680, 70.895], ["M9", 76.680, 74.895], ["M9", 76.680, 78.895], ["M9", 76.680, 82.895],
+    ["M9", 76.680, 86.895], ["M9", 141.480, 70.895], ["M9", 141.480, 74.895], ["M9", 141.480, 78.895],
+    ["M9", 141.480, 82.895], ["M9", 141.480, 86.895], ["M9", 136.080, 70.895], ["M9", 136.080, 74.895],
+    ["M9", 136.080, 78.895], ["M9", 136.080, 82.895], ["M9", 136.080, 86.895], ["M9", 130.680, 70.895],
+    ["M9", 130.680, 74.895], ["M9", 130.680, 78.895], ["M9", 130.680, 82.895], ["M9", 130.680, 86.895],
+    ["M9", 190.080, 70.895], ["M9", 190.080, 74.895], ["M9", 190.080, 78.895], ["M9", 190.080, 82.895],
+    ["M9", 190.080, 86.895], ["M9", 184.680, 70.895], ["M9", 184.680, 74.895], ["M9", 184.680, 78.895],
+    ["M9", 184.680, 82.895], ["M9", 184.680, 86.895], ["M9", 179.280, 70.895], ["M9", 179.280, 74.895],
+    ["M9", 179.280, 78.895], ["M9", 179.280, 82.895], ["M9", 179.280, 86.895], ["M9", 238.680, 70.895],
+    ["M9", 238.680, 74.895], ["M9", 238.680, 78.895], ["M9", 238.680, 82.895], ["M9", 238.680, 86.895],
+    ["M9", 233.280, 70.895], ["M9", 233.280, 74.895], ["M9", 233.280, 78.895], ["M9", 233.280, 82.895],
+    ["M9", 233.280, 86.895], ["M9", 227.880, 70.895], ["M9", 227.880, 74.895], ["M9", 227.880, 78.895],
+    ["M9", 227.880, 82.895], ["M9", 227.880, 86.895], ["M9", 38.880, 120.895], ["M9", 38.880, 124.895],
+    ["M9", 38.880, 128.895], ["M9", 38.880, 132.895], ["M9", 38.880, 136.895], ["M9", 33.480, 120.895],
+    ["M9", 33.480, 124.895], ["M9", 33.480, 128.895], ["M9", 33.480, 132.895], ["M9", 33.480, 136.895],
+    ["M9", 28.080, 120.895], ["M9", 28.080, 124.895], ["M9", 28.080, 128.895], ["M9", 28.080, 132.895],
+    ["M9", 28.080, 136.895], ["M9", 87.480, 120.895], ["M9", 87.480, 124.895], ["M9", 87.480, 128.895],
+    ["M9", 87.480, 132.895], ["M9", 87.480, 136.895], ["M9", 82.080, 120.895], ["M9", 82.080, 124.895],
+    ["M9", 82.080, 128.895], ["M9", 82.080, 132.895], ["M9", 82.080, 136.895], ["M9", 76.680, 120.895],
+    ["M9", 76.680, 124.895], ["M9", 76.680, 128.895], ["M9", 76.680, 132.895], ["M9", 76.680, 136.895],
+    ["M9", 141.480, 120.895], ["M9", 141.480, 124.895], ["M9", 141.480, 128.895], ["M9", 141.480, 132.895],
+    ["M9", 141.480, 136.895], ["M9", 136.080, 120.895], ["M9", 136.080, 124.895], ["M9", 136.080, 128.895],
+    ["M9", 136.080, 132.895], ["M9", 136.080, 136.895], ["M9", 130.680, 120.895], ["M9", 130.680, 124.895],
+    ["M9", 130.680, 128.895], ["M9", 130.680, 132.895], ["M9", 130.680, 136.895], ["M9", 190.080, 120.895],
+    ["M9", 190.080, 124.895], ["M9", 190.080, 128.895], ["M9", 190.080, 132.895], ["M9", 190.080, 136.895],
+    ["M9", 184.680, 120.895], ["M9", 184.680, 124.895], ["M9", 184.680, 128.895], ["M9", 184.680, 132.895],
+    ["M9", 184.680, 136.895], ["M9", 179.280, 120.895], ["M9", 179.280, 124.895], ["M9", 179.280, 128.895],
+    ["M9", 179.280, 132.895], ["M9", 179.280, 136.895], ["M9", 238.680, 120.895], ["M9", 238.680, 124.895],
+    ["M9", 238.680, 128.895], ["M9", 238.680, 132.895], ["M9", 238.680, 136.895], ["M9", 233.280, 120.895],
+    ["M9", 233.280, 124.895], ["M9", 233.280, 128.895], ["M9", 233.280, 132.895], ["M9", 233.280, 136.895],
+    ["M9", 227.880, 120.895], ["M9", 227.880, 124.895], ["M9", 227.880, 128.895], ["M9", 227.880, 132.895],
+    ["M9", 227.880, 136.895],
 ]
 # VSS: 15 bumps, 225 feed points
 sources.VSS = [
-    ["M9", 52.380, 37.795], ["M9", 52.380, 41.795], ["M9", 52.380, 45.795], ["M9", 52.380, 49.795],
-    ["M9", 52.380, 53.795], ["M9", 46.980, 37.795], ["M9", 46.980, 41.795], ["M9", 46.980, 45.795],
-    ["M9", 46.980, 49.795], ["M9", 46.980, 53.795], ["M9", 41.580, 37.795], ["M9", 41.580, 41.795],
-    ["M9", 41.580, 45.795], ["M9", 41.580, 49.795], ["M9", 41.580, 53.795], ["M9", 100.980, 37.795],
-    ["M9", 100.980, 41.795], ["M9", 100.980, 45.795], ["M9", 100.980, 49.795], ["M9", 100.980, 53.795],
-    ["M9", 95.580, 37.795], ["M9", 95.580, 41.795], ["M9", 95.580, 45.795], ["M9", 95.580, 49.795],
-    ["M9", 95.580, 53.795], ["M9", 90.180, 37.795], ["M9", 90.180, 41.795], ["M9", 90.180, 45.795],
-    ["M9", 90.180, 49.795], ["M9", 90.180, 53.795], ["M9", 149.580, 37.795], ["M9", 149.580, 41.795],
-    ["M9", 149.580, 45.795], ["M9", 149.580, 49.795], ["M9", 149.580, 53.795], ["M9", 144.180, 37.795],
-    ["M9", 144.180, 41.795], ["M9", 144.180, 45.795], ["M9", 144.180, 49.795], ["M9", 144.180, 53.795],
-    ["M9", 138.780, 37.795], ["M9", 138.780, 41.795], ["M9", 138.780, 45.795], ["M9", 138.780, 49.795],
-    ["M9", 138.780, 53.795], ["M9", 203.580, 37.795], ["M9", 203.580, 41.795], ["M9", 203.580, 45.795],
-    ["M9", 203.580, 49.795], ["M9", 203.580, 53.795], ["M9", 198.180, 37.795], ["M9", 198.180, 41.795],
-    ["M9", 198.180, 45.795], ["M9", 198.180, 49.795], ["M9", 198.180, 53.795], ["M9", 192.780, 37.795],
-    ["M9", 192.780, 41.795], ["M9", 192.780, 45.795], ["M9", 192.780, 49.795], ["M9", 192.780, 53.795],
-    ["M9", 252.180, 37.795], ["M9", 252.180, 41.795], ["M9", 252.180, 45.795], ["M9", 252.180, 49.795],
-    ["M9", 252.180, 53.795], ["M9", 246.780, 37.795], ["M9", 246.780, 41.795], ["M9", 246.780, 45.795],
-    ["M9", 246.780, 49.795], ["M9", 246.780, 53.795], ["M9", 241.380, 37.795], ["M9", 241.380, 41.795],
-    ["M9", 241.380, 45.795], ["M9", 241.380, 49.795], ["M9", 241.380, 53.795], ["M9", 52.380, 87.795],
-    ["M9", 52.380, 91.795], ["M9", 52.380, 95.795], ["M9", 52.380, 99.795], ["M9", 52.380, 103.795],
-    ["M9", 46.980, 87.795], ["M9", 46.980, 91.795], ["M9", 46.980, 95.795], ["M9", 46.980, 99.795],
-    ["M9", 46.980, 103.795], ["M9", 41.580, 87.795], ["M9", 41.580, 91.795], ["M9", 41.580, 95.795],
-    ["M9", 41.580, 99.795], ["M9", 41.580, 103.795], ["M9", 100.980, 87.795], ["M9", 100.980, 91.795],
-    ["M9", 100.980, 95.795], ["M9", 100.980, 99.795], ["M9", 100.980, 103.795], ["M9", 95.580, 87.795],
-    ["M9", 95.580, 91.795], ["M9", 95.580, 95.795], ["M9", 95.580, 99.795], ["M9", 95.580, 103.795],
-    ["M9", 90.180, 87.795], ["M9", 90.180, 91.795], ["M9", 90.180, 95.795], ["M9", 90.180, 99.795],
-    ["M9", 90.180, 103.795], ["M9", 149.580, 87.795], ["M9", 149.580, 91.795], ["M9", 149.580, 95.795],
-    ["M9", 149.580, 99.795], ["M9", 149.580, 103.795], ["M9", 144.180, 87.795], ["M9", 144.180, 91.795],
-    ["M9", 144.180, 95.795], ["M9", 144.180, 99.795], ["M9", 144.180, 103.795], ["M9", 138.780, 87.795],
-    ["M9", 138.780, 91.795], ["M9", 138.780, 95.795], ["M9", 138.780, 99.795], ["M9", 138.780, 103.795],
-    ["M9", 203.580, 87.795], ["M9", 203.580, 91.795], ["M9", 203.580, 95.795], ["M9", 203.580, 99.795],
-    ["M9", 203.580, 103.795], ["M9", 198.180, 87.795], ["M9", 198.180, 91.795], ["M9", 198.180, 95.795],
-    ["M9", 198.180, 99.795], ["M9", 198.180, 103.795], ["M9", 192.780, 87.795], ["M9", 192.780, 91.795],
-    ["M9", 192.780, 95.795], ["M9", 192.780, 99.795], ["M9", 192.780, 103.795], ["M9", 252.180, 87.795],
-    ["M9", 252.180, 91.795], ["M9", 252.180, 95.795], ["M9", 252.180, 99.795], ["M9", 252.180, 103.795],
-    ["M9", 246.780, 87.795], ["M9", 246.780, 91.795], ["M9", 246.780, 95.795], ["M9", 246.780, 99.795],
-    ["M9", 246.780, 103.795], ["M9", 241.380, 87.795], ["M9", 241.380, 91.795], ["M9", 241.380, 95.795],
-    ["M9", 241.380, 99.795], ["M9", 241.380, 103.795], ["M9", 52.380, 137.795], ["M9", 52.380, 141.795],
-    ["M9", 52.380, 145.795], ["M9", 52.380, 149.795], ["M9", 52.380, 153.795], ["M9", 46.980, 137.795],
-    ["M9", 46.980, 141.795], ["M9", 46.980, 145.795], ["M9", 46.980, 149.795], ["M9", 46.980, 153.795],
-    ["M9", 41.580, 137.795], ["M9", 41.580, 141.795], ["M9", 41.580, 145.795], ["M9", 41.580, 149.795],
-    ["M9", 41.580, 153.795], ["M9", 100.980, 137.795], ["M9", 100.980, 141.795], ["M9", 100.980, 145.795],
-    ["M9", 100.980, 149.795], ["M9", 100.980, 153.795], ["M9", 95.580, 137.795], ["M9", 95.580, 141.795],
-    ["M9", 95.580, 145.795], ["M9", 95.580, 149.795], ["M9", 95.580, 153.795], ["M9", 90.180, 137.795],
-    ["M9", 90.180, 141.795], ["M9", 90.180, 145.795], ["M9", 90.180, 149.795], ["M9", 90.180, 153.795],
-    ["M9", 149.580, 137.795], ["M9", 149.580, 141.795], ["M9", 149.580, 145.795], ["M9", 149.580, 149.795],
-    ["M9", 149.580, 153.795], ["M9", 144.180, 137.795], ["M9", 144.180, 141.795], ["M9", 144.180, 145.795],
-    ["M9", 144.180, 149.795], ["M9", 144.180, 153.795], ["M9", 138.780, 137.795], ["M9", 138.780, 141.795],
-    ["M9", 138.780, 145.795], ["M9", 138.780, 149.795], ["M9", 138.780, 153.795], ["M9", 203.580, 137.795],
-    ["M9", 203.580, 141.795], ["M9", 203.580, 145.795], ["M9", 203.580, 149.795], ["M9", 203.580, 153.795],
-    ["M9", 198.180, 137.795], ["M9", 198.180, 141.795], ["M9", 198.180, 145.795], ["M9", 198.180, 149.795],
-    ["M9", 198.180, 153.795], ["M9", 192.780, 137.795], ["M9", 192.780, 141.795], ["M9", 192.780, 145.795],
-    ["M9", 192.780, 149.795], ["M9", 192.780, 153.795], ["M9", 252.180, 137.795], ["M9", 252.180, 141.795],
-    ["M9", 252.180, 145.795], ["M9", 252.180, 149.795], ["M9", 252.180, 153.795], ["M9", 246.780, 137.795],
-    ["M9", 246.780, 141.795], ["M9", 246.780, 145.795], ["M9", 246.780, 149.795], ["M9", 246.780, 153.795],
-    ["M9", 241.380, 137.795], ["M9", 241.380, 141.795], ["M9", 241.380, 145.795], ["M9", 241.380, 149.795],
-    ["M9", 241.380, 153.795],
+    ["M9", 63.180, 45.895], ["M9", 63.180, 49.895], ["M9", 63.180, 53.895], ["M9", 63.180, 57.895],
+    ["M9", 63.180, 61.895], ["M9", 57.780, 45.895], ["M9", 57.780, 49.895], ["M9", 57.780, 53.895],
+    ["M9", 57.780, 57.895], ["M9", 57.780, 61.895], ["M9", 52.380, 45.895], ["M9", 52.380, 49.895],
+    ["M9", 52.380, 53.895], ["M9", 52.380, 57.895], ["M9", 52.380, 61.895], ["M9", 111.780, 45.895],
+    ["M9", 111.780, 49.895], ["M9", 111.780, 53.895], ["M9", 111.780, 57.895], ["M9", 111.780, 61.895],
+    ["M9", 106.380, 45.895], ["M9", 106.380, 49.895], ["M9", 106.380, 53.895], ["M9", 106.380, 57.895],
+    ["M9", 106.380, 61.895], ["M9", 100.980, 45.895], ["M9", 100.980, 49.895], ["M9", 100.980, 53.895],
+    ["M9", 100.980, 57.895], ["M9", 100.980, 61.895], ["M9", 165.780, 45.895], ["M9", 165.780, 49.895],
+    ["M9", 165.780, 53.895], ["M9", 165.780, 57.895], ["M9", 165.780, 61.895], ["M9", 160.380, 45.895],
+    ["M9", 160.380, 49.895], ["M9", 160.380, 53.895], ["M9", 160.380, 57.895], ["M9", 160.380, 61.895],
+    ["M9", 154.980, 45.895], ["M9", 154.980, 49.895], ["M9", 154.980, 53.895], ["M9", 154.980, 57.895],
+    ["M9", 154.980, 61.895], ["M9", 214.380, 45.895], ["M9", 214.380, 49.895], ["M9", 214.380, 53.895],
+    ["M9", 214.380, 57.895], ["M9", 214.380, 61.895], ["M9", 208.980, 45.895], ["M9", 208.980, 49.895],
+    ["M9", 208.980, 53.895], ["M9", 208.980, 57.895], ["M9", 208.980, 61.895], ["M9", 203.580, 45.895],
+    ["M9", 203.580, 49.895], ["M9", 203.580, 53.895], ["M9", 203.580, 57.895], ["M9", 203.580, 61.895],
+    ["M9", 262.980, 45.895], ["M9", 262.980, 49.895], ["M9", 262.980, 53.895], ["M9", 262.980, 57.895],
+    ["M9", 262.980, 61.895], ["M9", 257.580, 45.895], ["M9", 257.580, 49.895], ["M9", 257.580, 53.895],
+    ["M9", 257.580, 57.895], ["M9", 257.580, 61.895], ["M9", 252.180, 45.895], ["M9", 252.180, 49.895],
+    ["M9", 252.180, 53.895], ["M9", 252.180, 57.895], ["M9", 252.180, 61.895], ["M9", 63.180, 95.895],
+    ["M9", 63.180, 99.895], ["M9", 63.180, 103.895], ["M9", 63.180, 107.895], ["M9", 63.180, 111.895],
+    ["M9", 57.780, 95.895], ["M9", 57.780, 99.895], ["M9", 57.780, 103.895], ["M9", 57.780, 107.895],
+    ["M9", 57.780, 111.895], ["M9", 52.380, 95.895], ["M9", 52.380, 99.895], ["M9", 52.380, 103.895],
+    ["M9", 52.380, 107.895], ["M9", 52.380, 111.895], ["M9", 111.780, 95.895], ["M9", 111.780, 99.895],
+    ["M9", 111.780, 103.895], ["M9", 111.780, 107.895], ["M9", 111.780, 111.895], ["M9", 106.380, 95.895],
+    ["M9", 106.380, 99.895], ["M9", 106.380, 103.895], ["M9", 106.380, 107.895], ["M9", 106.380, 111.895],
+    ["M9", 100.980, 95.895], ["M9", 100.980, 99.895], ["M9", 100.980, 103.895], ["M9", 100.980, 107.895],
+    ["M9", 100.980, 111.895], ["M9", 165.780, 95.895], ["M9", 165.780, 99.895], ["M9", 165.780, 103.895],
+    ["M9", 165.780, 107.895], ["M9", 165.780, 111.895], ["M9", 160.380, 95.895], ["M9", 160.380, 99.895],
+    ["M9", 160.380, 103.895], ["M9", 160.380, 107.895], ["M9", 160.380, 111.895], ["M9", 154.980, 95.895],
+    ["M9", 154.980, 99.895], ["M9", 154.980, 103.895], ["M9", 154.980, 107.895], ["M9", 154.980, 111.895],
+    ["M9", 214.380, 95.895], ["M9", 214.380, 99.895], ["M9", 214.380, 103.895], ["M9", 214.380, 107.895],
+    ["M9", 214.380, 111.895], ["M9", 208.980, 95.895], ["M9", 208.980, 99.895], ["M9", 208.980, 103.895],
+    ["M9", 208.980, 107.895], ["M9", 208.980, 111.895], ["M9", 203.580, 95.895], ["M9", 203.580, 99.895],
+    ["M9", 203.580, 103.895], ["M9", 203.580, 107.895], ["M9", 203.580, 111.895], ["M9", 262.980, 95.895],
+    ["M9", 262.980, 99.895], ["M9", 262.980, 103.895], ["M9", 262.980, 107.895], ["M9", 262.980, 111.895],
+    ["M9", 257.580, 95.895], ["M9", 257.580, 99.895], ["M9", 257.580, 103.895], ["M9", 257.580, 107.895],
+    ["M9", 257.580, 111.895], ["M9", 252.180, 95.895], ["M9", 252.180, 99.895], ["M9", 252.180, 103.895],
+    ["M9", 252.180, 107.895], ["M9", 252.180, 111.895], ["M9", 63.180, 145.895], ["M9", 63.180, 149.895],
+    ["M9", 63.180, 153.895], ["M9", 63.180, 157.895], ["M9", 63.180, 161.895], ["M9", 57.780, 145.895],
+    ["M9", 57.780, 149.895], ["M9", 57.780, 153.895], ["M9", 57.780, 157.895], ["M9", 57.780, 161.895],
+    ["M9", 52.380, 145.895], ["M9", 52.380, 149.895], ["M9", 52.380, 153.895], ["M9", 52.380, 157.895],
+    ["M9", 52.380, 161.895], ["M9", 111.780, 145.895], ["M9", 111.780, 149.895], ["M9", 111.780, 153.895],
+    ["M9", 111.780, 157.895], ["M9", 111.780, 161.895], ["M9", 106.380, 145.895], ["M9", 106.380, 149.895],
+    ["M9", 106.380, 153.895], ["M9", 106.380, 157.895], ["M9", 106.380, 161.895], ["M9", 100.980, 145.895],
+    ["M9", 100.980, 149.895], ["M9", 100.980, 153.895], ["M9", 100.980, 157.895], ["M9", 100.980, 161.895],
+    ["M9", 165.780, 145.895], ["M9", 165.780, 149.895], ["M9", 165.780, 153.895], ["M9", 165.780, 157.895],
+    ["M9", 165.780, 161.895], ["M9", 160.380, 145.895], ["M9", 160.380, 149.895], ["M9", 160.380, 153.895],
+    ["M9", 160.380, 157.895], ["M9", 160.380, 161.895], ["M9", 154.980, 145.895], ["M9", 154.980, 149.895],
+    ["M9", 154.980, 153.895], ["M9", 154.980, 157.895], ["M9", 154.980, 161.895], ["M9", 214.380, 145.895],
+    ["M9", 214.380, 149.895], ["M9", 214.380, 153.895], ["M9", 214.380, 157.895], ["M9", 214.380, 161.895],
+    ["M9", 208.980, 145.895], ["M9", 208.980, 149.895], ["M9", 208.980, 153.895], ["M9", 208.980, 157.895],
+    ["M9", 208.980, 161.895], ["M9", 203.580, 145.895], ["M9", 203.580, 149.895], ["M9", 203.580, 153.895],
+    ["M9", 203.580, 157.895], ["M9", 203.580, 161.895], ["M9", 262.980, 145.895], ["M9", 262.980, 149.895],
+    ["M9", 262.980, 153.895], ["M9", 262.980, 157.895], ["M9", 262.980, 161.895], ["M9", 257.580, 145.895],
+    ["M9", 257.580, 149.895], ["M9", 257.580, 153.895], ["M9", 257.580, 157.895], ["M9", 257.580, 161.895],
+    ["M9", 252.180, 145.895], ["M9", 252.180, 149.895], ["M9", 252.180, 153.895], ["M9", 252.180, 157.895],
+    ["M9", 252.180, 161.895],
 ]
