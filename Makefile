@@ -163,8 +163,11 @@ ci:
 # From a clean checkout: the flow to GDS, the hand-off views, the project's own checks (route
 # gate, targets, shift simulation through every chain, four-state simulation after reset) and
 # the whole sign-off run.
+# Two jobs keep the whole run of the eight-lane design inside the machine's memory.
+SIGNOFF_JOBS ?= 2
+
 signoff: gds views bumps route-gate targets scan-sim fourstate
-	signoff run signoff/fpe.toml --record -j $(THREADS)
+	signoff run signoff/fpe.toml --record -j $(SIGNOFF_JOBS)
 
 clean:
 	rm -rf $(BUILD_DIR)
