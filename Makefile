@@ -49,11 +49,11 @@ LAYOUT_COMMON := flow/setup.tcl flow/wires.tcl tools/tools.mk
 
 $(eval $(call stamp,synth,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(SDC_FILE),LANES=$(LANES) PLATFORM_DIR=$(PLATFORM_DIR)))
 $(eval $(call stamp,die,$(BUILD_DIR)/synth.v flow/floorplan.tcl $(LAYOUT_COMMON),PLATFORM_DIR=$(PLATFORM_DIR)))
-$(eval $(call stamp,macros,$(BUILD_DIR)/2_1_floorplan.odb flow/macros.tcl $(LAYOUT_COMMON)))
+$(eval $(call stamp,macros,$(BUILD_DIR)/2_1_floorplan.odb flow/macros.tcl flow/units.tcl $(LAYOUT_COMMON)))
 $(eval $(call stamp,pdn,$(BUILD_DIR)/2_2_macros.odb flow/pdn.tcl $(LAYOUT_COMMON)))
 $(eval $(call stamp,pins,$(BUILD_DIR)/2_3_pdn.odb flow/pins.tcl flow/fpe.pins $(LAYOUT_COMMON)))
 $(eval $(call stamp,scan,$(BUILD_DIR)/2_floorplan.odb flow/scan.tcl $(LAYOUT_COMMON)))
-$(eval $(call stamp,global_place,$(BUILD_DIR)/3_scan.odb flow/place_global.tcl $(SDC_FILE) $(LAYOUT_COMMON)))
+$(eval $(call stamp,global_place,$(BUILD_DIR)/3_scan.odb flow/place_global.tcl flow/units.tcl $(SDC_FILE) $(LAYOUT_COMMON)))
 $(eval $(call stamp,stitch,$(BUILD_DIR)/3_1_global.odb flow/scan_stitch.tcl $(LAYOUT_COMMON)))
 $(eval $(call stamp,place,$(BUILD_DIR)/3_2_stitched.odb flow/place.tcl $(SDC_FILE) $(LAYOUT_COMMON)))
 $(eval $(call stamp,route_check,$(BUILD_DIR)/4_placed.odb flow/route_check.tcl $(LAYOUT_COMMON)))

@@ -71,18 +71,35 @@ foreach row {0 1 2 3} {
     place_at [find_macro fakeram7_128x64 "cov_ram_${row}\[./\]u_macro\$"] $west_column $y MY
     place_at [find_macro fakeram7_128x64 "cov_ram_[expr {$row + 4}]\[./\]u_macro\$"] $east_column $y R0
 }
-set lanes_bottom [expr {$core_top - 4 * $bank_height - 3 * $stack_gap}]
+set columns_bottom [expr {$core_top - 4 * $bank_height - 3 * $stack_gap}]
+
+# LANE SLOTS
+# The lanes stand between the COV columns, four a side of the broadcast spine, in slots as tall
+# as their cells need at the slot density. Eight lanes need more height than the four bank rows
+# give, so the slots reach below the columns, and the SUB pair stands under them at the foot of
+# the spine.
+source flow/units.tcl
+set spine_gap 4.0
+set slot_density 0.85
+set lane_area 0.0
+dict for {lane cells} [unit_cones [lane_units]] {
+    set lane_area [expr {max($lane_area, [padded_area $cells])}]
+}
+set slot_width [expr {($east_column - $west_column - $bank_width - 2 * $halo - $spine_gap) / 2}]
+set slot_height [expr {$lane_area / $slot_density / $slot_width}]
+set lanes_bottom [expr {$core_top - 4 * $slot_height}]
+puts [format "lane slots %.1f x %.1f um for %.1f um2 a lane, floor at %.1f um" $slot_width $slot_height $lane_area $lanes_bottom]
 
 # SUB BANKS
 # A facing pair at the foot of the broadcast spine, midway between the two lane columns.
 set spine [expr {($west_column + $bank_width + $east_column) / 2}]
-set sub_bottom [expr {$lanes_bottom - $bank_height}]
+set sub_bottom [expr {$lanes_bottom - $halo - $bank_height}]
 place_at [find_macro fakeram7_128x64 {sub_ram_0[./]u_macro$}] [expr {$spine - $channel / 2 - $bank_width}] $sub_bottom MY
 place_at [find_macro fakeram7_128x64 {sub_ram_1[./]u_macro$}] [expr {$spine + $channel / 2}] $sub_bottom R0
 
 # SEED TABLE
 # On the east edge under bank 7, pins west toward the spectrum unit.
-place_at [find_macro fakeram7_256x32 {seed_ram[./]u_macro$}] [expr {$core_right - $seed_width}] [expr {$lanes_bottom - $stack_gap - $seed_height}] R0
+place_at [find_macro fakeram7_256x32 {seed_ram[./]u_macro$}] [expr {$core_right - $seed_width}] [expr {$columns_bottom - $stack_gap - $seed_height}] R0
 
 # CHANNEL MOUTHS
 # Soft blockages keep global placement from packing the open ends of the channels,
