@@ -24,6 +24,11 @@ PIN_DEPTH = {"M4": 0.12, "M6": 0.16}
 TOP_SIGNAL_LAYER = 7
 MACRO_ORIENTATIONS = {"N", "FN"}  # R0 and MY
 SEED_MASTER = "fakeram7_256x32"
+LANES = 8
+# A lane spread evenly over its slot has its centre half the slot width (36.4 um) and the halo
+# (2 um) in front of its COV bank's pin edge, and at most 14 um below the bank's centre. The bound
+# adds one bank pitch (23.6 um) to the first two, so a lane fails once it reaches a neighbour's rows.
+LANE_BOUND = 62.0
 FILL_MASTERS = ("FILLER", "DECAP")
 
 
@@ -221,6 +226,37 @@ def main():
         if seed[6] != "N":
             fault("seed_table", f"{seed[0]} must be R0 so that its pins face west")
 
+    # LANES
+    # Each lane's registers against the centre of its COV bank's pin edge, Manhattan distance.
+    lane_sums = collections.defaultdict(lambda: [0, 0.0, 0.0])
+    for name, master, x, y, _ in components:
+        match = re.match(r"u_lanes\.g_lane\[(\d+)\]\.", name)
+        if match and master.startswith(("SDFH", "DFFHQN")):
+            width, height = sizes[master]
+            total = lane_sums[int(match.group(1))]
+            total[0] += 1
+            total[1] += x + width / 2
+            total[2] += y + height / 2
+    lane_distances = {}
+    for lane in range(LANES):
+        bank = [m for m in macros if re.search(rf"cov_ram_{lane}\b", m[0])]
+        count, x_sum, y_sum = lane_sums.get(lane, (0, 0.0, 0.0))
+        if len(bank) != 1 or count == 0:
+            fault("lanes", f"lane {lane} or COV bank {lane} not found")
+            continue
+        _, _, x1, y1, x2, y2, orientation = bank[0]
+        edge_x = x1 if orientation == "N" else x2
+        edge_y = (y1 + y2) / 2
+        lane_x, lane_y = x_sum / count, y_sum / count
+        distance = abs(lane_x - edge_x) + abs(lane_y - edge_y)
+        lane_distances[lane] = distance
+        print(f"lane {lane}: {count} registers at ({lane_x:.1f}, {lane_y:.1f}), COV bank {lane} pin edge at"
+              f" ({edge_x:.1f}, {edge_y:.1f}), {distance:.1f} um (bound {LANE_BOUND})")
+        if distance > LANE_BOUND:
+            fault("lanes", f"lane {lane} is {distance:.1f} um from the pin edge of COV bank {lane}, more than {LANE_BOUND}")
+        if (lane_x - edge_x) * (1 if orientation == "N" else -1) > 0:
+            fault("lanes", f"lane {lane} stands behind COV bank {lane}, not in front of its pins")
+
     # PINS
     order = []
     with open(args.pins) as pin_file:
@@ -297,6 +333,7 @@ def main():
             ("halos", f"{failed['halos']}_faults", f"{HALO}um"),
             ("channels", f"{failed['channels']}_faults", f"{CHANNEL}um"),
             ("seed_table", f"{failed['seed_table']}_faults", "east_edge_under_COV7"),
+            ("lanes", f"{max(lane_distances.values(), default=float('inf')):.1f}um", f"{LANE_BOUND}um_from_COV_pins"),
             ("pins", f"{failed['pins']}_faults", "south,M4/M6,pin_file"),
             ("signal_layers", f"{wired[0]}-{wired[-1]}" if wired else "none", f"M1-M{TOP_SIGNAL_LAYER}"),
         ]

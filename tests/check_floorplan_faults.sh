@@ -78,6 +78,19 @@ expect_fail cell_in_halo "inside the 2.0 um halo of u_cov_ram_7"
 sed 's/\(u_acc_ram_0[./]u_macro fakeram_256x128 + FIXED ( [0-9]* [0-9]* )\) FN ;/\1 N ;/' "$placed" > "$work/pins_to_edge.def"
 expect_fail pins_to_edge "pins of u_acc_ram_0.u_macro face the die edge"
 
+# LANES
+# lane 5's registers moved 60 um west, across the spine into the west lanes
+awk '
+    /^COMPONENTS/ { inside = 1 }
+    inside && /^    - u_lanes\.g_lane\\\[5\\\]\./ && /PLACED/ {
+        match($0, /PLACED \( [0-9]+ /)
+        x = substr($0, RSTART + 9, RLENGTH - 10) - 60000
+        sub(/PLACED \( [0-9]+ /, "PLACED ( " x " ")
+    }
+    { print }
+' "$placed" > "$work/lane_moved.def"
+expect_fail lane_moved "lane 5 is .* um from the pin edge of COV bank 5"
+
 # PINS
 # bit 5 of the input stream 2 um above the south edge
 awk '
