@@ -6,11 +6,6 @@ SYNTH_RUN = gatesyn tools/synth.tcl
 # The flow's stage scripts keep to OpenROAD commands; the layout tool runs each one and exits.
 LAYOUT_RUN = laypnr -exit
 
-# PICTURE
-# The layout tool draws no picture, so OpenROAD's GUI renders the placed DEF off screen.
-IMAGE_RUN = QT_QPA_PLATFORM=offscreen openroad -exit
-IMAGE_SHRINK = convert
-
 # FOUR-STATE SIMULATION
 # $(call FOURSTATE_SIM,TOP,FILES) compiles and runs at once; registers start unknown and the run
 # exits 1 on $error.
