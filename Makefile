@@ -28,7 +28,7 @@ stitch: $(BUILD_DIR)/3_2_stitched.odb
 place: $(BUILD_DIR)/placed.def
 route_check: $(BUILD_DIR)/route_check.guide
 lane-paths: $(BUILD_DIR)/lane_paths.txt
-image: doc/fpe_routed.png
+image: doc/fpe_floorplan.png
 
 # CONTENT STAMPS
 # A stage reruns when the sha256 of its inputs changes, not when a date does. The stamp is
@@ -58,7 +58,7 @@ $(eval $(call stamp,stitch,$(BUILD_DIR)/3_1_global.odb flow/scan_stitch.tcl $(LA
 $(eval $(call stamp,place,$(BUILD_DIR)/3_2_stitched.odb flow/place.tcl $(SDC_FILE) $(LAYOUT_COMMON)))
 $(eval $(call stamp,route_check,$(BUILD_DIR)/4_placed.odb flow/route_check.tcl $(LAYOUT_COMMON)))
 $(eval $(call stamp,lane_paths,$(BUILD_DIR)/4_placed.odb flow/lane_paths.tcl $(SDC_FILE) $(LAYOUT_COMMON)))
-$(eval $(call stamp,image,$(BUILD_DIR)/final.def flow/image.tcl tools/tools.mk))
+$(eval $(call stamp,picture,$(BUILD_DIR)/6_final.odb flow/picture_cells.tcl flow/units.tcl $(LAYOUT_COMMON)))
 
 $(LOG_DIR):
 	mkdir -p $@
@@ -104,9 +104,15 @@ $(BUILD_DIR)/route_check.guide: $(BUILD_DIR)/route_check.stamp
 $(BUILD_DIR)/lane_paths.txt: $(BUILD_DIR)/lane_paths.stamp
 	$(call run,$(LAYOUT_RUN) flow/lane_paths.tcl,lane_paths)
 
-doc/fpe_routed.png: $(BUILD_DIR)/image.stamp
-	IMAGE=$(abspath $(BUILD_DIR))/routed_full.png $(call run,$(IMAGE_RUN) flow/image.tcl,image)
-	$(IMAGE_SHRINK) $(BUILD_DIR)/routed_full.png -resize 640x -colors 64 $@
+# PICTURE
+# The cells of the routed design are tagged by unit in the layout tool, and the picture is drawn
+# from that list with the routing left out, so that the floorplan can be read.
+$(BUILD_DIR)/picture_cells.txt: $(BUILD_DIR)/picture.stamp
+	$(call run,$(LAYOUT_RUN) flow/picture_cells.tcl,picture_cells)
+
+doc/fpe_floorplan.png: $(BUILD_DIR)/picture_cells.txt flow/picture.py
+	klayout -zz -r flow/picture.py -rd cells=$< -rd image=$(BUILD_DIR)/floorplan_full.png > $(LOG_DIR)/picture.log 2>&1
+	convert $(BUILD_DIR)/floorplan_full.png -colors 64 $@
 
 # CHECKS
 check-floorplan: $(BUILD_DIR)/placed.def
