@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_db $build/5_route.odb
+read_db $build/5_eco.odb
 source flow/wires.tcl
 
 # FILLER

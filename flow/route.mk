@@ -1,10 +1,11 @@
 # ROUTE STAGES
 GDS_RUN = klayout -zz -r
 
-.PHONY: cts route finish gds check-clock
+.PHONY: cts route eco finish gds check-clock
 
 cts: $(BUILD_DIR)/5_cts.odb
 route: $(BUILD_DIR)/5_route.odb
+eco: $(BUILD_DIR)/5_eco.odb
 finish: $(BUILD_DIR)/final.def
 gds: $(BUILD_DIR)/final.gds
 
@@ -12,7 +13,8 @@ ROUTE_COMMON := flow/setup.tcl flow/setup_corners.tcl flow/wires.tcl tools/tools
 
 $(eval $(call stamp,cts,$(BUILD_DIR)/4_placed.odb flow/cts.tcl $(SDC_FILE) $(ROUTE_COMMON)))
 $(eval $(call stamp,route,$(BUILD_DIR)/5_cts.odb flow/route.tcl $(SDC_FILE) $(ROUTE_COMMON)))
-$(eval $(call stamp,finish,$(BUILD_DIR)/5_route.odb flow/finish.tcl $(ROUTE_COMMON)))
+$(eval $(call stamp,eco,$(BUILD_DIR)/5_route.odb flow/eco.tcl $(SDC_FILE) $(ROUTE_COMMON)))
+$(eval $(call stamp,finish,$(BUILD_DIR)/5_eco.odb flow/finish.tcl $(ROUTE_COMMON)))
 $(eval $(call stamp,gds,$(BUILD_DIR)/final.def flow/gds.py,PLATFORM_DIR=$(PLATFORM_DIR)))
 
 $(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/cts.stamp
@@ -20,6 +22,10 @@ $(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/cts.stamp
 
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/route.stamp
 	$(call run,$(LAYOUT_RUN) flow/route.tcl,route)
+
+# The last timing misses are mended on the routed database, with extracted wires.
+$(BUILD_DIR)/5_eco.odb: $(BUILD_DIR)/eco.stamp
+	$(call run,$(LAYOUT_RUN) flow/eco.tcl,eco)
 
 $(BUILD_DIR)/final.def: $(BUILD_DIR)/finish.stamp
 	$(call run,$(LAYOUT_RUN) flow/finish.tcl,finish)
