@@ -68,9 +68,9 @@ def trace(net, instances, drivers, aliases):
             return ("port", net), inverted
         name, pin = drivers[net]
         master = instances[name][0]
-        if re.match(r"^BUF", master):
+        if re.match(r"^(CK)?BUF", master):
             net = instances[name][1]["A"]
-        elif re.match(r"^INV", master):
+        elif re.match(r"^(CK)?INV", master):
             net = instances[name][1]["A"]
             inverted ^= 1
         else:
