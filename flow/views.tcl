@@ -33,14 +33,6 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
-# ABSTRACT
-# The abstract does not depend on the corner, so only the SS session writes it.
-if {$corner eq "ss"} {
-    set start [clock milliseconds]
-    write_abstract_lef -bloat_occupied_layers $views/$design.lef
-    lap lef $start
-}
-
 # PARASITICS
 # The full extraction keeps the coupling capacitances for the SPEF, and the timer gets the
 # parasitics by reading that file back.
@@ -60,4 +52,27 @@ lap lib $start
 
 report_worst_slack -max
 report_worst_slack -min
+
+# ABSTRACT
+# The abstract does not depend on the corner, so only the SS session writes it. It comes last
+# because it adds pins to the database. The grid makes pins of its M9 straps only, so the M8
+# straps of VDD and VSS become pins here too.
+if {$corner eq "ss"} {
+    set start [clock milliseconds]
+    set block [ord::get_db_block]
+    foreach supply {VDD VSS} {
+        set net [$block findNet $supply]
+        set pin [odb::dbBPin_create [lindex [$net getBTerms] 0]]
+        $pin setPlacementStatus FIRM
+        foreach wire [$net getSWires] {
+            foreach shape [$wire getWires] {
+                if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M8"} {
+                    odb::dbBox_create $pin [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+                }
+            }
+        }
+    }
+    write_abstract_lef -bloat_occupied_layers $build/views_abstract.lef
+    lap lef $start
+}
 close $times

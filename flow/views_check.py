@@ -1,14 +1,19 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import re
+import struct
 import sys
 
 DESIGN = "fpe_top"
 CLOCK = "core_clk"
 PERIOD = 678.0
+CORNERS = ("ss", "ff")
 # scan_en is held low by case analysis in the functional SDC, so the model gives it no arc.
 UNTIMED_INPUTS = {"scan_en"}
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
+SUPPLY_LAYERS = ("M8", "M9")
+BLOCKED_LAYERS = tuple(f"M{index}" for index in range(1, 8))
 
 
 def read_pins(path):
@@ -21,24 +26,28 @@ def read_pins(path):
     return order
 
 
-def read_die(path):
-    units = None
+# DEF
+# The die, and the count of signal wires and vias on the supply layers, which the LEF leaves open.
+def read_def(path):
     with open(path) as handle:
-        for line in handle:
-            match = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
-            if match:
-                units = float(match.group(1))
-            match = re.match(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
-            if match:
-                x0, y0, x1, y1 = (float(value) / units for value in match.groups())
-                return x1 - x0, y1 - y0
-    raise SystemExit(f"{path}: no DIEAREA")
+        text = handle.read()
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
+    area = re.search(r"^DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text, re.M)
+    start = text.find("\nNETS ")
+    end = text.find("\nEND NETS", start)
+    if not units or not area or start < 0 or end < 0:
+        raise ValueError(f"{path}: no UNITS, DIEAREA or NETS section")
+    x0, y0, x1, y1 = (float(value) / float(units.group(1)) for value in area.groups())
+    layers = "|".join(SUPPLY_LAYERS)
+    upper = re.findall(rf"\b(?:ROUTED|NEW|FIXED|COVER)\s+(?:{layers})\s|\bVIA(?:78|89)\b", text[start:end])
+    return (x1 - x0, y1 - y0), len(upper)
 
 
 def read_lef(path):
-    macro = {"pins": {}, "size": None, "name": None, "obstructions": False}
+    macro = {"pins": {}, "size": None, "name": None, "obstructions": {}}
     pin = None
     layer = None
+    obstructions = False
     with open(path) as handle:
         for line in handle:
             words = line.replace(";", " ").split()
@@ -52,16 +61,22 @@ def read_lef(path):
                 pin = {"direction": None, "use": None, "rects": []}
                 macro["pins"][words[1]] = pin
             elif words[0] == "OBS":
-                macro["obstructions"] = True
+                obstructions = True
                 pin = None
+            elif obstructions and words == ["END"]:
+                obstructions = False
             elif pin is not None and words[0] == "DIRECTION":
                 pin["direction"] = words[1]
             elif pin is not None and words[0] == "USE":
                 pin["use"] = words[1]
             elif words[0] == "LAYER":
                 layer = words[1]
-            elif pin is not None and words[0] == "RECT":
-                pin["rects"].append((layer, *map(float, words[1:5])))
+            elif words[0] == "RECT":
+                rect = (layer, *map(float, words[1:5]))
+                if obstructions:
+                    macro["obstructions"].setdefault(layer, []).append(rect)
+                elif pin is not None:
+                    pin["rects"].append(rect)
             elif words[0] == "END" and len(words) > 1 and pin is not None and words[1] in macro["pins"]:
                 pin = None
     return macro
@@ -187,6 +202,24 @@ def summarize(path, faults):
     return result
 
 
+def gds_has_cell(path, name):
+    with open(path, "rb") as handle:
+        data = handle.read()
+    if data[2:4] != b"\x00\x02":
+        raise ValueError(f"{path}: no GDSII header")
+    # A STRNAME record: its length, type 0x0606, and the name padded to an even length
+    text = name.encode() + b"\x00" * (len(name) % 2)
+    return struct.pack(">HH", 4 + len(text), 0x0606) + text in data
+
+
+def guarded(faults, label, function, *arguments):
+    try:
+        return function(*arguments)
+    except (OSError, ValueError, KeyError, IndexError, StopIteration) as error:
+        faults.append(f"{label}: {error.__class__.__name__}: {error}")
+        return None
+
+
 def main():
     parser = argparse.ArgumentParser(description="Checks the hand-off views against the DEF and the pin order.")
     parser.add_argument("--views", required=True)
@@ -199,57 +232,83 @@ def main():
     lines = []
     order = read_pins(arguments.pins)
     names = [name for name, _ in order]
+    views = arguments.views
 
     # ABSTRACT
-    lef = read_lef(f"{arguments.views}/{DESIGN}.lef")
-    die = read_die(arguments.def_file)
-    if lef["name"] != DESIGN:
-        faults.append(f"LEF macro {lef['name']}, not {DESIGN}")
-    if not lef["size"] or any(abs(a - b) > 0.0005 for a, b in zip(lef["size"], die)):
-        faults.append(f"LEF size {lef['size']} against the DEF's die {die}")
-    signals = {name: pin for name, pin in lef["pins"].items() if pin["use"] == "SIGNAL"}
-    if set(signals) != set(names):
-        faults.append(f"LEF signal pins differ from the pin order: missing {sorted(set(names) - set(signals))[:5]},"
-                      f" extra {sorted(set(signals) - set(names))[:5]}")
-    for name, use in SUPPLIES.items():
-        if lef["pins"].get(name, {}).get("use") != use:
-            faults.append(f"LEF supply pin {name} is missing or not {use}")
-    south = 0
-    centres = []
-    for name, layer in order:
-        rects = signals.get(name, {}).get("rects", [])
-        if any(rect[0] == layer and rect[2] == 0.0 for rect in rects):
-            south += 1
-            centres.append((rects[0][1] + rects[0][3]) / 2)
-        else:
-            faults.append(f"LEF pin {name} is not on {layer} at the south edge")
-    if centres != sorted(centres) or len(set(centres)) != len(centres):
-        faults.append("LEF pins do not run west to east in the order of the pin file")
-    if not lef["obstructions"]:
-        faults.append("LEF has no obstructions")
-    lines.append(f"lef   size {lef['size'][0]:.3f} x {lef['size'][1]:.3f} um (DEF die {die[0]:.3f} x {die[1]:.3f}),"
-                 f" {len(signals)} signal pins, {south} on the south edge in pin order, supplies"
-                 f" {' '.join(sorted(set(lef['pins']) - set(signals)))}")
+    lef = guarded(faults, "LEF", read_lef, f"{views}/{DESIGN}.lef")
+    layout = guarded(faults, "DEF", read_def, arguments.def_file)
+    if lef and layout:
+        die, upper_wires = layout
+        if lef["name"] != DESIGN:
+            faults.append(f"LEF macro {lef['name']}, not {DESIGN}")
+        if not lef["size"] or any(abs(a - b) > 0.0005 for a, b in zip(lef["size"], die)):
+            faults.append(f"LEF size {lef['size']} against the DEF's die {die}")
+        signals = {name: pin for name, pin in lef["pins"].items() if pin["use"] == "SIGNAL"}
+        if set(signals) != set(names):
+            faults.append(f"LEF signal pins differ from the pin order: missing {sorted(set(names) - set(signals))[:5]},"
+                          f" extra {sorted(set(signals) - set(names))[:5]}")
+        south = 0
+        centres = []
+        for name, layer in order:
+            rects = signals.get(name, {}).get("rects", [])
+            if any(rect[0] == layer and rect[2] == 0.0 for rect in rects):
+                south += 1
+                centres.append((rects[0][1] + rects[0][3]) / 2)
+            else:
+                faults.append(f"LEF pin {name} is not on {layer} at the south edge")
+        if centres != sorted(centres) or len(set(centres)) != len(centres):
+            faults.append("LEF pins do not run west to east in the order of the pin file")
+
+        # Supplies on both mesh layers, which carry nothing else, so no obstruction covers them
+        supply_text = []
+        for name, use in SUPPLIES.items():
+            pin = lef["pins"].get(name, {})
+            if pin.get("use") != use:
+                faults.append(f"LEF supply pin {name} is missing or not {use}")
+            counts = {layer: sum(rect[0] == layer for rect in pin.get("rects", [])) for layer in SUPPLY_LAYERS}
+            for layer, count in counts.items():
+                if count == 0:
+                    faults.append(f"LEF supply pin {name} has no shape on {layer}")
+            others = sorted({rect[0] for rect in pin.get("rects", [])} - set(SUPPLY_LAYERS))
+            if others:
+                faults.append(f"LEF supply pin {name} has shapes on {others}")
+            supply_text.append(f"{name} " + " and ".join(f"{count} shapes on {layer}" for layer, count in counts.items()))
+        if upper_wires:
+            faults.append(f"DEF has {upper_wires} signal wires or vias on {' and '.join(SUPPLY_LAYERS)}")
+        for layer in BLOCKED_LAYERS:
+            covered = any(abs(rect[1]) < 0.0005 and abs(rect[2]) < 0.0005 and abs(rect[3] - die[0]) < 0.0005
+                          and abs(rect[4] - die[1]) < 0.0005 for rect in lef["obstructions"].get(layer, []))
+            if not covered:
+                faults.append(f"LEF obstruction on {layer} does not cover the die")
+        for layer in SUPPLY_LAYERS:
+            if layer in lef["obstructions"]:
+                faults.append(f"LEF has obstructions on {layer}, over the supply pins")
+        lines.append(f"lef   size {lef['size'][0]:.3f} x {lef['size'][1]:.3f} um (DEF die {die[0]:.3f} x {die[1]:.3f}),"
+                     f" {len(signals)} signal pins, {south} on the south edge in pin order")
+        lines.append(f"lef   supply pins {', '.join(supply_text)}; obstructions on"
+                     f" {' '.join(layer for layer in lef['obstructions'] if layer.startswith('M'))}")
 
     # TIMING MODELS
     models = {}
-    for corner in ("ss", "ff"):
-        path = f"{arguments.views}/{DESIGN}_{corner}.lib"
-        model = summarize(path, faults)
+    for corner in CORNERS:
+        path = f"{views}/{DESIGN}_{corner}.lib"
+        model = guarded(faults, f"lib {corner}", summarize, path, faults)
+        if not model:
+            continue
         models[corner] = model
         if set(model["pins"]) != set(names):
             faults.append(f"{path}: ports differ from the pin order")
         for name, pin in model["pins"].items():
-            lef_direction = lef["pins"].get(name, {}).get("direction", "").lower()
-            if pin["attrs"].get("direction") != lef_direction:
-                faults.append(f"{path}: {name} is {pin['attrs'].get('direction')}, {lef_direction} in the LEF")
-        clock_to_out = model["clock_to_out"].values()
-        setup = model["setup"].values()
-        hold = model["hold"].values()
+            lef_direction = (lef or {}).get("pins", {}).get(name, {}).get("direction") or ""
+            if pin["attrs"].get("direction") != lef_direction.lower():
+                faults.append(f"{path}: {name} is {pin['attrs'].get('direction')}, {lef_direction.lower()} in the LEF")
+        clock_to_out = list(model["clock_to_out"].values()) or [0.0]
+        setup = list(model["setup"].values()) or [0.0]
+        hold = list(model["hold"].values()) or [0.0]
         for label, values, low, high in (("clock-to-out", clock_to_out, 0.0, PERIOD),
                                          ("setup", setup, -PERIOD, PERIOD),
                                          ("hold", hold, -PERIOD, PERIOD)):
-            if values and not all(low < value < high for value in values):
+            if not all(low < value < high for value in values):
                 faults.append(f"{path}: {label} outside {low:.0f} to {high:.0f} ps")
         insertion = model["insertion"] or [0.0]
         if not model["period"] or not 0.0 < max(model["period"]) <= PERIOD:
@@ -258,18 +317,27 @@ def main():
                      f" {len(model['hold'])} with hold, {len(model['clock_to_out'])} outputs with clock-to-out;"
                      f" clock-to-out {min(clock_to_out):.1f} to {max(clock_to_out):.1f} ps, setup up to"
                      f" {max(setup):.1f} ps, hold up to {max(hold):.1f} ps, clock insertion"
-                     f" {min(insertion):.1f} to {max(insertion):.1f} ps, minimum period {max(model['period'] or [0.0]):.1f} ps")
+                     f" {min(insertion):.1f} to {max(insertion):.1f} ps, minimum period"
+                     f" {max(model['period'] or [0.0]):.1f} ps")
 
     # SS AGAINST FF
-    slower = [name for name, value in models["ss"]["clock_to_out"].items()
-              if value > models["ff"]["clock_to_out"].get(name, float("inf"))]
-    if len(slower) != len(models["ss"]["clock_to_out"]):
-        faults.append(f"clock-to-out at SS is not above FF on {len(models['ss']['clock_to_out']) - len(slower)} outputs")
-    if max(models["ss"]["setup"].values()) <= max(models["ff"]["setup"].values()):
-        faults.append("the worst setup at SS is not above that at FF")
-    if max(models["ss"]["period"] or [0.0]) <= max(models["ff"]["period"] or [0.0]):
-        faults.append("the minimum period at SS is not above that at FF")
-    lines.append(f"ss against ff: clock-to-out slower at SS on {len(slower)} of {len(models['ss']['clock_to_out'])} outputs")
+    if len(models) == len(CORNERS):
+        slower = [name for name, value in models["ss"]["clock_to_out"].items()
+                  if value > models["ff"]["clock_to_out"].get(name, float("inf"))]
+        if len(slower) != len(models["ss"]["clock_to_out"]):
+            faults.append(f"clock-to-out at SS is not above FF on {len(models['ss']['clock_to_out']) - len(slower)} outputs")
+        if max(models["ss"]["setup"].values() or [0.0]) <= max(models["ff"]["setup"].values() or [0.0]):
+            faults.append("the worst setup at SS is not above that at FF")
+        if max(models["ss"]["period"] or [0.0]) <= max(models["ff"]["period"] or [0.0]):
+            faults.append("the minimum period at SS is not above that at FF")
+        lines.append(f"ss against ff: clock-to-out slower at SS on {len(slower)} of {len(models['ss']['clock_to_out'])} outputs")
+
+    # LAYOUT
+    found = guarded(faults, "gds", gds_has_cell, f"{views}/{DESIGN}.gds", DESIGN)
+    if found is False:
+        faults.append(f"gds: no cell {DESIGN}")
+    elif found:
+        lines.append(f"gds {os.path.getsize(f'{views}/{DESIGN}.gds') / 1e6:.1f} MB with cell {DESIGN}")
 
     for path in arguments.times:
         with open(path) as handle:

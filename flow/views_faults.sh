@@ -6,7 +6,9 @@ work=${3:-build/fpe/views_faults}
 python=${PYTHON:-python3}
 status=0
 
-# Each case is a copy of the good views with one file changed.
+VIEW_FILES="fpe_top.gds fpe_top.lef fpe_top_ss.lib fpe_top_ff.lib"
+
+# Each case is a set of links to the good views, with one file replaced by a changed copy.
 expect_fail() {
     case_name=$1
     pattern=$2
@@ -14,8 +16,8 @@ expect_fail() {
         > "$work/$case_name.log"; then
         echo "$case_name: the check passed faulty views"
         status=1
-    elif grep -q "$pattern" "$work/$case_name.log"; then
-        echo "$case_name: failed as expected ($(grep -m1 "$pattern" "$work/$case_name.log"))"
+    elif grep -q "^FAULT.*$pattern" "$work/$case_name.log"; then
+        echo "$case_name: failed as expected ($(grep -m1 "^FAULT.*$pattern" "$work/$case_name.log"))"
     else
         echo "$case_name: failed for another reason"
         grep FAULT "$work/$case_name.log"
@@ -23,26 +25,77 @@ expect_fail() {
     fi
 }
 
-copy_views() {
+link_views() {
     rm -rf "${work:?}/$1"
     mkdir -p "$work/$1"
-    cp "$views"/fpe_top.lef "$views"/fpe_top_ss.lib "$views"/fpe_top_ff.lib "$work/$1"
+    for file in $VIEW_FILES; do
+        ln -s "$(realpath "$views/$file")" "$work/$1/$file"
+    done
 }
 
+own_copy() {
+    rm "$work/$1/$2"
+    cp "$views/$2" "$work/$1/$2"
+}
+
+mkdir -p "$work"
+
+# The good views must pass here first, or no case below means anything.
+link_views good
+if "$python" flow/views_check.py --views "$work/good" --def "$def_file" --pins flow/fpe.pins > "$work/good.log"; then
+    echo "good: passed"
+else
+    echo "good: the good views fail"
+    grep FAULT "$work/good.log"
+    exit 1
+fi
+
+# ABSTRACT
 # core_clk lifted 1 um off the south edge
-copy_views clock_pin_lifted
+link_views clock_pin_lifted
+own_copy clock_pin_lifted fpe_top.lef
 sed -i '/PIN core_clk/,/END core_clk/s/RECT  \([0-9.]*\) 0 \([0-9.]*\) \([0-9.]*\) ;/RECT  \1 1 \2 1.16 ;/' \
     "$work/clock_pin_lifted/fpe_top.lef"
 expect_fail clock_pin_lifted "core_clk is not on M6 at the south edge"
 
+# VDD with its M9 straps alone, as the abstract writer gives it
+link_views vdd_off_m8
+own_copy vdd_off_m8 fpe_top.lef
+"$python" - "$work/vdd_off_m8/fpe_top.lef" <<'EOF'
+import re
+import sys
+path = sys.argv[1]
+text = open(path).read()
+pin = re.search(r"  PIN VDD\n.*?  END VDD\n", text, re.S)
+ports = re.sub(r"    PORT\n      LAYER M8 ;\n.*?    END\n", "", pin.group(0), flags=re.S)
+assert ports != pin.group(0)
+open(path, "w").write(text[:pin.start()] + ports + text[pin.end():])
+EOF
+expect_fail vdd_off_m8 "VDD has no shape on M8"
+
+# the whole die blocked on M8 again, over the supply pins
+link_views m8_obstructed
+own_copy m8_obstructed fpe_top.lef
+sed -i 's/^  OBS$/  OBS\n    LAYER M8 ;\n     RECT  0 0 292.464 182.79 ;/' "$work/m8_obstructed/fpe_top.lef"
+expect_fail m8_obstructed "LEF has obstructions on M8"
+
+# TIMING MODELS
 # the first setup arc of the SS model renamed away
-copy_views setup_arc_missing
+link_views setup_arc_missing
+own_copy setup_arc_missing fpe_top_ss.lib
 sed -i '0,/timing_type : setup_rising/s//timing_type : non_seq_setup_rising/' "$work/setup_arc_missing/fpe_top_ss.lib"
 expect_fail setup_arc_missing "has no setup arc"
 
 # the FF model with the SS delays, as a session with both corners loaded wrote it
-copy_views ff_with_ss_delays
+link_views ff_with_ss_delays
+rm "$work/ff_with_ss_delays/fpe_top_ff.lib"
 sed 's/library (fpe_top_ss)/library (fpe_top_ff)/' "$views/fpe_top_ss.lib" > "$work/ff_with_ss_delays/fpe_top_ff.lib"
 expect_fail ff_with_ss_delays "clock-to-out at SS is not above FF"
+
+# LAYOUT
+# no GDS among the views
+link_views gds_missing
+rm "$work/gds_missing/fpe_top.gds"
+expect_fail gds_missing "gds: FileNotFoundError"
 
 exit $status
