@@ -24,8 +24,8 @@ $(VIEWS_DIR)/fpe_top_ss.lib: $(BUILD_DIR)/views_ss.stamp
 $(VIEWS_DIR)/fpe_top_ff.lib: $(BUILD_DIR)/views_ff.stamp
 	$(call view_session,ff)
 
-$(BUILD_DIR)/views_abstract.lef $(VIEWS_DIR)/fpe_top_ss.spef: $(VIEWS_DIR)/fpe_top_ss.lib
-$(VIEWS_DIR)/fpe_top_ff.spef: $(VIEWS_DIR)/fpe_top_ff.lib
+$(BUILD_DIR)/views_abstract.lef $(VIEWS_DIR)/fpe_top_ss.spef $(VIEWS_DIR)/flat_ss.txt: $(VIEWS_DIR)/fpe_top_ss.lib
+$(VIEWS_DIR)/fpe_top_ff.spef $(VIEWS_DIR)/flat_ff.txt: $(VIEWS_DIR)/fpe_top_ff.lib
 
 # The abstract writer blocks every layer in use over the whole die, M8 and M9 too, which would
 # cover the supply pins. Those two layers carry nothing but the mesh, so they stay open.
@@ -54,7 +54,7 @@ $(VIEWS_DIR)/fpe_scan_chains.txt: $(BUILD_DIR)/scan_chains.txt
 	cp $< $@
 
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/,fpe_top.gds fpe_top.lef fpe_top_ss.lib fpe_top_ff.lib fpe_top_ss.spef \
-	fpe_top_ff.spef fpe_top.v fpe_func.sdc fpe_shift.sdc fpe.pins fpe_scan_chains.txt)
+	fpe_top_ff.spef fpe_top.v fpe_func.sdc fpe_shift.sdc fpe.pins fpe_scan_chains.txt flat_ss.txt flat_ff.txt)
 
 $(VIEWS_DIR)/check.txt: $(VIEW_FILES) $(BUILD_DIR)/final.def flow/views_check.py
 	$(PYTHON) flow/views_check.py --views $(VIEWS_DIR) --def $(BUILD_DIR)/final.def --pins flow/fpe.pins \

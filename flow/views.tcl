@@ -53,6 +53,56 @@ lap lib $start
 report_worst_slack -max
 report_worst_slack -min
 
+# FLAT TIMING AT THE PORTS
+# The model counts from the edge at the clock port and leaves the clock uncertainty to the top.
+# Once it is written, every port delay is therefore set to 0 from that edge, with no uncertainty.
+# A setup requirement is then the period less the worst slack from the input, and a
+# clock-to-output the period less the worst slack to the output.
+set start [clock milliseconds]
+set clock [get_clocks core_clk]
+set period [get_property $clock period]
+set_clock_uncertainty 0 $clock
+set_input_delay 0 -clock $clock [all_inputs -no_clocks]
+set_output_delay 0 -clock $clock [all_outputs]
+
+set flat [open $views/flat_$corner.txt w]
+puts $flat [format "clock core_clk period %.2f slew %.2f" $period [get_property [get_ports core_clk] slew_max]]
+foreach port [all_inputs -no_clocks] {
+    set name [get_full_name $port]
+    set path [lindex [find_timing_paths -from $port -path_delay max] 0]
+    if {$path eq ""} {
+        puts $flat "input $name untimed"
+        continue
+    }
+    puts $flat [format "input %s setup %.2f slew %.2f to %s" $name [expr {$period - [get_property $path slack]}] \
+        [get_property $port slew_max] [get_full_name [get_property $path endpoint]]]
+}
+
+# The load of an output is the set_load on its port, as the net report lists it.
+foreach port [all_outputs] {
+    set name [get_full_name $port]
+    with_output_to_variable text [list report_net $name]
+    set load ""
+    foreach line [split $text "\n"] {
+        set words [regexp -all -inline {\S+} $line]
+        if {[lindex $words 0] eq $name && [lrange $words 1 3] eq {output port pin}} {
+            set load [lindex $words 4]
+        }
+    }
+    if {![string is double -strict $load]} {
+        error "no load on output $name in the net report"
+    }
+    set path [lindex [find_timing_paths -to $port -path_delay max] 0]
+    if {$path eq ""} {
+        puts $flat "output $name untimed"
+        continue
+    }
+    puts $flat [format "output %s clock_to_output %.2f load %.2f from %s" $name \
+        [expr {$period - [get_property $path slack]}] $load [get_full_name [get_property $path startpoint]]]
+}
+close $flat
+lap flat $start
+
 # ABSTRACT
 # The abstract does not depend on the corner, so only the SS session writes it. It comes last
 # because it adds pins to the database. The grid makes pins of its M9 straps only, so the M8

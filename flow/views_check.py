@@ -14,6 +14,11 @@ UNTIMED_INPUTS = {"scan_en"}
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 SUPPLY_LAYERS = ("M8", "M9")
 BLOCKED_LAYERS = tuple(f"M{index}" for index in range(1, 8))
+# Reading the model's tables between their points leaves the model within 0.6 ps of flat timing
+# at both corners. 3 ps covers that and the 0.01 ps rounding of both files, and stays far below
+# a clock port's driving cell counted into every arc (25 ps) or a stale layout.
+TOLERANCE = 3.0
+MISMATCHES_LISTED = 10
 
 
 def read_pins(path):
@@ -162,6 +167,36 @@ def model_pins(library):
     return cell, pins
 
 
+def interpolate(axis, values, point):
+    if len(axis) == 1:
+        return values[0]
+    if not axis[0] - 1e-6 <= point <= axis[-1] + 1e-6:
+        raise ValueError(f"{point} lies outside the table's {axis[0]} to {axis[-1]}")
+    for index in range(len(axis) - 1):
+        if point <= axis[index + 1] or index == len(axis) - 2:
+            share = (point - axis[index]) / (axis[index + 1] - axis[index])
+            return values[index] + share * (values[index + 1] - values[index])
+
+
+def lookup(table, templates, point):
+    # point maps each template variable to its value, for example the clock pin's transition.
+    template = templates.get(table["args"][0], {"attrs": {}})
+    axes = []
+    for index in ("1", "2"):
+        variable = template["attrs"].get(f"variable_{index}")
+        if variable is None:
+            break
+        source = table["attrs"].get(f"index_{index}") or template["attrs"].get(f"index_{index}")
+        axes.append(([float(value) for value in source[0].split(",")], point[variable]))
+    rows = [[float(value) for value in row.split(",")] for row in table["attrs"]["values"]]
+    if not axes:
+        return rows[0][0]
+    if len(axes) == 1:
+        return interpolate(axes[0][0], rows[0], axes[0][1])
+    column = [interpolate(axes[1][0], row, axes[1][1]) for row in rows]
+    return interpolate(axes[0][0], column, axes[0][1])
+
+
 def summarize(path, faults):
     library = read_liberty(path)
     cell, pins = model_pins(library)
@@ -169,14 +204,20 @@ def summarize(path, faults):
         faults.append(f"{path}: cell {cell['args'][0]}, not {DESIGN}")
     if library["attrs"].get("time_unit") != "1ps":
         faults.append(f"{path}: time unit {library['attrs'].get('time_unit')}")
-    result = {"pins": pins, "clock_to_out": {}, "setup": {}, "hold": {}, "insertion": [], "period": []}
+    if library["attrs"].get("capacitive_load_unit") != ["1", "fF"]:
+        faults.append(f"{path}: capacitance unit {library['attrs'].get('capacitive_load_unit')}")
+    templates = {group["args"][0]: group for group in library["groups"] if group["type"] == "lu_table_template"}
+    result = {"pins": pins, "templates": templates, "arcs": {}, "clock_to_out": {}, "setup": {}, "hold": {},
+              "insertion": [], "period": [], "clock_capacitance": None}
     for name, pin in pins.items():
         arcs = {}
         for timing in pin["groups"]:
             if timing["type"] == "timing":
                 arcs.setdefault(timing["attrs"].get("timing_type"), []).append(timing)
+        result["arcs"][name] = arcs
         direction = pin["attrs"].get("direction")
         if name == CLOCK:
+            result["clock_capacitance"] = pin["attrs"].get("capacitance")
             for timing in arcs.get("max_clock_tree_path", []) + arcs.get("min_clock_tree_path", []):
                 result["insertion"] += numbers(timing, {"cell_rise", "cell_fall"})
             for timing in arcs.get("minimum_period", []):
@@ -199,7 +240,115 @@ def summarize(path, faults):
                     result[check][name] = max(values)
                 else:
                     faults.append(f"{path}: input {name} has no {check} arc")
+    if result["clock_capacitance"] is None:
+        faults.append(f"{path}: the clock pin {CLOCK} has no capacitance")
     return result
+
+
+def model_value(model, name, kind, point):
+    # The worst of the rise and fall tables of every arc of the kind, read at the flat run's point.
+    names = {"setup_rising": {"rise_constraint", "fall_constraint"}, "rising_edge": {"cell_rise", "cell_fall"}}[kind]
+    values = [lookup(table, model["templates"], point)
+              for timing in model["arcs"].get(name, {}).get(kind, [])
+              if timing["attrs"].get("related_pin") == CLOCK
+              for table in timing["groups"] if table["type"] in names]
+    if not values:
+        raise ValueError(f"{name} has no {kind} arc")
+    return max(values)
+
+
+# FLAT TIMING
+# One line a port from the corner's session; any other line is a fault.
+FLAT_CLOCK = re.compile(r"clock (\S+) period (-?[\d.]+) slew ([\d.]+)$")
+FLAT_INPUT = re.compile(r"input (\S+) (?:setup (-?[\d.]+) slew ([\d.]+) to (\S+)|untimed)$")
+FLAT_OUTPUT = re.compile(r"output (\S+) (?:clock_to_output (-?[\d.]+) load ([\d.]+) from (\S+)|untimed)$")
+
+
+def read_flat(path, faults):
+    flat = {"clock": None, "input": {}, "output": {}}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.strip()
+            clock, port_in, port_out = FLAT_CLOCK.match(line), FLAT_INPUT.match(line), FLAT_OUTPUT.match(line)
+            if clock and flat["clock"] is None:
+                flat["clock"] = (clock.group(1), float(clock.group(2)), float(clock.group(3)))
+            elif port_in or port_out:
+                match = port_in or port_out
+                kind = "input" if port_in else "output"
+                name, value, condition, path_end = match.groups()
+                if name in flat[kind]:
+                    faults.append(f"{path}:{number}: {name} listed twice")
+                flat[kind][name] = None if value is None else (float(value), float(condition), path_end)
+            else:
+                faults.append(f"{path}:{number}: unparsed line: {line}")
+    if flat["clock"] is None:
+        faults.append(f"{path}: no clock line")
+    return flat
+
+
+def late_cell_derate(path):
+    # The late derate that a top applies to the model's arcs, which are cell delays there.
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words[:1] == ["set_timing_derate"] and "-late" in words and "[" not in line \
+                    and ("-cell_delay" in words or not {"-net_delay", "-cell_check"} & set(words)):
+                return float(next(word for word in words[1:] if re.fullmatch(r"[\d.]+", word)))
+    raise ValueError(f"{path}: no late cell derate")
+
+
+def compare_timing(corner, model, flat, derate, names, faults):
+    differences = {"setup": [], "clock-to-output": []}
+    if flat["clock"] is None:
+        return differences
+    clock, period, clock_slew = flat["clock"]
+    if clock != CLOCK or abs(period - PERIOD) > 0.005:
+        faults.append(f"flat {corner}: clock {clock} at {period} ps, not {CLOCK} at {PERIOD:.0f} ps")
+    directions = {name: model["pins"][name]["attrs"].get("direction") for name in names if name in model["pins"]}
+    for name in names:
+        if name == CLOCK or name not in directions:
+            continue
+        kind = directions[name]
+        if name not in flat.get(kind, {}):
+            faults.append(f"flat {corner}: {kind} {name} is missing")
+            continue
+        entry = flat[kind][name]
+        if entry is None:
+            if name not in UNTIMED_INPUTS:
+                faults.append(f"flat {corner}: {kind} {name} has no timed path")
+            continue
+        if name in UNTIMED_INPUTS:
+            faults.append(f"flat {corner}: {name} is timed, though the mode holds it")
+            continue
+        value, condition, path_end = entry
+        try:
+            if kind == "input":
+                if "/" not in path_end:
+                    faults.append(f"flat {corner}: input {name} reaches port {path_end} through no register")
+                    continue
+                expected = model_value(model, name, "setup_rising", {"related_pin_transition": clock_slew,
+                                                                      "constrained_pin_transition": condition})
+                label = "setup"
+            else:
+                nominal = model_value(model, name, "rising_edge", {"input_net_transition": clock_slew,
+                                                                    "total_output_net_capacitance": condition})
+                expected = nominal * derate
+                label = "clock-to-output"
+        except (ValueError, KeyError) as error:
+            faults.append(f"lib {corner}: {kind} {name}: {error}")
+            continue
+        differences[label].append((expected - value, name, expected, value))
+    for label, found in differences.items():
+        outside = [item for item in found if abs(item[0]) > TOLERANCE]
+        for difference, name, expected, value in outside[:MISMATCHES_LISTED]:
+            faults.append(f"lib {corner}: {label} of {name} is {expected:.2f} ps in the model and {value:.2f} ps"
+                          f" in flat timing ({difference:+.2f} ps, tolerance {TOLERANCE:.0f} ps)")
+        if len(outside) > MISMATCHES_LISTED:
+            faults.append(f"lib {corner}: {len(outside) - MISMATCHES_LISTED} more ports outside the tolerance on {label}")
+    for kind in ("input", "output"):
+        for name in sorted(set(flat[kind]) - set(names)):
+            faults.append(f"flat {corner}: {kind} {name} is no port of the pin order")
+    return differences
 
 
 def gds_has_cell(path, name):
@@ -221,7 +370,7 @@ def guarded(faults, label, function, *arguments):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Checks the hand-off views against the DEF and the pin order.")
+    parser = argparse.ArgumentParser(description="Checks the hand-off views against the DEF, the pin order and flat timing.")
     parser.add_argument("--views", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--pins", required=True)
@@ -318,7 +467,7 @@ def main():
                      f" clock-to-out {min(clock_to_out):.1f} to {max(clock_to_out):.1f} ps, setup up to"
                      f" {max(setup):.1f} ps, hold up to {max(hold):.1f} ps, clock insertion"
                      f" {min(insertion):.1f} to {max(insertion):.1f} ps, minimum period"
-                     f" {max(model['period'] or [0.0]):.1f} ps")
+                     f" {max(model['period'] or [0.0]):.1f} ps, clock pin {model['clock_capacitance']} fF")
 
     # SS AGAINST FF
     if len(models) == len(CORNERS):
@@ -331,6 +480,25 @@ def main():
         if max(models["ss"]["period"] or [0.0]) <= max(models["ff"]["period"] or [0.0]):
             faults.append("the minimum period at SS is not above that at FF")
         lines.append(f"ss against ff: clock-to-out slower at SS on {len(slower)} of {len(models['ss']['clock_to_out'])} outputs")
+
+    # MODEL AGAINST FLAT TIMING
+    # The model's clock-to-output arcs leave out the block's own late derate, since a top applies
+    # its derate to them as to any cell arc. They are compared with flat timing after that derate.
+    # Setup arcs are timing checks, which the top does not derate, so they carry it already.
+    derate = guarded(faults, "model SDC", late_cell_derate, f"{views}/fpe_func_model.sdc")
+    for corner, model in models.items():
+        flat = guarded(faults, f"flat {corner}", read_flat, f"{views}/flat_{corner}.txt", faults)
+        if not flat or derate is None:
+            continue
+        differences = compare_timing(corner, model, flat, derate, names, faults)
+        for label, found in differences.items():
+            if not found:
+                faults.append(f"flat {corner}: no {label} compared")
+                continue
+            worst = max(found, key=lambda item: abs(item[0]))
+            lines.append(f"flat {corner} {label}: {len(found)} ports, model minus flat {min(found)[0]:+.2f} to"
+                         f" {max(found)[0]:+.2f} ps, worst {worst[1]} {worst[2]:.2f} against {worst[3]:.2f} ps"
+                         + (f" (model times late derate {derate})" if label == "clock-to-output" else ""))
 
     # LAYOUT
     found = guarded(faults, "gds", gds_has_cell, f"{views}/{DESIGN}.gds", DESIGN)

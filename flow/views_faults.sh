@@ -6,7 +6,7 @@ work=${3:-build/fpe/views_faults}
 python=${PYTHON:-python3}
 status=0
 
-VIEW_FILES="fpe_top.gds fpe_top.lef fpe_top_ss.lib fpe_top_ff.lib"
+VIEW_FILES="fpe_top.gds fpe_top.lef fpe_top_ss.lib fpe_top_ff.lib fpe_func_model.sdc flat_ss.txt flat_ff.txt"
 
 # Each case is a set of links to the good views, with one file replaced by a changed copy.
 expect_fail() {
@@ -91,6 +91,58 @@ link_views ff_with_ss_delays
 rm "$work/ff_with_ss_delays/fpe_top_ff.lib"
 sed 's/library (fpe_top_ss)/library (fpe_top_ff)/' "$views/fpe_top_ss.lib" > "$work/ff_with_ss_delays/fpe_top_ff.lib"
 expect_fail ff_with_ss_delays "clock-to-out at SS is not above FF"
+
+# one setup value of the SS model, the one read at zero slews, 20 ps later
+link_views ss_setup_moved
+own_copy ss_setup_moved fpe_top_ss.lib
+"$python" - "$work/ss_setup_moved/fpe_top_ss.lib" <<'EOF'
+import re
+import sys
+path = sys.argv[1]
+text = open(path).read()
+value = re.compile(r'values\("(-?[\d.]+)').search(text, text.index("timing_type : setup_rising;"))
+text = text[:value.start(1)] + f"{float(value.group(1)) + 20:.2f}" + text[value.end(1):]
+open(path, "w").write(text)
+EOF
+expect_fail ss_setup_moved "lib ss: setup of m_axis_tready"
+
+# every clock-to-output table of one FF output 20 ps later
+link_views ff_output_moved
+own_copy ff_output_moved fpe_top_ff.lib
+"$python" - "$work/ff_output_moved/fpe_top_ff.lib" <<'EOF'
+import re
+import sys
+path = sys.argv[1]
+text = open(path).read()
+start = text.index('pin("m_axis_tlast")')
+end = text.index("pin(", start + 1)
+later = lambda match: f"{float(match.group(0)) + 20:.2f}"
+shifted = re.sub(r"(cell_(?:rise|fall)\(\w+\) \{\s*values\()(.*?)(\);)",
+                 lambda table: table.group(1) + re.sub(r"-?\d+(?:\.\d+)?", later, table.group(2)) + table.group(3),
+                 text[start:end], flags=re.S)
+assert shifted != text[start:end]
+open(path, "w").write(text[:start] + shifted + text[end:])
+EOF
+expect_fail ff_output_moved "lib ff: clock-to-output of m_axis_tlast"
+
+# FLAT TIMING
+# a line of the SS flat report that the check cannot read
+link_views flat_unparsed
+own_copy flat_unparsed flat_ss.txt
+echo "output m_axis_tlast clock_to_output n/a" >> "$work/flat_unparsed/flat_ss.txt"
+expect_fail flat_unparsed "unparsed line"
+
+# an input left out of the FF flat report
+link_views flat_port_missing
+own_copy flat_port_missing flat_ff.txt
+sed -i '/^input rst_n /d' "$work/flat_port_missing/flat_ff.txt"
+expect_fail flat_port_missing "input rst_n is missing"
+
+# a model SDC without the late cell derate that the comparison of clock-to-output needs
+link_views derate_missing
+own_copy derate_missing fpe_func_model.sdc
+sed -i '/set_timing_derate -late/d' "$work/derate_missing/fpe_func_model.sdc"
+expect_fail derate_missing "no late cell derate"
 
 # LAYOUT
 # no GDS among the views
