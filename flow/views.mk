@@ -56,9 +56,12 @@ $(VIEWS_DIR)/fpe_scan_chains.txt: $(BUILD_DIR)/scan_chains.txt
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/,fpe_top.gds fpe_top.lef fpe_top_ss.lib fpe_top_ff.lib fpe_top_ss.spef \
 	fpe_top_ff.spef fpe_top.v fpe_func.sdc fpe_shift.sdc fpe.pins fpe_scan_chains.txt flat_ss.txt flat_ff.txt)
 
-$(VIEWS_DIR)/check.txt: $(VIEW_FILES) $(BUILD_DIR)/final.def flow/views_check.py
-	$(PYTHON) flow/views_check.py --views $(VIEWS_DIR) --def $(BUILD_DIR)/final.def --pins flow/fpe.pins \
-		--times $(VIEWS_DIR)/times_ss.txt $(VIEWS_DIR)/times_ff.txt > $@.new || { cat $@.new; rm $@.new; exit 1; }
+# The chain list is traced through the netlist of the views, the same check as for the flow's own.
+$(VIEWS_DIR)/check.txt: $(VIEW_FILES) $(BUILD_DIR)/final.def flow/views_check.py flow/check_scan.py
+	{ $(PYTHON) flow/views_check.py --views $(VIEWS_DIR) --def $(BUILD_DIR)/final.def --pins flow/fpe.pins \
+		--times $(VIEWS_DIR)/times_ss.txt $(VIEWS_DIR)/times_ff.txt && \
+		$(PYTHON) flow/check_scan.py $(VIEWS_DIR)/fpe_top.v $(VIEWS_DIR)/fpe_scan_chains.txt; } > $@.new 2>&1 \
+		|| { cat $@.new; rm $@.new; exit 1; }
 	mv $@.new $@
 	cat $@
 

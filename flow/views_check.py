@@ -9,6 +9,7 @@ DESIGN = "fpe_top"
 CLOCK = "core_clk"
 PERIOD = 678.0
 CORNERS = ("ss", "ff")
+MODES = ("func", "shift")
 # scan_en is held low by case analysis in the functional SDC, so the model gives it no arc.
 UNTIMED_INPUTS = {"scan_en"}
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
@@ -351,6 +352,58 @@ def compare_timing(corner, model, flat, derate, names, faults):
     return differences
 
 
+# OTHER VIEWS
+def read_spef_header(path):
+    header = {"design": None, "ports": {}, "nets": 0}
+    in_ports = False
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "*DESIGN":
+                header["design"] = words[1].strip('"')
+            elif words[0] == "*PORTS":
+                in_ports = True
+            elif words[0] == "*D_NET":
+                header["nets"] = 1
+                break
+            elif in_ports and words[0].startswith("*"):
+                in_ports = False
+            elif in_ports and len(words) >= 2:
+                header["ports"][words[0]] = words[1]
+    return header
+
+
+def read_netlist_ports(path):
+    ports = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;", line)
+            if match:
+                direction, high, low, name = match.groups()
+                if high is None:
+                    ports[name] = direction
+                else:
+                    step = 1 if int(high) >= int(low) else -1
+                    for bit in range(int(low), int(high) + step, step):
+                        ports[f"{name}[{bit}]"] = direction
+            elif re.match(r"\s*(wire|endmodule)\b", line):
+                break
+    return ports
+
+
+def sdc_ports(path):
+    with open(path) as handle:
+        text = handle.read()
+    named = set()
+    for group in re.findall(r"get_ports\s+\{([^}]*)\}", text):
+        named.update(group.split())
+    clock = re.search(r"^create_clock -name (\S+) -period ([\d.]+) \[get_ports \{(\S+)\}\]", text, re.M)
+    sourced = re.search(r"^\s*source\b", text, re.M)
+    return named, clock, sourced
+
+
 def gds_has_cell(path, name):
     with open(path, "rb") as handle:
         data = handle.read()
@@ -500,7 +553,45 @@ def main():
                          f" {max(found)[0]:+.2f} ps, worst {worst[1]} {worst[2]:.2f} against {worst[3]:.2f} ps"
                          + (f" (model times late derate {derate})" if label == "clock-to-output" else ""))
 
-    # LAYOUT
+    # PARASITICS
+    lef_directions = {name: pin.get("direction") for name, pin in (lef or {}).get("pins", {}).items()}
+    for corner in CORNERS:
+        header = guarded(faults, f"spef {corner}", read_spef_header, f"{views}/{DESIGN}_{corner}.spef")
+        if not header:
+            continue
+        if header["design"] != DESIGN:
+            faults.append(f"spef {corner}: design {header['design']}, not {DESIGN}")
+        if set(header["ports"]) != set(names):
+            faults.append(f"spef {corner}: ports differ from the pin order")
+        wrong = [name for name, direction in header["ports"].items()
+                 if {"I": "INPUT", "O": "OUTPUT", "B": "INOUT"}.get(direction) != lef_directions.get(name)]
+        if wrong:
+            faults.append(f"spef {corner}: directions differ from the LEF on {wrong[:5]}")
+        if not header["nets"]:
+            faults.append(f"spef {corner}: no nets")
+        lines.append(f"spef {corner} design {header['design']}, {len(header['ports'])} ports")
+
+    # NETLIST, CONSTRAINTS AND LAYOUT
+    ports = guarded(faults, "netlist", read_netlist_ports, f"{views}/{DESIGN}.v")
+    if ports is not None:
+        wrong = [name for name in names if ports.get(name, "").upper() != lef_directions.get(name)]
+        if set(ports) != set(names) or wrong:
+            faults.append(f"netlist ports differ from the pin order or the LEF: {wrong[:5]}")
+        lines.append(f"netlist {len(ports)} ports")
+    for mode in MODES:
+        found = guarded(faults, f"sdc {mode}", sdc_ports, f"{views}/fpe_{mode}.sdc")
+        if not found:
+            continue
+        named, clock, sourced = found
+        if set(named) != set(names):
+            faults.append(f"sdc {mode}: names {len(named)} ports, not those of the pin order")
+        if not clock or clock.group(1) != CLOCK or clock.group(3) != CLOCK:
+            faults.append(f"sdc {mode}: no clock {CLOCK} on its port")
+        elif mode == "func" and abs(float(clock.group(2)) - PERIOD) > 0.005:
+            faults.append(f"sdc {mode}: period {clock.group(2)}, not {PERIOD:.0f} ps")
+        if sourced:
+            faults.append(f"sdc {mode}: sources another file")
+        lines.append(f"sdc {mode} {len(named)} ports, period {clock.group(2) if clock else 'none'} ps")
     found = guarded(faults, "gds", gds_has_cell, f"{views}/{DESIGN}.gds", DESIGN)
     if found is False:
         faults.append(f"gds: no cell {DESIGN}")

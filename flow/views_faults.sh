@@ -6,7 +6,8 @@ work=${3:-build/fpe/views_faults}
 python=${PYTHON:-python3}
 status=0
 
-VIEW_FILES="fpe_top.gds fpe_top.lef fpe_top_ss.lib fpe_top_ff.lib fpe_func_model.sdc flat_ss.txt flat_ff.txt"
+VIEW_FILES="fpe_top.gds fpe_top.lef fpe_top_ss.lib fpe_top_ff.lib fpe_top_ss.spef fpe_top_ff.spef fpe_top.v
+    fpe_func.sdc fpe_shift.sdc fpe_func_model.sdc flat_ss.txt flat_ff.txt"
 
 # Each case is a set of links to the good views, with one file replaced by a changed copy.
 expect_fail() {
@@ -125,7 +126,7 @@ open(path, "w").write(text[:start] + shifted + text[end:])
 EOF
 expect_fail ff_output_moved "lib ff: clock-to-output of m_axis_tlast"
 
-# FLAT TIMING
+# FLAT TIMING AND OTHER VIEWS
 # a line of the SS flat report that the check cannot read
 link_views flat_unparsed
 own_copy flat_unparsed flat_ss.txt
@@ -144,7 +145,12 @@ own_copy derate_missing fpe_func_model.sdc
 sed -i '/set_timing_derate -late/d' "$work/derate_missing/fpe_func_model.sdc"
 expect_fail derate_missing "no late cell derate"
 
-# LAYOUT
+# a routed netlist that has lost the scan outputs
+link_views netlist_port_missing
+own_copy netlist_port_missing fpe_top.v
+sed -i '/^ output \[7:0\] scan_out;$/d' "$work/netlist_port_missing/fpe_top.v"
+expect_fail netlist_port_missing "netlist ports differ"
+
 # no GDS among the views
 link_views gds_missing
 rm "$work/gds_missing/fpe_top.gds"
