@@ -79,4 +79,11 @@ puts [format "spectrum: %d cells in (%.1f %.1f) (%.1f %.1f)" [llength $spectrum_
 # and the hold buffers. One site of padding each side keeps pin access clear.
 global_placement -timing_driven -density uniform -pad_left 1 -pad_right 1
 
+# The regions are taken off once the cells stand in their slots. A region is closed to every cell
+# outside its group, so the repair, clock and hold buffers that later steps add inside a lane
+# would otherwise be legalized out into the spine gap, with long detours and clock leaves.
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
 write_db $build/3_1_global.odb

@@ -90,14 +90,15 @@ proc padded_area {insts} {
     return $area
 }
 
-# The floorplan is drawn for eight lanes, lane l beside COV bank l.
+# The floorplan is drawn for eight lanes, lane l beside COV bank l. A lane takes the wrapper of its
+# bank with it, so that the bank's output register stands in front of the pins.
 proc lane_units {} {
     if {$::env(LANES) != 8} {
         error "the lane slots are drawn for 8 lanes, not $::env(LANES)"
     }
     set units {}
     for {set lane 0} {$lane < 8} {incr lane} {
-        lappend units $lane "^u_lanes\\.g_lane\\\[$lane\\\]\\."
+        lappend units $lane "^(u_lanes\\.g_lane\\\[$lane\\\]|u_cov_ram_$lane)\\."
     }
     return $units
 }
