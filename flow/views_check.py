@@ -331,8 +331,11 @@ def compare_timing(corner, model, flat, derate, names, faults):
                                                                       "constrained_pin_transition": condition})
                 label = "setup"
             else:
+                # The table's load is the whole net: the port's own wire, which the model gives as
+                # the pin's capacitance, and the load outside.
+                total = condition + float(model["pins"][name]["attrs"].get("capacitance", 0.0))
                 nominal = model_value(model, name, "rising_edge", {"input_net_transition": clock_slew,
-                                                                    "total_output_net_capacitance": condition})
+                                                                    "total_output_net_capacitance": total})
                 expected = nominal * derate
                 label = "clock-to-output"
         except (ValueError, KeyError) as error:
