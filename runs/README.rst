@@ -109,3 +109,13 @@ Area is the placed design's area as the layout tool reports it, macros
      - 0
      - 44,422 die, 19,740 cells
      - SIGNOFF OPEN: mutants, sdc (shift port budget), goals; see the record
+   * - r010
+     - c0ee7dd
+     - bench, coverage and mutants at LANES = 8
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - mutants 24 of 30, six survivors that no input reaches; see the record
