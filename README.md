@@ -48,10 +48,10 @@ Closed:
 Open (each stands in signoff/pending):
 
 - Shift port budgets, which the locked limits do not give.
-- Mutants, 23 of 30 caught against a bar of 26. No better test was found for
-  the seven survivors: by analysis and simulation probes three change no
-  output and four lie in states that no input reaches (signoff/pending gives
-  each reason). This is not a proof.
+- Mutants, 24 of 30 caught at LANES = 8 against a bar of 26 (run r010). No
+  input sequence reaches any of the six survivors, by reading of the RTL
+  with simulation probes (signoff/pending gives each reason). This is not a
+  formal proof, and the command's prover decided none of them.
 - Throughput at the chosen lane count.
 - The cell count is far above the estimate of about 82,000 at every legal
   lane count, and the locked cell limit of 164,000 is twice the estimate.
@@ -87,7 +87,7 @@ build.
 | Cycles a cell (workload) | <= 17,850 | 27,878 at LANES = 4 (16,166 at LANES = 8) | r008, r002 |
 | Cells | about 82,000 placed | 108,721 synthesized, 131,583 routed (LANES = 4) | r008 |
 | Bench, bit-exact | every run | 13 of 13 items; gate simulation 20 of 20 | r008 |
-| Mutants | 26 of 30 | 23 of 30 (open) | r008 |
+| Mutants | 26 of 30 | 24 of 30 at LANES = 8 (open) | r010 |
 | Power, workload | | 109.1 mW at TT, macros by the specification's figures (estimate) | r008 |
 
 The lane count is 4, the legal value nearest the cell estimate (run r002).
