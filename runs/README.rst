@@ -109,3 +109,33 @@ Area is the placed design's area as the layout tool reports it, macros
      - 0
      - 44,422 die, 19,740 cells
      - SIGNOFF OPEN: mutants, sdc (shift port budget), goals; see the record
+   * - r010
+     - c0ee7dd
+     - whole sign-off at LANES = 8, flat, before the lane slots
+     - see the record
+     - 0
+     - see the record
+     - 0
+     - 0
+     - 53,460 die
+     - attempt a: the eight-lane design in one level at two jobs; see the record
+   * - r011
+     - e743071
+     - GDS with the lanes in slots, the ECO stage
+     - +18.1 (routed, extracted)
+     - 0
+     - +13.9
+     - 0
+     - 0
+     - 53,460 die
+     - skew 34.8 ps at SS; lanes within 60.7 um of their banks; see the record
+   * - r012
+     - c0ee7dd
+     - bench, coverage and mutants at LANES = 8
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - mutants 24 of 30, six survivors that no input reaches; see the record
