@@ -33,6 +33,38 @@ fpe_sram_*             u_*_ram_*           SRAM wrappers with output and hold re
 fpe_clock_gate         (in units)          clock gate around the kit's ICG cell
 =====================  ==================  ====================================================
 
+Size
+~~~~
+
+At LANES = 8 the whole design synthesizes to 141,632 cells, 30,961 registers
+and 21,312 um2 of cells (30,600 um2 with the 15 macros). The plan's estimate
+was about 82,000 placed cells and 13,500 um2; the design is 1.7 and 1.6 times
+that, and every unit in it serves the function. The breakdown comes from one
+synthesis run that keeps the hierarchy of the units below. It gives 144,705
+cells, 2.2% more than the flat run, because no logic is shared across unit
+edges; the registers are the same 30,961.
+
+=========================  =====  ============  =========  ==========  =========
+Unit                       Count  Cells each    Registers  Area (um2)  Share
+=========================  =====  ============  =========  ==========  =========
+lane (fpe_lane)            8      8,903         1,776      1,319       49.2%
+lane array, outside lanes  1      1,547         143        177         1.1%
+covariance builder         1      26,800        7,836      4,310       18.5%
+subspace unit              1      30,154        4,308      4,068       20.8%
+spectrum and peak unit     1      3,200         598        443         2.2%
+accumulator                1      4,117         1,105      601         2.8%
+decoder                    1      1,729         587        257         1.2%
+sequencer                  1      950           162        128         0.7%
+report buffer              1      646           334        130         0.4%
+SRAM wrappers, no macros   15     4,302 in all  1,677      675         3.0%
+=========================  =====  ============  =========  ==========  =========
+
+The SRAM wrapper row counts the wrappers' own registers and gates, not the
+macros. Against the plan's shares, the subspace unit and the covariance
+builder are each about three times larger: the subspace unit's two complex
+MACs, per-column exponents and drain, and the builder's 2,560-register lag
+chain and two recursion multipliers at 40 bits.
+
 A cell is processed in four phases, one after the other:
 
 1. LAG. The covariance builder reads the cell's sums from its ACC half,
@@ -149,8 +181,9 @@ The measured column comes from the unit benches and the workload run of the
 bench at LANES = 8 (run r002).
 
 The goal is at most 17,850 cycles a cell in the sustained workload. The bench
-measured 16,166 cycles at LANES = 8 and 27,878 at LANES = 4, the default (run
-r002, with each phase's cycles).
+measures 16,166 cycles at LANES = 8, the default (runs r002 and r010). At
+LANES = 4 it took 27,878, and no schedule at four lanes can meet the goal: the
+lanes carry about 97,000 complex MACs a cell, at least 24,300 cycles on four.
 
 Stall
 -----
@@ -220,13 +253,13 @@ Bump model
 The modem top's bumps are not placed yet, so the static IR analysis uses a
 model of them. Each rail has its bumps on a 50 um grid centred on the die, and
 the VSS grid is shifted by half a pitch (25 um) in x and in y from the VDD
-grid. On the 266.7 x 166.6 um die that gives 5 x 3 bumps a rail:
+grid. On the 292.5 x 182.8 um die that gives 5 x 3 bumps a rail:
 
 ====  ===================================  =====================
 Rail  Bump centres x (um)                  y (um)
 ====  ===================================  =====================
-VDD   20.8, 70.8, 120.8, 170.8, 220.8      20.8, 70.8, 120.8
-VSS   45.8, 95.8, 145.8, 195.8, 245.8      45.8, 95.8, 145.8
+VDD   33.7, 83.7, 133.7, 183.7, 233.7      28.9, 78.9, 128.9
+VSS   58.7, 108.7, 158.7, 208.7, 258.7     53.9, 103.9, 153.9
 ====  ===================================  =====================
 
 We take each pad as 16 um square. A pad feeds every M9 strap of its own rail
@@ -241,49 +274,83 @@ Floorplan
 
 The die is a 1.6:1 rectangle with the long edge to the south, sized for 62%
 utilization (standard cells plus macros over the die). The macros take
-4 x 1,404.5 + 10 x 361.2 + 351.1 = 9,581 um2. The plan's first estimate of
-13,500 um2 of cells gave 37,227 um2 of die, about 244 x 153 um.
+4 x 1,404.5 + 10 x 361.2 + 351.1 = 9,581 um2. The plan's estimate of
+13,500 um2 of cells would have given a die of about 244 x 153 um.
 
 The floorplan script computes the die from the synthesized cell area. At
-LANES = 4 the first synthesis gave 16,245 um2 of cells, and the scan swap adds
-1,744 um2 (every DFFHQN counted at the size of its SDFH twin). So the die is
-(16,245 + 1,744 + 9,581) / 0.62 = 44,468 um2, which at 1.6:1 gives
-266.8 x 166.6 um after snapping to rows and sites (aspect 1.601, utilization
-62.0%). At LANES = 8 the same derivation gave 292.2 x 182.8 um.
+LANES = 8 synthesis gives 21,312 um2 of cells, and the scan swap adds
+2,257 um2 (every DFFHQN counted at the size of its SDFH twin). So the die is
+(21,312 + 2,257 + 9,581) / 0.62 = 53,468 um2, which at 1.6:1 gives
+292.464 x 182.790 um after snapping to rows and sites (53,459.5 um2, aspect
+1.6000, utilization 62.01%). The core is inset 1.08 um on every side, so the
+same cells fill 63.2% of the core.
 
-Macro positions (lower-left corners in um at LANES = 4, from run r003):
+Macro positions (lower-left corners in um):
 
 ===================  =============  ======  =========================================
 Macros               x              y       Orientation and pins
 ===================  =============  ======  =========================================
-ACC 0, 1, 2, 3       1.1, 35.7,     81.5    MY, R0, MY, R0: two facing pairs, flush
-                     52.5, 87.2             north and west
-COV 0 to 3           104.0          143.9,  MY, pins east toward lanes 0 to 3
-                                    122.3,
-                                    100.7,
-                                    79.1
-COV 4 to 7           248.9          same    R0, pins west toward lanes 4 to 7
-SUB 0, 1             159.1, 193.8   57.5    MY and R0, a facing pair at the spine foot
-seed table           257.3          37.1    R0 at the east edge under COV 7, pins west
+ACC 0, 1, 2, 3       1.1, 35.7,     97.7    MY, R0, MY, R0: two facing pairs, flush
+                     52.7, 87.4             north and west
+COV 0 to 3           104.4          160.1,  MY, pins east toward lanes 0 to 3
+                                    136.5,
+                                    112.9,
+                                    89.3
+COV 4 to 7           274.6          same    R0, pins west toward lanes 4 to 7
+SUB 0, 1             172.2, 206.9   47.5    MY and R0, a facing pair at the spine foot
+seed table           283.0          45.3    R0 at the east edge under COV 7, pins west
 ===================  =============  ======  =========================================
 
 - Channels between facing pin edges are 18 um (ACC pairs and the SUB pair);
   the rule is at least 8 um. Halos are 2 um, and soft blockages cover the
   channel mouths.
-- The lanes take the area between the two COV columns, above the spine foot.
-  The placer puts each lane where its nets pull it; the plan's rows are not
-  fenced, because the lanes are larger than the rows of the plan.
 - Signal pins (236) are on the south edge, on M4 and M6 alternately, in the
-  order of the pin-order file flow/fpe.pins: the input stream (150 pins) over
-  the west half, core_clk, rst_n and scan (19 pins at 1 um pitch) around the
-  middle with core_clk at the centre, the report stream (67 pins) over the
-  east half. TDATA runs from west to east by subcarrier, I before Q, LSB first.
+  order of the pin-order file flow/fpe.pins: the input stream over the west
+  half, core_clk, rst_n and scan around the middle with core_clk at the
+  centre, the report stream over the east half. TDATA runs from west to east
+  by subcarrier, I before Q, LSB first.
+
+Lane slots
+~~~~~~~~~~
+
+Lane l stands in a slot in front of COV bank l, four lanes a side of the
+broadcast spine. The spine runs up the middle of the SUB channel
+(x = 197.9 um), and a 4 um gap is kept free along it for the spine and clock
+buffers. A slot runs from its bank's pin edge plus the 2 um halo to the gap,
+so it is 72.8 um wide. A lane is 8,903 cells; with its bank's wrapper and one
+site of padding each side its cells take 1,710 um2. At a slot density of 0.85
+the slot is 1,710 / 0.85 / 72.8 = 27.6 um tall, so four slots take 110.6 um
+from the core's top down to y = 71.1 um. That is 18 um below the COV columns,
+and the SUB pair stands under the slots with its top 2 um below them.
+
+The slots hold the lanes during global placement only. A region in the
+placer is closed to every other cell, so kept to the end it pushed the lanes'
+repair, clock and hold buffers into the spine gap and raised skew at SS to
+85 ps (run r011). At 0.78 density the slots are taller, the lanes drift away
+from their banks and placed slack falls, so we keep 0.85.
+
+The spectrum and peak unit gets a region east of the SUB pair, in front of
+the seed table's pins and above the report pins, at 0.6 density. The
+covariance builder and the subspace unit are left to the placer, which puts
+the builder west of the SUB pair between the ACC buffer and the input pins,
+and the subspace unit under the SUB pair.
+
+The floorplan check holds each lane to its bank. It takes the centre of the
+lane's registers and fails when it lies more than 62 um (Manhattan) from the
+centre of the bank's pin edge. A lane spread evenly over its slot has its
+centre half a slot width (36.4 um) and the halo (2 um) in front of the pin
+edge, and up to 15.2 um below the bank's centre, because the slot pitch
+(27.6 um) is larger than the bank pitch (23.6 um). The bound adds one bank
+pitch to the first two terms, so a lane fails once its centre reaches a
+neighbour's rows. In run r010, without slots, the lanes were 37 to 214 um
+from their banks.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``538fdf3``. The outline is fixed with it: a die
-of 266.652 x 166.590 um (44,421.6 um2, aspect 1.6006), sized by the rule
-above for 62.03% utilization of cells and macros. In the routed design of run
-r008 the cells fill 66.3% of the free core. Later changes to the RTL or the
-outline go through an ECO with its own sign-off configuration.
+The RTL is frozen again at commit ``6eea55d``, which sets LANES = 8; the RTL
+of the earlier freeze at ``538fdf3`` is otherwise unchanged. The outline is
+fixed with it: a die of 292.464 x 182.790 um (53,459.5 um2, aspect 1.6000),
+sized by the rule above for 62.01% utilization of cells and macros. Later
+changes to the RTL or the outline go through an ECO with its own sign-off
+configuration.
