@@ -192,3 +192,88 @@ Lesser findings
        again no sooner than 16 cycles after its write; no forwarding path is
        built, and a beat out of order is a framing error.
      - Framing case with an out-of-order subcarrier index.
+
+Eight-lane floorplan
+--------------------
+
+At LANES = 8 the design is 1.7 times the plan's cell estimate, so the lane
+slots, the SUB pair's place and the spectrum region were redrawn (the
+specification, section Floorplan). The changed plan was reviewed again by a
+reviewer who had only the requirements, the original plan and the changed
+floorplan with its figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 20
+     - 141,632 synthesized cells in one level is 1.29 times the 110,000 that
+       the sign-off command was known to fit on the build machine.
+     - serious
+     - None to the design. The whole sign-off run is made at two jobs, with
+       its peak memory measured; hardening the lanes as a level of their own
+       stays the fallback.
+     - Run r010 (whole sign-off at LANES = 8, peak memory and time) and r012.
+   * - 21
+     - The outline is sized at 62.0% of the die, which is 63.2% of the core
+       that the layout tool reports, and leaves out the tree, repair and hold
+       buffers.
+     - serious
+     - None. The specification measures utilization over the die and states
+       the core figure; the buffers are bounded by the routed design's own
+       check (at most 67% of the die).
+     - Floorplan target check on the routed design (runs r011 and r012).
+   * - 22
+     - With lane regions closed to other cells, a COV bank's wrapper (output
+       register, enable gate, hold buffers) has no legal site within 35 to
+       75 um of its pins.
+     - serious
+     - Each bank's wrapper joins its lane's region, so its output register
+       stands in front of the pins.
+     - Placed COV-to-lane slack +66.9 ps (run r011, group local_operand).
+   * - 23
+     - Regions closed to every other cell also shut out the clock, repair and
+       hold buffers of later steps, which are legalized into the 4 um spine
+       gap.
+     - serious
+     - The regions hold the lanes for global placement only and are removed
+       right after it.
+     - Run r011: skew at SS 85.2 ps with the regions kept, 34.8 ps without.
+   * - 24
+     - The broadcast reaches 148 um to a slot's centre and 198 um to its far
+       corner, beyond the plan's 140 um, with no room for repeaters inside
+       the slots.
+     - serious
+     - None beyond item 23: with the regions removed the spine is buffered
+       where needed. The spine register fallback of the plan was not needed.
+     - Placed spine slack +106.3 ps (run r011, group spine_digits); setup at
+       sign-off (run r012).
+   * - 25
+     - The 62 um bound is loose while the regions hold the lanes, and a
+       lane's operand registers could stand far from the bank without moving
+       the centre much.
+     - lesser
+     - None. The regions are removed after global placement, so the bound is
+       what holds the lanes afterwards; the operand registers' timing is read
+       by their own path group.
+     - Floorplan check and its fault case (lane 5 moved 60 um west); path
+       group local_operand.
+   * - 26
+     - The covariance builder and the subspace unit, with no region, spill
+       into the south strip beside the stream pins, which the plan kept for
+       the streams.
+     - lesser
+     - None yet. The port budgets are met, and the strip is listed as a
+       weakness in the README.
+     - Port budgets at sign-off (run r012).
+   * - 27
+     - The port table of the plan gives 235 signal pins, not 236.
+     - lesser
+     - No fault: TUSER has 19 bits (interface, section Ports), one more than
+       the plan's table.
+     - Pin check against the pin-order file.
