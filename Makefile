@@ -156,7 +156,7 @@ early: $(BUILD_DIR)/placed.def
 # side, each in order; the RTL side writes its log to build/ci-function.log.
 CI_FUNCTION := test-model test-units test-lanes fourstate function
 CI_FLOW := place check-floorplan route_check lane-paths check-scan test-scan-check scan-sim gds equiv \
-	route-gate test-route-gate targets test-target-checks early
+	route-gate test-route-gate targets test-target-checks views test-views early
 
 ci:
 	mkdir -p build
