@@ -111,14 +111,14 @@ Area is the placed design's area as the layout tool reports it, macros
      - SIGNOFF OPEN: mutants, sdc (shift port budget), goals; see the record
    * - r010
      - c0ee7dd
-     - whole sign-off at LANES = 8, flat, before the lane slots
-     - see the record
+     - whole sign-off at LANES = 8, flat, before the lane slots; stopped in DRC
+     - +20.7 (func, SS, extracted)
      - 0
-     - see the record
+     - +2.7 (FF)
      - 0
-     - 0
+     - not run
      - 53,460 die
-     - attempt a: the eight-lane design in one level at two jobs; see the record
+     - 23 checks passed at two jobs, peak 25.7 GB; lanes 37 to 214 um from their banks
    * - r011
      - e743071
      - GDS with the lanes in slots, the ECO stage
