@@ -217,15 +217,43 @@ Clocks and scan
 ---------------
 
 - ``core_clk`` is the only clock. One tree is built from the middle of the
-  south edge, with a trunk up the broadcast spine and branches into the lane
-  rows. The SRAM clock pins are taken off before the tree is built and hung
-  on the register tree afterwards. Skew is at most 60 ps.
+  south edge toward the clusters of clocked cells as they are placed: the
+  lanes in their slots and the covariance builder and subspace unit in the
+  south-west and south. The centre of the 31,385 clocked cells lies at
+  (153, 90) um, 45 um west of the spine, so the tree is not drawn as a single
+  trunk up the spine. The SRAM clock pins are taken off before the tree is
+  built and hung on the register tree afterwards, each on a buffer of its own
+  fed from the nearest leaf of ungated registers.
 - Register banks of 16 bits or more are clock gated by fpe_clock_gate, with
   enable = active and not stalled and test enable = ``scan_en``.
 - Full scan with eight balanced chains on ``scan_in`` and ``scan_out``. Flops
   are swapped to scan flops after the floorplan and stitched by location after
   the first global placement. In ``shift``, ``scan_en`` is 1 by case analysis;
   in ``func`` it is 0.
+
+Clock tree budget
+~~~~~~~~~~~~~~~~~
+
+The skew limit is 60 ps. The tree builder is bounded at 40 ps, which leaves
+20 ps for the detailed routes and extraction. The tree is BUFx24 at the root
+and BUFx12f, BUFx8 and BUFx6f below, with its wires estimated on M5 (19 ohm/um
+rather than the platform's 51), and clusters of at most 24 sinks within
+40 um. Insertion is about 254 ps at SS (run r013), a third of the period.
+The SRAMs need about 50 ps of hold at their inputs at FF; clocking them at the
+depth of their neighbouring registers, rather than on a tree of their own,
+keeps that to the hold buffers at their pin edges.
+
+Port budgets
+~~~~~~~~~~~~
+
+The port budgets count from the mean clock arrival at the registers. An
+input of the input stream leaves 678 - 270 - 20 = 388 ps (period, budget,
+setup uncertainty) for its path to the first register, less that register's
+setup time, and an output of the report stream leaves 678 - 340 - 20 = 318 ps
+from the clock to the pin. The report stream's TREADY has the same 318 ps and
+drives only the output register's load enable and the read pointer. The
+ports' own timing, as the hand-off models give it, is in the integration
+notes.
 
 Power
 -----

@@ -41,12 +41,12 @@ foreach iterm [$clock_net getITerms] {
 }
 
 # TRUNK
-# The placer put the lanes west of the spine's foot and the covariance builder, with the 2,560
-# registers behind u_covariance.u_lag_gate, across the north between the COV columns. The centre
-# of the clocked cells is about 49 um west of the spine (x = 185 um) at mid height, and a trunk
-# up the spine would reach the lanes only through long side branches. The builder therefore
-# draws the trunk from core_clk in the middle of the south edge toward the sink clusters as
-# they stand, and the centre is printed so that a new placement can be compared.
+# The clocked cells lie in two masses: the lanes in their slots north of the spine's foot, and the
+# covariance builder and subspace unit over the south-west and south. Their centre is about
+# 45 um west of the spine (x = 198 um) at mid height, so a trunk up the spine alone would reach
+# the builder only by long side branches. The builder therefore draws the trunk from core_clk in
+# the middle of the south edge toward the sink clusters as they stand, and the centre is printed
+# so that a new placement can be compared.
 set sum_x 0.0
 set sum_y 0.0
 set sinks 0
