@@ -139,3 +139,13 @@ Area is the placed design's area as the layout tool reports it, macros
      - n/a
      - n/a
      - mutants 24 of 30, six survivors that no input reaches; see the record
+   * - r013
+     - ed6aced
+     - make signoff from a clean checkout, whole sign-off at two jobs
+     - +19.3 (func, SS, extracted)
+     - 0
+     - +13.5 (FF)
+     - 0
+     - 0
+     - 53,460 die, 25,883 cells
+     - SIGNOFF OPEN: mutants; IR VDD 2.98%; 2 h 2 min, peak 23.0 GB alone; see the record

@@ -3,99 +3,99 @@
 Surgeonfish-FPE is the super-resolution first-path estimator of a handset
 modem's PRS positioning chain. It sums the comb channel estimates of each cell
 over its repetitions, builds a forward-backward smoothed 32x32 covariance,
-finds a four-column signal subspace by orthogonal iteration, scans 256
-steering vectors against it and reports the earliest peaks. It is one flat
-block, `fpe_top`, in ASAP7 at 1.475 GHz (678 ps at SS), with 15 SRAM macros,
-an AXI4-Stream input of 128 bits and a report stream of 64 bits.
+finds a four-column signal subspace by orthogonal iteration on eight complex
+MAC lanes, scans 256 steering vectors against it and reports the earliest
+peaks. It is one flat block, `fpe_top`, in ASAP7 at 1.475 GHz (678 ps at SS),
+with 15 SRAM macros, an AXI4-Stream input of 128 bits and a report stream of
+64 bits.
 
-![Routed layout](doc/fpe_routed.png)
+![Floorplan of the routed design](doc/fpe_floorplan.png)
 
-The picture is the routed design (run r008): the ACC buffer in the north-west,
-the COV banks in two columns (the west one against the ACC buffer), the SUB
-pair at the foot of the spine and the seed table at the east edge under COV
-bank 7. Lanes are green, the subspace unit yellow, the covariance builder
-cyan, the spectrum unit magenta, the accumulator and decoder red.
-
-## Status
-
-The design is **not signed off**. The whole sign-off run on the routed layout
-(run r009, commit `97480c7`, the layout of run r008 at commit `962b397`)
-ended in SIGNOFF OPEN: every check passed except three that stand in
-signoff/pending with their figures, `mutants` (23 of 30 against 26), `sdc`
-(the locked limits give the shift mode no port budget) and `goals` (cycles a
-cell at LANES = 4). Static IR drop, which failed in run r007, passes since
-the M8 and M9 mesh was made denser (run r008).
-
-The RTL is frozen at commit `538fdf3`, with the outline that the floorplan
-script derives from the synthesized area: a die of 266.652 x 166.590 um
-(44,421.6 um2), aspect 1.6006, sized for 62.03% utilization of cells and
-macros. The routed design fills 66.3% of the free core (run r008). The
-design has one level, so flat timing is the level's own timing.
-
-Closed:
-
-- Specification, interface, review table and integration notes (doc/).
-- Bit-exact model; the bench passes every run on the RTL and, in the sign-off
-  run, on the synthesized and routed netlists.
-- Scan (8 chains), clock tree, routing, fill and GDS with no router or deck
-  DRC violation; setup and hold met in both modes at SS, TT and FF.
-- Equivalence of the routed netlist to the RTL; coverage.
-- Hand-off views (`make views`): LEF, Liberty at SS and FF, SPEF, netlist,
-  SDC of both modes, pin order, scan chains.
-- Static IR drop with the bump model of the specification: VDD 2.25%, VSS
-  1.26% (run r008).
-
-Open (each stands in signoff/pending):
-
-- Shift port budgets, which the locked limits do not give.
-- Mutants, 23 of 30 caught against a bar of 26. No better test was found for
-  the seven survivors: by analysis and simulation probes three change no
-  output and four lie in states that no input reaches (signoff/pending gives
-  each reason). This is not a proof.
-- Throughput at the chosen lane count.
-- The cell count is far above the estimate of about 82,000 at every legal
-  lane count, and the locked cell limit of 164,000 is twice the estimate.
-
-Known weaknesses, not failures:
-
-- The placer puts the lane array in the south-west quarter (mean position
-  81 x 50 um) and the covariance builder in the north-east, not the lanes
-  between the COV columns as the floorplan of the specification draws them.
-  Timing is met as placed (run r008).
-- Hold slack at FF is +5.3 ps (run r008). Flat timing at the modem top may
-  read a few picoseconds worse than the block alone.
+The picture shows the cells of the routed design of run r013 by unit, with
+the routing left out: lanes 0 to 3 in greens and 4 to 7 in blues, each in
+front of its COV bank; the covariance builder cyan, the subspace unit yellow,
+the spectrum unit magenta, the report buffer purple, the accumulator and
+decoder red, other cells grey. The ACC buffer is in the north-west, the SUB
+pair at the foot of the broadcast spine, the seed table at the east edge, and
+every signal pin on the south edge.
 
 ## Targets
 
-Figures come from commit `962b397` (run r008) unless a row names another run.
-Rows marked "own" come from the project's checks (`make targets`) on the same
-build.
+Figures come from run r013: `make signoff` from a clean checkout of commit
+`ed6aced`, with the whole sign-off command at two jobs. Rows marked "own" come
+from the project's checks (`make targets`) on the same build.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, routed | >= 0 at 678 ps | +17.8 ps, extracted, both modes pass | r008 |
-| Hold at FF | >= 0 | +5.3 ps, extracted, both modes pass | r008 |
-| Clock skew | <= 60 ps | 42.8 / 31.9 / 27.3 ps at SS / TT / FF (own) | r008 |
-| Port budgets | 270 ps input stream, 340 ps report stream | func passes; shift has no locked budget | r008 |
-| SLVT share | <= 28% of cells | 10.54% (own) | r008 |
-| Outline | 1.6:1, 62% utilization | 266.7 x 166.6 um, 1.6006, sized 62.03% (own) | r008 |
-| Pins | south edge, M4 and M6, pin-order file | pass (own) | r008 |
-| Signal layers | M1 to M7 | M2 to M7, 0 overflow, 0 DRC | r008 |
-| Static IR drop | <= 3% a rail | VDD 2.25%, VSS 1.26% (bump model) | r008 |
-| Scan | 8 balanced chains | 8 chains of 2,987 and 2,988 flops (own); shift simulation passes | r008 |
-| Equivalence | routed netlist equal to the RTL | equivalent (scan_en at 0) | r008 |
-| Cycles a cell (workload) | <= 17,850 | 27,878 at LANES = 4 (16,166 at LANES = 8) | r008, r002 |
-| Cells | about 82,000 placed | 108,721 synthesized, 131,583 routed (LANES = 4) | r008 |
-| Bench, bit-exact | every run | 13 of 13 items; gate simulation 20 of 20 | r008 |
-| Mutants | 26 of 30 | 23 of 30 (open) | r008 |
-| Power, workload | | 109.1 mW at TT, macros by the specification's figures (estimate) | r008 |
+| Setup at SS, routed | >= 0 at 678 ps | +19.3 ps (func), extracted, both modes pass | r013 |
+| Hold at FF | >= 0 | +13.5 ps, extracted, both modes pass | r013 |
+| Clock skew | <= 60 ps | 34.8 / 27.9 / 25.3 ps at SS / TT / FF (own) | r013 |
+| Port budgets | 270 ps input stream, 340 ps report stream, 2.5 ns in shift | pass in both modes | r013 |
+| SLVT share | <= 28% of cells | 7.8% (own) | r013 |
+| Outline | 1.6:1, 62% utilization | 292.464 x 182.790 um, 1.6000, sized 62.01% (own) | r013 |
+| Lanes beside their COV banks | <= 62 um (specification) | 47.2 to 60.7 um (own) | r013 |
+| Pins | south edge, M4 and M6, pin-order file | pass (own) | r013 |
+| Signal layers | M1 to M7 | M1 to M7, 0 overflow, 0 DRC | r013 |
+| Static IR drop | <= 3% a rail | VDD 2.98%, VSS 1.89% (bump model) | r013 |
+| Scan | 8 balanced chains | 8 chains of 3,870 and 3,871 flops (own); shift simulation passes | r013 |
+| Equivalence | routed netlist equal to the RTL | equivalent (scan_en at 0) | r013 |
+| Cycles a cell (workload) | <= 17,850 | 16,166 at LANES = 8 | r013 |
+| Cells | about 82,000 placed | 141,632 synthesized, 171,364 routed | r013 |
+| Bench, bit-exact | every run | 13 of 13 items; gate simulation 20 of 20 | r013 |
+| Mutants | 26 of 30 | 24 of 30 (open) | r012, r013 |
+| Power, workload | | 120.8 mW at TT, macros by the specification's figures (estimate) | r013 |
 
-The lane count is 4, the legal value nearest the cell estimate (run r002).
-At 4 lanes the workload misses the cycle goal, which 8 lanes meet; 8 lanes
-give 140,999 synthesized cells, beyond what the sign-off command fits on the
-build machine.
+## Status
 
-## Tests
+The design is **not signed off**. The whole sign-off run from a clean
+checkout (run r013, commit `ed6aced`) ended in SIGNOFF OPEN: 27 checks passed, and the one open item is the
+mutant score, which stands in signoff/pending with its figure. The
+release run (run r014) VERDICT14.
+
+The RTL is frozen at commit `6eea55d` (LANES = 8), with the outline that the
+floorplan script derives from the synthesized area: a die of
+292.464 x 182.790 um (53,459.5 um2), aspect 1.6000, sized for 62.01%
+utilization of cells and macros. The design has one level, so flat timing is
+the level's own timing.
+
+Closed:
+
+- Throughput at eight lanes: 16,166 cycles a cell against 17,850. The eight
+  lanes fit the sign-off command in one level at two jobs (runs r010, r013).
+- Lanes in slots in front of their COV banks, the spine between the lane
+  columns and the SUB pair at its foot, held by the floorplan check (run
+  r011).
+- Setup and hold in both modes at SS, TT and FF, with an ECO stage on the
+  routed database; clock skew; slew, capacitance and fanout; port budgets in
+  both modes (the shift budgets are now locked).
+- Scan (8 chains), routing, fill and GDS with no router or deck DRC
+  violation; LVS as the command traces it; equivalence; coverage; static IR
+  drop with the bump model of the specification.
+- Hand-off views (`make views`) with their check against flat timing, and the
+  integration notes (doc/integration.rst).
+
+Open (in signoff/pending):
+
+- Mutants, 24 of 30 caught against a bar of 26 (run r012). For each of the six
+  survivors, reading of the RTL and simulation probes found no sequence at the
+  ports that reaches it; this is not a proof, and signoff/pending gives each
+  reason.
+
+Known weaknesses, not failures:
+
+- Static IR drop on VDD is 2.98% against 3%, so the top is left 0.02% for
+  its own grid. The worst drop is at the east COV banks, farthest from the
+  model's VDD bumps; denser M5 and M6 straps over the east lanes were not
+  tried.
+- The design is 141,632 synthesized cells, 1.7 times the plan's estimate of
+  about 82,000 (the specification, section Size, gives the breakdown by
+  unit).
+- The covariance builder and the subspace unit have no region and spill into
+  the south strip beside the stream pins. The port budgets are met as placed.
+- 14,823 hold buffers, far above the plan's 3,000 to 4,000; which paths they
+  serve was not broken down.
+
+## Building and testing
 
 The test command is `make ci` (what `.ci/run` calls after installing its
 packages). Two halves run side by side:
@@ -106,17 +106,22 @@ packages). Two halves run side by side:
   lock,design,bench,coverage,mutants`.
 - Flow: `make place check-floorplan route_check lane-paths check-scan
   test-scan-check scan-sim gds equiv route-gate test-route-gate targets
-  test-target-checks early`, the flow at full size to GDS, the floorplan and
-  chain checks, the shift simulation through every chain, equivalence of the
-  routed netlist, the route gate (unconstrained endpoints, unmatched
-  constraints, macros, supplies, unrouted nets, DRC and slack against
-  signoff/pending), the target checks, each with its fault test, and
+  test-target-checks views test-views early`: the flow at full size to GDS
+  (ECO included), the floorplan and chain checks, the shift simulation
+  through every chain, equivalence of the routed netlist, the route gate
+  (unconstrained endpoints, unmatched constraints, macros, supplies, unrouted
+  nets, DRC and slack against signoff/pending), the target checks, the
+  hand-off views and their check, each check with its fault test, and
   `signoff run --early` on the placed DEF.
 
 `make signoff` rebuilds everything from a clean checkout, writes the views,
 runs the project's own checks (route gate, targets, the shift simulation
 through every chain and the four-state simulation) and then the whole
-sign-off command with `--record`.
+sign-off command with `--record` at two jobs (`SIGNOFF_JOBS`), which keeps the
+eight-lane design inside the build machine's 48 GB. `make views` writes GDS,
+LEF, Liberty at SS and FF, SPEF, the routed netlist, both SDCs, the pin order
+and the scan chain list into `build/fpe/views/`. `make image` draws the
+picture above.
 
 The bench (tb/fpe_tb.sv) has these runs, from design.json:
 
@@ -138,8 +143,8 @@ The bench (tb/fpe_tb.sv) has these runs, from design.json:
 The project needs the sign-off command `signoff` (the project's sign-off:
 only SIGNOFF PASS is signed off) and the synthesis, place-and-route,
 simulation and equivalence tools listed in [tools/README.rst](tools/README.rst),
-with Verilator, OpenROAD, Python 3 with NumPy and pytest, and the ASAP7
-platform of OpenROAD-flow-scripts.
+with Verilator, OpenROAD, KLayout, ImageMagick, Python 3 with NumPy and
+pytest, and the ASAP7 platform of OpenROAD-flow-scripts.
 
 ## Layout
 
