@@ -48,9 +48,10 @@ from the project's checks (`make targets`) on the same build.
 ## Status
 
 The design is **not signed off**. The whole sign-off run from a clean
-checkout (run r013, commit `ed6aced`) ended in SIGNOFF OPEN: 27 checks passed, and the one open item is the
-mutant score, which stands in signoff/pending with its figure. The
-release run (run r014) is recorded in runs/ once it ends.
+checkout (run r013, commit `ed6aced`) ended in SIGNOFF OPEN: 27 checks
+passed, and the one open item is the mutant score, which stands in
+signoff/pending with its figure. The release run (run r014) is recorded in
+runs/ once it ends.
 
 The RTL is frozen at commit `6eea55d` (LANES = 8), with the outline that the
 floorplan script derives from the synthesized area: a die of
