@@ -149,3 +149,13 @@ Area is the placed design's area as the layout tool reports it, macros
      - 0
      - 53,460 die, 25,883 cells
      - SIGNOFF OPEN: mutants; IR VDD 2.98%; 2 h 2 min, peak 23.0 GB alone; see the record
+   * - r014
+     - ed6aced
+     - release run on the r013 build
+     - +19.3 (func, SS, extracted)
+     - 0
+     - +13.5 (FF)
+     - 0
+     - 0
+     - 53,460 die, 25,883 cells
+     - SIGNOFF FAIL on the release bars: mutants; 28 passed; see the record

@@ -50,8 +50,12 @@ from the project's checks (`make targets`) on the same build.
 The design is **not signed off**. The whole sign-off run from a clean
 checkout (run r013, commit `ed6aced`) ended in SIGNOFF OPEN: 27 checks
 passed, and the one open item is the mutant score, which stands in
-signoff/pending with its figure. The release run (run r014) is recorded in
-runs/ once it ends.
+signoff/pending with its figure.
+
+Release 1.0 is the layout and views of commit `ed6aced` (git tag
+`release-1.0`). Its release run (run r014, `signoff run --release`) ended in
+SIGNOFF FAIL on the release bars, which allow nothing open: 28 checks passed
+and the mutant score failed. The block is handed off with that item open.
 
 The RTL is frozen at commit `6eea55d` (LANES = 8), with the outline that the
 floorplan script derives from the synthesized area: a die of
