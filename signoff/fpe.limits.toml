@@ -53,3 +53,7 @@ load_ff = 4
 [[goal]]
 figure = "bench_cycles_per_cell"
 max = 17850
+
+[[goal]]
+figure = "die_area_um2"
+max = 53460
