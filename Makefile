@@ -119,7 +119,7 @@ check-floorplan: $(BUILD_DIR)/placed.def
 	$(PYTHON) flow/check_floorplan.py $< --size-report $(BUILD_DIR)/floorplan_size.txt
 
 test-floorplan-check: $(BUILD_DIR)/placed.def
-	PYTHON=$(PYTHON) sh tests/check_floorplan_faults.sh $< $(BUILD_DIR)/floorplan-faults
+	PYTHON=$(PYTHON) sh tests/check_floorplan_faults.sh $< $(BUILD_DIR)/floorplan-faults $(BUILD_DIR)/floorplan_size.txt
 
 # TESTS
 PYTHON ?= python3

@@ -305,13 +305,23 @@ utilization (standard cells plus macros over the die). The macros take
 4 x 1,404.5 + 10 x 361.2 + 351.1 = 9,581 um2. The plan's estimate of
 13,500 um2 of cells would have given a die of about 244 x 153 um.
 
-The floorplan script computes the die from the synthesized cell area. At
-LANES = 8 synthesis gives 21,312 um2 of cells, and the scan swap adds
-2,257 um2 (every DFFHQN counted at the size of its SDFH twin). So the die is
-(21,312 + 2,257 + 9,581) / 0.62 = 53,468 um2, which at 1.6:1 gives
-292.464 x 182.790 um after snapping to rows and sites (53,459.5 um2, aspect
-1.6000, utilization 62.01%). The core is inset 1.08 um on every side, so the
-same cells fill 63.2% of the core.
+The die was derived from the synthesized cell area at RTL freeze and is now
+fixed in the floorplan script. At LANES = 8 synthesis gives 21,312 um2 of
+cells, and the scan swap adds 2,257 um2 (every DFFHQN counted at the size of
+its SDFH twin). So the die is (21,312 + 2,257 + 9,581) / 0.62 = 53,468 um2,
+which at 1.6:1 gives 292.464 x 182.790 um after snapping to rows and sites
+(5,376 sites by 669 rows inside the margin, 53,459.5 um2, aspect 1.6000,
+utilization 62.01%). The core is inset 1.08 um on every side, so the same
+cells fill 63.2% of the core.
+
+The floorplan stage reports the utilization that the present netlist gives
+inside the fixed die, with the same scan twins and macros, and the floorplan
+check fails it above 62.5%. That bound is the target plus the half point that
+snapping to rows and sites allowed when the die was derived. It is tight on
+purpose, because the routed design of the frozen netlist already fills
+66.65% of the die against the routed bound of 67%. A netlist about 1% larger
+in cell area than the frozen one fails. Synthesis at LANES = 10 gives 67.58%
+and fails.
 
 Macro positions (lower-left corners in um):
 

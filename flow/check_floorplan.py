@@ -7,10 +7,13 @@ import re
 import sys
 
 UTILIZATION = 0.62
-# The die is sized from the synthesized cells at exactly 62%; snapping to rows and sites moves
-# that by well under half a point. Placement then adds taps (about 1.5 points) and the buffers
-# and upsizing of timing repair (up to 5% of the cell area, about 2.5 points), so a placed
-# design may read up to 5 points over the target and never under it. The routed design adds the
+# The outline was frozen with the RTL at 62.01% for that netlist. A later netlist may fill the
+# frozen die to half a point over the target, because the routed design of that netlist already
+# reads 66.65% against the routed bound of 67% below.
+NETLIST_BOUND = 0.625
+# Placement adds taps (about 1.5 points) and the buffers and upsizing of timing repair (up to 5%
+# of the cell area, about 2.5 points), so a placed design may read up to 5 points over the target
+# and never under it. The routed design adds the
 # clock tree and hold buffers (about 2.7 points) and is held to the same bound, with its fill and
 # decap cells left out of the count.
 PLACED_ALLOWANCE = 0.05
@@ -174,10 +177,12 @@ def main():
     sized = None
     if args.size_report:
         with open(args.size_report) as report:
-            sized = float(dict(line.split(None, 1) for line in report if line.strip())["die_utilization"])
-        print(f"sized utilization {sized:.4f}")
-        if abs(sized - UTILIZATION) > 0.005:
-            fault("die_utilization", f"die sized for {sized:.4f}, not {UTILIZATION}")
+            size = dict(line.split(None, 1) for line in report if line.strip())
+        netlist_area = sum(float(size[key]) for key in ("cell_area_um2", "scan_delta_um2", "macro_area_um2"))
+        sized = netlist_area / (die_width * die_height)
+        print(f"netlist utilization {sized:.4f} ({netlist_area:.0f} um2 of cells with scan twins and macros)")
+        if sized > NETLIST_BOUND:
+            fault("die_utilization", f"netlist utilization {sized:.4f} over {NETLIST_BOUND} in the frozen die")
 
     # MACROS
     if len(macros) != 15:
@@ -338,7 +343,7 @@ def main():
             ("signal_layers", f"{wired[0]}-{wired[-1]}" if wired else "none", f"M1-M{TOP_SIGNAL_LAYER}"),
         ]
         if sized is not None:
-            lines.insert(1, ("die_utilization", f"{sized:.4f}", f"{UTILIZATION}+-0.005"))
+            lines.insert(1, ("die_utilization", f"{sized:.4f}", f"<={NETLIST_BOUND}"))
         with open(args.targets, "a") as targets:
             for name, value, limit in lines:
                 targets.write(f"{name} {value} {limit} {'FAIL' if name in failed else 'PASS'}\n")

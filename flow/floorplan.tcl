@@ -14,12 +14,12 @@ read_verilog $build/synth.v
 link_design fpe_top
 
 # DIE SIZE
-# Flops are counted at the area of their scan twins, because the scan step swaps them before placement.
-set utilization 0.62
-set aspect 1.6
+# The outline was frozen with the RTL (292.464 x 182.790 um, 5,376 sites by 669 rows inside a
+# 1.08 um margin). The netlist's utilization inside it is reported for the floorplan check, with
+# flops counted at the area of their scan twins, because the scan step swaps them before placement.
+set die_width 292.464
+set die_height 182.790
 set margin 1.08
-set site_width 0.054
-set row_height 0.27
 
 set cell_area 0.0
 set scan_area 0.0
@@ -39,19 +39,11 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
-set die_area [expr {($cell_area + $scan_area + $macro_area) / $utilization}]
-set sites [expr {round((sqrt($die_area * $aspect) - 2 * $margin) / $site_width)}]
-set rows [expr {round((sqrt($die_area / $aspect) - 2 * $margin) / $row_height)}]
-set die_width [expr {$sites * $site_width + 2 * $margin}]
-set die_height [expr {$rows * $row_height + 2 * $margin}]
-
 set report [open $build/floorplan_size.txt w]
 puts $report [format "cell_area_um2 %.1f" $cell_area]
 puts $report [format "scan_delta_um2 %.1f" $scan_area]
 puts $report [format "macro_area_um2 %.1f" $macro_area]
-puts $report [format "utilization %.2f" $utilization]
 puts $report [format "die_um %.3f %.3f" $die_width $die_height]
-puts $report [format "aspect %.4f" [expr {$die_width / $die_height}]]
 puts $report [format "die_utilization %.4f" [expr {($cell_area + $scan_area + $macro_area) / ($die_width * $die_height)}]]
 close $report
 

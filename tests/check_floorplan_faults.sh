@@ -2,6 +2,7 @@
 set -eu
 placed=${1:-build/fpe/placed.def}
 work=${2:-build/fpe/floorplan-faults}
+size_report=${3:-build/fpe/floorplan_size.txt}
 mkdir -p "$work"
 status=0
 
@@ -59,10 +60,10 @@ expect_fail large_die "FAIL utilization 0.5"
 sed "s/^DIEAREA .*/DIEAREA ( 0 0 ) ( $((width * 96 / 100)) $((height * 96 / 100)) ) ;/" "$placed" > "$work/small_die.def"
 expect_fail small_die "FAIL utilization 0.6[89]"
 
-# die sized for 58%
-cp "$placed" "$work/sized_low.def"
-printf 'utilization 0.58\ndie_utilization 0.5802\n' > "$work/sized_low.txt"
-expect_fail sized_low "die sized for 0.5802" --size-report "$work/sized_low.txt"
+# netlist 4% larger than the present one, which no longer fits the frozen die
+cp "$placed" "$work/large_netlist.def"
+awk '$1 == "cell_area_um2" { $2 = $2 * 1.04 } { print }' "$size_report" > "$work/large_netlist.txt"
+expect_fail large_netlist "netlist utilization 0.6[3-9][0-9]* over 0.625" --size-report "$work/large_netlist.txt"
 
 # MACROS AND CELLS
 # the first standard cell put 1 um west of COV bank 7
