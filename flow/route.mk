@@ -52,3 +52,24 @@ check-clock: $(CLOCK_DB)
 bumps: $(BUILD_DIR)/final.def
 	$(PYTHON) flow/bumps.py $< > $(BUILD_DIR)/bumps.toml
 	sed -n '/^\[power\]/,$$p' signoff/fpe.toml | tail -n +2 | diff - $(BUILD_DIR)/bumps.toml
+
+# HOLD BUFFERS
+# Where the hold buffers of the routed design come from, by class of the endpoint that each one
+# serves, with the hold slack that endpoint had without them. The earlier stages' databases credit
+# each buffer to its stage. HOLD_DIR reads the databases of another build, and nothing is written there.
+HOLD_DIR ?= $(BUILD_DIR)
+HOLD_STAGES := 4_placed 5_cts 5_1_grt
+export HOLD_DIR
+
+.PHONY: hold-buffers
+hold-buffers: $(BUILD_DIR)/hold_buffers.txt
+
+$(eval $(call stamp,hold_buffers,$(HOLD_DIR)/6_final.odb $(HOLD_STAGES:%=$(HOLD_DIR)/%.odb) flow/hold_buffers.tcl \
+	flow/hold_names.tcl flow/liberty_corner.tcl flow/wires.tcl constraints/fpe_func.sdc constraints/fpe_shift.sdc tools/tools.mk))
+
+$(BUILD_DIR)/hold_buffers.txt: $(BUILD_DIR)/hold_buffers.stamp
+	rm -f $@ $(HOLD_STAGES:%=$(BUILD_DIR)/hold_names_%.txt)
+	$(foreach stage,$(HOLD_STAGES),HOLD_NAMES_DB=$(HOLD_DIR)/$(stage).odb HOLD_NAMES=$(BUILD_DIR)/hold_names_$(stage).txt \
+		$(call run,$(LAYOUT_RUN) flow/hold_names.tcl,hold_names_$(stage));)
+	$(call run,$(LAYOUT_RUN) flow/hold_buffers.tcl,hold_buffers)
+	cat $@
