@@ -159,3 +159,13 @@ Area is the placed design's area as the layout tool reports it, macros
      - 0
      - 53,460 die, 25,883 cells
      - SIGNOFF FAIL on the release bars: mutants; 28 passed; see the record
+   * - r017
+     - ed6aced
+     - hold buffers of the r013 build traced to their endpoints
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 14,823 hold buffers, 3,078 for endpoints that fail hold at FF without them; scan SI 10,499; see the record

@@ -97,8 +97,10 @@ Known weaknesses, not failures:
   unit).
 - The covariance builder and the subspace unit have no region and spill into
   the south strip beside the stream pins. The port budgets are met as placed.
-- 14,823 hold buffers, far above the plan's 3,000 to 4,000; which paths they
-  serve was not broken down.
+- 14,823 hold buffers, far above the plan's 3,000 to 4,000. Only 3,078 serve
+  endpoints that fail hold at FF without them. Most of the rest were put in
+  for the hold margins of the three repair stages, 10,499 on scan SI hops
+  (run r017, `make hold-buffers`).
 
 ## Building and testing
 
@@ -126,7 +128,9 @@ sign-off command with `--record` at two jobs (`SIGNOFF_JOBS`), which keeps the
 eight-lane design inside the build machine's 48 GB. `make views` writes GDS,
 LEF, Liberty at SS and FF, SPEF, the routed netlist, both SDCs, the pin order
 and the scan chain list into `build/fpe/views/`. `make image` draws the
-picture above.
+picture above. `make hold-buffers` writes `build/fpe/hold_buffers.txt`, the
+routed design's hold buffers by stage and by class of the endpoint they serve,
+with each class's hold slack at FF before repair.
 
 The bench (tb/fpe_tb.sv) has these runs, from design.json:
 
