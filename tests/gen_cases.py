@@ -518,7 +518,29 @@ def stall():
     return script
 
 
-GROUPS = [workload, multipath, corners, framing, reset, stall]
+# The report sweep of the bench drops TREADY at 14 offsets of a report (its four beats and ten cycles
+# after them), once for one cycle and once for a long hold, one drop a report. One more cell closes
+# the run, so that every swept report has a complete cell behind it.
+HANDOVER_OFFSETS = 4 + 10
+HANDOVER_CELLS = 2 * HANDOVER_OFFSETS + 1
+
+
+def handover():
+    script = Script("handover", "Short cells back to back for the report stall sweep (+bp_sweep)")
+    script.config(32, 1, window=0, iterations=1, comb=15)
+    script.seeds()
+    for cell in range(HANDOVER_CELLS):
+        paths = [(1.0, 24.0 + 6 * cell), (0.5, 59.0 + 6 * cell)]
+        samples = repetitions(32, 1, paths, 6000, snr_db=30, seed=80 + cell)
+        script.cell(cell, samples)
+        truth = ", ".join(f"{d:g}" for _, d in paths)
+        purpose = f"short cell, complete before the report of cell {cell - 1}" if cell else "first short cell"
+        script.note(purpose, "32 x 1, 1 it", truth, samples)
+    script.end()
+    return script
+
+
+GROUPS = [workload, multipath, corners, framing, reset, stall, handover]
 
 
 def write_readme(scripts):
