@@ -17,6 +17,12 @@ module fpe_tb;
 
   localparam logic [1:0] KIND_SEEDS = 2'd2;
 
+  localparam int REPORT_BEATS = 4;
+  localparam int SWEEP_TAIL = 10;   // swept cycles after the last beat of an unstalled report
+  localparam int SWEEP_OFFSETS = REPORT_BEATS + SWEEP_TAIL;
+  localparam int SWEEP_REPORTS = 2 * SWEEP_OFFSETS;
+  localparam int MAX_CLOSED = 256;
+
   logic [151:0] script [SCRIPT_WORDS];
   logic [67:0] expected [EXPECT_WORDS];
   int unsigned cut_limit [SCRIPT_WORDS];   // report beats to take before the next reset
@@ -74,6 +80,7 @@ module fpe_tb;
   int unsigned bp_hold = 0;
   bit bp_toggle = 1'b0;
   int unsigned sink_wait = 0;
+  int unsigned bp_sweep = 0;
   longint unsigned max_cycles = 400_000;
   longint unsigned watchdog_cycles = 100_000;
 
@@ -87,6 +94,7 @@ module fpe_tb;
     void'($value$plusargs("max_cycles=%d", max_cycles));
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
     void'($value$plusargs("sink_wait=%d", sink_wait));
+    void'($value$plusargs("bp_sweep=%d", bp_sweep));
     bp_toggle = $test$plusargs("bp_toggle");
   endtask
 
@@ -152,9 +160,9 @@ module fpe_tb;
       end
     end
 
-    $display("case %s: %0d events, %0d report beats, seed %0d, bubble %0d%%, bp %0d%%, bp_toggle %0d, bp_hold %0d, sink_wait %0d, period %0.3f ns",
+    $display("case %s: %0d events, %0d report beats, seed %0d, bubble %0d%%, bp %0d%%, bp_toggle %0d, bp_hold %0d, sink_wait %0d, bp_sweep %0d, period %0.3f ns",
              case_name, script_count, expected_count, seed, bubble_percent, bp_percent, bp_toggle, bp_hold, sink_wait,
-             period_ns);
+             bp_sweep, period_ns);
   endtask
 
   // SCRIPT STATE
@@ -187,6 +195,24 @@ module fpe_tb;
   int unsigned hold_left = 0;
   bit after_single = 1'b0;
   int unsigned valid_seen = 0;
+  bit sink_ready = 1'b0;
+
+  // SWEEP STATE
+  int drive_report = -1;
+  int drive_header_beat = -1;
+  longint unsigned drive_start = 0;
+  int watch_report = -1;
+  int watch_header_beat = -1;
+  longint unsigned watch_start = 0;
+  bit low_open = 1'b0;
+  int low_report = -1;
+  longint unsigned low_begin = 0;
+  longint unsigned low_offset = 0;
+  bit covered [2][SWEEP_OFFSETS];
+  int cells_closed = 0;
+  longint unsigned close_cycle [MAX_CLOSED];
+  int next_ready = 0;
+  longint unsigned least_lead = 0;
 
   // FIGURES
   longint unsigned last_beat_cycle [2];
@@ -346,6 +372,7 @@ module fpe_tb;
           if (quiet && cycle - quiet_start >= QUIET_CYCLES) begin
             $display("case %s: %0d cycles, %0d input beats, %0d report beats", case_name, cycle, beats_sent, received);
             print_figures();
+            check_sweep();
             $display("BENCH PASS");
             $finish;
             forever @(posedge core_clk);
@@ -401,7 +428,107 @@ module fpe_tb;
       ready = 1'b0;
     if (in_reset && low_run < RESET_SETTLE_CYCLES)
       ready = 1'b0;
-    m_axis_tready <= ready;
+    sink_ready = ready;
+  endtask
+
+  // REPORT SWEEP
+  // Report r of the first SWEEP_REPORTS takes one TREADY drop at offset r mod SWEEP_OFFSETS from the
+  // first cycle of its header, one cycle long in the first half and bp_sweep cycles in the second.
+  function automatic int sweep_offset(input int report);
+    return report % SWEEP_OFFSETS;
+  endfunction
+
+  function automatic longint unsigned sweep_hold(input int report);
+    return report < SWEEP_OFFSETS ? 1 : bp_sweep;
+  endfunction
+
+  function automatic bit new_header(input int header_beat);
+    return bp_sweep > 0 && reset_acted && rst_n === 1'b1 && m_axis_tvalid === 1'b1 &&
+           received % REPORT_BEATS == 0 && int'(received) != header_beat;
+  endfunction
+
+  // The drop at offset 0 falls in the cycle in which the header first shows, so TREADY is driven at
+  // the falling edge, once the report outputs have settled. The port still changes once a cycle.
+  always @(negedge core_clk) begin : drive_tready
+    longint unsigned now;
+    longint unsigned offset;
+    bit drop;
+
+    now = cycle + 1;
+    drop = 1'b0;
+    if (new_header(drive_header_beat)) begin
+      drive_report++;
+      drive_header_beat = received;
+      drive_start = now;
+    end
+    if (drive_report >= 0 && drive_report < SWEEP_REPORTS) begin
+      offset = now - drive_start;
+      drop = offset >= sweep_offset(drive_report) && offset < sweep_offset(drive_report) + sweep_hold(drive_report);
+    end
+    m_axis_tready = sink_ready && !drop;
+  end
+
+  // Coverage is counted from the ports alone: a low run of TREADY counts when it starts at the planned
+  // offset from the header's first cycle and lasts exactly the planned length.
+  task automatic watch_sweep();
+    if (bp_sweep == 0)
+      return;
+    if (new_header(watch_header_beat)) begin
+      watch_report++;
+      watch_header_beat = received;
+      watch_start = cycle;
+      if (watch_report < SWEEP_REPORTS && cells_closed >= watch_report + 2) begin
+        if (next_ready == 0 || cycle - close_cycle[watch_report + 1] < least_lead)
+          least_lead = cycle - close_cycle[watch_report + 1];
+        next_ready++;
+      end
+    end
+
+    if (m_axis_tready === 1'b0 && !low_open) begin
+      low_open = 1'b1;
+      low_begin = cycle;
+      low_report = watch_report;
+      low_offset = cycle - watch_start;
+    end
+    else if (m_axis_tready === 1'b1 && low_open) begin
+      low_open = 1'b0;
+      if (low_report >= 0 && low_report < SWEEP_REPORTS && low_offset == longint'(sweep_offset(low_report)) &&
+          cycle - low_begin == sweep_hold(low_report))
+        covered[low_report >= SWEEP_OFFSETS][sweep_offset(low_report)] = 1'b1;
+    end
+  endtask
+
+  // The sweep's case has one repetition a cell, so a repetition end closes a cell.
+  task automatic note_closed(input logic [18:0] user, input bit last);
+    if (bp_sweep == 0 || user[17:16] != 2'd0 || !last)
+      return;
+    if (cells_closed < MAX_CLOSED)
+      close_cycle[cells_closed] = cycle;
+    cells_closed++;
+  endtask
+
+  task automatic check_sweep();
+    int count;
+    bit incomplete;
+
+    if (bp_sweep == 0)
+      return;
+    incomplete = 1'b0;
+    for (int length = 0; length < 2; length++) begin
+      count = 0;
+      for (int offset = 0; offset < SWEEP_OFFSETS; offset++)
+        count += covered[length][offset];
+      $display("STALL %0d-cycle hold: offsets covered %0d of %0d", sweep_hold(length * SWEEP_OFFSETS), count,
+               SWEEP_OFFSETS);
+      if (count < SWEEP_OFFSETS)
+        incomplete = 1'b1;
+    end
+    $display("STALL next cell closed before the header: %0d of %0d reports, at least %0d cycles before",
+             next_ready, SWEEP_REPORTS, least_lead);
+    if (next_ready < SWEEP_REPORTS)
+      incomplete = 1'b1;
+    if (incomplete)
+      fail("report sweep incomplete");
   endtask
 
   // MAIN LOOP
@@ -445,12 +572,14 @@ module fpe_tb;
     since_seed++;
 
     check_input(in_valid, in_taken);
+    watch_sweep();
     check_report(out_taken, near_reset);
 
     if (in_taken) begin
       if (!driving)
         fail("input beat taken while the bench was not driving one");
       note_input(in_user, in_last);
+      note_closed(in_user, in_last);
       if (in_user[17:16] == KIND_SEEDS)
         since_seed = 0;
       driving = 1'b0;

@@ -132,7 +132,7 @@ for plusargs in "${selected[@]}"; do
   if [[ $verdict == FAIL ]]; then
     grep -E "ERROR|%Error|BENCH FAIL" "$log" | head -5 | sed 's/^/     /'
   fi
-  grep "^FIGURE" "$log" | sed 's/^/     /' || true
+  grep -e "^FIGURE" -e "^STALL" "$log" | sed 's/^/     /' || true
 done
 printf "total %.2f s, %d of %d runs failed\n" "$(echo "$(date +%s.%N) - $total_start" | bc)" "$failures" "${#selected[@]}"
 (( failures == 0 ))
