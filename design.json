@@ -72,7 +72,8 @@
       "+case=framing +seed=9 +bubble=25 +bp=60",
       "+case=reset +seed=4 +bp_hold=300",
       "+case=reset +seed=10 +bubble=30 +bp=40",
-      "+case=stall +sink_wait=4"
+      "+case=stall +sink_wait=4",
+      "+case=handover +bp_sweep=300"
     ]
   },
   "spec": "doc/spec.rst",
