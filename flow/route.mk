@@ -73,3 +73,19 @@ $(BUILD_DIR)/hold_buffers.txt: $(BUILD_DIR)/hold_buffers.stamp
 		$(call run,$(LAYOUT_RUN) flow/hold_names.tcl,hold_names_$(stage));)
 	$(call run,$(LAYOUT_RUN) flow/hold_buffers.tcl,hold_buffers)
 	cat $@
+
+# IR DROP ESTIMATE
+# A grid change is judged at placement, before the sign-off run can measure it. The estimate
+# takes the instance powers of a sign-off run's workload (POWER_TABLE) and the bump model of the
+# sign-off configuration, and reads about 7% below the sign-off figure on the same layout.
+IR_DB ?= $(BUILD_DIR)/4_placed.odb
+POWER_TABLE ?= build/signoff/fpe/power/instances.tsv
+IR_OUT ?= $(BUILD_DIR)/ir_estimate
+export IR_DB POWER_TABLE IR_OUT
+
+.PHONY: ir-estimate
+ir-estimate: $(IR_DB) $(POWER_TABLE)
+	mkdir -p $(IR_OUT)
+	rm -f $(IR_OUT)/ir_estimate.txt
+	$(call run,$(LAYOUT_RUN) flow/ir_estimate.tcl,ir_estimate)
+	cat $(IR_OUT)/ir_estimate.txt
