@@ -258,14 +258,18 @@ notes.
 Power
 -----
 
-- Rails on M1 and M2, straps on M5 and M6 (also across the macros, whose supply
-  pins are on M4), a mesh on M8 and M9. M7 carries signals, apart from the vias
-  that join M6 to M8.
+- Rails on M1 and M2, straps on M5, M6 and M7 (also across the macros, whose
+  supply pins are on M4), a mesh on M8 and M9.
 - The grid as built (flow/pdn.tcl): rails of 0.018 um on M1 and M2 along the
-  rows, M5 straps of 0.12 um and M6 straps of 0.288 um at a 5.4 um pitch, M7
-  straps of 0.544 um at 10.8 um only to join M6 to M8, and M8 and M9 straps of
-  1.7 um at 5.4 um, 1 um apart. The macros' M4 supply pins join the M5 straps
-  above them.
+  rows, M5 straps of 0.12 um at a 5.4 um pitch, M6 straps of 0.288 um at
+  2.7 um, M7 straps of 0.544 um at 5.4 um, and M8 and M9 straps of 1.7 um at
+  5.4 um, 1 um apart (pitches are for one VDD and one VSS strap).
+- Over each COV bank and the seed table, with a 2 um halo, a macro grid puts
+  M5 straps at 1.08 um, M6 at 1.35 um and M7 at 2.7 um, with vias from the
+  macro's M4 bars up to M8. The ACC and SUB banks keep the core straps, whose
+  M5 joins their M4 bars. The ACC banks are left out because the accumulator's
+  nets cross them on M6, and a dense grid there left the router with
+  violations it could not clear (run r018).
 - M8 and M9 carry no signals, so their straps are as wide and as close as the
   rules allow. M9 is thin (0.4 ohm a square), and with straps of 1.6 um at
   10.8 um the bump model below dropped 4.0% on VDD at the north-east macros,
@@ -273,7 +277,21 @@ Power
 - For static IR drop we assume VDD and VSS bumps of the modem top on
   interleaved 50 um grids over the block, each fed on the M9 straps under its
   pad, and macro powers of 2.0 mW for each 256x128, 0.9 mW for each 128x64 and
-  0.5 mW for the 256x32. The limit is 3% for each rail.
+  0.5 mW for the 256x32. The limit is 3% for each rail, shared with the
+  modem top's own grid. The block keeps its drop at 2.4% or less on each
+  rail, so that at least a fifth of the limit (0.6%, 4.2 mV) is left to the
+  top.
+- The sign-off analysis adds the macro powers above to each macro's power
+  from its Liberty view at the workload's activity (about 4.1 mW, nearly all
+  clock pin power, for every macro size). So each COV bank draws 5.0 mW
+  there, not 0.9 mW, and the macros draw 79 of the 121 mW. The block's
+  figures are therefore pessimistic for the macros.
+- The worst drop of VDD lies at the east COV banks, 50 um east and 42 um north
+  of the nearest VDD bump. Most of it comes from the macros' own current. In
+  the placement estimates of run r018, the cells' current alone gives COV
+  bank 4 about 2 mV of its 15.6 to 18.9 mV.
+  The straps that carry that current east and north (M6 and M7) and the many
+  short paths from the M4 bars up to the mesh are what the grid adds there.
 
 Bump model
 ~~~~~~~~~~
