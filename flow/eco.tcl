@@ -17,6 +17,12 @@ close $report
 # The routed wires are extracted, so the last misses are mended on what sign-off will see. Hold
 # is aimed 12 ps past zero, because flat timing at the modem top reads hold at the block's
 # registers 4 to 6 ps worse than the block alone, and setup 5 ps past zero.
+# The SDC's port delays count from a register at the mean clock arrival. This session finds that
+# register at SS, and at FF it reads about 8 ps later than the one that sign-off finds at FF, so
+# the hold of input ports reads that much better here. The input ports' minimum delay is therefore
+# taken 10 ps earlier for the repair.
+set_input_delay {*}$outside -min -10 [all_inputs -no_clocks]
+
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 12
