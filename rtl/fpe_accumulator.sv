@@ -508,4 +508,12 @@ module fpe_accumulator (
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen[1]) stall_q |=> $stable(stage5) && $stable(count))
     else $error("pipeline moved under a stall");
 
+  // The input exponent is the smallest shift that brings the cell magnitude below 2^13, so no bit
+  // of the magnitude under bit 13 can change it.
+  input_exponent: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen[1])
+                                   active && finish && stage8.last |->
+                                   (cell_magnitude >> finish_e_in) < 24'd8192 &&
+                                   (finish_e_in == 4'd0 || (cell_magnitude >> (finish_e_in - 4'd1)) >= 24'd8192))
+    else $error("input exponent %0d does not fit the cell magnitude %h", finish_e_in, cell_magnitude);
+
 endmodule

@@ -196,4 +196,10 @@ module fpe_rsqrt (
     end
   end
 
+  // With u in [2^14, 2^16) every product that the Newton steps read is non-negative and below 2^34.
+  product_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen[1])
+                                  active && state == NEWTON && step inside {5'd2, 5'd5, 5'd8, 5'd11, 5'd14, 5'd17} |->
+                                  product[38:34] == 5'd0)
+    else $error("fpe_rsqrt: product %0d outside [0, 2^34)", product);
+
 endmodule

@@ -356,4 +356,13 @@ module fpe_subspace_drain #(
     end
   end
 
+  // The request column reaches the writes only as the tag of a valid request. A request register
+  // loaded in WAIT is never valid, and a valid request carries the column of its pass.
+  wait_without_request: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen[1])
+                                         active && state == WAIT |=> !req_valid)
+    else $error("fpe_subspace_drain: request valid after a WAIT cycle");
+  request_column: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen[1])
+                                   req_valid |-> req_column == column)
+    else $error("fpe_subspace_drain: request tagged with column %0d during the pass of column %0d", req_column, column);
+
 endmodule
