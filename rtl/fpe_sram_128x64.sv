@@ -39,4 +39,17 @@ module fpe_sram_128x64 (
     .rdata       (rdata)
   );
 
+  // ASSERTIONS
+  // The checks wait one edge past the first reset, because random start values can hold rst_n high
+  // before the reset has reached this unit. The flag is read by assertions only.
+  logic [1:0] reset_seen = 2'b00;
+
+  always_ff @(posedge clk) begin
+    reset_seen <= {reset_seen[0], reset_seen[0] | (rst_n === 1'b0)};
+  end
+
+  // Every write is also a request, so the macro enable decides on reads alone.
+  write_enabled: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen[1]) req_we |-> req_ce)
+    else $error("write request without enable");
+
 endmodule
