@@ -760,4 +760,45 @@ module fpe_top #(
     .rdata      (seed_ram_rdata)
   );
 
+  // ASSERTIONS
+  // The checks wait one edge past the first reset, because random start values can hold rst_n high
+  // before the reset has reached the units. The flag is read by assertions only.
+  logic [1:0] reset_seen = 2'b00;
+
+  always_ff @(posedge clk) begin
+    reset_seen <= {reset_seen[0], reset_seen[0] | (rst_int_n === 1'b0)};
+  end
+
+  // Stall copy and the lane ops of the last six active cycles, which are between the spine root
+  // and the accumulators. Both are read by assertions only.
+  logic       check_stall;
+  logic [5:0] check_in_flight;
+
+  always_ff @(posedge clk) begin
+    if (!rst_int_n) begin
+      check_stall <= 1'b0;
+      check_in_flight <= '0;
+    end else begin
+      check_stall <= stall_next;
+      if (!check_stall) begin
+        check_in_flight <= {check_in_flight[4:0], lane_valid};
+      end
+    end
+  end
+
+  // Every unit takes a stall at any cycle, but the report buffer sets it only after a report beat,
+  // while the lanes and the SUB banks are idle. These checks hold for the whole block only.
+  stall_without_lane_op: assert property (@(posedge clk) disable iff (rst_int_n !== 1'b1 || !reset_seen[1])
+                                          check_stall |-> check_in_flight == 6'd0)
+    else $error("stall with a lane op in flight");
+  stall_without_sub_write: assert property (@(posedge clk) disable iff (rst_int_n !== 1'b1 || !reset_seen[1])
+                                            check_stall |-> (sub_ram_ce & sub_ram_we) == 2'b00)
+    else $error("stall with a SUB bank write held");
+
+  // e_cov is bitlen(D) - 23 for the largest diagonal D, so 14 at most means D below 2^37. The bound
+  // rests on the input exponent, which keeps every h within 2^13 over at most 993 terms.
+  block_exponent: assert property (@(posedge clk) disable iff (rst_int_n !== 1'b1 || !reset_seen[1])
+                                   cov_e_cov <= 5'd14)
+    else $error("block exponent %0d above 14", cov_e_cov);
+
 endmodule
