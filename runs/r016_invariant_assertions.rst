@@ -4,9 +4,9 @@ r016: assertions for the invariants of the six mutant survivors
 The six survivors of run r012 rest on invariants that we argued from the RTL
 and probed in simulation, but that no bench checked. We wrote each of them as
 a SystemVerilog assertion in the RTL, so that every bench run now checks them.
-The assertions are in commits ``04f825b``, ``326fa95`` and ``13ea895`` on top
-of ``fc87889``. No logic changed, and the synthesized netlist is byte for byte
-the one of ``fc87889``.
+The assertions are in commits ``9ec1d44``, ``bbcac44`` and ``0557c0c``. No
+logic changed, and the synthesized netlist is byte for byte the one of
+``fc87889``.
 
 Assertions
 ----------
@@ -90,7 +90,7 @@ We synthesized both commits with ``make synth THREADS=4``, the base in a
 separate worktree of ``fc87889`` with its own build folder.
 
 ================================  =====================  =====================
-Figure                            fc87889                13ea895
+Figure                            fc87889                0557c0c
 ================================  =====================  =====================
 sha256 of synth.v                 49179930fdf014d4...    49179930fdf014d4...
 Cells, registers                  141,632, 30,961        141,632, 30,961
@@ -111,7 +111,7 @@ gave::
 The rtl item of the sign-off failed at first, because the build folder held
 no final netlist (``files.def: there is no file build/fpe/final.def``). We
 then ran the layout to the final netlist (``make finish THREADS=4``, 2 min
-20 s). The lines below on ``13ea895`` come from three runs of the sign-off
+20 s). The lines below on ``0557c0c`` come from three runs of the sign-off
 command at four jobs, with ``--only design,rtl,bench``,
 ``--only design,bench,coverage`` and ``--only design,bench,mutants``:
 
