@@ -48,8 +48,9 @@ expect_fail no_wires "FAIL no signal wires" \
 
 # THRESHOLD VOLTAGE
 # The Vt check reads only the components, so the copies stop there.
-sed -e '/^END COMPONENTS/q' -e 's/_ASAP7_75t_L /_ASAP7_75t_SL /' "$build/final.def" > "$work/lvt_to_slvt.def"
-expect_fail lvt_to_slvt "FAIL SLVT share" $python flow/check_vt.py "$work/lvt_to_slvt.def"
+# Every RVT cell turned SLVT, since LVT and SLVT together can stay under the bound.
+sed -e '/^END COMPONENTS/q' -e 's/_ASAP7_75t_R /_ASAP7_75t_SL /' "$build/final.def" > "$work/rvt_to_slvt.def"
+expect_fail rvt_to_slvt "FAIL SLVT share" $python flow/check_vt.py "$work/rvt_to_slvt.def"
 
 sed -e '/^END COMPONENTS/q' -e 's/\(INVx1_ASAP7_75t\)_R /\1 /' "$build/final.def" > "$work/no_flavour.def"
 expect_fail no_flavour "FAIL .* cells of no known flavour" $python flow/check_vt.py "$work/no_flavour.def"
