@@ -146,6 +146,7 @@ The bench (tb/fpe_tb.sv) has these runs, from design.json:
 | `+case=reset +seed=4 +bp_hold=300` | reset in mid-cell and mid-report, an access in the first cycle after reset |
 | `+case=reset +seed=10 +bubble=30 +bp=40` | the same with bubbles |
 | `+case=stall +sink_wait=4` | a report written while a long cell sums, so the stall begins in the cycle after an ACC read |
+| `+case=handover +bp_sweep=300` | 29 short cells back to back, TREADY dropped for one cycle and for 300 at every offset from a report's header to ten cycles after its last beat |
 
 ## Tools
 
