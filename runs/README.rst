@@ -159,6 +159,26 @@ Area is the placed design's area as the layout tool reports it, macros
      - 0
      - 53,460 die, 25,883 cells
      - SIGNOFF FAIL on the release bars: mutants; 28 passed; see the record
+   * - r015
+     - 1229ed8
+     - bench, mutants: report stalls swept over the handover
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 28 of 28 drops applied, bit-exact; mutants 24 of 30; see the record
+   * - r016
+     - 0557c0c
+     - bench, coverage and mutants with the survivors' invariants as assertions
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - every assertion holds on every run; netlist unchanged; mutants 24 of 30; see the record
    * - r017
      - ed6aced
      - hold buffers of the r013 build traced to their endpoints
@@ -169,3 +189,13 @@ Area is the placed design's area as the layout tool reports it, macros
      - n/a
      - n/a
      - 14,823 hold buffers, 3,078 for endpoints that fail hold at FF without them; scan SI 10,499; see the record
+   * - r018
+     - 3f41813
+     - three power grids at placement and global route, the kept one routed; partial sign-off
+     - +18.6 (func, SS, extracted)
+     - 0
+     - +14.2 (FF)
+     - 0
+     - 0
+     - 53,460 die
+     - IR VDD 2.30%, VSS 1.32% (2.98% and 1.89% before); see the record
