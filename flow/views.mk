@@ -93,3 +93,23 @@ route-gate: $(BUILD_DIR)/route_gate.txt
 
 test-route-gate: $(BUILD_DIR)/6_final.odb
 	LAYOUT="$(LAYOUT_RUN)" PYTHON=$(PYTHON) bash tests/route_gate_faults.sh $< $(BUILD_DIR)/route_gate_faults
+
+# PORT TABLE
+# The port timing of the integration notes, from the views: the models' worst arcs, what each
+# port group keeps of its budget from the reference register's arrival, and flat slack with the
+# written SDCs. One session a corner and SDC; it reads the views and writes only its report.
+PORT_DIR = $(BUILD_DIR)/ports
+PORT_SESSIONS := model_ss model_ff func_ss func_ff shift_ss shift_ff
+
+.PHONY: port-table
+port-table: $(BUILD_DIR)/port_table.txt
+
+$(PORT_SESSIONS:%=$(PORT_DIR)/%.txt): $(PORT_DIR)/%.txt: $(VIEWS_DIR)/check.txt flow/port_table.tcl flow/liberty_corner.tcl
+	mkdir -p $(PORT_DIR)
+	PORT_CORNER=$(lastword $(subst _, ,$*)) PORT_SDC=$(VIEWS_DIR)/fpe_$(subst model,func_model,$(firstword $(subst _, ,$*))).sdc \
+		PORT_OUT=$@ VIEW_DIR=$(VIEWS_DIR) $(call run,$(LAYOUT_RUN) flow/port_table.tcl,port_$*)
+
+$(BUILD_DIR)/port_table.txt: $(PORT_SESSIONS:%=$(PORT_DIR)/%.txt) flow/port_table.py flow/views_check.py
+	$(PYTHON) flow/port_table.py --views $(VIEWS_DIR) --sessions $(PORT_DIR) > $@.new
+	mv $@.new $@
+	cat $@
