@@ -79,19 +79,13 @@ def read_session(path):
 
 
 def arc(model, name, kind, load):
-    # The worst table of the arcs of one kind at 0 ps transitions: the largest setup or hold, the
-    # largest clock-to-output for setup and the smallest for hold.
+    # Every table of the arcs of one kind at 0 ps transitions, outputs at the load plus the pin.
     point = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0, "input_net_transition": 0.0,
              "total_output_net_capacitance": load + float(model["pins"][name]["attrs"].get("capacitance", 0.0))}
-    tables = {"setup_rising": {"rise_constraint", "fall_constraint"}, "hold_rising": {"rise_constraint", "fall_constraint"},
-              "rising_edge": {"cell_rise", "cell_fall"}}[kind]
-    values = [views.lookup(table, model["templates"], point)
-              for timing in model["arcs"].get(name, {}).get(kind, [])
-              if timing["attrs"].get("related_pin") == views.CLOCK
-              for table in timing["groups"] if table["type"] in tables]
-    if not values:
-        sys.exit(f"model: {name} has no {kind} arc")
-    return values
+    try:
+        return views.arc_values(model, name, kind, point)
+    except ValueError as error:
+        sys.exit(f"model: {error}")
 
 
 def main():

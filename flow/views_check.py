@@ -246,16 +246,22 @@ def summarize(path, faults):
     return result
 
 
-def model_value(model, name, kind, point):
-    # The worst of the rise and fall tables of every arc of the kind, read at the flat run's point.
-    names = {"setup_rising": {"rise_constraint", "fall_constraint"}, "rising_edge": {"cell_rise", "cell_fall"}}[kind]
+def arc_values(model, name, kind, point):
+    # The rise and fall tables of every arc of the kind, each read at the point.
+    names = {"setup_rising": {"rise_constraint", "fall_constraint"}, "hold_rising": {"rise_constraint", "fall_constraint"},
+             "rising_edge": {"cell_rise", "cell_fall"}}[kind]
     values = [lookup(table, model["templates"], point)
               for timing in model["arcs"].get(name, {}).get(kind, [])
               if timing["attrs"].get("related_pin") == CLOCK
               for table in timing["groups"] if table["type"] in names]
     if not values:
         raise ValueError(f"{name} has no {kind} arc")
-    return max(values)
+    return values
+
+
+def model_value(model, name, kind, point):
+    # The worst of the rise and fall tables of every arc of the kind, read at the flat run's point.
+    return max(arc_values(model, name, kind, point))
 
 
 # FLAT TIMING
