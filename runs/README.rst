@@ -6,6 +6,13 @@ OCV and 20 ps setup uncertainty; before the clock tree the clock is ideal.
 Area is the placed design's area as the layout tool reports it, macros
 (9,581 um2) included. Each run has a record beside this table.
 
+CI's wall time at eight lanes: ``.ci/run`` took 719 s (12 min) on this
+machine, in a fresh clone of commit ``4792a6e`` with an empty HOME, alone on
+the machine's 15 cores, and passed. That is the package install, the RTL
+checks (model, unit and lane-count tests, four-state simulation, bench,
+coverage and mutants) and, beside them, the flow at full size to GDS with its
+checks, the views and the early sign-off of the placed DEF.
+
 .. list-table::
    :header-rows: 1
 
@@ -199,3 +206,23 @@ Area is the placed design's area as the layout tool reports it, macros
      - 0
      - 53,460 die
      - IR VDD 2.30%, VSS 1.32% (2.98% and 1.89% before); see the record
+   * - r019
+     - bc9336c
+     - make signoff from a clean checkout, whole sign-off at two jobs (release 1.1)
+     - +18.6 (func, SS, extracted)
+     - 0
+     - +14.2 (FF)
+     - 0
+     - 0
+     - 53,460 die, 25,941 um2 cells
+     - SIGNOFF OPEN: mutants; IR VDD 2.30%, VSS 1.32%; 1 h 48 min, peak 40.1 GB with r020 beside it; see the record
+   * - r020
+     - bc9336c
+     - release run on the r019 build; hold buffers of its layout
+     - +18.6 (func, SS, extracted)
+     - 0
+     - +14.2 (FF)
+     - 0
+     - 0
+     - 53,460 die, 25,941 um2 cells
+     - SIGNOFF FAIL on the release bars: mutants; 28 passed; 15,036 hold buffers, 10,679 on scan SI; see the record
