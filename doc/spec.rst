@@ -238,7 +238,8 @@ The skew limit is 60 ps. The tree builder is bounded at 40 ps, which leaves
 20 ps for the detailed routes and extraction. The tree is BUFx24 at the root
 and BUFx12f, BUFx8 and BUFx6f below, with its wires estimated on M5 (19 ohm/um
 rather than the platform's 51), and clusters of at most 24 sinks within
-40 um. Insertion is about 254 ps at SS (run r013), a third of the period.
+40 um. Insertion is about 262 ps at SS (run r019; 254 ps in run r013), a
+third of the period.
 The SRAMs need about 50 ps of hold at their inputs at FF; clocking them at the
 depth of their neighbouring registers, rather than on a tree of their own,
 keeps that to the hold buffers at their pin edges.
@@ -280,7 +281,7 @@ Power
   0.5 mW for the 256x32. The limit is 3% for each rail, shared with the
   modem top's own grid. The block keeps its drop at 2.4% or less on each
   rail, so that at least a fifth of the limit (0.6%, 4.2 mV) is left to the
-  top.
+  top. The grid as built drops 2.30% on VDD and 1.32% on VSS (run r019).
 - The sign-off analysis adds the macro powers above to each macro's power
   from its Liberty view at the workload's activity (about 4.1 mW, nearly all
   clock pin power, for every macro size). So each COV bank draws 5.0 mW
