@@ -11,96 +11,133 @@ with 15 SRAM macros, an AXI4-Stream input of 128 bits and a report stream of
 
 ![Floorplan of the routed design](doc/fpe_floorplan.png)
 
-The picture shows the cells of the routed design of run r013 by unit, with
-the routing left out: lanes 0 to 3 in greens and 4 to 7 in blues, each in
-front of its COV bank; the covariance builder cyan, the subspace unit yellow,
-the spectrum unit magenta, the report buffer purple, the accumulator and
-decoder red, other cells grey. The ACC buffer is in the north-west, the SUB
-pair at the foot of the broadcast spine, the seed table at the east edge, and
-every signal pin on the south edge.
+The picture shows the cells of the routed design of run r019 (release 1.1)
+by unit, with the routing left out: lanes 0 to 3 in greens and 4 to 7 in
+blues, each in front of its COV bank; the covariance builder cyan, the
+subspace unit yellow, the spectrum unit magenta, the report buffer purple,
+the accumulator and decoder red, other cells grey. The ACC buffer is in the
+north-west, the SUB pair at the foot of the broadcast spine, the seed table
+at the east edge, and every signal pin on the south edge.
 
 ## Targets
 
-Figures come from run r013: `make signoff` from a clean checkout of commit
-`ed6aced`, with the whole sign-off command at two jobs. Rows marked "own" come
-from the project's checks (`make targets`) on the same build.
+Figures come from run r019: `make signoff` from a clean checkout of commit
+`bc9336c` (release 1.1), with the whole sign-off command at two jobs. Rows
+marked "own" come from the project's checks (`make targets`) on the same
+build.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, routed | >= 0 at 678 ps | +19.3 ps (func), extracted, both modes pass | r013 |
-| Hold at FF | >= 0 | +13.5 ps, extracted, both modes pass | r013 |
-| Clock skew | <= 60 ps | 34.8 / 27.9 / 25.3 ps at SS / TT / FF (own) | r013 |
-| Port budgets | 270 ps input stream, 340 ps report stream, 2.5 ns in shift | pass in both modes | r013 |
-| SLVT share | <= 28% of cells | 7.8% (own) | r013 |
-| Outline | 1.6:1, 62% utilization | 292.464 x 182.790 um, 1.6000, sized 62.01% (own) | r013 |
-| Lanes beside their COV banks | <= 62 um (specification) | 47.2 to 60.7 um (own) | r013 |
-| Pins | south edge, M4 and M6, pin-order file | pass (own) | r013 |
-| Signal layers | M1 to M7 | M1 to M7, 0 overflow, 0 DRC | r013 |
-| Static IR drop | <= 3% a rail | VDD 2.98%, VSS 1.89% (bump model) | r013 |
-| Scan | 8 balanced chains | 8 chains of 3,870 and 3,871 flops (own); shift simulation passes | r013 |
-| Equivalence | routed netlist equal to the RTL | equivalent (scan_en at 0) | r013 |
-| Cycles a cell (workload) | <= 17,850 | 16,166 at LANES = 8 | r013 |
-| Cells | about 82,000 placed | 141,632 synthesized, 171,364 routed | r013 |
-| Bench, bit-exact | every run | 13 of 13 items; gate simulation 20 of 20 | r013 |
-| Mutants | 26 of 30 | 24 of 30 (open) | r012, r013 |
-| Power, workload | | 120.8 mW at TT, macros by the specification's figures (estimate) | r013 |
+| Setup at SS, routed | >= 0 at 678 ps | +18.6 ps (func), extracted, both modes pass | r019 |
+| Hold at FF | >= 0 | +14.2 ps, extracted, both modes pass | r019 |
+| Clock skew | <= 60 ps | 48.8 / 35.0 / 32.7 ps at SS / TT / FF (own) | r019 |
+| Port budgets | 270 ps input stream, 340 ps report stream, 2.5 ns in shift | pass in both modes | r019 |
+| SLVT share | <= 28% of cells | 7.47% (own) | r019 |
+| Outline | frozen die, at most 53,460 um2 (goal); 1.6:1; netlist at most 62.5% of it | 292.464 x 182.790 um (53,459.5 um2), 1.6000; netlist 62.01%, routed 66.75% (own) | r019 |
+| Lanes beside their COV banks | <= 62 um (specification) | 47.2 to 60.7 um (own) | r019 |
+| Pins | south edge, M4 and M6, pin-order file | pass (own) | r019 |
+| Signal layers | M1 to M7 | M1 to M7, 0 overflow, 0 DRC | r019 |
+| Static IR drop | <= 3% a rail; the block's goal 2.4% | VDD 2.30%, VSS 1.32% (bump model) | r019 |
+| Scan | 8 balanced chains | 8 chains of 3,870 and 3,871 flops (own); shift simulation passes | r019 |
+| Equivalence | routed netlist equal to the RTL | proved with scan_en at 0, but for 799 compare points that rest on simulation (below) | r019 |
+| Cycles a cell (workload) | <= 17,850 | 16,166 at LANES = 8 | r019 |
+| Cells | about 82,000 placed | 141,632 synthesized, 172,015 routed | r019 |
+| Bench, bit-exact | every run | 14 of 14 items (11 runs); gate simulation 22 of 22 | r019 |
+| Mutants | 26 of 30 | 24 of 30 (open) | r012, r015, r016, r019 |
+| Power, workload | | 120.7 mW at TT, macros by Liberty plus the specification's figures (estimate) | r019 |
+
+Equivalence, run by run on the release build (all with scan_en held at 0,
+so the scan paths are not compared):
+
+- The sign-off command's `rtl` check compares the final netlist with the
+  RTL, register by register from matching start states. It proved 67 of 67
+  outputs, the next states of 30,162 of the 30,961 registers, every
+  register's clock, edge, reset and set, and all 1,339 macro inputs. The
+  next states of the other 799 registers, the covariance recursion's Booth
+  digits (`u_covariance.u_recursion.digits_q`), were not decided: 799 of
+  its 94,289 compare points rest on 64 random runs of 20,000 cycles, which
+  found no difference. So this is not a full proof.
+- Its `equiv` check compares the final netlist with the synthesized netlist
+  in the same way, and proved every compare point: 67 outputs, 30,961 next
+  states, clocks, resets and 1,339 macro inputs.
+- The project's `make equiv` (tools/equiv.sh) compares the routed netlist
+  without its tap cells against a reference that synthesis builds from the
+  RTL, with `scan_out` taken off both sides: EQUIVALENT, by a certificate
+  that the equivalence tool's checker accepted, with registers matched freely
+  and the 15 macros compared at their pins (run r019, 50 s).
 
 ## Status
 
 The design is **not signed off**. The whole sign-off run from a clean
-checkout (run r013, commit `ed6aced`) ended in SIGNOFF OPEN: 27 checks
+checkout (run r019, commit `bc9336c`) ended in SIGNOFF OPEN: 27 checks
 passed, and the one open item is the mutant score, which stands in
 signoff/pending with its figure.
 
-Release 1.0 is the layout and views of commit `ed6aced` (git tag
-`release-1.0`). Its release run (run r014, `signoff run --release`) ended in
+Release 1.1 is the layout and views of commit `bc9336c` (git tag
+`release-1.1`). Its release run (run r020, `signoff run --release`) ended in
 SIGNOFF FAIL on the release bars, which allow nothing open: 28 checks passed
-and the mutant score failed. The block is handed off with that item open.
+and the mutant score failed. The block is handed off with that item open. Later commits
+add the port table (`make port-table`, which only reads a build), documents,
+run records and a corrected count in the mutant score's pending row. Release 1.0 (tag `release-1.0`, commit `ed6aced`, runs r013
+and r014) stays buildable from its tag.
 
-The RTL is frozen at commit `6eea55d` (LANES = 8), with the outline that the
-floorplan script derives from the synthesized area: a die of
-292.464 x 182.790 um (53,459.5 um2), aspect 1.6000, sized for 62.01%
-utilization of cells and macros. The design has one level, so flat timing is
-the level's own timing.
+The RTL is frozen at commit `6eea55d` (LANES = 8). The outline is frozen in
+the floorplan script: a die of 292.464 x 182.790 um (53,459.5 um2), aspect
+1.6000, derived once from the synthesized area at 62% (specification,
+section Floorplan). The floorplan check fails when the netlist with its scan
+twins and the macros would take more than 62.5% of it. The design has one
+level, so flat timing is the level's own timing.
 
 Closed:
 
 - Throughput at eight lanes: 16,166 cycles a cell against 17,850. The eight
-  lanes fit the sign-off command in one level at two jobs (runs r010, r013).
+  lanes fit the sign-off command in one level at two jobs (runs r010, r013,
+  r019).
 - Lanes in slots in front of their COV banks, the spine between the lane
   columns and the SUB pair at its foot, held by the floorplan check (run
   r011).
 - Setup and hold in both modes at SS, TT and FF, with an ECO stage on the
   routed database; clock skew; slew, capacitance and fanout; port budgets in
-  both modes (the shift budgets are now locked).
+  both modes.
 - Scan (8 chains), routing, fill and GDS with no router or deck DRC
-  violation; LVS as the command traces it; equivalence; coverage; static IR
-  drop with the bump model of the specification.
+  violation; LVS as the command traces it; equivalence as stated above;
+  coverage.
+- Static IR drop at 2.30% on VDD and 1.32% on VSS with the bump model,
+  within the block's goal of 2.4% a rail, so at least a fifth of the 3% limit
+  is left to the modem top's grid (run r018 for the grid, r019 for the
+  figures).
+- The outline of RTL freeze, fixed in the floorplan (the die area goal).
 - Hand-off views (`make views`) with their check against flat timing, and the
   integration notes (doc/integration.rst).
 
 Open (in signoff/pending):
 
-- Mutants, 24 of 30 caught against a bar of 26 (run r012). For each of the six
-  survivors, reading of the RTL and simulation probes found no sequence at the
-  ports that reaches it; this is not a proof, and signoff/pending gives each
-  reason.
+- Mutants, 24 of 30 caught against a bar of 26, after three attempts: a unit
+  test at four lanes, the reading of the six survivors at eight lanes with
+  simulation probes (run r012), and a directed bench run with report stalls
+  at every offset of the handover to the next cell (run r015), with each
+  survivor's invariant written as an RTL assertion that every bench run
+  checks (run r016). No sequence at the ports reached a survivor, but the
+  assertions check simulated runs only and are no proof; signoff/pending
+  gives each survivor's invariant and assertion.
 
 Known weaknesses, not failures:
 
-- Static IR drop on VDD is 2.98% against 3%, so the top is left 0.02% for
-  its own grid. The worst drop is at the east COV banks, farthest from the
-  model's VDD bumps; denser M5 and M6 straps over the east lanes were not
-  tried.
+- 15,036 hold buffers, far above the plan's 3,000 to 4,000. 10,679 serve
+  scan SI hops, where only 289 endpoints fail hold at FF without a buffer:
+  the repair stages' margins, not hold, put them in. The SRAM inputs (3,123
+  buffers) fail hold for real (run r020, `make hold-buffers`).
 - The design is 141,632 synthesized cells, 1.7 times the plan's estimate of
   about 82,000 (the specification, section Size, gives the breakdown by
   unit).
+- The routed cells and macros take 66.75% of the die, against the floorplan
+  check's bound of 67% (run r019).
+- Clock skew grew to 48.8 ps at SS (34.8 ps in release 1.0): the SRAM clock
+  pins arrive later in the new layout, and the cause was not looked into.
 - The covariance builder and the subspace unit have no region and spill into
   the south strip beside the stream pins. The port budgets are met as placed.
-- 14,823 hold buffers, far above the plan's 3,000 to 4,000. Only 3,078 serve
-  endpoints that fail hold at FF without them. Most of the rest were put in
-  for the hold margins of the three repair stages, 10,499 on scan SI hops
-  (run r017, `make hold-buffers`).
+- The mutants are simulated without the assertions, so an assertion does not
+  catch a mutant.
 
 ## Building and testing
 
@@ -130,7 +167,10 @@ LEF, Liberty at SS and FF, SPEF, the routed netlist, both SDCs, the pin order
 and the scan chain list into `build/fpe/views/`. `make image` draws the
 picture above. `make hold-buffers` writes `build/fpe/hold_buffers.txt`, the
 routed design's hold buffers by stage and by class of the endpoint they serve,
-with each class's hold slack at FF before repair.
+with each class's hold slack at FF before repair. `make port-table` writes
+`build/fpe/port_table.txt`, the port timing of the integration notes: each
+port group's worst model arc, what it keeps of its budget and its flat
+slack, and the scan_en tree.
 
 The bench (tb/fpe_tb.sv) has these runs, from design.json:
 
