@@ -116,10 +116,11 @@ report_worst_slack -max >> $build/cts_skew_before_repair.txt
 report_worst_slack -min >> $build/cts_skew_before_repair.txt
 
 # TIMING REPAIR
-# Setup is aimed 10 ps and hold 15 ps past zero, to leave room for the routed wires. Hold is
-# repaired at SS and FF together.
+# Setup is aimed 10 ps past zero, to leave room for the routed wires. Hold is left to the ECO
+# stage, which repairs it on extracted wires. A hold repair here adds an allowance of its own
+# for the wires to come, and with a 15 ps margin on top it buffered most scan hops, which meet
+# hold by 13 to 15 ps at FF (runs r017 and r020).
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 15
 
 # DETAILED PLACEMENT
 detailed_placement

@@ -14,18 +14,28 @@ puts $report [format "before setup %.2f ps hold %.2f ps" [worst_slack -max] [wor
 close $report
 
 # REPAIR
-# The routed wires are extracted, so the last misses are mended on what sign-off will see. Hold
-# is aimed 12 ps past zero, because flat timing at the modem top reads hold at the block's
-# registers 4 to 6 ps worse than the block alone, and setup 5 ps past zero.
-# The SDC's port delays count from a register at the mean clock arrival. This session finds that
-# register at SS, and at FF it reads about 8 ps later than the one that sign-off finds at FF, so
-# the hold of input ports reads that much better here. The input ports' minimum delay is therefore
-# taken 10 ps earlier for the repair.
-set_input_delay {*}$outside -min -10 [all_inputs -no_clocks]
+# The routed wires are extracted, so the last misses are mended on what sign-off will see. Setup
+# is aimed 5 ps past zero. Hold margins go by class of endpoint and are added to the SDC's 8 ps
+# uncertainty for this session only:
+# - register D and SI pins, 3 ps: sign-off's FF parasitics read their hold up to 2.9 ps worse
+#   than this extraction at the 99.9th percentile (run r021)
+# - SRAM inputs, 8 ps: on the macros' pins that difference reaches 7.6 ps
+# - input ports, 16 ps more: flat timing at the modem top reads port paths 4 to 6 ps worse
+#   than the block alone, and this session's port reference register reads about 8 ps later at
+#   FF than sign-off's (run r018), so input hold reads that much better here
+# - output ports, 6 ps more, for the same flat timing
+# Paths inside the block keep their timing at the top, where the tree is the block's own. The
+# repair's own margin sits just below zero, so that it buffers endpoints that miss these margins
+# and pads none that meet them.
+set macro_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*"] -filter "name == clk"]
+set_clock_uncertainty -hold 11 [get_clocks core_clk]
+set_clock_uncertainty -hold 16 $macro_clocks
+set_input_delay {*}$outside -min -16 [all_inputs -no_clocks]
+set_output_delay {*}$outside -min -6 [all_outputs]
 
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 12
+repair_timing -hold -hold_margin -0.001
 detailed_placement
 global_route -end_incremental
 
@@ -35,6 +45,9 @@ detailed_route -output_drc $build/eco_drc.rpt -bottom_routing_layer M2 -top_rout
 write_db $build/5_eco.odb
 
 # REPORTS
+# Reported against the SDC as written.
+unset_clock_uncertainty -hold $macro_clocks
+read_sdc constraints/fpe_func.sdc
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 set report [open $summary a]
 puts $report [format "after setup %.2f ps hold %.2f ps" [worst_slack -max] [worst_slack -min]]

@@ -11,13 +11,13 @@ set_propagated_clock [all_clocks]
 global_route -guide_file $build/route.guide -congestion_report_file $build/route_congestion.rpt -verbose
 
 # REPAIR ON GLOBAL ROUTES
-# Margins of 5 ps for setup and 10 ps for hold cover the step from global routes to extraction.
+# A margin of 5 ps for setup covers the step from global routes to extraction. Hold is left to
+# the ECO stage, as in the clock tree stage.
 estimate_parasitics -global_routing
 report_worst_slack -max > $build/route_grt_before_repair.txt
 report_worst_slack -min >> $build/route_grt_before_repair.txt
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental
 write_db $build/5_1_grt.odb
