@@ -70,41 +70,8 @@ clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
     -max_skew 40 -sink_clustering_size 24 -sink_clustering_max_diameter 40
 
 # SRAM LEAVES
-# Each SRAM gets a clock buffer of its own beside its clock pin, fed from the net that feeds the
-# nearest leaf buffer of free registers. The SRAM is then clocked at the depth of its neighbours,
-# where a stub on a shared leaf net had put the east COV banks 60 to 120 ps late. Leaves behind
-# clock gates are left out, since the SRAMs must see every edge.
-set leaf_drivers {}
-foreach inst $free_registers {
-    set net [[$inst findITerm CLK] getNet]
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            dict set leaf_drivers [[$iterm getInst] getName] [$iterm getInst]
-        }
-    }
-}
-foreach iterm $sram_pins {
-    lassign [$iterm getAvgXY] -> pin_x pin_y
-    set best ""
-    set best_distance 1e12
-    dict for {name driver} $leaf_drivers {
-        lassign [$driver getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$distance < $best_distance} {
-            set best_distance $distance
-            set best $driver
-        }
-    }
-    set feed [[$best findITerm A] getNet]
-    $iterm connect $feed
-    set macro [[$iterm getInst] getName]
-    set suffix [string map {. _ [ _ ] _} [lindex [split $macro .] 0]]
-    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [get_pins $macro/clk] \
-        -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
-        -buffer_name clkbuf_sram_$suffix -net_name clknet_sram_$suffix
-    puts [format "cts: %s clk fed from %s, %.1f um from that leaf buffer" $macro [$feed getName] [ord::dbu_to_microns $best_distance]]
-}
-detailed_placement
+# Each SRAM gets a clock buffer of its own, fed and sized to arrive with its neighbours.
+source flow/sram_clock.tcl
 
 # PORT BUDGETS
 set ::clock_tree_built 1
