@@ -1,28 +1,16 @@
 # SRAM LEAVES
-# Sourced by cts.tcl after the register tree is built, with the SRAM clock pins ($sram_pins) off
-# the clock net and the registers on core_clk itself ($free_registers) at hand.
-#
-# Each SRAM gets a clock buffer of its own beside its clock pin. A BUFx6f fed from the input net of
-# the nearest leaf buffer of free registers put the pins 18 to 32 ps after the registers around
-# them at this stage: the macro's clock pin is 25 fF, which a BUFx6f drives in 40 to 47 ps where a
-# leaf buffer drives its registers in 23 to 35 ps, and the nearest leaf often lies on a later
-# branch than those registers. The feed and the size of the buffer are therefore chosen by the
-# timer. The candidates are the input net of the nearest leaf buffer and the two nets above it, each
-# with BUFx4f, BUFx6f, BUFx8 and BUFx12f, and the one whose pin arrival comes nearest to its
-# neighbours' median less sram_clock_lead wins. The neighbours are the registers that launch into
-# the SRAM's address, data and enable pins and those that capture its read data. Leaves behind
-# clock gates are left out, since the SRAMs must see every edge.
-#
-# The lead of 5 ps helps hold into the macro, whose Liberty asks a flat 50 ps of every input, and
-# costs setup into it, which had 51 ps or more at SS after the ECO stage.
-set sram_clock_lead 5
-set sram_clock_cells {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-
+# Each SRAM gets a clock buffer of its own beside its clock pin. A BUFx6f on the input net of the
+# nearest leaf buffer put the pins 18 to 32 ps after the registers around them, because the 25 fF
+# macro pin takes 40 to 47 ps through a BUFx6f against 23 to 35 ps for a leaf of registers, and the
+# nearest leaf often lies on a later branch. The timer therefore picks the feed, the input net of
+# the nearest leaf buffer or the net above it, and the size of the buffer. The pin is
+# aimed a little before the median of its neighbours, the registers that launch into its address,
+# data and enable pins and those that capture its read data. Leaves behind clock gates are left
+# out, since the SRAMs must see every edge.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# The clock arrival of a pin at SS as the clock check counts it: the midpoint of its early and late
-# rising arrival.
+# Arrival at SS as the clock check counts it, midway between early and late
 proc sram_clock_arrival {pin} {
     with_output_to_variable text [list report_arrival -scene ss -digits 3 $pin]
     if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
@@ -31,6 +19,7 @@ proc sram_clock_arrival {pin} {
     return [expr {($early + $late) / 2}]
 }
 
+# Leaf buffers of free registers
 set leaf_drivers {}
 foreach inst $free_registers {
     set net [[$inst findITerm CLK] getNet]
@@ -42,11 +31,10 @@ foreach inst $free_registers {
 }
 
 foreach iterm $sram_pins {
-    set macro_inst [$iterm getInst]
-    set macro [$macro_inst getName]
+    set macro [[$iterm getInst] getName]
     set clock_pin [get_pins $macro/[[$iterm getMTerm] getName]]
 
-    # Neighbours and their median clock arrival.
+    # Neighbours
     set inputs {}
     set outputs {}
     foreach pin [get_pins -of_objects [get_cells $macro]] {
@@ -75,11 +63,11 @@ foreach iterm $sram_pins {
     }
     set arrivals [lsort -real $arrivals]
     set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
-    set target [expr {$median - $sram_clock_lead}]
 
-    # The nearest leaf buffer of free registers and the nets above it.
+    # Feeds
+    # A buffer on a net two levels above the leaf delays the registers below that net, the
+    # neighbours of other SRAMs among them, so no feed is taken from higher up.
     lassign [$iterm getAvgXY] -> pin_x pin_y
-    set nearest ""
     set nearest_distance 1e12
     dict for {name driver} $leaf_drivers {
         lassign [$driver getLocation] x y
@@ -91,7 +79,7 @@ foreach iterm $sram_pins {
     }
     set feeds {}
     set net [[$nearest findITerm A] getNet]
-    while {[llength $feeds] < 3} {
+    while {[llength $feeds] < 2} {
         lappend feeds $net
         set output [$net getFirstOutput]
         if {$output eq "NULL" || [[$output getInst] findITerm A] eq "NULL"} {
@@ -100,18 +88,23 @@ foreach iterm $sram_pins {
         set net [[[$output getInst] findITerm A] getNet]
     }
 
-    # The buffer, then each feed and size in turn.
+    # Buffer
     $iterm connect [lindex $feeds 0]
     set suffix [string map {. _ [ _ ] _} [lindex [split $macro .] 0]]
     insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $clock_pin \
         -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
         -buffer_name clkbuf_sram_$suffix -net_name clknet_sram_$suffix
     set buffer [[[$iterm getNet] getFirstOutput] getInst]
+
+    # Feed and size
+    # The lead of 5 ps helps hold into the macro, whose Liberty asks 50 ps of every input, and
+    # costs setup into it, which had 51 ps or more at SS.
+    set target [expr {$median - 5}]
     set best_error 1e12
     foreach feed $feeds {
         [$buffer findITerm A] disconnect
         [$buffer findITerm A] connect $feed
-        foreach cell $sram_clock_cells {
+        foreach cell {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} {
             replace_cell [$buffer getName] $cell
             estimate_parasitics -placement
             set arrival [sram_clock_arrival $clock_pin]
@@ -125,8 +118,8 @@ foreach iterm $sram_pins {
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $feed
     replace_cell [$buffer getName] $cell
-    puts [format "cts: %s clk fed from %s by %s, %.1f ps against %.1f ps, the median of its %d neighbours" \
-        $macro [$feed getName] $cell $arrival $median [llength $arrivals]]
+    puts [format "cts: %s clk fed from %s by %s at %.1f ps, its %d neighbours' median %.1f ps" \
+        $macro [$feed getName] $cell $arrival [llength $arrivals] $median]
 }
 estimate_parasitics -placement
 detailed_placement
