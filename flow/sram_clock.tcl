@@ -97,9 +97,9 @@ foreach iterm $sram_pins {
     set buffer [[[$iterm getNet] getFirstOutput] getInst]
 
     # Feed and size
-    # The lead of 5 ps helps hold into the macro, whose Liberty asks 50 ps of every input, and
+    # The lead of 8 ps helps hold into the macro, whose Liberty asks 50 ps of every input, and
     # costs setup into it, which had 51 ps or more at SS.
-    set target [expr {$median - 5}]
+    set target [expr {$median - 8}]
     set best_error 1e12
     foreach feed $feeds {
         [$buffer findITerm A] disconnect
