@@ -222,8 +222,11 @@ Clocks and scan
   south-west and south. The centre of the 31,385 clocked cells lies at
   (153, 90) um, 45 um west of the spine, so the tree is not drawn as a single
   trunk up the spine. The SRAM clock pins are taken off before the tree is
-  built and hung on the register tree afterwards, each on a buffer of its own
-  fed from the nearest leaf of ungated registers.
+  built and hung on the register tree afterwards, each on a buffer of its own.
+  The timer picks its feed, the input net of the nearest leaf of ungated
+  registers or the net above it, and its size, so that the pin arrives a few
+  picoseconds before the registers that launch into it and capture its read
+  data.
 - Register banks of 16 bits or more are clock gated by fpe_clock_gate, with
   enable = active and not stalled and test enable = ``scan_en``.
 - Full scan with eight balanced chains on ``scan_in`` and ``scan_out``. Flops
