@@ -1,0 +1,125 @@
+# SRAM LEAVES
+# Each SRAM gets a clock buffer of its own beside its clock pin. A BUFx6f on the input net of the
+# nearest leaf buffer put the pins 18 to 32 ps after the registers around them, because the 25 fF
+# macro pin takes 40 to 47 ps through a BUFx6f against 23 to 35 ps for a leaf of registers, and the
+# nearest leaf often lies on a later branch. The timer therefore picks the feed, the input net of
+# the nearest leaf buffer or the net above it, and the size of the buffer. The pin is
+# aimed a little before the median of its neighbours, the registers that launch into its address,
+# data and enable pins and those that capture its read data. Leaves behind clock gates are left
+# out, since the SRAMs must see every edge.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Arrival at SS as the clock check counts it, midway between early and late
+proc sram_clock_arrival {pin} {
+    with_output_to_variable text [list report_arrival -scene ss -digits 3 $pin]
+    if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "cts: no rising arrival of core_clk at [get_full_name $pin]"
+    }
+    return [expr {($early + $late) / 2}]
+}
+
+# Leaf buffers of free registers
+set leaf_drivers {}
+foreach inst $free_registers {
+    set net [[$inst findITerm CLK] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            dict set leaf_drivers [[$iterm getInst] getName] [$iterm getInst]
+        }
+    }
+}
+
+foreach iterm $sram_pins {
+    set macro [[$iterm getInst] getName]
+    set clock_pin [get_pins $macro/[[$iterm getMTerm] getName]]
+
+    # Neighbours
+    set inputs {}
+    set outputs {}
+    foreach pin [get_pins -of_objects [get_cells $macro]] {
+        if {[get_full_name $pin] eq [get_full_name $clock_pin]} {
+            continue
+        }
+        if {[get_property $pin direction] eq "input"} {
+            lappend inputs $pin
+        } else {
+            lappend outputs $pin
+        }
+    }
+    set cells [concat [get_fanin -to $inputs -startpoints_only -only_cells -flat] \
+                      [get_fanout -from $outputs -endpoints_only -only_cells -flat]]
+    set neighbours {}
+    foreach cell $cells {
+        set inst [$block findInst [get_full_name $cell]]
+        if {$inst ne "NULL" && [[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]
+            && ![string match ICG* [[$inst getMaster] getName]]} {
+            dict set neighbours [$inst getName] $cell
+        }
+    }
+    set arrivals {}
+    dict for {name cell} $neighbours {
+        lappend arrivals [sram_clock_arrival [get_pins -of_objects $cell -filter "is_register_clock==1"]]
+    }
+    set arrivals [lsort -real $arrivals]
+    set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+
+    # Feeds
+    # A buffer on a net two levels above the leaf delays the registers below that net, the
+    # neighbours of other SRAMs among them, so no feed is taken from higher up.
+    lassign [$iterm getAvgXY] -> pin_x pin_y
+    set nearest_distance 1e12
+    dict for {name driver} $leaf_drivers {
+        lassign [$driver getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $nearest_distance} {
+            set nearest_distance $distance
+            set nearest $driver
+        }
+    }
+    set feeds {}
+    set net [[$nearest findITerm A] getNet]
+    while {[llength $feeds] < 2} {
+        lappend feeds $net
+        set output [$net getFirstOutput]
+        if {$output eq "NULL" || [[$output getInst] findITerm A] eq "NULL"} {
+            break
+        }
+        set net [[[$output getInst] findITerm A] getNet]
+    }
+
+    # Buffer
+    $iterm connect [lindex $feeds 0]
+    set suffix [string map {. _ [ _ ] _} [lindex [split $macro .] 0]]
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $clock_pin \
+        -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
+        -buffer_name clkbuf_sram_$suffix -net_name clknet_sram_$suffix
+    set buffer [[[$iterm getNet] getFirstOutput] getInst]
+
+    # Feed and size
+    # The lead of 8 ps helps hold into the macro, whose Liberty asks 50 ps of every input, and
+    # costs setup into it, which had 51 ps or more at SS.
+    set target [expr {$median - 8}]
+    set best_error 1e12
+    foreach feed $feeds {
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $feed
+        foreach cell {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} {
+            replace_cell [$buffer getName] $cell
+            estimate_parasitics -placement
+            set arrival [sram_clock_arrival $clock_pin]
+            if {abs($arrival - $target) < $best_error} {
+                set best_error [expr {abs($arrival - $target)}]
+                set best [list $feed $cell $arrival]
+            }
+        }
+    }
+    lassign $best feed cell arrival
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $feed
+    replace_cell [$buffer getName] $cell
+    puts [format "cts: %s clk fed from %s by %s at %.1f ps, its %d neighbours' median %.1f ps" \
+        $macro [$feed getName] $cell $arrival [llength $arrivals] $median]
+}
+estimate_parasitics -placement
+detailed_placement
