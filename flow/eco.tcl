@@ -26,7 +26,8 @@ close $report
 # - output ports, 6 ps more, for the same flat timing
 # Paths inside the block keep their timing at the top, where the tree is the block's own. The
 # repair's own margin sits just below zero, so that it buffers endpoints that miss these margins
-# and pads none that meet them.
+# and pads none that meet them. It keeps 20 ps of setup slack, because a path from s_axis_tvalid
+# lost 18 ps between the repair's view of its new nets and extraction after routing.
 set macro_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*"] -filter "name == clk"]
 set_clock_uncertainty -hold 11 [get_clocks core_clk]
 set_clock_uncertainty -hold 16 $macro_clocks
@@ -35,7 +36,7 @@ set_output_delay {*}$outside -min -6 [all_outputs]
 
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin -0.001
+repair_timing -hold -hold_margin -0.001 -setup_margin 20
 detailed_placement
 global_route -end_incremental
 
