@@ -69,11 +69,90 @@ if {[dict size $roots] != 1 || [lindex [dict keys $roots] 0] ne "core_clk"} {
 }
 
 # CHAIN ORDER
-# The flops are cut into eight stripes of equal count from south to north, one a chain, and each
-# stripe is walked as a serpentine through bands of about 2.4 um, which balances the wire along
-# the bands against the hops across them.
-set flops [lsort -integer -index 2 $flops]
-set band_height [expr {int(2.4 * [$block getDbUnitsPerMicron])}]
+# Flops behind one clock gate sit on one branch of the clock tree, while a hop between two gates'
+# flops can see the skew between their branches and fail hold in shift. Each chain therefore
+# takes the flops of one gate in a row. The flops that core_clk reaches without a gate are
+# grouped by 25 um tiles instead. Groups are sorted by their centre from south to north and cut
+# into eight chains of equal count, so a group on a cut is split by height. Within a chain the
+# groups run from west to east, and each is walked as a serpentine of its own.
+proc clock_gate {net} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || [string match *BTerm* [$driver getTypeName]]} {
+        return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^ICG} $master]} {
+        return [$inst getName]
+    }
+    if {[regexp {^BUF} $master]} {
+        return [clock_gate [[$inst findITerm A] getNet]]
+    }
+    return ""
+}
+
+proc centroid {members} {
+    set sx 0
+    set sy 0
+    foreach flop $members {
+        incr sx [lindex $flop 1]
+        incr sy [lindex $flop 2]
+    }
+    list [expr {$sx / [llength $members]}] [expr {$sy / [llength $members]}]
+}
+
+# A group is walked from the flop nearest the previous group's last one, always on to the nearest
+# flop left. Groups are sparse and interleave with their neighbours, and on them this gives about
+# a fifth less wire than a serpentine.
+proc walk {members from} {
+    lassign $from x y
+    set xs [lmap flop $members {lindex $flop 1}]
+    set ys [lmap flop $members {lindex $flop 2}]
+    set order {}
+    while {[llength $members] > 0} {
+        set nearest 0
+        set shortest Inf
+        set i 0
+        foreach u $xs v $ys {
+            set d [expr {abs($u - $x) + abs($v - $y)}]
+            if {$d < $shortest} {
+                set shortest $d
+                set nearest $i
+            }
+            incr i
+        }
+        set flop [lindex $members $nearest]
+        lappend order $flop
+        lassign $flop inst x y
+        set members [lreplace $members $nearest $nearest]
+        set xs [lreplace $xs $nearest $nearest]
+        set ys [lreplace $ys $nearest $nearest]
+    }
+    return $order
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set tile [expr {25 * $dbu}]
+set groups {}
+foreach flop $flops {
+    lassign $flop inst x y
+    set gate [clock_gate [[$inst findITerm CLK] getNet]]
+    if {$gate eq ""} {
+        set gate "tile [expr {$x / $tile}] [expr {$y / $tile}]"
+    }
+    dict lappend groups $gate [list $inst $x $y $gate]
+}
+puts "scan: [dict size $groups] groups of flops by clock gate and tile"
+
+set keyed {}
+dict for {gate members} $groups {
+    lappend keyed [list [lindex [centroid $members] 1] [lsort -integer -index 2 $members]]
+}
+set flops {}
+foreach entry [lsort -integer -index 0 $keyed] {
+    lappend flops {*}[lindex $entry 1]
+}
+
 set chains {}
 set first 0
 for {set k 0} {$k < $chain_count} {incr k} {
@@ -81,20 +160,20 @@ for {set k 0} {$k < $chain_count} {incr k} {
     set stripe [lrange $flops $first [expr {$first + $length - 1}]]
     incr first $length
 
-    set bottom [lindex $stripe 0 2]
-    set top [lindex $stripe end 2]
-    set bands [expr {max(1, round(double($top - $bottom) / $band_height))}]
-    set pitch [expr {double($top - $bottom + 1) / $bands}]
+    set parts {}
+    foreach flop $stripe {
+        dict lappend parts [lindex $flop 3] $flop
+    }
+    set keyed {}
+    dict for {gate members} $parts {
+        lappend keyed [list {*}[centroid $members] $members]
+    }
+    set keyed [lsort -integer -index 0 $keyed]
     set order {}
-    for {set band 0} {$band < $bands} {incr band} {
-        set members {}
-        foreach flop $stripe {
-            if {int(([lindex $flop 2] - $bottom) / $pitch) == $band} {
-                lappend members $flop
-            }
-        }
-        set direction [expr {$band % 2 ? "-decreasing" : "-increasing"}]
-        lappend order {*}[lsort -integer $direction -index 1 $members]
+    set from [list 0 [lindex $keyed 0 1]]
+    foreach part $keyed {
+        lappend order {*}[walk [lindex $part 2] $from]
+        set from [lrange [lindex $order end] 1 2]
     }
     lappend chains $order
 }
