@@ -131,6 +131,40 @@ proc walk {members from} {
     return $order
 }
 
+# The nearest-first walk leaves long jumps behind, where it comes back for flops it passed. Any
+# stretch of up to 100 flops is reversed where that shortens the walk, in up to five passes. The
+# first flop stays, so the hop into the group is kept.
+proc untangle {order} {
+    set count [llength $order]
+    for {set pass 0} {$pass < 5} {incr pass} {
+        set changed 0
+        for {set i 0} {$i < $count - 2} {incr i} {
+            lassign [lindex $order $i] inst ax ay
+            lassign [lindex $order $i+1] inst bx by
+            set last [expr {min($count - 1, $i + 100)}]
+            for {set j [expr {$i + 2}]} {$j <= $last} {incr j} {
+                lassign [lindex $order $j] inst cx cy
+                set old [expr {abs($ax - $bx) + abs($ay - $by)}]
+                set new [expr {abs($ax - $cx) + abs($ay - $cy)}]
+                if {$j + 1 < $count} {
+                    lassign [lindex $order $j+1] inst ex ey
+                    set old [expr {$old + abs($cx - $ex) + abs($cy - $ey)}]
+                    set new [expr {$new + abs($bx - $ex) + abs($by - $ey)}]
+                }
+                if {$new < $old} {
+                    set order [lreplace $order $i+1 $j {*}[lreverse [lrange $order $i+1 $j]]]
+                    lassign [lindex $order $i+1] inst bx by
+                    incr changed
+                }
+            }
+        }
+        if {!$changed} {
+            break
+        }
+    }
+    return $order
+}
+
 set dbu [$block getDbUnitsPerMicron]
 set tile [expr {25 * $dbu}]
 set groups {}
@@ -172,7 +206,7 @@ for {set k 0} {$k < $chain_count} {incr k} {
     set order {}
     set from [list 0 [lindex $keyed 0 1]]
     foreach part $keyed {
-        lappend order {*}[walk [lindex $part 2] $from]
+        lappend order {*}[untangle [walk [lindex $part 2] $from]]
         set from [lrange [lindex $order end] 1 2]
     }
     lappend chains $order
