@@ -74,7 +74,9 @@ if {[dict size $roots] != 1 || [lindex [dict keys $roots] 0] ne "core_clk"} {
 # takes the flops of one gate in a row. The flops that core_clk reaches without a gate are
 # grouped by 25 um tiles instead. Groups are sorted by their centre from south to north and cut
 # into eight chains of equal count, so a group on a cut is split by height. Within a chain the
-# groups run from west to east, and each is walked as a serpentine of its own.
+# groups run from west to east. Every gate is fed straight from core_clk, so nothing known before
+# the clock tree tells which group is clocked later, and the order between groups follows place
+# alone.
 proc clock_gate {net} {
     set driver [driver_of $net]
     if {$driver eq "NULL" || [string match *BTerm* [$driver getTypeName]]} {
