@@ -81,7 +81,6 @@ estimate_parasitics -placement
 report_clock_skew > $build/cts_skew_before_repair.txt
 report_worst_slack -max >> $build/cts_skew_before_repair.txt
 report_worst_slack -min >> $build/cts_skew_before_repair.txt
-source flow/input_clock.tcl
 
 # TIMING REPAIR
 # Setup is aimed 10 ps past zero, to leave room for the routed wires. Hold is left to the ECO

@@ -11,7 +11,7 @@ gds: $(BUILD_DIR)/final.gds
 
 ROUTE_COMMON := flow/setup.tcl flow/setup_corners.tcl flow/wires.tcl tools/tools.mk
 
-$(eval $(call stamp,cts,$(BUILD_DIR)/4_placed.odb flow/cts.tcl flow/sram_clock.tcl flow/input_clock.tcl $(SDC_FILE) $(ROUTE_COMMON)))
+$(eval $(call stamp,cts,$(BUILD_DIR)/4_placed.odb flow/cts.tcl flow/sram_clock.tcl $(SDC_FILE) $(ROUTE_COMMON)))
 $(eval $(call stamp,route,$(BUILD_DIR)/5_cts.odb flow/route.tcl $(SDC_FILE) $(ROUTE_COMMON)))
 $(eval $(call stamp,eco,$(BUILD_DIR)/5_route.odb flow/eco.tcl $(SDC_FILE) $(ROUTE_COMMON)))
 $(eval $(call stamp,finish,$(BUILD_DIR)/5_eco.odb flow/finish.tcl $(ROUTE_COMMON)))
