@@ -101,14 +101,23 @@ design never had.
 Fix
 ---
 
-No script change was made. The port buffers and the first registers' places
-are about where they were, and the ECO's treatment of port paths does not move the
-figure before repair. The cause lies in the topology that clock tree
+No script change was made. The port buffers and the first registers'
+places are about where they were, and the ECO's treatment of port paths does
+not move the figure before repair. The cause lies in the topology that clock tree
 synthesis builds for this outline, and a change to the tree's buffer list or
 a hand-placed branch for ``u_decoder.u_in_gate`` would move every other sink
 as well. Neither is small enough to take without a full rebuild and sign-off.
 The routed port endpoints are not worse for it. Their worst slack is
 +21.3 ps on r019 against +18.3 ps on r013, at the cost of 23 more buffers.
+
+We tried the buffer list on a scratch build of the current tree, with BUFx8 taken
+out of the tree's buffer list. It did not help. The class's median before
+repair went to -6.8 ps with 115 endpoints below zero, and the port buffers
+rose from 359 to 520:
+
+::
+
+    d_from_port  520  2  302  124  92  150  115  145  -33.9  -6.8  36.6  43.1
 
 What was run and what was not
 -----------------------------
@@ -122,4 +131,6 @@ What was run and what was not
   mode, were not.
 - The ECO comment's figure of 8 ps between the SS and FF reference registers
   was not checked.
-- No flow change was built, so no after table exists. Sign-off was not run.
+- The one flow change that was built (the buffer list above) was dropped, so
+  no after table exists. Its skew and setup were not examined. Sign-off was
+  not run.
