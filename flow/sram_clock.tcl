@@ -97,9 +97,11 @@ foreach iterm $sram_pins {
     set buffer [[[$iterm getNet] getFirstOutput] getInst]
 
     # Feed and size
-    # The lead of 8 ps helps hold into the macro, whose Liberty asks 50 ps of every input, and
-    # costs setup into it, which had 51 ps or more at SS.
-    set target [expr {$median - 8}]
+    # A lead helps hold into the macro, whose Liberty asks 50 ps of every input, and costs setup
+    # into it, which had 51 ps or more at SS. It is 4 ps, not more, because a feed at the end of a
+    # long wire arrives up to 12 ps earlier once routed than here, and with 8 ps u_acc_ram_0
+    # became the earliest sink and set the skew at SS to 41 ps.
+    set target [expr {$median - 4}]
     set best_error 1e12
     foreach feed $feeds {
         [$buffer findITerm A] disconnect
