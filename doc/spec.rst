@@ -137,11 +137,11 @@ Edge  Broadcast operand (SUB bank)                 Lane-local operand (COV bank)
 1     address register to the macro                address register to the macro
 2     bank output register at the spine root       bank output register beside the bank
 3     lane operand register (Booth digits)         lane operand register, R rounded to 16 bits
-4     partial products, first two 4:2 levels, carry-save register
-5     remaining compression, carry-save register
-6     carry-skip addition, product register
-7     accumulator update
-====  ==================================================================================
+4     partial products, first two 4:2 levels       (both operands) carry-save register
+5     remaining compression                        (both operands) carry-save register
+6     carry-skip addition                          (both operands) product register
+7     accumulator update                           (both operands)
+====  ===========================================  ==========================================
 
 The broadcast operand is Booth-encoded once at the spine root, after the phase
 multiplexer, and the digits are registered in every lane. In each lane the real
@@ -224,15 +224,17 @@ Clocks and scan
   trunk up the spine. The SRAM clock pins are taken off before the tree is
   built and hung on the register tree afterwards, each on a buffer of its own.
   The timer picks its feed, the input net of the nearest leaf of ungated
-  registers or the net above it, and its size, so that the pin arrives a few
-  picoseconds before the registers that launch into it and capture its read
+  registers or the net above it, and its size, so that the pin arrives 4 ps
+  before the median of the registers that launch into it and capture its read
   data.
 - Register banks of 16 bits or more are clock gated by fpe_clock_gate, with
   enable = active and not stalled and test enable = ``scan_en``.
 - Full scan with eight balanced chains on ``scan_in`` and ``scan_out``. Flops
-  are swapped to scan flops after the floorplan and stitched by location after
-  the first global placement. In ``shift``, ``scan_en`` is 1 by case analysis;
-  in ``func`` it is 0.
+  are swapped to scan flops after the floorplan and stitched after the first
+  global placement. The flops behind one clock gate follow each other in a
+  chain, because the tree clusters them together and a shift hop inside one
+  cluster meets hold without a buffer. In ``shift``, ``scan_en`` is 1 by case
+  analysis; in ``func`` it is 0.
 
 Clock tree budget
 ~~~~~~~~~~~~~~~~~
@@ -243,9 +245,32 @@ and BUFx12f, BUFx8 and BUFx6f below, with its wires estimated on M5 (19 ohm/um
 rather than the platform's 51), and clusters of at most 24 sinks within
 40 um. Insertion is about 262 ps at SS (run r019; 254 ps in run r013), a
 third of the period.
-The SRAMs need about 50 ps of hold at their inputs at FF; clocking them at the
-depth of their neighbouring registers, rather than on a tree of their own,
-keeps that to the hold buffers at their pin edges.
+The SRAMs need about 50 ps of hold at their inputs at FF. Clocking them a few
+picoseconds ahead of their neighbouring registers, rather than on a tree of
+their own, keeps that to the hold buffers at their pin edges. The lead is
+4 ps, because a feed that ends in a long wire arrives up to 12 ps earlier once
+routed than the clock tree stage estimates, and an SRAM must not become the
+earliest sink.
+
+Hold is repaired once, in the ECO stage on extracted wires, with margins
+added to the SDC's 8 ps hold uncertainty by class of endpoint:
+
+================  ======  =====================================================
+Endpoints         Margin  Reason
+================  ======  =====================================================
+register pins     3 ps    sign-off's parasitics read hold up to 2.9 ps worse
+                          than the flow's extraction (0.1% tail)
+SRAM inputs       8 ps    the same difference reaches 7.6 ps on macro pins
+input ports       19 ps   3 ps as above, 10 ps for the flow's port reference
+                          register at FF, 6 ps for flat timing at the top
+output ports      6 ps    flat timing at the top
+================  ======  =====================================================
+
+Flat timing at the modem top reads port paths 4 to 6 ps worse than the block
+alone, while paths inside the block keep the block's own tree. The clock tree
+and global route stages repair setup only, with margins of 10 and 5 ps for
+the wires still to come, and the ECO's hold repair keeps 20 ps of setup
+slack.
 
 Port budgets
 ~~~~~~~~~~~~

@@ -226,3 +226,43 @@ checks, the views and the early sign-off of the placed DEF.
      - 0
      - 53,460 die, 25,941 um2 cells
      - SIGNOFF FAIL on the release bars: mutants; 28 passed; 15,036 hold buffers, 10,679 on scan SI; see the record
+   * - r021
+     - d077e05
+     - SRAM clock at its neighbours' depth, routed on the r019 placement
+     - +10.9 (flow, SS, extracted)
+     - 0
+     - +15.0 (flow, FF)
+     - 0
+     - 0
+     - not read
+     - skew 31.7 / 25.8 / 26.5 ps at SS / TT / FF; hold buffers on SRAM inputs 3,123 to 1,467; see the record
+   * - r022
+     - ed6aced, bc9336c
+     - input port hold of the release 1.0 and 1.1 layouts; three attempts at the tree
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - decoder input gate clocked 10 ps later in release 1.1; no attempt kept
+   * - r023
+     - ce049ae
+     - hold margins by stage and class, routed on the r019 placement
+     - +10.7 (flow, SS, extracted)
+     - 0
+     - +4.4 (flow, FF)
+     - 0
+     - 0
+     - not read
+     - hold repaired in the ECO stage alone: 15,036 to 3,955 hold buffers; see the record
+   * - r024
+     - dec00c2
+     - scan order by clock gate, routed
+     - +7.2 (flow, SS, extracted)
+     - 0
+     - +5.2 (flow, FF)
+     - 0
+     - 0
+     - not read
+     - SI hold buffers 1,173 to 48, all hold buffers 3,955 to 2,538; see the record

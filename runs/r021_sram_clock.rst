@@ -1,11 +1,12 @@
 r021: SRAM clock pins at the depth of their neighbours
 ======================================================
 
-Draft. The figures come from builds of branch ``sram-clock`` started from the
-placed database of the release 1.1 build (run r019). That build is the
-"before" column, with its hold buffers as run r020 counted them. Each build ran ``make cts``, ``make finish``,
-``make check-clock`` at SS, TT and FF and ``make hold-buffers``, all at
-``THREADS=8``. Three trials stopped at the clock tree stage.
+The figures come from builds started from the placed database of the release
+1.1 build (run r019), with that release's hold margins and scan order. That
+build is the "before" column, with its hold buffers as run r020 counted them.
+Each build ran ``make cts``, ``make finish``, ``make check-clock`` at SS, TT
+and FF and ``make hold-buffers``, all at ``THREADS=8``. Three trials stopped
+at the clock tree stage.
 
 Cause
 -----
@@ -168,3 +169,21 @@ What was not run
   or DRC beyond the router's own count.
 - Hold buffers were counted at FF only, as the target does.
 - The run numbers of these builds are to be assigned.
+
+A lead of 4 ps in the release flow
+----------------------------------
+
+Together with the hold margins of run r023 and the scan order of run r024,
+the 8 ps lead gave 1,098 hold buffers and skew of 41.0 ps at SS (33.2 ps at
+FF, 33.6 ps at TT). The earliest sink at SS was ``u_acc_ram_0`` at 246.3 ps,
+aimed at 258.1 ps by the clock tree stage. Its feed, ``clknet_6_3__f``, ends
+in a long wire, and routed it arrives 12 ps earlier than the stage's
+placement estimate. The latest sinks were the registers of two leaves at the
+north edge (``clkbuf_leaf_292`` and ``clkbuf_leaf_293``, 287.3 ps).
+
+With the lead cut to 4 ps (commit ``0a61450``) the same build gave skew of
+36.7, 34.2 and 32.4 ps at SS, TT and FF, with registers from 248.2 to
+284.9 ps at SS, and 1,096 hold buffers, 689 of them on SRAM inputs (656 data,
+27 address, 6 enable). SRAM data pins then had a median of +3.6 ps before
+repair and a median skew of -3.2 ps. Setup after the ECO was +16.3 ps. The
+release run r025 is a build of this flow.

@@ -134,3 +134,35 @@ What was run and what was not
 - The one flow change that was built (the buffer list above) was dropped, so
   no after table exists. Its skew and setup were not examined. Sign-off was
   not run.
+
+Attempts at the tree
+--------------------
+
+After this record's first analysis we tried twice to bring the input gate
+forward at the clock tree stage, by a script sourced after the tree was built
+(flow/input_clock.tcl, commit ``81506e8``, dropped in ``2cc2efe``). It found
+the 169 registers that capture input ports by walking forward from the ports,
+grouped them by clock gate, and moved a gate whose registers mostly capture
+ports and arrive later than 5 ps ahead of the mean. The only such gate is
+``u_decoder.u_in_gate.u_icg``. Both attempts ran on builds with the margins of
+run r023 and the SRAM clock of run r021.
+
+- Second attempt: the gate fed one level higher, judged by the midpoint of
+  the early FF and late SS arrival, where the group read +3.7 ps and then
+  -13.8 ps from the mean. Port endpoints below zero before repair fell from
+  125 to 32, with a median of +5.3 ps. Routed, the 128 registers became the
+  earliest sinks at SS (235.0 ps against 246.8 ps for the next group), and
+  skew at SS rose to 43.4 ps, past the goal of 40 ps.
+- Third attempt: the same script choosing among both feeds and four sizes of
+  the gate's branch buffers, judged by the late SS arrival alone, aiming at
+  5 ps ahead of the mean. No choice came nearer to that than the tree as
+  built (+3.9 ps), since the feed above puts the group 20 ps or more ahead and
+  larger branch buffers load the gate's output as much as they gain. The
+  script moved nothing, 121 port endpoints stayed below zero, and it was
+  dropped as dead code.
+
+The port hold is therefore left as the tree builds it, with 351 hold buffers
+on port paths in the release build (run r025). The three attempts (the buffer
+list, the gate one level up, the gate with its branch sized) are what limits
+it: a move large enough to matter makes the decoder's input registers the
+earliest sinks of the die.
