@@ -5,11 +5,14 @@ Surgeonfish-FPE, the PRS first-path estimator, goes to the modem top as one
 hard macro, ``fpe_top``. It is a single flat level in ASAP7 with 15 SRAM
 macros. ``core_clk`` runs at 1.475 GHz (678 ps at SS) in the functional mode
 ``func`` and at 200 MHz in the scan mode ``shift``. Every figure here comes
-from the routed layout of release 1.1: run r019, ``make signoff`` from a clean
-checkout of commit ``bc9336c``, and its release run r020. Figures from the
-views come from ``make views`` and ``make port-table`` on that build. The
-whole sign-off ended open on the mutant score alone, so the block is not
-signed off.
+from the routed layout of release 1.2: run r025, ``make signoff`` from a clean
+checkout of commit ``bf89541``, and its release run r026. Figures from the
+views come from ``make views`` and ``make port-table`` on that build. Where a
+figure of the sign-off itself is not yet available, the text says so and
+quotes release 1.1 (run r019). The sign-off of release 1.1 ended open on the
+mutant score alone, so the block is not signed off.
+
+.. VERDICT
 
 Outline and pins
 ----------------
@@ -83,41 +86,116 @@ Clock
 -----
 
 ``core_clk`` feeds one tree that is built inside the block from the pin. The
-15 SRAM clock pins hang on the register tree, and the latest sink at SS and
-TT is an SRAM clock pin (COV bank 0), at FF ACC bank 0. The top only has to
-bring the edge to the pin.
+15 SRAM clock pins hang on the register tree, each on a buffer of its own. The
+latest sink at SS and TT is a register of the covariance builder
+(``u_covariance.tag_valid_q[0]``), and at FF a register in the port logic of
+ACC bank 1 (``u_acc_ram_1.u_port.stall_q``). The top only has to bring the
+edge to the pin.
 
 ==================  ================================  ==============
 Model               ``core_clk`` capacitance          Minimum period
 ==================  ================================  ==============
-``fpe_top_ss.lib``  12.128 fF (rise 11.56 to 12.13)   665.0 ps
-``fpe_top_ff.lib``  12.587 fF (rise 12.02 to 12.58)   389.2 ps
+``fpe_top_ss.lib``  11.781 fF (rise 11.21 to 11.78)   661.7 ps
+``fpe_top_ff.lib``  12.241 fF (rise 11.67 to 12.24)   387.1 ps
 ==================  ================================  ==============
 
 The insertion delay below runs from the pin to the 30,961 registers and 15
-SRAM clock pins (run r019). The first four columns come from the target
+SRAM clock pins (run r025). The first four columns come from the target
 checks, which drive the pin through the BUFx4 that the SDC sets on every
 input. The models count from an ideal edge at the pin instead. The port
 budgets count from the register that the SDCs name as the mean arrival
-(``u_lanes.g_lane[0].u_lane.u_rotator.stage2_carry[13]``), and the last
+(``u_lanes.g_lane[7].u_lane.g_accumulator[0].total[51]``), and the last
 column gives its arrival from an ideal edge (``make port-table``, the
-midpoint of its early and late arrival); TT has no port table.
+midpoint of its early and late arrival). TT has no port table.
 
 ======  ========  ========  ========  =======  ==========================
 Corner  Earliest  Mean      Latest    Skew     Budget reference, ideal edge
 ======  ========  ========  ========  =======  ==========================
-SS      247.4 ps  261.9 ps  296.3 ps  48.8 ps  236.4 ps
-TT      181.9 ps  194.2 ps  216.9 ps  35.0 ps  not computed
-FF      142.4 ps  155.6 ps  175.0 ps  32.7 ps  145.7 ps
+SS      248.2 ps  261.4 ps  284.9 ps  36.7 ps  235.9 ps
+TT      181.0 ps  193.4 ps  215.2 ps  34.2 ps  not computed
+FF      143.3 ps  155.2 ps  175.7 ps  32.4 ps  142.3 ps
 ======  ========  ========  ========  =======  ==========================
 
-The skew limit is 60 ps at every corner. Against release 1.0 (run r013:
-34.8, 27.9 and 25.3 ps) the skew grew at the late end. At SS the earliest
-register moved from 243.8 to 247.4 ps, but the latest sink, an SRAM clock pin
-in both, from 278.5 to 296.3 ps, and the 15 SRAM clock pins now lie between
-275.1 and 296.3 ps. The layout around them changed with the new power grid
-(section Power); why their leaves are later was not looked into, and the tree
-was not tuned again.
+The skew limit is 60 ps at every corner, and the tree is built for 40 ps
+(specification, section Clock tree budget). Against release 1.1 (run r019:
+48.8, 35.0 and 32.7 ps at SS, TT and FF) the skew fell by 12.1 ps at SS and
+by less than 1 ps at TT and FF. In release 1.1 the latest sink at SS was an
+SRAM clock pin at 296.3 ps, and the 15 SRAM clock pins lay between 275.1 and
+296.3 ps. They now lie among the registers, which alone set the spread. The
+earliest register at SS is at 248.2 ps (247.4 ps before) and the latest at
+284.9 ps.
+
+The specification keeps the SRAMs from becoming the earliest sinks. At FF
+``u_cov_ram_3`` is the earliest sink of the die (143.3 ps), though the skew
+there stays at 32.4 ps. At SS and TT it comes 3.1 and 1.7 ps after the
+earliest register.
+
+Each SRAM clock pin has a buffer of its own beside it. At the clock tree stage
+the timer chooses the buffer's feed (the input net of the nearest leaf of
+ungated registers, or the net above it) and its size (BUFx4f to BUFx12f), so
+that the pin arrives 4 ps before the median clock arrival of its neighbours.
+These are the registers that launch into the SRAM's address, data and enable
+pins and those that capture its read data. The lead helps hold into the
+macros, whose inputs need 50 ps of hold, at a small cost in setup into them
+(run r021). In release 1.1 every SRAM arrived 18 to 36 ps after its
+neighbours.
+
+The table gives each SRAM at SS in run r025. The buffer and the first two
+times come from the clock tree stage's log, on placement wires, and the lead
+is their difference. The last column is the routed arrival from the clock
+check.
+
+===============  ========  ===============  ==================  =====  ========
+SRAM             Buffer    Stage, arrival   Neighbours, median  Lead   Routed
+                                                                (ps)
+===============  ========  ===============  ==================  =====  ========
+``u_cov_ram_3``  BUFx4f    258.3 ps         268.4 ps            10.1   251.3 ps
+``u_acc_ram_0``  BUFx6f    265.9 ps         269.7 ps            3.8    252.4 ps
+``u_seed_ram``   BUFx8     263.5 ps         269.1 ps            5.6    253.5 ps
+``u_acc_ram_1``  BUFx8     264.9 ps         270.0 ps            5.1    257.5 ps
+``u_cov_ram_4``  BUFx4f    266.5 ps         271.9 ps            5.4    257.7 ps
+``u_sub_ram_0``  BUFx4f    263.8 ps         275.0 ps            11.2   258.4 ps
+``u_sub_ram_1``  BUFx4f    259.1 ps         267.2 ps            8.1    258.4 ps
+``u_cov_ram_5``  BUFx4f    266.8 ps         271.6 ps            4.8    258.6 ps
+``u_cov_ram_7``  BUFx4f    264.2 ps         266.7 ps            2.5    259.4 ps
+``u_cov_ram_6``  BUFx4f    267.4 ps         270.0 ps            2.6    260.4 ps
+``u_acc_ram_2``  BUFx4f    262.1 ps         267.5 ps            5.4    261.1 ps
+``u_cov_ram_2``  BUFx12f   263.5 ps         268.9 ps            5.4    262.5 ps
+``u_acc_ram_3``  BUFx12f   266.6 ps         271.1 ps            4.5    266.8 ps
+``u_cov_ram_1``  BUFx6f    274.0 ps         277.5 ps            3.5    271.1 ps
+``u_cov_ram_0``  BUFx6f    279.1 ps         280.5 ps            1.4    271.9 ps
+===============  ========  ===============  ==================  =====  ========
+
+At the stage the SRAMs lead their neighbours by 1.4 to 11.2 ps (median
+5.1 ps), since only two feeds and four sizes are tried. Every SRAM arrives
+earlier on the routed layout than at the stage, and the neighbours' routed
+median was not computed for this build. On the paths into the SRAMs that
+needed a hold buffer, ``make hold-buffers`` at FF finds the SRAM clock a
+median of 3.2 ps ahead of the launching register on data pins (15.0 ps ahead
+to 7.4 ps behind), 6.7 ps ahead on address pins and 4.9 ps ahead on enable
+pins (run r025).
+
+Hold is repaired once, in the ECO stage on extracted wires. The clock tree
+and global route stages repair setup only, and the ECO's hold repair keeps
+20 ps of setup slack. For the repair only, each class of endpoint gets a
+margin on top of the SDC's 8 ps hold uncertainty (run r023):
+
+=========================  ===========  ===============================================
+Endpoints                  Margin       Reason
+=========================  ===========  ===============================================
+register D and SI pins     3 ps         sign-off's parasitics read hold up to 2.9 ps
+                                        worse than the flow's extraction (0.1% tail)
+SRAM inputs                8 ps         the same difference reaches 7.6 ps on macro pins
+input ports                3 + 16 ps    10 ps for the repair's own port reference
+                                        register, 6 ps for flat timing at the top
+output ports               3 + 6 ps     flat timing at the top
+=========================  ===========  ===============================================
+
+Only the port margins concern the top. They assume that flat timing at the
+modem top reads port paths 4 to 6 ps worse than the block alone. Paths inside
+the block keep the block's own tree at the top, so their margins cover only
+the difference between the flow's extraction and sign-off's. The written
+SDCs, and the port tables below, carry none of these margins.
 
 Port timing
 -----------
@@ -135,8 +213,8 @@ The specification budgets each port from the block's mean clock arrival, not
 from the pin. An input may arrive up to its budget after the mean arrival of
 the launching edge, and an output must be valid no later than its budget
 before the mean arrival of the capturing edge. The SDCs place that mean on
-the register named above, which at SS arrives 236.4 ps after an ideal edge at
-the pin (229.6 ps in release 1.0), and the top should balance the flops that
+the register named above, which at SS arrives 235.9 ps after an ideal edge at
+the pin (236.4 ps in release 1.1), and the top should balance the flops that
 face the block against it. In ``shift`` the SDC gives every port half of the
 5 ns period each way. The streams and the reset are held steady while the
 chains shift, but they take the same 2.5 ns budget.
@@ -147,9 +225,9 @@ clock-to-output times the late derate of 1.05). The models are read at 0 ps
 transitions on clock and data, and outputs at the SDC's load (4 fF, 10 fF on
 the report stream) plus the pin's own capacitance. "Flat" is the worst slack
 of the group in the block's own flat timing with the written SDC of its mode.
-``make port-table`` computes every column from the views (run r019).
+``make port-table`` computes every column from the views (run r025).
 
-.. list-table:: Setup at SS (run r019)
+.. list-table:: Setup at SS (run r025)
    :header-rows: 1
    :widths: 24 8 10 28 10 12
 
@@ -163,87 +241,93 @@ of the group in the block's own flat timing with the written SDC of its mode.
        ``s_axis_tvalid`` (inputs)
      - func
      - 270 ps
-     - setup 93.1 ps (``s_axis_tvalid``)
-     - 58.4 ps
-     - 25.0 ps
+     - setup 99.1 ps (``s_axis_tuser[5]``)
+     - 53.0 ps
+     - 22.6 ps
    * - ``s_axis_tready`` (output)
      - func
      - 270 ps
-     - clock-to-output 412.8 ps, 433.5 ps derated
-     - 190.9 ps
-     - 175.0 ps
+     - clock-to-output 416.3 ps, 437.2 ps derated
+     - 186.7 ps
+     - 172.1 ps
    * - ``m_axis_tdata``, ``m_axis_tlast``, ``m_axis_tvalid`` (outputs)
      - func
      - 340 ps
-     - clock-to-output 467.0 ps (``m_axis_tlast``), 490.4 ps derated
-     - 64.1 ps
-     - 48.3 ps
+     - clock-to-output 446.4 ps (``m_axis_tlast``), 468.8 ps derated
+     - 85.1 ps
+     - 76.0 ps
    * - ``m_axis_tready`` (input)
      - func
      - 340 ps
-     - setup 1.9 ps
-     - 79.6 ps
-     - 49.9 ps
+     - setup 26.1 ps
+     - 56.0 ps
+     - 24.2 ps
    * - ``rst_n`` (input)
      - func
      - 270 ps
-     - setup -55.5 ps
-     - 207.1 ps
-     - 177.7 ps
+     - setup -41.9 ps
+     - 194.0 ps
+     - 165.8 ps
    * - ``scan_in`` (inputs)
      - shift
      - 2,500 ps
-     - setup -25.1 ps (``scan_in[0]``)
-     - 2,268.6 ps
-     - 2,239.6 ps
+     - setup -25.7 ps (``scan_in[5]``)
+     - 2,269.8 ps
+     - 2,243.5 ps
    * - ``scan_out`` (outputs)
      - shift
      - 2,500 ps
-     - clock-to-output 538.2 ps (``scan_out[3]``), 565.1 ps derated
-     - 2,151.4 ps
-     - 2,136.2 ps
+     - clock-to-output 508.7 ps (``scan_out[6]``), 534.1 ps derated
+     - 2,181.8 ps
+     - 2,177.2 ps
 
 The timer derates the reference register's arrival like any clock path, late
-where it launches an input and early where it captures an output (216.1 to
-256.8 ps at SS). With the SDC's BUFx4 drivers as well, the block's own flat
-check therefore reads 29 to 34 ps less than the arithmetic on inputs and 15
-to 16 ps less on outputs, as the last column shows. The report stream is the
-tightest output group and the input stream the tightest input group; the
-worst setup path of the whole block at SS (+13.4 ps in the route gate) lies
-inside the lanes.
+where it launches an input and early where it captures an output (216.8 to
+255.0 ps at SS). With the SDC's BUFx4 drivers as well, the block's own flat
+check therefore reads 26 to 32 ps less than the arithmetic on inputs and 5 to
+15 ps less on outputs, as the last column shows. In release 1.1 the outputs
+read 15 to 16 ps less, and why they now differ by group was not looked into.
+The report stream is the tightest output group and the input stream the
+tightest input group. The worst setup path of the whole block at SS
+(+16.3 ps in the route gate) lies in the subspace unit's reciprocal square
+root.
 
-Against release 1.0 the input stream gained 13 ps of left setup (45.0 to
-58.4 ps) and the report stream lost 12 ps (76.3 to 64.1 ps): its worst
-clock-to-output grew from 448.8 to 467.0 ps.
+Against release 1.1 (run r019) the input stream lost 5.4 ps of left setup
+(58.4 to 53.0 ps), because its worst setup grew from 93.1 to 99.1 ps. The
+report stream gained 21.0 ps (64.1 to 85.1 ps), as its worst clock-to-output
+fell from 467.0 to 446.4 ps. ``m_axis_tready`` lost 23.6 ps (79.6 to
+56.0 ps), with its setup into the enable of the report's output clock gate
+up from 1.9 to 26.1 ps. The arcs moved with the clock tree, and the cause of
+each move was not looked into.
 
 The input setup grows with the data transition. At 40 ps the worst setup of
-the input stream is 104.0 ps and at 80 ps it is 116.4 ps, which leaves 47.6
-and 35.2 ps in the table's terms. An 80 ps edge thus costs 23.3 ps, nearly
-all of the 25.0 ps of the block's own check. The top must drive ``s_axis_*``
-with sharp edges.
+the input stream is 111.0 ps and at 80 ps it is 119.8 ps (read from the SS
+model of run r025), which leaves 41.1 and 32.3 ps in the table's terms. An
+80 ps edge thus costs 20.7 ps, nearly all of the 22.6 ps of the block's own
+check. The top must drive ``s_axis_*`` with sharp edges.
 
-Hold is read at FF from the same register, which arrives 145.7 ps after an
+Hold is read at FF from the same register, which arrives 142.3 ps after an
 ideal edge there, with the SDC's minimum delay of 0 and 8 ps of hold
 uncertainty. Outputs take the models' early clock-to-output times the early
 derate of 0.95.
 
 ============================  ==========================================  ========  ========
-Ports                         Model at FF, worst port                     Left      Flat
+Ports                         Model at FF, worst port (run r025)          Left      Flat
 ============================  ==========================================  ========  ========
-input stream                  hold 105.5 ps (``s_axis_tdata[113]``)       32.2 ps   21.4 ps
-``s_axis_tready``             early clock-to-output 212.9 ps              48.5 ps   40.0 ps
-report stream                 early clock-to-output 212.3 ps              47.9 ps   39.2 ps
-                              (``m_axis_tdata[52]``)
-``m_axis_tready``             hold 97.3 ps                                40.4 ps   30.1 ps
-``rst_n``                     hold 101.3 ps                               36.4 ps   25.6 ps
-``scan_in``                   hold 111.2 ps (``scan_in[1]``)              26.6 ps   24.4 ps
-``scan_out``                  early clock-to-output 254.6 ps              88.1 ps   79.5 ps
-                              (``scan_out[0]``)
+input stream                  hold 105.8 ps (``s_axis_tdata[103]``)       28.4 ps   21.1 ps
+``s_axis_tready``             early clock-to-output 219.1 ps              57.9 ps   50.2 ps
+report stream                 early clock-to-output 208.7 ps              48.0 ps   43.3 ps
+                              (``m_axis_tdata[51]``)
+``m_axis_tready``             hold 90.8 ps                                43.5 ps   35.2 ps
+``rst_n``                     hold 97.5 ps                                36.7 ps   27.0 ps
+``scan_in``                   hold 110.3 ps (``scan_in[3]``)              23.9 ps   23.6 ps
+``scan_out``                  early clock-to-output 235.6 ps              73.6 ps   68.9 ps
+                              (``scan_out[3]``)
 ============================  ==========================================  ========  ========
 
-The views check holds each model within 1.1 ps of flat timing at its corner
-(run r019: setup within -0.01 to +0.37 ps at SS, clock-to-output within
--0.02 to +1.01 ps).
+The views check holds each model within 0.5 ps of flat timing at its corner
+(run r025: setup within +0.00 to +0.31 ps at SS and +0.00 to +0.15 ps at FF,
+clock-to-output within -0.01 to +0.39 ps at SS and +0.17 to +0.41 ps at FF).
 
 Reset
 -----
@@ -287,8 +371,11 @@ The block has full scan in eight chains of SDFH flops, 30,961 flops in all.
 In ``shift`` the tester runs ``core_clk`` at 200 MHz (5 ns) with ``scan_en``
 high, and ``scan_en`` must be held low throughout functional operation. The
 RTL ties ``scan_out`` low and leaves ``scan_in`` unread, because the chains
-are stitched in the layout and exist only in ``fpe_top.v``. The routed
-netlist is equivalent to the RTL with ``scan_en`` at 0 (run r019).
+are stitched in the layout and exist only in ``fpe_top.v``. The scan check
+passes on the routed netlist (run r025). The routed netlist of release 1.1
+was equivalent to the RTL with ``scan_en`` at 0 (run r019).
+
+.. SIGNOFF
 
 =====  ===============  ================  ======  ===============
 Chain  Input            Output            Flops   Output polarity
@@ -303,6 +390,18 @@ Chain  Input            Output            Flops   Output polarity
 7      ``scan_in[7]``   ``scan_out[7]``   3,870   0
 =====  ===============  ================  ======  ===============
 
+The chains are stitched after the first global placement, by clock gate.
+The flops behind each of the 409 clock gates follow each other, and the
+2,086 flops without a gate (run r024) are grouped by 25 um tiles, 475 groups
+in all (run r025). The groups are cut into the eight chains from south to
+north and run from west to east within a chain. A group that falls on a cut
+is split, so one gate can feed two chains. The tree clusters the flops of
+each gate, so a shift hop inside one group meets hold without a buffer. With
+this release's hold margins the old serpentine order still took 1,173 hold
+buffers on scan SI pins (run r024), and the new order takes 43 (run r025).
+The chain lengths and output polarities are those of release 1.1, but the
+order is new, and patterns written for release 1.1 do not apply.
+
 An SDFH has only a QN output, and each flop drives the next one's SI from QN,
 so every stage inverts. The chain list ``fpe_scan_chains.txt`` gives each
 flop in shift order with its polarity, which is 1 where the flop holds the
@@ -315,16 +414,16 @@ of 409 clock gates) through a port buffer and a tree of four levels: 999
 BUFx4 leaves of up to 32 loads each under 66, 6 and 1 BUFx8. The SDCs hold
 ``scan_en`` by case analysis (0 in ``func``, 1 in ``shift``), so no check of
 the block times it. Launched at an ideal edge at the pin, it reaches its
-loads 383.4 to 640.8 ps later at SS and 193.9 to 345.4 ps later at FF, the
-earliest and latest arrivals with the SDC's derates (run r019,
+loads 384.0 to 629.4 ps later at SS and 196.2 to 331.2 ps later at FF, the
+earliest and latest arrivals with the SDC's derates (run r025,
 ``make port-table``). Switched at the end of the 2.5 ns shift budget after
-the reference register's 236.4 ps, it therefore settles at its last load
+the reference register's 235.9 ps, it therefore settles at its last load
 about 1.6 ns before the next edge at SS. At FF its shortest path reaches a
-load 339.6 ps after an ideal edge (145.7 + 193.9 ps), while the latest sink's
-clock arrives at 175.0 ps, so it covers hold by more than 140 ps.
+load 338.5 ps after an ideal edge (142.3 + 196.2 ps), while the latest sink's
+clock arrives at 175.7 ps, so it covers hold by more than 150 ps.
 
-In ``shift`` the route gate reads +2,117.0 ps of setup at SS and +14.7 ps of
-hold at FF (run r019).
+In ``shift`` the route gate reads +2,114.6 ps of setup at SS and +4.85 ps of
+hold at FF (run r025).
 
 Power
 -----
@@ -338,6 +437,12 @@ and over each COV bank and the seed table a denser macro grid (M5 at 1.08 um,
 M6 at 1.35 um, M7 at 2.7 um) with vias from the macros' M4 bars up to M8
 (specification, section Power). The SRAM macros take their supply from the
 block's own grid and need nothing from the top.
+
+The grid is unchanged from release 1.1. The static IR drop and the power below
+are still those of release 1.1 (run r019), because the sign-off of run
+r025, which computes them, has not finished.
+
+.. POWER
 
 The static IR analysis assumes the bump model of the specification, section
 Bump model. Each rail has 5 x 3 bumps on a 50 um grid centred on the die,
@@ -409,26 +514,72 @@ Weaknesses and open items
   checks (run r016). No input reached any survivor, but the assertions check
   simulated runs and are not a proof, and the item stays on the sign-off
   pending list (``signoff/pending``).
+
+  .. SIGNOFF
+
 - Size. The design synthesizes to 141,632 cells and 30,961 registers at
-  LANES = 8, against the plan's estimate of about 82,000 cells. The routed
-  design holds 172,015 cells with taps and buffers (run r019). The plan's
-  estimate would have given a die of about 244 x 153 um.
-- Utilization. The routed cells take 66.75% of the die with the macros,
-  against the floorplan check's bound of 67% (run r019). The netlist with
-  its scan twins and the macros takes 62.01% of the frozen die, against a
-  bound of 62.5%.
-- Hold buffers. The routed design holds 15,036 hold buffers, a tenth of its
-  cells. Most serve scan SI hops and were put in for the repair stages'
-  margins, not for hold; run r020 breaks them down by class of endpoint.
-- Hold at FF. The route gate reads +14.7 ps at FF in both modes, on a scan
-  link inside lane 3's rotator, and sign-off reads +14.2 ps (run r019). Flat
-  timing at a top may read hold inside the block 4 to 6 ps worse than the
-  block alone. The models hold no internal path, so the top should time hold
-  at FF flat with ``fpe_top.v`` and the SPEF.
-- Setup at SS. The route gate reads +13.4 ps inside the lanes, and sign-off
-  reads +18.6 ps in the functional mode (run r019).
-- Clock skew. 48.8 ps at SS against the limit of 60 ps, up from 34.8 ps in
-  release 1.0 (section Clock).
+  LANES = 8 (run r025), against the plan's estimate of about 82,000 cells.
+  The routed design holds 158,224 cells with taps and buffers (run r025,
+  172,015 in release 1.1), as the finish stage counts them without fill and
+  decap cells. The final DEF lists 319,614 components, which are these
+  cells, the 15 macros and the 161,375 fill and decap cells that the finish
+  stage's log reports. The plan's estimate would have given a die of about
+  244 x 153 um.
+- Utilization. The routed cells take 64.82% of the die with the macros,
+  within the floorplan check's range of 61.5% to 67% (run r025, 66.75% in
+  release 1.1). The netlist with its scan twins and the macros takes 62.01%
+  of the frozen die, against a bound of 62.5%.
+- Hold buffers. The routed design holds 1,096 hold buffers (15,036 in
+  release 1.1, run r020), by class of endpoint as ``make hold-buffers``
+  counts them at FF (run r025):
+
+  ======================  =======  ===========================================
+  Class                   Buffers  Endpoints below 0 before repair, governing
+  ======================  =======  ===========================================
+  SRAM data pins          656      144 of 511
+  SRAM address pins       27       8 of 23
+  SRAM enable pins        6        0 of 6
+  input ports             351      121 of 151
+  scan SI pins            43       7 of 39
+  D pins inside one unit  13       0 of 13
+  all                     1,096    280 of 743
+  ======================  =======  ===========================================
+
+  The placement stage put 2 of them, the setup repairs of the clock tree and
+  global route stages 70 and 475, and the ECO's hold repair 549. The 351 on
+  input ports stay. Their capture registers (above all the 128
+  ``u_decoder.in_data`` registers behind the clock gate
+  ``u_decoder.u_in_gate.u_icg``) hang on a long and weak branch of the tree
+  that is built for the frozen outline, and arrive late against the
+  reference register. None of three attempts on the tree helped (run r022).
+  The only move large enough to matter, feeding the gate one level higher,
+  made those registers the earliest sinks of the die and lifted the skew at
+  SS to 43.4 ps, past the 40 ps goal. The input ports keep at least 21.1 ps
+  of hold at FF in the block's flat timing (section Port timing).
+- Hold at FF. The route gate reads +4.85 ps at FF in both modes, on a scan
+  SI pin in the covariance builder (``u_covariance.op_release_q[1]``),
+  against +14.7 ps in release 1.1. The ECO's repair no longer pads endpoints
+  that meet their margin, and the worst endpoint now lies just above the
+  3 ps margin of register pins. Sign-off's parasitics read hold on scan SI
+  pins up to 5.5 ps worse than the flow's extraction (run r023), so this
+  endpoint has little room.
+
+  .. SIGNOFF
+
+  Paths inside the block keep their timing at the top, where the clock tree
+  is the block's own, and the port margins cover flat timing at the top
+  (section Clock). The models hold no internal path, so a top that wants to
+  see hold inside the block must time it flat with ``fpe_top.v`` and the
+  SPEF.
+- Setup at SS. The route gate reads +16.3 ps in the functional mode, on
+  ``u_subspace.u_gs.u_rsqrt.product[38]`` in the subspace unit, against
+  +13.4 ps in release 1.1.
+
+  .. SIGNOFF
+
+- Clock skew. 36.7 ps at SS (34.2 ps at TT, 32.4 ps at FF), within the 40 ps
+  that the tree is built for and the limit of 60 ps, down from 48.8 ps in
+  release 1.1 (section Clock).
 - Placement. The covariance builder and the subspace unit have no region and
   spill into the south strip beside the stream pins, which the plan kept for
   the streams. The port budgets are met as placed.
@@ -472,6 +623,37 @@ build of the signed-off commit.
    * - ``check.txt``
      - the views check: sizes, pins, supplies, models against flat timing,
        SPEF, netlist and SDC ports, and the scan chains
+
+Changes since release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The file set, the outline, the pins, the LEF's supply shapes on M8 and M9,
+its obstructions and the power grid are unchanged. The RTL, the bench and the
+constraints are unchanged, and synthesis gives the same 141,632 cells. What
+changed comes from the SRAM clock hookup, the hold repair and the scan order,
+which moved cells, the clock tree and the hold buffers:
+
+- GDS, SPEF and ``fpe_top.v``: a new layout with 158,224 cells (172,015), of
+  them 1,096 hold buffers (15,036).
+- Models: the ``core_clk`` pin capacitance fell to 11.78 fF at SS and
+  12.24 fF at FF (12.13 and 12.59 fF), and the minimum period to 661.7 ps at
+  SS and 387.1 ps at FF (665.0 and 389.2 ps). Port arcs moved with the clock
+  tree. The input stream's worst setup rose from 93.1 to 99.1 ps and
+  ``m_axis_tready``'s from 1.9 to 26.1 ps. The report stream's worst
+  clock-to-output fell from 467.0 to 446.4 ps and ``scan_out``'s from 538.2
+  to 508.7 ps (section Port timing).
+- SDCs: the register that stands for the mean clock arrival is now
+  ``u_lanes.g_lane[7].u_lane.g_accumulator[0].total[51]``
+  (``u_lanes.g_lane[0].u_lane.u_rotator.stage2_carry[13]`` before), at
+  235.9 ps from an ideal edge at SS (236.4 ps).
+- Clock: skew 36.7 ps at SS (48.8 ps), mean insertion 261.4 ps (261.9 ps),
+  SRAM clock pins at 251.3 to 271.9 ps at SS (275.1 to 296.3 ps).
+- ``fpe_scan_chains.txt``: the same eight chains with the same lengths and
+  output polarities, in a new order that keeps the flops of each clock gate
+  together (section Scan).
+- IR drop and power: not yet computed for this release.
+
+  .. POWER
 
 Changes since release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~
