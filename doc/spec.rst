@@ -249,8 +249,8 @@ The SRAMs need about 50 ps of hold at their inputs at FF. Clocking them a few
 picoseconds ahead of their neighbouring registers, rather than on a tree of
 their own, keeps that to the hold buffers at their pin edges. The lead is
 4 ps, because a feed that ends in a long wire arrives up to 12 ps earlier once
-routed than the clock tree stage estimates, and an SRAM must not become the
-earliest sink.
+routed than the clock tree stage estimates, and an SRAM must not set the skew
+at SS.
 
 Hold is repaired once, in the ECO stage on extracted wires, with margins
 added to the SDC's 8 ps hold uncertainty by class of endpoint:
@@ -263,7 +263,7 @@ register pins     3 ps    sign-off's parasitics read hold up to 2.9 ps worse
 SRAM inputs       8 ps    the same difference reaches 7.6 ps on macro pins
 input ports       19 ps   3 ps as above, 10 ps for the flow's port reference
                           register at FF, 6 ps for flat timing at the top
-output ports      6 ps    flat timing at the top
+output ports      9 ps    3 ps as above, 6 ps for flat timing at the top
 ================  ======  =====================================================
 
 Flat timing at the modem top reads port paths 4 to 6 ps worse than the block

@@ -18,7 +18,7 @@ close $report
 # is aimed 5 ps past zero. Hold margins go by class of endpoint and are added to the SDC's 8 ps
 # uncertainty for this session only:
 # - register D and SI pins, 3 ps: sign-off's FF parasitics read their hold up to 2.9 ps worse
-#   than this extraction at the 99.9th percentile (run r021)
+#   than this extraction at the 99.9th percentile (run r023)
 # - SRAM inputs, 8 ps: on the macros' pins that difference reaches 7.6 ps
 # - input ports, 16 ps more: flat timing at the modem top reads port paths 4 to 6 ps worse
 #   than the block alone, and this session's port reference register reads about 8 ps later at
