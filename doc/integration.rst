@@ -7,12 +7,9 @@ macros. ``core_clk`` runs at 1.475 GHz (678 ps at SS) in the functional mode
 ``func`` and at 200 MHz in the scan mode ``shift``. Every figure here comes
 from the routed layout of release 1.2: run r025, ``make signoff`` from a clean
 checkout of commit ``bf89541``, and its release run r026. Figures from the
-views come from ``make views`` and ``make port-table`` on that build. Where a
-figure of the sign-off itself is not yet available, the text says so and
-quotes release 1.1 (run r019). The sign-off of release 1.1 ended open on the
-mutant score alone, so the block is not signed off.
-
-.. VERDICT
+views come from ``make views`` and ``make port-table`` on that build. The
+whole sign-off ended open on the mutant score alone (27 checks passed), and
+the release run failed on that item, so the block is not signed off.
 
 Outline and pins
 ----------------
@@ -372,10 +369,8 @@ In ``shift`` the tester runs ``core_clk`` at 200 MHz (5 ns) with ``scan_en``
 high, and ``scan_en`` must be held low throughout functional operation. The
 RTL ties ``scan_out`` low and leaves ``scan_in`` unread, because the chains
 are stitched in the layout and exist only in ``fpe_top.v``. The scan check
-passes on the routed netlist (run r025). The routed netlist of release 1.1
-was equivalent to the RTL with ``scan_en`` at 0 (run r019).
-
-.. SIGNOFF
+passes on the routed netlist, and the routed netlist is equivalent to the RTL
+with ``scan_en`` at 0 (run r025).
 
 =====  ===============  ================  ======  ===============
 Chain  Input            Output            Flops   Output polarity
@@ -438,11 +433,8 @@ M6 at 1.35 um, M7 at 2.7 um) with vias from the macros' M4 bars up to M8
 (specification, section Power). The SRAM macros take their supply from the
 block's own grid and need nothing from the top.
 
-The grid is unchanged from release 1.1. The static IR drop and the power below
-are still those of release 1.1 (run r019), because the sign-off of run
-r025, which computes them, has not finished.
-
-.. POWER
+The grid is unchanged from release 1.1. The figures below come from the
+sign-off of run r025.
 
 The static IR analysis assumes the bump model of the specification, section
 Bump model. Each rail has 5 x 3 bumps on a 50 um grid centred on the die,
@@ -456,10 +448,10 @@ The limit is 3% a rail, shared with the modem top's grid. The block keeps
 (0.6%, 4.2 mV at 0.7 V):
 
 ====  ======================  ==========  ==============================
-Rail  Static drop (run r019)  Block goal  Left for the top's grid (of 3%)
+Rail  Static drop (run r025)  Block goal  Left for the top's grid (of 3%)
 ====  ======================  ==========  ==============================
 VDD   2.30% (16.1 mV)         2.4%        0.70%
-VSS   1.32% (9.3 mV)          2.4%        1.68%
+VSS   1.17% (8.2 mV)          2.4%        1.83%
 ====  ======================  ==========  ==============================
 
 Release 1.0 left the top 0.02% on VDD (2.98%, run r013). The worst drop is
@@ -482,8 +474,8 @@ Macro                Count  Specification, each  With Liberty, each
 ``fakeram7_256x32``  1      0.5 mW               about 4.6 mW
 ===================  =====  ===================  ==================
 
-So the 15 macros draw about 79 of the block's 120.7 mW at TT for the
-workload (run r019), and the figures are pessimistic for the macros. Release
+So the 15 macros draw about 79 of the block's 120.8 mW at TT for the
+workload (run r025; 120.7 mW in release 1.1), and the figures are pessimistic for the macros. Release
 1.0's integration notes said that only the specification's figures were
 used; that was wrong, and run r013's 120.8 mW had the same sum.
 
@@ -513,9 +505,8 @@ Weaknesses and open items
   survivor's invariant written as an RTL assertion that every bench run
   checks (run r016). No input reached any survivor, but the assertions check
   simulated runs and are not a proof, and the item stays on the sign-off
-  pending list (``signoff/pending``).
-
-  .. SIGNOFF
+  pending list (``signoff/pending``). Run r025 gives the same score with the
+  same six survivors.
 
 - Size. The design synthesizes to 141,632 cells and 30,961 registers at
   LANES = 8 (run r025), against the plan's estimate of about 82,000 cells.
@@ -562,9 +553,7 @@ Weaknesses and open items
   that meet their margin, and the worst endpoint now lies just above the
   3 ps margin of register pins. Sign-off's parasitics read hold on scan SI
   pins up to 5.5 ps worse than the flow's extraction (run r023), so this
-  endpoint has little room.
-
-  .. SIGNOFF
+  endpoint has little room. Sign-off reads +4.0 ps in both modes (run r025).
 
   Paths inside the block keep their timing at the top, where the clock tree
   is the block's own, and the port margins cover flat timing at the top
@@ -573,9 +562,8 @@ Weaknesses and open items
   SPEF.
 - Setup at SS. The route gate reads +16.3 ps in the functional mode, on
   ``u_subspace.u_gs.u_rsqrt.product[38]`` in the subspace unit, against
-  +13.4 ps in release 1.1.
-
-  .. SIGNOFF
+  +13.4 ps in release 1.1. Sign-off reads +21.5 ps (run r025, +18.6 ps in
+  release 1.1).
 
 - Clock skew. 36.7 ps at SS (34.2 ps at TT, 32.4 ps at FF), within the 40 ps
   that the tree is built for and the limit of 60 ps, down from 48.8 ps in
@@ -651,9 +639,8 @@ which moved cells, the clock tree and the hold buffers:
 - ``fpe_scan_chains.txt``: the same eight chains with the same lengths and
   output polarities, in a new order that keeps the flops of each clock gate
   together (section Scan).
-- IR drop and power: not yet computed for this release.
-
-  .. POWER
+- IR drop: VDD 2.30% as before, VSS 1.17% (1.32%). Workload power at TT
+  120.84 mW (120.71 mW), with leakage 2.20 mW (2.15 mW).
 
 Changes since release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~

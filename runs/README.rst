@@ -266,3 +266,23 @@ checks, the views and the early sign-off of the placed DEF.
      - 0
      - not read
      - SI hold buffers 1,173 to 48, all hold buffers 3,955 to 2,538; see the record
+   * - r025
+     - bf89541
+     - make signoff from a clean checkout, whole sign-off at two jobs (release 1.2)
+     - +21.5 (func, SS, extracted)
+     - 0
+     - +4.0 (FF)
+     - 0
+     - 0
+     - 53,460 die, 24,908 um2 cells
+     - SIGNOFF OPEN: mutants; 1,096 hold buffers; skew 36.7 ps at SS; IR VDD 2.30%, VSS 1.17%; 1 h 56 min, peak 42.3 GB with r026 beside it; see the record
+   * - r026
+     - bf89541
+     - release run on the r025 build
+     - +21.5 (func, SS, extracted)
+     - 0
+     - +4.0 (FF)
+     - 0
+     - 0
+     - 53,460 die, 24,908 um2 cells
+     - SIGNOFF FAIL on the release bars: mutants; 28 passed; see the record

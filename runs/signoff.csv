@@ -5,15 +5,15 @@ fpe,bench_accumulate_cycles_cell0,4095
 fpe,bench_accumulate_cycles_cell1,4095
 fpe,bench_cycles_per_cell,16166
 fpe,bench_drain_cycles_cell1,28247
-fpe,cell_area_um2,25941.2
+fpe,cell_area_um2,24908
 fpe,core_area_um2,52437.6
 fpe,die_area_um2,53459.5
 fpe,excepted_endpoints,0
 fpe,exceptions,2
-fpe,hold_slack_ns,0.014227
+fpe,hold_slack_ns,0.003954
 fpe,period_ns,0.678
-fpe,power_mw,120.706
-fpe,setup_slack_ns,0.018619
+fpe,power_mw,120.841
+fpe,setup_slack_ns,0.021511
 fpe,synth_cells,141617
 fpe,timed_endpoints,126264
-fpe,wire_length_um,956060
+fpe,wire_length_um,943223

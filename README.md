@@ -11,7 +11,7 @@ with 15 SRAM macros, an AXI4-Stream input of 128 bits and a report stream of
 
 ![Floorplan of the routed design](doc/fpe_floorplan.png)
 
-The picture shows the cells of the routed design of run r019 (release 1.1)
+The picture shows the cells of the routed design of run r025 (release 1.2)
 by unit, with the routing left out: lanes 0 to 3 in greens and 4 to 7 in
 blues, each in front of its COV bank; the covariance builder cyan, the
 subspace unit yellow, the spectrum unit magenta, the report buffer purple,
@@ -21,40 +21,41 @@ at the east edge, and every signal pin on the south edge.
 
 ## Targets
 
-Figures come from run r019: `make signoff` from a clean checkout of commit
-`bc9336c` (release 1.1), with the whole sign-off command at two jobs. Rows
-marked "own" come from the project's checks (`make targets`) on the same
-build.
+Figures come from run r025: `make signoff` from a clean checkout of commit
+`bf89541` (release 1.2), with the whole sign-off command at two jobs. Rows
+marked "own" come from the project's checks (`make targets`, `make
+hold-buffers`) on the same build.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, routed | >= 0 at 678 ps | +18.6 ps (func), extracted, both modes pass | r019 |
-| Hold at FF | >= 0 | +14.2 ps, extracted, both modes pass | r019 |
-| Clock skew | <= 60 ps | 48.8 / 35.0 / 32.7 ps at SS / TT / FF (own) | r019 |
-| Port budgets | 270 ps input stream, 340 ps report stream, 2.5 ns in shift | pass in both modes | r019 |
-| SLVT share | <= 28% of cells | 7.47% (own) | r019 |
-| Outline | frozen die, at most 53,460 um2 (goal); 1.6:1; netlist at most 62.5% of it | 292.464 x 182.790 um (53,459.5 um2), 1.6000; netlist 62.01%, routed 66.75% (own) | r019 |
-| Lanes beside their COV banks | <= 62 um (specification) | 47.2 to 60.7 um (own) | r019 |
-| Pins | south edge, M4 and M6, pin-order file | pass (own) | r019 |
-| Signal layers | M1 to M7 | M1 to M7, 0 overflow, 0 DRC | r019 |
-| Static IR drop | <= 3% a rail; the block's goal 2.4% | VDD 2.30%, VSS 1.32% (bump model) | r019 |
-| Scan | 8 balanced chains | 8 chains of 3,870 and 3,871 flops (own); shift simulation passes | r019 |
-| Equivalence | routed netlist equal to the RTL | proved with scan_en at 0, but for 799 compare points that rest on simulation (below) | r019 |
-| Cycles a cell (workload) | <= 17,850 | 16,166 at LANES = 8 | r019 |
-| Cells | about 82,000 placed | 141,632 synthesized, 172,015 routed | r019 |
-| Bench, bit-exact | every run | 14 of 14 items (11 runs); gate simulation 22 of 22 | r019 |
-| Mutants | 26 of 30 | 24 of 30 (open) | r012, r015, r016, r019 |
-| Power, workload | | 120.7 mW at TT, macros by Liberty plus the specification's figures (estimate) | r019 |
+| Setup at SS, routed | >= 0 at 678 ps | +21.5 ps (func), extracted, both modes pass | r025 |
+| Hold at FF | >= 0 | +4.0 ps, extracted, both modes pass | r025 |
+| Clock skew | <= 60 ps; the clock tree stage's goal 40 ps | 36.7 / 34.2 / 32.4 ps at SS / TT / FF (own) | r025 |
+| Hold buffers | the plan's 3,000 to 4,000; goals of at most 1,000 on scan SI and 1,500 on SRAM inputs | 1,096: 43 on scan SI, 689 on SRAM inputs, 13 on D pins, 351 on input ports (own) | r025 |
+| Port budgets | 270 ps input stream, 340 ps report stream, 2.5 ns in shift | pass in both modes | r025 |
+| SLVT share | <= 28% of cells | 10.80% (own) | r025 |
+| Outline | frozen die, at most 53,460 um2 (goal); 1.6:1; netlist at most 62.5% of it | 292.464 x 182.790 um (53,459.5 um2), 1.6000; netlist 62.01%, routed 64.82% (own) | r025 |
+| Lanes beside their COV banks | <= 62 um (specification) | 47.2 to 60.7 um (own) | r025 |
+| Pins | south edge, M4 and M6, pin-order file | pass (own) | r025 |
+| Signal layers | M1 to M7 | M1 to M7, 0 overflow, 0 DRC | r025 |
+| Static IR drop | <= 3% a rail; the block's goal 2.4% | VDD 2.30%, VSS 1.17% (bump model) | r025 |
+| Scan | 8 balanced chains | 8 chains of 3,870 and 3,871 flops, stitched by clock gate (own); shift simulation passes | r025 |
+| Equivalence | routed netlist equal to the RTL | proved with scan_en at 0, but for 797 compare points that rest on simulation (below) | r025 |
+| Cycles a cell (workload) | <= 17,850 | 16,166 at LANES = 8 | r025 |
+| Cells | about 82,000 placed | 141,632 synthesized, 158,224 routed | r025 |
+| Bench, bit-exact | every run | 14 of 14 items (11 runs); gate simulation 22 of 22 | r025 |
+| Mutants | 26 of 30 | 24 of 30 (open) | r012, r015, r016, r025 |
+| Power, workload | | 120.8 mW at TT, leakage 2.2 mW, macros by Liberty plus the specification's figures (estimate) | r025 |
 
 Equivalence, run by run on the release build (all with scan_en held at 0,
 so the scan paths are not compared):
 
 - The sign-off command's `rtl` check compares the final netlist with the
   RTL, register by register from matching start states. It proved 67 of 67
-  outputs, the next states of 30,162 of the 30,961 registers, every
+  outputs, the next states of 30,164 of the 30,961 registers, every
   register's clock, edge, reset and set, and all 1,339 macro inputs. The
-  next states of the other 799 registers, the covariance recursion's Booth
-  digits (`u_covariance.u_recursion.digits_q`), were not decided: 799 of
+  next states of the other 797 registers, the covariance recursion's Booth
+  digits (`u_covariance.u_recursion.digits_q`), were not decided: 797 of
   its 94,289 compare points rest on 64 random runs of 20,000 cycles, which
   found no difference. So this is not a full proof.
 - Its `equiv` check compares the final netlist with the synthesized netlist
@@ -64,22 +65,28 @@ so the scan paths are not compared):
   without its tap cells against a reference that synthesis builds from the
   RTL, with `scan_out` taken off both sides: EQUIVALENT, by a certificate
   that the equivalence tool's checker accepted, with registers matched freely
-  and the 15 macros compared at their pins (run r019, 50 s).
+  and the 15 macros compared at their pins (run r025, 56 s).
 
 ## Status
 
 The design is **not signed off**. The whole sign-off run from a clean
-checkout (run r019, commit `bc9336c`) ended in SIGNOFF OPEN: 27 checks
+checkout (run r025, commit `bf89541`) ended in SIGNOFF OPEN: 27 checks
 passed, and the one open item is the mutant score, which stands in
 signoff/pending with its figure.
 
-Release 1.1 is the layout and views of commit `bc9336c` (git tag
-`release-1.1`). Its release run (run r020, `signoff run --release`) ended in
+Release 1.2 is the layout and views of commit `bf89541` (git tag
+`release-1.2`). Its release run (run r026, `signoff run --release`) ended in
 SIGNOFF FAIL on the release bars, which allow nothing open: 28 checks passed
-and the mutant score failed. The block is handed off with that item open. Later commits
-add the port table (`make port-table`, which only reads a build), documents,
-run records and a corrected count in the mutant score's pending row. Release 1.0 (tag `release-1.0`, commit `ed6aced`, runs r013
-and r014) stays buildable from its tag.
+and the mutant score failed. The block is handed off with that item open.
+Later commits add documents, run records, the picture, and a comment and a
+table correction that change no stage's result. Release 1.2 changes no RTL,
+bench, constraint or outline: it clocks the SRAMs with their neighbouring
+registers (run r021), repairs hold once on extracted wires with a margin for
+each class of endpoint (run r023) and stitches each clock gate's flops in a
+row (run r024), which takes the hold buffers from 15,036 to 1,096 and the
+skew at SS from 48.8 to 36.7 ps. Release 1.1 (tag `release-1.1`, commit
+`bc9336c`, runs r019 and r020) and release 1.0 (tag `release-1.0`, commit
+`ed6aced`, runs r013 and r014) stay buildable from their tags.
 
 The RTL is frozen at commit `6eea55d` (LANES = 8). The outline is frozen in
 the floorplan script: a die of 292.464 x 182.790 um (53,459.5 um2), aspect
@@ -92,7 +99,7 @@ Closed:
 
 - Throughput at eight lanes: 16,166 cycles a cell against 17,850. The eight
   lanes fit the sign-off command in one level at two jobs (runs r010, r013,
-  r019).
+  r019, r025).
 - Lanes in slots in front of their COV banks, the spine between the lane
   columns and the SUB pair at its foot, held by the floorplan check (run
   r011).
@@ -102,10 +109,14 @@ Closed:
 - Scan (8 chains), routing, fill and GDS with no router or deck DRC
   violation; LVS as the command traces it; equivalence as stated above;
   coverage.
-- Static IR drop at 2.30% on VDD and 1.32% on VSS with the bump model,
+- Static IR drop at 2.30% on VDD and 1.17% on VSS with the bump model,
   within the block's goal of 2.4% a rail, so at least a fifth of the 3% limit
-  is left to the modem top's grid (run r018 for the grid, r019 for the
+  is left to the modem top's grid (run r018 for the grid, r025 for the
   figures).
+- Hold buffers at 1,096 (43 on scan SI pins, 689 on SRAM inputs), within
+  the plan's 3,000 to 4,000 and the goals of 1,000 and 1,500, and clock skew
+  of 36.7, 34.2 and 32.4 ps at SS, TT and FF, within the clock tree stage's
+  40 ps (runs r021, r023, r024, r025).
 - The outline of RTL freeze, fixed in the floorplan (the die area goal).
 - Hand-off views (`make views`) with their check against flat timing, and the
   integration notes (doc/integration.rst).
@@ -123,17 +134,19 @@ Open (in signoff/pending):
 
 Known weaknesses, not failures:
 
-- 15,036 hold buffers, far above the plan's 3,000 to 4,000. 10,679 serve
-  scan SI hops, where only 289 endpoints fail hold at FF without a buffer:
-  the repair stages' margins, not hold, put them in. The SRAM inputs (3,123
-  buffers) fail hold for real (run r020, `make hold-buffers`).
+- Hold at FF is +4.0 ps at sign-off (+14.2 ps in release 1.1), because the
+  repair no longer pads endpoints that meet their margin. The margins rest on
+  the difference between the flow's extraction and sign-off's, measured on
+  the release 1.1 layout (run r023).
+- The input ports keep 351 hold buffers: the tree reaches the decoder's
+  input registers by a long branch in the frozen outline (run r022). Three
+  attempts on the tree did not hold, and the one that fixed the port paths
+  lifted the skew at SS to 43.4 ps.
+- The SLVT share rose from 7.47% to 10.80% and the workload power from
+  120.71 to 120.84 mW, and why was not looked into (run r025).
 - The design is 141,632 synthesized cells, 1.7 times the plan's estimate of
   about 82,000 (the specification, section Size, gives the breakdown by
   unit).
-- The routed cells and macros take 66.75% of the die, against the floorplan
-  check's bound of 67% (run r019).
-- Clock skew grew to 48.8 ps at SS (34.8 ps in release 1.0): the SRAM clock
-  pins arrive later in the new layout, and the cause was not looked into.
 - The covariance builder and the subspace unit have no region and spill into
   the south strip beside the stream pins. The port budgets are met as placed.
 - The mutants are simulated without the assertions, so an assertion does not
