@@ -6,12 +6,13 @@ OCV and 20 ps setup uncertainty; before the clock tree the clock is ideal.
 Area is the placed design's area as the layout tool reports it, macros
 (9,581 um2) included. Each run has a record beside this table.
 
-CI's wall time at eight lanes: ``.ci/run`` took 719 s (12 min) on this
-machine, in a fresh clone of commit ``4792a6e`` with an empty HOME, alone on
-the machine's 15 cores, and passed. That is the package install, the RTL
-checks (model, unit and lane-count tests, four-state simulation, bench,
-coverage and mutants) and, beside them, the flow at full size to GDS with its
-checks, the views and the early sign-off of the placed DEF.
+CI's wall time at eight lanes: ``.ci/run`` took 630 s (10.5 min) on this
+machine, in a fresh clone of commit ``2d8a2c8`` (release 1.2's flow) with an
+empty HOME, alone on the machine's 15 cores, and passed. That is the package
+install, the RTL checks (model, unit and lane-count tests, four-state
+simulation, bench, coverage and mutants) and, beside them, the flow at full
+size to GDS with its checks, the views and the early sign-off of the placed
+DEF.
 
 .. list-table::
    :header-rows: 1
