@@ -44,6 +44,7 @@ include flow/scan.mk
 include flow/route.mk
 include flow/checks.mk
 include flow/views.mk
+include eco/eco1/eco.mk
 
 LAYOUT_COMMON := flow/setup.tcl flow/wires.tcl tools/tools.mk
 
@@ -156,7 +157,7 @@ early: $(BUILD_DIR)/placed.def
 # side, each in order; the RTL side writes its log to build/ci-function.log.
 CI_FUNCTION := test-model test-units test-lanes fourstate function
 CI_FLOW := place check-floorplan route_check lane-paths check-scan test-scan-check scan-sim gds equiv \
-	route-gate test-route-gate targets test-target-checks views test-views early
+	route-gate test-route-gate targets test-target-checks views test-views early eco eco-equiv eco-bench
 
 ci:
 	mkdir -p build
@@ -166,14 +167,20 @@ ci:
 	test $$flow -eq 0 && test "$$(cat build/ci-function.status)" -eq 0
 
 # SIGN-OFF
-# From a clean checkout: the flow to GDS, the hand-off views, the project's own checks (route
-# gate, targets, shift simulation through every chain, four-state simulation after reset) and
-# the whole sign-off run.
-# Two jobs keep the whole run of the eight-lane design inside the machine's memory.
+# From a clean checkout: release 1.2's flow to GDS and ECO 1 on its routed design, the hand-off
+# views of both, the project's own checks on both layouts (equivalence, route gate, targets,
+# shift simulation through every chain, four-state simulation after reset), the whole sign-off
+# run of each configuration and the release bars of the ECO's.
+# Two jobs keep a whole run of the eight-lane design inside the machine's memory, so the runs
+# go one after the other.
 SIGNOFF_JOBS ?= 2
+SIGNOFF_CHECKS := gds views bumps equiv route-gate targets scan-sim fourstate \
+	eco eco-views eco-bumps eco-equiv eco-route-gate eco-targets eco-scan-sim eco-fourstate
 
-signoff: gds views bumps route-gate targets scan-sim fourstate
+signoff: $(SIGNOFF_CHECKS)
 	signoff run signoff/fpe.toml --record -j $(SIGNOFF_JOBS)
+	signoff run signoff/fpe_eco1.toml --record -j $(SIGNOFF_JOBS)
+	signoff run signoff/fpe_eco1.toml --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/fpe_eco1_release
 
 clean:
 	rm -rf $(BUILD_DIR)

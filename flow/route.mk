@@ -47,11 +47,11 @@ check-clock: $(CLOCK_DB)
 	cat $(BUILD_DIR)/clock_$(CLOCK_CORNER).txt
 
 # BUMP MODEL
-# The feed points under [power] in signoff/fpe.toml must be those of the current grid.
+# The feed points under [power] in signoff/fpe_bumps.toml must be those of the current grid.
 .PHONY: bumps
 bumps: $(BUILD_DIR)/final.def
 	$(PYTHON) flow/bumps.py $< > $(BUILD_DIR)/bumps.toml
-	sed -n '/^\[power\]/,$$p' signoff/fpe.toml | tail -n +2 | diff - $(BUILD_DIR)/bumps.toml
+	sed -n '/^\[power\]/,$$p' signoff/fpe_bumps.toml | tail -n +2 | diff - $(BUILD_DIR)/bumps.toml
 
 # HOLD BUFFERS
 # Where the hold buffers of the routed design come from, by class of the endpoint that each one
