@@ -315,8 +315,11 @@ greater than E[t] at the first t > s with E[t] != E[s]. If no such t exists up
 to 255, s is not a peak. A plateau therefore counts once, at its first
 position, and the first and last positions of the window are never peaks.
 
-- The first path is the peak with the smallest s whose energy is strictly
-  greater than the threshold.
+- The first path is the peak with the smallest s whose energy is greater
+  than or equal to the threshold. The threshold is the least energy that
+  counts as a path. Release 1.2 and earlier took only a peak strictly greater
+  than the threshold, so a peak exactly at it was passed over. Release 1.3
+  (ECO 1) changes that comparison alone.
 - The four peaks are the four peaks with the smallest s, whatever their
   energy.
 
@@ -336,7 +339,7 @@ Bits       Field
 [61:56]    cell index
 [52]       status: framing error, the cell is partial
 [53]       status: no seeds, the spectrum was skipped
-[54]       status: no first path, no peak above the threshold
+[54]       status: no first path, no peak at or above the threshold
 [55]       0
 [51:48]    e_in (0 for a partial cell)
 [47:43]    e_cov (0 for a partial cell)
