@@ -74,10 +74,16 @@ eco-views: eco
 eco-bumps: eco
 	$(ECO_MAKE) bumps
 
-# The routed netlist carries the chains; the shift simulation runs on it as on the placed one.
-eco-scan-sim: eco
-	SIMULATE="$(call FOURSTATE_SIM,scan_tb,)" bash tests/scan/run.sh $(ECO_DIR)/final.v $(ECO_DIR)/scan_chains.txt \
-		$(ECO_DIR)/scan_sim
+# The ECO has no placed netlist, so the shift simulation runs on the routed one. Its clock gates
+# come in the sizes of the repairs, each modelled by the project's ICGx1 model.
+$(ECO_DIR)/clock_gates.sv: $(ECO_DIR)/final.v
+	grep -o 'ICG[A-Za-z0-9]*_ASAP7_75t_[A-Z]*' $< | sort -u | grep -v '^ICGx1_ASAP7_75t_L$$' | \
+		awk '{ print "module " $$1 " (output logic GCLK, input logic CLK, ENA, SE);"; \
+		print "  ICGx1_ASAP7_75t_L u_gate (.GCLK(GCLK), .CLK(CLK), .ENA(ENA), .SE(SE));"; print "endmodule" }' > $@
+
+eco-scan-sim: eco $(ECO_DIR)/clock_gates.sv
+	SIMULATE="$(call FOURSTATE_SIM,scan_tb,$(abspath $(ECO_DIR)/clock_gates.sv))" bash tests/scan/run.sh \
+		$(ECO_DIR)/final.v $(ECO_DIR)/scan_chains.txt $(ECO_DIR)/scan_sim
 
 eco-fourstate: $(ECO_SRC)/applied
 	$(call FOURSTATE_SIM,fourstate_tb,$(ECO_RTL) $(wildcard tb/models/*.sv) tests/fourstate/fourstate_tb.sv)
