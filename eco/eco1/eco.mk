@@ -12,7 +12,7 @@ ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
 ECO_BASE := $(BUILD_DIR)
 
 .PHONY: eco-source eco-synth eco-layout eco eco-equiv eco-bench eco-targets eco-route-gate eco-views \
-	eco-scan-sim eco-fourstate eco-bumps eco-port-table eco-function
+	eco-scan-sim eco-fourstate eco-bumps eco-port-table eco-image eco-function
 
 eco-source: $(ECO_SRC)/applied
 eco-synth: $(ECO_DIR)/synth.v
@@ -76,6 +76,9 @@ eco-bumps: eco
 
 eco-port-table: eco-views
 	$(ECO_MAKE) port-table
+
+eco-image: eco
+	$(ECO_MAKE) image
 
 # The ECO has no placed netlist, so the shift simulation runs on the routed one. Its clock gates
 # come in the sizes of the repairs, each modelled by the project's ICGx1 model.
