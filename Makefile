@@ -157,7 +157,7 @@ early: $(BUILD_DIR)/placed.def
 # side, each in order; the RTL side writes its log to build/ci-function.log.
 CI_FUNCTION := test-model test-units test-lanes fourstate function
 CI_FLOW := place check-floorplan route_check lane-paths check-scan test-scan-check scan-sim gds equiv \
-	route-gate test-route-gate targets test-target-checks views test-views early eco eco-equiv eco-bench
+	route-gate test-route-gate targets test-target-checks views test-views early eco eco-equiv eco-bench eco-model
 
 ci:
 	mkdir -p build
@@ -175,7 +175,7 @@ ci:
 # go one after the other.
 SIGNOFF_JOBS ?= 2
 SIGNOFF_CHECKS := gds views bumps equiv route-gate targets scan-sim fourstate \
-	eco eco-views eco-bumps eco-equiv eco-route-gate eco-targets eco-scan-sim eco-fourstate
+	eco eco-views eco-bumps eco-equiv eco-route-gate eco-targets eco-scan-sim eco-fourstate eco-model
 
 signoff: $(SIGNOFF_CHECKS)
 	signoff run signoff/fpe.toml --record -j $(SIGNOFF_JOBS)

@@ -12,7 +12,7 @@ ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
 ECO_BASE := $(BUILD_DIR)
 
 .PHONY: eco-source eco-synth eco-layout eco eco-equiv eco-bench eco-targets eco-route-gate eco-views \
-	eco-scan-sim eco-fourstate eco-bumps eco-port-table eco-image eco-function
+	eco-scan-sim eco-fourstate eco-bumps eco-port-table eco-image eco-function eco-model
 
 eco-source: $(ECO_SRC)/applied
 eco-synth: $(ECO_DIR)/synth.v
@@ -100,5 +100,22 @@ eco-bench: $(ECO_SRC)/applied
 
 eco-function: $(ECO_SRC)/applied
 	signoff run signoff/fpe_eco1.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/eco1_function
+
+# The patched model's tests; every top-level case written again by the patched generator and
+# compared with the patched copy's; the peak unit's bench on the patched RTL, whose data the
+# patched generator writes again and which must equal the copy's too. The cases that differ from
+# release 1.2's locked set are listed in $(ECO_DIR)/cases_changed.txt.
+ECO_CHECK := $(ECO_DIR)/model_check
+
+eco-model: $(ECO_SRC)/applied
+	cd $(ECO_SRC) && $(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
+	rm -rf $(ECO_CHECK)
+	mkdir -p $(ECO_CHECK)
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/model $(ECO_SRC)/tests tb $(ECO_CHECK)/
+	cd $(ECO_CHECK) && $(PYTHON) tests/gen_cases.py > gen_cases.log
+	cd $(ECO_CHECK) && UNITS=spectrum PYTHON=$(PYTHON) bash tests/unit/run_all.sh
+	diff -r $(ECO_SRC)/tests/cases $(ECO_CHECK)/tests/cases
+	diff -rq tests/cases $(ECO_SRC)/tests/cases > $(ECO_DIR)/cases_changed.txt; test $$? -eq 1
+	cat $(ECO_DIR)/cases_changed.txt
 
 endif
