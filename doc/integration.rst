@@ -4,12 +4,48 @@ Surgeonfish-FPE integration notes
 Surgeonfish-FPE, the PRS first-path estimator, goes to the modem top as one
 hard macro, ``fpe_top``. It is a single flat level in ASAP7 with 15 SRAM
 macros. ``core_clk`` runs at 1.475 GHz (678 ps at SS) in the functional mode
-``func`` and at 200 MHz in the scan mode ``shift``. Every figure here comes
-from the routed layout of release 1.2: run r025, ``make signoff`` from a clean
-checkout of commit ``bf89541``, and its release run r026. Figures from the
-views come from ``make views`` and ``make port-table`` on that build. The
-whole sign-off ended open on the mutant score alone (27 checks passed), and
-the release run failed on that item, so the block is not signed off.
+``func`` and at 200 MHz in the scan mode ``shift``. The current hand-off is
+release 1.3, which is release 1.2 with one functional ECO. Unless a figure
+names another run, it comes from the routed layout of release 1.2: run r025,
+``make signoff`` from a clean checkout of commit ``bf89541``, and its release
+run r026. Figures from the views come from ``make views`` and ``make
+port-table`` on that build. The section below gives what release 1.3 changes.
+The block is not signed off: every whole sign-off run ends open on the mutant
+score alone, and the release runs fail on that item.
+
+Release 1.3
+-----------
+
+Release 1.3 reports the first path as the earliest peak whose energy is
+greater than or equal to the threshold, because the measurement DSP programs
+the threshold as the least energy that counts as a path. Status bit [54] (no
+first path) follows the same rule. Release 1.2 and earlier took only a peak
+strictly greater than the threshold, so a peak exactly at it was passed over
+and, if it was the only one, bit 54 was set. The four peaks, every other
+field and the timing at the ports are unchanged (doc/interface.rst, section
+Peaks).
+
+The change was made as ECO 1 on release 1.2's routed database (run r027): 21
+cells added, the 22 cells of the old comparator removed, one buffer swapped to
+another Vt of the same footprint, no cell moved, 90 nets rerouted. For the top:
+
+- The LEF is byte for byte release 1.2's, so the floorplan of the top stands.
+- Both SDCs, the pin order and the scan chain list are unchanged.
+- The Liberty models differ by at most 0.03 ps in any arc, and the area by
+  0.015 um2. The port table of the ECO's views is within 0.1 ps of release
+  1.2's in every column.
+- The GDS, SPEF and netlist change in the peak unit, and must be taken
+  together from the release 1.3 views (``make eco-views``, in
+  ``build/eco1/views``).
+- The sign-off figures of release 1.3 (run r027) equal release 1.2's: setup
+  +21.5 ps at SS and hold +4.0 ps at FF in both modes, port budgets met in
+  both modes, static IR drop 2.30% on VDD and 1.17% on VSS, workload power
+  120.84 mW at TT, clock skew 36.7 ps at SS (own check). The wire length
+  grew by 98 um to 943,321 um. The whole run ended open on the mutant score
+  alone, and the release run (run r028) failed on that item.
+
+The rest of these notes gives release 1.2's figures, which release 1.3 keeps
+within those differences.
 
 Outline and pins
 ----------------

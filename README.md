@@ -11,84 +11,112 @@ with 15 SRAM macros, an AXI4-Stream input of 128 bits and a report stream of
 
 ![Floorplan of the routed design](doc/fpe_floorplan.png)
 
-The picture shows the cells of the routed design of run r025 (release 1.2)
-by unit, with the routing left out: lanes 0 to 3 in greens and 4 to 7 in
-blues, each in front of its COV bank; the covariance builder cyan, the
-subspace unit yellow, the spectrum unit magenta, the report buffer purple,
-the accumulator and decoder red, other cells grey. The ACC buffer is in the
-north-west, the SUB pair at the foot of the broadcast spine, the seed table
-at the east edge, and every signal pin on the south edge.
+The picture shows the cells of release 1.3's routed design (ECO 1 on
+release 1.2's layout, run r027) by unit, with the routing left out: lanes 0
+to 3 in greens and 4 to 7 in blues, each in front of its COV bank; the
+covariance builder cyan, the subspace unit yellow, the spectrum unit magenta,
+the report buffer purple, the accumulator and decoder red, other cells grey.
+The ACC buffer is in the north-west, the SUB pair at the foot of the
+broadcast spine, the seed table at the east edge, and every signal pin on the
+south edge. The ECO's 21 cells stand among the peak unit's cells and are too
+few to tell apart at this scale.
 
 ## Targets
 
-Figures come from run r025: `make signoff` from a clean checkout of commit
-`bf89541` (release 1.2), with the whole sign-off command at two jobs. Rows
-marked "own" come from the project's checks (`make targets`, `make
-hold-buffers`) on the same build.
+Figures come from run r027: the whole sign-off run of release 1.3 (ECO 1 on
+release 1.2's routed database, `signoff/fpe_eco1.toml`) from a clean checkout
+of commit `2329365`, at two jobs. Rows marked "own" come from the project's
+checks (`make eco-targets` and the like) on the same build. Where release 1.2
+(run r025) differs, its figure is given.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, routed | >= 0 at 678 ps | +21.5 ps (func), extracted, both modes pass | r025 |
-| Hold at FF | >= 0 | +4.0 ps, extracted, both modes pass | r025 |
-| Clock skew | <= 60 ps; the clock tree stage's goal 40 ps | 36.7 / 34.2 / 32.4 ps at SS / TT / FF (own) | r025 |
-| Hold buffers | the plan's 3,000 to 4,000; goals of at most 1,000 on scan SI and 1,500 on SRAM inputs | 1,096: 43 on scan SI, 689 on SRAM inputs, 13 on D pins, 351 on input ports (own) | r025 |
-| Port budgets | 270 ps input stream, 340 ps report stream, 2.5 ns in shift | pass in both modes | r025 |
-| SLVT share | <= 28% of cells | 10.80% (own) | r025 |
-| Outline | frozen die, at most 53,460 um2 (goal); 1.6:1; netlist at most 62.5% of it | 292.464 x 182.790 um (53,459.5 um2), 1.6000; netlist 62.01%, routed 64.82% (own) | r025 |
-| Lanes beside their COV banks | <= 62 um (specification) | 47.2 to 60.7 um (own) | r025 |
-| Pins | south edge, M4 and M6, pin-order file | pass (own) | r025 |
-| Signal layers | M1 to M7 | M1 to M7, 0 overflow, 0 DRC | r025 |
-| Static IR drop | <= 3% a rail; the block's goal 2.4% | VDD 2.30%, VSS 1.17% (bump model) | r025 |
-| Scan | 8 balanced chains | 8 chains of 3,870 and 3,871 flops, stitched by clock gate (own); shift simulation passes | r025 |
-| Equivalence | routed netlist equal to the RTL | proved with scan_en at 0, but for 797 compare points that rest on simulation (below) | r025 |
-| Cycles a cell (workload) | <= 17,850 | 16,166 at LANES = 8 | r025 |
-| Cells | about 82,000 placed | 141,632 synthesized, 158,224 routed | r025 |
-| Bench, bit-exact | every run | 14 of 14 items (11 runs); gate simulation 22 of 22 | r025 |
-| Mutants | 26 of 30 | 24 of 30 (open) | r012, r015, r016, r025 |
-| Power, workload | | 120.8 mW at TT, leakage 2.2 mW, macros by Liberty plus the specification's figures (estimate) | r025 |
+| Setup at SS, routed | >= 0 at 678 ps | +21.5 ps (func), extracted, both modes pass | r027 |
+| Hold at FF | >= 0 | +4.0 ps, extracted, both modes pass | r027 |
+| Clock skew | <= 60 ps; the clock tree stage's goal 40 ps | 36.7 / 34.2 / 32.4 ps at SS / TT / FF (own) | r027 |
+| Hold buffers | the plan's 3,000 to 4,000; goals of at most 1,000 on scan SI and 1,500 on SRAM inputs | 1,096: 43 on scan SI, 689 on SRAM inputs, 13 on D pins, 351 on input ports (own, release 1.2; the ECO added none) | r025, r027 |
+| Port budgets | 270 ps input stream, 340 ps report stream, 2.5 ns in shift | pass in both modes; the ECO's port table within 0.1 ps of release 1.2's | r027 |
+| SLVT share | <= 28% of cells | 10.80% (own) | r027 |
+| Outline | frozen die, at most 53,460 um2 (goal); 1.6:1; netlist at most 62.5% of it | 292.464 x 182.790 um (53,459.5 um2), 1.6000; netlist 62.01%, routed 64.82% (own) | r027 |
+| Lanes beside their COV banks | <= 62 um (specification) | 47.2 to 60.7 um (own) | r027 |
+| Pins | south edge, M4 and M6, pin-order file | pass (own); the LEF is release 1.2's byte for byte | r027 |
+| Signal layers | M1 to M7 | M1 to M7, 0 router and deck DRC | r027 |
+| Static IR drop | <= 3% a rail; the block's goal 2.4% | VDD 2.30%, VSS 1.17% (bump model) | r027 |
+| Scan | 8 balanced chains | 8 chains of 3,870 and 3,871 flops, stitched by clock gate (own); shift simulation passes on the routed netlist | r027 |
+| Equivalence | routed netlist equal to the RTL | proved with scan_en at 0, but for 795 compare points that rest on simulation (below) | r027 |
+| ECO 1, frozen design | ports, pins, pin order, outline, placement, clock tree kept | 7 of 7; 21 cells added, 22 removed, 1 resized, 0 moved, 90 nets rerouted, within the goals of 42, 22, 44, 0 and 180 | r027 |
+| Cycles a cell (workload) | <= 17,850 | 16,166 at LANES = 8 | r027 |
+| Cells | about 82,000 placed | 141,705 synthesized from the patched RTL (141,632 for release 1.2), 158,223 routed | r025, r027 |
+| Bench, bit-exact | every run | 15 of 15 items (12 runs); gate simulation 24 of 24 | r027 |
+| Mutants | 26 of 30 | 24 of 30 (open) | r012, r015, r016, r025, r027 |
+| Power, workload | | 120.8 mW at TT, leakage 2.2 mW, macros by Liberty plus the specification's figures (estimate) | r027 |
 
-Equivalence, run by run on the release build (all with scan_en held at 0,
-so the scan paths are not compared):
+Equivalence of release 1.3, run by run on the ECO's build (all with scan_en
+held at 0, so the scan paths are not compared):
 
-- The sign-off command's `rtl` check compares the final netlist with the
-  RTL, register by register from matching start states. It proved 67 of 67
-  outputs, the next states of 30,164 of the 30,961 registers, every
-  register's clock, edge, reset and set, and all 1,339 macro inputs. The
-  next states of the other 797 registers, the covariance recursion's Booth
-  digits (`u_covariance.u_recursion.digits_q`), were not decided: 797 of
-  its 94,289 compare points rest on 64 random runs of 20,000 cycles, which
-  found no difference. So this is not a full proof.
-- Its `equiv` check compares the final netlist with the synthesized netlist
-  in the same way, and proved every compare point: 67 outputs, 30,961 next
-  states, clocks, resets and 1,339 macro inputs.
-- The project's `make equiv` (tools/equiv.sh) compares the routed netlist
-  without its tap cells against a reference that synthesis builds from the
-  RTL, with `scan_out` taken off both sides: EQUIVALENT, by a certificate
-  that the equivalence tool's checker accepted, with registers matched freely
-  and the 15 macros compared at their pins (run r025, 56 s).
+- The sign-off command's `rtl` check compares the ECO's final netlist with
+  the patched RTL, register by register from matching start states. It
+  proved 67 of 67 outputs, the next states of 30,166 of the 30,961
+  registers, every register's clock, edge, reset and set, and all 1,339 macro
+  inputs. The next states of the other 795 registers, the covariance
+  recursion's Booth digits (`u_covariance.u_recursion.digits_q`), were not
+  decided: 795 of its 94,289 compare points rest on 64 random runs of 20,000
+  cycles, which found no difference. So this is not a full proof (release
+  1.2: 797, run r025).
+- Its `equiv` check compares the final netlist with the patched RTL's
+  synthesized netlist in the same way, and proved every compare point: 67
+  outputs, 30,961 next states, clocks, resets and 1,339 macro inputs.
+- The project's `make eco-equiv` (tools/equiv.sh) compares the ECO's routed
+  netlist without its tap cells against a reference that synthesis builds
+  from the patched RTL, with `scan_out` taken off both sides: EQUIVALENT, by
+  a certificate that the equivalence tool's checker accepted, with registers
+  matched freely and the 15 macros compared at their pins (run r027).
+- Against release 1.2, only the first path's comparator may differ. No proof
+  compares the two netlists: the cone finder's simulation of both (2,048
+  values) found one changed register input, `candidate_above`'s, and the
+  frozen check counted no changed start cell but the removed comparator and
+  the one resized buffer.
 
 ## Status
 
-The design is **not signed off**. The whole sign-off run from a clean
-checkout (run r025, commit `bf89541`) ended in SIGNOFF OPEN: 27 checks
-passed, and the one open item is the mutant score, which stands in
-signoff/pending with its figure.
+The design is **not signed off**. Release 1.3 is release 1.2 with ECO 1:
+the first path is the earliest peak whose energy is greater than or equal to
+the threshold, and status bit [54] follows (doc/interface.rst, section
+Peaks); release 1.2 took only a peak strictly above it. The change was made
+as a functional ECO on release 1.2's routed database (run r027): the patched
+RTL was synthesized, its changed cone of 21 cells brought into the database,
+the old comparator's 22 cells removed, one buffer swapped to another Vt of
+the same footprint, no start cell moved and 90 nets rerouted. The LEF, both
+SDCs, the pin order and the chains are release 1.2's.
 
-Release 1.2 is the layout and views of commit `bf89541` (git tag
-`release-1.2`). Its release run (run r026, `signoff run --release`) ended in
-SIGNOFF FAIL on the release bars, which allow nothing open: 28 checks passed
-and the mutant score failed. The block is handed off with that item open.
-Later commits add documents, run records, the picture, and a comment and a
-table correction that change no stage's result. Release 1.2 changes no RTL,
-bench, constraint or outline: it clocks the SRAMs with their neighbouring
-registers (run r021), repairs hold once on extracted wires with a margin for
-each class of endpoint (run r023) and stitches each clock gate's flops in a
-row (run r024), which takes the hold buffers from 15,036 to 1,096 and the
-skew at SS from 48.8 to 36.7 ps. Release 1.1 (tag `release-1.1`, commit
-`bc9336c`, runs r019 and r020) and release 1.0 (tag `release-1.0`, commit
-`ed6aced`, runs r013 and r014) stay buildable from their tags.
+The whole sign-off run of the ECO's configuration from a clean checkout (run
+r027, commit `2329365`) ended in SIGNOFF OPEN: 28 checks passed, the frozen
+check and the ECO's goals among them. Its release run (run r028, `signoff
+run --release`) ended in SIGNOFF FAIL on the release bars, which allow
+nothing open: 29 checks passed and the mutant score failed. The open item is
+the mutant score, which stands in signoff/pending under both configurations'
+names. Git tag `release-1.3` marks the commit that lands release 1.3 with
+its records. Runs r027 and r028 built commit `2329365`; the commits after it
+add `make eco-model`, documents and run records, which change no stage's
+result.
 
-The RTL is frozen at commit `6eea55d` (LANES = 8). The outline is frozen in
+Release 1.2 (tag `release-1.2`, commit `bf89541`, runs r025 and r026) is the
+start of the ECO and stays buildable byte for byte: `make` on this checkout
+writes the same final DEF and routed netlist as run r025 (run r027), and the
+RTL, bench, cases and scripts of release 1.2 are unchanged. Its whole run
+ended in SIGNOFF OPEN on the mutant score (27 checks passed) and its release
+run in SIGNOFF FAIL on that item (28 passed). It clocks the SRAMs with their
+neighbouring registers (run r021), repairs hold once on extracted wires with
+a margin for each class of endpoint (run r023) and stitches each clock gate's
+flops in a row (run r024). Release 1.1 (tag `release-1.1`, commit `bc9336c`,
+runs r019 and r020) and release 1.0 (tag `release-1.0`, commit `ed6aced`,
+runs r013 and r014) stay buildable from their tags. The whole run of release
+1.2's configuration was not repeated for release 1.3, since its build is byte
+for byte run r025's; only its timing checks ran again on that build, for the
+ECO's before-and-after table (run r027).
+
+The RTL of release 1.2 is frozen at commit `6eea55d` (LANES = 8); ECO 1
+changes it only by the patch in `eco/eco1/`. The outline is frozen in
 the floorplan script: a die of 292.464 x 182.790 um (53,459.5 um2), aspect
 1.6000, derived once from the synthesized area at 62% (specification,
 section Floorplan). The floorplan check fails when the netlist with its scan
@@ -120,6 +148,12 @@ Closed:
 - The outline of RTL freeze, fixed in the floorplan (the die area goal).
 - Hand-off views (`make views`) with their check against flat timing, and the
   integration notes (doc/integration.rst).
+- ECO 1 (release 1.3): the frozen check keeps ports, pins, pin order,
+  outline, placement and clock tree of release 1.2, with the old comparator's
+  22 cells its only exception, and the ECO's goals on its figures pass;
+  equivalence to the patched RTL (below); the new case passes on the patched
+  RTL and fails on release 1.2's; the LEF is release 1.2's byte for byte
+  (run r027).
 
 Open (in signoff/pending):
 
@@ -130,7 +164,9 @@ Open (in signoff/pending):
   survivor's invariant written as an RTL assertion that every bench run
   checks (run r016). No sequence at the ports reached a survivor, but the
   assertions check simulated runs only and are no proof; signoff/pending
-  gives each survivor's invariant and assertion.
+  gives each survivor's invariant and assertion. ECO 1 keeps the score
+  (24 of 30, the same six survivors, in run r027), and its configuration has the same row under
+  its own name.
 
 Known weaknesses, not failures:
 
@@ -143,7 +179,19 @@ Known weaknesses, not failures:
   attempts on the tree did not hold, and the one that fixed the port paths
   lifted the skew at SS to 43.4 ps.
 - The SLVT share rose from 7.47% to 10.80% and the workload power from
-  120.71 to 120.84 mW, and why was not looked into (run r025).
+  120.71 to 120.84 mW in release 1.2 (run r025). Run r027 gives the cause of
+  the SLVT share from the setup repairs by stage: the scan order by clock gate
+  and the end of hold repair at the clock tree stage, together. Its leakage
+  explains little of the power; the rest, switching and clock power, was not
+  looked into.
+- That ECO 1 changed no register's function outside the first path's
+  comparator, against release 1.2, rests on the cone finder's simulation of
+  both netlists (2,048 values at 30,961 registers, 1,339 macro inputs and 67
+  outputs) and on the frozen check; the proofs compare the ECO's netlist
+  with the patched RTL, not with release 1.2 (run r027).
+- Release 1.2 has no spare cells, so ECO 1 changed base layers (21 new cells
+  and an implant swap). Run r027 gives the spare set a metal-only ECO would
+  have needed, as a plan for the next base.
 - The design is 141,632 synthesized cells, 1.7 times the plan's estimate of
   about 82,000 (the specification, section Size, gives the breakdown by
   unit).
@@ -169,16 +217,26 @@ packages). Two halves run side by side:
   (unconstrained endpoints, unmatched constraints, macros, supplies, unrouted
   nets, DRC and slack against signoff/pending), the target checks, the
   hand-off views and their check, each check with its fault test, and
-  `signoff run --early` on the placed DEF.
+  `signoff run --early` on the placed DEF. Then ECO 1 (`make eco eco-equiv
+  eco-bench eco-model`): the patches applied to a copy, the patched RTL
+  synthesized, the ECO stage on the routed database, its equivalence, the
+  patched bench with the new case, and the patched model's tests and cases.
 
-`make signoff` rebuilds everything from a clean checkout, writes the views,
-runs the project's own checks (route gate, targets, the shift simulation
-through every chain and the four-state simulation) and then the whole
-sign-off command with `--record` at two jobs (`SIGNOFF_JOBS`), which keeps the
-eight-lane design inside the build machine's 48 GB. `make views` writes GDS,
+`make signoff` rebuilds everything from a clean checkout: release 1.2's
+flow to GDS and ECO 1 on its routed database, the views of both, the
+project's own checks on both layouts (route gate, targets, equivalence, the
+shift simulation through every chain and the four-state simulation) and the
+patched model's checks, then the whole sign-off command with `--record` on
+each configuration (`signoff/fpe.toml` for release 1.2,
+`signoff/fpe_eco1.toml` for the ECO) and `--release` on the ECO's, one after
+the other at two jobs (`SIGNOFF_JOBS`), which keeps the eight-lane design
+inside the build machine's 48 GB.
+`make views` writes GDS,
 LEF, Liberty at SS and FF, SPEF, the routed netlist, both SDCs, the pin order
-and the scan chain list into `build/fpe/views/`. `make image` draws the
-picture above. `make hold-buffers` writes `build/fpe/hold_buffers.txt`, the
+and the scan chain list into `build/fpe/views/`; `make eco-views` writes the
+same for the ECO into `build/eco1/views/`, and `make eco-port-table` its
+port table. `make eco-image` draws the
+picture above (`make image` draws release 1.2's). `make hold-buffers` writes `build/fpe/hold_buffers.txt`, the
 routed design's hold buffers by stage and by class of the endpoint they serve,
 with each class's hold slack at FF before repair. `make port-table` writes
 `build/fpe/port_table.txt`, the port timing of the integration notes: each
@@ -201,6 +259,12 @@ The bench (tb/fpe_tb.sv) has these runs, from design.json:
 | `+case=stall +sink_wait=4` | a report written while a long cell sums, so the stall begins in the cycle after an ACC read |
 | `+case=handover +bp_sweep=300` | 29 short cells back to back, TREADY dropped for one cycle and for 300 at every offset from a report's header to ten cycles after its last beat |
 
+ECO 1's bench (`eco/eco1/design.json`) has the same eleven runs on the patched
+copy's cases and a twelfth, `+case=threshold +seed=11 +bubble=30 +bp=30`:
+a peak exactly at the threshold before a higher one, the only peak at the
+threshold (status bit [54] clears), a peak one LSB below it, threshold 0 and
+the largest threshold, under bubbles and backpressure.
+
 ## Tools
 
 The project needs the sign-off command `signoff` (the project's sign-off:
@@ -217,5 +281,8 @@ pytest, and the ASAP7 platform of OpenROAD-flow-scripts.
 - `tb/`: the top-level bench and the project's SRAM and ICG models.
 - `constraints/`: SDC for `func` and `shift`. `flow/`: one script a stage.
 - `tools/`: tool invocations and the synthesis script.
-- `signoff/`: sign-off configuration, locked limits, pending list.
+- `eco/`: functional ECOs on a release's routed database, one folder each:
+  the RTL, model and test patches, the ECO's bench runs and its make rules.
+- `signoff/`: sign-off configurations (release 1.2 and ECO 1), locked
+  limits, the bump model, pending list.
 - `runs/`: the table of runs and a record of each run that decided something.
