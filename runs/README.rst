@@ -6,13 +6,16 @@ OCV and 20 ps setup uncertainty; before the clock tree the clock is ideal.
 Area is the placed design's area as the layout tool reports it, macros
 (9,581 um2) included. Each run has a record beside this table.
 
-CI's wall time at eight lanes: ``.ci/run`` took 630 s (10.5 min) on this
-machine, in a fresh clone of commit ``2d8a2c8`` (release 1.2's flow) with an
-empty HOME, alone on the machine's 15 cores, and passed. That is the package
-install, the RTL checks (model, unit and lane-count tests, four-state
-simulation, bench, coverage and mutants) and, beside them, the flow at full
-size to GDS with its checks, the views and the early sign-off of the placed
-DEF.
+CI's wall time at eight lanes with ECO 1: ``.ci/run`` took 990 s (16.5 min)
+on this machine, in a fresh clone of commit ``e5cedc1`` with an empty HOME,
+and passed. Release 1.3's release run (run r028) went on beside it for its
+first ten minutes. That is the package install,
+the RTL checks (model, unit and lane-count tests, four-state simulation,
+bench, coverage and mutants) and, beside them, the flow at full size to GDS
+with its checks, the views and the early sign-off of the placed DEF, then the
+ECO: its synthesis and stage, its equivalence, the patched bench with the new
+case and the patched model's checks. On release 1.2's flow alone it took
+630 s (commit ``2d8a2c8``, alone on the machine).
 
 .. list-table::
    :header-rows: 1
@@ -287,3 +290,23 @@ DEF.
      - 0
      - 53,460 die, 24,908 um2 cells
      - SIGNOFF FAIL on the release bars: mutants; 28 passed; see the record
+   * - r027
+     - 2329365
+     - ECO 1 on release 1.2's routed database, make from a clean checkout, whole sign-off of fpe_eco1 at two jobs (release 1.3)
+     - +21.5 (func, SS, extracted)
+     - 0
+     - +4.0 (FF)
+     - not reported (incremental)
+     - 0
+     - 53,460 die, 24,908 um2 cells
+     - SIGNOFF OPEN: mutants; frozen 7 of 7 with 21 added, 22 removed, 1 resized, 0 moved, 90 nets rerouted; goals 7 of 7; IR VDD 2.30%, VSS 1.17%; 2 h 10 min, peak 42.5 GB with r028 beside it; see the record
+   * - r028
+     - 2329365
+     - release run of fpe_eco1 on the r027 build
+     - +21.5 (func, SS, extracted)
+     - 0
+     - +4.0 (FF)
+     - not reported (incremental)
+     - 0
+     - 53,460 die, 24,908 um2 cells
+     - SIGNOFF FAIL on the release bars: mutants; 29 passed; see the record

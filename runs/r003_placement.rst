@@ -67,7 +67,7 @@ through the bank multiplexer, and the covariance builder's stores (h and r,
 about 4,500 flops) talk to both the ACC and the COV banks, so the placer's
 arrangement is no worse in wire; fencing the lanes into the plan's rows cost
 560 ps at eight lanes. The clock tree's trunk must follow this arrangement,
-not the plan's spine, which the next milestone has to settle.
+not the plan's spine, which later work has to settle.
 
 Before repair the worst slack moved between -50 ps and -89 ps across netlists
 that differed only in names or in a dead status flag, which shows how much of
