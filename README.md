@@ -164,9 +164,9 @@ Open (in signoff/pending):
   survivor's invariant written as an RTL assertion that every bench run
   checks (run r016). No sequence at the ports reached a survivor, but the
   assertions check simulated runs only and are no proof; signoff/pending
-  gives each survivor's invariant and assertion. ECO 1 keeps the score
-  (24 of 30, the same six survivors, in run r027), and its configuration has the same row under
-  its own name.
+  gives each survivor's invariant and assertion. ECO 1 keeps the score (24
+  of 30, the same six survivors, in run r027), and its configuration has the
+  same row under its own name.
 
 Known weaknesses, not failures:
 
@@ -181,14 +181,20 @@ Known weaknesses, not failures:
 - The SLVT share rose from 7.47% to 10.80% and the workload power from
   120.71 to 120.84 mW in release 1.2 (run r025). Run r027 gives the cause of
   the SLVT share from the setup repairs by stage: the scan order by clock gate
-  and the end of hold repair at the clock tree stage, together. Its leakage
-  explains little of the power; the rest, switching and clock power, was not
+  and the end of hold repair at the clock tree stage, together. The added
+  leakage explains little of the power; the rest, switching and clock power, was not
   looked into.
 - That ECO 1 changed no register's function outside the first path's
   comparator, against release 1.2, rests on the cone finder's simulation of
   both netlists (2,048 values at 30,961 registers, 1,339 macro inputs and 67
   outputs) and on the frozen check; the proofs compare the ECO's netlist
   with the patched RTL, not with release 1.2 (run r027).
+- The deck DRC of runs r027 and r028 ran on 114 of the die's 570 windows,
+  as the command draws them, and which windows were drawn was not read, so
+  the ECO's area may lie outside the sample. The router reported no
+  violation after the ECO's routes.
+- Sign-off's port slacks moved by up to 0.33 ps between release 1.2 and the
+  ECO, on paths far from the ECO, and why was not looked into (run r027).
 - Release 1.2 has no spare cells, so ECO 1 changed base layers (21 new cells
   and an implant swap). Run r027 gives the spare set a metal-only ECO would
   have needed, as a plan for the next base.
