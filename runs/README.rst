@@ -6,16 +6,16 @@ OCV and 20 ps setup uncertainty; before the clock tree the clock is ideal.
 Area is the placed design's area as the layout tool reports it, macros
 (9,581 um2) included. Each run has a record beside this table.
 
-CI's wall time at eight lanes with ECO 1: ``.ci/run`` took 990 s (16.5 min)
-on this machine, in a fresh clone of commit ``e5cedc1`` with an empty HOME,
-and passed. Release 1.3's release run (run r028) went on beside it for its
-first ten minutes. That is the package install,
-the RTL checks (model, unit and lane-count tests, four-state simulation,
-bench, coverage and mutants) and, beside them, the flow at full size to GDS
-with its checks, the views and the early sign-off of the placed DEF, then the
-ECO: its synthesis and stage, its equivalence, the patched bench with the new
-case and the patched model's checks. On release 1.2's flow alone it took
-630 s (commit ``2d8a2c8``, alone on the machine).
+CI's wall time at eight lanes with ECO 1: ``.ci/run`` took 1,055 s (17.6 min)
+on this machine, in a fresh clone of commit ``fe5d0a0`` with an empty HOME,
+alone on the machine's 15 cores, and passed (990 s for commit ``e5cedc1``,
+with release 1.3's release run beside it for ten minutes). That is the package
+install, the RTL checks (model, unit and lane-count tests, four-state
+simulation, bench, coverage and mutants) and, beside them, the flow at full
+size to GDS with its checks, the views and the early sign-off of the placed
+DEF, then the ECO: its synthesis and stage, its equivalence, the patched bench
+with the new case and the patched model's checks. On release 1.2's flow alone
+it took 630 s (commit ``2d8a2c8``, alone on the machine).
 
 .. list-table::
    :header-rows: 1
