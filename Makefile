@@ -15,7 +15,7 @@ include tools/tools.mk
 .DEFAULT_GOAL := place
 
 .PHONY: synth die macros pdn pins floorplan scan global-place stitch place route_check image check-floorplan test-floorplan-check clean FORCE \
-	test-model test-units test-lanes bench function early ci lane-paths fourstate equiv signoff
+	test-model test-cases test-units test-lanes bench function early ci lane-paths fourstate equiv signoff
 
 synth: $(BUILD_DIR)/synth.v
 die: $(BUILD_DIR)/2_1_floorplan.odb
@@ -44,7 +44,6 @@ include flow/scan.mk
 include flow/route.mk
 include flow/checks.mk
 include flow/views.mk
-include eco/eco1/eco.mk
 
 LAYOUT_COMMON := flow/setup.tcl flow/wires.tcl tools/tools.mk
 
@@ -132,6 +131,16 @@ test-model:
 test-units:
 	PYTHON=$(PYTHON) bash tests/unit/run_all.sh
 
+# Every case written again by the generator from the model must equal the committed one.
+CASES_CHECK := build/cases_check
+
+test-cases:
+	rm -rf $(CASES_CHECK)
+	mkdir -p $(CASES_CHECK)
+	cp -r rtl model tests tb $(CASES_CHECK)/
+	cd $(CASES_CHECK) && $(PYTHON) tests/gen_cases.py > gen_cases.log
+	diff -r tests/cases $(CASES_CHECK)/tests/cases
+
 test-lanes:
 	PYTHON=$(PYTHON) bash tests/lanes/run.sh
 
@@ -155,9 +164,9 @@ early: $(BUILD_DIR)/placed.def
 
 # What CI runs on every landing. The RTL checks and the flow share no files, so they run side by
 # side, each in order; the RTL side writes its log to build/ci-function.log.
-CI_FUNCTION := test-model test-units test-lanes fourstate function
+CI_FUNCTION := test-model test-cases test-units test-lanes fourstate function
 CI_FLOW := place check-floorplan route_check lane-paths check-scan test-scan-check scan-sim gds equiv \
-	route-gate test-route-gate targets test-target-checks views test-views early eco eco-equiv eco-bench eco-model
+	route-gate test-route-gate targets test-target-checks views test-views early
 
 ci:
 	mkdir -p build
@@ -167,20 +176,17 @@ ci:
 	test $$flow -eq 0 && test "$$(cat build/ci-function.status)" -eq 0
 
 # SIGN-OFF
-# From a clean checkout: release 1.2's flow to GDS and ECO 1 on its routed design, the hand-off
-# views of both, the project's own checks on both layouts (equivalence, route gate, targets,
-# shift simulation through every chain, four-state simulation after reset), the whole sign-off
-# run of each configuration and the release bars of the ECO's.
-# Two jobs keep a whole run of the eight-lane design inside the machine's memory, so the runs
-# go one after the other.
+# From a clean checkout: the flow to GDS, the hand-off views, the project's own checks on the
+# layout (equivalence, route gate, targets, shift simulation through every chain, four-state
+# simulation after reset, the generator's cases), the whole sign-off run with its figures
+# recorded, and then the release bars.
+# Two jobs keep a whole run of the eight-lane design inside the machine's memory.
 SIGNOFF_JOBS ?= 2
-SIGNOFF_CHECKS := gds views bumps equiv route-gate targets scan-sim fourstate \
-	eco eco-views eco-bumps eco-equiv eco-route-gate eco-targets eco-scan-sim eco-fourstate eco-model
+SIGNOFF_CHECKS := gds views bumps equiv route-gate targets scan-sim fourstate test-cases
 
 signoff: $(SIGNOFF_CHECKS)
 	signoff run signoff/fpe.toml --record -j $(SIGNOFF_JOBS)
-	signoff run signoff/fpe_eco1.toml --record -j $(SIGNOFF_JOBS)
-	signoff run signoff/fpe_eco1.toml --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/fpe_eco1_release
+	signoff run signoff/fpe.toml --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/release
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -73,7 +73,8 @@
       "+case=reset +seed=4 +bp_hold=300",
       "+case=reset +seed=10 +bubble=30 +bp=40",
       "+case=stall +sink_wait=4",
-      "+case=handover +bp_sweep=300"
+      "+case=handover +bp_sweep=300",
+      "+case=threshold +seed=11 +bubble=30 +bp=30"
     ]
   },
   "spec": "doc/spec.rst",

@@ -319,7 +319,8 @@ position, and the first and last positions of the window are never peaks.
   than or equal to the threshold. The threshold is the least energy that
   counts as a path. Release 1.2 and earlier took only a peak strictly greater
   than the threshold, so a peak exactly at it was passed over. Release 1.3
-  (ECO 1) changes that comparison alone.
+  (ECO 1) changed that comparison alone, on release 1.2's routed design;
+  from release 1.4 the RTL itself carries the rule.
 - The four peaks are the four peaks with the smallest s, whatever their
   energy.
 

@@ -433,9 +433,17 @@ from their banks.
 RTL freeze
 ----------
 
-The RTL is frozen again at commit ``6eea55d``, which sets LANES = 8; the RTL
-of the earlier freeze at ``538fdf3`` is otherwise unchanged. The outline is
+The RTL was frozen again at commit ``6eea55d``, which set LANES = 8; the RTL
+of the earlier freeze at ``538fdf3`` was otherwise unchanged. The outline is
 fixed with it: a die of 292.464 x 182.790 um (53,459.5 um2, aspect 1.6000),
-sized by the rule above for 62.01% utilization of cells and macros. Later
-changes to the RTL or the outline go through an ECO with its own sign-off
-configuration.
+sized by the rule above for 62.01% utilization of cells and macros.
+
+RTL freeze moves to the commit that folds ECO 1 into the RTL, the first of
+release 1.4. The reason is the locked bench cases: they now hold release
+1.3's first-path rule, a peak at or above the threshold (interface, section
+Peaks), in the corners case and in a new threshold case, so the bench fails
+on RTL without that rule. ECO 1 made the change on release 1.2's routed design
+alone (run r027). The fold is ECO 1's RTL, model and test patches applied as
+they were, with the threshold case as the twelfth bench run; no other line of
+the RTL changed. Any later change to the RTL needs a reason from a report, a
+review or a failing test, and the outline stays frozen.

@@ -326,7 +326,7 @@ def select_paths(energies, threshold, window):
     peaks = find_peaks(energies)
     first = None
     for s in peaks:
-        if energies[s] > threshold:
+        if energies[s] >= threshold:
             first = {"position": s, "delay": (window + s) % POSITIONS, "energy": energies[s]}
             break
     four = [{"position": s, "delay": (window + s) % POSITIONS, "energy": energies[s]}

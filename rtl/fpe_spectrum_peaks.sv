@@ -93,7 +93,7 @@ module fpe_spectrum_peaks (
       if (rise) begin
         candidate_delay  <= delay;
         candidate_energy <= energy;
-        candidate_above  <= (energy > threshold);
+        candidate_above  <= (energy >= threshold);
       end
     end
   end

@@ -77,7 +77,7 @@ def float_reference(samples, window, threshold):
         energies.append(float(np.sum(np.abs(basis.conj().T @ steering) ** 2)))
     for s in range(1, fpe.POSITIONS - 1):
         if energies[s] > energies[s - 1] and energies[s] > energies[s + 1]:
-            if energies[s] > threshold / ENERGY_ONE:
+            if energies[s] >= threshold / ENERGY_ONE:
                 return (window + s) % fpe.POSITIONS, energies[s]
     return None
 
@@ -298,7 +298,7 @@ def corners():
     threshold = energies[peaks[0]]
     script.config(64, 1, window=0, iterations=2, comb=1, threshold=threshold)
     script.cell(5, samples)
-    script.note(f"threshold equal to the energy at delay {peaks[0]}, so the first path is the next peak",
+    script.note(f"threshold equal to the energy at delay {peaks[0]}, so the first path is that peak",
                 "64 x 1, 2 it", "40, 60", samples, 0, threshold)
 
     # window edges
@@ -540,7 +540,62 @@ def handover():
     return script
 
 
-GROUPS = [workload, multipath, corners, framing, reset, stall, handover]
+# The threshold is the least energy that counts as a path; release 1.2 took only energies above it.
+# Thresholds equal to a peak's energy are read from the model's spectrum, so they are exact.
+def first_path(energies, peaks, threshold, strict=False):
+    for s in peaks:
+        if energies[s] > threshold or (energies[s] == threshold and not strict):
+            return s
+    return None
+
+
+def threshold():
+    script = Script("threshold", "First path at the edges of the threshold")
+    script.seeds()
+    config = {"n": 64, "reps": 1, "window": 0, "iterations": 1, "comb": 1, "threshold": 0}
+    channels = {
+        "30, 52": repetitions(64, 1, [(0.6, 30.0), (1.0, 52.0)], 7000, snr_db=30, seed=90),
+        "50.5": repetitions(64, 1, [(1.0, 50.5)], 7000, snr_db=30, seed=90),
+        "30, 60": repetitions(64, 1, [(0.5, 30.0), (1.0, 60.0)], 7000, snr_db=30, seed=90),
+    }
+    spectra = {}
+    for truth, samples in channels.items():
+        result = fpe.process_cell(samples[0], config, SEEDS, True, LANES, trace=True)
+        spectra[truth] = (result["trace_spectrum"]["E"], result["trace_spectrum"]["peak_positions"])
+
+    energies, peaks = spectra["30, 52"]
+    early = next(s for s in peaks if energies[s] > HALF_SCALE)
+    single, single_peaks = spectra["50.5"]
+    top = max(single_peaks, key=lambda s: single[s])
+    cells = [
+        ("30, 52", energies[early], True,
+         "threshold equal to the energy at delay {new}, before a higher peak: first path {new} "
+         "({old} in release 1.2)"),
+        ("50.5", single[top], True,
+         "threshold equal to the energy of the only peak at or above it: first path {new} "
+         "(none and status bit 54 in release 1.2)"),
+        ("30, 52", energies[early] + 1, False,
+         f"threshold one LSB above the energy at delay {early}: first path {{new}} under either rule"),
+        ("30, 60", 0, False, "threshold 0: the first peak is the first path, {new}"),
+        ("30, 52", 0xFFFFF, False, "threshold 0xFFFFF, above every energy: no first path under either rule"),
+    ]
+    for number, (truth, level, differs, purpose) in enumerate(cells):
+        cell_energies, cell_peaks = spectra[truth]
+        new = first_path(cell_energies, cell_peaks, level)
+        old = first_path(cell_energies, cell_peaks, level, strict=True)
+        if (new != old) != differs:
+            raise RuntimeError(f"threshold row {number}: first path {new}, {old} in release 1.2")
+        script.config(64, 1, window=0, iterations=1, comb=1, threshold=level)
+        script.cell(number, channels[truth])
+        beat = script.model.expected[-3][1]
+        if (beat >> 61 & 1, beat >> 53 & 0xFF) != ((0, 0) if new is None else (1, new)):
+            raise RuntimeError(f"threshold row {number}: the model reports another first path")
+        script.note(purpose.format(new=new, old=old), "64 x 1, 1 it", truth, channels[truth], 0, level)
+    script.end()
+    return script
+
+
+GROUPS = [workload, multipath, corners, framing, reset, stall, handover, threshold]
 
 
 def write_readme(scripts):
@@ -553,7 +608,7 @@ def write_readme(scripts):
         f"The expected beats hold for LANES = {LANES}, the default of fpe_top, because the column",
         "exponents depend on the lane count.",
         "Delays are in search-grid steps (one eighth of an IFFT bin).",
-        "The float reference is the first peak above the threshold of a float subspace spectrum",
+        "The float reference is the first peak at or above the threshold of a float subspace spectrum",
         "of the same sums (forward-backward covariance, four eigenvectors).",
         "",
     ]

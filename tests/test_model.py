@@ -216,7 +216,11 @@ def test_peak_rules():
     peaks, first, four = fpe.select_paths(energies, 79, 250)
     assert first == {"position": 11, "delay": 5, "energy": 80}
     assert [p["delay"] for p in four] == [254, 5, 17, 248]
+    _, first, _ = fpe.select_paths(energies, 80, 250)
+    assert first == {"position": 11, "delay": 5, "energy": 80}
     _, first, _ = fpe.select_paths(energies, 95, 0)
+    assert first == {"position": 23, "delay": 23, "energy": 95}
+    _, first, _ = fpe.select_paths(energies, 96, 0)
     assert first is None
 
 

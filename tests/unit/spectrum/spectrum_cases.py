@@ -68,7 +68,7 @@ def peaks(energy, window, threshold):
                 if energy[s] > energy[t]:
                     found.append(s)
                 break
-    first = next((s for s in found if energy[s] > threshold), None)
+    first = next((s for s in found if energy[s] >= threshold), None)
     first_path = (0, 0, 0) if first is None else (1, (window + first) % 256, energy[first])
     four = [(1, (window + s) % 256, energy[s]) for s in found[:4]]
     four += [(0, 0, 0)] * (4 - len(four))
@@ -189,7 +189,7 @@ def hand_patterns():
     at_threshold = list(base)
     at_threshold[30] = 400
     at_threshold[40] = 401
-    patterns.append(("energy equal to the threshold is no first path", at_threshold, 400))
+    patterns.append(("energy equal to the threshold is the first path", at_threshold, 400))
 
     many = [50 + (s % 7) * 10 for s in range(256)]
     patterns.append(("first path after the fourth peak", many, 200))

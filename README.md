@@ -115,8 +115,15 @@ runs r013 and r014) stay buildable from their tags. The whole run of release
 for byte run r025's; only its timing checks ran again on that build, for the
 ECO's before-and-after table (run r027).
 
-The RTL of release 1.2 is frozen at commit `6eea55d` (LANES = 8); ECO 1
-changes it only by the patch in `eco/eco1/`. The outline is frozen in
+RTL freeze has moved to the commit that folds ECO 1 into the RTL (its
+message says so): the locked bench cases now hold release 1.3's first-path
+rule, so the RTL, model and tests carry ECO 1's patches as they were, and the
+threshold case is the twelfth bench run (specification, section RTL freeze).
+Release 1.2's RTL was frozen at commit `6eea55d` (LANES = 8). Release 1.3
+(tag `release-1.3`) and release 1.2 (tag `release-1.2`) are rebuilt from their
+tags: `make signoff` in a checkout of the tag makes each one's layout and runs
+its own configurations; main no longer holds ECO 1's patches, make rules or
+sign-off configuration, which apply to release 1.2's RTL. The outline is frozen in
 the floorplan script: a die of 292.464 x 182.790 um (53,459.5 um2), aspect
 1.6000, derived once from the synthesized area at 62% (specification,
 section Floorplan). The floorplan check fails when the netlist with its scan
