@@ -420,6 +420,14 @@ covariance builder and the subspace unit are left to the placer, which puts
 the builder west of the SUB pair between the ACC buffer and the input pins,
 and the subspace unit under the SUB pair.
 
+From release 1.4 the gap is 6 um, so a slot is 71.8 um wide and its
+placement density 0.85 to 0.86. After ECO 1 was folded into the RTL, the new
+netlist's lanes 3 and 7 leaned 7 to 7.5 um from their slots' centres towards
+the spine, and lane 7's centre came to 62.2 um from its bank, over the bound
+below, with or without spares (trials before run r029). The wider gap moves
+each slot's spine edge 1 um towards its bank: lanes 3 and 7 then stood at
+60.4 and 61.6 um.
+
 The floorplan check holds each lane to its bank. It takes the centre of the
 lane's registers and fails when it lies more than 62 um (Manhattan) from the
 centre of the bank's pin edge. A lane spread evenly over its slot has its
