@@ -14,7 +14,7 @@ include tools/tools.mk
 
 .DEFAULT_GOAL := place
 
-.PHONY: synth die macros pdn pins floorplan scan global-place stitch place route_check image check-floorplan test-floorplan-check clean FORCE \
+.PHONY: synth die macros pdn pins floorplan scan global-place stitch spares place route_check image check-floorplan test-floorplan-check clean FORCE \
 	test-model test-cases test-units test-lanes bench function early ci lane-paths fourstate equiv signoff
 
 synth: $(BUILD_DIR)/synth.v
@@ -25,6 +25,7 @@ pins floorplan: $(BUILD_DIR)/2_floorplan.odb
 scan: $(BUILD_DIR)/3_scan.odb
 global-place: $(BUILD_DIR)/3_1_global.odb
 stitch: $(BUILD_DIR)/3_2_stitched.odb
+spares: $(BUILD_DIR)/3_3_spares.odb
 place: $(BUILD_DIR)/placed.def
 route_check: $(BUILD_DIR)/route_check.guide
 lane-paths: $(BUILD_DIR)/lane_paths.txt
@@ -55,7 +56,8 @@ $(eval $(call stamp,pins,$(BUILD_DIR)/2_3_pdn.odb flow/pins.tcl flow/fpe.pins $(
 $(eval $(call stamp,scan,$(BUILD_DIR)/2_floorplan.odb flow/scan.tcl $(LAYOUT_COMMON)))
 $(eval $(call stamp,global_place,$(BUILD_DIR)/3_scan.odb flow/place_global.tcl flow/units.tcl $(SDC_FILE) $(LAYOUT_COMMON)))
 $(eval $(call stamp,stitch,$(BUILD_DIR)/3_1_global.odb flow/scan_stitch.tcl $(LAYOUT_COMMON)))
-$(eval $(call stamp,place,$(BUILD_DIR)/3_2_stitched.odb flow/place.tcl $(SDC_FILE) $(LAYOUT_COMMON)))
+$(eval $(call stamp,spares,$(BUILD_DIR)/3_2_stitched.odb flow/spares.tcl flow/spares.plan flow/units.tcl $(LAYOUT_COMMON)))
+$(eval $(call stamp,place,$(BUILD_DIR)/3_3_spares.odb flow/place.tcl $(SDC_FILE) $(LAYOUT_COMMON)))
 $(eval $(call stamp,route_check,$(BUILD_DIR)/4_placed.odb flow/route_check.tcl $(LAYOUT_COMMON)))
 $(eval $(call stamp,lane_paths,$(BUILD_DIR)/4_placed.odb flow/lane_paths.tcl $(SDC_FILE) $(LAYOUT_COMMON)))
 $(eval $(call stamp,picture,$(BUILD_DIR)/6_final.odb flow/picture_cells.tcl flow/units.tcl $(LAYOUT_COMMON)))
@@ -93,6 +95,12 @@ $(BUILD_DIR)/3_2_stitched.odb: $(BUILD_DIR)/stitch.stamp
 
 $(BUILD_DIR)/scan_chains.txt: $(BUILD_DIR)/3_2_stitched.odb
 
+$(BUILD_DIR)/3_3_spares.odb: $(BUILD_DIR)/spares.stamp
+	$(call run,$(LAYOUT_RUN) flow/spares.tcl,spares)
+	grep '^spares:' $(LOG_DIR)/spares.log
+
+$(BUILD_DIR)/spares.txt: $(BUILD_DIR)/3_3_spares.odb
+
 $(BUILD_DIR)/placed.def: $(BUILD_DIR)/place.stamp
 	$(call run,$(LAYOUT_RUN) flow/place.tcl,place)
 
@@ -114,12 +122,39 @@ doc/fpe_floorplan.png: $(BUILD_DIR)/picture_cells.txt flow/picture.py
 	klayout -zz -r flow/picture.py -rd cells=$< -rd image=$(BUILD_DIR)/floorplan_full.png > $(LOG_DIR)/picture.log 2>&1
 	convert $(BUILD_DIR)/floorplan_full.png -colors 64 $@
 
-# CHECKS
-check-floorplan: $(BUILD_DIR)/placed.def
-	$(PYTHON) flow/check_floorplan.py $< --size-report $(BUILD_DIR)/floorplan_size.txt
+# SPARE LISTINGS
+# The spare cells of the placed and the routed database, with their dont_touch flags.
+$(BUILD_DIR)/spares_placed.txt: $(BUILD_DIR)/4_placed.odb flow/spares_list.tcl
+	SPARES_DB=$< SPARES_LIST=$@ $(call run,$(LAYOUT_RUN) flow/spares_list.tcl,spares_placed)
 
-test-floorplan-check: $(BUILD_DIR)/placed.def
-	PYTHON=$(PYTHON) sh tests/check_floorplan_faults.sh $< $(BUILD_DIR)/floorplan-faults $(BUILD_DIR)/floorplan_size.txt
+$(BUILD_DIR)/spares_final.txt: $(BUILD_DIR)/6_final.odb flow/spares_list.tcl
+	SPARES_DB=$< SPARES_LIST=$@ $(call run,$(LAYOUT_RUN) flow/spares_list.tcl,spares_final)
+
+# SPARE TABLE
+# The spares of the routed design by unit, set, kind, Vt, place and tie net.
+.PHONY: spare-table
+spare-table: $(BUILD_DIR)/spares_final.txt flow/spare_table.py
+	$(PYTHON) flow/spare_table.py $< --out doc/spare_table.csv \
+		--liberty "$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_TT_nldm_2*.lib*"
+
+# SLACK BY UNIT
+# Each unit's worst setup slack at SS on a routed database (UNIT_SLACK_DB), with the count of its
+# endpoints within UNIT_SLACK_PS; the spare plan's Vt follows from it.
+UNIT_SLACK_DB ?= $(BUILD_DIR)/6_final.odb
+UNIT_SLACK_PS ?= 60
+.PHONY: unit-slack
+unit-slack: $(UNIT_SLACK_DB) flow/unit_slack.tcl
+	UNIT_SLACK_DB=$(UNIT_SLACK_DB) UNIT_SLACK_PS=$(UNIT_SLACK_PS) UNIT_SLACK_OUT=$(BUILD_DIR)/unit_slack.txt \
+		$(call run,$(LAYOUT_RUN) flow/unit_slack.tcl,unit_slack)
+	cat $(BUILD_DIR)/unit_slack.txt
+
+# CHECKS
+check-floorplan: $(BUILD_DIR)/placed.def $(BUILD_DIR)/spares_placed.txt
+	$(PYTHON) flow/check_floorplan.py $< --size-report $(BUILD_DIR)/floorplan_size.txt --spares $(BUILD_DIR)/spares_placed.txt
+
+test-floorplan-check: $(BUILD_DIR)/placed.def $(BUILD_DIR)/spares_placed.txt
+	PYTHON=$(PYTHON) sh tests/check_floorplan_faults.sh $< $(BUILD_DIR)/floorplan-faults $(BUILD_DIR)/floorplan_size.txt \
+		$(BUILD_DIR)/spares_placed.txt
 
 # TESTS
 PYTHON ?= python3

@@ -438,6 +438,90 @@ pitch to the first two terms, so a lane fails once its centre reaches a
 neighbour's rows. In run r010, without slots, the lanes were 37 to 214 um
 from their banks.
 
+Spare cells
+-----------
+
+Release 1.2 held no spare cells, so ECO 1 changed base layers (run r027). From
+release 1.4 the block carries full sets of spare cells among its registers, so
+that the next change of function of ECO 1's size can be made in metal alone.
+The spare stage (``flow/spares.tcl``) places them after global placement and
+scan stitching; ``flow/spares.plan`` holds the figures below, which the stage,
+the floorplan check and the spare table read.
+
+Kinds. ECO 1's cone was 21 cells: nine AO32x1, six OA222x2, two OA332x1, one
+each of OA331x1, OA22x2, AO332x1 and INVx1 (run r027). A full set is one cell
+of each kind that covers that cone class and the small control fixes:
+AO32x1, OA222x2, OA332x1 (also an OA331 or OA33 with an input tied), AO332x1,
+INVx1, NAND2x1, NOR2x1 and BUFx2, with one TIELOx1 that ties every input of
+the set and one TIEHIx1 for a constant 1 that a change may need: ten cells,
+0.991 um2. A change of ECO 1's size takes the cells of several neighbouring
+sets.
+
+Vt. A metal-only change cannot change a cell's Vt, since that is an implant
+layer, so each unit's sets have the Vt that its critical paths need. At SS
+(10 ps slew, 1.44 fF) AO32x1 takes 24.0 ps in SLVT and 38.3 ps in RVT, so a
+cone of four such levels is about 57 ps slower in RVT. ``make unit-slack`` on
+release 1.3's routed design lists, for each unit, its setup endpoints within
+60 ps of failing at SS: the subspace unit (196, worst +21.4 ps), the
+covariance builder (136, +47.3 ps), the stream units (23, +53.0 ps), the
+spectrum and peak unit (9, +34.1 ps) and seven lanes (1 to 49, worst +33.8
+ps). Those units get SLVT sets. The lanes are one RTL eight times, and which
+copy comes near 60 ps depends on its placement, so lane 5, which had none,
+gets SLVT too. The report unit and control, with no endpoint within 60 ps, get
+RVT.
+
+Flops. The sets hold no flops. Full scan puts every flop of the block in a
+chain: a spare flop outside the chains would be one that scan cannot test,
+and one inside them would be a live scan cell, changing the chains' balance
+(3,870 to 3,871 flops). A spare flop also needs the clock: on the tree it adds
+load and skew at every corner, and a flop that no step may touch cannot be
+built into the tree. So a change that needs a new register is not metal-only
+on this base; ECO 1's class needs none.
+
+Area. The floorplan check holds the netlist with its scan twins, the macros
+and now the spares to 62.5% of the frozen die (section Floorplan). The netlist
+takes 62.01% (33,149.8 um2 of 53,459.5), which leaves 262.4 um2. The sets may
+take 90% of that, 236 um2 (238 sets), and the rest (26 um2, 0.05 points)
+stays for base-layer changes.
+
+Places. The stage tiles the die with Manhattan squares (diamonds) of radius
+r and puts one set in each square that holds registers: for the unit that
+owns most of them, at the centre of their bounding diamond, which lies within
+r of each, or at the nearest point of the box of that unit's registers, 1 um
+in from its sides, so that a lane's sets stand in its slot. A register whose
+nearest set centre is then farther than r + 0.5 um gets a set of its own unit
+beside it. A set's ten cells stand side by side in one row, 3.7 um long, at
+the free place nearest its point (macros with their halos, taps and other
+sets kept clear). r is the least radius in steps of 0.5 um whose sets fit the
+budget: at 11.0 um the stage needs 241 sets (238.9 um2), at 11.5 um 228 sets
+(226.0 um2: 204 on the lattice and 24 for coverage). The distance bound is
+r + 0.5 um plus half a set's row (1.84 um): every register of the block lies
+within 14.0 um (Manhattan, centre to centre) of each cell of its nearest full
+set. ECO 1's legalizer put its cells up to 9.5 um from their spot (run r027),
+so a change here may take up to 4.5 um more wire a net than ECO 1 did, about
+0.8 fF, or 4 ps at an SLVT AO32x1 (4.8 ps/fF at SS). The SLVT sets give back
+the 9.5 ps that ECO 1's repair lacked without a Vt change (run r027). These
+are estimates from the libraries; no metal-only change has been made on this
+base.
+
+Insertion. The sets are made after global placement, since the registers'
+places are known only then, and before the legalizer: each cell is placed
+and locked, every input joins the set's tie net from its TIELOx1, every
+other output is left open, and each cell and tie net is dont_touch, so no
+repair, buffer removal or legalization moves, sizes or removes one. The
+floorplan check holds the placed and the routed design to: the plan's kinds,
+one each, in the unit's Vt; the area budget; the ties and open outputs; the
+dont_touch flags and locked places; the distance bound; lanes' sets within
+their lanes' registers; and, on the routed design, every spare where
+placement left it. Figures that count cells say whether spares are in them:
+the SLVT share is held with them (the vt check prints it without them too),
+the hold buffer count is of the repair's hold buffers only, and the routed
+cell count includes the 2,280 spare cells.
+
+Leakage. ``make spare-table`` gives each unit's sets with their leakage at TT
+with every input low, as tied: about 4.9 uW for all 228 sets (2,240 SLVT
+cells, 40 RVT), against the block's 2.2 mW of leakage.
+
 RTL freeze
 ----------
 

@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_db $build/3_2_stitched.odb
+read_db $build/3_3_spares.odb
 source flow/wires.tcl
 read_sdc constraints/fpe_func.sdc
 

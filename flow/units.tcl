@@ -102,3 +102,16 @@ proc lane_units {} {
     }
     return $units
 }
+
+# The units that hold spare cells, by register name. A register that matches none belongs to the
+# last unit, control (the sequencer, the stall, the reset registers and the lane array's spine).
+proc spare_units {} {
+    set units {}
+    foreach {lane pattern} [lane_units] {
+        lappend units lane$lane $pattern
+    }
+    lappend units covariance {^u_covariance\.} subspace {^u_(subspace|sub_ram_[01])\.} \
+        spectrum {^u_(spectrum|seed_ram)\.} stream {^u_(accumulator|decoder|acc_ram_[0-3])\.} \
+        report {^u_report\.} control {.}
+    return $units
+}
