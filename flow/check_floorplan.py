@@ -49,6 +49,56 @@ def read_lef_sizes(paths):
     return sizes
 
 
+def read_lef_pins(paths):
+    """Input and output signal pins of each master."""
+    pins = collections.defaultdict(dict)
+    for path in paths:
+        name = pin = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    name = words[1]
+                elif name and len(words) >= 2 and words[0] == "PIN":
+                    pin = words[1]
+                elif name and pin and len(words) >= 2 and words[0] == "DIRECTION":
+                    pins[name][pin] = words[1]
+                elif name and pin and len(words) >= 2 and words[0] == "USE" and words[1] in ("POWER", "GROUND"):
+                    pins[name].pop(pin, None)
+                    pin = None
+    return pins
+
+
+def read_plan(path):
+    plan = {"vt": {}}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if words[0] == "kinds":
+                plan["kinds"] = words[1:]
+            elif words[0] == "vt":
+                plan["vt"][words[1]] = words[2]
+            else:
+                plan[words[0]] = float(words[1])
+    return plan
+
+
+def read_listing(path):
+    cells, nets = {}, {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words and words[0] == "cell" and len(words) == 8:
+                cells[words[1]] = {"master": words[2], "status": words[6], "dont_touch": words[7] == "1"}
+            elif words and words[0] == "net" and len(words) == 4:
+                nets[words[1]] = {"dont_touch": words[2] == "1", "pins": int(words[3])}
+            elif words and not words[0].startswith("#"):
+                raise ValueError(f"{path}: unparsed line {line.strip()!r}")
+    return cells, nets
+
+
 def read_lef_vias(paths):
     vias = {}
     for path in paths:
@@ -111,10 +161,18 @@ def read_def(path):
     wired_layers = set()
     used_vias = set()
     section = re.search(r"\nNETS \d+ ;(.*?)\nEND NETS", text, re.S)
+    spare_nets = {}
+    for statement in statements(section.group(1) if section else ""):
+        words = statement.split()
+        if len(words) >= 2 and words[0] == "-" and words[1].startswith("spare_"):
+            spare_nets[words[1]] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split("+")[0])
+        else:
+            for inst, pin in re.findall(r"\(\s*(spare_\S+)\s+(\S+)\s*\)", statement.split("+")[0]):
+                spare_nets.setdefault(words[1], []).append((inst, pin))
     if section:
         wired_layers = set(re.findall(r"(?:ROUTED|NEW)\s+(M\d+)", section.group(1)))
         used_vias = set(re.findall(r"\)\s+([A-Za-z]\w*)", section.group(1)))
-    return die, len(corners), components, pins, wired_layers, vias, used_vias
+    return die, len(corners), components, pins, wired_layers, vias, used_vias, spare_nets
 
 
 def overlap(low1, high1, low2, high2):
@@ -130,6 +188,9 @@ def main():
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
     parser.add_argument("--routed", action="store_true", help="the DEF must hold signal wires")
     parser.add_argument("--targets", help="write one line a target to this file")
+    parser.add_argument("--spares", help="the spare listing of the same database (flow/spares_list.tcl)")
+    parser.add_argument("--plan", default="flow/spares.plan")
+    parser.add_argument("--spares-start", help="the spare listing of the placed database, which the later stages must keep")
     args = parser.parse_args()
 
     faults = []
@@ -139,7 +200,7 @@ def main():
 
     lefs = glob.glob(os.path.join(args.platform, "lef", "*.lef"))
     sizes = read_lef_sizes(lefs)
-    die, die_points, components, pins, wired_layers, def_vias, used_vias = read_def(args.def_file)
+    die, die_points, components, pins, wired_layers, def_vias, used_vias, spare_nets = read_def(args.def_file)
     vias = read_lef_vias(lefs)
     vias.update(def_vias)
     die_width, die_height = die[2] - die[0], die[3] - die[1]
@@ -174,13 +235,18 @@ def main():
         fault("cell_utilization", f"utilization {placed:.4f} outside {UTILIZATION} to {UTILIZATION + PLACED_ALLOWANCE}")
     if args.routed and not cells:
         fault("cell_utilization", "no standard cells in a routed design")
+    # SPARE AREA
+    # The spare sets count in the netlist's share of the frozen die.
+    spare_components = [c for c in components if c[0].startswith("spare_")]
+    spare_area = sum(sizes[master][0] * sizes[master][1] for _, master, _, _, _ in spare_components)
     sized = None
     if args.size_report:
         with open(args.size_report) as report:
             size = dict(line.split(None, 1) for line in report if line.strip())
-        netlist_area = sum(float(size[key]) for key in ("cell_area_um2", "scan_delta_um2", "macro_area_um2"))
+        netlist_area = sum(float(size[key]) for key in ("cell_area_um2", "scan_delta_um2", "macro_area_um2")) + spare_area
         sized = netlist_area / (die_width * die_height)
-        print(f"netlist utilization {sized:.4f} ({netlist_area:.0f} um2 of cells with scan twins and macros)")
+        print(f"netlist utilization {sized:.4f} ({netlist_area:.0f} um2 of cells with scan twins, macros and"
+              f" {spare_area:.1f} um2 of spares)")
         if sized > NETLIST_BOUND:
             fault("die_utilization", f"netlist utilization {sized:.4f} over {NETLIST_BOUND} in the frozen die")
 
@@ -321,6 +387,137 @@ def main():
     if args.routed and not wired:
         fault("signal_layers", "no signal wires in a routed design")
 
+    # SPARES
+    # Full sets of the plan's kinds, one cell of each, in the Vt of their unit, named
+    # spare_UNIT_NNN_KIND; every input tied to the set's tie-low cell, every other output open;
+    # every cell and tie net dont_touch and locked; every register within the plan's distance of
+    # each cell of its nearest full set; a lane's sets among its own registers.
+    plan = read_plan(args.plan)
+    lef_pins = read_lef_pins(lefs)
+    kinds = plan["kinds"]
+    sets = collections.defaultdict(dict)
+    for name, master, x, y, _ in spare_components:
+        match = re.fullmatch(r"spare_(\w+?)_(\d+)_(\w+)", name)
+        if not match:
+            fault("spares", f"spare cell {name} is not named spare_UNIT_NNN_KIND")
+            continue
+        unit, number, kind = match.groups()
+        width, height = sizes[master]
+        sets[(unit, number)][kind] = (name, master, x + width / 2, y + height / 2)
+    full = []
+    for (unit, number), members in sorted(sets.items()):
+        label = f"spare_{unit}_{number}"
+        if unit not in plan["vt"]:
+            fault("spares", f"{label}: unit {unit} is not in the plan")
+            continue
+        if sorted(members) != sorted(kinds):
+            fault("spares", f"{label} holds {sorted(members)}, not the plan's kinds")
+            continue
+        for kind, (name, master, _, _) in members.items():
+            if master != f"{kind}_ASAP7_75t_{plan['vt'][unit]}":
+                fault("spares", f"{name} is {master}, not {kind} in the unit's Vt {plan['vt'][unit]}")
+        full.append((unit, label, [(cx, cy) for _, _, cx, cy in members.values()]))
+    if not sets:
+        fault("spares", "no spare cells")
+    if spare_area > plan["area_budget_um2"] + 1e-6:
+        fault("spares", f"spare area {spare_area:.1f} um2 over the budget of {plan['area_budget_um2']} um2")
+    print(f"spares: {len(spare_components)} cells in {len(sets)} sets ({len(full)} full), {spare_area:.1f} um2"
+          f" (budget {plan['area_budget_um2']})")
+
+    # Ties and open outputs, from the DEF's nets.
+    tie_kind = kinds[0]
+    for (unit, number), members in sets.items():
+        label = f"spare_{unit}_{number}"
+        tie = f"{label}_tie"
+        wanted = set()
+        for kind, (name, master, _, _) in members.items():
+            for pin, direction in lef_pins[master].items():
+                if kind == tie_kind and direction == "OUTPUT" or direction == "INPUT":
+                    wanted.add((name, pin))
+        got = set(spare_nets.get(tie, []))
+        if got != wanted:
+            missing, extra = sorted(wanted - got), sorted(got - wanted)
+            fault("spare_ties", f"{tie} lacks {missing[:3]} and holds {extra[:3]}")
+    for net, connections in spare_nets.items():
+        if not re.fullmatch(r"spare_\w+_\d+_tie", net):
+            fault("spare_ties", f"net {net} reaches spare pins {connections[:3]}: a spare's inputs are tied and its outputs open")
+
+    # dont_touch and placement status, from the listing.
+    listing_cells, listing_nets = {}, {}
+    if not args.spares:
+        fault("spare_dont_touch", "no spare listing given (--spares)")
+    elif not os.path.exists(args.spares):
+        fault("spare_dont_touch", f"spare listing {args.spares} not found")
+    else:
+        listing_cells, listing_nets = read_listing(args.spares)
+        if set(listing_cells) != {c[0] for c in spare_components}:
+            fault("spare_dont_touch", f"the listing holds {len(listing_cells)} spare cells, the DEF {len(spare_components)}")
+        for name, cell in sorted(listing_cells.items()):
+            if not cell["dont_touch"]:
+                fault("spare_dont_touch", f"{name} is not dont_touch")
+            if cell["status"] != "LOCKED":
+                fault("spare_dont_touch", f"{name} is {cell['status']}, not LOCKED")
+        for (unit, number) in sets:
+            tie = f"spare_{unit}_{number}_tie"
+            if tie not in listing_nets or not listing_nets[tie]["dont_touch"]:
+                fault("spare_dont_touch", f"tie net {tie} is not dont_touch")
+
+    # Kept since placement: no later stage may move, resize, remove or add a spare cell.
+    if args.spares_start:
+        start_cells = {}
+        with open(args.spares_start) as handle:
+            for line in handle:
+                words = line.split()
+                if words and words[0] == "cell":
+                    start_cells[words[1]] = words[2:6]
+        now = {c[0]: [c[1], f"{c[2]:.3f}", f"{c[3]:.3f}"] for c in spare_components}
+        changed = sorted(name for name in set(start_cells) | set(now)
+                         if name not in start_cells or name not in now or start_cells[name][:3] != now[name])
+        if not start_cells:
+            fault("spare_kept", f"no spare cells in {args.spares_start}")
+        elif changed:
+            fault("spare_kept", f"{len(changed)} spare cells changed since placement, such as {changed[:3]}")
+
+    # Distance from every register to each cell of its nearest full set, and a lane's sets inside
+    # the box of its own registers.
+    registers = [(name, x + sizes[master][0] / 2, y + sizes[master][1] / 2) for name, master, x, y, _ in components
+                 if master.startswith(("SDFH", "DFFHQN"))]
+    worst = (0.0, None)
+    if full and registers:
+        import numpy
+        reg_xy = numpy.array([(x, y) for _, x, y in registers])
+        farthest = numpy.full(len(registers), numpy.inf)
+        for _, _, cells_xy in full:
+            cells_xy = numpy.array(cells_xy)
+            distance = (numpy.abs(reg_xy[:, None, 0] - cells_xy[None, :, 0])
+                        + numpy.abs(reg_xy[:, None, 1] - cells_xy[None, :, 1])).max(axis=1)
+            farthest = numpy.minimum(farthest, distance)
+        index = int(farthest.argmax())
+        worst = (float(farthest[index]), registers[index][0])
+        over = int((farthest > plan["distance_um"]).sum())
+        print(f"spares: every register within {worst[0]:.2f} um of a full set (bound {plan['distance_um']}),"
+              f" farthest {worst[1]}")
+        if over:
+            fault("spare_distance", f"{over} registers farther than {plan['distance_um']} um from every full set,"
+                  f" {worst[1]} at {worst[0]:.2f} um")
+        lane_boxes = {}
+        for name, x, y in registers:
+            match = re.match(r"(?:u_lanes\.g_lane\[|u_cov_ram_)(\d)", name)
+            if match:
+                box = lane_boxes.setdefault(f"lane{match.group(1)}", [x, y, x, y])
+                box[:] = [min(box[0], x), min(box[1], y), max(box[2], x), max(box[3], y)]
+        for unit, label, cells_xy in full:
+            if unit.startswith("lane"):
+                box = lane_boxes.get(unit)
+                cx = sum(x for x, _ in cells_xy) / len(cells_xy)
+                cy = sum(y for _, y in cells_xy) / len(cells_xy)
+                if box is None or not (box[0] <= cx <= box[2] and box[1] <= cy <= box[3]):
+                    fault("spare_distance", f"{label} stands outside the registers of {unit}")
+    elif not registers:
+        fault("spare_distance", "no registers found")
+    else:
+        fault("spare_distance", "no full spare set")
+
     for _, text in faults[:50]:
         print("FAIL", text)
     if len(faults) > 50:
@@ -341,7 +538,13 @@ def main():
             ("lanes", f"{max(lane_distances.values(), default=float('inf')):.1f}um", f"{LANE_BOUND}um_from_COV_pins"),
             ("pins", f"{failed['pins']}_faults", "south,M4/M6,pin_file"),
             ("signal_layers", f"{wired[0]}-{wired[-1]}" if wired else "none", f"M1-M{TOP_SIGNAL_LAYER}"),
+            ("spares", f"{len(full)}_sets_{spare_area:.1f}um2", f"plan_kinds,<={plan['area_budget_um2']}um2"),
+            ("spare_ties", f"{failed['spare_ties']}_faults", "inputs_tied,outputs_open"),
+            ("spare_dont_touch", f"{failed['spare_dont_touch']}_faults", "dont_touch,locked"),
+            ("spare_distance", f"{worst[0]:.2f}um", f"<={plan['distance_um']}um"),
         ]
+        if args.spares_start:
+            lines.append(("spare_kept", f"{failed['spare_kept']}_faults", "as_placed"))
         if sized is not None:
             lines.insert(1, ("die_utilization", f"{sized:.4f}", f"<={NETLIST_BOUND}"))
         with open(args.targets, "a") as targets:

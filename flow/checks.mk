@@ -22,11 +22,13 @@ target_check = $(2) > $(LOG_DIR)/target_$(1).log 2>&1 || { tail -n 5 $(LOG_DIR)/
 
 TARGET_LISTS = floorplan vt scan clock_ss clock_tt clock_ff
 
-targets: $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/scan_chains.txt $(BUILD_DIR)/6_final.odb | $(LOG_DIR)
+targets: $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/scan_chains.txt $(BUILD_DIR)/6_final.odb \
+		$(BUILD_DIR)/spares_final.txt $(BUILD_DIR)/spares_placed.txt | $(LOG_DIR)
 	rm -rf $(TARGET_DIR) $(BUILD_DIR)/targets.txt
 	mkdir -p $(TARGET_DIR)
 	$(call target_check,floorplan,$(PYTHON) flow/check_floorplan.py $(BUILD_DIR)/final.def --routed \
-		--size-report $(BUILD_DIR)/floorplan_size.txt --targets $(TARGET_DIR)/floorplan.txt)
+		--size-report $(BUILD_DIR)/floorplan_size.txt --spares $(BUILD_DIR)/spares_final.txt \
+		--spares-start $(BUILD_DIR)/spares_placed.txt --targets $(TARGET_DIR)/floorplan.txt)
 	$(call target_check,vt,$(PYTHON) flow/check_vt.py $(BUILD_DIR)/final.def --targets $(TARGET_DIR)/vt.txt)
 	$(call target_check,scan,$(PYTHON) flow/check_scan.py $(BUILD_DIR)/final.v $(BUILD_DIR)/scan_chains.txt \
 		--targets $(TARGET_DIR)/scan.txt)

@@ -3,6 +3,7 @@ set -eu
 placed=${1:-build/fpe/placed.def}
 work=${2:-build/fpe/floorplan-faults}
 size_report=${3:-build/fpe/floorplan_size.txt}
+spares=${4:-build/fpe/spares_placed.txt}
 mkdir -p "$work"
 status=0
 
@@ -10,7 +11,7 @@ expect_fail() {
     case_name=$1
     pattern=$2
     shift 2
-    if ${PYTHON:-python3} flow/check_floorplan.py "$work/$case_name.def" "$@" > "$work/$case_name.log"; then
+    if ${PYTHON:-python3} flow/check_floorplan.py "$work/$case_name.def" --spares "$spares" "$@" > "$work/$case_name.log"; then
         echo "$case_name: the check passed a faulty floorplan"
         status=1
     elif grep -q "$pattern" "$work/$case_name.log"; then
@@ -113,5 +114,36 @@ expect_fail pin_on_m5 "pin s_axis_tdata\[5\] on M5"
 cp "$placed" "$work/signal_on_m8.def"
 sed 's/-signal M2-M7/-signal M2-M8/' flow/wires.tcl > "$work/signal_on_m8.tcl"
 expect_fail signal_on_m8 "signal routing reaches M8" --settings "$work/signal_on_m8.tcl"
+
+# SPARES
+# the first lane set's AO32x1 gone, so that the set is no longer full
+first_set=$(sed -n 's/^    - \(spare_lane[0-9]_[0-9]*\)_AO32x1 .*/\1/p' "$placed" | head -n 1)
+awk -v cell="${first_set}_AO32x1" '$1 == "-" && $2 == cell { skip = 1 } skip { if (/;/) skip = 0; next } { print }' \
+    "$placed" > "$work/spare_kind_missing.def"
+expect_fail spare_kind_missing "$first_set holds"
+
+# the same set's NAND2x1 in RVT where its unit's plan says SLVT
+sed "s/^\(    - ${first_set}_NAND2x1 NAND2x1_ASAP7_75t_\)SL /\1R /" "$placed" > "$work/spare_wrong_vt.def"
+expect_fail spare_wrong_vt "${first_set}_NAND2x1 is NAND2x1_ASAP7_75t_R"
+
+# the set's OA222x2 input A1 cut from the tie net
+awk -v pin="( ${first_set}_OA222x2 A1 )" '{ i = index($0, pin); if (i) $0 = substr($0, 1, i - 1) substr($0, i + length(pin)) } { print }' \
+    "$placed" > "$work/spare_untied.def"
+expect_fail spare_untied "${first_set}_tie lacks \[('${first_set}_OA222x2', 'A1')\]"
+
+# the set's INVx1 no longer dont_touch in the listing
+awk -v cell="${first_set}_INVx1" '$1 == "cell" && $2 == cell { $8 = 0 } { print }' "$spares" > "$work/spare_touchable.txt"
+cp "$placed" "$work/spare_touchable.def"
+expect_fail spare_touchable "${first_set}_INVx1 is not dont_touch" --spares "$work/spare_touchable.txt"
+
+# every set of lane 7 taken out, so that the lane's inner registers have no full set near
+awk '$1 == "-" && $2 ~ /^spare_lane7_/ { skip = 1 } skip { if (/;/) skip = 0; next } { print }' \
+    "$placed" > "$work/spare_far.def"
+expect_fail spare_far "registers farther than .* um from every full set"
+
+# the set's NOR2x1 moved one site east since placement
+awk -v cell="${first_set}_NOR2x1" '$1 == "cell" && $2 == cell { $4 = sprintf("%.3f", $4 + 0.054) } { print }' "$spares" > "$work/spare_moved.txt"
+cp "$placed" "$work/spare_moved.def"
+expect_fail spare_moved "spare cells changed since placement, such as \['${first_set}_NOR2x1'\]" --spares-start "$work/spare_moved.txt"
 
 exit $status
