@@ -9,6 +9,7 @@ PHYSICAL = ("FILLER", "DECAP", "TAPCELL")
 
 
 def read_masters(path):
+    """The master of each component, and whether the component is a spare cell."""
     masters = []
     with open(path) as handle:
         inside = False
@@ -20,7 +21,7 @@ def read_masters(path):
             elif inside:
                 words = line.split()
                 if len(words) >= 3 and words[0] == "-":
-                    masters.append(words[2])
+                    masters.append((words[2], words[1].startswith("spare_")))
     return masters
 
 
@@ -35,9 +36,10 @@ def main():
 
     # COUNT BY FLAVOUR
     counts = dict.fromkeys(FLAVOURS.values(), 0)
+    spares = dict.fromkeys(FLAVOURS.values(), 0)
     physical = macros = 0
     unknown = []
-    for master in masters:
+    for master, spare in masters:
         if master.startswith(PHYSICAL):
             physical += 1
             continue
@@ -47,13 +49,21 @@ def main():
         match = re.search(r"_ASAP7_75t_(SL|L|R)$", master)
         if match:
             counts[FLAVOURS[match.group(1)]] += 1
+            if spare:
+                spares[FLAVOURS[match.group(1)]] += 1
         else:
             unknown.append(master)
 
+    # The share is held with the spare cells in, since they are placed cells of the design; the
+    # share without them is printed beside it.
     cells = sum(counts.values())
-    print(f"{len(masters)} components: {cells} cells, {physical} fill, decap and tap cells, {macros} macros")
+    spare_cells = sum(spares.values())
+    print(f"{len(masters)} components: {cells} cells ({spare_cells} of them spares), {physical} fill, decap and tap cells,"
+          f" {macros} macros")
+    print(f"{'':4} {'cells':>7} {'share':>7} {'spares':>7} {'share without spares':>21}")
     for flavour, count in counts.items():
-        print(f"{flavour:4} {count:7d} {count / max(cells, 1):7.2%}")
+        print(f"{flavour:4} {count:7d} {count / max(cells, 1):7.2%} {spares[flavour]:7d}"
+              f" {(count - spares[flavour]) / max(cells - spare_cells, 1):21.2%}")
     if unknown:
         faults.append(f"{len(unknown)} cells of no known flavour, such as {sorted(set(unknown))[:3]}")
     if cells == 0:
