@@ -3,7 +3,7 @@ read_db $build/6_final.odb
 source flow/units.tcl
 
 # UNITS
-# Lanes by number, the other main units by name, everything else left untagged.
+# Lanes by number, the other main units by name, spare cells as spares, everything else untagged.
 set units [lane_units]
 lappend units covariance {^u_covariance\.} subspace {^u_subspace\.} spectrum {^u_spectrum\.} \
     stream {^u_(accumulator|decoder)\.} report {^u_report\.}
@@ -27,6 +27,9 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     set kind [expr {[$master isBlock] ? "macro" : "cell"}]
     set unit [expr {[dict exists $tag $inst] ? [dict get $tag $inst] : "-"}]
+    if {[string match spare_* [$inst getName]]} {
+        set unit spare
+    }
     if {$kind eq "macro"} {
         set unit [lindex [split [string map {\\ {}} [$inst getName]] .] 0]
     }
