@@ -131,11 +131,17 @@ $(BUILD_DIR)/spares_final.txt: $(BUILD_DIR)/6_final.odb flow/spares_list.tcl
 	SPARES_DB=$< SPARES_LIST=$@ $(call run,$(LAYOUT_RUN) flow/spares_list.tcl,spares_final)
 
 # SPARE TABLE
-# The spares of the routed design by unit, set, kind, Vt, place and tie net.
-.PHONY: spare-table
+# The spares of the routed design by unit, set, kind, Vt, place and tie net, written to the
+# committed table; CI writes it into the build folder and compares it with the committed one.
+SPARE_TABLE ?= doc/spare_table.csv
+.PHONY: spare-table test-spare-table
 spare-table: $(BUILD_DIR)/spares_final.txt flow/spare_table.py
-	$(PYTHON) flow/spare_table.py $< --out doc/spare_table.csv \
+	$(PYTHON) flow/spare_table.py $< --out $(SPARE_TABLE) \
 		--liberty "$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_TT_nldm_2*.lib*"
+
+test-spare-table:
+	$(MAKE) spare-table SPARE_TABLE=$(BUILD_DIR)/spare_table.csv
+	diff doc/spare_table.csv $(BUILD_DIR)/spare_table.csv
 
 # SLACK BY UNIT
 # Each unit's worst setup slack at SS on a routed database (UNIT_SLACK_DB), with the count of its
@@ -201,7 +207,8 @@ early: $(BUILD_DIR)/placed.def
 # side, each in order; the RTL side writes its log to build/ci-function.log.
 CI_FUNCTION := test-model test-cases test-units test-lanes fourstate function
 CI_FLOW := place check-floorplan route_check lane-paths check-scan test-scan-check scan-sim gds equiv \
-	route-gate test-route-gate targets test-target-checks views test-views early
+	route-gate test-route-gate targets test-target-checks views test-views early \
+	test-spare-table
 
 ci:
 	mkdir -p build

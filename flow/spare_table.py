@@ -84,7 +84,8 @@ def main():
 
     rows.sort(key=lambda row: (row[0], row[1], row[5]))
     with open(args.out, "w") as out:
-        out.write("# Spare cells of the routed design, written by make spare-table (flow/spare_table.py).\n")
+        out.write("# Spare cells of the routed design, written by make spare-table (flow/spare_table.py); tie_net is"
+                  " the set's tie net, driven by its TIELOx1.\n")
         out.write("unit,set,kind,master,vt,x_um,y_um,tie_net\n")
         for row in rows:
             out.write("{},{},{},{},{},{:.3f},{:.3f},{}\n".format(*row))
