@@ -6,16 +6,16 @@ OCV and 20 ps setup uncertainty; before the clock tree the clock is ideal.
 Area is the placed design's area as the layout tool reports it, macros
 (9,581 um2) included. Each run has a record beside this table.
 
-CI's wall time at eight lanes with ECO 1: ``.ci/run`` took 1,055 s (17.6 min)
-on this machine, in a fresh clone of commit ``fe5d0a0`` with an empty HOME,
-alone on the machine's 15 cores, and passed (990 s for commit ``e5cedc1``,
-with release 1.3's release run beside it for ten minutes). That is the package
-install, the RTL checks (model, unit and lane-count tests, four-state
+CI's wall time at eight lanes with the spare cells: ``.ci/run`` took 1,315 s
+(21.9 min) on this machine, in a fresh clone of commit ``8c40fa2`` with an
+empty HOME, and passed. Release 1.4's two sign-off runs (r029 and r030) went
+on beside it the whole time, so the machine was shared. That is the package
+install, the RTL checks (model, case, unit and lane-count tests, four-state
 simulation, bench, coverage and mutants) and, beside them, the flow at full
-size to GDS with its checks, the views and the early sign-off of the placed
-DEF, then the ECO: its synthesis and stage, its equivalence, the patched bench
-with the new case and the patched model's checks. On release 1.2's flow alone
-it took 630 s (commit ``2d8a2c8``, alone on the machine).
+size to GDS with its checks, the views, the early sign-off of the placed DEF
+and the spare table. With ECO 1 on release 1.2's flow it took 1,055 s alone
+(commit ``fe5d0a0``), and on release 1.2's flow alone 630 s (commit
+``2d8a2c8``).
 
 .. list-table::
    :header-rows: 1
@@ -310,3 +310,23 @@ it took 630 s (commit ``2d8a2c8``, alone on the machine).
      - 0
      - 53,460 die, 24,908 um2 cells
      - SIGNOFF FAIL on the release bars: mutants; 29 passed; see the record
+   * - r029
+     - 0638357
+     - release 1.4: the RTL with ECO 1 folded in, laid out anew with 228 spare sets, make from a clean checkout, whole sign-off at two jobs
+     - +16.6 (func, SS, extracted)
+     - 0
+     - +4.3 (FF)
+     - 0
+     - 0
+     - 53,460 die, 25,108 um2 cells
+     - SIGNOFF OPEN: mutants (24 of 30, the same six survivors); 27 passed; IR VDD 2.31%, VSS 1.14%; LEF byte for byte release 1.3's; 3 h 26 min with r030 and CI beside it, peak 37.3 GB; see the record
+   * - r030
+     - 0638357
+     - release run of fpe on the r029 build
+     - +16.6 (func, SS, extracted)
+     - 0
+     - +4.3 (FF)
+     - 0
+     - 0
+     - 53,460 die, 25,108 um2 cells
+     - SIGNOFF FAIL on the release bars: mutants; 28 passed, record 20 of 20; see the record

@@ -53,7 +53,7 @@ sign-off bench check, -j 1, all runs                         33.3 s
 sign-off bench check, -j 1, handover run                     6.17 s
 sign-off bench check, default cores, all runs                45 s
 sign-off bench check, -j 4, all runs                         46 s
-simulator (Poppy), handover run with compile                 6.2 s
+simulator, handover run with compile                         6.2 s
 =============================================  ============  =============
 
 The sign-off runs were made while other jobs loaded the machine (load
