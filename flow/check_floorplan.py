@@ -35,22 +35,9 @@ LANE_BOUND = 62.0
 FILL_MASTERS = ("FILLER", "DECAP")
 
 
-def read_lef_sizes(paths):
+def read_lef_cells(paths):
+    """Size of each master, and the direction of each of its signal pins."""
     sizes = {}
-    for path in paths:
-        name = None
-        with open(path) as lef:
-            for line in lef:
-                words = line.split()
-                if len(words) >= 2 and words[0] == "MACRO":
-                    name = words[1]
-                elif name and len(words) >= 4 and words[0] == "SIZE":
-                    sizes[name] = (float(words[1]), float(words[3]))
-    return sizes
-
-
-def read_lef_pins(paths):
-    """Input and output signal pins of each master."""
     pins = collections.defaultdict(dict)
     for path in paths:
         name = pin = None
@@ -58,7 +45,9 @@ def read_lef_pins(paths):
             for line in lef:
                 words = line.split()
                 if len(words) >= 2 and words[0] == "MACRO":
-                    name = words[1]
+                    name, pin = words[1], None
+                elif name and len(words) >= 4 and words[0] == "SIZE":
+                    sizes[name] = (float(words[1]), float(words[3]))
                 elif name and len(words) >= 2 and words[0] == "PIN":
                     pin = words[1]
                 elif name and pin and len(words) >= 2 and words[0] == "DIRECTION":
@@ -66,7 +55,7 @@ def read_lef_pins(paths):
                 elif name and pin and len(words) >= 2 and words[0] == "USE" and words[1] in ("POWER", "GROUND"):
                     pins[name].pop(pin, None)
                     pin = None
-    return pins
+    return sizes, pins
 
 
 def read_plan(path):
@@ -199,7 +188,7 @@ def main():
         faults.append((group, text))
 
     lefs = glob.glob(os.path.join(args.platform, "lef", "*.lef"))
-    sizes = read_lef_sizes(lefs)
+    sizes, lef_pins = read_lef_cells(lefs)
     die, die_points, components, pins, wired_layers, def_vias, used_vias, spare_nets = read_def(args.def_file)
     vias = read_lef_vias(lefs)
     vias.update(def_vias)
@@ -393,7 +382,6 @@ def main():
     # every cell and tie net dont_touch and locked; every register within the plan's distance of
     # each cell of its nearest full set; a lane's sets among its own registers.
     plan = read_plan(args.plan)
-    lef_pins = read_lef_pins(lefs)
     kinds = plan["kinds"]
     sets = collections.defaultdict(dict)
     for name, master, x, y, _ in spare_components:
