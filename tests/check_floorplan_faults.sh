@@ -141,6 +141,22 @@ awk '$1 == "-" && $2 ~ /^spare_lane7_/ { skip = 1 } skip { if (/;/) skip = 0; ne
     "$placed" > "$work/spare_far.def"
 expect_fail spare_far "registers farther than .* um from every full set"
 
+# eleven copies of the first lane set added, which takes the spares over their area budget
+awk -v set="$first_set" '
+    /^END COMPONENTS/ {
+        for (copy = 1; copy <= 11; copy++)
+            for (i = 1; i <= count; i++) {
+                line = lines[i]
+                sub(set "_", set "9" copy "_", line)
+                print line
+            }
+    }
+    { print }
+    /^COMPONENTS/ { inside = 1 }
+    inside && $1 == "-" && index($2, set "_") == 1 { lines[++count] = $0 }
+' "$placed" > "$work/spare_over_budget.def"
+expect_fail spare_over_budget "spare area .* um2 over the budget of"
+
 # the set's NOR2x1 moved one site east since placement
 awk -v cell="${first_set}_NOR2x1" '$1 == "cell" && $2 == cell { $4 = sprintf("%.3f", $4 + 0.054) } { print }' "$spares" > "$work/spare_moved.txt"
 cp "$placed" "$work/spare_moved.def"
