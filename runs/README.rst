@@ -6,10 +6,10 @@ OCV and 20 ps setup uncertainty; before the clock tree the clock is ideal.
 Area is the placed design's area as the layout tool reports it, macros
 (9,581 um2) included. Each run has a record beside this table.
 
-CI's wall time at eight lanes with the spare cells: ``.ci/run`` took 1,315 s
-(21.9 min) on this machine, in a fresh clone of commit ``8c40fa2`` with an
-empty HOME, and passed. Release 1.4's two sign-off runs (r029 and r030) went
-on beside it the whole time, so the machine was shared. That is the package
+CI's wall time at eight lanes with the spare cells: ``.ci/run`` took 1,166 s
+(19.4 min) on this machine, in a fresh clone of commit ``0f81ffd`` with an
+empty HOME, alone on the machine's 15 cores, and passed (1,315 s for commit
+``8c40fa2``, with release 1.4's two sign-off runs beside it). That is the package
 install, the RTL checks (model, case, unit and lane-count tests, four-state
 simulation, bench, coverage and mutants) and, beside them, the flow at full
 size to GDS with its checks, the views, the early sign-off of the placed DEF

@@ -120,7 +120,7 @@ power, workload at TT             120.84 mW                     120.80 mW
 leakage at TT                     2.20 mW (release 1.2)         2.22 mW, the spares 4.9 uW
 rtl check, points on random runs  795                           801
 lanes from their COV banks (own)  47.2 to 60.7 um               46.5 to 61.6 um
-CI wall time                      1,055 s alone                 1,315 s beside runs r029, r030
+CI wall time                      1,055 s alone                 1,166 s alone
 ================================  ============================  ============================
 
 The LEF and the pin-order file of ``make views`` are release 1.3's byte for
