@@ -93,8 +93,9 @@ release bars, which allow nothing open: 28 checks passed, the record check
 20 of 20 against run r029's rows among them, and the mutant score failed.
 Git tag `release-1.4` marks the commit that lands release 1.4 with its
 records. Runs r029 and r030 built commit `0638357`; the commits after it add
-the records, the README, the integration notes, the picture and the pending
-row's text, and a tool note, which change no stage's result.
+the records, the README, the integration notes, the picture, the pending
+row's text, a tool note, the floorplan check's one-pass LEF reader and a
+fault case, which change no stage's result.
 
 RTL freeze has moved to commit `f43d44c`, which folds ECO 1 into the RTL:
 the locked bench cases now hold release 1.3's rule, so the RTL, model and
