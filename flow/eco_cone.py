@@ -188,6 +188,32 @@ def read_places(path):
     return places
 
 
+def read_top_layers(path):
+    """The highest metal layer that each routed net's wires reach, by number."""
+    tops = {}
+    with open(path) as stream:
+        inside, name, top = False, None, 0
+        for line in stream:
+            if line.startswith("NETS "):
+                inside = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if not inside:
+                continue
+            words = line.split()
+            if words and words[0] == "-":
+                name, top = words[1].replace("\\", ""), 0
+            for metal in re.findall(r"\b(?:ROUTED|NEW) M(\d)", line):
+                top = max(top, int(metal))
+            for upper in re.findall(r"\bVIA\d(\d)", line):
+                top = max(top, int(upper))
+            if line.rstrip().endswith(";") and name is not None:
+                tops[name] = top
+                name = None
+    return tops
+
+
 def endpoints(netlist):
     for name, (master, pins) in netlist.cells.items():
         if not master.startswith(SEQUENTIAL):
@@ -209,6 +235,7 @@ def main():
     parser.add_argument("--prefix", required=True)
     parser.add_argument("--skip-port", nargs="*", default=[])
     parser.add_argument("--out", required=True)
+    parser.add_argument("--top-layer", type=int, help="prefer nets whose wires stay at or below this metal")
     args = parser.parse_args()
 
     functions = read_functions(args.liberty)
@@ -249,12 +276,16 @@ def main():
                 best = min(best, min(abs(x - tx) + abs(y - ty) for tx, ty in targets))
         return best
 
+    # A metal-only change routes every old net that it loads again, on the lower layers, so
+    # nets whose wires stay there come first.
+    tops = read_top_layers(args.placed) if args.top_layer else {}
     known = {}
     for net in list(routed.driver) + routed.inputs:
         value = routed.value(net)
         source = routed.driver.get(net)
         master = routed.cells[source[0]][0] if source else "port"
-        rank = (1 if master.startswith("HB") else 0, distance(net))
+        high = 1 if args.top_layer and tops.get(net, 0) > args.top_layer else 0
+        rank = (high, 1 if master.startswith("HB") else 0, distance(net))
         if value not in known or rank < known[value][0]:
             known[value] = (rank, net)
 

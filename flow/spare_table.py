@@ -45,11 +45,29 @@ def tied_leakage(paths, masters):
     return leakage
 
 
+def read_used(path):
+    """The spare cells that an ECO's mapping (flow/eco_spares.py) wires, or None on an unparsed line."""
+    words_per_line = {"use": 10, "connect": 4, "endpoint": 4, "tap": 6, "summary": 9}
+    used = set()
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if words_per_line.get(words[0]) != len(words):
+                print(f"unparsed line in {path}: {line.strip()}")
+                return None
+            if words[0] in ("use", "connect"):
+                used.add(words[1])
+    return used
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("listing", help="spare listing written by flow/spares_list.tcl")
     parser.add_argument("--out", required=True, help="the table, as CSV")
     parser.add_argument("--liberty", required=True, help="glob of the TT Liberty files of the cells")
+    parser.add_argument("--used", help="spare mapping of an ECO, to mark each cell used or free")
     args = parser.parse_args()
 
     rows = []
@@ -83,12 +101,28 @@ def main():
         return 1
 
     rows.sort(key=lambda row: (row[0], row[1], row[5]))
+    used = None
+    if args.used:
+        used = read_used(args.used)
+        if used is None:
+            return 1
+        unknown = sorted(used - {f"{row[1]}_{row[2]}" for row in rows})
+        if not used:
+            print(f"the mapping {args.used} uses no spare cell")
+            return 1
+        if unknown:
+            print(f"the mapping {args.used} uses cells that are not in the listing: {unknown[:3]}")
+            return 1
     with open(args.out, "w") as out:
         out.write("# Spare cells of the routed design, written by make spare-table (flow/spare_table.py); tie_net is"
-                  " the set's tie net, driven by its TIELOx1.\n")
-        out.write("unit,set,kind,master,vt,x_um,y_um,tie_net\n")
+                  " the set's tie net, driven by its TIELOx1." +
+                  ("" if used is None else f" state is used where the mapping {args.used} wires the cell.") + "\n")
+        out.write("unit,set,kind,master,vt,x_um,y_um,tie_net" + ("" if used is None else ",state") + "\n")
         for row in rows:
-            out.write("{},{},{},{},{},{:.3f},{:.3f},{}\n".format(*row))
+            line = "{},{},{},{},{},{:.3f},{:.3f},{}".format(*row)
+            if used is not None:
+                line += ",used" if f"{row[1]}_{row[2]}" in used else ",free"
+            out.write(line + "\n")
 
     masters = {row[3] for row in rows}
     leakage = tied_leakage(sorted(glob.glob(args.liberty)), masters)
@@ -96,19 +130,25 @@ def main():
     if unknown:
         print(f"no TT leakage found for {unknown[:3]}")
         return 1
-    by_unit = collections.defaultdict(lambda: [set(), 0, None, 0.0])
+    by_unit = collections.defaultdict(lambda: [set(), 0, None, 0.0, 0])
     for unit, label, kind, master, vt, x, y, tie in rows:
         entry = by_unit[unit]
         entry[0].add(label)
         entry[1] += 1
         entry[2] = vt
         entry[3] += leakage[master]
-    print(f"{'unit':12} {'sets':>5} {'cells':>6} {'vt':5} {'leakage_TT_nW':>14}")
+        entry[4] += used is not None and f"{label}_{kind}" in used
+    states = f" {'used':>5} {'free':>5}" if used is not None else ""
+    print(f"{'unit':12} {'sets':>5} {'cells':>6}{states} {'vt':5} {'leakage_TT_nW':>14}")
     for unit in sorted(by_unit):
-        sets, cells, vt, power = by_unit[unit]
-        print(f"{unit:12} {len(sets):5d} {cells:6d} {vt:5} {power / 1000:14.2f}")
+        sets, cells, vt, power, taken = by_unit[unit]
+        states = f" {taken:5d} {cells - taken:5d}" if used is not None else ""
+        print(f"{unit:12} {len(sets):5d} {cells:6d}{states} {vt:5} {power / 1000:14.2f}")
     total = sum(e[3] for e in by_unit.values())
-    print(f"{'all':12} {sum(len(e[0]) for e in by_unit.values()):5d} {len(rows):6d} {'':5} {total / 1000:14.2f}")
+    taken = sum(e[4] for e in by_unit.values())
+    states = f" {taken:5d} {len(rows) - taken:5d}" if used is not None else ""
+    sets = sum(len(e[0]) for e in by_unit.values())
+    print(f"{'all':12} {sets:5d} {len(rows):6d}{states} {'':5} {total / 1000:14.2f}")
     return 0
 
 
