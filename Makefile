@@ -4,6 +4,8 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 BUILD_DIR := build/fpe
+IMAGE ?= doc/fpe_floorplan.png
+SPARES_USED ?=
 LOG_DIR := $(BUILD_DIR)/logs
 RTL_FILES := $(sort $(filter %_pkg.sv,$(wildcard rtl/*.sv))) $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
 SDC_FILE := constraints/fpe_func.sdc
@@ -29,7 +31,7 @@ spares: $(BUILD_DIR)/3_3_spares.odb
 place: $(BUILD_DIR)/placed.def
 route_check: $(BUILD_DIR)/route_check.guide
 lane-paths: $(BUILD_DIR)/lane_paths.txt
-image: doc/fpe_floorplan.png
+image: $(IMAGE)
 
 # CONTENT STAMPS
 # A stage reruns when the sha256 of its inputs changes, not when a date does. The stamp is
@@ -45,6 +47,7 @@ include flow/scan.mk
 include flow/route.mk
 include flow/checks.mk
 include flow/views.mk
+include eco/eco2/eco.mk
 
 LAYOUT_COMMON := flow/setup.tcl flow/wires.tcl tools/tools.mk
 
@@ -60,7 +63,7 @@ $(eval $(call stamp,spares,$(BUILD_DIR)/3_2_stitched.odb flow/spares.tcl flow/sp
 $(eval $(call stamp,place,$(BUILD_DIR)/3_3_spares.odb flow/place.tcl $(SDC_FILE) $(LAYOUT_COMMON)))
 $(eval $(call stamp,route_check,$(BUILD_DIR)/4_placed.odb flow/route_check.tcl $(LAYOUT_COMMON)))
 $(eval $(call stamp,lane_paths,$(BUILD_DIR)/4_placed.odb flow/lane_paths.tcl $(SDC_FILE) $(LAYOUT_COMMON)))
-$(eval $(call stamp,picture,$(BUILD_DIR)/6_final.odb flow/picture_cells.tcl flow/units.tcl $(LAYOUT_COMMON)))
+$(eval $(call stamp,picture,$(BUILD_DIR)/6_final.odb flow/picture_cells.tcl flow/units.tcl $(SPARES_USED) $(LAYOUT_COMMON)))
 
 $(LOG_DIR):
 	mkdir -p $@
@@ -114,11 +117,12 @@ $(BUILD_DIR)/lane_paths.txt: $(BUILD_DIR)/lane_paths.stamp
 
 # PICTURE
 # The cells of the routed design are tagged by unit in the layout tool, and the picture is drawn
-# from that list with the routing left out, so that the floorplan can be read.
+# from that list with the routing left out, so that the floorplan can be read. SPARES_USED names
+# the mapping of a metal-only change, whose spares are drawn apart.
 $(BUILD_DIR)/picture_cells.txt: $(BUILD_DIR)/picture.stamp
-	$(call run,$(LAYOUT_RUN) flow/picture_cells.tcl,picture_cells)
+	SPARES_USED=$(SPARES_USED) $(call run,$(LAYOUT_RUN) flow/picture_cells.tcl,picture_cells)
 
-doc/fpe_floorplan.png: $(BUILD_DIR)/picture_cells.txt flow/picture.py
+$(IMAGE): $(BUILD_DIR)/picture_cells.txt flow/picture.py
 	klayout -zz -r flow/picture.py -rd cells=$< -rd image=$(BUILD_DIR)/floorplan_full.png > $(LOG_DIR)/picture.log 2>&1
 	convert $(BUILD_DIR)/floorplan_full.png -colors 64 $@
 
@@ -136,7 +140,7 @@ $(BUILD_DIR)/spares_final.txt: $(BUILD_DIR)/6_final.odb flow/spares_list.tcl
 SPARE_TABLE ?= doc/spare_table.csv
 .PHONY: spare-table test-spare-table
 spare-table: $(BUILD_DIR)/spares_final.txt flow/spare_table.py
-	$(PYTHON) flow/spare_table.py $< --out $(SPARE_TABLE) \
+	$(PYTHON) flow/spare_table.py $< --out $(SPARE_TABLE) $(if $(SPARES_USED),--used $(SPARES_USED)) \
 		--liberty "$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_TT_nldm_2*.lib*"
 
 test-spare-table:
@@ -205,10 +209,10 @@ early: $(BUILD_DIR)/placed.def
 
 # What CI runs on every landing. The RTL checks and the flow share no files, so they run side by
 # side, each in order; the RTL side writes its log to build/ci-function.log.
-CI_FUNCTION := test-model test-cases test-units test-lanes fourstate function
+CI_FUNCTION := test-model test-cases test-units test-lanes fourstate function eco-model eco-fourstate eco-bench
 CI_FLOW := place check-floorplan route_check lane-paths check-scan test-scan-check scan-sim gds equiv \
 	route-gate test-route-gate targets test-target-checks views test-views early \
-	test-spare-table
+	test-spare-table eco eco-layers test-eco-layers eco-targets
 
 ci:
 	mkdir -p build
@@ -218,17 +222,20 @@ ci:
 	test $$flow -eq 0 && test "$$(cat build/ci-function.status)" -eq 0
 
 # SIGN-OFF
-# From a clean checkout: the flow to GDS, the hand-off views, the project's own checks on the
-# layout (equivalence, route gate, targets, shift simulation through every chain, four-state
-# simulation after reset, the generator's cases), the whole sign-off run with its figures
-# recorded, and then the release bars.
+# From a clean checkout: release 1.4's flow to GDS and ECO 2 on its routed design, the hand-off
+# views of both, the project's own checks on both layouts (equivalence, route gate, targets,
+# masks, shift simulation through every chain, four-state simulation after reset, the
+# generator's cases), a whole sign-off run of each configuration with its figures recorded, and
+# the release bars of the ECO's.
 # Two jobs keep a whole run of the eight-lane design inside the machine's memory.
 SIGNOFF_JOBS ?= 2
-SIGNOFF_CHECKS := gds views bumps equiv route-gate targets scan-sim fourstate test-cases
+SIGNOFF_CHECKS := gds views bumps equiv route-gate targets scan-sim fourstate test-cases \
+	eco eco-views eco-bumps eco-equiv eco-route-gate eco-targets eco-layers eco-scan-sim eco-fourstate eco-model
 
 signoff: $(SIGNOFF_CHECKS)
 	signoff run signoff/fpe.toml --record -j $(SIGNOFF_JOBS)
-	signoff run signoff/fpe.toml --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/release
+	signoff run signoff/fpe_eco2.toml --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/fpe_eco2
+	signoff run signoff/fpe_eco2.toml --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/fpe_eco2_release
 
 clean:
 	rm -rf $(BUILD_DIR)
