@@ -33,6 +33,7 @@ LANES = 8
 # adds one bank pitch (23.6 um) to the first two, so a lane fails once it reaches a neighbour's rows.
 LANE_BOUND = 62.0
 FILL_MASTERS = ("FILLER", "DECAP")
+USE_FIELDS = {"form_of", "set", "vt", "distance_um"}
 
 
 def read_lef_cells(paths):
@@ -86,6 +87,33 @@ def read_listing(path):
             elif words and not words[0].startswith("#"):
                 raise ValueError(f"{path}: unparsed line {line.strip()!r}")
     return cells, nets
+
+
+def read_used(path):
+    """The use lines of a spare mapping, the cells that its connect lines wire, and unread lines."""
+    uses, connected, unread = [], set(), []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            where = f"{path} line {number}"
+            if not words or words[0].startswith("#"):
+                continue
+            if words[0] == "use":
+                fields = dict(zip(words[2::2], words[3::2]))
+                try:
+                    float(fields.get("distance_um", 0))
+                    readable = len(words) >= 2 and len(words) % 2 == 0 and set(fields) <= USE_FIELDS
+                except ValueError:
+                    readable = False
+                if readable:
+                    uses.append((words[1], fields, where))
+                else:
+                    unread.append(f"{where}: unparsed use line {line.strip()!r}")
+            elif words[0] == "connect" and len(words) == 4:
+                connected.add(words[1])
+            elif words[0] not in ("endpoint", "tap", "summary"):
+                unread.append(f"{where}: unparsed line {line.strip()!r}")
+    return uses, connected, unread
 
 
 def read_lef_vias(paths):
@@ -180,6 +208,7 @@ def main():
     parser.add_argument("--spares", help="the spare listing of the same database (flow/spares_list.tcl)")
     parser.add_argument("--plan", default="flow/spares.plan")
     parser.add_argument("--spares-start", help="the spare listing of the placed database, which the later stages must keep")
+    parser.add_argument("--spares-used", help="the spare mapping of a metal-only change, whose used spares may be wired")
     args = parser.parse_args()
 
     faults = []
@@ -384,12 +413,14 @@ def main():
     plan = read_plan(args.plan)
     kinds = plan["kinds"]
     sets = collections.defaultdict(dict)
+    spare_kinds = {}
     for name, master, x, y, _ in spare_components:
         match = re.fullmatch(r"spare_(\w+?)_(\d+)_(\w+)", name)
         if not match:
             fault("spares", f"spare cell {name} is not named spare_UNIT_NNN_KIND")
             continue
         unit, number, kind = match.groups()
+        spare_kinds[name] = (unit, number, kind)
         width, height = sizes[master]
         sets[(unit, number)][kind] = (name, master, x + width / 2, y + height / 2)
     full = []
@@ -412,23 +443,69 @@ def main():
     print(f"spares: {len(spare_components)} cells in {len(sets)} sets ({len(full)} full), {spare_area:.1f} um2"
           f" (budget {plan['area_budget_um2']})")
 
+    # Spares used by a metal-only change: the mapping's use lines, and each TIEHIx1 that its
+    # connect lines give a net, because a set's constant 1 is wired without a use line of its own.
+    used, tie_high, used_sets = set(), set(), []
+    if args.spares_used:
+        uses, connected, unread = [], set(), []
+        if os.path.exists(args.spares_used):
+            uses, connected, unread = read_used(args.spares_used)
+        else:
+            unread.append(f"spare mapping {args.spares_used} not found")
+        for text in unread:
+            fault("spare_used", text)
+        for name, fields, where in uses:
+            if name in used:
+                fault("spare_used", f"{name} is listed twice ({where})")
+            elif name not in spare_kinds:
+                fault("spare_used", f"{name} ({where}) is not a spare cell of the layout")
+            else:
+                unit, number, _ = spare_kinds[name]
+                if fields.get("set", f"spare_{unit}_{number}") != f"spare_{unit}_{number}":
+                    fault("spare_used", f"{name} is in spare_{unit}_{number}, the mapping says {fields['set']}")
+                if fields.get("vt", plan["vt"].get(unit)) != plan["vt"].get(unit):
+                    fault("spare_used", f"{name} is in Vt {plan['vt'].get(unit)}, the mapping says {fields['vt']}")
+            used.add(name)
+        for name in sorted(connected - used):
+            if spare_kinds.get(name, (None, None, None))[2] == kinds[1]:
+                tie_high.add(name)
+            else:
+                fault("spare_used", f"a connect line wires {name}, which no use line lists")
+        used &= set(spare_kinds)
+        if not args.spares_start:
+            fault("spare_used", "a layout after a change needs --spares-start to hold its spares in their places")
+        used_sets = sorted({f"spare_{spare_kinds[name][0]}_{spare_kinds[name][1]}" for name in used | tie_high})
+        print(f"spares used: {len(used)} listed and {len(tie_high)} {kinds[1]} wired for a constant 1, in"
+              f" {len(used_sets)} sets ({', '.join(used_sets)})")
+    wired_spares = used | tie_high
+
     # Ties and open outputs, from the DEF's nets.
     tie_kind = kinds[0]
     for (unit, number), members in sets.items():
         label = f"spare_{unit}_{number}"
         tie = f"{label}_tie"
-        wanted = set()
+        wanted, allowed = set(), set()
         for kind, (name, master, _, _) in members.items():
             for pin, direction in lef_pins[master].items():
                 if kind == tie_kind and direction == "OUTPUT" or direction == "INPUT":
-                    wanted.add((name, pin))
+                    (allowed if name in wired_spares else wanted).add((name, pin))
         got = set(spare_nets.get(tie, []))
-        if got != wanted:
-            missing, extra = sorted(wanted - got), sorted(got - wanted)
+        missing, extra = sorted(wanted - got), sorted(got - wanted - allowed)
+        if missing or extra:
             fault("spare_ties", f"{tie} lacks {missing[:3]} and holds {extra[:3]}")
     for net, connections in spare_nets.items():
-        if not re.fullmatch(r"spare_\w+_\d+_tie", net):
+        if re.fullmatch(r"spare_\w+_\d+_tie", net):
+            continue
+        if not args.spares_used:
             fault("spare_ties", f"net {net} reaches spare pins {connections[:3]}: a spare's inputs are tied and its outputs open")
+            continue
+        unused = [(inst, pin) for inst, pin in connections if inst in spare_kinds and inst not in wired_spares]
+        high = [inst for inst, _ in unused if spare_kinds[inst][2] == kinds[1]]
+        if high:
+            fault("spare_ties", f"{high[0]} drives net {net}, but the spare mapping does not use it")
+        elif unused:
+            fault("spare_ties", f"net {net} reaches pins of unused spares {unused[:3]}: their inputs are tied and"
+                  " their outputs open")
 
     # dont_touch and placement status, from the listing.
     listing_cells, listing_nets = {}, {}
@@ -441,7 +518,7 @@ def main():
         if set(listing_cells) != {c[0] for c in spare_components}:
             fault("spare_dont_touch", f"the listing holds {len(listing_cells)} spare cells, the DEF {len(spare_components)}")
         for name, cell in sorted(listing_cells.items()):
-            if not cell["dont_touch"]:
+            if not cell["dont_touch"] and name not in wired_spares:
                 fault("spare_dont_touch", f"{name} is not dont_touch")
             if cell["status"] != "LOCKED":
                 fault("spare_dont_touch", f"{name} is {cell['status']}, not LOCKED")
@@ -474,20 +551,54 @@ def main():
     if full and registers:
         import numpy
         reg_xy = numpy.array([(x, y) for _, x, y in registers])
-        farthest = numpy.full(len(registers), numpy.inf)
-        for _, _, cells_xy in full:
-            cells_xy = numpy.array(cells_xy)
-            distance = (numpy.abs(reg_xy[:, None, 0] - cells_xy[None, :, 0])
-                        + numpy.abs(reg_xy[:, None, 1] - cells_xy[None, :, 1])).max(axis=1)
-            farthest = numpy.minimum(farthest, distance)
+
+        def nearest(candidates):
+            farthest = numpy.full(len(registers), numpy.inf)
+            which = numpy.full(len(registers), -1)
+            for number, (_, _, cells_xy) in enumerate(candidates):
+                cells_xy = numpy.array(cells_xy)
+                distance = (numpy.abs(reg_xy[:, None, 0] - cells_xy[None, :, 0])
+                            + numpy.abs(reg_xy[:, None, 1] - cells_xy[None, :, 1])).max(axis=1)
+                which = numpy.where(distance < farthest, number, which)
+                farthest = numpy.minimum(farthest, distance)
+            return farthest, which
+
+        farthest, nearest_set = nearest(full)
         index = int(farthest.argmax())
         worst = (float(farthest[index]), registers[index][0])
         over = int((farthest > plan["distance_um"]).sum())
-        print(f"spares: every register within {worst[0]:.2f} um of a full set (bound {plan['distance_um']}),"
-              f" farthest {worst[1]}")
-        if over:
-            fault("spare_distance", f"{over} registers farther than {plan['distance_um']} um from every full set,"
-                  f" {worst[1]} at {worst[0]:.2f} um")
+        if not args.spares_used:
+            print(f"spares: every register within {worst[0]:.2f} um of a full set (bound {plan['distance_um']}),"
+                  f" farthest {worst[1]}")
+            if over:
+                fault("spare_distance", f"{over} registers farther than {plan['distance_um']} um from every full set,"
+                      f" {worst[1]} at {worst[0]:.2f} um")
+        else:
+            # A set with a used cell is no longer full. The plan's bound is held on the release's sets,
+            # and the distance to the sets that stay full is given as a figure.
+            before = worst[0]
+            if over:
+                fault("spare_distance", f"{over} registers farther than {plan['distance_um']} um from every full set"
+                      f" of the release, {worst[1]} at {worst[0]:.2f} um")
+            remaining = [entry for entry in full if entry[1] not in used_sets]
+            emptied = [number for number, entry in enumerate(full) if entry[1] in used_sets]
+            farthest, _ = nearest(remaining)
+            index = int(farthest.argmax())
+            worst = (float(farthest[index]), registers[index][0])
+            lost = [registers[i][0] for i in numpy.flatnonzero(numpy.isin(nearest_set, emptied))]
+            beyond = [registers[i][0] for i in numpy.flatnonzero(farthest > plan["distance_um"])]
+            print(f"spare distance after the ECO: {len(remaining)} of {len(full)} sets full, every register within"
+                  f" {worst[0]:.2f} um of a full set (bound {plan['distance_um']}, {before:.2f} before),"
+                  f" farthest {worst[1]}")
+            print(f"spare distance after the ECO: {len(lost)} registers lost their full set"
+                  + (f", such as {' '.join(lost[:5])}" if lost else ""))
+            if beyond:
+                more = f" and {len(beyond) - 10} more" if len(beyond) > 10 else ""
+                # The bound is the release's: sets that a change uses keep their free cells for the
+                # next one, so the registers near them are listed and the item stays a figure.
+                print(f"spare distance after the ECO: beyond the bound {' '.join(beyond[:10])}{more}")
+                print(f"note: spare distance after the ECO: {len(beyond)} registers farther than"
+                      f" {plan['distance_um']} um from every full set, {worst[1]} at {worst[0]:.2f} um")
         lane_boxes = {}
         for name, x, y in registers:
             match = re.match(r"(?:u_lanes\.g_lane\[|u_cov_ram_)(\d)", name)
@@ -529,10 +640,14 @@ def main():
             ("spares", f"{len(full)}_sets_{spare_area:.1f}um2", f"plan_kinds,<={plan['area_budget_um2']}um2"),
             ("spare_ties", f"{failed['spare_ties']}_faults", "inputs_tied,outputs_open"),
             ("spare_dont_touch", f"{failed['spare_dont_touch']}_faults", "dont_touch,locked"),
-            ("spare_distance", f"{worst[0]:.2f}um", f"<={plan['distance_um']}um"),
+            ("spare_distance", f"{(before if args.spares_used else worst[0]):.2f}um", f"<={plan['distance_um']}um"),
         ]
+        if args.spares_used:
+            lines.append(("spare_distance_after_change", f"{worst[0]:.2f}um", "figure"))
         if args.spares_start:
             lines.append(("spare_kept", f"{failed['spare_kept']}_faults", "as_placed"))
+        if args.spares_used:
+            lines.append(("spare_used", f"{len(wired_spares)}_cells_{len(used_sets)}_sets", "listed_spares_locked"))
         if sized is not None:
             lines.insert(1, ("die_utilization", f"{sized:.4f}", f"<={NETLIST_BOUND}"))
         with open(args.targets, "a") as targets:

@@ -28,7 +28,8 @@ targets: $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/scan_chains.tx
 	mkdir -p $(TARGET_DIR)
 	$(call target_check,floorplan,$(PYTHON) flow/check_floorplan.py $(BUILD_DIR)/final.def --routed \
 		--size-report $(BUILD_DIR)/floorplan_size.txt --spares $(BUILD_DIR)/spares_final.txt \
-		--spares-start $(BUILD_DIR)/spares_placed.txt --targets $(TARGET_DIR)/floorplan.txt)
+		--spares-start $(BUILD_DIR)/spares_placed.txt $(if $(SPARES_USED),--spares-used $(SPARES_USED)) \
+		--targets $(TARGET_DIR)/floorplan.txt)
 	$(call target_check,vt,$(PYTHON) flow/check_vt.py $(BUILD_DIR)/final.def --targets $(TARGET_DIR)/vt.txt)
 	$(call target_check,scan,$(PYTHON) flow/check_scan.py $(BUILD_DIR)/final.v $(BUILD_DIR)/scan_chains.txt \
 		--targets $(TARGET_DIR)/scan.txt)

@@ -23,6 +23,18 @@ expect_fail() {
     fi
 }
 
+expect_pass() {
+    case_name=$1
+    shift
+    if ${PYTHON:-python3} flow/check_floorplan.py "$work/$case_name.def" --spares "$spares" "$@" > "$work/$case_name.log"; then
+        echo "$case_name: passed as expected ($(grep -m1 "^spare distance after the ECO" "$work/$case_name.log"))"
+    else
+        echo "$case_name: the check failed a good layout"
+        grep FAIL "$work/$case_name.log"
+        status=1
+    fi
+}
+
 # COV bank 7 turned by 180 degrees
 sed 's/\(u_cov_ram_7[./]u_macro fakeram7_128x64 + [A-Z]* ( [0-9]* [0-9]* )\) N ;/\1 S ;/' "$placed" > "$work/rotated_macro.def"
 expect_fail rotated_macro "orientation S"
@@ -161,5 +173,115 @@ expect_fail spare_over_budget "spare area .* um2 over the budget of"
 awk -v cell="${first_set}_NOR2x1" '$1 == "cell" && $2 == cell { $4 = sprintf("%.3f", $4 + 0.054) } { print }' "$spares" > "$work/spare_moved.txt"
 cp "$placed" "$work/spare_moved.def"
 expect_fail spare_moved "spare cells changed since placement, such as \['${first_set}_NOR2x1'\]" --spares-start "$work/spare_moved.txt"
+
+# SPARES AFTER A CHANGE
+# Three gates of one set wired as a metal-only change wires them: AO32x1 inputs A1 and A2 on the
+# first two nets of the design, its output and the INVx1 input on a new net, and NAND2x1 input B
+# on a new net from the set's TIEHIx1. Release 1.4 keeps every register within the distance
+# bound without this set.
+eco_set=spare_control_215
+${PYTHON:-python3} - "$placed" "$work/eco.def" "$eco_set" <<'END_PYTHON'
+import sys
+
+source, target, group = sys.argv[1:]
+moved = [f"( {group}_AO32x1 A1 )", f"( {group}_AO32x1 A2 )", f"( {group}_INVx1 A )", f"( {group}_NAND2x1 B )"]
+new_nets = [f"    - eco2_net_0 ( {group}_AO32x1 Y ) ( {group}_INVx1 A ) + USE SIGNAL ;\n",
+            f"    - {group}_tiehi ( {group}_TIEHIx1 H ) ( {group}_NAND2x1 B ) + USE SIGNAL ;\n"]
+inside = tie = False
+joined = 0
+with open(source) as handle, open(target, "w") as out:
+    for line in handle:
+        if line.startswith("NETS "):
+            out.write(f"NETS {int(line.split()[1]) + len(new_nets)} ;\n")
+            out.writelines(new_nets)
+            inside = True
+            continue
+        if inside and line.startswith("    - "):
+            net = line.split()[1]
+            tie = net == f"{group}_tie"
+            if joined < 2 and not net.startswith("spare_"):
+                line = line.replace(f"- {net} ", f"- {net} {moved[joined]} ", 1)
+                joined += 1
+        if tie:
+            for pin in moved:
+                line = line.replace(" " + pin, "")
+        out.write(line)
+if joined < 2:
+    sys.exit("no nets to join the spare inputs to")
+END_PYTHON
+cat > "$work/eco_used.txt" <<END_MAPPING
+# three gates of $eco_set
+use ${eco_set}_AO32x1 form_of eco2_cell_1 set $eco_set vt R distance_um 4.100
+connect ${eco_set}_AO32x1 A1 _000001_
+connect ${eco_set}_AO32x1 A2 _000002_
+connect ${eco_set}_AO32x1 A3 tielo
+connect ${eco_set}_AO32x1 Y eco2_net_0
+use ${eco_set}_INVx1 form_of eco2_cell_2 set $eco_set vt R distance_um 2.300
+connect ${eco_set}_INVx1 A eco2_net_0
+use ${eco_set}_NAND2x1 form_of eco2_cell_3 set $eco_set vt R distance_um 2.000
+connect ${eco_set}_NAND2x1 B tiehi
+connect ${eco_set}_TIEHIx1 H ${eco_set}_tiehi
+endpoint u_sequencer.wr_word[16]\$_DFF_P_ D eco2_net_1
+tap _000001_ _175588_ A 233.100 3.300
+summary cone_cells 3 spares_used 3 sets_used 1 max_distance_um 4.100
+END_MAPPING
+awk -v group="$eco_set" '$1 == "cell" && ($2 == group "_AO32x1" || $2 == group "_INVx1" || $2 == group "_NAND2x1") { $8 = 0 } { print }' \
+    "$spares" > "$work/eco_spares.txt"
+
+# the used spares without dont_touch, and with it
+ln -sf eco.def "$work/eco_used.def"
+expect_pass eco_used --spares "$work/eco_spares.txt" --spares-start "$spares" --spares-used "$work/eco_used.txt"
+ln -sf eco.def "$work/eco_used_dont_touch.def"
+expect_pass eco_used_dont_touch --spares-start "$spares" --spares-used "$work/eco_used.txt"
+
+# the same layout held to the release's rules
+ln -sf eco.def "$work/eco_unlisted.def"
+expect_fail eco_unlisted "net eco2_net_0 reaches spare pins" --spares "$work/eco_spares.txt"
+
+# an unused spare of the set no longer dont_touch
+awk -v cell="${eco_set}_OA222x2" '$1 == "cell" && $2 == cell { $8 = 0 } { print }' "$work/eco_spares.txt" > "$work/eco_touchable.txt"
+ln -sf eco.def "$work/eco_touchable.def"
+expect_fail eco_touchable "${eco_set}_OA222x2 is not dont_touch" --spares "$work/eco_touchable.txt" --spares-start "$spares" --spares-used "$work/eco_used.txt"
+
+# an unused spare of the set cut from the tie net
+awk -v pin="( ${eco_set}_OA222x2 A1 )" '{ i = index($0, pin); if (i) $0 = substr($0, 1, i - 1) substr($0, i + length(pin)) } { print }' \
+    "$work/eco.def" > "$work/eco_untied.def"
+expect_fail eco_untied "${eco_set}_tie lacks \[('${eco_set}_OA222x2', 'A1')\]" --spares-start "$spares" --spares-used "$work/eco_used.txt"
+
+# a used spare no longer locked
+awk -v cell="${eco_set}_AO32x1" '$1 == "cell" && $2 == cell { $7 = "PLACED" } { print }' "$work/eco_spares.txt" > "$work/eco_unlocked.txt"
+ln -sf eco.def "$work/eco_unlocked.def"
+expect_fail eco_unlocked "${eco_set}_AO32x1 is PLACED, not LOCKED" --spares "$work/eco_unlocked.txt" --spares-start "$spares" --spares-used "$work/eco_used.txt"
+
+# the TIEHIx1 left out of the mapping while it drives its net
+grep -v "_TIEHIx1 H" "$work/eco_used.txt" > "$work/eco_tiehi.txt"
+ln -sf eco.def "$work/eco_tiehi.def"
+expect_fail eco_tiehi "${eco_set}_TIEHIx1 drives net ${eco_set}_tiehi, but the spare mapping does not use it" \
+    --spares-start "$spares" --spares-used "$work/eco_tiehi.txt"
+
+# MAPPING
+# a register listed as a used spare, a spare listed twice, and a use line cut short
+for fault_case in not_spare twice unparsed; do
+    cp "$work/eco_used.txt" "$work/eco_$fault_case.txt"
+    ln -sf eco.def "$work/eco_$fault_case.def"
+done
+echo "use _175588_ form_of eco2_cell_4 set $eco_set vt R distance_um 1.000" >> "$work/eco_not_spare.txt"
+grep "^use ${eco_set}_INVx1 " "$work/eco_used.txt" >> "$work/eco_twice.txt"
+echo "use ${eco_set}_NOR2x1 form_of" >> "$work/eco_unparsed.txt"
+expect_fail eco_not_spare "_175588_ (.*) is not a spare cell" --spares-start "$spares" --spares-used "$work/eco_not_spare.txt"
+expect_fail eco_twice "${eco_set}_INVx1 is listed twice" --spares-start "$spares" --spares-used "$work/eco_twice.txt"
+expect_fail eco_unparsed "unparsed use line" --spares-start "$spares" --spares-used "$work/eco_unparsed.txt"
+
+# the used list without the start listing, which holds the spares in their places
+ln -sf eco.def "$work/eco_no_start.def"
+expect_fail eco_no_start "needs --spares-start" --spares "$work/eco_spares.txt" --spares-used "$work/eco_used.txt"
+
+# DISTANCE AFTER A CHANGE
+# One cell of spare_control_225 used as well. Without that set, eight registers of release 1.4
+# are beyond the distance bound, which after a change is listed and not a fault.
+cp "$work/eco_used.txt" "$work/eco_far.txt"
+echo "use spare_control_225_INVx1 form_of eco2_cell_5 set spare_control_225 vt R distance_um 3.000" >> "$work/eco_far.txt"
+ln -sf eco.def "$work/eco_far.def"
+expect_pass eco_far --spares "$work/eco_spares.txt" --spares-start "$spares" --spares-used "$work/eco_far.txt"
 
 exit $status
