@@ -2,7 +2,8 @@ import pya
 
 # COLOURS
 # Lanes in greens and blues by number, the other units in the colours of the README's legend, and the
-# spare sets in black with a wide frame, so that each set shows as a dash.
+# spare sets in black with a wide frame, so that each set shows as a dash. Spares that a metal-only
+# change uses are orange with a wider frame.
 UNIT_COLOURS = {
     "0": 0x2E7D32, "1": 0x43A047, "2": 0x66BB6A, "3": 0x9CCC65,
     "4": 0x1565C0, "5": 0x1E88E5, "6": 0x42A5F5, "7": 0x90CAF9,
@@ -10,6 +11,7 @@ UNIT_COLOURS = {
     "stream": 0xE53935, "report": 0x8E24AA, "-": 0xBDBDBD,
 }
 SPARE_COLOUR = 0x000000
+USED_SPARE_COLOUR = 0xFF6D00
 MACRO_COLOUR = 0x424242
 PIN_COLOUR = 0x000000
 
@@ -86,7 +88,12 @@ while not iterator.at_end():
     name = names.get(properties.source_layer)
     properties.frame_color = 0x000000
     properties.width = 0
-    if name == "spare":
+    if name == "spare_used":
+        properties.fill_color = USED_SPARE_COLOUR
+        properties.frame_color = USED_SPARE_COLOUR
+        properties.dither_pattern = 0
+        properties.width = 7
+    elif name == "spare":
         properties.fill_color = SPARE_COLOUR
         properties.frame_color = SPARE_COLOUR
         properties.dither_pattern = 0

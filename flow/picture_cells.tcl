@@ -14,6 +14,22 @@ dict for {unit cells} [unit_cones $units] {
     }
 }
 
+# USED SPARES
+# After a metal-only change, the spares that it uses are drawn apart from the free ones.
+set used {}
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+    set mapping [open $::env(SPARES_USED)]
+    while {[gets $mapping line] >= 0} {
+        if {[lindex $line 0] eq "use"} {
+            lappend used [lindex $line 1]
+        }
+    }
+    close $mapping
+    if {[llength $used] == 0} {
+        error "picture: no used spare in $::env(SPARES_USED)"
+    }
+}
+
 # CELLS, MACROS AND PINS
 set block [ord::get_db_block]
 set out [open $build/picture_cells.txt w]
@@ -28,7 +44,7 @@ foreach inst [$block getInsts] {
     set kind [expr {[$master isBlock] ? "macro" : "cell"}]
     set unit [expr {[dict exists $tag $inst] ? [dict get $tag $inst] : "-"}]
     if {[string match spare_* [$inst getName]]} {
-        set unit spare
+        set unit [expr {[lsearch -exact $used [$inst getName]] >= 0 ? "spare_used" : "spare"}]
     }
     if {$kind eq "macro"} {
         set unit [lindex [split [string map {\\ {}} [$inst getName]] .] 0]
