@@ -11,8 +11,8 @@ foreach macro $macro_masters {
 
 # SCRATCH DESIGN
 # Every net that the change leaves alone is special wiring here, so the router keeps it as it
-# is and routes only the changed nets. The layout tool's own database of the start is not
-# read, because the router stops on special nets converted there.
+# is and routes only the changed nets. The scratch design is read from DEF: converting held
+# nets inside a database read from its own format is reported to crash.
 read_def $::env(ECO_SCRATCH)
 set layers $::env(ECO_LAYERS)
 set bottom [lindex [split $layers -] 0]
