@@ -209,7 +209,7 @@ early: $(BUILD_DIR)/placed.def
 
 # What CI runs on every landing. The RTL checks and the flow share no files, so they run side by
 # side, each in order; the RTL side writes its log to build/ci-function.log.
-CI_FUNCTION := test-model test-cases test-units test-lanes fourstate function eco-model eco-fourstate eco-bench
+CI_FUNCTION := test-model test-cases test-units test-lanes fourstate function eco-model eco-fourstate eco-bench eco-bench-old
 CI_FLOW := place check-floorplan route_check lane-paths check-scan test-scan-check scan-sim gds equiv \
 	route-gate test-route-gate targets test-target-checks views test-views early \
 	test-spare-table eco eco-layers test-eco-layers eco-targets

@@ -22,7 +22,7 @@ ECO_HELD_LAYERS := V4 M5 V5 M6 V6 M7 V7 M8 V8 M9
 
 .PHONY: eco-source eco-synth eco-map eco-layout eco eco-equiv eco-bench eco-targets eco-route-gate eco-views \
 	eco-scan-sim eco-fourstate eco-bumps eco-port-table eco-image eco-function eco-model eco-layers \
-	eco-spare-table test-eco-layers
+	eco-spare-table test-eco-layers eco-bench-old
 
 eco-source: $(ECO_SRC)/applied
 eco-synth: $(ECO_DIR)/synth.v
@@ -153,6 +153,10 @@ eco-fourstate: $(ECO_SRC)/applied
 
 eco-bench: $(ECO_SRC)/applied
 	signoff run signoff/fpe_eco2.toml --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/eco2_bench
+
+# The same runs on release 1.4's RTL must fail, each first on a header.
+eco-bench-old: $(ECO_SRC)/applied
+	PYTHON=$(PYTHON) bash eco/eco2/bench_old.sh $(ECO_DIR)/bench_old
 
 eco-function: $(ECO_SRC)/applied
 	signoff run signoff/fpe_eco2.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/eco2_function
