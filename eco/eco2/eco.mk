@@ -84,6 +84,11 @@ $(ECO_DIR)/6_final.odb: $(BUILD_DIR)/eco2_final.stamp
 
 $(ECO_DIR)/final.v: $(ECO_DIR)/6_final.odb
 
+# The route gate reads the router's DRC report: here that of the final session, which checks
+# the whole spliced layout.
+$(ECO_DIR)/route_drc.rpt: $(ECO_DIR)/6_final.odb
+	cp $(ECO_DIR)/final_drc.rpt $@
+
 # The chains, the die's sizing and the placed spares are the start's own.
 $(ECO_DIR)/scan_chains.txt: $(ECO_BASE)/scan_chains.txt
 	cp $< $@
@@ -107,7 +112,7 @@ test-eco-layers: $(ECO_DIR)/final.def
 # The release's own rules finish the ECO's layout and check it, with the build folder set to the
 # ECO's. Its databases come from the ECO's stages and are never made there.
 ECO_GIVEN := $(ECO_DIR)/final.def $(ECO_DIR)/6_final.odb $(ECO_DIR)/final.v $(ECO_DIR)/scan_chains.txt \
-	$(ECO_DIR)/spares_placed.txt $(ECO_DIR)/floorplan_size.txt
+	$(ECO_DIR)/spares_placed.txt $(ECO_DIR)/floorplan_size.txt $(ECO_DIR)/route_drc.rpt
 ECO_MAKE = $(MAKE) BUILD_DIR=$(ECO_DIR) $(ECO_GIVEN:%=-o %)
 
 eco: $(ECO_GIVEN)
@@ -122,8 +127,11 @@ eco-targets: eco
 eco-route-gate: eco
 	$(ECO_MAKE) route-gate
 
-eco-views: eco
+# The ECO changes no pin or outline, so its LEF must be release 1.4's byte for byte.
+eco-views: eco views
 	$(ECO_MAKE) views
+	cmp $(ECO_DIR)/views/fpe_top.lef $(BUILD_DIR)/views/fpe_top.lef
+	cmp $(ECO_DIR)/views/fpe.pins $(BUILD_DIR)/views/fpe.pins
 
 eco-bumps: eco
 	$(ECO_MAKE) bumps
