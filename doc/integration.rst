@@ -5,18 +5,48 @@ Surgeonfish-FPE, the PRS first-path estimator, goes to the modem top as one
 hard macro, ``fpe_top``. It is a single flat level in ASAP7 with 15 SRAM
 macros. ``core_clk`` runs at 1.475 GHz (678 ps at SS) in the functional mode
 ``func`` and at 200 MHz in the scan mode ``shift``. The current hand-off is
-release 1.4, a new layout of the block from RTL that carries ECO 1's
-first-path rule.
+release 1.5: release 1.4's layout with ECO 2, which adds the number of peaks
+to the report header, made in metal alone on the block's spare cells.
 
 Unless a figure names another run, it comes from the release 1.4 build of
 commit ``0638357``: its routed layout, target checks and route gate, and
 ``make views``, ``make port-table`` and ``make hold-buffers`` on that build.
-Figures that only the sign-off gives come from run r029, the whole sign-off
-run of the same build. The block is not signed off. Every whole sign-off run
-up to run r027 ended open on the mutant score alone, and the release runs
-failed on that item. Run r029 ended open on the same item (SIGNOFF OPEN,
-27 checks passed), and its release run r030 failed on
-it (28 checks passed).
+Release 1.5 keeps all of these but where its section says otherwise. Figures
+that only the sign-off gives come from run r029, the whole sign-off run of
+release 1.4, and run r031, that of ECO 2. The block is not signed off. Every
+whole sign-off run up to run r029 ended open on the mutant score alone, and
+the release runs failed on that item. Run r031 gives ECO 2's verdict.
+
+Release 1.5
+-----------
+
+Release 1.5 sets bits [18:16] of the report header (beat 0) to the number of
+peaks that beats 2 and 3 report as valid, 0 to 4, and to 0 for a partial cell
+and a cell without seeds (interface, section Report stream). Bits
+[20:19] stay 0 and nothing else in the report changes. A sink that ignored
+bits [20:16] of release 1.4's header needs no change.
+
+ECO 2 is a metal-only change on release 1.4's routed design. Every cell, its
+place, its master and the fill are release 1.4's, and so are the clock tree,
+the pins and the supply mesh. For the top:
+
+- The masks that change are M1, V1, M2, V2, M3, V3 and M4. V4 and M5 to M9
+  with their vias, and every base layer, are release 1.4's (``make
+  eco-layers``, and the sign-off command's frozen check).
+- The LEF and ``fpe.pins`` are release 1.4's byte for byte, and so are both
+  SDCs, ``fpe_func_model.sdc`` and the chain list: the ECO touches no pin, no
+  port budget and no scan cell.
+- The GDS, the SPEF files, ``fpe_top.v`` and both Liberty models are new and
+  must be taken together from release 1.5's views. The models have the same
+  pins and arcs; the port timing of the flat check moved by 0.05 ps at most
+  at SS and 0.03 ps at FF, because rerouted nets changed their neighbours'
+  coupling.
+- Twenty spare cells of three SLVT sets (``spare_spectrum_122``,
+  ``spare_spectrum_172`` and ``spare_subspace_226``) now carry logic: 17
+  gates and three TIEHIx1. Three cells of release 1.4, the old drivers of
+  ``u_sequencer.wr_word[18:16]``, drive no load any more and stay in the
+  netlist with their inputs connected. A top that reads the netlist flat must
+  keep them, and the unused spares, from being removed as unloaded logic.
 
 Release 1.4
 -----------
@@ -77,11 +107,12 @@ report unit                                             1     RVT
 all                                                     228
 ======================================================  ====  ====
 
-The sets are there so that the next change of function, if it is of ECO 1's
-size, can be made in metal alone. Such a change takes its cells from these
-sets and changes no base layer of the block, so the top would take new metal
-and via layers and new views on release 1.4's base. No metal-only change has
-been made on this base yet.
+The sets are there so that a change of function of ECO 1's size can be made
+in metal alone. Such a change takes its cells from these sets and changes no
+base layer of the block, so the top takes new metal and via layers and new
+views on release 1.4's base. ECO 2 (release 1.5) is the first: it used 20
+cells of three sets, and 2,260 spare cells stay free (``make eco-spare-table``
+lists them by unit).
 
 The spare cells stand in ``fpe_top.v`` as instances
 ``spare_<unit>_<nnn>_<kind>`` on tie nets ``spare_<unit>_<nnn>_tie``, and in

@@ -501,8 +501,8 @@ set. ECO 1's legalizer put its cells up to 9.5 um from their spot (run r027),
 so a change here may take up to 4.5 um more wire a net than ECO 1 did, about
 0.8 fF, or 4 ps at an SLVT AO32x1 (4.8 ps/fF at SS). The SLVT sets give back
 the 9.5 ps that ECO 1's repair lacked without a Vt change (run r027). These
-are estimates from the libraries; no metal-only change has been made on this
-base.
+were estimates from the libraries before ECO 2, the first metal-only change on
+this base (run r031).
 
 Insertion. The sets are made after global placement, since the registers'
 places are known only then, and before the legalizer: each cell is placed
@@ -521,6 +521,33 @@ cell count includes the 2,280 spare cells.
 Leakage. ``make spare-table`` gives each unit's sets with their leakage at TT
 with every input low, as tied: about 4.9 uW for all 228 sets (2,240 SLVT
 cells, 40 RVT), against the block's 2.2 mW of leakage.
+
+Use. A metal-only change follows these rules (ECO 2, run r031):
+
+- The patched RTL is synthesized and the cone finder takes the changed
+  registers' fan-in back to nets that release 1.4 already has. Among routed
+  nets of one function it takes one whose wires stay on M1 to M4, because
+  every net that the change loads is routed again whole.
+- Each cone cell becomes a form of the set kinds (an XOR2 is a NAND2x1 and
+  an AO32x1, a MAJ an OA222x2, an OR2 an AO32x1 with inputs tied high). Every
+  form is proved by truth table against the Liberty function, and the mapped
+  cone against the cone on every value of its routed inputs.
+- Gates take free cells of the nearest full sets, by the wire length to the
+  cells that they read and drive. A path that misses setup takes SLVT sets
+  only: on the nearest sets, RVT in the control unit, ECO 2's bit 16 missed
+  by 8.3 ps at SS through seven spare gates.
+- Unused inputs stay on the set's tie net or go to a new net from the set's
+  TIEHIx1. A used cell and a driving TIEHIx1 lose dont_touch and stay locked.
+  Every other spare keeps its tie, dont_touch and locked place, and the ECO
+  stage sets both flags again on the database that it reads from the DEF.
+- A cell of release 1.4 that the change leaves without a load stays, with its
+  inputs on their nets. Its output net keeps the wires that reach above M4 and
+  loses the rest from the lost pin back, so it ends open. The structure check
+  accepts such a cell.
+- The distance bound holds for the release's sets. After a change, the
+  distance to the sets that stay full is a figure: ECO 2 used three sets, and
+  157 registers now lie up to 19.9 um from a full set. A later change near them
+  takes the free cells of partly used sets.
 
 RTL freeze
 ----------
