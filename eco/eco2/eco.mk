@@ -170,8 +170,9 @@ eco-function: $(ECO_SRC)/applied
 	signoff run signoff/fpe_eco2.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/eco2_function
 
 # The patched model's tests; every top-level case written again by the patched generator and
-# compared with the patched copy's; the header counts that the patched cases show. The cases
-# that differ from release 1.4's are listed in $(ECO_DIR)/cases_changed.txt.
+# compared with the patched copy's; every unit bench on the patched sources; the header counts
+# that the patched cases show. The cases that differ from release 1.4's are listed in
+# $(ECO_DIR)/cases_changed.txt.
 ECO_CHECK := $(ECO_DIR)/model_check
 
 eco-model: $(ECO_SRC)/applied
@@ -181,6 +182,7 @@ eco-model: $(ECO_SRC)/applied
 	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/model $(ECO_SRC)/tests tb $(ECO_CHECK)/
 	cd $(ECO_CHECK) && $(PYTHON) tests/gen_cases.py > gen_cases.log
 	diff -r $(ECO_SRC)/tests/cases $(ECO_CHECK)/tests/cases
+	cd $(ECO_CHECK) && PYTHON=$(PYTHON) bash tests/unit/run_all.sh
 	diff -rq tests/cases $(ECO_SRC)/tests/cases > $(ECO_DIR)/cases_changed.txt; test $$? -eq 1
 	cat $(ECO_DIR)/cases_changed.txt
 	$(PYTHON) eco/eco2/peak_counts.py $(ECO_SRC)/tests/cases
