@@ -74,8 +74,7 @@
       "+case=reset +seed=10 +bubble=30 +bp=40 +case_dir=build/eco2/src/tests/cases",
       "+case=stall +sink_wait=4 +case_dir=build/eco2/src/tests/cases",
       "+case=handover +bp_sweep=300 +case_dir=build/eco2/src/tests/cases",
-      "+case=threshold +seed=11 +bubble=30 +bp=30 +case_dir=build/eco2/src/tests/cases",
-      "+case=peak_count +seed=12 +bubble=30 +bp=30 +case_dir=build/eco2/src/tests/cases"
+      "+case=threshold +seed=11 +bubble=30 +bp=30 +case_dir=build/eco2/src/tests/cases"
     ]
   },
   "spec": "doc/spec.rst",

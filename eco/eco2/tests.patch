@@ -1,70 +1,65 @@
 diff --git a/tests/cases/README.rst b/tests/cases/README.rst
-index e851ac9..679bf9d 100644
+index e851ac9..5c40e95 100644
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
-@@ -606,3 +606,62 @@ First path at the edges of the threshold.
+@@ -563,9 +563,9 @@ Short cells back to back for the report stall sweep (+bp_sweep).
+ threshold
+ ---------
+ 
+-First path at the edges of the threshold.
++First path at the edges of the threshold, and the header's peak count from 0 to 4.
+ 
+-150 events, 20 report beats.
++624 events, 48 report beats.
+ 
+ .. list-table::
+    :header-rows: 1
+@@ -606,3 +606,45 @@ First path at the edges of the threshold.
       - 30, 52
       - none
       - cell 4, 1 reps, e_in 0, e_cov 7, dropped 0, no first path, peaks 2 10 18 30
-+
-+peak_count
-+----------
-+
-+Header peak count from 0 to 4, and 0 for cells without a spectrum.
-+
-+474 events, 28 report beats.
-+
-+.. list-table::
-+   :header-rows: 1
-+
-+   * - Row
-+     - Purpose
-+     - Size
-+     - True delays
-+     - Float reference
-+     - Model
-+   * - 0
++   * - 5
 +     - standard seeds: the first four of many peaks
 +     - 64 x 1, 2 it
 +     - 40, 120, 200
 +     - 40 (E 31.999)
-+     - cell 0, 1 reps, e_in 0, e_cov 7, dropped 0, first path 40 (E 32.063), peaks 1 12 20 29
-+   * - 1
++     - cell 5, 1 reps, e_in 0, e_cov 7, dropped 0, first path 40 (E 32.063), peaks 1 12 20 29
++   * - 6
 +     - seeds 0 at every delay, a flat spectrum: no peaks
 +     - 64 x 1, 2 it
 +     - 40, 120, 200
 +     - 
-+     - cell 1, 1 reps, e_in 0, e_cov 7, dropped 0, no first path
-+   * - 2
++     - cell 6, 1 reps, e_in 0, e_cov 7, dropped 0, no first path
++   * - 7
 +     - standard seeds at delay 40 alone, 0 elsewhere: one peak
 +     - 64 x 1, 2 it
 +     - 40, 120, 200
 +     - 
-+     - cell 2, 1 reps, e_in 0, e_cov 7, dropped 0, first path 40 (E 32.063), peaks 40
-+   * - 3
++     - cell 7, 1 reps, e_in 0, e_cov 7, dropped 0, first path 40 (E 32.063), peaks 40
++   * - 8
 +     - standard seeds at delays 40 and 120 alone: two peaks
 +     - 64 x 1, 2 it
 +     - 40, 120, 200
 +     - 
-+     - cell 3, 1 reps, e_in 0, e_cov 7, dropped 0, first path 40 (E 32.063), peaks 40 120
-+   * - 4
++     - cell 8, 1 reps, e_in 0, e_cov 7, dropped 0, first path 40 (E 32.063), peaks 40 120
++   * - 9
 +     - standard seeds at delays 40, 120 and 200 alone: three peaks
 +     - 64 x 1, 2 it
 +     - 40, 120, 200
 +     - 
-+     - cell 4, 1 reps, e_in 0, e_cov 7, dropped 0, first path 40 (E 32.063), peaks 40 120 200
-+   * - 5
++     - cell 9, 1 reps, e_in 0, e_cov 7, dropped 0, first path 40 (E 32.063), peaks 40 120 200
++   * - 10
 +     - TLAST early in repetition 2, partial with 1 repetition
 +     - 64 x 2
 +     - 
 +     - 
-+     - cell 5, 1 reps, e_in 0, e_cov 0, dropped 1, partial
-+   * - 6
++     - cell 10, 1 reps, e_in 0, e_cov 0, dropped 1, partial
++   * - 11
 +     - seed packet started and not finished, no seeds
 +     - 64 x 2, 2 it
 +     - 40, 120, 200
 +     - 40 (E 32.000)
-+     - cell 6, 2 reps, e_in 1, e_cov 7, dropped 12, no seeds
++     - cell 11, 2 reps, e_in 1, e_cov 7, dropped 12, no seeds
 diff --git a/tests/cases/corners.exp b/tests/cases/corners.exp
 index 6930f20..a34b663 100644
 --- a/tests/cases/corners.exp
@@ -380,49 +375,118 @@ index b4c7c5b..35945d0 100644
  07feff89e00000000
  0bfeff89e42c22b5c
  1e2e2858648c0718c
-diff --git a/tests/cases/peak_count.exp b/tests/cases/peak_count.exp
-new file mode 100644
-index 0000000..ed2bae4
---- /dev/null
-+++ b/tests/cases/peak_count.exp
-@@ -0,0 +1,30 @@
-+// peak_count: expected report beats
-+00000382400440000
+diff --git a/tests/cases/reset.exp b/tests/cases/reset.exp
+index fe1cd4b..b8d9a65 100644
+--- a/tests/cases/reset.exp
++++ b/tests/cases/reset.exp
+@@ -3,13 +3,13 @@
+ 04000000000000000
+ 08000000000000000
+ 1c000000000000000
+-00301105600200000
++00301105600240000
+ 0642ffe3600000000
+ 0a0a035ac4340c270
+ 1e2a0e4d2485ffc6c
+-00401105600200000
++00401105600240000
+ 0642ffe3600000000
+-00701105800200001
++00701105800240001
+ 0642ffe3600000000
+ 0a0a035ac4340c270
+ 1e2a0e4d2485ffc6c
+diff --git a/tests/cases/stall.exp b/tests/cases/stall.exp
+index 7ad6e5f..3c35965 100644
+--- a/tests/cases/stall.exp
++++ b/tests/cases/stall.exp
+@@ -3,7 +3,7 @@
+ 04000000000000000
+ 08000000000000000
+ 1c000000000000000
+-001054b9c00200000
++001054b9c00240000
+ 0650ffec200000000
+ 0a08016584300478c
+ 1e280442047417edc
+@@ -11,7 +11,7 @@
+ 04000000000000000
+ 08000000000000000
+ 1c000000000000000
+-003054b9c00200000
++003054b9c00240000
+ 0650ffeac00000000
+ 0a080165643004780
+ 1e280441e47417ec8
+diff --git a/tests/cases/threshold.exp b/tests/cases/threshold.exp
+index 7953377..e2f41c2 100644
+--- a/tests/cases/threshold.exp
++++ b/tests/cases/threshold.exp
+@@ -1,22 +1,50 @@
+ // threshold: expected report beats
+-00000382200200000
++00000382200240000
+ 063d0031200000000
+ 0a0402b7a4280a1d4
+ 1e240d0a647a00624
+-00100402200200000
++00100402200240000
+ 0666fcc3c00000000
+ 0a0e00ee643c02b88
+ 1e2e0234e47c08b08
+-00200382200200000
++00200382200240000
+ 06690051200000000
+ 0a0402b7a4280a1d4
+ 1e240d0a647a00624
+-00300382200200000
++00300382200240000
+ 06120681200000000
+ 0a120681244822278
+ 1e3d006b449c45300
+-00440382200200000
++00440382200240000
+ 04000000000000000
+ 0a0402b7a4280a1d4
+ 1e240d0a647a00624
++00500382400440000
 +06510081000000000
 +0a020949a4300856c
 +1e28085224741a7fc
-+00140382400400000
++00640382400400000
 +04000000000000000
 +08000000000000000
 +1c000000000000000
-+00200382400410000
++00700382400410000
 +06510081000000000
 +0a510081000000000
 +1c000000000000000
-+00300382400420000
++00800382400420000
 +06510081000000000
 +0a51008105e20029c
 +1c000000000000000
-+00400382400430000
++00900382400430000
 +06510081000000000
 +0a51008105e20029c
 +1f91001c800000000
-+00510002400400001
++00a10002400400001
 +04000000000000000
 +08000000000000000
 +1c000000000000000
-+0062138440040000c
++00b2138440040000c
 +04000000000000000
 +08000000000000000
 +1c000000000000000
-+fffffffffffffffff
-diff --git a/tests/cases/peak_count.in b/tests/cases/peak_count.in
-new file mode 100644
-index 0000000..d5b9b6b
---- /dev/null
-+++ b/tests/cases/peak_count.in
-@@ -0,0 +1,475 @@
-+// peak_count: event script
+ fffffffffffffffff
+diff --git a/tests/cases/threshold.in b/tests/cases/threshold.in
+index 1c4d862..8284736 100644
+--- a/tests/cases/threshold.in
++++ b/tests/cases/threshold.in
+@@ -148,4 +148,478 @@
+ 0040d0ece7fe12fa300d1506d703bb002af80c
+ 0040e007af19fb19df05b31178ec26f7a9eaba
+ 2040f00901fd37ff7af045ec99f99cee0910dd
++40000000000000000000000000000000000014
 +24000000000000000000000008000044000840
 +080000fb4b3fd4fcdc3fecfe6e3ffb00004000
 +080010f50f3f0ff69c3f4ff82a3f85f9ba3fb1
@@ -488,23 +552,23 @@ index 0000000..d5b9b6b
 +0803d00e063e720f8d3e1511123daf12943d3f
 +0803e007d63f8509643f4f0af13f0f0c7c3ec5
 +2803f001923ffb03243fec04b53fd406463fb1
-+100000f2dee97efb71fe82fb29fea2ff791b45
-+000010ef350115138b0bb50789035909ee0309
-+000020079efd20139df49defa2fe9ff6dc0034
-+000030fb1c015afb8e0274f3b216f30a09fbcd
-+0000400c7e16540474026304f1010400c5e500
-+00005010fdff18ed47f4c3f816fd1cf71cfd1c
-+000060f8cb02ffed190b45105a008009b6ff61
-+0000700468fe880467fd6f0d41e93cf6ad0318
-+000080f2ebe9bffc46fd78fac6ff0a00521b54
-+000090eecc015a12c20b1307ae02c2097702e7
-+0000a00816fdc41316f400effcffd5f7550003
-+0000b0fb5c010dfb590267f2ab15ec0973fcb2
-+0000c00d5916ee046502af050b01df0073e40c
-+0000d010f2fec0edb3f4ddf8d4fd57f747fd55
-+0000e0f88502b4ecc10b3d105e00f909010042
-+2000f00410fec40412fe730d3fe99df62a0366
-+40000000000000000000000000000000000004
++105000f2dee97efb71fe82fb29fea2ff791b45
++005010ef350115138b0bb50789035909ee0309
++005020079efd20139df49defa2fe9ff6dc0034
++005030fb1c015afb8e0274f3b216f30a09fbcd
++0050400c7e16540474026304f1010400c5e500
++00505010fdff18ed47f4c3f816fd1cf71cfd1c
++005060f8cb02ffed190b45105a008009b6ff61
++0050700468fe880467fd6f0d41e93cf6ad0318
++005080f2ebe9bffc46fd78fac6ff0a00521b54
++005090eecc015a12c20b1307ae02c2097702e7
++0050a00816fdc41316f400effcffd5f7550003
++0050b0fb5c010dfb590267f2ab15ec0973fcb2
++0050c00d5916ee046502af050b01df0073e40c
++0050d010f2fec0edb3f4ddf8d4fd57f747fd55
++0050e0f88502b4ecc10b3d105e00f909010042
++2050f00410fec40412fe730d3fe99df62a0366
++40000000000000000000000000000000000018
 +08000000000000000000000000000000000000
 +08001000000000000000000000000000000000
 +08002000000000000000000000000000000000
@@ -569,23 +633,23 @@ index 0000000..d5b9b6b
 +0803d000000000000000000000000000000000
 +0803e000000000000000000000000000000000
 +2803f000000000000000000000000000000000
-+101000f2dee97efb71fe82fb29fea2ff791b45
-+001010ef350115138b0bb50789035909ee0309
-+001020079efd20139df49defa2fe9ff6dc0034
-+001030fb1c015afb8e0274f3b216f30a09fbcd
-+0010400c7e16540474026304f1010400c5e500
-+00105010fdff18ed47f4c3f816fd1cf71cfd1c
-+001060f8cb02ffed190b45105a008009b6ff61
-+0010700468fe880467fd6f0d41e93cf6ad0318
-+001080f2ebe9bffc46fd78fac6ff0a00521b54
-+001090eecc015a12c20b1307ae02c2097702e7
-+0010a00816fdc41316f400effcffd5f7550003
-+0010b0fb5c010dfb590267f2ab15ec0973fcb2
-+0010c00d5916ee046502af050b01df0073e40c
-+0010d010f2fec0edb3f4ddf8d4fd57f747fd55
-+0010e0f88502b4ecc10b3d105e00f909010042
-+2010f00410fec40412fe730d3fe99df62a0366
-+40000000000000000000000000000000000008
++106000f2dee97efb71fe82fb29fea2ff791b45
++006010ef350115138b0bb50789035909ee0309
++006020079efd20139df49defa2fe9ff6dc0034
++006030fb1c015afb8e0274f3b216f30a09fbcd
++0060400c7e16540474026304f1010400c5e500
++00605010fdff18ed47f4c3f816fd1cf71cfd1c
++006060f8cb02ffed190b45105a008009b6ff61
++0060700468fe880467fd6f0d41e93cf6ad0318
++006080f2ebe9bffc46fd78fac6ff0a00521b54
++006090eecc015a12c20b1307ae02c2097702e7
++0060a00816fdc41316f400effcffd5f7550003
++0060b0fb5c010dfb590267f2ab15ec0973fcb2
++0060c00d5916ee046502af050b01df0073e40c
++0060d010f2fec0edb3f4ddf8d4fd57f747fd55
++0060e0f88502b4ecc10b3d105e00f909010042
++2060f00410fec40412fe730d3fe99df62a0366
++4000000000000000000000000000000000001c
 +08000000000000000000000000000000000000
 +08001000000000000000000000000000000000
 +08002000000000000000000000000000000000
@@ -650,23 +714,23 @@ index 0000000..d5b9b6b
 +0803d000000000000000000000000000000000
 +0803e000000000000000000000000000000000
 +2803f000000000000000000000000000000000
-+102000f2dee97efb71fe82fb29fea2ff791b45
-+002010ef350115138b0bb50789035909ee0309
-+002020079efd20139df49defa2fe9ff6dc0034
-+002030fb1c015afb8e0274f3b216f30a09fbcd
-+0020400c7e16540474026304f1010400c5e500
-+00205010fdff18ed47f4c3f816fd1cf71cfd1c
-+002060f8cb02ffed190b45105a008009b6ff61
-+0020700468fe880467fd6f0d41e93cf6ad0318
-+002080f2ebe9bffc46fd78fac6ff0a00521b54
-+002090eecc015a12c20b1307ae02c2097702e7
-+0020a00816fdc41316f400effcffd5f7550003
-+0020b0fb5c010dfb590267f2ab15ec0973fcb2
-+0020c00d5916ee046502af050b01df0073e40c
-+0020d010f2fec0edb3f4ddf8d4fd57f747fd55
-+0020e0f88502b4ecc10b3d105e00f909010042
-+2020f00410fec40412fe730d3fe99df62a0366
-+4000000000000000000000000000000000000c
++107000f2dee97efb71fe82fb29fea2ff791b45
++007010ef350115138b0bb50789035909ee0309
++007020079efd20139df49defa2fe9ff6dc0034
++007030fb1c015afb8e0274f3b216f30a09fbcd
++0070400c7e16540474026304f1010400c5e500
++00705010fdff18ed47f4c3f816fd1cf71cfd1c
++007060f8cb02ffed190b45105a008009b6ff61
++0070700468fe880467fd6f0d41e93cf6ad0318
++007080f2ebe9bffc46fd78fac6ff0a00521b54
++007090eecc015a12c20b1307ae02c2097702e7
++0070a00816fdc41316f400effcffd5f7550003
++0070b0fb5c010dfb590267f2ab15ec0973fcb2
++0070c00d5916ee046502af050b01df0073e40c
++0070d010f2fec0edb3f4ddf8d4fd57f747fd55
++0070e0f88502b4ecc10b3d105e00f909010042
++2070f00410fec40412fe730d3fe99df62a0366
++40000000000000000000000000000000000020
 +08000000000000000000000000000000000000
 +08001000000000000000000000000000000000
 +08002000000000000000000000000000000000
@@ -731,23 +795,23 @@ index 0000000..d5b9b6b
 +0803d000000000000000000000000000000000
 +0803e000000000000000000000000000000000
 +2803f000000000000000000000000000000000
-+103000f2dee97efb71fe82fb29fea2ff791b45
-+003010ef350115138b0bb50789035909ee0309
-+003020079efd20139df49defa2fe9ff6dc0034
-+003030fb1c015afb8e0274f3b216f30a09fbcd
-+0030400c7e16540474026304f1010400c5e500
-+00305010fdff18ed47f4c3f816fd1cf71cfd1c
-+003060f8cb02ffed190b45105a008009b6ff61
-+0030700468fe880467fd6f0d41e93cf6ad0318
-+003080f2ebe9bffc46fd78fac6ff0a00521b54
-+003090eecc015a12c20b1307ae02c2097702e7
-+0030a00816fdc41316f400effcffd5f7550003
-+0030b0fb5c010dfb590267f2ab15ec0973fcb2
-+0030c00d5916ee046502af050b01df0073e40c
-+0030d010f2fec0edb3f4ddf8d4fd57f747fd55
-+0030e0f88502b4ecc10b3d105e00f909010042
-+2030f00410fec40412fe730d3fe99df62a0366
-+40000000000000000000000000000000000010
++108000f2dee97efb71fe82fb29fea2ff791b45
++008010ef350115138b0bb50789035909ee0309
++008020079efd20139df49defa2fe9ff6dc0034
++008030fb1c015afb8e0274f3b216f30a09fbcd
++0080400c7e16540474026304f1010400c5e500
++00805010fdff18ed47f4c3f816fd1cf71cfd1c
++008060f8cb02ffed190b45105a008009b6ff61
++0080700468fe880467fd6f0d41e93cf6ad0318
++008080f2ebe9bffc46fd78fac6ff0a00521b54
++008090eecc015a12c20b1307ae02c2097702e7
++0080a00816fdc41316f400effcffd5f7550003
++0080b0fb5c010dfb590267f2ab15ec0973fcb2
++0080c00d5916ee046502af050b01df0073e40c
++0080d010f2fec0edb3f4ddf8d4fd57f747fd55
++0080e0f88502b4ecc10b3d105e00f909010042
++2080f00410fec40412fe730d3fe99df62a0366
++40000000000000000000000000000000000024
 +08000000000000000000000000000000000000
 +08001000000000000000000000000000000000
 +08002000000000000000000000000000000000
@@ -812,165 +876,91 @@ index 0000000..d5b9b6b
 +0803d000000000000000000000000000000000
 +0803e000000000000000000000000000000000
 +2803f000000000000000000000000000000000
-+104000f2dee97efb71fe82fb29fea2ff791b45
-+004010ef350115138b0bb50789035909ee0309
-+004020079efd20139df49defa2fe9ff6dc0034
-+004030fb1c015afb8e0274f3b216f30a09fbcd
-+0040400c7e16540474026304f1010400c5e500
-+00405010fdff18ed47f4c3f816fd1cf71cfd1c
-+004060f8cb02ffed190b45105a008009b6ff61
-+0040700468fe880467fd6f0d41e93cf6ad0318
-+004080f2ebe9bffc46fd78fac6ff0a00521b54
-+004090eecc015a12c20b1307ae02c2097702e7
-+0040a00816fdc41316f400effcffd5f7550003
-+0040b0fb5c010dfb590267f2ab15ec0973fcb2
-+0040c00d5916ee046502af050b01df0073e40c
-+0040d010f2fec0edb3f4ddf8d4fd57f747fd55
-+0040e0f88502b4ecc10b3d105e00f909010042
-+2040f00410fec40412fe730d3fe99df62a0366
-+40000000000000000000000000000000000014
++109000f2dee97efb71fe82fb29fea2ff791b45
++009010ef350115138b0bb50789035909ee0309
++009020079efd20139df49defa2fe9ff6dc0034
++009030fb1c015afb8e0274f3b216f30a09fbcd
++0090400c7e16540474026304f1010400c5e500
++00905010fdff18ed47f4c3f816fd1cf71cfd1c
++009060f8cb02ffed190b45105a008009b6ff61
++0090700468fe880467fd6f0d41e93cf6ad0318
++009080f2ebe9bffc46fd78fac6ff0a00521b54
++009090eecc015a12c20b1307ae02c2097702e7
++0090a00816fdc41316f400effcffd5f7550003
++0090b0fb5c010dfb590267f2ab15ec0973fcb2
++0090c00d5916ee046502af050b01df0073e40c
++0090d010f2fec0edb3f4ddf8d4fd57f747fd55
++0090e0f88502b4ecc10b3d105e00f909010042
++2090f00410fec40412fe730d3fe99df62a0366
++40000000000000000000000000000000000028
 +24000000000000000000000008000044001040
-+105000f2ffe8ccfb6afd73fb61ff3effa61b04
-+005010ef12015b130e0b16070603700a160313
-+005020070dfd681343f4dbef2afeb6f717ffd2
-+005030faf401aefc080219f34f16ab08ebfcc3
-+0050400d0316bd0438029504380134004fe4da
-+005050104eff37ed17f48ef828fd41f631fc22
-+005060f8cc0327ec410b49102d015a093a0084
-+0050700467fece04b4fe2e0cd5ea26f63302f1
-+005080f2c4e91efc1bfd89fbaefea5ffff1b7c
-+005090ef2b010c131c0b86075502c609dc0342
-+0050a0077efcc71306f4daeea0fe3cf709001f
-+0050b0fb94009dfbe40264f2d717370946fd2e
-+0050c00c841603049b02c6041a01beffcce4fb
-+0050d00fcffeb3ed64f3f4f92afc56f62ffcca
-+0050e0f87e0351ed220b72102f015e0893ffc9
-+2050f004e4fec5044dfe810d21e8cdf6790302
-+005000f2a4e8e5fbfafdf7fbc6fe65ff8b1b75
-+005010ef4300a912b90b25078e039c08b0030d
-+0050200778fcff1329f4b2eef4ff67f686ffcb
-+205030fbff0118fb6e02dcf309165d09d2fc7d
-+40000000000000000000000000000000000018
-+0050400d01168c0420028404c00147ffbae4ad
-+005050111dfe85ed6bf4abf8b8fd35f70cfc9d
-+005060f88a02e7ecfe0b6a1081014009a0ffca
-+00507003d1fecd04c3fd890ccde947f60f02c1
-+005080f2e1e891fb3ffdcafb50fef400521c02
-+005090ef1800e912d40b47078a02930942034e
-+0050a0075ffd2412faf4d1efe2ff0bf6ceffe7
-+0050b0fb8c011efbbe01c1f280168d094ffccf
-+0050c00c7d16c80455024b042301140070e4ad
-+0050d010c8fed5ed00f485f821fd89f774fd21
-+0050e0f7cd02e3ec940bcb102d0120090effbe
-+2050f004effedf0434fe120c5be935f66603a8
++10a000f2ffe8ccfb6afd73fb61ff3effa61b04
++00a010ef12015b130e0b16070603700a160313
++00a020070dfd681343f4dbef2afeb6f717ffd2
++00a030faf401aefc080219f34f16ab08ebfcc3
++00a0400d0316bd0438029504380134004fe4da
++00a050104eff37ed17f48ef828fd41f631fc22
++00a060f8cc0327ec410b49102d015a093a0084
++00a0700467fece04b4fe2e0cd5ea26f63302f1
++00a080f2c4e91efc1bfd89fbaefea5ffff1b7c
++00a090ef2b010c131c0b86075502c609dc0342
++00a0a0077efcc71306f4daeea0fe3cf709001f
++00a0b0fb94009dfbe40264f2d717370946fd2e
++00a0c00c841603049b02c6041a01beffcce4fb
++00a0d00fcffeb3ed64f3f4f92afc56f62ffcca
++00a0e0f87e0351ed220b72102f015e0893ffc9
++20a0f004e4fec5044dfe810d21e8cdf6790302
++00a000f2a4e8e5fbfafdf7fbc6fe65ff8b1b75
++00a010ef4300a912b90b25078e039c08b0030d
++00a0200778fcff1329f4b2eef4ff67f686ffcb
++20a030fbff0118fb6e02dcf309165d09d2fc7d
++4000000000000000000000000000000000002c
++00a0400d01168c0420028404c00147ffbae4ad
++00a050111dfe85ed6bf4abf8b8fd35f70cfc9d
++00a060f88a02e7ecfe0b6a1081014009a0ffca
++00a07003d1fecd04c3fd890ccde947f60f02c1
++00a080f2e1e891fb3ffdcafb50fef400521c02
++00a090ef1800e912d40b47078a02930942034e
++00a0a0075ffd2412faf4d1efe2ff0bf6ceffe7
++00a0b0fb8c011efbbe01c1f280168d094ffccf
++00a0c00c7d16c80455024b042301140070e4ad
++00a0d010c8fed5ed00f485f821fd89f774fd21
++00a0e0f7cd02e3ec940bcb102d0120090effbe
++20a0f004effedf0434fe120c5be935f66603a8
 +080000fb4b3fd4fcdc3fecfe6e3ffb00004000
-+106000f2ffe8ccfb6afd73fb61ff3effa61b04
-+006010ef12015b130e0b16070603700a160313
-+006020070dfd681343f4dbef2afeb6f717ffd2
-+006030faf401aefc080219f34f16ab08ebfcc3
-+0060400d0316bd0438029504380134004fe4da
-+006050104eff37ed17f48ef828fd41f631fc22
-+006060f8cc0327ec410b49102d015a093a0084
-+0060700467fece04b4fe2e0cd5ea26f63302f1
-+006080f2c4e91efc1bfd89fbaefea5ffff1b7c
-+006090ef2b010c131c0b86075502c609dc0342
-+0060a0077efcc71306f4daeea0fe3cf709001f
-+0060b0fb94009dfbe40264f2d717370946fd2e
-+0060c00c841603049b02c6041a01beffcce4fb
-+0060d00fcffeb3ed64f3f4f92afc56f62ffcca
-+0060e0f87e0351ed220b72102f015e0893ffc9
-+2060f004e4fec5044dfe810d21e8cdf6790302
-+006000f2a4e8e5fbfafdf7fbc6fe65ff8b1b75
-+006010ef4300a912b90b25078e039c08b0030d
-+0060200778fcff1329f4b2eef4ff67f686ffcb
-+006030fbff0118fb6e02dcf309165d09d2fc7d
-+0060400d01168c0420028404c00147ffbae4ad
-+006050111dfe85ed6bf4abf8b8fd35f70cfc9d
-+006060f88a02e7ecfe0b6a1081014009a0ffca
-+00607003d1fecd04c3fd890ccde947f60f02c1
-+006080f2e1e891fb3ffdcafb50fef400521c02
-+006090ef1800e912d40b47078a02930942034e
-+0060a0075ffd2412faf4d1efe2ff0bf6ceffe7
-+0060b0fb8c011efbbe01c1f280168d094ffccf
-+0060c00c7d16c80455024b042301140070e4ad
-+0060d010c8fed5ed00f485f821fd89f774fd21
-+0060e0f7cd02e3ec940bcb102d0120090effbe
-+2060f004effedf0434fe120c5be935f66603a8
-+c0000000000000000000000000000000000000
-diff --git a/tests/cases/reset.exp b/tests/cases/reset.exp
-index fe1cd4b..b8d9a65 100644
---- a/tests/cases/reset.exp
-+++ b/tests/cases/reset.exp
-@@ -3,13 +3,13 @@
- 04000000000000000
- 08000000000000000
- 1c000000000000000
--00301105600200000
-+00301105600240000
- 0642ffe3600000000
- 0a0a035ac4340c270
- 1e2a0e4d2485ffc6c
--00401105600200000
-+00401105600240000
- 0642ffe3600000000
--00701105800200001
-+00701105800240001
- 0642ffe3600000000
- 0a0a035ac4340c270
- 1e2a0e4d2485ffc6c
-diff --git a/tests/cases/stall.exp b/tests/cases/stall.exp
-index 7ad6e5f..3c35965 100644
---- a/tests/cases/stall.exp
-+++ b/tests/cases/stall.exp
-@@ -3,7 +3,7 @@
- 04000000000000000
- 08000000000000000
- 1c000000000000000
--001054b9c00200000
-+001054b9c00240000
- 0650ffec200000000
- 0a08016584300478c
- 1e280442047417edc
-@@ -11,7 +11,7 @@
- 04000000000000000
- 08000000000000000
- 1c000000000000000
--003054b9c00200000
-+003054b9c00240000
- 0650ffeac00000000
- 0a080165643004780
- 1e280441e47417ec8
-diff --git a/tests/cases/threshold.exp b/tests/cases/threshold.exp
-index 7953377..e7ea3da 100644
---- a/tests/cases/threshold.exp
-+++ b/tests/cases/threshold.exp
-@@ -1,21 +1,21 @@
- // threshold: expected report beats
--00000382200200000
-+00000382200240000
- 063d0031200000000
- 0a0402b7a4280a1d4
- 1e240d0a647a00624
--00100402200200000
-+00100402200240000
- 0666fcc3c00000000
- 0a0e00ee643c02b88
- 1e2e0234e47c08b08
--00200382200200000
-+00200382200240000
- 06690051200000000
- 0a0402b7a4280a1d4
- 1e240d0a647a00624
--00300382200200000
-+00300382200240000
- 06120681200000000
- 0a120681244822278
- 1e3d006b449c45300
--00440382200200000
-+00440382200240000
- 04000000000000000
- 0a0402b7a4280a1d4
- 1e240d0a647a00624
++10b000f2ffe8ccfb6afd73fb61ff3effa61b04
++00b010ef12015b130e0b16070603700a160313
++00b020070dfd681343f4dbef2afeb6f717ffd2
++00b030faf401aefc080219f34f16ab08ebfcc3
++00b0400d0316bd0438029504380134004fe4da
++00b050104eff37ed17f48ef828fd41f631fc22
++00b060f8cc0327ec410b49102d015a093a0084
++00b0700467fece04b4fe2e0cd5ea26f63302f1
++00b080f2c4e91efc1bfd89fbaefea5ffff1b7c
++00b090ef2b010c131c0b86075502c609dc0342
++00b0a0077efcc71306f4daeea0fe3cf709001f
++00b0b0fb94009dfbe40264f2d717370946fd2e
++00b0c00c841603049b02c6041a01beffcce4fb
++00b0d00fcffeb3ed64f3f4f92afc56f62ffcca
++00b0e0f87e0351ed220b72102f015e0893ffc9
++20b0f004e4fec5044dfe810d21e8cdf6790302
++00b000f2a4e8e5fbfafdf7fbc6fe65ff8b1b75
++00b010ef4300a912b90b25078e039c08b0030d
++00b0200778fcff1329f4b2eef4ff67f686ffcb
++00b030fbff0118fb6e02dcf309165d09d2fc7d
++00b0400d01168c0420028404c00147ffbae4ad
++00b050111dfe85ed6bf4abf8b8fd35f70cfc9d
++00b060f88a02e7ecfe0b6a1081014009a0ffca
++00b07003d1fecd04c3fd890ccde947f60f02c1
++00b080f2e1e891fb3ffdcafb50fef400521c02
++00b090ef1800e912d40b47078a02930942034e
++00b0a0075ffd2412faf4d1efe2ff0bf6ceffe7
++00b0b0fb8c011efbbe01c1f280168d094ffccf
++00b0c00c7d16c80455024b042301140070e4ad
++00b0d010c8fed5ed00f485f821fd89f774fd21
++00b0e0f7cd02e3ec940bcb102d0120090effbe
++20b0f004effedf0434fe120c5be935f66603a8
+ c0000000000000000000000000000000000000
 diff --git a/tests/cases/workload.exp b/tests/cases/workload.exp
 index 68fbce8..da4874f 100644
 --- a/tests/cases/workload.exp
@@ -988,22 +978,34 @@ index 68fbce8..da4874f 100644
  0a02021f442406750
  1e2205bda4641c4b0
 diff --git a/tests/gen_cases.py b/tests/gen_cases.py
-index 30d166b..a3655a8 100644
+index 30d166b..4543be6 100644
 --- a/tests/gen_cases.py
 +++ b/tests/gen_cases.py
-@@ -595,7 +595,63 @@ def threshold():
+@@ -550,7 +550,7 @@ def first_path(energies, peaks, threshold, strict=False):
+ 
+ 
+ def threshold():
+-    script = Script("threshold", "First path at the edges of the threshold")
++    script = Script("threshold", "First path at the edges of the threshold, and the header's peak count from 0 to 4")
+     script.seeds()
+     config = {"n": 64, "reps": 1, "window": 0, "iterations": 1, "comb": 1, "threshold": 0}
+     channels = {
+@@ -591,10 +591,65 @@ def threshold():
+         if (beat >> 61 & 1, beat >> 53 & 0xFF) != ((0, 0) if new is None else (1, new)):
+             raise RuntimeError(f"threshold row {number}: the model reports another first path")
+         script.note(purpose.format(new=new, old=old), "64 x 1, 1 it", truth, channels[truth], 0, level)
++    add_peak_counts(script, len(cells))
+     script.end()
      return script
  
  
--GROUPS = [workload, multipath, corners, framing, reset, stall, handover, threshold]
 +# Seeds of 0 give every delay the same energy, so the standard seeds at a few delays alone make
 +# exactly that many peaks. Each new seed table waits for the reports before it, because a complete
 +# cell reads the seeds when its spectrum runs.
 +COUNT_PATHS = [(1.0, 40.0), (0.8, 120.0), (0.6, 200.0)]
 +
 +
-+def peak_count():
-+    script = Script("peak_count", "Header peak count from 0 to 4, and 0 for cells without a spectrum")
++def add_peak_counts(script, first):
 +    samples = repetitions(64, 1, COUNT_PATHS, 7000, snr_db=30, seed=95)
 +    truth = ", ".join(f"{d:g}" for _, d in COUNT_PATHS)
 +
@@ -1011,12 +1013,13 @@ index 30d166b..a3655a8 100644
 +        header = script.model.expected[-4][1]
 +        if header >> 16 & 7 != count:
 +            cell = header >> 56 & 0x3F
-+            raise RuntimeError(f"peak_count cell {cell}: the model counts {header >> 16 & 7} peaks, not {count}")
++            raise RuntimeError(f"peak count cell {cell}: the model counts {header >> 16 & 7} peaks, not {count}")
 +
 +    # counts 4, then 0 to 3
++    script.wait_out()
 +    script.config(64, 1, window=0, iterations=2, comb=2)
 +    script.seeds()
-+    script.cell(0, samples)
++    script.cell(first, samples)
 +    check(4)
 +    script.note("standard seeds: the first four of many peaks", "64 x 1, 2 it", truth, samples)
 +    tables = [
@@ -1028,7 +1031,7 @@ index 30d166b..a3655a8 100644
 +    for number, (delays, purpose) in enumerate(tables, 1):
 +        script.wait_out()
 +        script.seeds([SEEDS[m] if m in delays else (0, 0) for m in range(fpe.POSITIONS)])
-+        script.cell(number, samples)
++        script.cell(first + number, samples)
 +        check(len(delays))
 +        script.note(purpose, "64 x 1, 2 it", truth)
 +
@@ -1036,26 +1039,23 @@ index 30d166b..a3655a8 100644
 +    two = repetitions(64, 2, COUNT_PATHS, 7000, snr_db=30, seed=96)
 +    script.wait_out()
 +    script.config(64, 2, window=0, iterations=2, comb=2)
-+    script.repetition(5, two[0], first=True)
-+    script.repetition(5, two[1], stop=3)
-+    script.estimate(5, 12, two[1], tlast=1)
++    script.repetition(first + 5, two[0], first=True)
++    script.repetition(first + 5, two[1], stop=3)
++    script.estimate(first + 5, 12, two[1], tlast=1)
 +    check(0)
 +    script.note("TLAST early in repetition 2, partial with 1 repetition", "64 x 2", "")
 +    script.wait_out()
 +    for index in range(16, 64, 4):
-+        script.estimate(5, index, two[1], tlast=int(index == 60))
++        script.estimate(first + 5, index, two[1], tlast=int(index == 60))
 +    script.seeds(stop=1)
-+    script.cell(6, two)
++    script.cell(first + 6, two)
 +    check(0)
 +    script.note("seed packet started and not finished, no seeds", "64 x 2, 2 it", truth, two)
-+    script.end()
-+    return script
 +
 +
-+GROUPS = [workload, multipath, corners, framing, reset, stall, handover, threshold, peak_count]
+ GROUPS = [workload, multipath, corners, framing, reset, stall, handover, threshold]
  
  
- def write_readme(scripts):
 diff --git a/tests/test_model.py b/tests/test_model.py
 index 4fb1408..c060791 100644
 --- a/tests/test_model.py
