@@ -1,0 +1,48 @@
+Releases
+========
+
+Each release is a commit of this repository. ``make signoff`` in a checkout of
+that commit builds it from the committed files and runs its sign-off, and
+the runs' records give its figures. Git tags name the same commits, but a
+fresh checkout may lack them, so the commit is the reference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Runs
+     - What it is
+   * - 1.0
+     - ``ed6aced``
+     - r013, r014
+     - The eight-lane design signed off in one level.
+   * - 1.1
+     - ``bc9336c``
+     - r019, r020
+     - The stall handover run and the invariant assertions, the hold buffers
+       traced to their endpoints and the denser IR grid.
+   * - 1.2
+     - ``bf89541``
+     - r025, r026
+     - SRAM clock lead, input port hold, hold margins and scan order.
+   * - 1.3
+     - ``2c2aaf0``
+     - r027, r028
+     - ECO 1 (a first path at or above the threshold) on release 1.2's routed
+       design, with new cells placed and routed.
+   * - 1.4
+     - ``c38c047``
+     - r029, r030
+     - ECO 1 folded into the RTL, laid out anew with 228 spare sets.
+   * - 1.5
+     - ``e9a8741``
+     - r031, r032
+     - ECO 2 (the number of peaks in the report header) in metal alone on
+       release 1.4's spare cells: M1 to M4 and V1 to V3 change.
+
+A release's commit builds only its own configurations. Release 1.3's checkout
+builds release 1.2's layout and ECO 1 on it; release 1.5's builds release
+1.4's layout and ECO 2 on it. Release 1.4's commit is the one that landed it,
+after its runs' build (``0638357``); release 1.5's is the build of its runs,
+and the commits after it on main add records and documents.
