@@ -208,18 +208,32 @@ early: $(BUILD_DIR)/placed.def
 	signoff run signoff/fpe.toml --early $< -j $(THREADS) --out $(SIGNOFF_OUT)/early
 
 # What CI runs on every landing. The RTL checks and the flow share no files, so they run side by
-# side, each in order; the RTL side writes its log to build/ci-function.log.
+# side, each in order. Once release 1.4's layout is routed, ECO 2 on it runs beside the rest of
+# the flow's checks. A make that runs beside another is given the files that it shares with it
+# (-o), so that no two makes judge one stamp. The side branches write build/ci-function.log and
+# build/ci-eco.log.
 CI_FUNCTION := test-model test-cases test-units test-lanes fourstate function eco-model eco-fourstate eco-bench eco-bench-old
-CI_FLOW := place check-floorplan route_check lane-paths check-scan test-scan-check scan-sim gds equiv \
-	route-gate test-route-gate targets test-target-checks views test-views early \
-	test-spare-table eco eco-layers test-eco-layers eco-targets
+CI_BASE := place check-floorplan route_check lane-paths check-scan test-scan-check scan-sim gds
+CI_FLOW := equiv route-gate test-route-gate targets test-target-checks views test-views early test-spare-table
+CI_ECO := eco eco-layers test-eco-layers eco-targets
+CI_SHARED := $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/scan_chains.txt \
+	$(BUILD_DIR)/2_1_floorplan.odb $(BUILD_DIR)/spares_final.txt $(BUILD_DIR)/spares_placed.txt
 
 ci:
 	mkdir -p build
-	{ $(MAKE) -j1 $(CI_FUNCTION) > build/ci-function.log 2>&1; echo $$? > build/ci-function.status; } & \
-	$(MAKE) -j1 $(CI_FLOW); flow=$$?; wait; \
-	cat build/ci-function.log; echo "RTL checks exit $$(cat build/ci-function.status), flow exit $$flow"; \
-	test $$flow -eq 0 && test "$$(cat build/ci-function.status)" -eq 0
+	$(MAKE) -j1 eco-source
+	{ $(MAKE) -j1 -o build/eco2/src/applied $(CI_FUNCTION) > build/ci-function.log 2>&1; \
+		echo $$? > build/ci-function.status; } & \
+	$(MAKE) -j1 $(CI_BASE) $(CI_SHARED); flow=$$?; \
+	if [ $$flow -eq 0 ]; then \
+		{ $(MAKE) -j1 -o build/eco2/src/applied $(CI_SHARED:%=-o %) $(CI_ECO) > build/ci-eco.log 2>&1; \
+			echo $$? > build/ci-eco.status; } & \
+		$(MAKE) -j1 $(CI_FLOW); flow=$$?; \
+	else echo 1 > build/ci-eco.status; fi; \
+	wait; \
+	cat build/ci-function.log build/ci-eco.log; \
+	echo "RTL checks exit $$(cat build/ci-function.status), flow exit $$flow, ECO exit $$(cat build/ci-eco.status)"; \
+	test $$flow -eq 0 && test "$$(cat build/ci-function.status)" -eq 0 && test "$$(cat build/ci-eco.status)" -eq 0
 
 # SIGN-OFF
 # From a clean checkout: release 1.4's flow to GDS and ECO 2 on its routed design, the hand-off
