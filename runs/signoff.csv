@@ -17,3 +17,21 @@ fpe,setup_slack_ns,0.016608
 fpe,synth_cells,141705
 fpe,timed_endpoints,126264
 fpe,wire_length_um,931235
+fpe_eco2,bench_accumulate_beats_cell0,2048
+fpe_eco2,bench_accumulate_beats_cell1,2048
+fpe_eco2,bench_accumulate_cycles_cell0,4095
+fpe_eco2,bench_accumulate_cycles_cell1,4095
+fpe_eco2,bench_cycles_per_cell,16166
+fpe_eco2,bench_drain_cycles_cell1,28247
+fpe_eco2,cell_area_um2,25107.8
+fpe_eco2,core_area_um2,52437.6
+fpe_eco2,die_area_um2,53459.5
+fpe_eco2,excepted_endpoints,0
+fpe_eco2,exceptions,2
+fpe_eco2,hold_slack_ns,0.00427
+fpe_eco2,period_ns,0.678
+fpe_eco2,power_mw,120.805
+fpe_eco2,setup_slack_ns,0.016608
+fpe_eco2,synth_cells,141736
+fpe_eco2,timed_endpoints,126264
+fpe_eco2,wire_length_um,931700
