@@ -6,16 +6,18 @@ OCV and 20 ps setup uncertainty; before the clock tree the clock is ideal.
 Area is the placed design's area as the layout tool reports it, macros
 (9,581 um2) included. Each run has a record beside this table.
 
-CI's wall time at eight lanes with the spare cells: ``.ci/run`` took 1,166 s
-(19.4 min) on this machine, in a fresh clone of commit ``0f81ffd`` with an
-empty HOME, alone on the machine's 15 cores, and passed (1,315 s for commit
-``8c40fa2``, with release 1.4's two sign-off runs beside it). That is the package
-install, the RTL checks (model, case, unit and lane-count tests, four-state
-simulation, bench, coverage and mutants) and, beside them, the flow at full
-size to GDS with its checks, the views, the early sign-off of the placed DEF
-and the spare table. With ECO 1 on release 1.2's flow it took 1,055 s alone
-(commit ``fe5d0a0``), and on release 1.2's flow alone 630 s (commit
-``2d8a2c8``).
+CI's wall time with ECO 2: ``.ci/run`` took 1,725 s (28.8 min) on this
+machine, in a fresh clone of commit ``5e26341`` with an empty HOME, beside
+runs r031 and r032 and a mutant run of the ECO, and passed; it was not timed
+alone. That is the package install, the RTL checks (model, case, unit and
+lane-count tests, four-state simulation, bench, coverage and mutants, and the
+same on ECO 2's patched copy with its bench on release 1.4's RTL) and, beside
+them, the flow at full size to GDS with its checks, the views, the early
+sign-off of the placed DEF and the spare table, and once the layout is routed,
+ECO 2 through its metal-only routing with the layer comparison and the target
+checks beside the rest. With ECO 2 in line after the flow it took 1,905 s
+beside the same runs (commit ``9b8cf3a``), which is why the ECO now runs
+beside the flow. Release 1.4's CI took 1,166 s alone (commit ``0f81ffd``).
 
 .. list-table::
    :header-rows: 1
@@ -330,3 +332,23 @@ and the spare table. With ECO 1 on release 1.2's flow it took 1,055 s alone
      - 0
      - 53,460 die, 25,108 um2 cells
      - SIGNOFF FAIL on the release bars: mutants; 28 passed, record 20 of 20; see the record
+   * - r031
+     - e9a8741
+     - release 1.5: ECO 2 (the header's peak count) in metal alone on release 1.4's spare cells, make from a clean checkout, whole sign-off of fpe_eco2 at two jobs
+     - +16.6 (func, SS, extracted); the change's paths +101.2
+     - 0
+     - +4.3 (FF); the change's paths +41.7
+     - 0
+     - 0
+     - 53,460 die, cells as release 1.4
+     - SIGNOFF OPEN: mutants (24 of 30, the same six survivors) and the goal cells_added (3, the spare TIEHIx1 cells; 'tool:'); 27 passed; masks M1 to M4 and V1 to V3 changed, V4 to M9 held; LEF byte for byte release 1.4's; 3 h 39 min with r032 and CI beside it; see the record
+   * - r032
+     - e9a8741
+     - release run of fpe_eco2 on the r031 build
+     - +16.6 (func, SS, extracted)
+     - 0
+     - +4.3 (FF)
+     - 0
+     - 0
+     - 53,460 die, cells as release 1.4
+     - SIGNOFF FAIL on the release bars: mutants and cells_added; 28 passed, record 20 of 20; see r031's record
