@@ -350,14 +350,14 @@ Bits       Field
 [24:21]    iterations
 [20:19]    0
 [18:16]    number of peaks that beats 2 and 3 report as valid, 0 to 4 (0 for
-           a partial cell and a cell without seeds); release 1.5 only
+           a partial cell and a cell without seeds)
 [15:0]     beats dropped since the previous header was written, saturating
            at 65,535
 =========  =====================================================================
 
-Release 1.4 and earlier hold bits [20:16] at 0. Release 1.5 (ECO 2) adds the
-peak count in bits [18:16] and changes nothing else in the report. The count
-equals the number of valid bits, [61] and [30], in beats 2 and 3.
+The peak count equals the number of valid bits, [61] and [30], in beats 2
+and 3. It was added by ECO 2 in release 1.5; release 1.4 and earlier hold bits
+[20:16] at 0 and are otherwise the same.
 
 First path, beat 1: [61] found, [60:53] delay m, [52:33] energy E, all other
 bits 0.

@@ -566,3 +566,11 @@ alone (run r027). The fold is ECO 1's RTL, model and test patches applied as
 they were, with the threshold case as the twelfth bench run; no other line of
 the RTL changed. Any later change to the RTL needs a reason from a report, a
 review or a failing test, and the outline stays frozen.
+
+RTL freeze moves again to the commit that folds ECO 2 into the RTL, the first
+of release 1.6. The locked bench cases now hold release 1.5's header, with the
+peak count in bits [18:16] and the threshold case showing counts 0 to 4, so
+every bench run fails on release 1.4's RTL (run r031 recorded this with
+``make eco-bench-old``). The fold is ECO 2's RTL, model and test patches
+applied as they were; ECO 2 made the change in metal alone on release 1.4's
+routed design (run r031).

@@ -550,7 +550,7 @@ def first_path(energies, peaks, threshold, strict=False):
 
 
 def threshold():
-    script = Script("threshold", "First path at the edges of the threshold")
+    script = Script("threshold", "First path at the edges of the threshold, and the header's peak count from 0 to 4")
     script.seeds()
     config = {"n": 64, "reps": 1, "window": 0, "iterations": 1, "comb": 1, "threshold": 0}
     channels = {
@@ -591,8 +591,63 @@ def threshold():
         if (beat >> 61 & 1, beat >> 53 & 0xFF) != ((0, 0) if new is None else (1, new)):
             raise RuntimeError(f"threshold row {number}: the model reports another first path")
         script.note(purpose.format(new=new, old=old), "64 x 1, 1 it", truth, channels[truth], 0, level)
+    add_peak_counts(script, len(cells))
     script.end()
     return script
+
+
+# Seeds of 0 give every delay the same energy, so the standard seeds at a few delays alone make
+# exactly that many peaks. Each new seed table waits for the reports before it, because a complete
+# cell reads the seeds when its spectrum runs.
+COUNT_PATHS = [(1.0, 40.0), (0.8, 120.0), (0.6, 200.0)]
+
+
+def add_peak_counts(script, first):
+    samples = repetitions(64, 1, COUNT_PATHS, 7000, snr_db=30, seed=95)
+    truth = ", ".join(f"{d:g}" for _, d in COUNT_PATHS)
+
+    def check(count):
+        header = script.model.expected[-4][1]
+        if header >> 16 & 7 != count:
+            cell = header >> 56 & 0x3F
+            raise RuntimeError(f"peak count cell {cell}: the model counts {header >> 16 & 7} peaks, not {count}")
+
+    # counts 4, then 0 to 3
+    script.wait_out()
+    script.config(64, 1, window=0, iterations=2, comb=2)
+    script.seeds()
+    script.cell(first, samples)
+    check(4)
+    script.note("standard seeds: the first four of many peaks", "64 x 1, 2 it", truth, samples)
+    tables = [
+        ((), "seeds 0 at every delay, a flat spectrum: no peaks"),
+        ((40,), "standard seeds at delay 40 alone, 0 elsewhere: one peak"),
+        ((40, 120), "standard seeds at delays 40 and 120 alone: two peaks"),
+        ((40, 120, 200), "standard seeds at delays 40, 120 and 200 alone: three peaks"),
+    ]
+    for number, (delays, purpose) in enumerate(tables, 1):
+        script.wait_out()
+        script.seeds([SEEDS[m] if m in delays else (0, 0) for m in range(fpe.POSITIONS)])
+        script.cell(first + number, samples)
+        check(len(delays))
+        script.note(purpose, "64 x 1, 2 it", truth)
+
+    # cells without a spectrum after three peaks
+    two = repetitions(64, 2, COUNT_PATHS, 7000, snr_db=30, seed=96)
+    script.wait_out()
+    script.config(64, 2, window=0, iterations=2, comb=2)
+    script.repetition(first + 5, two[0], first=True)
+    script.repetition(first + 5, two[1], stop=3)
+    script.estimate(first + 5, 12, two[1], tlast=1)
+    check(0)
+    script.note("TLAST early in repetition 2, partial with 1 repetition", "64 x 2", "")
+    script.wait_out()
+    for index in range(16, 64, 4):
+        script.estimate(first + 5, index, two[1], tlast=int(index == 60))
+    script.seeds(stop=1)
+    script.cell(first + 6, two)
+    check(0)
+    script.note("seed packet started and not finished, no seeds", "64 x 2, 2 it", truth, two)
 
 
 GROUPS = [workload, multipath, corners, framing, reset, stall, handover, threshold]

@@ -249,16 +249,17 @@ class Stream:
         self.beat(fpe.KIND_CONFIG, tlast, data=fpe.encode_config(n, reps, **{"window": 0, "iterations": 1,
                                                                             **fields}))
 
-    def seeds(self):
+    def seeds(self, table=SEEDS):
         for b in range(64):
-            self.beat(fpe.KIND_SEED, int(b == 63), 4 * b, data=fpe.pack_lanes(SEEDS[4 * b:4 * b + 4]))
+            self.beat(fpe.KIND_SEED, int(b == 63), 4 * b, data=fpe.pack_lanes(table[4 * b:4 * b + 4]))
 
-    def repetition(self, cell, first=True, beats=8, stop=None, n=32):
+    def repetition(self, cell, first=True, beats=8, stop=None, n=32, samples=None):
         for b in range(n // 4):
             if stop is not None and b == stop:
                 return
+            values = samples[4 * b:4 * b + 4] if samples else [(100 * b + s, -50 * s) for s in range(4)]
             self.beat(fpe.KIND_ESTIMATE, int(b == n // 4 - 1), 4 * b, cell, int(first and b == 0),
-                      fpe.pack_lanes([(100 * b + s, -50 * s) for s in range(4)]))
+                      fpe.pack_lanes(values))
 
     def wait(self):
         self.model.event(fpe.EVENT_WAIT_OUT, value=len(self.model.expected))
@@ -377,6 +378,49 @@ def test_reset_without_wait_is_ambiguous():
     stream.repetition(1)
     with pytest.raises(fpe.AmbiguousScript):
         stream.model.event(fpe.EVENT_RESET, value=3)
+
+
+# PEAK COUNT
+
+def valid_peaks(beats):
+    return sum(field(word, bit, 1) for _, word in beats[2:4] for bit in (61, 30))
+
+
+# Seeds of 0 give every delay the same low energy, so the standard seeds at the path delays alone
+# leave one peak at each of them.
+@pytest.mark.parametrize("delays", [(), (40,), (40, 120), (40, 120, 200), None])
+def test_header_counts_the_reported_peaks(delays):
+    samples = path_cell(64, [(1.0, 40.0), (0.8, 120.0), (0.6, 200.0)], 5000)
+    count = 4 if delays is None else len(delays)
+    table = SEEDS if delays is None else [SEEDS[m] if m in delays else (0, 0) for m in range(256)]
+    stream = Stream()
+    stream.config(n=64, iterations=2)
+    stream.seeds(table)
+    stream.repetition(1, n=64, samples=samples)
+    header = stream.headers()[0]
+    assert field(header, 16, 3) == count
+    assert valid_peaks(stream.model.expected) == count
+    assert field(header, 19, 2) == 0
+    assert field(header, 54, 1) == int(count == 0)
+
+
+def test_cells_without_a_spectrum_count_no_peaks():
+    stream = Stream()
+    stream.config(reps=2)
+    stream.seeds()
+    stream.repetition(1)
+    stream.repetition(1, first=False)
+    stream.wait()
+    stream.repetition(2)
+    stream.beat(fpe.KIND_ESTIMATE, 1, 0, 2, 0)
+    stream.wait()
+    stream.beat(fpe.KIND_SEED, 0, 0, data=0)
+    stream.repetition(3)
+    stream.repetition(3, first=False)
+    headers = stream.headers()
+    assert [field(h, 52, 2) for h in headers] == [0, 1, 2]
+    assert [field(h, 16, 5) for h in headers] == [4, 0, 0]
+    assert valid_peaks(stream.model.expected[0:4]) == 4
 
 
 # CASE FILES
