@@ -47,7 +47,6 @@ include flow/scan.mk
 include flow/route.mk
 include flow/checks.mk
 include flow/views.mk
-include eco/eco2/eco.mk
 
 LAYOUT_COMMON := flow/setup.tcl flow/wires.tcl tools/tools.mk
 
@@ -166,6 +165,12 @@ test-floorplan-check: $(BUILD_DIR)/placed.def $(BUILD_DIR)/spares_placed.txt
 	PYTHON=$(PYTHON) sh tests/check_floorplan_faults.sh $< $(BUILD_DIR)/floorplan-faults $(BUILD_DIR)/floorplan_size.txt \
 		$(BUILD_DIR)/spares_placed.txt
 
+# LAYER COMPARISON
+# The DEF layer comparison of a metal-only change, seen to fail on each of its fault cases.
+.PHONY: test-def-layers
+test-def-layers: $(BUILD_DIR)/final.def
+	PYTHON=$(PYTHON) bash tests/def_layers_faults.sh $< $(BUILD_DIR)/def-layers-faults
+
 # TESTS
 PYTHON ?= python3
 SIGNOFF_OUT := build/signoff
@@ -208,48 +213,32 @@ early: $(BUILD_DIR)/placed.def
 	signoff run signoff/fpe.toml --early $< -j $(THREADS) --out $(SIGNOFF_OUT)/early
 
 # What CI runs on every landing. The RTL checks and the flow share no files, so they run side by
-# side, each in order. Once release 1.4's layout is routed, ECO 2 on it runs beside the rest of
-# the flow's checks. A make that runs beside another is given the files that it shares with it
-# (-o), so that no two makes judge one stamp. The side branches write build/ci-function.log and
-# build/ci-eco.log.
-CI_FUNCTION := test-model test-cases test-units test-lanes fourstate function eco-model eco-fourstate eco-bench eco-bench-old
-CI_BASE := place check-floorplan route_check lane-paths check-scan test-scan-check scan-sim gds
-CI_FLOW := equiv route-gate test-route-gate targets test-target-checks views test-views early test-spare-table
-CI_ECO := eco eco-layers test-eco-layers eco-targets
-CI_SHARED := $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/scan_chains.txt \
-	$(BUILD_DIR)/2_1_floorplan.odb $(BUILD_DIR)/spares_final.txt $(BUILD_DIR)/spares_placed.txt
+# side, each in order; the RTL side writes build/ci-function.log.
+CI_FUNCTION := test-model test-cases test-units test-lanes fourstate function
+CI_FLOW := place check-floorplan route_check lane-paths check-scan test-scan-check scan-sim gds \
+	equiv route-gate test-route-gate targets test-target-checks views test-views early test-spare-table test-def-layers
 
 ci:
 	mkdir -p build
-	$(MAKE) -j1 eco-source
-	{ $(MAKE) -j1 -o build/eco2/src/applied $(CI_FUNCTION) > build/ci-function.log 2>&1; \
-		echo $$? > build/ci-function.status; } & \
-	$(MAKE) -j1 $(CI_BASE) $(CI_SHARED); flow=$$?; \
-	if [ $$flow -eq 0 ]; then \
-		{ $(MAKE) -j1 -o build/eco2/src/applied $(CI_SHARED:%=-o %) $(CI_ECO) > build/ci-eco.log 2>&1; \
-			echo $$? > build/ci-eco.status; } & \
-		$(MAKE) -j1 $(CI_FLOW); flow=$$?; \
-	else echo 1 > build/ci-eco.status; fi; \
+	{ $(MAKE) -j1 $(CI_FUNCTION) > build/ci-function.log 2>&1; echo $$? > build/ci-function.status; } & \
+	$(MAKE) -j1 $(CI_FLOW); flow=$$?; \
 	wait; \
-	cat build/ci-function.log build/ci-eco.log; \
-	echo "RTL checks exit $$(cat build/ci-function.status), flow exit $$flow, ECO exit $$(cat build/ci-eco.status)"; \
-	test $$flow -eq 0 && test "$$(cat build/ci-function.status)" -eq 0 && test "$$(cat build/ci-eco.status)" -eq 0
+	cat build/ci-function.log; \
+	echo "RTL checks exit $$(cat build/ci-function.status), flow exit $$flow"; \
+	test $$flow -eq 0 && test "$$(cat build/ci-function.status)" -eq 0
 
 # SIGN-OFF
-# From a clean checkout: release 1.4's flow to GDS and ECO 2 on its routed design, the hand-off
-# views of both, the project's own checks on both layouts (equivalence, route gate, targets,
-# masks, shift simulation through every chain, four-state simulation after reset, the
-# generator's cases), a whole sign-off run of each configuration with its figures recorded, and
-# the release bars of the ECO's.
+# From a clean checkout: the flow to GDS, the hand-off views, the project's own checks
+# (equivalence, route gate, targets, shift simulation through every chain, four-state simulation
+# after reset, the generator's cases), then a whole sign-off run with its figures recorded and
+# the release bars.
 # Two jobs keep a whole run of the eight-lane design inside the machine's memory.
 SIGNOFF_JOBS ?= 2
-SIGNOFF_CHECKS := gds views bumps equiv route-gate targets scan-sim fourstate test-cases \
-	eco eco-views eco-bumps eco-equiv eco-route-gate eco-targets eco-layers eco-scan-sim eco-fourstate eco-model
+SIGNOFF_CHECKS := gds views bumps equiv route-gate targets scan-sim fourstate test-cases
 
 signoff: $(SIGNOFF_CHECKS)
 	signoff run signoff/fpe.toml --record -j $(SIGNOFF_JOBS)
-	signoff run signoff/fpe_eco2.toml --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/fpe_eco2
-	signoff run signoff/fpe_eco2.toml --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/fpe_eco2_release
+	signoff run signoff/fpe.toml --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/fpe_release
 
 clean:
 	rm -rf $(BUILD_DIR)

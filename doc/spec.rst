@@ -549,6 +549,13 @@ Use. A metal-only change follows these rules (ECO 2, run r031):
   157 registers now lie up to 19.9 um from a full set. A later change near them
   takes the free cells of partly used sets.
 
+The scripts of a metal-only change stay in the flow (``flow/eco_cone.py``,
+``flow/eco_spares.py``, ``flow/eco_def.py``, ``flow/eco_metal.tcl``,
+``flow/eco_final.tcl`` and the layer comparison ``flow/def_layers.py``, whose
+fault cases CI runs on the routed DEF). ECO 2's own make rules, patches and
+sign-off configuration are in release 1.5's commit (doc/releases.rst), from
+which release 1.5 is rebuilt; a later change gets rules of its own.
+
 RTL freeze
 ----------
 
@@ -570,7 +577,6 @@ review or a failing test, and the outline stays frozen.
 RTL freeze moves again to the commit that folds ECO 2 into the RTL, the first
 of release 1.6. The locked bench cases now hold release 1.5's header, with the
 peak count in bits [18:16] and the threshold case showing counts 0 to 4, so
-every bench run fails on release 1.4's RTL (run r031 recorded this with
-``make eco-bench-old``). The fold is ECO 2's RTL, model and test patches
+every bench run fails on release 1.4's RTL (run r031). The fold is ECO 2's RTL, model and test patches
 applied as they were; ECO 2 made the change in metal alone on release 1.4's
 routed design (run r031).
