@@ -16,7 +16,8 @@ fresh checkout may lack them, so the commit is the reference.
    * - 1.0
      - ``ed6aced``
      - r013, r014
-     - The eight-lane design signed off in one level.
+     - The eight-lane design in one level, not signed off: its sign-off
+       run ended SIGNOFF OPEN on the mutant score (run r013).
    * - 1.1
      - ``bc9336c``
      - r019, r020
