@@ -157,6 +157,22 @@ unit-slack: $(UNIT_SLACK_DB) flow/unit_slack.tcl
 		$(call run,$(LAYOUT_RUN) flow/unit_slack.tcl,unit_slack)
 	cat $(BUILD_DIR)/unit_slack.txt
 
+# SRAM ENABLE SLACK AT A CLOCK GATE
+# Setup at SS and hold at FF that each SRAM enable would have at a clock gate GATE_LEAD_PS ahead of
+# its macro pin, on a routed database. GATE_SLACK_SPEF is a folder with SS.spef and FF.spef;
+# left empty, the wires are extracted in the session.
+GATE_SLACK_DB ?= $(BUILD_DIR)/6_final.odb
+GATE_SLACK_SPEF ?=
+GATE_SLACK_MACROS ?= u_*_ram_*.u_macro u_seed_ram.u_macro
+GATE_LEAD_PS ?= 70
+GATE_MARGIN_PS ?= 10
+.PHONY: gate-enable-slack
+gate-enable-slack: $(GATE_SLACK_DB) flow/gate_enable_slack.tcl flow/setup_corners.tcl $(SDC_FILE) | $(LOG_DIR)
+	GATE_SLACK_DB=$(GATE_SLACK_DB) GATE_SLACK_SPEF=$(GATE_SLACK_SPEF) GATE_SLACK_MACROS="$(GATE_SLACK_MACROS)" \
+	GATE_LEAD_PS=$(GATE_LEAD_PS) GATE_MARGIN_PS=$(GATE_MARGIN_PS) GATE_SLACK_OUT=$(BUILD_DIR)/gate_enable_slack.txt \
+		$(call run,$(LAYOUT_RUN) flow/gate_enable_slack.tcl,gate_enable_slack)
+	cat $(BUILD_DIR)/gate_enable_slack.txt
+
 # CHECKS
 check-floorplan: $(BUILD_DIR)/placed.def $(BUILD_DIR)/spares_placed.txt
 	$(PYTHON) flow/check_floorplan.py $< --size-report $(BUILD_DIR)/floorplan_size.txt --spares $(BUILD_DIR)/spares_placed.txt
