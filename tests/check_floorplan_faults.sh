@@ -153,10 +153,10 @@ awk '$1 == "-" && $2 ~ /^spare_lane7_/ { skip = 1 } skip { if (/;/) skip = 0; ne
     "$placed" > "$work/spare_far.def"
 expect_fail spare_far "registers farther than .* um from every full set"
 
-# eleven copies of the first lane set added, which takes the spares over their area budget
+# twenty copies of the first lane set added, which takes the spares over their area budget
 awk -v set="$first_set" '
     /^END COMPONENTS/ {
-        for (copy = 1; copy <= 11; copy++)
+        for (copy = 1; copy <= 20; copy++)
             for (i = 1; i <= count; i++) {
                 line = lines[i]
                 sub(set "_", set "9" copy "_", line)
@@ -177,9 +177,15 @@ expect_fail spare_moved "spare cells changed since placement, such as \['${first
 # SPARES AFTER A CHANGE
 # Three gates of one set wired as a metal-only change wires them: AO32x1 inputs A1 and A2 on the
 # first two nets of the design, its output and the INVx1 input on a new net, and NAND2x1 input B
-# on a new net from the set's TIEHIx1. Release 1.4 keeps every register within the distance
-# bound without this set.
-eco_set=spare_control_215
+# on a new net from the set's TIEHIx1. The sets are the control unit's first and last, taken from
+# the listing, because set numbers follow the placement.
+control_sets=$(awk '$1 == "cell" && $2 ~ /^spare_control_[0-9]+_/ { name = $2; sub(/_[^_]*$/, "", name); print name }' "$spares" | sort -u)
+eco_set=$(echo "$control_sets" | head -n 1)
+far_set=$(echo "$control_sets" | tail -n 1)
+if [ -z "$eco_set" ] || [ "$eco_set" = "$far_set" ]; then
+    echo "fewer than two control spare sets in $spares"
+    exit 1
+fi
 ${PYTHON:-python3} - "$placed" "$work/eco.def" "$eco_set" <<'END_PYTHON'
 import sys
 
@@ -277,10 +283,10 @@ ln -sf eco.def "$work/eco_no_start.def"
 expect_fail eco_no_start "needs --spares-start" --spares "$work/eco_spares.txt" --spares-used "$work/eco_used.txt"
 
 # DISTANCE AFTER A CHANGE
-# One cell of spare_control_225 used as well. Without that set, eight registers of release 1.4
-# are beyond the distance bound, which after a change is listed and not a fault.
+# One cell of a second set used as well. Registers that lose their nearest full set may then lie
+# beyond the distance bound, which after a change is listed and not a fault.
 cp "$work/eco_used.txt" "$work/eco_far.txt"
-echo "use spare_control_225_INVx1 form_of eco2_cell_5 set spare_control_225 vt R distance_um 3.000" >> "$work/eco_far.txt"
+echo "use ${far_set}_INVx1 form_of eco2_cell_5 set $far_set vt R distance_um 3.000" >> "$work/eco_far.txt"
 ln -sf eco.def "$work/eco_far.def"
 expect_pass eco_far --spares "$work/eco_spares.txt" --spares-start "$spares" --spares-used "$work/eco_far.txt"
 
