@@ -121,6 +121,25 @@ when the stall ends. A stream of reads in consecutive cycles therefore keeps
 every word across a stall that starts at any cycle. The macro's enable is the
 request and not the stall, so no request is performed while stalled.
 
+Each wrapper also gates its macro's clock with fpe_clock_gate. The gate's
+enable is the request alone and its test enable is ``scan_en``, so a macro is
+clocked in every cycle with a request, stalled or not, and in no other cycle
+of ``func``. A gated cycle has no read, so the rule above that the output is
+valid only in the cycle after a read is unchanged. The stall is left out of
+this gate's enable on purpose:
+
+- A stalled request still clocks the macro, with its enable low. The stall
+  therefore acts at the SRAM enables exactly as at every other enable, in the
+  cycle after its register, and the gate adds no path from the stall copy.
+- The behavioural models give X after an edge with the enable low. With the
+  stall in the gate, a stalled macro would get no edge and keep its last
+  word, so a wrapper that took that stale word after a stall would pass the
+  bench.
+- The workload has no stall, so leaving it out costs no power there.
+
+In ``shift`` the gates are open and the macros are clocked with their enables
+low, as before.
+
 The kit's simulation models are not used. The project's own behavioural
 models (tb/models) overwrite on a write and give X on the output when the
 macro was not read at the previous edge.
@@ -228,7 +247,9 @@ Clocks and scan
   before the median of the registers that launch into it and capture its read
   data.
 - Register banks of 16 bits or more are clock gated by fpe_clock_gate, with
-  enable = active and not stalled and test enable = ``scan_en``.
+  enable = active and not stalled and test enable = ``scan_en``. The SRAM
+  clock gates are the exception: their enable is the request without the
+  stall (section Memories).
 - Full scan with eight balanced chains on ``scan_in`` and ``scan_out``. Flops
   are swapped to scan flops after the floorplan and stitched after the first
   global placement. The flops behind one clock gate follow each other in a

@@ -12,6 +12,7 @@ module fpe_sram_256x32 (
 );
 
   logic           macro_ce;
+  logic           macro_clk;
   logic [31:0]    macro_rdata;
 
   // MACRO
@@ -20,7 +21,7 @@ module fpe_sram_256x32 (
     .addr_in (req_addr),
     .we_in   (req_we),
     .wd_in   (req_wdata),
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (macro_ce)
   );
 
@@ -35,6 +36,7 @@ module fpe_sram_256x32 (
     .req_ce      (req_ce),
     .req_we      (req_we),
     .macro_ce    (macro_ce),
+    .macro_clk   (macro_clk),
     .macro_rdata (macro_rdata),
     .rdata       (rdata)
   );

@@ -1,4 +1,4 @@
-// Stall copy, bank output register and hold register shared by the SRAM wrappers.
+// Stall copy, macro clock gate, bank output register and hold register shared by the SRAM wrappers.
 module fpe_sram_port #(
   parameter int WIDTH = 64
 ) (
@@ -9,6 +9,7 @@ module fpe_sram_port #(
   input  logic             req_ce,
   input  logic             req_we,
   output logic             macro_ce,
+  output logic             macro_clk,
   input  logic [WIDTH-1:0] macro_rdata,
   output logic [WIDTH-1:0] rdata
 );
@@ -26,6 +27,16 @@ module fpe_sram_port #(
 
   // MACRO ENABLE
   assign macro_ce = req_ce & ~stall_q;
+
+  // MACRO CLOCK GATE
+  // The gate opens on the request alone, without the stall, so a stalled request still clocks the
+  // macro with its enable low and the stall acts at the macro enable as at every other.
+  fpe_clock_gate u_macro_gate (
+    .clk         (clk),
+    .enable      (req_ce),
+    .test_enable (scan_en),
+    .gated_clk   (macro_clk)
+  );
 
   // READ TRACKING
   // These two flags follow every edge, stalled or not, because the macro output lasts one cycle only.
