@@ -240,12 +240,16 @@ Clocks and scan
   lanes in their slots and the covariance builder and subspace unit in the
   south-west and south. The centre of the 31,385 clocked cells lies at
   (153, 90) um, 45 um west of the spine, so the tree is not drawn as a single
-  trunk up the spine. The SRAM clock pins are taken off before the tree is
-  built and hung on the register tree afterwards, each on a buffer of its own.
-  The timer picks its feed, the input net of the nearest leaf of ungated
-  registers or the net above it, and its size, so that the pin arrives 4 ps
-  before the median of the registers that launch into it and capture its read
-  data.
+  trunk up the spine. The SRAM clock gates are taken off before the tree is
+  built and hung on the register tree afterwards. Each gate is placed beside
+  its macro's clock pin and drives it through a buffer of its own, because
+  the gate cell alone would give about 300 ps of slew on the 25 fF pin. The
+  timer picks the gate's feed, the input net of the nearest leaf of ungated
+  registers or one of the three nets above it, and the buffer's size, so that
+  the macro pin arrives 4 ps before the median of the registers that launch
+  into it and capture its read data. The gate's clock pin then leads the
+  macro pin by the gate and buffer, 57 to 73 ps at SS in the clock tree
+  stage.
 - Register banks of 16 bits or more are clock gated by fpe_clock_gate, with
   enable = active and not stalled and test enable = ``scan_en``. The SRAM
   clock gates are the exception: their enable is the request without the

@@ -15,21 +15,34 @@ detailed_placement
 # far above M5's 19 and would overstate every clock wire.
 set_wire_rc -clock -layer M5
 
-# SRAM CLOCK PINS
-# The builder would put the 15 SRAM clock pins on a tree of their own, clocked well before the
-# registers that talk to them. They come off the clock net here and join the register tree below.
+# SRAM CLOCK GATES
+# Each SRAM clock pin hangs on its wrapper's clock gate. The builder would balance the 15 gates as
+# ordinary sinks and so clock the macros late by the gate and its driver. The gates come off the
+# clock net here and join the register tree below, that much ahead of the registers.
 set block [ord::get_db_block]
 set clock_net [$block findNet core_clk]
 set sram_pins {}
-foreach iterm [$clock_net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-        lappend sram_pins $iterm
+set sram_gates {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
     }
+    set iterm [$inst findITerm clk]
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        error "cts: [$inst getName] clk is not driven by a clock gate"
+    }
+    set gate_clock [[$driver getInst] findITerm CLK]
+    if {[$gate_clock getNet] ne $clock_net} {
+        error "cts: [[$driver getInst] getName] is not clocked from core_clk"
+    }
+    lappend sram_pins $iterm
+    lappend sram_gates $gate_clock
 }
-foreach iterm $sram_pins {
+foreach iterm $sram_gates {
     $iterm disconnect
 }
-puts "cts: [llength $sram_pins] SRAM clock pins taken off core_clk"
+puts "cts: [llength $sram_gates] SRAM clock gates taken off core_clk"
 
 # Registers that hang on core_clk itself, not behind a clock gate, give the leaf nets for the SRAMs.
 set free_registers {}
@@ -70,7 +83,8 @@ clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
     -max_skew 40 -sink_clustering_size 24 -sink_clustering_max_diameter 40
 
 # SRAM LEAVES
-# Each SRAM gets a clock buffer of its own, fed and sized to arrive with its neighbours.
+# Each SRAM gets a clock buffer of its own after its gate, and the gate a feed, chosen to put the
+# macro pin with its neighbours.
 source flow/sram_clock.tcl
 
 # PORT BUDGETS

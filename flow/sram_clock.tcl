@@ -1,12 +1,13 @@
 # SRAM LEAVES
-# Each SRAM gets a clock buffer of its own beside its clock pin. A BUFx6f on the input net of the
-# nearest leaf buffer put the pins 18 to 32 ps after the registers around them, because the 25 fF
-# macro pin takes 40 to 47 ps through a BUFx6f against 23 to 35 ps for a leaf of registers, and the
-# nearest leaf often lies on a later branch. The timer therefore picks the feed, the input net of
-# the nearest leaf buffer or the net above it, and the size of the buffer. The pin is
+# Each SRAM clock pin is driven by a clock buffer of its own beside the pin, behind its wrapper's
+# clock gate. A BUFx6f on the input net of the nearest leaf buffer put the pins 18 to 32 ps after
+# the registers around them, because the 25 fF macro pin takes 40 to 47 ps through a BUFx6f
+# against 23 to 35 ps for a leaf of registers, and the nearest leaf often lies on a later branch.
+# The gate adds its own delay ahead of the buffer. The timer therefore picks the gate's feed, the
+# input net of the nearest leaf buffer or a net above it, and the size of the buffer. The pin is
 # aimed a little before the median of its neighbours, the registers that launch into its address,
 # data and enable pins and those that capture its read data. Leaves behind clock gates are left
-# out, since the SRAMs must see every edge.
+# out as feeds.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -30,9 +31,10 @@ foreach inst $free_registers {
     }
 }
 
-foreach iterm $sram_pins {
+foreach iterm $sram_pins gate_clock $sram_gates {
     set macro [[$iterm getInst] getName]
     set clock_pin [get_pins $macro/[[$iterm getMTerm] getName]]
+    set gate [$gate_clock getInst]
 
     # Neighbours
     set inputs {}
@@ -64,10 +66,14 @@ foreach iterm $sram_pins {
     set arrivals [lsort -real $arrivals]
     set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
 
-    # Feeds
-    # A buffer on a net two levels above the leaf delays the registers below that net, the
-    # neighbours of other SRAMs among them, so no feed is taken from higher up.
+    # Gate beside the pin
+    # The gate moves to the macro pin, so that its clock output runs a short wire to the buffer.
     lassign [$iterm getAvgXY] -> pin_x pin_y
+    $gate setLocation $pin_x $pin_y
+
+    # Feeds
+    # The gate and its buffer take about 70 ps at SS, more than a leaf buffer, so the feed may
+    # lie up to three levels above the leaf. A gate clock pin loads that net by about 1 fF only.
     set nearest_distance 1e12
     dict for {name driver} $leaf_drivers {
         lassign [$driver getLocation] x y
@@ -79,7 +85,7 @@ foreach iterm $sram_pins {
     }
     set feeds {}
     set net [[$nearest findITerm A] getNet]
-    while {[llength $feeds] < 2} {
+    while {[llength $feeds] < 4} {
         lappend feeds $net
         set output [$net getFirstOutput]
         if {$output eq "NULL" || [[$output getInst] findITerm A] eq "NULL"} {
@@ -89,7 +95,7 @@ foreach iterm $sram_pins {
     }
 
     # Buffer
-    $iterm connect [lindex $feeds 0]
+    $gate_clock connect [lindex $feeds 0]
     set suffix [string map {. _ [ _ ] _} [lindex [split $macro .] 0]]
     insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $clock_pin \
         -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
@@ -104,8 +110,8 @@ foreach iterm $sram_pins {
     set target [expr {$median - 4}]
     set best_error 1e12
     foreach feed $feeds {
-        [$buffer findITerm A] disconnect
-        [$buffer findITerm A] connect $feed
+        $gate_clock disconnect
+        $gate_clock connect $feed
         foreach cell {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} {
             replace_cell [$buffer getName] $cell
             estimate_parasitics -placement
@@ -117,11 +123,13 @@ foreach iterm $sram_pins {
         }
     }
     lassign $best feed cell arrival
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $feed
+    $gate_clock disconnect
+    $gate_clock connect $feed
     replace_cell [$buffer getName] $cell
-    puts [format "cts: %s clk fed from %s by %s at %.1f ps, its %d neighbours' median %.1f ps" \
-        $macro [$feed getName] $cell $arrival [llength $arrivals] $median]
+    estimate_parasitics -placement
+    set gate_arrival [sram_clock_arrival [get_pins [$gate getName]/CLK]]
+    puts [format "cts: %s clk gated by %s, fed from %s by %s at %.1f ps (gate at %.1f ps), its %d neighbours' median %.1f ps" \
+        $macro [$gate getName] [$feed getName] $cell $arrival $gate_arrival [llength $arrivals] $median]
 }
 estimate_parasitics -placement
 detailed_placement
