@@ -173,6 +173,24 @@ gate-enable-slack: $(GATE_SLACK_DB) flow/gate_enable_slack.tcl flow/setup_corner
 		$(call run,$(LAYOUT_RUN) flow/gate_enable_slack.tcl,gate_enable_slack)
 	cat $(BUILD_DIR)/gate_enable_slack.txt
 
+# POWER
+# The breakdown of a sign-off power folder, and each SRAM's enabled cycles on the workload.
+POWER_DIR ?= $(SIGNOFF_OUT)/fpe/power
+POWER_NETLIST ?= $(BUILD_DIR)/final.v
+POWER_OUT ?= build/power
+.PHONY: power-breakdown test-power-breakdown power-enables
+
+power-breakdown:
+	mkdir -p $(POWER_OUT)
+	$(PYTHON) flow/power_breakdown.py $(POWER_DIR) --netlist $(POWER_NETLIST) --limits signoff/fpe.limits.toml \
+		--out $(POWER_OUT)/breakdown.txt $(POWER_FLAGS)
+
+test-power-breakdown:
+	PYTHON=$(PYTHON) bash tests/power/breakdown_faults.sh $(POWER_DIR) $(POWER_NETLIST) $(POWER_OUT)/breakdown-faults
+
+power-enables:
+	SIMULATE="$(call FOURSTATE_SIM,power_enables_tb,)" PYTHON=$(PYTHON) bash tests/power/run_enables.sh -o $(POWER_OUT)
+
 # CHECKS
 check-floorplan: $(BUILD_DIR)/placed.def $(BUILD_DIR)/spares_placed.txt
 	$(PYTHON) flow/check_floorplan.py $< --size-report $(BUILD_DIR)/floorplan_size.txt --spares $(BUILD_DIR)/spares_placed.txt
