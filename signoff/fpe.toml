@@ -6,6 +6,11 @@ synth = "build/fpe/synth.v"
 def = "build/fpe/final.def"
 gds = "build/fpe/final.gds"
 
+# Release 1.6 gates the SRAM clocks; a gate left open adds about 3 mW.
+[[goal]]
+figure = "power_mw"
+max = 80.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/fpe_func.sdc"]
