@@ -546,7 +546,7 @@ straps east to west (33 of each). Below them the block has its own straps on
 M5 (0.12 um at 5.4 um), M6 (0.288 um at 2.7 um) and M7 (0.544 um at 5.4 um),
 and over each COV bank and the seed table a denser macro grid (M5 at 1.08 um,
 M6 at 1.35 um, M7 at 2.7 um) with vias from the macros' M4 bars up to M8
-(specification, section Power). The SRAM macros take their supply from the
+(specification, section Power grid). The SRAM macros take their supply from the
 block's own grid and need nothing from the top.
 
 The grid is unchanged from release 1.1. Release 1.4's figures come from the

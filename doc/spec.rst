@@ -312,6 +312,116 @@ notes.
 Power
 -----
 
+We measure power at TT on the sustained workload, the bench run
+``+case=workload`` (38,708 cycles: the reset, two cells and the bench's quiet
+tail). Release 1.5 draws 120.81 mW there, 3,170 nJ in 26,244 ns (run r031).
+The sign-off command's activity comes from a simulation of the routed netlist
+without cell delays, so glitch power is left out. The SRAMs have typical views
+only, and the command adds the fixed figures of section Power grid to each
+macro, so every macro figure below is an estimate. ``make power-breakdown``
+splits the command's power folder by kind of cell and by unit, and fails when
+its sums leave the command's figures by more than 0.5%.
+
+==========================  ======  =============================================
+Release 1.5 (run r031)      mW      Note
+==========================  ======  =============================================
+total                       120.81
+macros                      79.04   clock pins 59.51, fixed figures 17.50,
+                                    leakage 1.93, other pins 0.10
+clock buffers               9.02
+clock gates                 1.46    409 gates
+registers                   15.60   30,961, of it about 11.0 at the clock pins
+combinational               15.68   gates 13.45, repair buffers 1.79, hold and
+                                    port buffers 0.43, spares 0.02
+internal, switching         84.75   16.33, both without the fixed figures
+leakage                     2.22
+==========================  ======  =============================================
+
+The kit's Liberty charges 1.345 pJ on each rising and each falling edge of a
+macro's clock pin, in every state, so an ungated macro draws 3.97 mW at
+1.475 GHz whether it is enabled or not. With the macros' clock pins, the clock
+network and the pins that it drives take 81.0 mW, two thirds of the total.
+
+By unit, a register belongs to the unit of its name and a gate to the unit
+whose registers alone reach it (the cones of the unit floorplan):
+
+===========================  =========  ==========  =====  ======  ======
+Unit (run r031)              Registers  Of it       Gates  Total   Share
+                                        clock pins
+===========================  =========  ==========  =====  ======  ======
+lanes (8)                    10.71      7.07        13.23  23.94   19.8%
+subspace unit                2.05       1.92        0.76   2.81    2.3%
+covariance builder           0.95       0.67        0.92   1.87    1.5%
+SRAM wrappers (15)           0.52       0.28        0.34   0.87    0.7%
+decoder                      0.34       0.24        0.48   0.81    0.7%
+accumulator                  0.49       0.36        0.27   0.76    0.6%
+spectrum and peak unit       0.26       0.24        0.08   0.34    0.3%
+lane array, sequencer,       0.28       0.27        0.07   0.35    0.3%
+report
+gates of several units                              0.98   0.98    0.8%
+clock buffers                                              9.02    7.5%
+macros (estimate)                                          79.04   65.4%
+===========================  =========  ==========  =====  ======  ======
+
+Gates include each unit's clock gates. The registers' clock-pin share is an
+estimate, from the internal energy per clock transition of the registers that
+hold still in the workload (0.61 fJ for an RVT SDFHx1).
+
+Macro enables
+~~~~~~~~~~~~~
+
+``make power-enables`` runs the workload on the RTL and counts each macro's
+enabled cycles. The steady window is one period of 16,166 cycles, cell 1's
+processing, with one cell's accumulation added for the ACC banks as in a
+sustained stream. The whole run is the window of the sign-off activity.
+
+==========  =======  ======  ======  ======  =========  ============
+Macros      Steady   Steady  Writes  Reads   Run share  Plan
+            enabled  share
+==========  =======  ======  ======  ======  =========  ============
+ACC, each   2,918    18.0%   1,024   1,894   15.1%      15 to 18%
+COV, each   3,728    23.1%   128     3,600   19.3%      about 24%
+SUB 0       6,464    40.0%   1,024   5,440   33.4%      at most 71%
+SUB 1       2,048    12.7%   768     1,280   10.6%      at most 45%
+seed table  256      1.6%    0       256     2.0%       about 2%
+==========  =======  ======  ======  ======  =========  ============
+
+SUB 0 holds V through SPEC in the workload. The seed table is written once,
+before cell 0, so a stream that sends seeds with every cell adds 1.6% to it.
+Gated on its request, a macro's clock pin draws 3.97 mW times its share: the
+15 clock pins fall from 59.51 mW to 12.34 mW in the steady window and to
+10.33 mW over the run, which would bring the workload to about 71.6 mW before
+the gates' own power. The saving is what the fakeram views count.
+
+Idle logic
+~~~~~~~~~~
+
+We looked for registers and operands that toggle while their unit is idle
+(run r031 per instance, phases from the simulation):
+
+- The lanes' MAC pipeline (4,240 registers, 4.58 mW at the clock pins) is
+  clocked on 23,410 edges of the run, all within LAG, ITER and SPEC, and its
+  inputs change exactly as often as its outputs, so its operands move only
+  when taken. The rotators are clocked within SPEC.
+- The lag chain is clocked on 128 edges of the run (0.03 mW), and the
+  register that feeds the lanes within LAG.
+- The subspace MACs' operand registers are clocked on 4,096 edges, within
+  ITER.
+- Registers without a clock gate are clocked on every edge: 2,166 of them,
+  3.82 mW at their clock pins, and 1,483 of these hold still. The largest
+  groups are 628 registers of the Gram-Schmidt unit (1.10 mW, 0.69 mW of it
+  outside ITER) and 302 of the covariance builder (0.53 mW, 0.40 mW outside
+  LAG and REC).
+- The lanes' four accumulators share one adder, so each accumulator's D
+  inputs move with the other three (0.19 transitions a cycle against 0.04 at
+  its outputs, 0.45 mW of internal power). The recursion's operand stores
+  see every chain value at their D inputs (0.21 mW).
+- The decoder's input register sees the bench's random data while TVALID is
+  low (0.39 mW), which the modem's stream need not show.
+
+Power grid
+~~~~~~~~~~
+
 - Rails on M1 and M2, straps on M5, M6 and M7 (also across the macros, whose
   supply pins are on M4), a mesh on M8 and M9.
 - The grid as built (flow/pdn.tcl): rails of 0.018 um on M1 and M2 along the
