@@ -7,7 +7,7 @@ out=$root/build/unit
 mkdir -p "$out"
 
 # Longest first. Two units run side by side with two build jobs each, so that at most four run at a time.
-units=${UNITS:-"covariance lane spectrum subspace decoder report models accumulator sram"}
+units=${UNITS:-"covariance lane spectrum subspace sram decoder report models accumulator"}
 slots=2
 export JOBS=2
 
