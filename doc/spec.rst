@@ -142,7 +142,9 @@ low, as before.
 
 The kit's simulation models are not used. The project's own behavioural
 models (tb/models) overwrite on a write and give X on the output when the
-macro was not read at the previous edge.
+macro was not read at the previous edge of its own clock. A gated macro gets
+no edge and keeps its output, so the wrapper's unit bench also uses models
+whose output is X from the next cycle of the free clock after a read.
 
 Pipeline
 --------
@@ -208,8 +210,8 @@ Stall
 -----
 
 The stall is one register that acts in the cycle after it is set, at every
-pipeline enable, every clock-gate enable and the enables of all 15 SRAM
-macros. Its next state is computed in fpe_stall from registers of the report
+pipeline enable, every clock-gate enable but the SRAM clock gates', and the
+enables of all 15 SRAM macros. Its next state is computed in fpe_stall from registers of the report
 unit only: stall_next = (buffer occupancy >= 3). The report buffer holds four
 beats behind the output register, and at most one beat is written a cycle, so
 the beat written in the cycle in which the stall is set still fits.
