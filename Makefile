@@ -173,6 +173,13 @@ gate-enable-slack: $(GATE_SLACK_DB) flow/gate_enable_slack.tcl flow/setup_corner
 		$(call run,$(LAYOUT_RUN) flow/gate_enable_slack.tcl,gate_enable_slack)
 	cat $(BUILD_DIR)/gate_enable_slack.txt
 
+# SRAM CLOCK GATES
+# Setup at SS and hold at FF on each SRAM clock gate's enable, in func, on the routed design.
+.PHONY: gate-slack
+gate-slack: $(BUILD_DIR)/6_final.odb flow/gate_slack.tcl $(SDC_FILE) | $(LOG_DIR)
+	GATE_CHECK_DB=$< GATE_CHECK_OUT=$(BUILD_DIR)/gate_slack.txt $(call run,$(LAYOUT_RUN) flow/gate_slack.tcl,gate_slack)
+	cat $(BUILD_DIR)/gate_slack.txt
+
 # POWER
 # The breakdown of a sign-off power folder, and each SRAM's enabled cycles on the workload.
 POWER_DIR ?= $(SIGNOFF_OUT)/fpe/power
@@ -260,7 +267,7 @@ early: $(BUILD_DIR)/placed.def
 # side, each in order; the RTL side writes build/ci-function.log.
 CI_FUNCTION := test-model test-cases test-units test-sram-faults test-lanes fourstate function
 CI_FLOW := place check-floorplan route_check lane-paths check-scan test-scan-check scan-sim gds \
-	equiv route-gate test-route-gate targets test-target-checks views test-views early test-spare-table test-def-layers
+	equiv route-gate test-route-gate targets test-target-checks views test-views early test-spare-table test-def-layers gate-slack
 
 ci:
 	mkdir -p build
