@@ -277,3 +277,58 @@ floorplan with its figures.
      - No fault: TUSER has 19 bits (interface, section Ports), one more than
        the plan's table.
      - Pin check against the pin-order file.
+
+Release 1.6 power plan
+----------------------
+
+The plan's section on power recovery was reviewed once, from the
+requirements, the plan, the shipped specification and RTL of the SRAM
+wrappers, the kit's SRAM Liberty and two run records. The reviewer worked
+cases by arithmetic and ran no flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 28
+     - The gate cell alone gives about 300 ps of slew on the 25 fF macro
+       clock pin, and with a driver after it the gate's clock pin leads the
+       macro's by about 70 ps at SS. The enable then has that much less
+       setup, and a tree that balanced the gate as an ordinary sink would
+       clock the macro 35 to 50 ps late, which cost release 1.1 thousands of
+       hold buffers.
+     - serious
+     - The buffer of run r021 follows the gate, and the gate's feed is chosen
+       so that the macro pin keeps its lead on its neighbours. The gate's
+       enable is the request, ahead of the stall and of any hold buffer on
+       the macro enable. Before the RTL change the slack at all 15 gates was
+       reported on release 1.5's layout; none was short, so no local register
+       was added.
+     - ``make gate-enable-slack`` on release 1.5 (40.1 ps or more at a lead
+       of 72 to 85 ps); ``make gate-slack`` on the new layout; the clock
+       gating checks at sign-off (run r033); hold buffers against release
+       1.5's 1,281.
+   * - 29
+     - A gated macro gets no edge, so the models stop marking a stale output
+       X: with the stall in the gate's enable, a wrapper that reloads from
+       the macro after a stall would pass.
+     - lesser
+     - The gate's enable is the request without the stall, so a stalled
+       request still clocks the macro with its enable low. The wrapper's unit
+       bench adds models whose read data lasts one cycle of the free clock.
+     - ``make test-sram-faults``: a hold skipped when no request waits passes
+       the kit's models and fails the strict ones. At the top only the ACC
+       banks see a stall that begins on a read (``make test-stall-reads``,
+       listed as pending), because the stall rises only in REPORT.
+   * - 30
+     - A target of 90 mW would pass with macro gates left open: three COV
+       gates stuck open add about 9 mW to an estimate of 77 mW.
+     - lesser
+     - The target is 80.0 mW.
+     - The goal ``power_mw`` in the sign-off configuration, and each macro's
+       clock-pin power against its enabled cycles in run r033's record.
