@@ -20,3 +20,14 @@ test-scan-check: $(BUILD_DIR)/fpe_placed.v $(BUILD_DIR)/scan_chains.txt
 
 scan-sim: $(BUILD_DIR)/fpe_placed.v $(BUILD_DIR)/scan_chains.txt
 	SIMULATE="$(call FOURSTATE_SIM,scan_tb,)" bash tests/scan/run.sh $^ $(SCAN_SIM_DIR)
+
+# SHIFT POWER
+# The routed netlist shifts random bits at 200 MHz, and the dump after the chains have filled
+# gives the power at TT.
+SHIFT_POWER_DIR := $(BUILD_DIR)/shift_power
+.PHONY: power-shift
+power-shift: $(BUILD_DIR)/final.v $(BUILD_DIR)/scan_chains.txt $(BUILD_DIR)/6_final.odb flow/power_shift.tcl | $(LOG_DIR)
+	SIMULATE="$(call FOURSTATE_SIM,scan_tb,)" bash tests/scan/power.sh $(BUILD_DIR)/final.v $(BUILD_DIR)/scan_chains.txt $(SHIFT_POWER_DIR)
+	SHIFT_POWER_DB=$(BUILD_DIR)/6_final.odb SHIFT_VCD=$(SHIFT_POWER_DIR)/shift.vcd SHIFT_POWER_OUT=$(SHIFT_POWER_DIR)/power.txt \
+		$(call run,$(LAYOUT_RUN) flow/power_shift.tcl,power_shift)
+	cat $(SHIFT_POWER_DIR)/power.txt

@@ -1,4 +1,5 @@
 // Shifts random bits into every scan chain of the netlist and records both ends.
+`timescale 1ns/1ps
 module scan_tb;
 
   // PORTS
@@ -20,7 +21,8 @@ module scan_tb;
   fpe_top dut (.*);
 
   // CLOCK
-  always #5 core_clk = ~core_clk;
+  // 200 MHz, the shift clock of the constraints, so that a dump of the run gives shift power.
+  always #2.5 core_clk = ~core_clk;
 
   // SHIFT
   // scan_out is read on the falling edge, before scan_in changes, so a chain of length L
@@ -29,6 +31,8 @@ module scan_tb;
   int unsigned seed;
   int          trace;
   string       path;
+  string       dump_path = "";
+  int unsigned dump_from = 0;
 
   initial begin
     if (!$value$plusargs("cycles=%d", cycles))
@@ -37,11 +41,17 @@ module scan_tb;
       seed = 1;
     if (!$value$plusargs("trace=%s", path))
       path = "scan_trace.txt";
+    void'($value$plusargs("dump=%s", dump_path));
+    void'($value$plusargs("dump_from=%d", dump_from));
     void'($urandom(seed));
     trace = $fopen(path, "w");
 
     for (int unsigned row = 0; row < cycles; row++) begin
       @(negedge core_clk);
+      if (dump_path != "" && row == dump_from) begin
+        $dumpfile(dump_path);
+        $dumpvars(0, dut);
+      end
       scan_in = 8'($urandom());
       $fdisplay(trace, "%0d %b %b", row, scan_in, scan_out);
     end
