@@ -57,10 +57,15 @@ VIEW_FILES := $(addprefix $(VIEWS_DIR)/,fpe_top.gds fpe_top.lef fpe_top_ss.lib f
 	fpe_top_ff.spef fpe_top.v fpe_func.sdc fpe_shift.sdc fpe.pins fpe_scan_chains.txt flat_ss.txt flat_ff.txt)
 
 # The chain list is traced through the netlist of the views, the same check as for the flow's own.
+# The modem top keeps its floorplan from release 1.5 (commit e9a8741, run r031), so the LEF must
+# be that release's byte for byte.
+RELEASED_LEF_SHA256 := cf3d2f466b4b258177fbf76ab4911ecf478e5d84386b253697fed4bd54a2ae4c
+
 $(VIEWS_DIR)/check.txt: $(VIEW_FILES) $(BUILD_DIR)/final.def flow/views_check.py flow/check_scan.py
 	{ $(PYTHON) flow/views_check.py --views $(VIEWS_DIR) --def $(BUILD_DIR)/final.def --pins flow/fpe.pins \
 		--times $(VIEWS_DIR)/times_ss.txt $(VIEWS_DIR)/times_ff.txt && \
-		$(PYTHON) flow/check_scan.py $(VIEWS_DIR)/fpe_top.v $(VIEWS_DIR)/fpe_scan_chains.txt; } > $@.new 2>&1 \
+		$(PYTHON) flow/check_scan.py $(VIEWS_DIR)/fpe_top.v $(VIEWS_DIR)/fpe_scan_chains.txt && \
+		echo "$(RELEASED_LEF_SHA256)  $(VIEWS_DIR)/fpe_top.lef" | sha256sum -c; } > $@.new 2>&1 \
 		|| { cat $@.new; rm $@.new; exit 1; }
 	mv $@.new $@
 	cat $@
