@@ -421,6 +421,13 @@ We looked for registers and operands that toggle while their unit is idle
 - The decoder's input register sees the bench's random data while TVALID is
   low (0.39 mW), which the modem's stream need not show.
 
+So no clock gate's enable and no operand load was narrowed in release 1.6:
+the lanes, the lag chain and the subspace MACs are already clocked only in
+their phases. The ungated registers are the largest idle power left, about
+1.1 mW outside their units' phases. Gating them would add clock gates to
+units that have none on those registers, a change of structure that the
+plan does not make, and the workload meets its target without it.
+
 Power grid
 ~~~~~~~~~~
 
