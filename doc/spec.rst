@@ -240,8 +240,8 @@ Clocks and scan
 - ``core_clk`` is the only clock. One tree is built from the middle of the
   south edge toward the clusters of clocked cells as they are placed: the
   lanes in their slots and the covariance builder and subspace unit in the
-  south-west and south. The centre of the 31,385 clocked cells lies at
-  (153, 90) um, 45 um west of the spine, so the tree is not drawn as a single
+  south-west and south. The centre of the 31,400 clocked cells lies at
+  (154, 90) um, 44 um west of the spine, so the tree is not drawn as a single
   trunk up the spine. The SRAM clock gates are taken off before the tree is
   built and hung on the register tree afterwards. Each gate is placed beside
   its macro's clock pin and drives it through a buffer of its own, because
@@ -636,9 +636,12 @@ in from its sides, so that a lane's sets stand in its slot. A register whose
 nearest set centre is then farther than r + 0.5 um gets a set of its own unit
 beside it. A set's ten cells stand side by side in one row, 3.7 um long, at
 the free place nearest its point (macros with their halos, taps and other
-sets kept clear). r is the least radius in steps of 0.5 um whose sets fit the
-budget: at 11.0 um the stage needs 241 sets (238.9 um2), at 11.5 um 228 sets
-(226.0 um2: 204 on the lattice and 24 for coverage). The distance bound is
+sets kept clear). The plan sets r = 11.5 um, the least radius in steps of
+0.5 um whose sets fit the budget on release 1.4's placement: at 11.0 um that
+placement needed 241 sets (238.9 um2), at 11.5 um 228 sets (226.0 um2: 204 on
+the lattice and 24 for coverage). The count follows the placement, and
+release 1.6's gives 226 sets at 11.5 um (224.1 um2: 205 on the lattice and 21
+for coverage). The distance bound is
 r + 0.5 um plus half a set's row (1.84 um): every register of the block lies
 within 14.0 um (Manhattan, centre to centre) of each cell of its nearest full
 set. ECO 1's legalizer put its cells up to 9.5 um from their spot (run r027),
@@ -660,10 +663,10 @@ their lanes' registers; and, on the routed design, every spare where
 placement left it. Figures that count cells say whether spares are in them:
 the SLVT share is held with them (the vt check prints it without them too),
 the hold buffer count is of the repair's hold buffers only, and the routed
-cell count includes the 2,280 spare cells.
+cell count includes the 2,260 spare cells.
 
 Leakage. ``make spare-table`` gives each unit's sets with their leakage at TT
-with every input low, as tied: about 4.9 uW for all 228 sets (2,240 SLVT
+with every input low, as tied: about 4.9 uW for all 226 sets (2,220 SLVT
 cells, 40 RVT), against the block's 2.2 mW of leakage.
 
 Use. A metal-only change follows these rules (ECO 2, run r031):
