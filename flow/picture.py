@@ -3,7 +3,7 @@ import pya
 # COLOURS
 # Lanes in greens and blues by number, the other units in the colours of the README's legend, and the
 # spare sets in black with a wide frame, so that each set shows as a dash. Spares that a metal-only
-# change uses are orange with a wider frame.
+# change uses, and the SRAM clock gates with their buffers, are orange with a wider frame.
 UNIT_COLOURS = {
     "0": 0x2E7D32, "1": 0x43A047, "2": 0x66BB6A, "3": 0x9CCC65,
     "4": 0x1565C0, "5": 0x1E88E5, "6": 0x42A5F5, "7": 0x90CAF9,
@@ -12,6 +12,7 @@ UNIT_COLOURS = {
 }
 SPARE_COLOUR = 0x000000
 USED_SPARE_COLOUR = 0xFF6D00
+SRAM_CLOCK_COLOUR = 0xFF6D00
 MACRO_COLOUR = 0x424242
 PIN_COLOUR = 0x000000
 
@@ -91,6 +92,11 @@ while not iterator.at_end():
     if name == "spare_used":
         properties.fill_color = USED_SPARE_COLOUR
         properties.frame_color = USED_SPARE_COLOUR
+        properties.dither_pattern = 0
+        properties.width = 7
+    elif name == "sram_clock":
+        properties.fill_color = SRAM_CLOCK_COLOUR
+        properties.frame_color = SRAM_CLOCK_COLOUR
         properties.dither_pattern = 0
         properties.width = 7
     elif name == "spare":

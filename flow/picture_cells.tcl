@@ -3,7 +3,8 @@ read_db $build/6_final.odb
 source flow/units.tcl
 
 # UNITS
-# Lanes by number, the other main units by name, spare cells as spares, everything else untagged.
+# Lanes by number, the other main units by name, spare cells as spares, the SRAM clock gates and
+# their buffers apart, everything else untagged.
 set units [lane_units]
 lappend units covariance {^u_covariance\.} subspace {^u_subspace\.} spectrum {^u_spectrum\.} \
     stream {^u_(accumulator|decoder)\.} report {^u_report\.}
@@ -45,6 +46,9 @@ foreach inst [$block getInsts] {
     set unit [expr {[dict exists $tag $inst] ? [dict get $tag $inst] : "-"}]
     if {[string match spare_* [$inst getName]]} {
         set unit [expr {[lsearch -exact $used [$inst getName]] >= 0 ? "spare_used" : "spare"}]
+    }
+    if {[string match *.u_port.u_macro_gate.* [$inst getName]] || [string match clkbuf_sram_* [$inst getName]]} {
+        set unit sram_clock
     }
     if {$kind eq "macro"} {
         set unit [lindex [split [string map {\\ {}} [$inst getName]] .] 0]
