@@ -41,9 +41,18 @@ fresh checkout may lack them, so the commit is the reference.
      - r031, r032
      - ECO 2 (the number of peaks in the report header) in metal alone on
        release 1.4's spare cells: M1 to M4 and V1 to V3 change.
+   * - 1.6
+     - ``cb6f766``
+     - r033, r034
+     - ECO 2 folded into the RTL, each SRAM's clock gated on its request, laid
+       out anew in the same outline with the same LEF: 71.08 mW at TT on the
+       workload against 120.81 mW.
 
 A release's commit builds only its own configurations. Release 1.3's checkout
 builds release 1.2's layout and ECO 1 on it; release 1.5's builds release
 1.4's layout and ECO 2 on it. Release 1.4's commit is the one that landed it,
 after its runs' build (``0638357``); release 1.5's is the build of its runs,
 and the commits after it on main add records and documents.
+Release 1.6's runs were built from ``8e96994``; the commits up to
+``cb6f766`` add reports, checks, the picture and documents, change no stage
+input, and give the same ``final.def`` byte for byte.

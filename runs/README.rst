@@ -352,3 +352,23 @@ beside the flow. Release 1.4's CI took 1,166 s alone (commit ``0f81ffd``).
      - 0
      - 53,460 die, cells as release 1.4
      - SIGNOFF FAIL on the release bars: mutants and cells_added; 28 passed, record 20 of 20; see r031's record
+   * - r033
+     - 8e96994
+     - release 1.6: ECO 2 folded into the RTL, the SRAM clocks gated on the request, laid out anew in the frozen outline, make from a clean checkout, whole sign-off at two jobs
+     - +22.3 (func, SS, extracted)
+     - 0
+     - +3.0 (FF)
+     - 0
+     - 0
+     - 53,460 die, 25,029 um2 cells
+     - SIGNOFF OPEN: mutants (24 of 30, the same six survivors); 27 passed; 71.08 mW at TT on the workload (120.81 in r031), goal 80.0 passed; IR VDD 1.02%, VSS 1.19%; LEF byte for byte release 1.5's; 3 h 40 min with r034 beside it; see the record
+   * - r034
+     - 8e96994
+     - release run of fpe on the r033 build
+     - +22.3 (func, SS, extracted)
+     - 0
+     - +3.0 (FF)
+     - 0
+     - 0
+     - 53,460 die, 25,029 um2 cells
+     - SIGNOFF FAIL on the release bars: mutants, and the record check (19 of 20) against release 1.5's power row, which r033 had not yet replaced; 27 passed; see r033's record
