@@ -6,18 +6,16 @@ OCV and 20 ps setup uncertainty; before the clock tree the clock is ideal.
 Area is the placed design's area as the layout tool reports it, macros
 (9,581 um2) included. Each run has a record beside this table.
 
-CI's wall time with ECO 2: ``.ci/run`` took 1,725 s (28.8 min) on this
-machine, in a fresh clone of commit ``5e26341`` with an empty HOME, beside
-runs r031 and r032 and a mutant run of the ECO, and passed; it was not timed
-alone. That is the package install, the RTL checks (model, case, unit and
-lane-count tests, four-state simulation, bench, coverage and mutants, and the
-same on ECO 2's patched copy with its bench on release 1.4's RTL) and, beside
-them, the flow at full size to GDS with its checks, the views, the early
-sign-off of the placed DEF and the spare table, and once the layout is routed,
-ECO 2 through its metal-only routing with the layer comparison and the target
-checks beside the rest. With ECO 2 in line after the flow it took 1,905 s
-beside the same runs (commit ``9b8cf3a``), which is why the ECO now runs
-beside the flow. Release 1.4's CI took 1,166 s alone (commit ``0f81ffd``).
+CI's wall time of release 1.6: ``.ci/run`` took 1,549 s (25.8 min) on this
+machine alone, in a fresh clone of commit ``cb6f766`` with an empty HOME,
+and passed. That is the package install, the RTL checks (model, case, unit,
+SRAM wrapper fault and lane-count tests, four-state simulation, bench,
+coverage and mutants) and, beside them, the flow at full size to GDS with
+its checks, the views, the early sign-off of the placed DEF, the spare table
+and the SRAM gate report. Its ``final.def`` was byte for byte that of runs
+r033 and r034. With ECO 2 beside the flow, release 1.5's CI took 1,725 s
+beside two sign-off runs (commit ``5e26341``); release 1.4's took 1,166 s
+alone (commit ``0f81ffd``).
 
 .. list-table::
    :header-rows: 1

@@ -101,7 +101,7 @@ cells (synthesis; sign-off)        141,720; 141,736          141,624; 141,609
 cycles a cell                      16,166                    16,166
 mutants                            24 of 30                  24 of 30, same survivors
 rtl compare points on simulation   805 of 94,289             793 of 94,304
-CI wall time                       1,725 s with the ECO      see runs/README.rst
+CI wall time                       1,725 s, not alone        1,549 s alone
 =================================  ========================  ========================
 
 Each macro's power from Liberty (clock pin and leakage, without the fixed

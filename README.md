@@ -9,255 +9,203 @@ peaks. It is one flat block, `fpe_top`, in ASAP7 at 1.475 GHz (678 ps at SS),
 with 15 SRAM macros, an AXI4-Stream input of 128 bits and a report stream of
 64 bits.
 
-![Floorplan of the routed design with ECO 2](doc/fpe_eco2_floorplan.png)
+![Floorplan of the routed design](doc/fpe_floorplan.png)
 
-The picture shows the cells of release 1.5's routed design (runs r029 and
-r031) by unit, with the routing left out: lanes 0 to 3 in greens and 4 to 7
-in blues, each in front of its COV bank; the covariance builder cyan, the
-subspace unit yellow, the spectrum unit magenta, the report buffer purple,
-the accumulator and decoder red, other cells grey, the 228 spare sets as
-black dashes, and the 20 spare cells that ECO 2 wired in orange, in three
-sets between SUB 1 and the seed table. The ACC buffer is in the north-west,
-the SUB pair at the foot of the broadcast spine, the seed table at the east
-edge, and every signal pin on the south edge.
+The picture shows the cells of release 1.6's routed design by unit, with the
+routing left out: lanes 0 to 3 in greens and 4 to 7 in blues, each in front
+of its COV bank; the covariance builder cyan, the subspace unit yellow, the
+spectrum unit magenta, the report buffer purple, the accumulator and decoder
+red, other cells grey, the 226 spare sets as black dashes, and each SRAM's
+clock gate with its buffer in orange at the macro's clock pin. The ACC buffer
+is in the north-west, the SUB pair at the foot of the broadcast spine, the
+seed table at the east edge, and every signal pin on the south edge.
 
 ## Targets
 
-Figures come from run r031: the whole sign-off run of ECO 2
-(`signoff/fpe_eco2.toml`) on release 1.4's layout, from a clean checkout of
-commit `e9a8741`, at two jobs. Rows marked "own" come from the project's
-checks (`make eco-targets`, `make eco-layers` and the like) on the same
-build. Where release 1.4 (run r029) differs, its figure is given.
+Figures come from run r033, the whole sign-off run of release 1.6 from a
+clean checkout of commit `8e96994` at two jobs (`signoff run signoff/fpe.toml
+--record`). Rows marked "own" come from the project's checks on the same
+layout (`make targets`, `make hold-buffers`, `make gate-slack` and the like).
+Release 1.5's figure (run r031) is given where it differs.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, routed | >= 0 at 678 ps | +16.6 ps (func), extracted, both modes pass, as release 1.4; the change's paths to `wr_word[18:16]` +101.2 to +124.4 ps | r031 |
-| Hold at FF | >= 0 | +4.3 ps, extracted, both modes pass, as release 1.4; the change's paths +41.7 to +58.6 ps | r031 |
-| Clock skew | <= 60 ps; the clock tree stage's goal 40 ps | 33.0 / 26.0 / 25.1 ps at SS / TT / FF (own), the tree unchanged since release 1.4 | r031 |
-| Hold buffers | goals of at most 1,000 on scan SI and 1,500 on SRAM inputs | 1,281 as release 1.4 (63 on scan SI, 797 on SRAM inputs); the ECO adds no cell | r029 |
-| Port budgets | 270 ps input stream, 340 ps report stream, 2.5 ns in shift | pass in both modes; the views' port timing within 0.05 ps of release 1.4's (own) | r031 |
-| ECO cells | 0 added, removed, moved and resized | 0 removed, moved and resized; 3 "added", the spare TIEHIx1 cells that the command counts once wired (pending, 'tool:'); 0 components changed (own) | r031 |
-| ECO nets rerouted | at most 43, from the mapped cone | 43 | r031 |
-| Masks | base layers, pins, outline, clock tree and V4 to M9 unchanged | unchanged; M1, V1, M2, V2, M3, V3 and M4 change (own and the frozen check) | r031 |
-| Spare cells | full sets of the specification's kinds; every register within 14 um of a full set of the release | 20 of 2,280 used (17 gates, 3 TIEHIx1, three SLVT sets); the rest tied, dont_touch, locked; 13.82 um on release 1.4's sets, 19.87 um to the sets that stay full (own) | r031 |
-| SLVT share | <= 28% of cells | 12.09% with the spare cells, as release 1.4 (own) | r031 |
-| Outline, pins | frozen die; south edge, M4 and M6, pin-order file | 292.464 x 182.790 um; the LEF and pin order release 1.4's byte for byte (own) | r031 |
-| Signal layers | M1 to M7 | M1 to M7, 0 router and deck DRC (the deck on 114 of 570 windows) | r031 |
-| Static IR drop | <= 3% a rail; the block's goal 2.4% | VDD 2.31% (16.1 mV), VSS 1.14% (bump model), as release 1.4 | r031 |
-| Scan | 8 balanced chains | 8 chains of 3,870 and 3,871 flops as release 1.4; shift simulation passes on the ECO's routed netlist (own) | r031 |
-| Equivalence | routed netlist equal to the RTL | proved with scan_en at 0, but for 805 compare points that rest on simulation (below) | r031 |
-| Cycles a cell (workload) | <= 17,850 | 16,166 | r031 |
-| Cells | about 82,000 placed | 141,705 synthesized for release 1.4, 160,384 routed with the 2,280 spare cells and the taps; the patched RTL synthesizes to 141,751 (own) | r031 |
-| Bench, bit-exact | every run | 15 of 15 items (12 runs) on the patched RTL; the 12 runs fail on release 1.4's RTL, each first on a header (own); gate simulation 24 of 24 | r031 |
-| Mutants | 26 of 30 | 24 of 30 (open); control 18 of 20 | r012, r015, r016, r031 |
-| Power, workload | | 120.81 mW at TT, leakage 2.22 mW, as release 1.4 within 0.01 mW; wire length 931,700 um (release 1.4 931,235); macros by Liberty plus the specification's figures (estimate) | r031 |
+| Power, workload | at most 80.0 mW at TT (goal) | 71.08 mW (release 1.5: 120.81); macros 29.86 mW of it, by Liberty plus the specification's figures (estimate); leakage 2.22 mW | r033 |
+| Setup at SS, routed | >= 0 at 678 ps | +22.3 ps (func), extracted, both modes pass (+16.6) | r033 |
+| Hold at FF | >= 0 | +3.0 ps in both modes, extracted (+4.3) | r033 |
+| SRAM clock gates | clock-gating checks at every corner in both modes | pass at sign-off; in func +113.8 ps setup at SS and +78.6 ps hold at FF (own) | r033 |
+| Clock skew | <= 60 ps; the clock tree stage's goal 40 ps | 35.4 / 28.8 / 26.4 ps at SS / TT / FF (own), 36.4 ps by the command | r033 |
+| Hold buffers | at most release 1.5's 1,281, 797 on SRAM inputs | 1,213, 794 on SRAM inputs, 56 on scan SI (own) | r033 |
+| Port budgets | 270 ps input stream, 340 ps report stream, 2.5 ns in shift | pass in both modes | r033 |
+| Outline, pins | frozen die; south edge, M4 and M6, pin-order file; LEF of release 1.5 | 292.464 x 182.790 um; the LEF and pin order release 1.5's byte for byte (own) | r033 |
+| Spare cells | full sets of the specification's kinds; every register within 14 um of a full set | 226 sets (2,260 cells) placed again by the same rules, every register within 13.77 um (own) | r033 |
+| SLVT share | <= 28% of cells | 12.17% with the spare cells (own) | r033 |
+| Signal layers | M1 to M7 | M1 to M7, 0 router and deck DRC (the deck on 114 of 570 windows) | r033 |
+| Static IR drop | <= 3% a rail; the block's goal 2.4% | VDD 1.02% (7.1 mV), VSS 1.19% (8.3 mV) (2.31% and 1.14%) | r033 |
+| Scan | 8 balanced chains | 8 chains of 3,870 and 3,871 flops; shift simulation passes (own) | r033 |
+| Equivalence | routed netlist equal to the RTL | proved with scan_en at 0, but for 793 compare points that rest on simulation (below) | r033 |
+| Cycles a cell (workload) | <= 17,850 | 16,166 | r033 |
+| Cells | about 82,000 placed | 141,609 synthesized by the command's count, 160,018 routed with the 2,260 spare cells and the taps | r033 |
+| Bench, bit-exact | every run | 15 of 15 items (12 runs); gate simulation 24 of 24 | r033 |
+| Mutants | 26 of 30 | 24 of 30 (open), the same six survivors | r012, r015, r016, r033 |
+| Wire length | | 947,689 um (931,700) | r033 |
 
-Equivalence of release 1.5, on the build of run r031 (all with scan_en held
-at 0, so the scan paths are not compared):
+Power by mode at TT: 71.08 mW in `func` on the workload, 779 nJ a cell and
+49.9 uJ an occasion of 64 cells (run r033); 39.7 mW in `shift` at 200 MHz
+(`make power-shift`, on the same layout). The integration notes give the
+breakdown.
 
-- The sign-off command's `rtl` check compares the ECO's final netlist with
-  the patched RTL, register by register from matching start states. It
-  passed, with 805 of 94,289 compare points undecided, which rest on 64
-  random runs of 20,000 cycles. By its points list they are the products and
-  partial sums of the multipliers: 508 in the subspace MACs, 145 in the
-  subspace energy units, 87 in the spectrum energy unit, 54 in the reciprocal
-  square root, 10 Booth digits of the covariance recursion and the first
-  path's `candidate_above` (release 1.4: 801). The three changed registers
-  `wr_word[18:16]` are proved, and no used spare lies in an undecided cone.
-  So this is not a full proof.
-- Its `equiv` check compares the final netlist with the patched RTL's
-  synthesized netlist and proved every compare point (6 of 6 items).
-- The project's `make eco-equiv` (tools/equiv.sh) compares the ECO's routed
-  netlist without its tap cells against a reference that synthesis builds
-  from the patched RTL: EQUIVALENT, by a certificate that the equivalence
-  tool's checker accepted.
+Equivalence of release 1.6 (all with scan_en held at 0, so the scan paths
+are not compared): the command's `rtl` check passed with 793 of 94,304
+compare points undecided, which rest on random simulation (the multipliers'
+products and partial sums, as in earlier releases), so it is not a full
+proof; its `equiv` check proved every point, and the project's `make equiv`
+found the routed netlist EQUIVALENT to a reference synthesized from the RTL.
 
 ## Status
 
-The design is **not signed off**. Release 1.5 is release 1.4's routed
-design with ECO 2 made in metal alone: header bits [18:16] give the number of
-peaks that beats 2 and 3 report as valid (interface, section Report stream).
-Every cell, its place and master, the fill, the clock tree, the pins and V4
-to M9 are release 1.4's; M1 to M4 and V1 to V3 change, on 43 nets. The LEF
-and pin order are release 1.4's byte for byte, so the modem top keeps its
-floorplan and takes new masks M1 to M4 and new views.
+The design is **not signed off**. Release 1.6 has release 1.5's function,
+with ECO 2's peak count now in the RTL, and is laid out anew in the frozen
+outline with the same pins and LEF. Each SRAM wrapper gates its macro's clock
+on the request, without the stall (specification, section Memories), which
+takes the workload from 120.81 to 71.08 mW at TT.
 
-The whole sign-off run of the ECO from a clean checkout (run r031, commit
-`e9a8741`, `signoff/fpe_eco2.toml --record`) ended in SIGNOFF OPEN: 27
-checks passed, and the two open items, the mutant score and the goal of 0
-cells added, stand in signoff/pending. Its release run (run r032, `signoff
-run --release`, beside it on the same build) ended in SIGNOFF FAIL on the
-release bars, which allow nothing open: 28 checks passed, the record check
-20 of 20 against run r031's rows among them, and the mutant score and that
-goal failed. Each run took 3 h 39 min. The commits after `e9a8741` add the
-CI order, the records and the documents, and change no stage's result.
+The whole sign-off run from a clean checkout (run r033, commit `8e96994`)
+ended in SIGNOFF OPEN: 27 checks passed, and the mutant score, the one open
+item, stands in signoff/pending. Its release run (run r034, beside it on the
+same build) ended in SIGNOFF FAIL on the mutant score and on its record
+check, which compared the power with release 1.5's recorded row because run
+r033 had not yet written its own; it was not run again. Each run took
+3 h 40 min. The commits after `8e96994` up to the release commit `cb6f766`
+add reports, checks, the picture and documents, and change no stage input.
 
-Release 1.4's own configuration (`signoff/fpe.toml`) was not run again in
-this release: its layout is rebuilt from the same stage inputs as run r029's
-and run r029 stands for it. `make signoff` runs it first.
-
-RTL freeze stays at commit `f43d44c`: ECO 2 lives in patches in
-`eco/eco2/` that make applies to a copy of the RTL, model and tests, and
-release 1.4's files are unchanged, so `make` rebuilds release 1.4's database
-as it was. The outline is frozen in the floorplan script: a die of 292.464 x
-182.790 um (53,459.5 um2), aspect 1.6000 (specification, section Floorplan).
-The design has one level, so flat timing is the level's own timing.
+RTL freeze moved to commit `a40757f`, which folds ECO 2's patches into the
+RTL, model and tests (specification, section RTL freeze). The outline is
+frozen in the floorplan script: a die of 292.464 x 182.790 um (53,459.5 um2),
+aspect 1.6000. The design has one level, so flat timing is the level's own
+timing.
 
 Closed:
 
-- ECO 2 in metal alone: the change's cone (15 cells) mapped onto 17 gates and
-  3 TIEHIx1 of three SLVT spare sets, every form and the whole mapping proved
-  against the cone, the 40 nets that it loads or drives routed again on M2 to
-  M4 with every other net fixed, and the layers from V4 up unchanged, held by
-  the project's layer comparison and the command's frozen check (run r031).
-- The header field in the bench: every run passes on the patched RTL, and the
-  same 12 runs fail on release 1.4's, each first on a header; the patched
-  threshold case shows each count 0 to 4 and a partial and a no-seed cell at
-  0 (run r031).
-- Throughput at eight lanes: 16,166 cycles a cell against 17,850 (runs r010,
-  r013, r019, r025, r029, r031).
-- Lanes in slots in front of their COV banks, the spine between the lane
-  columns and the SUB pair at its foot, held by the floorplan check (run
-  r011); the spine gap is 6 um from release 1.4 (run r029).
-- Setup and hold in both modes at SS, TT and FF; clock skew; slew,
-  capacitance and fanout; port budgets in both modes (run r031).
-- Scan (8 chains, shift simulation through every chain on the ECO's routed
-  netlist), routing, GDS with no router or deck DRC violation, LVS as the
-  command traces it, equivalence as stated above, coverage.
-- Static IR drop within the block's goal of 2.4% a rail with the bump model.
-- Hold buffers within the goals of 1,000 on scan SI pins and 1,500 on SRAM
-  inputs, and clock skew within the clock tree stage's 40 ps (runs r021,
-  r023, r024, r029; the ECO adds none).
-- Spare cells: 228 sets of the specification's kinds, every register within
-  14 um of a full set of release 1.4, within the area that the frozen die
-  leaves; on the ECO's layout the 20 used cells and every free one held to
-  their rules by the floorplan check (runs r029, r031).
-- Hand-off views (`make views`, `make eco-views`) with their check against
-  flat timing, and the integration notes (doc/integration.rst).
+- ECO 2 folded: the bench cases equal the locked ones, and ECO 2's patches,
+  rules and sign-off configuration left the build.
+- Power: 71.08 mW at TT on the workload against the goal of 80.0 mW (run
+  r033). Each macro's Liberty power matches its enabled share from
+  simulation within 0.02 mW (run r033's record).
+- The enable slack at each gate was reported on release 1.5's layout before
+  the RTL change (`make gate-enable-slack`, 40.1 ps or more); no local
+  register was needed.
+- The clock tree puts each gate's buffer on the macro pin and aims the macro
+  pin, so hold buffers fell to 1,213 (794 on SRAM inputs) and skew stayed at
+  35.4 ps (run r033).
+- Setup and hold in both modes at SS, TT and FF, the gates' checks among
+  them; clock skew; slew, capacitance and fanout; port budgets; scan; routing,
+  GDS with no router or deck DRC violation; LVS as the command traces it;
+  static IR drop; coverage; the views with the LEF held to release 1.5's.
+- Throughput: 16,166 cycles a cell, and every bench run bit-exact.
 
 Open (in signoff/pending):
 
-- Mutants, 24 of 30 caught against a bar of 26, after three attempts: a unit
-  test at four lanes, the reading of the six survivors at eight lanes with
-  simulation probes (run r012), and a directed bench run with report stalls
-  at every offset of the handover to the next cell (run r015), with each
-  survivor's invariant written as an RTL assertion that every bench run
-  checks (run r016). No sequence at the ports reached a survivor, but the
-  assertions check simulated runs only and are no proof; signoff/pending
-  gives each survivor's invariant and assertion. ECO 2's patched RTL has the
-  same six survivors and no mutant in the changed lines (run r031).
-- The ECO's goal of 0 cells added reads 3: the command's frozen check counts
-  only instances with a connected pin as cells, so the three spare TIEHIx1
-  cells, unconnected in release 1.4 and wired by ECO 2, read as added. Its
-  own base-layer item finds every cell of release 1.4 in place with its
-  master, and the project's layer comparison finds the components unchanged.
-  The row starts with 'tool:'.
+- Mutants, 24 of 30 caught against a bar of 26, the same six survivors since
+  run r025, after three attempts (runs r012, r015, r016); signoff/pending
+  gives each survivor's invariant and assertion. No mutant was drawn in the
+  new gate (run r033).
+- `stall_reads`: only the four ACC banks see a stall of two cycles or more
+  that begins on a read in the top-level bench. The stall rises only in the
+  sequencer's REPORT state, when no COV, SUB or seed request is issued, so no
+  bench input can give it for the other eleven. The wrapper's unit bench
+  covers the case for all three wrapper types (`make test-sram-faults`).
 
 Known weaknesses, not failures:
 
-- ECO 2 changes seven masks, M1 to M4 and V1 to V3, not the lower three or
-  four that short branches would need. Every old net that the change loads
-  is routed again whole, because branches from existing pins of those nets
-  either found no access to the pin or left cut shorts beside the old vias
-  (run r031).
-- The three cells of release 1.4 that ECO 2 leaves without a load stay with
-  their inputs connected; one of their output nets keeps its wires above M4,
-  which end open. The structure check accepts them, and the route gate sets
-  those wires aside.
-- After ECO 2, 157 registers lie farther than 14 um (up to 19.9 um) from a
-  full spare set; the next change near them takes the free cells of the
-  three partly used sets.
-- The first mapping, on the nearest sets, took RVT cells of the control unit
-  and missed setup by 8.3 ps in the flow's timing; the mapping takes SLVT
-  sets only, and the mapper weighs no timing itself.
-- Hold at FF stays a few ps above zero at sign-off, because the repair no
-  longer pads endpoints that meet their margin (run r023).
-- The input ports keep 356 hold buffers: the tree reaches the decoder's
-  input registers by a long branch in the frozen outline (run r022).
-- Hold buffers rose from 1,096 to 1,281 in release 1.4, all from the global
-  route stage's setup repair, whose start was 11 ps worse than release 1.2's
-  (run r029). Which paths set that start was not looked into.
-- The spine gap was widened once, on one netlist, to bring lane 7 back within
-  its bound (61.6 um against 62); a later netlist may lean again.
-- The deck DRC of runs r031 and r032 ran on 114 of the die's 570 windows, as the
-  command draws them; the router's check of the whole die found no violation.
-- The SRAMs have typical views only, so their timing, power and IR drop are
-  estimates, and every equivalence check holds scan_en at 0.
-- The design is 141,705 synthesized cells, 1.7 times the plan's estimate of
-  about 82,000 (the specification, section Size, gives the breakdown by
-  unit).
+- The power saving rests on the kit's fakeram views, which charge the clock
+  pin on every edge; the SRAMs have typical views only, so their timing,
+  power and IR drop are estimates, and every equivalence check holds scan_en
+  at 0.
+- The locked models give X only after an edge with the enable low, so a
+  gated macro keeps its word. A wrapper that took a stale word with no
+  request waiting passes the top-level bench; only the unit bench's strict
+  models catch it.
+- The flow's timer does not time the SRAM gates in `shift`, where scan_en
+  holds them open; only the sign-off does.
+- Three macros miss the 4 ps lead at the clock tree stage (`u_sub_ram_1`
+  trails its neighbours by 4.1 ps); hold is met by the buffers above.
+- No clock gate's enable was narrowed: the lanes, lag chain and subspace MACs
+  are clocked only in their phases, and about 1.1 mW of ungated registers
+  outside their phases is left (specification, section Power).
+- Hold at FF is +3.0 ps at sign-off; the repair no longer pads endpoints that
+  meet their margin (run r023). The placement stage's repair put 8 hold
+  buffers on decoder inputs, which earlier releases did not have.
+- The input ports keep 343 hold buffers, because the tree reaches the
+  decoder's input registers by a long branch in the frozen outline (run r022).
+- Release 1.4 and 1.5's rule of 228 spare sets gave 226 on the new placement,
+  by the same radius; every register is within the bound.
+- The deck DRC ran on 114 of the die's 570 windows; the router's check of the
+  whole die found no violation.
+- The design is 141,609 synthesized cells, 1.7 times the plan's estimate of
+  about 82,000 (the specification, section Size).
 - The covariance builder and the subspace unit have no region and spill into
   the south strip beside the stream pins. The port budgets are met as placed.
 - The mutants are simulated without the assertions, so an assertion does not
   catch a mutant.
-- CI took 28 min 45 s on commit `5e26341` beside both sign-off runs of this
-  release and a mutant run, against a limit of 30; it was not timed alone.
-
+- CI took 1,549 s (25 min 49 s) alone on commit `cb6f766`, against an aim of
+  30 minutes, with nothing else running; the flow half sets the time.
 
 ## Building and testing
 
 The test command is `make ci` (what `.ci/run` calls after installing its
 packages). Two halves run side by side:
 
-- RTL: `make test-model test-cases test-units test-lanes fourstate function
-  eco-model eco-fourstate eco-bench eco-bench-old`, the model's tests, every
-  case written again by the generator and compared with the committed one,
-  the unit benches, the lane counts 4 to 10, the four-state simulation after
-  reset and `signoff run --only lock,design,bench,coverage,mutants`; then for
-  ECO 2 the same on the patched copy of the RTL, model and tests in
-  `build/eco2/src` (model tests, cases written again and compared, unit
-  benches, the header counts of the cases, four-state simulation, the
-  sign-off bench), and the patched cases on release 1.4's RTL, where every
-  run must fail first on a header.
+- RTL: `make test-model test-cases test-units test-sram-faults test-lanes
+  fourstate function`: the model's tests, every case written again by the
+  generator and compared with the committed one, the unit benches, the SRAM
+  wrapper's bench on seven faulty copies of its port with the kit's models
+  and with models whose read data lasts one cycle, the lane counts 4 to 10,
+  the four-state simulation after reset and `signoff run --only
+  lock,design,bench,coverage,mutants`.
 - Flow: `make place check-floorplan route_check lane-paths check-scan
   test-scan-check scan-sim gds equiv route-gate test-route-gate targets
-  test-target-checks views test-views early test-spare-table eco eco-layers
-  test-eco-layers eco-targets`: the flow at full size to GDS, spare cells
-  included, the floorplan and chain checks (the spare items among them), the
-  shift simulation through every chain, equivalence of the routed netlist,
-  the route gate (unconstrained endpoints, unmatched constraints, macros,
-  supplies, unrouted nets, DRC and slack against signoff/pending), the target
-  checks, the hand-off views and their check, each check with its fault test,
-  `signoff run --early` on the placed DEF, and the spare table written again
-  and compared with `doc/spare_table.csv`; then ECO 2 through its metal-only
-  routing to GDS, the layer comparison with release 1.4 (every layer from V4
-  up must be unchanged) with its fault test, and the target checks on the
-  ECO's layout with the used spares.
+  test-target-checks views test-views early test-spare-table test-def-layers
+  gate-slack`: the flow at full size to GDS, spare cells included, the
+  floorplan and chain checks, the shift simulation through every chain,
+  equivalence of the routed netlist, the route gate (unconstrained
+  endpoints, unmatched constraints, macros, supplies, unrouted nets, DRC and
+  slack against signoff/pending), the target checks, the hand-off views and
+  their check (the LEF must be release 1.5's byte for byte), each check with
+  its fault test, `signoff run --early` on the placed DEF, the spare table
+  written again and compared with `doc/spare_table.csv`, the fault cases of
+  the DEF layer comparison, and the enable checks of the SRAM clock gates.
 
-`make signoff` rebuilds everything from a clean checkout: release 1.4's flow
-to GDS and ECO 2 on it, the views of both, the project's own checks on both
-layouts (route gate, targets, masks, equivalence, the shift simulation
-through every chain, the four-state simulation and the generator's cases),
-then the whole sign-off command with `--record` on `signoff/fpe.toml` and on
-`signoff/fpe_eco2.toml`, and `--release` on the ECO's, at two jobs
-(`SIGNOFF_JOBS`), which keeps the eight-lane design inside the build
-machine's 48 GB. `make eco` builds the ECO alone: the patched RTL's
-synthesis, the cone (`flow/eco_cone.py`), the spare mapping
-(`flow/eco_spares.py`, `build/eco2/spare_map.txt`), the new connections and
-the scratch design (`flow/eco_def.py`), the routing of the changed nets
-(`flow/eco_metal.tcl`), the splice and the final database
-(`flow/eco_final.tcl`), and the GDS. `make views` and `make eco-views` write
+`make signoff` rebuilds everything from a clean checkout: the flow to GDS,
+the views, the project's own checks (route gate, targets, equivalence, the
+shift simulation through every chain, the four-state simulation and the
+generator's cases), then the whole sign-off command with `--record` and with
+`--release` on `signoff/fpe.toml`, at two jobs (`SIGNOFF_JOBS`), which keeps
+the eight-lane design inside the build machine's 48 GB. `make views` writes
 GDS, LEF, Liberty at SS and FF, SPEF, the routed netlist, both SDCs, the pin
-order and the scan chain list into `build/fpe/views/` and
-`build/eco2/views/`; `make eco-views` fails unless the ECO's LEF and pin
-order equal release 1.4's byte for byte. `make image` and `make eco-image`
-draw the pictures, and `make spare-table` writes `doc/spare_table.csv`, the
-spare cells by unit, set, kind, Vt, place and tie net, with their leakage at
-TT by unit; `make eco-spare-table` gives the same for the ECO's layout, with
-each spare used or free. `make unit-slack` gives each unit's worst setup
-slack at SS on the routed design, from which the spares' Vt is taken. `make
-hold-buffers` writes `build/fpe/hold_buffers.txt`, the routed design's hold
-buffers by stage and by class of the endpoint they serve, with each class's
-hold slack at FF before repair. `make port-table` writes
-`build/fpe/port_table.txt`, the port timing of the integration notes.
+order and the scan chain list into `build/fpe/views/`. Other reports:
+
+| Target | What it gives |
+|---|---|
+| `make image` | the layout picture, `doc/fpe_floorplan.png` |
+| `make spare-table` | `doc/spare_table.csv`, the spare cells by unit, set, kind, Vt, place and tie net, with their leakage at TT |
+| `make unit-slack` | each unit's worst setup slack at SS on the routed design, from which the spares' Vt is taken |
+| `make hold-buffers` | the routed design's hold buffers by stage and by class of endpoint, with each class's hold slack at FF before repair |
+| `make port-table` | the port timing of the integration notes |
+| `make gate-slack` | setup at SS and hold at FF on the enable of each SRAM clock gate |
+| `make gate-enable-slack` | on a layout without the gates (`GATE_SLACK_DB`), the slack each SRAM enable would have at a gate ahead of the macro pin |
+| `make power-breakdown` | a sign-off power folder (`POWER_DIR`) by group, macro, kind of cell and unit; `make test-power-breakdown` runs its four fault cases |
+| `make power-enables` | each SRAM's enabled cycles, writes and reads on the workload, and the clock-pin power that gating gives |
+| `make power-shift` | the power at TT while the chains shift at 200 MHz, from a dump of the routed netlist's shift |
+| `make test-stall-reads` | stalls of two cycles or more that begin on a read of each SRAM in the bench runs (fails, listed as pending) |
 
 Releases are rebuilt from their commits, which doc/releases.rst lists with
 their runs: `make signoff` in a checkout of commit `e9a8741` builds release
-1.5 (runs r031 and r032), of `c38c047` release 1.4 (runs r029 and r030), of
-`2c2aaf0` release 1.2's layout with ECO 1 (release 1.3, runs r027 and r028),
-and of `bf89541`, `bc9336c` and `ed6aced` releases 1.2, 1.1 and 1.0. Git tags
-`release-1.0` to `release-1.5` name the same commits where a checkout has
-them.
+1.5 (release 1.4's layout with ECO 2, runs r031 and r032), of `c38c047`
+release 1.4 (runs r029 and r030), of `2c2aaf0` release 1.2's layout with ECO
+1 (release 1.3, runs r027 and r028), and of `bf89541`, `bc9336c` and
+`ed6aced` releases 1.2, 1.1 and 1.0. Git tags `release-1.0` to `release-1.6`
+name the same commits where a checkout has them.
 
 The bench (tb/fpe_tb.sv) has these runs, from design.json:
 
@@ -274,7 +222,7 @@ The bench (tb/fpe_tb.sv) has these runs, from design.json:
 | `+case=reset +seed=10 +bubble=30 +bp=40` | the same with bubbles |
 | `+case=stall +sink_wait=4` | a report written while a long cell sums, so the stall begins in the cycle after an ACC read |
 | `+case=handover +bp_sweep=300` | 29 short cells back to back, TREADY dropped for one cycle and for 300 at every offset from a report's header to ten cycles after its last beat |
-| `+case=threshold +seed=11 +bubble=30 +bp=30` | a peak exactly at the threshold before a higher one, the only peak at the threshold (status bit [54] clears), a peak one LSB below it, threshold 0 and the largest threshold, under bubbles and backpressure; in ECO 2's patched case, then the header's peak count 4, 0, 1, 2 and 3 and a partial and a no-seed cell at 0 |
+| `+case=threshold +seed=11 +bubble=30 +bp=30` | a peak exactly at the threshold before a higher one, the only peak at the threshold (status bit [54] clears), a peak one LSB below it, threshold 0 and the largest threshold, then the header's peak count 4, 0, 1, 2 and 3 and a partial and a no-seed cell at 0, under bubbles and backpressure |
 
 
 ## Tools
@@ -290,16 +238,16 @@ pytest, and the ASAP7 platform of OpenROAD-flow-scripts.
 - `doc/`: specification, interface, review table, integration notes, spare
   table, table of releases.
 - `rtl/`: SystemVerilog, one module per file; `rtl/files.f` lists them.
-- `model/`: the bit-exact model. `tests/`: case generator, cases, unit benches.
+- `model/`: the bit-exact model. `tests/`: case generator, cases, unit
+  benches, the power and stall monitors.
 - `tb/`: the top-level bench and the project's SRAM and ICG models.
 - `constraints/`: SDC for `func` and `shift`. `flow/`: one script a stage,
-  with the spare plan (`flow/spares.plan`), the scripts of a functional ECO
-  with new cells (`flow/eco_function.tcl`, `flow/eco_cone.py`) and of a
-  metal-only one on the spares (`flow/eco_spares.py`, `flow/eco_def.py`,
-  `flow/eco_metal.tcl`, `flow/eco_final.tcl`, `flow/def_layers.py`).
-- `eco/eco2/`: ECO 2's RTL, model and test patches, its bench description
-  and make rules.
+  with the spare plan (`flow/spares.plan`), the reports, the scripts of a
+  functional ECO with new cells (`flow/eco_function.tcl`, `flow/eco_cone.py`)
+  and of a metal-only one on the spares (`flow/eco_spares.py`,
+  `flow/eco_def.py`, `flow/eco_metal.tcl`, `flow/eco_final.tcl`,
+  `flow/def_layers.py`).
 - `tools/`: tool invocations and the synthesis script.
-- `signoff/`: the sign-off configurations of release 1.4 (`fpe.toml`) and of
-  ECO 2 (`fpe_eco2.toml`), locked limits, the bump model, pending list.
+- `signoff/`: the sign-off configuration (`fpe.toml`), locked limits, the
+  bump model, pending list.
 - `runs/`: the table of runs and a record of each run that decided something.
