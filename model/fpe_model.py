@@ -7,6 +7,9 @@ import sys
 
 APERTURE = 32
 COLUMNS = 4
+# Start columns of the first product. Spacings 7, 9 and 9 share no factor with 256, so two
+# paths at any separation give a start of rank two.
+START_COLUMNS = (0, 7, 16, 25)
 POSITIONS = 256
 ONE_Q14 = 1 << 14
 DROP_SHIFT = 22  # column dropped when its residual energy is below 2^-22 of E0
@@ -198,7 +201,7 @@ def product(lane, subspace, first):
         column = []
         for i in range(APERTURE):
             if first:
-                entry = lane[i][8 * c]
+                entry = lane[i][START_COLUMNS[c]]
                 column.append((entry[0] << 15, entry[1] << 15))
             else:
                 acc = (0, 0)

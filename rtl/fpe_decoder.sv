@@ -2,6 +2,7 @@
 module fpe_decoder (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         rst_port_n,    // reset one cycle ahead, for the port register
   input  logic         stall_next,
   input  logic         scan_en,
 
@@ -164,6 +165,7 @@ module fpe_decoder (
   logic       seed_write;
   logic [1:0] seed_part;
   logic       seed_busy;
+  logic       seed_closing;   // last beat of the packet, still writing
 
   assign seed_index = in_user[9:0];
   assign seed_restart = (seed_index == 10'd0) & ~in_last;
@@ -175,18 +177,22 @@ module fpe_decoder (
     if (!rst_n) begin
       seed_loaded <= 1'b0;
       seed_next <= 6'd0;
-    end else if (active & is_seed) begin
-      if (!seed_good) begin
-        seed_next <= 6'd0;
-      end else if (in_last) begin
-        seed_next <= 6'd0;
-      end else begin
-        seed_next <= seed_expect + 6'd1;
+    end else if (active) begin
+      if (is_seed) begin
+        if (!seed_good) begin
+          seed_next <= 6'd0;
+        end else if (in_last) begin
+          seed_next <= 6'd0;
+        end else begin
+          seed_next <= seed_expect + 6'd1;
+        end
       end
-      if (seed_write & in_last) begin
-        seed_loaded <= 1'b1;
-      end else if (seed_restart) begin
+
+      // The flag rises with the last table write, so a spectrum that starts on it reads the whole packet.
+      if (is_seed & seed_restart) begin
         seed_loaded <= 1'b0;
+      end else if (seed_busy & seed_closing & (seed_part == 2'd3)) begin
+        seed_loaded <= 1'b1;
       end
     end
   end
@@ -202,6 +208,7 @@ module fpe_decoder (
         seed_wr_ce <= 1'b1;
         seed_busy <= 1'b1;
         seed_part <= 2'd1;
+        seed_closing <= in_last;
       end else if (seed_busy) begin
         seed_wr_ce <= 1'b1;
         seed_busy <= (seed_part != 2'd3);
@@ -499,8 +506,9 @@ module fpe_decoder (
                     & (seed_gap_next == 2'd0)
                     & beat_room;
 
+  // TREADY clears one cycle ahead of the internal reset, so no beat is taken in its first cycle.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !rst_port_n) begin
       s_axis_tready <= 1'b0;
     end else begin
       s_axis_tready <= ready_next;

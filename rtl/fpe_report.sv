@@ -2,6 +2,7 @@
 module fpe_report (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_port_n,     // reset one cycle ahead, for the port register
   input  logic        stall_next,
   input  logic        scan_en,
   input  logic        wr_valid,
@@ -97,13 +98,20 @@ module fpe_report (
     out_q <= beat_q[read_pointer];
   end
 
+  // TVALID clears one cycle ahead of the internal reset, so no beat moves in its first cycle.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !rst_port_n) begin
       out_valid <= 1'b0;
-      ready_q   <= 1'b0;
     end else begin
       out_valid <= out_load | (out_valid & !m_axis_tready);
-      ready_q   <= m_axis_tready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= m_axis_tready;
     end
   end
 
@@ -134,12 +142,12 @@ module fpe_report (
 
   // A waiting beat stays, and the beats held change only by writes and sends.
   property p_beat_held;
-    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen[1])
+    @(posedge clk) disable iff (rst_n !== 1'b1 || rst_port_n !== 1'b1 || !reset_seen[1])
       out_valid && !m_axis_tready |=> out_valid && $stable(out_q);
   endproperty
 
   property p_beats_conserved;
-    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen[1])
+    @(posedge clk) disable iff (rst_n !== 1'b1 || rst_port_n !== 1'b1 || !reset_seen[1])
       1'b1 |=> ({1'b0, occupancy} + {3'b0, out_valid})
                == $past({1'b0, occupancy} + {3'b0, out_valid} + {3'b0, write_take}
                         - {3'b0, out_valid & m_axis_tready});

@@ -53,12 +53,25 @@ module fpe_subspace_product #(
   logic        hold;
   logic        issue;
   logic        high_pipe [2];
+  logic [4:0]  start_column;
+
+  // START COLUMNS
+  // The first product copies columns 0, 7, 16 and 25 of R. Their spacings share no factor with
+  // the 256 delays, so two paths at any separation give a start of rank two.
+  always_comb begin
+    case (column)
+      2'd0:    start_column = 5'd0;
+      2'd1:    start_column = 5'd7;
+      2'd2:    start_column = 5'd16;
+      default: start_column = 5'd25;
+    endcase
+  end
 
   assign active = !stall_q;
 
   // OPERATION FIELDS
   assign a        = index[1:0];
-  assign j        = copy_q ? {column, 3'b000} : index[6:2];
+  assign j        = copy_q ? start_column : index[6:2];
   assign base     = 6'(ROWS) * 6'(pass) + 6'(UNITS) * 6'(a);
   assign pass_end = (copy_q || state == FLUSH) ? (index == 7'd3) : (index == 7'd127);
   assign hold     = (index == 7'd0) && has_previous && !drain_idle;

@@ -80,6 +80,7 @@ module fpe_top #(
   fpe_decoder u_decoder (
     .clk            (clk),
     .rst_n          (rst_int_n),
+    .rst_port_n     (rst_mid_q),
     .stall_next     (stall_next),
     .scan_en        (scan_en),
     .s_axis_tdata   (s_axis_tdata),
@@ -557,6 +558,7 @@ module fpe_top #(
   fpe_report u_report (
     .clk           (clk),
     .rst_n         (rst_int_n),
+    .rst_port_n    (rst_mid_q),
     .stall_next    (stall_next),
     .scan_en       (scan_en),
     .wr_valid      (wr_valid),

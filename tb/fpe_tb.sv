@@ -7,7 +7,7 @@ module fpe_tb;
   localparam int EXPECT_WORDS = 8192;
   localparam int QUIET_CYCLES = 2000;
   localparam int START_RESET_CYCLES = 8;
-  localparam int RESET_SETTLE_CYCLES = 4;   // pin register, two cycles to the units, output register
+  localparam int RESET_SETTLE_CYCLES = 3;   // pin register and two cycles to the units
   localparam int unsigned NO_LIMIT = 32'hffff_ffff;
 
   localparam logic [1:0] EVENT_BEAT = 2'd0;

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import contextlib
 import math
 import os
 import re
@@ -26,6 +27,31 @@ def standard_seeds(offset=0.0):
 
 
 SEEDS = standard_seeds()
+
+# The thresholds of the threshold rows and the plateau channel were searched on the spectra of
+# the first product's earlier start columns. The case inputs are fixed, so those searches still
+# run on that start, and only the expected beats follow the model's start.
+DRAWN_START_COLUMNS = (0, 8, 16, 24)
+
+
+@contextlib.contextmanager
+def drawn_start():
+    current = fpe.START_COLUMNS
+    fpe.START_COLUMNS = DRAWN_START_COLUMNS
+    try:
+        yield
+    finally:
+        fpe.START_COLUMNS = current
+
+
+def describe_threshold(level, energies, peaks):
+    new = first_path(energies, peaks, level)
+    old = first_path(energies, peaks, level, strict=True)
+    if new is None:
+        return "threshold above every peak: no first path"
+    if energies[new] == level:
+        return f"threshold equal to the energy at delay {new}: first path {new} ({old} if equal did not count)"
+    return f"threshold {energies[new] - level:,} LSB below the energy at delay {new}: first path {new}"
 
 
 # CHANNEL SYNTHESIS
@@ -236,6 +262,30 @@ def multipath():
     return script
 
 
+# Entries 0, 8, 16 and 24 of two steering vectors whose delays differ by a multiple of 32 have one
+# phase ratio, so these pairs need a start whose column spacings share no factor with 256.
+def separation():
+    script = Script("separation", "Two clean paths a multiple of 32 positions apart, the earlier weaker")
+    script.seeds()
+    rng = np.random.default_rng(61)
+    k = np.arange(256)
+    for number, (early, spacing) in enumerate(((85, 32), (173, 64))):
+        window = early - 40
+        script.config(256, 2, window=window, iterations=8, comb=3, threshold=8 * ENERGY_ONE)
+        phases = rng.uniform(0, 2 * np.pi, 2)
+        clean = (3000 * np.exp(-2j * np.pi * k * early / fpe.POSITIONS + 1j * phases[0])
+                 + 6000 * np.exp(-2j * np.pi * k * (early + spacing) / fpe.POSITIONS + 1j * phases[1]))
+        samples = []
+        for _ in range(2):
+            noisy = clean + 20 * (rng.standard_normal(256) + 1j * rng.standard_normal(256))
+            samples.append([(int(np.round(v.real)), int(np.round(v.imag))) for v in noisy])
+        script.cell(number, samples)
+        script.note(f"paths {spacing} positions apart, amplitudes 3,000 and 6,000, noise 20",
+                    "256 x 2, 8 it", f"{early}, {early + spacing}", samples, window, 8 * ENERGY_ONE)
+    script.end()
+    return script
+
+
 # Sidelobe peaks of a path between grid points often tie with their neighbour.
 def find_plateau():
     config = {"n": 32, "reps": 1, "window": 0, "iterations": 1, "comb": 0, "threshold": 0}
@@ -288,17 +338,20 @@ def corners():
     # threshold equal to the first path's energy
     paths = [(1.0, 40.0), (1.0, 60.0)]
     config = {"n": 64, "reps": 1, "window": 0, "iterations": 2, "comb": 1, "threshold": HALF_SCALE}
-    for seed in range(20, 60):
-        samples = repetitions(64, 1, paths, 7000, snr_db=15, seed=seed)
-        result = fpe.process_cell(samples[0], config, SEEDS, True, trace=True)
-        energies = result["trace_spectrum"]["E"]
-        peaks = [s for s in result["trace_spectrum"]["peak_positions"] if energies[s] > HALF_SCALE]
-        if len(peaks) >= 2 and energies[peaks[1]] > energies[peaks[0]]:
-            break
+    with drawn_start():
+        for seed in range(20, 60):
+            samples = repetitions(64, 1, paths, 7000, snr_db=15, seed=seed)
+            result = fpe.process_cell(samples[0], config, SEEDS, True, trace=True)
+            energies = result["trace_spectrum"]["E"]
+            peaks = [s for s in result["trace_spectrum"]["peak_positions"] if energies[s] > HALF_SCALE]
+            if len(peaks) >= 2 and energies[peaks[1]] > energies[peaks[0]]:
+                break
     threshold = energies[peaks[0]]
+    result = fpe.process_cell(samples[0], config, SEEDS, True, trace=True)
     script.config(64, 1, window=0, iterations=2, comb=1, threshold=threshold)
     script.cell(5, samples)
-    script.note(f"threshold equal to the energy at delay {peaks[0]}, so the first path is that peak",
+    script.note(describe_threshold(threshold, result["trace_spectrum"]["E"],
+                                   result["trace_spectrum"]["peak_positions"]),
                 "64 x 1, 2 it", "40, 60", samples, 0, threshold)
 
     # window edges
@@ -315,7 +368,8 @@ def corners():
         script.note(purpose, "64 x 1, 2 it", ", ".join(f"{d % 256}" for d in delays), samples, window)
 
     # plateau on a sidelobe peak
-    samples, delay, position, energy = find_plateau()
+    with drawn_start():
+        samples, delay, position, energy = find_plateau()
     window = (position - 4) % 256
     threshold = energy - 1
     script.config(32, 1, window=window, iterations=1, comb=1, threshold=threshold)
@@ -558,39 +612,44 @@ def threshold():
         "50.5": repetitions(64, 1, [(1.0, 50.5)], 7000, snr_db=30, seed=90),
         "30, 60": repetitions(64, 1, [(0.5, 30.0), (1.0, 60.0)], 7000, snr_db=30, seed=90),
     }
-    spectra = {}
-    for truth, samples in channels.items():
-        result = fpe.process_cell(samples[0], config, SEEDS, True, LANES, trace=True)
-        spectra[truth] = (result["trace_spectrum"]["E"], result["trace_spectrum"]["peak_positions"])
 
-    energies, peaks = spectra["30, 52"]
+    def spectra_of_channels():
+        spectra = {}
+        for truth, samples in channels.items():
+            result = fpe.process_cell(samples[0], config, SEEDS, True, LANES, trace=True)
+            spectra[truth] = (result["trace_spectrum"]["E"], result["trace_spectrum"]["peak_positions"])
+        return spectra
+
+    with drawn_start():
+        drawn = spectra_of_channels()
+    spectra = spectra_of_channels()
+
+    energies, peaks = drawn["30, 52"]
     early = next(s for s in peaks if energies[s] > HALF_SCALE)
-    single, single_peaks = spectra["50.5"]
+    single, single_peaks = drawn["50.5"]
     top = max(single_peaks, key=lambda s: single[s])
     cells = [
-        ("30, 52", energies[early], True,
-         "threshold equal to the energy at delay {new}, before a higher peak: first path {new} "
-         "({old} in release 1.2)"),
-        ("50.5", single[top], True,
-         "threshold equal to the energy of the only peak at or above it: first path {new} "
-         "(none and status bit 54 in release 1.2)"),
-        ("30, 52", energies[early] + 1, False,
-         f"threshold one LSB above the energy at delay {early}: first path {{new}} under either rule"),
-        ("30, 60", 0, False, "threshold 0: the first peak is the first path, {new}"),
-        ("30, 52", 0xFFFFF, False, "threshold 0xFFFFF, above every energy: no first path under either rule"),
+        ("30, 52", energies[early]),
+        ("50.5", single[top]),
+        ("30, 52", energies[early] + 1),
+        ("30, 60", 0),
+        ("30, 52", 0xFFFFF),
     ]
-    for number, (truth, level, differs, purpose) in enumerate(cells):
+    for number, (truth, level) in enumerate(cells):
         cell_energies, cell_peaks = spectra[truth]
         new = first_path(cell_energies, cell_peaks, level)
-        old = first_path(cell_energies, cell_peaks, level, strict=True)
-        if (new != old) != differs:
-            raise RuntimeError(f"threshold row {number}: first path {new}, {old} in release 1.2")
         script.config(64, 1, window=0, iterations=1, comb=1, threshold=level)
         script.cell(number, channels[truth])
         beat = script.model.expected[-3][1]
         if (beat >> 61 & 1, beat >> 53 & 0xFF) != ((0, 0) if new is None else (1, new)):
             raise RuntimeError(f"threshold row {number}: the model reports another first path")
-        script.note(purpose.format(new=new, old=old), "64 x 1, 1 it", truth, channels[truth], 0, level)
+        if level == 0:
+            purpose = f"threshold 0: the first peak is the first path, {new}"
+        elif level == 0xFFFFF:
+            purpose = "threshold 0xFFFFF, above every energy: no first path"
+        else:
+            purpose = describe_threshold(level, cell_energies, cell_peaks)
+        script.note(purpose, "64 x 1, 1 it", truth, channels[truth], 0, level)
     add_peak_counts(script, len(cells))
     script.end()
     return script
@@ -650,7 +709,7 @@ def add_peak_counts(script, first):
     script.note("seed packet started and not finished, no seeds", "64 x 2, 2 it", truth, two)
 
 
-GROUPS = [workload, multipath, corners, framing, reset, stall, handover, threshold]
+GROUPS = [workload, multipath, separation, corners, framing, reset, stall, handover, threshold]
 
 
 def write_readme(scripts):

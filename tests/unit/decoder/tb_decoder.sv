@@ -3,6 +3,7 @@ module tb_decoder;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
+  logic         rst_port_n;
   logic         stall_next = 1'b0;
   logic [127:0] s_axis_tdata = '0;
   logic [18:0]  s_axis_tuser = '0;
@@ -35,6 +36,8 @@ module tb_decoder;
   logic [15:0]  dropped;
 
   always #1 clk = ~clk;
+
+  assign rst_port_n = rst_n;
 
   fpe_decoder dut (.*, .scan_en(1'b0));
 

@@ -21,6 +21,7 @@ module tb_fpe_report;
   fpe_report u_report (
     .clk           (clk),
     .rst_n         (rst_n),
+    .rst_port_n    (rst_n),
     .stall_next    (stall_next),
     .scan_en       (1'b0),
     .wr_valid      (wr_valid),
