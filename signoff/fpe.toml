@@ -11,6 +11,11 @@ gds = "build/fpe/final.gds"
 figure = "power_mw"
 max = 80.0
 
+# The block's share of the IR-drop limit, leaving at least 0.6% to the modem top's grid.
+[[goal]]
+figure = "ir_drop_pct"
+max = 2.4
+
 [[mode]]
 name = "func"
 sdc = ["constraints/fpe_func.sdc"]
