@@ -99,12 +99,14 @@ a beat. The beat with index TUSER[9:0] = 4b carries z_4b to z_4b+3, seed z_4b+s
 in TDATA[32s+31:32s] (I low, Q high, Q2.14, so 1.0 is 16384). The beats come in
 ascending order of index, 0 to 252, with TLAST on the last beat alone. For the
 delay grid of the spectrum, z_m = exp(-j 2 pi m / 256), rounded to Q2.14.
+Any Q2.14 value is a legal seed.
 
 - A seed beat with index 0 and TLAST clear starts a packet, also in the middle
   of another one. It clears the seed-loaded flag, because the seed table
   changes from then on.
 - The packet is complete when the beat with index 252 and TLAST arrives after
-  all earlier beats in order. The seed-loaded flag is then set.
+  all earlier beats in order. The seed-loaded flag is then set, with the last
+  of the beat's four table writes.
 - A seed beat whose index is not the next one expected, or whose TLAST does not
   match, breaks the packet. It is dropped and counted, the seeds written so far
   stay in the table, and the flag stays clear until a complete packet arrives.
@@ -115,6 +117,8 @@ Seed beats are taken at most once every four cycles. The first seed beat of a
 packet also waits until the spectrum of every cell whose repetitions have all
 arrived has ended, because those cells still use the old seeds. The packet then
 applies to the cell whose repetitions are arriving and to every later cell.
+A cell that is processed while the packet completes gets either the whole new
+table or no seeds; which one is free.
 A seed packet between two repetitions of a cell therefore cannot deadlock the
 stream. Seeds are normally sent once an occasion. A change between cells costs
 the time for the earlier cells' spectra to end.
@@ -248,8 +252,10 @@ Orthogonal iteration
 The subspace has four columns V[.][c], c = 0 to 3, of 32 entries each, Q1.15.
 Let U = min(LANES, 8).
 
-Products. The first product copies four columns of R16, spread over the
-aperture: P[i][c] = R16[i][8c] * 2^15. Each later product is
+Products. The first product copies columns j_c = 0, 7, 16 and 25 of R16:
+P[i][c] = R16[i][j_c] * 2^15. Two spacings of these columns (7 and 9) are odd,
+so for two paths at any separation the four start columns have rank two.
+Each later product is
 P[i][c] = sum over j = 0 to 31 of R16[i][j] V[j][c], accumulated in order of j
 as sat40(acc + term). The product is formed on the lanes in passes of 4U rows:
 row i of pass p is i = 4Up + Ua + l, with a = 0 to 3 and l = 0 to U-1 (rows
@@ -271,15 +277,18 @@ before any projection. Then, for c = 0 to 3 in order:
 4. If q_c is not zero, for each k = c+1 to 3:
    r = sum over i of conj(q_c[i]) a_k[i] (exact complex),
    r20 = sat20(rshr(r, 15)), and
-   a_k[i] = sat16(a_k[i] - rshr(r20 q_c[i], 15)) for every i.
+   a_k[i] = sat16(a_k[i] - rshr(r20 q_c[i], 15)) for every i, with the
+   shifted term exact.
 
 The new subspace is V[.][c] = q_c. A dropped column stays zero in every later
 iteration, because its product is zero. A column that depends on earlier ones
 keeps about 2^-25.4 of its energy after this fixed-point Gram-Schmidt, mostly
 from the 16-bit rounding of q (measured with the model on rank-1 cells). The
 limit 2^-22 lies about ten times above that floor. A path 30 dB below the main
-one and one IFFT bin earlier leaves about 2^-19 in its start column, and half a
-bin earlier about 2^-20.7, so its column is kept.
+one and one IFFT bin earlier leaves about 2^-19.2 in its start column, and half
+a bin earlier about 2^-21.9, so its column is kept. After a single iteration a
+cell of rank two can keep a column of rounding residue just above the limit
+(about 2^-20.8 at N = 32 and one repetition), and its energy can then exceed 32.
 
 Reciprocal square root of n >= 1:
 
@@ -339,7 +348,7 @@ Bits       Field
 [63:62]    0
 [61:56]    cell index
 [52]       status: framing error, the cell is partial
-[53]       status: no seeds, the spectrum was skipped
+[53]       status: no seeds, the spectrum was skipped (0 for a partial cell)
 [54]       status: no first path, no peak at or above the threshold
 [55]       0
 [51:48]    e_in (0 for a partial cell)

@@ -232,7 +232,10 @@ Reset
 ``rst_n`` is registered near its pin and pipelined through two more stages to
 the units. The reset is synchronous and clears control state only. While the
 internal reset is asserted and in the cycle after it ends, ``s_axis_tready``
-and ``m_axis_tvalid`` are low. The interface lists what a reset clears.
+and ``m_axis_tvalid`` are low. Their two registers are also cleared by the
+second stage, one cycle ahead of the units, because a clear by the internal
+reset itself would show only after its first cycle. The interface lists what a
+reset clears.
 
 Clocks and scan
 ---------------
