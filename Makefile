@@ -17,7 +17,7 @@ include tools/tools.mk
 .DEFAULT_GOAL := place
 
 .PHONY: synth die macros pdn pins floorplan scan global-place stitch spares place route_check image check-floorplan test-floorplan-check clean FORCE \
-	test-model test-cases test-units test-sram-faults test-stall-reads test-lanes bench function early ci lane-paths fourstate equiv signoff
+	test-model test-cases test-units test-sram-faults test-seed-race test-stall-reads test-lanes bench function early ci lane-paths fourstate equiv signoff
 
 synth: $(BUILD_DIR)/synth.v
 die: $(BUILD_DIR)/2_1_floorplan.odb
@@ -237,6 +237,11 @@ test-cases:
 test-sram-faults:
 	SIM="$(call FOURSTATE_SIM,tb_sram_stall,)" PYTHON=$(PYTHON) bash tests/unit/sram/faults.sh
 
+# The last beat of a seed packet swept across the cycle where a cell's spectrum starts. That cell
+# must take the whole new table or no seeds, and every later cell the whole table.
+test-seed-race:
+	PYTHON=$(PYTHON) JOBS=$(THREADS) bash tests/unit/seeds/run.sh
+
 # Stalls of two cycles or more that begin on a read of each SRAM, on the bench runs. It fails on
 # this design (signoff/pending, stall_reads).
 test-stall-reads:
@@ -265,7 +270,7 @@ early: $(BUILD_DIR)/placed.def
 
 # What CI runs on every landing. The RTL checks and the flow share no files, so they run side by
 # side, each in order; the RTL side writes build/ci-function.log.
-CI_FUNCTION := test-model test-cases test-units test-sram-faults test-lanes fourstate function
+CI_FUNCTION := test-model test-cases test-units test-sram-faults test-seed-race test-lanes fourstate function
 CI_FLOW := place check-floorplan route_check lane-paths check-scan test-scan-check scan-sim gds \
 	equiv route-gate test-route-gate targets test-target-checks views test-views early test-spare-table test-def-layers gate-slack
 

@@ -156,12 +156,13 @@ Known weaknesses, not failures:
 The test command is `make ci` (what `.ci/run` calls after installing its
 packages). Two halves run side by side:
 
-- RTL: `make test-model test-cases test-units test-sram-faults test-lanes
-  fourstate function`: the model's tests, every case written again by the
-  generator and compared with the committed one, the unit benches, the SRAM
-  wrapper's bench on seven faulty copies of its port with the kit's models
-  and with models whose read data lasts one cycle, the lane counts 4 to 10,
-  the four-state simulation after reset and `signoff run --only
+- RTL: `make test-model test-cases test-units test-sram-faults test-seed-race
+  test-lanes fourstate function`: the model's tests, every case written again
+  by the generator and compared with the committed one, the unit benches, the
+  SRAM wrapper's bench on seven faulty copies of its port with the kit's
+  models and with models whose read data lasts one cycle, the last beat of a
+  seed packet swept across the start of a cell's spectrum, the lane counts 4
+  to 10, the four-state simulation after reset and `signoff run --only
   lock,design,bench,coverage,mutants`.
 - Flow: `make place check-floorplan route_check lane-paths check-scan
   test-scan-check scan-sim gds equiv route-gate test-route-gate targets
