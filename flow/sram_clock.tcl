@@ -107,8 +107,12 @@ foreach iterm $sram_pins gate_clock $sram_gates {
     # into it, which had 51 ps or more at SS. It is 4 ps, not more, because a feed at the end of a
     # long wire arrives up to 12 ps earlier once routed than here, and with 8 ps u_acc_ram_0
     # became the earliest sink and set the skew at SS to 41 ps.
+    # A pin that trails its neighbours costs hold buffers on each of its inputs (241 on
+    # u_acc_ram_0 at 6.9 ps behind), so a lead of up to 20 ps, half the stage's skew goal, is
+    # taken before any lag. Buffers below BUFx4f give the pin over 80 ps of slew.
     set target [expr {$median - 4}]
     set best_error 1e12
+    set best_lead_error 1e12
     foreach feed $feeds {
         $gate_clock disconnect
         $gate_clock connect $feed
@@ -116,11 +120,20 @@ foreach iterm $sram_pins gate_clock $sram_gates {
             replace_cell [$buffer getName] $cell
             estimate_parasitics -placement
             set arrival [sram_clock_arrival $clock_pin]
-            if {abs($arrival - $target) < $best_error} {
-                set best_error [expr {abs($arrival - $target)}]
+            set error [expr {abs($arrival - $target)}]
+            if {$error < $best_error} {
+                set best_error $error
                 set best [list $feed $cell $arrival]
             }
+            set lead [expr {$median - $arrival}]
+            if {$lead >= 0 && $lead <= 20 && $error < $best_lead_error} {
+                set best_lead_error $error
+                set best_lead [list $feed $cell $arrival]
+            }
         }
+    }
+    if {$best_lead_error < 1e12} {
+        set best $best_lead
     }
     lassign $best feed cell arrival
     $gate_clock disconnect
