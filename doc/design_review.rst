@@ -332,3 +332,59 @@ cases by arithmetic and ran no flow.
      - The target is 80.0 mW.
      - The goal ``power_mw`` in the sign-off configuration, and each macro's
        clock-pin power against its enabled cycles in run r033's record.
+
+Defects of release 1.6
+----------------------
+
+Three function defects were found in release 1.6 after its sign-off run, each
+with a failing input worked through the interface and the RTL. They were
+mended together in release 1.7, which was laid out anew.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 31
+     - A seed packet whose last beat arrives as a cell's subspace phase ends:
+       the decoder set the seed-loaded flag before the beat's four table
+       writes, the sequencer entered the spectrum on it, and the table port
+       then belonged to the spectrum, so the writes still pending were lost.
+       The cell read old seeds, and every later cell kept them.
+     - serious
+     - The flag rises with the last of the four writes, so a spectrum that
+       starts on it reads the whole table. A cell processed while the packet
+       completes gets the whole table or no seeds (interface, section Seed
+       packet).
+     - ``make test-seed-race``: the last beat swept over 61 delays around the
+       start of the spectrum; release 1.6's RTL fails at four of them.
+   * - 32
+     - With the source holding a beat and the sink ready, ``rst_n`` low for
+       three cycles: in the internal reset's first cycle ``s_axis_tready``
+       or ``m_axis_tvalid`` was still 1, because both registers were cleared
+       by the internal reset itself, so a beat moved while the logic behind
+       it was in reset.
+     - serious
+     - Both registers are also cleared from the reset pipeline's second
+       stage, one cycle ahead of the units.
+     - The bench's two reset runs, with the settle time of the interface
+       (three cycles).
+   * - 33
+     - Two clean paths whose delays differ by a multiple of 32 positions
+       (85 and 117, 173 and 237): entries 0, 8, 16 and 24 of their steering
+       vectors share one phase ratio, so the four start columns had rank one,
+       Gram-Schmidt dropped three of them for good, and the earlier path was
+       never reported.
+     - serious
+     - The start copies columns 0, 7, 16 and 25, whose spacings include odd
+       ones, so two paths at any separation give a start of rank two. In the
+       model no separation from 3 to 200 positions loses the earlier path.
+       After one iteration more cells of rank two keep a column of rounding
+       residue and pass an energy of 32 (interface, section Orthogonal
+       iteration).
+     - The bench case ``separation`` (two paths 32 and 64 positions apart,
+       the earlier weaker); the multipath case's weak-path rows.

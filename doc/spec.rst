@@ -250,9 +250,11 @@ Clocks and scan
   its macro's clock pin and drives it through a buffer of its own, because
   the gate cell alone would give about 300 ps of slew on the 25 fF pin. The
   timer picks the gate's feed, the input net of the nearest leaf of ungated
-  registers or one of the three nets above it, and the buffer's size, so that
-  the macro pin arrives 4 ps before the median of the registers that launch
-  into it and capture its read data. The gate's clock pin then leads the
+  registers or one of the three nets above it, and the buffer's size (BUFx4f
+  to BUFx12f), so that the macro pin arrives 4 ps before the median of the
+  registers that launch into it and capture its read data. Where no choice
+  lands near that aim, the nearest lead of up to 20 ps is taken before any
+  lag. The gate's clock pin then leads the
   macro pin by the gate and buffer, 57 to 73 ps at SS in the clock tree
   stage.
 - Register banks of 16 bits or more are clock gated by fpe_clock_gate, with
@@ -278,9 +280,14 @@ third of the period.
 The SRAMs need about 50 ps of hold at their inputs at FF. Clocking them a few
 picoseconds ahead of their neighbouring registers, rather than on a tree of
 their own, keeps that to the hold buffers at their pin edges. The lead is
-4 ps, because a feed that ends in a long wire arrives up to 12 ps earlier once
-routed than the clock tree stage estimates, and an SRAM must not set the skew
-at SS.
+aimed at 4 ps, because a feed that ends in a long wire arrives up to 12 ps
+earlier once routed than the clock tree stage estimates, and an SRAM should
+not set the skew at SS. The feeds lie about 34 ps apart, and the buffer
+sizes span only about 10 ps, so a pin can miss the aim by up to 12 ps either
+way. A pin that trails costs a hold buffer on each of its inputs (241 on
+``u_acc_ram_0`` at 6.9 ps behind, release 1.7's first layout), so a lead of up
+to 20 ps, half the tree builder's bound, is taken before any lag. Smaller
+buffers would fill the gaps but give the macro pin 80 to 120 ps of slew.
 
 Hold is repaired once, in the ECO stage on extracted wires, with margins
 added to the SDC's 8 ps hold uncertainty by class of endpoint:
@@ -730,3 +737,14 @@ peak count in bits [18:16] and the threshold case showing counts 0 to 4, so
 every bench run fails on release 1.4's RTL (run r031). The fold is ECO 2's RTL, model and test patches
 applied as they were; ECO 2 made the change in metal alone on release 1.4's
 routed design (run r031).
+
+RTL freeze moves to commit ``848c2dd``, the first of release 1.7, which mends
+three function defects of release 1.6. Each has a test that fails on release
+1.6's RTL: the locked bench's two reset runs, which hold the internal reset's
+first cycle to TREADY and TVALID low (a beat moved in it); the seed race bench
+(``make test-seed-race``), where a packet that completed as a cell's spectrum
+started left old seeds in the table at four delays; and the separation case,
+two paths 32 and 64 positions apart, whose earlier path the start of columns
+0, 8, 16 and 24 lost. The start columns change the reported values of most
+cells, so the cases' expected beats were written again from the model; their
+inputs are unchanged.
