@@ -207,7 +207,8 @@ test-floorplan-check: $(BUILD_DIR)/placed.def $(BUILD_DIR)/spares_placed.txt
 		$(BUILD_DIR)/spares_placed.txt
 
 # LAYER COMPARISON
-# The DEF layer comparison of a metal-only change, seen to fail on each of its fault cases.
+# The DEF layer comparison of a metal-only change, seen to fail on each of its fault cases. It
+# served ECO 2 (commit e9a8741) and stays outside CI, since the present layout has no such change.
 .PHONY: test-def-layers
 test-def-layers: $(BUILD_DIR)/final.def
 	PYTHON=$(PYTHON) bash tests/def_layers_faults.sh $< $(BUILD_DIR)/def-layers-faults
@@ -272,7 +273,7 @@ early: $(BUILD_DIR)/placed.def
 # side, each in order; the RTL side writes build/ci-function.log.
 CI_FUNCTION := test-model test-cases test-units test-sram-faults test-seed-race test-lanes fourstate function
 CI_FLOW := place check-floorplan route_check lane-paths check-scan test-scan-check scan-sim gds \
-	equiv route-gate test-route-gate targets test-target-checks views test-views early test-spare-table test-def-layers gate-slack
+	equiv route-gate test-route-gate targets test-target-checks views test-views early test-spare-table gate-slack
 
 ci:
 	mkdir -p build
