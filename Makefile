@@ -248,6 +248,10 @@ test-seed-race:
 test-stall-reads:
 	PYTHON=$(PYTHON) bash tests/stall_reads/run.sh
 
+# The separation case runs beside the bench's own runs, which the sign-off holds to twelve.
+test-separation:
+	PYTHON=$(PYTHON) bash tests/run_bench.sh -o build/bench-separation "+case=separation +seed=12 +bubble=20 +bp=20"
+
 test-lanes:
 	PYTHON=$(PYTHON) bash tests/lanes/run.sh
 
@@ -271,7 +275,7 @@ early: $(BUILD_DIR)/placed.def
 
 # What CI runs on every landing. The RTL checks and the flow share no files, so they run side by
 # side, each in order; the RTL side writes build/ci-function.log.
-CI_FUNCTION := test-model test-cases test-units test-sram-faults test-seed-race test-lanes fourstate function
+CI_FUNCTION := test-model test-cases test-units test-sram-faults test-seed-race test-separation test-lanes fourstate function
 CI_FLOW := place check-floorplan route_check lane-paths check-scan test-scan-check scan-sim gds \
 	equiv route-gate test-route-gate targets test-target-checks views test-views early test-spare-table gate-slack
 

@@ -66,7 +66,6 @@
       "+case=workload",
       "+case=multipath +seed=1 +bubble=30 +bp=30",
       "+case=multipath +seed=7 +bubble=20 +bp_hold=400",
-      "+case=separation +seed=12 +bubble=20 +bp=20",
       "+case=corners +seed=2 +bp_toggle",
       "+case=corners +seed=8 +bubble=10 +bp_toggle +bp_hold=300",
       "+case=framing +seed=3 +bubble=50 +bp_hold=1 +sink_wait=2",
