@@ -50,7 +50,8 @@ def describe_threshold(level, energies, peaks):
     if new is None:
         return "threshold above every peak: no first path"
     if energies[new] == level:
-        return f"threshold equal to the energy at delay {new}: first path {new} ({old} if equal did not count)"
+        strict = "no first path" if old is None else f"first path {old}"
+        return f"threshold equal to the energy at delay {new}: first path {new} ({strict} if equal did not count)"
     return f"threshold {energies[new] - level:,} LSB below the energy at delay {new}: first path {new}"
 
 
