@@ -36,8 +36,10 @@ fpe_clock_gate         (in units)          clock gate around the kit's ICG cell
 Size
 ~~~~
 
-At LANES = 8 the whole design synthesizes to 141,632 cells, 30,961 registers
-and 21,312 um2 of cells (30,600 um2 with the 15 macros). The plan's estimate
+At LANES = 8 the whole design synthesized to 141,632 cells, 30,961 registers
+and 21,312 um2 of cells (30,600 um2 with the 15 macros) when the die was
+fixed. Release 1.7 synthesizes to 141,611 cells and 30,962 registers
+(21,299 um2), within 0.1% of that. The plan's estimate
 was about 82,000 placed cells and 13,500 um2; the design is 1.7 and 1.6 times
 that, and every unit in it serves the function. The breakdown comes from one
 synthesis run that keeps the hierarchy of the units below. It gives 144,705
@@ -650,7 +652,7 @@ sets kept clear). The plan sets r = 11.5 um, the least radius in steps of
 0.5 um whose sets fit the budget on release 1.4's placement: at 11.0 um that
 placement needed 241 sets (238.9 um2), at 11.5 um 228 sets (226.0 um2: 204 on
 the lattice and 24 for coverage). The count follows the placement, and
-release 1.6's gives 226 sets at 11.5 um (224.1 um2: 205 on the lattice and 21
+release 1.7's gives 222 sets at 11.5 um (220.1 um2: 203 on the lattice and 19
 for coverage). The distance bound is
 r + 0.5 um plus half a set's row (1.84 um): every register of the block lies
 within 14.0 um (Manhattan, centre to centre) of each cell of its nearest full
@@ -673,10 +675,10 @@ their lanes' registers; and, on the routed design, every spare where
 placement left it. Figures that count cells say whether spares are in them:
 the SLVT share is held with them (the vt check prints it without them too),
 the hold buffer count is of the repair's hold buffers only, and the routed
-cell count includes the 2,260 spare cells.
+cell count includes the 2,220 spare cells.
 
 Leakage. ``make spare-table`` gives each unit's sets with their leakage at TT
-with every input low, as tied: about 4.9 uW for all 226 sets (2,220 SLVT
+with every input low, as tied: about 4.8 uW for all 222 sets (2,180 SLVT
 cells, 40 RVT), against the block's 2.2 mW of leakage.
 
 Use. A metal-only change follows these rules (ECO 2, run r031):
