@@ -801,7 +801,7 @@ def breakdown(args):
 
 def main():
     platform = os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
-    parser = argparse.ArgumentParser(description=__doc__.split("\n\n")[0])
+    parser = argparse.ArgumentParser(description="Power of a sign-off power folder by group, macro, kind of cell and unit.")
     parser.add_argument("power_dir", help="the sign-off command's power folder (instances.tsv, clocks.log)")
     parser.add_argument("--report", help="its report.json (default: beside the power folder)")
     parser.add_argument("--activity", help="the activity it was computed with (default: ../activity/activity.tcl)")
