@@ -74,17 +74,17 @@ Configuration beat
 
 A configuration packet is one beat with TLAST set.
 
-==========  =========  ===========================================================
-Bits        Field      Legal values
-==========  =========  ===========================================================
-[10:0]      N          comb subcarriers a repetition, 32 to 1,024, a multiple of 4
-[16:11]     R          repetitions a cell, 1 to 32
-[24:17]     window     first delay of the search window, 0 to 255
-[28:25]     iterations orthogonal iterations, 1 to 15
-[32:29]     comb       comb size, any value; copied into the report header
-[52:33]     threshold  first-path threshold, unsigned U6.14 energy
-[127:53]    reserved   ignored
-==========  =========  ===========================================================
+==========  ==========  ===========================================================
+Bits        Field       Legal values
+==========  ==========  ===========================================================
+[10:0]      N           comb subcarriers a repetition, 32 to 1,024, a multiple of 4
+[16:11]     R           repetitions a cell, 1 to 32
+[24:17]     window      first delay of the search window, 0 to 255
+[28:25]     iterations  orthogonal iterations, 1 to 15
+[32:29]     comb        comb size, any value; copied into the report header
+[52:33]     threshold   first-path threshold, unsigned U6.14 energy
+[127:53]    reserved    ignored
+==========  ==========  ===========================================================
 
 A configuration beat is taken at any time, also in the middle of a cell. It
 applies to the next cell that starts. A cell keeps the configuration that was
