@@ -5,72 +5,61 @@ Surgeonfish-FPE, the PRS first-path estimator, goes to the modem top as one
 hard macro, ``fpe_top``. It is a single flat level in ASAP7 with 15 SRAM
 macros. ``core_clk`` runs at 1.475 GHz (678 ps at SS) in the functional mode
 ``func`` and at 200 MHz in the scan mode ``shift``. The current hand-off is
-release 1.6: a new layout in the frozen outline with release 1.5's function,
-in which every SRAM macro's clock is gated on its request.
+release 1.7: a new layout in the frozen outline that mends three function
+defects of release 1.6, with the same pins and LEF.
 
-Unless a figure names another run or build, it comes from the release 1.6
-build of commit ``8e96994`` (made in the working tree; runs r033 and r034
-built the same ``final.def`` byte for byte): its routed layout, the clock tree stage's log,
-the target checks and route gate, and ``make views``, ``make port-table``,
-``make hold-buffers``, ``make gate-slack`` and ``make spare-table`` on that
-build. Figures that only the sign-off gives come from run r033, the record
-run, and run r034, the release run, which build the same layout from commit
-``8e96994``. The commits after it change no stage input. Figures of earlier
-releases name their runs. Up to release 1.5 the block was not signed off.
-Every whole sign-off run up to run r031 ended open on the mutant score, and
-the release runs failed on that item. Run r033 ended SIGNOFF OPEN on the mutant
-score alone, and run r034 SIGNOFF FAIL on the mutant score and on its record
-check, which compared the power with release 1.5's recorded 120.81 mW
-because run r033 had not yet written its own rows.
+Unless a figure names another run or build, it comes from the release 1.7
+build of commit ``2582d35`` in a work tree, whose stage inputs are those of
+commit ``5d55255``: its routed layout, the clock tree stage's log, the target
+checks and route gate, and ``make views``, ``make port-table``, ``make
+hold-buffers``, ``make gate-slack`` and ``make spare-table`` on that build.
+Figures that only the sign-off gives come from run r036. Figures of earlier
+releases name their runs. The block is not signed off: every whole sign-off
+run so far ended open on the mutant score (section Weaknesses and open items).
 
-Release 1.6
+Release 1.7
 -----------
 
-Release 1.6 has release 1.5's function. The peak count in bits [18:16] of the
-report header, which ECO 2 made in metal alone, is now in the RTL (interface,
-section Report stream). The workload takes 16,166 cycles a cell as before
-(run r033: 16,166), and the pins and the LEF are unchanged. The change is
-power. Each SRAM wrapper gates its macro's clock with fpe_clock_gate, whose
-enable is the request without the stall and whose test enable is ``scan_en``
-(specification, section Memories). An idle macro therefore gets no clock edge
-in ``func``. The block was laid out anew from the RTL. For the top:
+Release 1.7 changes what the block reports, so a sink or a model of the top
+must take release 1.7's interface. The three changes mend defects of release
+1.6, each with a test that fails on release 1.6's RTL (specification, section
+RTL freeze):
+
+- The first product of the orthogonal iteration copies columns 0, 7, 16 and
+  25 of R in place of 0, 8, 16 and 24 (interface, section Orthogonal
+  iteration). Two paths whose delays differed by a multiple of 32 positions
+  gave release 1.6 a start of rank one, and the earlier path was lost. The
+  first path, the peaks and their energies change for most cells, and the
+  expected beats of every bench case were written again from the model. The
+  workload still takes 16,166 cycles a cell.
+- The seed-loaded flag rises with the last table write of a packet, so a
+  cell whose spectrum starts as the packet completes reads the whole new
+  table or runs without seeds (interface, section Seed packet). Release 1.6
+  could read old seeds there and keep them for every later cell.
+- ``s_axis_tready`` and ``m_axis_tvalid`` are 0 from the first cycle of the
+  internal reset, three cycles after ``rst_n`` falls (section Reset). In
+  release 1.6 a beat could still move in that cycle and was lost.
+
+For the top:
 
 - The LEF ``fpe_top.lef`` and the pin-order file ``fpe.pins`` are release
-  1.5's byte for byte. We compared both files of this build's views with
-  those of release 1.5's views (run r031's layout), and ``fpe.pins`` with the
-  flow's own, and the views check now fails on any other LEF. The outline, the
-  pins, their order and layers, the supply
-  shapes on M8 and M9 and the obstructions stand, so the top keeps its
-  floorplan.
-- Every mask is new, base layers included. Cells, their places, the clock
-  tree, the fill and the routing all come from the new layout, so the top
-  takes the whole GDS.
-- Every other view is new, and the views must be taken together from release
-  1.6's build: the GDS, both SPEF files, ``fpe_top.v``, both Liberty models,
-  both SDCs and the chain list. The SDCs differ from release 1.5's only in
-  the reference register of the port budgets. Every port delay (470 lines in
-  ``fpe_func.sdc``, 468 in ``fpe_shift.sdc``) names the clock pin of
-  ``u_lanes.g_lane[3].u_lane.operand_digits_xi[10]`` in place of
-  ``u_lanes.g_lane[7].u_lane.stage5_carry_imag[25]``, and
-  ``fpe_func_model.sdc`` is unchanged. The chains keep their ports, lengths
-  and output polarities but were stitched again, so patterns written for
-  release 1.5 do not apply (section Scan).
-- The top sees nothing of the gated macro clocks at the pins. No pin, clock,
-  mode or constraint is added, and the 15 gates sit inside the block behind
-  ``core_clk``. The models' ``core_clk`` capacitance fell by 0.27 fF at both
-  corners (section Clock). In ``func`` a macro is clocked only in cycles with
-  a request. In ``shift`` ``scan_en`` holds the gates open, so the macros are
-  clocked on every shift cycle with their enables low, as before. ``scan_en``
-  must stay low in ``func`` as before, because held high it opens every gate
-  and the macros draw their ungated power.
-- The spare sets were placed again under the same rules: 226 full sets (205
-  on the lattice and 21 for coverage), with every register within 13.77 um
-  of a full set, against 228 sets in releases 1.4 and 1.5 (section Spare
-  cells). None is used. The 20 spare cells that ECO 2 wired and the three
-  cells that it left without a load do not exist in this layout.
+  1.5's and 1.6's byte for byte (the views check fails on any other LEF), so
+  the top keeps its floorplan.
+- Every mask is new, and every other view must be taken together from
+  release 1.7's build: the GDS, both SPEF files, ``fpe_top.v``, both Liberty
+  models, both SDCs and the chain list. The port budgets of the SDCs now name
+  the clock pin of ``u_covariance.h_low_q[224]`` as the mean arrival. The
+  chains keep their ports, but release 1.7 has one flop more, so chain 1 is
+  3,871 flops long and inverts, and the order is new. Patterns written for
+  release 1.6 do not apply (section Scan).
+- The clock tree stage now gives an SRAM clock pin a lead of up to 20 ps on
+  its neighbours before it lets the pin trail them, which keeps hold buffers
+  off the SRAM inputs (section Clock).
+- The spare sets were placed again under the same rules, 222 full sets this
+  time (section Spare cells).
 
 Power and energy by mode
-~~~~~~~~~~~~~~~~~~~~~~~~
+------------------------
 
 Power is given at TT. In ``func`` it is the sign-off's figure on the workload,
 the bench run ``+case=workload`` (38,708 cycles with the reset, two cells and
@@ -85,51 +74,71 @@ SRAMs' typical views and are estimates (section Estimates).
 
    * - Mode
      - Figure
-     - Release 1.6
-     - Release 1.5 (run r031)
+     - Release 1.7
+     - Release 1.6 (run r033)
    * - ``func``
      - workload power
-     - 71.08 mW (run r033)
-     - 120.81 mW
+     - 71.33 mW (run r036)
+     - 71.08 mW
+   * - ``func``
+     - of it in the macros
+     - 29.86 mW
+     - 29.86 mW
    * - ``func``
      - leakage
-     - 2.22 mW (run r033)
+     - 2.19 mW
      - 2.22 mW
    * - ``func``
      - energy per cell of 16,166 cycles
+     - 782 nJ
      - 779 nJ
-     - 1,324 nJ
    * - ``func``
      - energy per occasion of 64 cells
+     - 50.0 uJ
      - 49.9 uJ
-     - 84.7 uJ
    * - ``shift``
      - power at 200 MHz
      - 39.7 mW, 10.0 mW of it in the macros
-     - not measured
+     - 39.7 mW, 10.0 mW
    * - ``shift``
      - energy per chain load of 3,871 cycles
      - 768 nJ
-     - not measured
+     - 768 nJ
+
+By the sign-off's groups the workload's 71.33 mW are 35.52 mW internal,
+16.12 mW switching and 2.19 mW leakage power, with the macros' fixed figures
+making up the rest. By kind of cell they are 10.47 mW in the clock tree,
+15.59 mW in registers, 15.41 mW in other logic and 29.86 mW in the macros.
+``make power-breakdown``, which splits these by unit, stops on run r036's
+power folder (no held register of the SLVT scan flop to take a clock-pin
+energy from), so the split by unit was not made for release 1.7.
 
 A cell of 16,166 cycles at 678 ps lasts 10.96 us, an occasion of 64 cells
 back to back 701.5 us, and a chain load of 3,871 shift cycles at 5 ns
 19.36 us. Each energy is the mode's mean power over that time. The
 workload's mean includes the reset and the quiet tail, in which the gated
 macros are idle, so it is a little low for a sustained stream. By the enable
-counts the 15 macro clock pins draw 12.34 mW in the steady window against
-10.33 mW over the run (specification, section Power, an estimate).
+counts of release 1.6 the 15 macro clock pins draw 12.34 mW in the steady
+window against 10.33 mW over the run (specification, section Power, an
+estimate). The sign-off configuration holds the workload to at most 80.0 mW
+at TT, beside the locked limits. Each macro gate left open adds about 3 mW,
+so a few of them fail the run.
 
-Before the layout, release 1.5's power breakdown and the enable counts gave
-about 71.6 mW for the workload before the gates' own power, or 785 nJ a cell
-and 50.2 uJ an occasion (an estimate). The sign-off configuration holds the
-workload to at most 80.0 mW at TT, beside the locked limits. Each macro gate
-left open adds about 3 mW, so a few of them fail the run.
+In ``shift`` every macro is clocked on every cycle. By the fakeram views
+(1.345 pJ on each clock edge) their clock pins take about 8.1 mW at 200 MHz,
+and the macros' leakage (1.93 mW) makes up the rest of their 10.0 mW.
 
-In ``shift`` every macro is clocked on every cycle, as in release 1.5. By the
-fakeram views (1.345 pJ on each clock edge) their clock pins take about
-8.1 mW at 200 MHz, and the macros' leakage (1.93 mW in run r031) makes up the
-rest of their 10.0 mW.
+Release 1.6
+-----------
+
+Release 1.6 gated each SRAM macro's clock in its wrapper with fpe_clock_gate,
+whose enable is the request without the stall and whose test enable is
+``scan_en`` (specification, section Memories), which took the workload from
+120.81 to 71.08 mW at TT (runs r031 and r033). It carried ECO 2's peak count
+in the RTL and was laid out anew with release 1.5's LEF and ``fpe.pins``.
+Release 1.7 keeps the gates, and the top sees nothing of them at the pins.
+``scan_en`` must stay low in ``func``, because held high it opens every gate
+and the macros draw their ungated power.
 
 Release 1.5
 -----------
@@ -245,44 +254,36 @@ pin. The top only has to bring the edge to the pin.
 ==================  ================================  ==============
 Model               ``core_clk`` capacitance          Minimum period
 ==================  ================================  ==============
-``fpe_top_ss.lib``  12.599 fF (rise 12.03 to 12.60)   660.5 ps
-``fpe_top_ff.lib``  13.059 fF (rise 12.49 to 13.05)   393.2 ps
+``fpe_top_ss.lib``  12.513 fF (rise 11.95 to 12.51)   660.7 ps
+``fpe_top_ff.lib``  12.973 fF (rise 12.41 to 12.97)   377.5 ps
 ==================  ================================  ==============
 
-Release 1.5's models, on release 1.4's tree, had 12.865 and 13.324 fF and
-665.3 and 394.2 ps.
-
-The insertion delay below runs from the pin to the 30,961 registers and 15
+The insertion delay below runs from the pin to the 30,962 registers and 15
 SRAM clock pins. The first four columns come from the target checks, which
 drive the pin through the BUFx4 that the SDC sets on every input. The models
 count from an ideal edge at the pin instead. The port budgets count from the
 register that the SDCs name as the mean arrival
-(``u_lanes.g_lane[3].u_lane.operand_digits_xi[10]``), and the last column
+(``u_covariance.h_low_q[224]``), and the last column
 gives its arrival from an ideal edge (``make port-table``, the midpoint of
 its early and late arrival). TT has no port table.
 
 ======  ========  ========  ========  =======  ==========================
 Corner  Earliest  Mean      Latest    Skew     Budget reference, ideal edge
 ======  ========  ========  ========  =======  ==========================
-SS      251.2 ps  265.6 ps  286.6 ps  35.4 ps  238.9 ps
-TT      186.1 ps  197.6 ps  214.9 ps  28.8 ps  not computed
-FF      149.1 ps  159.2 ps  175.6 ps  26.4 ps  147.0 ps
+SS      250.5 ps  270.2 ps  303.2 ps  52.6 ps  244.0 ps
+TT      182.3 ps  200.1 ps  231.8 ps  49.5 ps  not computed
+FF      143.6 ps  160.5 ps  191.6 ps  48.0 ps  149.6 ps
 ======  ========  ========  ========  =======  ==========================
 
 The skew limit is 60 ps at every corner, and the tree is built for 40 ps
-(specification, section Clock tree budget). Against release 1.5 (33.0, 26.0
-and 25.1 ps at SS, TT and FF, release 1.4's tree), the skew rose by 2.4 ps at
-SS, 2.8 ps at TT and 1.3 ps at FF. The earliest register at SS and TT is
-``u_decoder.in_data[119]``. The latest sink is
-``u_lanes.g_lane[2].u_lane.read_real[2]`` at SS and the SRAM hold register
-``u_cov_ram_0.u_port.hold_q[10]`` at TT and FF. The 15 SRAM clock pins lie
-between 257.4 and 273.1 ps at SS (253.4 to 273.3 ps in release 1.5), among
-the registers, which alone set the spread there.
-
-The specification keeps the SRAMs from becoming the earliest sinks. At FF
-``u_seed_ram`` is the earliest sink of the die (149.1 ps), as in release 1.5,
-though the skew there stays at 26.4 ps. At SS and TT it comes 6.2 and 2.0 ps
-after the earliest register.
+(specification, section Clock tree budget). At every corner the earliest
+sink is ``u_seed_ram``'s clock pin, which the clock tree stage gave a lead of
+18.7 ps on its neighbours, and the latest is the accumulator register
+``u_accumulator.part_length[39]``, 33 ps after the mean at SS. At the clock
+tree stage the register tree had 23.2 ps of skew (275.9 to 299.1 ps at SS on
+placement wires). The routed skew is 17.2 ps more than release 1.6's at SS
+(35.4 ps), and how much of that the accumulator's late leaf takes was not
+looked into.
 
 The clock tree stage takes the 15 SRAM clock gates off ``core_clk`` before
 the tree is built and places each beside its macro's clock pin, which it
@@ -290,7 +291,9 @@ drives through a buffer of its own. Once the tree is built, the timer chooses
 the gate's feed (the input net of the nearest leaf of ungated registers, or
 one of the three nets above it) and the buffer's size (BUFx4f to BUFx12f), so
 that the macro pin arrives 4 ps before the median clock arrival of its
-neighbours. These are the registers that launch into the SRAM's address,
+neighbours. Where no choice lands near that, it takes the nearest lead of up
+to 20 ps before any lag (specification, section Clock tree budget). The
+neighbours are the registers that launch into the SRAM's address,
 data and enable pins and those that capture its read data. The lead helps
 hold into the macros, whose inputs need 50 ps of hold, at a small cost in
 setup into them (run r021). In release 1.1 every SRAM arrived 18 to 36 ps
@@ -305,55 +308,57 @@ of the macro pin from the clock check.
 SRAM             Buffer    Gate,     Pin,      Neighbours,  Lead   Routed
                            stage     stage     median       (ps)   pin
 ===============  ========  ========  ========  ===========  =====  ========
-``u_seed_ram``   BUFx4f    196.2 ps  268.8 ps  275.6 ps     6.8    257.4 ps
-``u_cov_ram_6``  BUFx8     201.7 ps  264.8 ps  273.0 ps     8.2    257.7 ps
-``u_acc_ram_0``  BUFx8     203.1 ps  265.8 ps  273.1 ps     7.3    258.4 ps
-``u_acc_ram_1``  BUFx8     205.4 ps  269.9 ps  278.1 ps     8.2    259.0 ps
-``u_cov_ram_3``  BUFx12f   210.8 ps  270.8 ps  274.0 ps     3.2    259.4 ps
-``u_cov_ram_7``  BUFx12f   210.9 ps  270.1 ps  274.2 ps     4.1    261.3 ps
-``u_acc_ram_3``  BUFx12f   215.3 ps  274.1 ps  278.5 ps     4.4    261.9 ps
-``u_acc_ram_2``  BUFx12f   212.8 ps  269.7 ps  273.6 ps     3.9    262.3 ps
-``u_sub_ram_0``  BUFx12f   210.2 ps  270.5 ps  273.0 ps     2.5    265.1 ps
-``u_cov_ram_5``  BUFx4f    197.9 ps  269.3 ps  275.0 ps     5.7    266.5 ps
-``u_sub_ram_1``  BUFx12f   214.5 ps  275.6 ps  271.5 ps     -4.1   266.7 ps
-``u_cov_ram_4``  BUFx4f    197.0 ps  268.3 ps  275.3 ps     7.0    267.5 ps
-``u_cov_ram_2``  BUFx4f    204.6 ps  276.7 ps  276.8 ps     0.1    270.4 ps
-``u_cov_ram_1``  BUFx4f    213.0 ps  285.3 ps  290.4 ps     5.1    272.6 ps
-``u_cov_ram_0``  BUFx4f    211.6 ps  282.0 ps  282.1 ps     0.1    273.1 ps
+``u_seed_ram``   BUFx4f    188.4 ps  261.0 ps  279.7 ps     18.7   250.5 ps
+``u_cov_ram_4``  BUFx4f    191.6 ps  265.2 ps  277.4 ps     12.2   252.5 ps
+``u_acc_ram_3``  BUFx8     208.1 ps  274.3 ps  279.2 ps     4.9    260.6 ps
+``u_cov_ram_3``  BUFx8     210.5 ps  272.9 ps  279.0 ps     6.1    263.0 ps
+``u_cov_ram_7``  BUFx8     211.5 ps  273.6 ps  280.3 ps     6.7    263.4 ps
+``u_cov_ram_6``  BUFx6f    212.5 ps  274.3 ps  278.1 ps     3.8    264.2 ps
+``u_acc_ram_0``  BUFx4f    193.3 ps  264.4 ps  280.4 ps     16.0   264.3 ps
+``u_acc_ram_1``  BUFx4f    195.3 ps  266.9 ps  280.4 ps     13.5   264.7 ps
+``u_cov_ram_5``  BUFx8     211.6 ps  273.6 ps  281.8 ps     8.2    265.8 ps
+``u_acc_ram_2``  BUFx4f    202.6 ps  275.6 ps  277.8 ps     2.2    269.7 ps
+``u_sub_ram_0``  BUFx8     213.2 ps  276.2 ps  282.1 ps     5.9    271.3 ps
+``u_cov_ram_2``  BUFx12f   220.0 ps  279.7 ps  281.7 ps     2.0    271.4 ps
+``u_sub_ram_1``  BUFx8     216.8 ps  280.4 ps  284.4 ps     4.0    272.9 ps
+``u_cov_ram_0``  BUFx4f    216.8 ps  289.0 ps  304.2 ps     15.2   281.1 ps
+``u_cov_ram_1``  BUFx4f    217.2 ps  288.1 ps  290.2 ps     2.1    281.8 ps
 ===============  ========  ========  ========  ===========  =====  ========
 
-At the stage 14 SRAMs lead their neighbours by 0.1 to 8.2 ps, and
-``u_sub_ram_1`` trails its own by 4.1 ps (median lead 4.4 ps), since only four
-feeds and four sizes are tried. Nine keep at least the 4 ps aimed for. In
-release 1.5, with a buffer and no gate, the leads ran from -1.1 to 9.7 ps
-(median 3.5 ps, release 1.4's build). The gate's clock pin leads its macro
-pin by 56.9 to 72.6 ps at the stage, the delay of the gate and the buffer.
-Every SRAM arrives 0.8 to 12.7 ps earlier on the routed layout than at the
-stage, and the neighbours' routed median was not computed for this build.
+At the stage every SRAM leads its neighbours, by 2.0 to 18.7 ps (median
+6.1 ps). Eleven keep at least the 4 ps aimed for, and four fall short of it
+without trailing: ``u_acc_ram_2`` (2.2 ps), ``u_cov_ram_1`` (2.1 ps),
+``u_cov_ram_2`` (2.0 ps) and ``u_cov_ram_6`` (3.8 ps). Five lead by more
+than 12 ps (``u_seed_ram``, ``u_acc_ram_0``, ``u_acc_ram_1``, ``u_cov_ram_0``
+and ``u_cov_ram_4``), because the feeds lie about 34 ps apart and the buffer
+sizes span about 10 ps. The gate's clock pin leads its macro pin by 59.7 to
+73.6 ps at the stage, the delay of the gate and the buffer. Every SRAM
+arrives 0.1 to 13.7 ps earlier on the routed layout than at the stage (the
+last column), and the neighbours' routed median was not computed.
 
 The gate's lead is taken from the setup of its enable, the request, which
 the wrapper drives ahead of the stall and of any hold buffer on the macro's
 own enable. ``make gate-slack`` times each gate's enable on the routed design
-in ``func``: the worst gate keeps +113.8 ps of setup at SS
-(``u_acc_ram_3``) and +78.6 ps of hold at FF (``u_cov_ram_3``). In ``shift``
+in ``func``: the worst gate keeps +124.1 ps of setup at SS
+(``u_seed_ram``) and +100.0 ps of hold at FF (``u_sub_ram_0``). In ``shift``
 the gates are held open and only the sign-off times them (section Weaknesses
 and open items).
 
-``make hold-buffers`` counts 1,213 hold buffers on the routed design, 794 of
-them on SRAM inputs (724 on data, 65 on address and 5 on enable pins),
-against 1,281 and 797 in releases 1.4 and 1.5. On the paths into the SRAMs
-that needed a buffer, it finds at FF the SRAM clock a median of 1.6 ps ahead
-of the launching register on data pins (13.0 ps ahead to 5.6 ps behind),
-0.9 ps behind it on address pins (4.4 ps ahead to 4.0 ps behind) and 2.0 ps
-behind it on enable pins. In release 1.4 it was 3.6 ps ahead on data pins,
-6.8 ps behind on address pins and 1.0 ps behind on enable pins.
+``make hold-buffers`` counts 1,028 hold buffers on the routed design, 673 of
+them on SRAM inputs (631 on data, 34 on address and 8 on enable pins),
+against 1,213 and 794 in release 1.6. On the paths into the SRAMs that needed
+a buffer, it finds at FF the SRAM clock a median of 4.5 ps ahead of the
+launching register on data pins (22.3 ps ahead to 3.3 ps behind), 2.3 ps
+ahead on address pins (17.7 ps ahead to 7.5 ps behind) and 1.2 ps behind on
+enable pins (7.0 ps ahead to 6.5 ps behind).
 
-Hold is repaired in the ECO stage on extracted wires. The clock tree and
-global route stages repair setup only, and the ECO's hold repair keeps 20 ps
-of setup slack. In this build the placement stage's setup repair also ran a
-hold pass of its own and put 8 buffers on the inputs of
-``u_decoder.in_data``. For the ECO's repair only, each class of endpoint gets
-a margin on top of the SDC's 8 ps hold uncertainty (run r023):
+Hold is repaired mainly in the ECO stage on extracted wires, where the repair
+keeps 20 ps of setup slack and puts in 678 of the buffers. The setup repairs
+of the clock tree and global route stages run a hold pass of their own: the
+first put 56 buffers on SRAM data pins, the second 294 (143 on input ports,
+106 on SRAM data pins and the rest on register pins). For the ECO's repair
+only, each class of endpoint gets a margin on top of the SDC's 8 ps hold
+uncertainty (run r023):
 
 =========================  ===========  ===============================================
 Endpoints                  Margin       Reason
@@ -388,8 +393,8 @@ The specification budgets each port from the block's mean clock arrival, not
 from the pin. An input may arrive up to its budget after the mean arrival of
 the launching edge, and an output must be valid no later than its budget
 before the mean arrival of the capturing edge. The SDCs place that mean on
-the register named above, which at SS arrives 238.9 ps after an ideal edge at
-the pin (236.0 ps for the register of releases 1.4 and 1.5), and the top
+the register named above, which at SS arrives 244.0 ps after an ideal edge at
+the pin, and the top
 should balance the flops that face the block against it. In ``shift`` the SDC
 gives every port half of the 5 ns period each way. The streams and the reset
 are held steady while the chains shift, but they take the same 2.5 ns
@@ -401,7 +406,7 @@ clock-to-output times the late derate of 1.05). The models are read at 0 ps
 transitions on clock and data, and outputs at the SDC's load (4 fF, 10 fF on
 the report stream) plus the pin's own capacitance. "Flat" is the worst slack
 of the group in the block's own flat timing with the written SDC of its mode.
-``make port-table`` computes every column from release 1.6's views.
+``make port-table`` computes every column from release 1.7's views.
 
 .. list-table:: Setup at SS
    :header-rows: 1
@@ -417,98 +422,85 @@ of the group in the block's own flat timing with the written SDC of its mode.
        ``s_axis_tvalid`` (inputs)
      - func
      - 270 ps
-     - setup 88.8 ps (``s_axis_tuser[5]``)
-     - 60.3 ps
-     - 32.4 ps
+     - setup 83.1 ps (``s_axis_tuser[5]``)
+     - 60.8 ps
+     - 32.3 ps
    * - ``s_axis_tready`` (output)
      - func
      - 270 ps
-     - clock-to-output 430.3 ps, 451.8 ps derated
-     - 175.1 ps
-     - 171.9 ps
+     - clock-to-output 454.7 ps, 477.4 ps derated
+     - 154.6 ps
+     - 144.7 ps
    * - ``m_axis_tdata``, ``m_axis_tlast``, ``m_axis_tvalid`` (outputs)
      - func
      - 340 ps
-     - clock-to-output 457.9 ps (``m_axis_tdata[4]``), 480.8 ps derated
-     - 76.2 ps
-     - 62.0 ps
+     - clock-to-output 470.1 ps (``m_axis_tdata[3]``), 493.6 ps derated
+     - 68.4 ps
+     - 53.5 ps
    * - ``m_axis_tready`` (input)
      - func
      - 340 ps
-     - setup 7.3 ps
-     - 71.8 ps
-     - 44.0 ps
+     - setup 8.2 ps
+     - 65.7 ps
+     - 37.4 ps
    * - ``rst_n`` (input)
      - func
      - 270 ps
-     - setup -68.3 ps
-     - 217.3 ps
-     - 189.6 ps
+     - setup -64.7 ps
+     - 208.6 ps
+     - 180.3 ps
    * - ``scan_in`` (inputs)
      - shift
      - 2,500 ps
-     - setup 13.9 ps (``scan_in[1]``)
-     - 2,227.2 ps
-     - 2,200.0 ps
+     - setup -34.0 ps (``scan_in[7]``)
+     - 2,270.0 ps
+     - 2,242.4 ps
    * - ``scan_out`` (outputs)
      - shift
      - 2,500 ps
-     - clock-to-output 520.7 ps (``scan_out[7]``), 546.7 ps derated
+     - clock-to-output 525.6 ps (``scan_out[3]``), 551.8 ps derated
      - 2,172.2 ps
-     - 2,158.4 ps
+     - 2,157.5 ps
 
 The timer derates the reference register's arrival like any clock path, late
-where it launches an input and early where it captures an output (220.3 to
-257.6 ps at SS). With the SDC's BUFx4 drivers as well, the block's own flat
-check therefore reads 27.2 to 27.9 ps less than the arithmetic on every input
-group, ``scan_in`` included, and 3.2 to 14.2 ps less on outputs, as the last
-column shows. In releases 1.4 and 1.5 it read 27 to 29 ps less on the
-functional inputs, 40 ps less on ``scan_in`` and 1 to 15 ps less on outputs.
-Why the groups differ was not looked into. The input stream is the tightest
-input group (60.3 ps left) and the report stream the tightest output group
-(76.2 ps left). The worst setup path of the whole block at SS (+17.49 ps in
-the route gate) lies in lane 5's rotator
-(``u_lanes.g_lane[5].u_lane.u_rotator.stage2_carry[20]``).
+where it launches an input and early where it captures an output. With the
+SDC's BUFx4 drivers as well, the block's own flat check therefore reads 27.6
+to 28.5 ps less than the arithmetic on every input group, ``scan_in``
+included, and 9.9 to 14.9 ps less on outputs, as the last column shows. Why
+the groups differ was not looked into. The input stream is the tightest input
+group (60.8 ps left) and the report stream the tightest output group
+(68.4 ps left).
 
-Against release 1.5, the input stream lost 1.4 ps of left setup (61.7 to
-60.3 ps). Its worst setup fell from 90.3 to 88.8 ps, but the reference
-register arrives 2.9 ps later. The report stream lost 13.1 ps (89.3 to
-76.2 ps), as its worst clock-to-output rose from 442.5 to 457.9 ps, and
-``s_axis_tready`` lost 11.7 ps (186.8 to 175.1 ps). ``m_axis_tready`` gained
-12.8 ps (59.0 to 71.8 ps), with its setup down from 23.0 to 7.3 ps. The arcs
-moved with the new clock tree and placement, and the cause of each move was
-not looked into.
-
-The input setup grows with the data transition. At 40 ps the worst setup of
-the input stream is 103.4 ps and at 80 ps it is 116.1 ps (read from the SS
-model), which leaves 45.7 and 33.0 ps in the table's terms. An 80 ps edge
-thus costs 27.3 ps of the 32.4 ps of the block's own check. The top must
+The input setup grows with the data transition. At 40 ps the setup of
+``s_axis_tuser[5]`` is 98.0 ps and at 80 ps it is 110.2 ps (read from the SS
+model at a sharp clock edge), which leaves 46.0 and 33.7 ps in the table's
+terms. An 80 ps edge thus costs 27.1 ps of the 32.3 ps of the block's own
+check. The top must
 drive ``s_axis_*`` with sharp edges.
 
-Hold is read at FF from the same register, which arrives 147.0 ps after an
-ideal edge there (141.4 ps for release 1.5's register), with the SDC's
+Hold is read at FF from the same register, which arrives 149.6 ps after an
+ideal edge there, with the SDC's
 minimum delay of 0 and 8 ps of hold uncertainty. Outputs take the models'
 early clock-to-output times the early derate of 0.95.
 
 ============================  ==========================================  ========  ========
 Ports                         Model at FF, worst port                     Left      Flat
 ============================  ==========================================  ========  ========
-input stream                  hold 110.7 ps (``s_axis_tdata[89]``)        28.3 ps   20.6 ps
-``s_axis_tready``             early clock-to-output 228.4 ps              62.0 ps   60.5 ps
-report stream                 early clock-to-output 208.8 ps              43.3 ps   35.5 ps
-                              (``m_axis_tdata[51]``)
-``m_axis_tready``             hold 107.4 ps                               31.6 ps   21.7 ps
-``rst_n``                     hold 102.1 ps                               36.9 ps   27.1 ps
-``scan_in``                   hold 109.2 ps (``scan_in[2]``)              29.8 ps   27.0 ps
-``scan_out``                  early clock-to-output 255.9 ps              88.1 ps   80.4 ps
+input stream                  hold 110.8 ps (``s_axis_tdata[14]``)        30.8 ps   20.9 ps
+``s_axis_tready``             early clock-to-output 227.1 ps              69.5 ps   64.7 ps
+report stream                 early clock-to-output 204.9 ps              47.3 ps   39.5 ps
+                              (``m_axis_tdata[50]``)
+``m_axis_tready``             hold 109.6 ps                               32.0 ps   22.0 ps
+``rst_n``                     hold 106.5 ps                               35.0 ps   25.1 ps
+``scan_in``                   hold 116.1 ps (``scan_in[1]``)              25.5 ps   23.9 ps
+``scan_out``                  early clock-to-output 241.0 ps              83.4 ps   75.5 ps
                               (``scan_out[1]``)
 ============================  ==========================================  ========  ========
 
-In release 1.5 the input stream kept 32.2 ps by the models and 22.6 ps flat,
-and the report stream 49.5 and 44.9 ps. The views check holds each model
-within 3 ps of flat timing at its corner. Release 1.6's models come within
-0.4 ps: setup within +0.00 to +0.23 ps at SS and +0.00 to +0.13 ps at FF,
-clock-to-output within -0.02 to +0.40 ps at SS and +0.11 to +0.30 ps at FF.
+The views check holds each model within 3 ps of flat timing at its corner.
+Release 1.7's models come within 0.5 ps: setup within +0.00 to +0.20 ps at SS
+and -0.01 to +0.12 ps at FF, clock-to-output within -0.02 to +0.41 ps at SS
+and +0.12 to +0.34 ps at FF.
 
 Reset
 -----
@@ -548,7 +540,7 @@ arrived as well.
 Scan
 ----
 
-The block has full scan in eight chains of SDFH flops, 30,961 flops in all.
+The block has full scan in eight chains of SDFH flops, 30,962 flops in all.
 In ``shift`` the tester runs ``core_clk`` at 200 MHz (5 ns) with ``scan_en``
 high, and ``scan_en`` must be held low throughout functional operation. The
 RTL ties ``scan_out`` low and leaves ``scan_in`` unread, because the chains
@@ -560,7 +552,7 @@ build finds the routed netlist equivalent to the RTL with ``scan_en`` at 0.
 Chain  Input            Output            Flops   Output polarity
 =====  ===============  ================  ======  ===============
 0      ``scan_in[0]``   ``scan_out[0]``   3,871   1
-1      ``scan_in[1]``   ``scan_out[1]``   3,870   0
+1      ``scan_in[1]``   ``scan_out[1]``   3,871   1
 2      ``scan_in[2]``   ``scan_out[2]``   3,870   0
 3      ``scan_in[3]``   ``scan_out[3]``   3,870   0
 4      ``scan_in[4]``   ``scan_out[4]``   3,870   0
@@ -570,38 +562,36 @@ Chain  Input            Output            Flops   Output polarity
 =====  ===============  ================  ======  ===============
 
 The chains are stitched after the first global placement, by clock gate.
-The flops behind each of the 409 register clock gates follow each other, and
-the 2,086 flops without a gate (run r024) are grouped by 25 um tiles, 479
-groups in all (477 in releases 1.4 and 1.5). The groups are cut into the
-eight chains from south to north and run from west to east within a chain. A
-group that falls on a cut is split, so one gate can feed two chains. The tree
-clusters the flops of each gate, so a shift hop inside one group meets hold
-without a buffer. With the hold margins of run r023 the old serpentine order
-still took 1,173 hold buffers on scan SI pins (run r024). The order by clock
-gate took 43 in release 1.2 (run r025), 63 in release 1.4 and takes 56 in
-release 1.6. The chain lengths and output polarities are those of releases
-1.3 to 1.5, but release 1.6 stitched its chains on its own placement, so the
-order is new and patterns written for release 1.5 do not apply.
+The flops behind each register clock gate follow each other, and the flops
+without a gate are grouped by 25 um tiles, 479 groups in all. The groups are
+cut into the eight chains from south to north and run from west to east
+within a chain. A group that falls on a cut is split, so one gate can feed
+two chains. The tree clusters the flops of each gate, so a shift hop inside
+one group meets hold without a buffer. The order by clock gate took 39 hold
+buffers on scan SI pins in release 1.7 (56 in release 1.6). Release 1.7 has
+one flop more than release 1.6 (the decoder's record that a packet's last
+beat is still writing), so chain 1 is one flop longer and now inverts, and
+the order is new: patterns written for release 1.6 do not apply.
 
 An SDFH has only a QN output, and each flop drives the next one's SI from QN,
-so every stage inverts. The chain list ``fpe_scan_chains.txt`` gives each
-flop in shift order with its polarity, which is 1 where the flop holds the
-bit entered at ``scan_in`` inverted. The output polarity says whether a bit
-leaves at ``scan_out`` inverted, so the odd chain 0 inverts and the others do
+so every stage inverts. The chain list ``fpe_scan_chains.txt`` gives each flop
+in shift order with its polarity, which is 1 where the flop holds the bit
+entered at ``scan_in`` inverted. The output polarity says whether a bit leaves
+at ``scan_out`` inverted, so the odd chains 0 and 1 invert and the others do
 not. Pattern tools must take both from the list.
 
-``scan_en`` drives 31,385 pins (the SE pin of every flop and the test enable
+``scan_en`` drives 31,386 pins (the SE pin of every flop and the test enable
 of 424 clock gates, the 15 SRAM clock gates among them) through a port buffer
 and a tree of four levels: 1,000 BUFx4 leaves of up to 32 loads each under
 66, 6 and 1 BUFx8. The SDCs hold ``scan_en`` by case analysis (0 in
 ``func``, 1 in ``shift``), so no check of the block times it. Launched at an
-ideal edge at the pin, it reaches its loads 383.0 to 634.7 ps later at SS and
-198.3 to 338.5 ps later at FF, the earliest and latest arrivals with the
+ideal edge at the pin, it reaches its loads 398.9 to 655.6 ps later at SS and
+211.9 to 367.0 ps later at FF, the earliest and latest arrivals with the
 SDC's derates (``make port-table``). Switched at the end of the 2.5 ns shift
-budget after the reference register's 238.9 ps, it therefore settles at its
+budget after the reference register's 244.0 ps, it therefore settles at its
 last load about 1.6 ns before the next edge at SS. At FF its shortest path
-reaches a load 345.3 ps after an ideal edge (147.0 + 198.3 ps), while the
-latest sink's clock arrives at 175.6 ps, so it covers hold by more than
+reaches a load 361.5 ps after an ideal edge (149.6 + 211.9 ps), while the
+latest sink's clock arrives at 191.6 ps, so it covers hold by more than
 150 ps. Because ``scan_en`` also opens the SRAM clock gates, the macros are
 clocked on every cycle while it is high.
 
@@ -611,40 +601,38 @@ hold at FF (+2,125.4 and +5.09 ps in release 1.5).
 Spare cells
 -----------
 
-The block holds 226 full sets of spare cells, 2,260 cells with 224.1 um2 of
+The block holds 222 full sets of spare cells, 2,220 cells with 220.1 um2 of
 area. A set is one TIELOx1, TIEHIx1, AO32x1, OA222x2, OA332x1, AO332x1,
 INVx1, NAND2x1, NOR2x1 and BUFx2 in one row. Every input is tied to the set's
 TIELOx1 and every output is left open, and each cell is dont_touch and locked
-in place. The spare stage placed the sets on release 1.6's placement by the
-rules of releases 1.4 and 1.5, 205 on the lattice and 21 for coverage (204
-and 24 before). The sets stand among the registers of their units, and every
-register lies within 14 um (Manhattan) of each cell of its nearest full set
-(13.77 um at most, 13.82 um in release 1.4). A unit's sets have the Vt that
-its critical paths need (specification, section Spare cells). The counts
-come from ``make spare-table``:
+in place. The spare stage placed the sets on release 1.7's placement by the
+rules of releases 1.4 to 1.6, 203 on the lattice and 19 for coverage. The
+sets stand among the registers of their units, and every register lies
+within 14 um (Manhattan) of each cell of its nearest full set (13.72 um at
+most). A unit's sets have the Vt that its critical paths need
+(specification, section Spare cells). The counts come from ``make
+spare-table``:
 
-======================================================  ====  ============  ====
-Unit                                                    Sets  Releases 1.4  Vt
-                                                              and 1.5
-======================================================  ====  ============  ====
-covariance builder                                      59    56            SLVT
-subspace unit                                           50    48            SLVT
-stream units (decoder, accumulator, ACC buffer)         28    28            SLVT
-spectrum and peak unit (with the seed table)            4     5             SLVT
-lanes 0 to 7 (12, 11, 8, 9, 11, 12, 8 and 10 sets)      81    87            SLVT
-control (sequencer, stall, reset registers, spine)      2     3             RVT
-report unit                                             2     1             RVT
-all                                                     226   228
-======================================================  ====  ============  ====
+======================================================  ====  ===========  ====
+Unit                                                    Sets  Release 1.6  Vt
+======================================================  ====  ===========  ====
+covariance builder                                      60    59           SLVT
+subspace unit                                           47    50           SLVT
+stream units (decoder, accumulator, ACC buffer)         25    28           SLVT
+spectrum and peak unit (with the seed table)            6     4            SLVT
+lanes 0 to 7 (12, 12, 7, 9, 11, 12, 8 and 9 sets)       80    81           SLVT
+control (sequencer, stall, reset registers, spine)      2     2            RVT
+report unit                                             2     2            RVT
+all                                                     222   226
+======================================================  ====  ===========  ====
 
-In releases 1.4 and 1.5 the lanes held 12, 14, 9, 10, 11, 12, 8 and 11 sets.
-The 226 sets leak 4.87 uW at TT with every input low, as tied.
+The 222 sets leak 4.78 uW at TT with every input low, as tied.
 
 The sets are there so that a change of function of ECO 1's size can be made
 in metal alone. Such a change takes its cells from these sets and changes no
 base layer of the block, so the top would take new metal and via layers and
-new views on release 1.6's base. ECO 2 did so on release 1.4's sets (release
-1.5, run r031). Release 1.6 uses none of its sets, and all 2,260 spare cells
+new views on release 1.7's base. ECO 2 did so on release 1.4's sets (release
+1.5, run r031). Release 1.7 uses none of its sets, and all 2,220 spare cells
 are free.
 
 The spare cells stand in ``fpe_top.v`` as instances
@@ -676,13 +664,16 @@ analysis must be run again with the real bumps.
 
 The limit is 3% a rail, shared with the modem top's grid. The block's goal
 is 2.4% or less on each rail, which leaves the top at least a fifth of the
-limit (0.6%, 4.2 mV at 0.7 V). The top keeps 3% less the block's drop:
+limit (0.6%, 4.2 mV at 0.7 V). The sign-off configuration holds that share
+as a goal (``ir_drop_pct`` at most 2.4) beside the locked 3%, so a grid or a
+macro view that takes the block past its share fails the sign-off. The top
+keeps 3% less the block's drop:
 
 ====  ===================================  ======================  ==========
-Rail  Static drop, release 1.6 (run r033)  Release 1.5 (run r031)  Block goal
+Rail  Static drop, release 1.7 (run r036)  Release 1.6 (run r033)  Block goal
 ====  ===================================  ======================  ==========
-VDD   1.02% (7.1 mV)                       2.31% (16.1 mV)         2.4%
-VSS   1.19% (8.3 mV)                       1.14% (8.0 mV)          2.4%
+VDD   1.03% (7.2 mV, at ``u_cov_ram_4``)   1.02% (7.1 mV)          2.4%
+VSS   0.87% (6.1 mV)                       1.19% (8.3 mV)          2.4%
 ====  ===================================  ======================  ==========
 
 Release 1.0 left the top 0.02% on VDD (2.98%, run r013). In run r025 the
@@ -696,9 +687,10 @@ The macros have no power views. The sign-off analysis takes each macro's
 power from its Liberty view at the workload's activity and adds the macro
 power of the specification. In release 1.5 every macro was clocked on every
 cycle, and its clock pin alone drew 3.97 mW (run r031: 59.51 mW for the 15).
-In release 1.6 the clock pin draws that power only in the macro's enabled
+Since release 1.6 the clock pin draws that power only in the macro's enabled
 cycles. The last column scales it by each macro's enabled share of the
-workload run (specification, section Power), an estimate:
+workload run on release 1.6's RTL (specification, section Power), an
+estimate:
 
 =============================  =====  ===================  ============  ===============
 Macros                         Count  Specification, each  Clock pin,    Clock pin,
@@ -714,7 +706,7 @@ Macros                         Count  Specification, each  Clock pin,    Clock p
 The specification's fixed figures (17.5 mW for the 15 macros) thus outweigh
 the clock pins (about 10.3 mW) in release 1.6's analysis, so the drop at the
 macros rests more on those assumed figures than before. The macros' leakage
-was 1.93 mW in run r031. The spare sets leak 4.87 uW of the block's leakage
+was 1.93 mW in run r031. The spare sets leak 4.78 uW of the block's leakage
 (section Spare cells).
 
 Estimates
@@ -748,10 +740,8 @@ Weaknesses and open items
   survivor's invariant written as an RTL assertion that every bench run
   checks (run r016). No input reached any survivor, but the assertions check
   simulated runs and are not a proof, and the item stays on the sign-off
-  pending list. Runs r025, r027, r029 and r031 give the same score with the
-  same six survivors. Run r033 gives 24 of 30 on release 1.6's RTL, with
-  the same six survivors, none in the new gate, and every control mutant
-  caught.
+  pending list. Runs r025 to r033 give the same score with the same six
+  survivors. On release 1.7's RTL the check stopped with an error in run r036, in the command's own read of the RTL (signoff/pending, a ``tool:`` row); a rerun of the check alone on the same build gives 24 of 30 with the same six survivors.
 - Stalls that begin on a read. The SRAM clock gates leave the stall out of
   their enable, so a stalled request still clocks its macro with the enable
   low (specification, section Memories). In the top-level bench only 4 of the
@@ -767,86 +757,73 @@ Weaknesses and open items
   enables in ``func`` only. In ``shift`` ``scan_en`` holds every gate open,
   and the flow's timer treats such a gate as passing no edge at its enable
   check, so the flow reports nothing there. Only the sign-off times the gates
-  in that mode (run r033: the slack check passed 36 of 36 items, both modes at SS, TT
-  and FF).
-- SRAM clock lead. At the clock tree stage ``u_sub_ram_1`` trails its
-  neighbours' median by 4.1 ps, and ``u_cov_ram_0`` and ``u_cov_ram_2`` lead
-  theirs by 0.1 ps, against the 4 ps aimed for (section Clock). Hold into the
-  macros is met with the hold buffers listed below, but the four feeds and
-  four buffer sizes that the stage tries do not always reach the lead.
-- Size. The design synthesizes to 141,624 cells by synthesis's own report
-  (141,720 for release 1.4) and to 141,609 by the sign-off's count (141,705 in
-  run r029), with 30,961 registers at LANES = 8, against the plan's estimate
-  of about 82,000 cells. The routed design holds 160,018 cells with taps,
-  buffers and the 2,260 spare cells (160,384 in release 1.4), as the finish
-  stage counts them without fill and decap cells. The final DEF lists 334,182
-  components, which are these cells, the 15 macros and the 174,149 fill and
-  decap cells that the finish stage's log reports (158,965 in release 1.4).
-  Run r033 gives a cell area of 25,029 um2 and a wire length of 947,689 um
-  (25,108 um2 and 931,235 um for release 1.4, run r029). The plan's
-  estimate would have given a die of about 244 x 153 um.
-- Utilization. The routed cells, spares included, take 65.05% of the die
-  with the macros, within the floorplan check's range of 61.5% to 67%
-  (65.19% in release 1.4). The netlist with its scan twins and the macros
-  takes 61.98% of the frozen die, and 62.40% with the spare cells, against a
-  bound of 62.5% (61.97% and 62.39% in release 1.4).
-- Hold buffers. The routed design holds 1,213 hold buffers, spares not
-  counted (1,281 in releases 1.4 and 1.5, run r029, and 15,036 in release
-  1.1, run r020), by class of endpoint as ``make hold-buffers`` counts them
-  at FF:
+  in that mode (run r036: the slack check passed 36 of 36 items, both modes at SS, TT and FF).
+- SRAM clock lead. At the clock tree stage every SRAM leads its neighbours'
+  median, but four fall short of the 4 ps aimed for: ``u_acc_ram_2``
+  (2.2 ps), ``u_cov_ram_1`` (2.1 ps), ``u_cov_ram_2`` (2.0 ps) and
+  ``u_cov_ram_6`` (3.8 ps) (section Clock). The four feeds and four buffer
+  sizes that the stage tries do not always reach the aim, and five SRAMs
+  lead by more than 12 ps. ``u_seed_ram``, at 18.7 ps, is the earliest sink
+  at every corner and sets the skew with the accumulator's latest register.
+- Size. The design synthesizes to 141,611 cells by synthesis's own report and
+  to 141,596 by the sign-off's count, with 30,962 registers at LANES = 8,
+  against the plan's estimate of about 82,000 cells. The routed design holds
+  160,452 cells with taps, buffers and the 2,220 spare cells, as the finish
+  stage counts them without fill and decap cells, beside 173,196 fill and
+  decap cells. Run r036 gives a cell area of 25,087 um2 and a wire length of
+  943,939 um. The plan's estimate would have given a die of about 244 x 153 um.
+- Utilization. The routed cells, spares included, take 65.16% of the die
+  with the macros, within the floorplan check's range of 61.5% to 67%. The
+  netlist with its scan twins and the macros takes 61.98% of the frozen die,
+  and 62.40% with the spare cells, against a bound of 62.5%.
+- Hold buffers. The routed design holds 1,028 hold buffers, spares not
+  counted (1,213 in release 1.6, run r033, and 15,036 in release 1.1, run
+  r020), by class of endpoint as ``make hold-buffers`` counts them at FF:
 
-  ======================  =======  ======================  ============
-  Class                   Buffers  Below 0 before repair,  Releases 1.4
-                                   of governing            and 1.5
-  ======================  =======  ======================  ============
-  SRAM data pins          724      173 of 455              743
-  SRAM address pins       65       13 of 23                45
-  SRAM enable pins        5        1 of 3                  9
-  input ports             343      34 of 152               356
-  scan SI pins            56       15 of 42                63
-  D pins inside one unit  20       0 of 14                 65
-  all                     1,213    236 of 689              1,281
-  ======================  =======  ======================  ============
+  ======================  =======  ======================  ===========
+  Class                   Buffers  Below 0 before repair,  Release 1.6
+                                   of governing
+  ======================  =======  ======================  ===========
+  SRAM data pins          631      107 of 523              724
+  SRAM address pins       34       7 of 22                 65
+  SRAM enable pins        8        2 of 7                  5
+  input ports             288      85 of 149               343
+  scan SI pins            39       9 of 31                 56
+  D pins inside one unit  10       0 of 10                 20
+  D pins between units    18       0 of 10                 0
+  all                     1,028    210 of 752              1,213
+  ======================  =======  ======================  ===========
 
-  The placement stage's setup repair put 8 of them, the setup repairs of the
-  clock tree and global route stages 65 and 655, and the ECO's hold repair
-  485 (0, 68, 796 and 417 in release 1.4). The 343 on input ports stay.
-  Before repair only 34 of their 152 governing endpoints were below 0, but
-  143 were below 15 ps, inside the input ports' margin of 19 ps. In release
-  1.4 their capture registers, above all the 128 ``u_decoder.in_data``
-  registers behind the clock gate ``u_decoder.u_in_gate.u_icg``, hung on a
-  long and weak branch of the tree that is built for the frozen outline and
-  arrived late against the reference register (run r022). In release 1.6
-  one of them, ``u_decoder.in_data[119]``, is the earliest register at SS
-  and TT, while the input stream's worst hold in the FF model rose from
-  101.2 to 110.7 ps. How that branch lies in the new tree was not looked
-  into. The input ports keep at least 20.6 ps of hold at FF in the block's
-  flat timing (section Port timing).
-- Hold at FF. The route gate reads +5.04 ps at FF in both modes, on a scan
-  SI pin in lane 6's rotator (``u_lanes.g_lane[6].u_lane.u_rotator.chain_even[29]``),
-  against +5.09 ps in release 1.5. The ECO's repair does not pad endpoints
-  that meet their margin, so the worst endpoint lies about 2 ps above the
-  3 ps margin of register pins. Sign-off's parasitics read hold on scan SI
-  pins up to 5.5 ps worse than the flow's extraction (run r023), so this
-  endpoint has little room. Sign-off reads +3.0 ps in ``func`` and +3.0 ps
-  in ``shift`` (+4.3 ps in both modes in run r031).
+  The setup repairs of the clock tree and global route stages put 56 and 294
+  of them, and the ECO's hold repair 678 (section Clock). The input ports'
+  capture registers, above all the 128 ``u_decoder.in_data`` registers behind
+  the clock gate ``u_decoder.u_in_gate.u_icg``, hang on a long branch of the
+  tree that is built for the frozen outline (run r022). The input ports keep
+  at least 20.9 ps of hold at FF in the block's flat timing (section Port
+  timing).
+- Hold at FF. The route gate reads +4.92 ps at FF in both modes, on a scan SI
+  pin in lane 1's accumulator
+  (``u_lanes.g_lane[1].u_lane.g_accumulator[1].total[9]``). The ECO's repair
+  does not pad endpoints that meet their margin, so the worst endpoint lies
+  about 2 ps above the 3 ps margin of register pins. Sign-off's parasitics
+  read hold on scan SI pins up to 5.5 ps worse than the flow's extraction (run
+  r023), so this endpoint has little room. Sign-off reads +3.4 ps at FF in both modes (run r036).
 
   Paths inside the block keep their timing at the top, where the clock tree
   is the block's own, and the port margins cover flat timing at the top
   (section Clock). The models hold no internal path, so a top that wants to
   see hold inside the block must time it flat with ``fpe_top.v`` and the
   SPEF.
-- Setup at SS. The route gate reads +17.49 ps in the functional mode, on
-  ``u_lanes.g_lane[5].u_lane.u_rotator.stage2_carry[20]`` in lane 5's
-  rotator, against +12.70 ps in the subspace unit in release 1.5. Sign-off
-  reads +22.3 ps (+16.6 ps in run r031).
-- Clock skew. 35.4 ps at SS (28.8 ps at TT, 26.4 ps at FF), within the 40 ps
-  that the tree is built for and the limit of 60 ps, up from 33.0 ps in
-  release 1.5 (section Clock).
+- Setup at SS. The route gate reads +17.65 ps in the functional mode, on
+  ``u_lanes.g_lane[3].u_lane.u_rotator.stage2_carry[14]`` in lane 3's
+  rotator. Sign-off reads +23.0 ps on the same path (run r036).
+- Clock skew. 52.6 ps at SS (49.5 ps at TT, 48.0 ps at FF), within the limit
+  of 60 ps but above the 40 ps that the tree is built for, and up from
+  35.4 ps in release 1.6 (section Clock).
 - Placement. The covariance builder and the subspace unit have no region and
   spill into the south strip beside the stream pins, which the plan kept for
   the streams. The port budgets are met as placed.
-- Spare cells. No metal-only change has been made on release 1.6's sets.
+- Spare cells. No metal-only change has been made on release 1.7's sets.
   ECO 2 on release 1.4's sets is the only measured case of their cost in
   wire and timing (run r031).
 
@@ -855,9 +832,9 @@ Views
 
 ``make views`` builds the views into ``build/fpe/views/`` from the final
 routed database. The views are not committed, so the top takes them from a
-build of the release's commit. Every file below is new in release 1.6 but
-the LEF, ``fpe.pins`` and ``fpe_func_model.sdc``, which are release 1.5's
-byte for byte.
+build of the release's commit. Every file below is new in release 1.7 but
+the LEF and ``fpe.pins``, which are release 1.5's byte for byte, and
+``fpe_func_model.sdc``, whose constraints did not change.
 
 .. list-table::
    :header-rows: 1
