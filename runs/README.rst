@@ -6,16 +6,14 @@ OCV and 20 ps setup uncertainty; before the clock tree the clock is ideal.
 Area is the placed design's area as the layout tool reports it, macros
 (9,581 um2) included. Each run has a record beside this table.
 
-CI's wall time of release 1.6: ``.ci/run`` took 1,549 s (25.8 min) on this
-machine alone, in a fresh clone of commit ``cb6f766`` with an empty HOME,
-and passed. That is the package install, the RTL checks (model, case, unit,
-SRAM wrapper fault and lane-count tests, four-state simulation, bench,
-coverage and mutants) and, beside them, the flow at full size to GDS with
-its checks, the views, the early sign-off of the placed DEF, the spare table
-and the SRAM gate report. Its ``final.def`` was byte for byte that of runs
-r033 and r034. With ECO 2 beside the flow, release 1.5's CI took 1,725 s
-beside two sign-off runs (commit ``5e26341``); release 1.4's took 1,166 s
-alone (commit ``0f81ffd``).
+CI's wall time of release 1.7: ``.ci/run`` took @CI@ on this machine
+alone, in a fresh clone of commit ``@CICOMMIT@`` with an empty HOME, and
+passed (856 s beside run r036 on commit ``5d55255``). That is the package
+install, the RTL checks (model, case, unit, SRAM wrapper fault, seed race,
+separation and lane-count tests, four-state simulation, bench, coverage and
+mutants) and, beside them, the flow at full size to GDS with its checks, the
+views, the early sign-off of the placed DEF, the spare table and the SRAM
+gate report. Release 1.6's CI took 1,549 s alone (commit ``cb6f766``).
 
 .. list-table::
    :header-rows: 1
@@ -370,3 +368,23 @@ alone (commit ``0f81ffd``).
      - 0
      - 53,460 die, 25,029 um2 cells
      - SIGNOFF FAIL on the release bars: mutants, and the record check (19 of 20) against release 1.5's power row, which r033 had not yet replaced; 27 passed; see r033's record
+   * - r035
+     - 923afc9
+     - release 1.7's first layout: the mended RTL (seed flag, port reset, start columns 0, 7, 16 and 25) through release 1.6's flow, in the working tree
+     - +19.08 (ECO stage, SS)
+     - 0
+     - +5.33 (FF, ECO stage)
+     - 0
+     - 0
+     - 53,460 die
+     - closed, but 1,210 hold buffers, 863 on SRAM inputs against the bound of 797: the clock tree stage left u_acc_ram_0 6.9 ps behind its neighbours (241 buffers on it); led to the lead rule of r036; see r036's record
+   * - r036
+     - 5d55255
+     - release 1.7: the three mends laid out anew with the SRAM pins' lead rule, make from a clean checkout, whole sign-off at two jobs
+     - +23.0 (func, SS, extracted)
+     - 0
+     - +3.4 (FF)
+     - 0
+     - 0
+     - 53,460 die, 25,087 um2 cells
+     - SIGNOFF FAIL: the mutant check stopped with an error in the command's own read of the RTL (a memory write of u_subspace.u_gs.tag lost; 'tool:' row); 27 passed; its rerun alone on the same build: OPEN, 24 of 30, the same six survivors; 71.33 mW at TT, goal 80.0 passed; IR VDD 1.03%, VSS 0.87%, goal 2.4% passed; hold buffers 1,028 (673 on SRAM inputs); LEF byte for byte release 1.5's; 1 h 57 min; see the record
