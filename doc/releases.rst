@@ -47,6 +47,13 @@ fresh checkout may lack them, so the commit is the reference.
      - ECO 2 folded into the RTL, each SRAM's clock gated on its request, laid
        out anew in the same outline with the same LEF: 71.08 mW at TT on the
        workload against 120.81 mW.
+   * - 1.7
+     - ``637077a``
+     - r035, r036
+     - Three function defects of release 1.6 mended (the seed flag, the port
+       registers in the internal reset's first cycle, the start columns of
+       the orthogonal iteration), laid out anew in the same outline with the
+       same LEF, the SRAM pins given a lead before a lag.
 
 A release's commit builds only its own configurations. Release 1.3's checkout
 builds release 1.2's layout and ECO 1 on it; release 1.5's builds release
@@ -56,3 +63,7 @@ and the commits after it on main add records and documents.
 Release 1.6's runs were built from ``8e96994``; the commits up to
 ``cb6f766`` add reports, checks, the picture and documents, change no stage
 input, and give the same ``final.def`` byte for byte.
+Release 1.7's runs were built from ``5d55255``; the commits up to ``637077a``
+add a pending row, a fix of the power report, the case listing's wording, the
+picture and documents, change no stage input, and give the same ``final.def``
+byte for byte.
