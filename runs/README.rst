@@ -6,14 +6,14 @@ OCV and 20 ps setup uncertainty; before the clock tree the clock is ideal.
 Area is the placed design's area as the layout tool reports it, macros
 (9,581 um2) included. Each run has a record beside this table.
 
-CI's wall time of release 1.7: ``.ci/run`` took @CI@ on this machine
-alone, in a fresh clone of commit ``@CICOMMIT@`` with an empty HOME, and
-passed (856 s beside run r036 on commit ``5d55255``). That is the package
-install, the RTL checks (model, case, unit, SRAM wrapper fault, seed race,
-separation and lane-count tests, four-state simulation, bench, coverage and
-mutants) and, beside them, the flow at full size to GDS with its checks, the
-views, the early sign-off of the placed DEF, the spare table and the SRAM
-gate report. Release 1.6's CI took 1,549 s alone (commit ``cb6f766``).
+CI's wall time of release 1.7: ``.ci/run`` took 856 s on this machine in a
+fresh clone of commit ``5d55255`` with an empty HOME, beside run r036, and
+passed. That is the package install, the RTL checks (model, case, unit, SRAM
+wrapper fault, seed race, separation and lane-count tests, four-state
+simulation, bench, coverage and mutants) and, beside them, the flow at full
+size to GDS with its checks, the views, the early sign-off of the placed DEF,
+the spare table and the SRAM gate report. Release 1.6's CI took 1,549 s
+alone (commit ``cb6f766``).
 
 .. list-table::
    :header-rows: 1

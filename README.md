@@ -11,52 +11,52 @@ with 15 SRAM macros, an AXI4-Stream input of 128 bits and a report stream of
 
 ![Floorplan of the routed design](doc/fpe_floorplan.png)
 
-The picture shows the cells of release 1.6's routed design by unit, with the
+The picture shows the cells of release 1.7's routed design by unit, with the
 routing left out: lanes 0 to 3 in greens and 4 to 7 in blues, each in front
 of its COV bank; the covariance builder cyan, the subspace unit yellow, the
 spectrum unit magenta, the report buffer purple, the accumulator and decoder
-red, other cells grey, the 226 spare sets as black dashes, and each SRAM's
+red, other cells grey, the 222 spare sets as black dashes, and each SRAM's
 clock gate with its buffer in orange at the macro's clock pin. The ACC buffer
 is in the north-west, the SUB pair at the foot of the broadcast spine, the
 seed table at the east edge, and every signal pin on the south edge.
 
 ## Targets
 
-Figures come from run r033, the whole sign-off run of release 1.6 from a
-clean checkout of commit `8e96994` at two jobs (`signoff run signoff/fpe.toml
+Figures come from run r036, the whole sign-off run of release 1.7 from a
+clean checkout of commit `5d55255` at two jobs (`signoff run signoff/fpe.toml
 --record`). Rows marked "own" come from the project's checks on the same
 layout (`make targets`, `make hold-buffers`, `make gate-slack` and the like).
-Release 1.5's figure (run r031) is given where it differs.
+Release 1.6's figure (run r033) is given where it differs.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Power, workload | at most 80.0 mW at TT (goal) | 71.08 mW (release 1.5: 120.81); macros 29.86 mW of it, by Liberty plus the specification's figures (estimate); leakage 2.22 mW | r033 |
-| Setup at SS, routed | >= 0 at 678 ps | +22.3 ps (func), extracted, both modes pass (+16.6) | r033 |
-| Hold at FF | >= 0 | +3.0 ps in both modes, extracted (+4.3) | r033 |
-| SRAM clock gates | clock-gating checks at every corner in both modes | pass at sign-off; in func +113.8 ps setup at SS and +78.6 ps hold at FF (own) | r033 |
-| Clock skew | <= 60 ps; the clock tree stage's goal 40 ps | 35.4 / 28.8 / 26.4 ps at SS / TT / FF (own), 36.4 ps by the command | r033 |
-| Hold buffers | at most release 1.5's 1,281, 797 on SRAM inputs | 1,213, 794 on SRAM inputs, 56 on scan SI (own) | r033 |
-| Port budgets | 270 ps input stream, 340 ps report stream, 2.5 ns in shift | pass in both modes | r033 |
-| Outline, pins | frozen die; south edge, M4 and M6, pin-order file; LEF of release 1.5 | 292.464 x 182.790 um; the LEF and pin order release 1.5's byte for byte (own) | r033 |
-| Spare cells | full sets of the specification's kinds; every register within 14 um of a full set | 226 sets (2,260 cells) placed again by the same rules, every register within 13.77 um (own) | r033 |
-| SLVT share | <= 28% of cells | 12.17% with the spare cells (own) | r033 |
-| Signal layers | M1 to M7 | M1 to M7, 0 router and deck DRC (the deck on 114 of 570 windows) | r033 |
-| Static IR drop | <= 3% a rail; the block's goal 2.4% | VDD 1.02% (7.1 mV), VSS 1.19% (8.3 mV) (2.31% and 1.14%) | r033 |
-| Scan | 8 balanced chains | 8 chains of 3,870 and 3,871 flops; shift simulation passes (own) | r033 |
-| Equivalence | routed netlist equal to the RTL | proved with scan_en at 0, but for 793 compare points that rest on simulation (below) | r033 |
-| Cycles a cell (workload) | <= 17,850 | 16,166 | r033 |
-| Cells | about 82,000 placed | 141,609 synthesized by the command's count, 160,018 routed with the 2,260 spare cells and the taps | r033 |
-| Bench, bit-exact | every run | 15 of 15 items (12 runs); gate simulation 24 of 24 | r033 |
-| Mutants | 26 of 30 | 24 of 30 (open), the same six survivors | r012, r015, r016, r033 |
-| Wire length | | 947,689 um (931,700) | r033 |
+| Power, workload | at most 80.0 mW at TT (goal) | 71.33 mW (71.08); macros 29.86 mW of it, by Liberty plus the specification's figures (estimate); leakage 2.19 mW | r036 |
+| Setup at SS, routed | >= 0 at 678 ps | +23.0 ps (func), extracted, both modes pass (+22.3) | r036 |
+| Hold at FF | >= 0 | +3.4 ps in both modes, extracted (+3.0) | r036 |
+| SRAM clock gates | clock-gating checks at every corner in both modes | pass at sign-off; in func +124.1 ps setup at SS and +100.0 ps hold at FF (own) | r036 |
+| Clock skew | <= 60 ps; the clock tree stage's goal 40 ps | 52.6 / 49.5 / 48.0 ps at SS / TT / FF (own; 35.4 ps at SS), 48.7 ps by the command; 23.2 ps at the clock tree stage | r036 |
+| Hold buffers | at most release 1.5's 1,281, 797 on SRAM inputs | 1,028, 673 on SRAM inputs, 39 on scan SI (own; 1,213 and 794) | r036 |
+| Port budgets | 270 ps input stream, 340 ps report stream, 2.5 ns in shift | pass in both modes | r036 |
+| Outline, pins | frozen die; south edge, M4 and M6, pin-order file; LEF of release 1.5 | 292.464 x 182.790 um; the LEF and pin order release 1.5's byte for byte (own) | r036 |
+| Spare cells | full sets of the specification's kinds; every register within 14 um of a full set | 222 sets (2,220 cells) placed again by the same rules, every register within 13.72 um (own; 226 sets) | r036 |
+| SLVT share | <= 28% of cells | 11.14% with the spare cells (own; 12.17%) | r036 |
+| Signal layers | M1 to M7 | M1 to M7, 0 router and deck DRC (the deck on 114 of 570 windows) | r036 |
+| Static IR drop | <= 3% a rail; the block's share 2.4% a rail (goal) | VDD 1.03% (7.2 mV), VSS 0.87% (6.1 mV); the goal of 2.4% passes (1.02% and 1.19%) | r036 |
+| Scan | 8 balanced chains | 8 chains of 3,870 and 3,871 flops; shift simulation passes (own) | r036 |
+| Equivalence | routed netlist equal to the RTL | proved with scan_en at 0, but for 796 compare points that rest on simulation (below) | r036 |
+| Cycles a cell (workload) | <= 17,850 | 16,166 | r036 |
+| Cells | about 82,000 placed | 141,596 synthesized by the command's count, 160,452 routed with the 2,220 spare cells and the taps | r036 |
+| Bench, bit-exact | every run | 15 of 15 items (12 runs); gate simulation 24 of 24; the separation case and the seed race bench pass (own) | r036 |
+| Mutants | 26 of 30 | 24 of 30 (open), the same six survivors, in a rerun of the check alone on the same build; in run r036 itself the check stopped with an error (below) | r012, r015, r016, r036 |
+| Wire length | | 943,939 um (947,689) | r036 |
 
-Power by mode at TT: 71.08 mW in `func` on the workload, 779 nJ a cell and
-49.9 uJ an occasion of 64 cells (run r033); 39.7 mW in `shift` at 200 MHz
+Power by mode at TT: 71.33 mW in `func` on the workload, 782 nJ a cell and
+50.0 uJ an occasion of 64 cells (run r036); 39.7 mW in `shift` at 200 MHz
 (`make power-shift`, on the same layout). The integration notes give the
 breakdown.
 
-Equivalence of release 1.6 (all with scan_en held at 0, so the scan paths
-are not compared): the command's `rtl` check passed with 793 of 94,304
+Equivalence of release 1.7 (all with scan_en held at 0, so the scan paths
+are not compared): the command's `rtl` check passed with 796 of 94,307
 compare points undecided, which rest on random simulation (the multipliers'
 products and partial sums, as in earlier releases), so it is not a full
 proof; its `equiv` check proved every point, and the project's `make equiv`
@@ -64,52 +64,71 @@ found the routed netlist EQUIVALENT to a reference synthesized from the RTL.
 
 ## Status
 
-The design is **not signed off**. Release 1.6 has release 1.5's function,
-with ECO 2's peak count now in the RTL, and is laid out anew in the frozen
-outline with the same pins and LEF. Each SRAM wrapper gates its macro's clock
-on the request, without the stall (specification, section Memories), which
-takes the workload from 120.81 to 71.08 mW at TT.
+The design is **not signed off**. Release 1.7 mends three function defects
+of release 1.6 and is laid out anew in the frozen outline with the same pins
+and LEF:
 
-The whole sign-off run from a clean checkout (run r033, commit `8e96994`)
-ended in SIGNOFF OPEN: 27 checks passed, and the mutant score, the one open
-item, stands in signoff/pending. Its release run (run r034, beside it on the
-same build) ended in SIGNOFF FAIL on the mutant score and on its record
-check, which compared the power with release 1.5's recorded row because run
-r033 had not yet written its own; it was not run again. Each run took
-3 h 40 min. The commits after `8e96994` up to the release commit `cb6f766`
-add reports, checks, the picture and documents, and change no stage input.
+- A seed packet that completed as a cell's spectrum started lost the writes
+  of its last beat, and the cell and every later one read old seeds. The
+  seed-loaded flag now rises with the packet's last table write.
+- Both streams could still hand over a beat in the first cycle of the
+  internal reset. `s_axis_tready` and `m_axis_tvalid` now clear one cycle
+  ahead of the units, from the reset pipeline's second stage.
+- Two paths whose delays differ by a multiple of 32 positions gave the
+  orthogonal iteration a start of rank one, and the earlier path was lost.
+  The first product now copies columns 0, 7, 16 and 25 of R (interface,
+  section Orthogonal iteration), which changes the reported values of most
+  cells, so the cases' expected beats were written again from the model.
 
-RTL freeze moved to commit `a40757f`, which folds ECO 2's patches into the
-RTL, model and tests (specification, section RTL freeze). The outline is
-frozen in the floorplan script: a die of 292.464 x 182.790 um (53,459.5 um2),
-aspect 1.6000. The design has one level, so flat timing is the level's own
-timing.
+Each defect has a test that fails on release 1.6's RTL and passes now: the
+locked bench's two reset runs, `make test-seed-race` (61 delays of the
+packet's last beat around the start of a cell's spectrum; release 1.6 fails
+at four) and `make test-separation` (the new case `separation`, two clean
+paths 32 and 64 positions apart with the earlier one weaker). RTL freeze
+moved to commit `848c2dd`, the commit of the mends (specification, section
+RTL freeze). The clock tree stage now gives an SRAM clock pin a lead of up to
+20 ps rather than a lag, which took the hold buffers on SRAM inputs from 863
+on the first layout of the mended RTL (run r035) to 673.
+
+The whole sign-off run from a clean checkout (run r036, commit `5d55255`)
+ended in SIGNOFF FAIL: 27 checks passed, and the mutant check stopped with an
+error. Its own read of the RTL for the mutants dropped a memory write in the
+Gram-Schmidt unit, so with no mutant on every bench run hung. The same read
+was right in CI's run of that commit and in a rerun of the check alone on
+the same build, which caught 24 of 30 mutants with the same six survivors
+(SIGNOFF OPEN on that check). The error stands in signoff/pending as a
+`tool:` row. The run recorded its figures in runs/signoff.csv. The release
+run (`--release`), which compares against those rows, was not made; it takes
+about two hours more. The run took 1 h 57 min, with CI and the
+rerun of the mutant check beside it for part of that time.
+
+The outline is frozen in the floorplan script: a die of 292.464 x 182.790 um
+(53,459.5 um2), aspect 1.6000. The design has one level, so flat timing is
+the level's own timing.
 
 Closed:
 
-- ECO 2 folded: the bench cases equal the locked ones, and ECO 2's patches,
-  rules and sign-off configuration left the build.
-- Power: 71.08 mW at TT on the workload against the goal of 80.0 mW (run
-  r033). Each macro's Liberty power matches its enabled share from
-  simulation within 0.02 mW (run r033's record).
-- The enable slack at each gate was reported on release 1.5's layout before
-  the RTL change (`make gate-enable-slack`, 40.1 ps or more); no local
-  register was needed.
-- The clock tree puts each gate's buffer on the macro pin and aims the macro
-  pin, so hold buffers fell to 1,213 (794 on SRAM inputs) and skew stayed at
-  35.4 ps (run r033).
+- The three function defects, each with its failing test (above).
+- The IR-drop share: the sign-off configuration holds the block's worst rail
+  to its 2.4% share as a goal (`ir_drop_pct`) beside the locked 3%, and run
+  r036 checks it (1.03%).
 - Setup and hold in both modes at SS, TT and FF, the gates' checks among
   them; clock skew; slew, capacitance and fanout; port budgets; scan; routing,
   GDS with no router or deck DRC violation; LVS as the command traces it;
   static IR drop; coverage; the views with the LEF held to release 1.5's.
-- Throughput: 16,166 cycles a cell, and every bench run bit-exact.
+- Power: 71.33 mW at TT on the workload against the goal of 80.0 mW.
+- Hold buffers: 1,028, 673 on SRAM inputs, within release 1.5's 1,281 and
+  797.
+- Throughput: 16,166 cycles a cell against the goal of 17,850, and every
+  bench run bit-exact.
 
 Open (in signoff/pending):
 
 - Mutants, 24 of 30 caught against a bar of 26, the same six survivors since
   run r025, after three attempts (runs r012, r015, r016); signoff/pending
-  gives each survivor's invariant and assertion. No mutant was drawn in the
-  new gate (run r033).
+  gives each survivor's invariant and assertion. In run r036 the check
+  stopped with an error in the command's own read of the RTL, listed as a
+  `tool:` row; the rerun of the check alone gave this score.
 - `stall_reads`: only the four ACC banks see a stall of two cycles or more
   that begins on a read in the top-level bench. The stall rises only in the
   sequencer's REPORT state, when no COV, SUB or seed request is issued, so no
@@ -118,38 +137,75 @@ Open (in signoff/pending):
 
 Known weaknesses, not failures:
 
-- The power saving rests on the kit's fakeram views, which charge the clock
-  pin on every edge; the SRAMs have typical views only, so their timing,
-  power and IR drop are estimates, and every equivalence check holds scan_en
-  at 0.
+- After a single iteration, a cell of rank two can keep a column of rounding
+  residue just above the Gram-Schmidt limit, and its energy then passes 32
+  (interface, section Orthogonal iteration). The new start makes this more
+  common: 26 of the bench cases' 29 one-iteration cells report a first-path
+  energy above 32.5 (up to 55.7), against 4 on the old start, and in random
+  two-path cells of one or two iterations 13 of 240 against 4. Every such
+  first path is at its true delay, and cells of several iterations are not
+  affected in the cases.
+- A path 30 dB below the main one and half an IFFT bin earlier keeps its
+  start column by a small margin: about 2^-21.9 of its energy against the
+  limit of 2^-22 (2^-21.5 on the old start).
+- Of the start sets tried, columns 0, 5, 16 and 27 and 0, 8, 15 and 23 kept
+  fewer rounding columns in the random cells (7 and 5 of 240). They were not
+  swept over the separations, and 0, 7, 16 and 25 stays (run r036's record).
+- The threshold rows of the corners and threshold cases were drawn on the
+  old start, and their inputs are locked. On the new energies the threshold
+  case's rows 0 and 2, once equal to and one LSB above the energy at delay
+  30, lie 46 and 45 LSB below it, and the corners case's row 5, once the
+  energy of the peak at delay 14, lies above that peak, so its first path is
+  40. A threshold equal to a peak's energy is still tested by the threshold
+  case's row 1 and by the spectrum unit's bench.
+- The seed race bench fills the table with the standard seeds and assumes
+  unwritten entries read as zero, tests the last beat only at even offsets
+  (the block takes a beat every other cycle), and names two internal signals
+  for its timing printout.
+- The SRAM figures rest on the kit's fakeram views, which charge the clock
+  pin on every edge and are typical only, so SRAM timing, power and IR drop
+  are estimates, and every equivalence check holds scan_en at 0.
 - The locked models give X only after an edge with the enable low, so a
   gated macro keeps its word. A wrapper that took a stale word with no
   request waiting passes the top-level bench; only the unit bench's strict
   models catch it.
 - The flow's timer does not time the SRAM gates in `shift`, where scan_en
   holds them open; only the sign-off does.
-- Three macros miss the 4 ps lead at the clock tree stage (`u_sub_ram_1`
-  trails its neighbours by 4.1 ps); hold is met by the buffers above.
+- SRAM clock lead: at the clock tree stage every SRAM leads its neighbours,
+  but four fall short of the 4 ps aimed for (`u_acc_ram_2` 2.2 ps,
+  `u_cov_ram_1` 2.1 ps, `u_cov_ram_2` 2.0 ps, `u_cov_ram_6` 3.8 ps) and five
+  lead by more than 12 ps. `u_seed_ram` leads by 18.7 ps and is the earliest
+  sink at every corner, which sets the skew with the accumulator's latest
+  register (52.6 ps at SS against 35.4 ps in release 1.6). Why that register
+  arrives 33 ps after the mean was not looked into.
 - No clock gate's enable was narrowed: the lanes, lag chain and subspace MACs
   are clocked only in their phases, and about 1.1 mW of ungated registers
   outside their phases is left (specification, section Power).
-- Hold at FF is +3.0 ps at sign-off; the repair no longer pads endpoints that
-  meet their margin (run r023). The placement stage's repair put 8 hold
-  buffers on decoder inputs, which earlier releases did not have.
-- The input ports keep 343 hold buffers, because the tree reaches the
-  decoder's input registers by a long branch in the frozen outline (run r022).
-- Release 1.4 and 1.5's rule of 228 spare sets gave 226 on the new placement,
-  by the same radius; every register is within the bound.
-- The deck DRC ran on 114 of the die's 570 windows; the router's check of the
-  whole die found no violation.
-- The design is 141,609 synthesized cells, 1.7 times the plan's estimate of
+- Hold at FF is +3.4 ps at sign-off; the repair does not pad endpoints that
+  meet their margin (run r023).
+- The setup repairs of the clock tree and global route stages run hold
+  passes of their own and put 350 of the 1,028 hold buffers in (56 and 106
+  on SRAM data pins, 143 on input ports). The input ports keep 288 hold
+  buffers, because the tree reaches the decoder's input registers by a long
+  branch in the frozen outline (run r022).
+- The spare rule gives 222 sets on this placement by the same radius (226 in
+  release 1.6, 228 in releases 1.4 and 1.5); every register is within the
+  bound.
+- The deck DRC ran on 114 of the die's 570 windows; the router's check of
+  the whole die found no violation.
+- The design is 141,596 synthesized cells, 1.7 times the plan's estimate of
   about 82,000 (the specification, section Size).
 - The covariance builder and the subspace unit have no region and spill into
   the south strip beside the stream pins. The port budgets are met as placed.
 - The mutants are simulated without the assertions, so an assertion does not
-  catch a mutant.
-- CI took 1,549 s (25 min 49 s) alone on commit `cb6f766`, against an aim of
-  30 minutes, with nothing else running; the flow half sets the time.
+  catch a mutant. The sign-off's mutant and gate checks run the twelve bench
+  runs only, so they do not see the separation case or the seed race bench.
+- `make power-breakdown` stops on run r036's power folder (no held register
+  of the SLVT scan flop to take a clock-pin energy from), so release 1.7's
+  power was not split by unit.
+- The release run (`signoff run --release`) of release 1.7 was not made.
+- CI took 856 s on commit `5d55255` beside the sign-off run r036, against
+  an aim of 30 minutes; the flow half sets the time.
 
 ## Building and testing
 
@@ -157,25 +213,26 @@ The test command is `make ci` (what `.ci/run` calls after installing its
 packages). Two halves run side by side:
 
 - RTL: `make test-model test-cases test-units test-sram-faults test-seed-race
-  test-lanes fourstate function`: the model's tests, every case written again
-  by the generator and compared with the committed one, the unit benches, the
-  SRAM wrapper's bench on seven faulty copies of its port with the kit's
-  models and with models whose read data lasts one cycle, the last beat of a
-  seed packet swept across the start of a cell's spectrum, the lane counts 4
-  to 10, the four-state simulation after reset and `signoff run --only
+  test-separation test-lanes fourstate function`: the model's tests, every
+  case written again by the generator and compared with the committed one,
+  the unit benches, the SRAM wrapper's bench on seven faulty copies of its
+  port with the kit's models and with models whose read data lasts one
+  cycle, the last beat of a seed packet swept across the start of a cell's
+  spectrum, the separation case on the top-level bench, the lane counts 4 to
+  10, the four-state simulation after reset and `signoff run --only
   lock,design,bench,coverage,mutants`.
 - Flow: `make place check-floorplan route_check lane-paths check-scan
   test-scan-check scan-sim gds equiv route-gate test-route-gate targets
-  test-target-checks views test-views early test-spare-table test-def-layers
-  gate-slack`: the flow at full size to GDS, spare cells included, the
+  test-target-checks views test-views early test-spare-table gate-slack`:
+  the flow at full size to GDS, spare cells included, the
   floorplan and chain checks, the shift simulation through every chain,
   equivalence of the routed netlist, the route gate (unconstrained
   endpoints, unmatched constraints, macros, supplies, unrouted nets, DRC and
   slack against signoff/pending), the target checks, the hand-off views and
   their check (the LEF must be release 1.5's byte for byte), each check with
   its fault test, `signoff run --early` on the placed DEF, the spare table
-  written again and compared with `doc/spare_table.csv`, the fault cases of
-  the DEF layer comparison, and the enable checks of the SRAM clock gates.
+  written again and compared with `doc/spare_table.csv`, and the enable
+  checks of the SRAM clock gates.
 
 `make signoff` rebuilds everything from a clean checkout: the flow to GDS,
 the views, the project's own checks (route gate, targets, equivalence, the
@@ -199,14 +256,20 @@ order and the scan chain list into `build/fpe/views/`. Other reports:
 | `make power-enables` | each SRAM's enabled cycles, writes and reads on the workload, and the clock-pin power that gating gives |
 | `make power-shift` | the power at TT while the chains shift at 200 MHz, from a dump of the routed netlist's shift |
 | `make test-stall-reads` | stalls of two cycles or more that begin on a read of each SRAM in the bench runs (fails, listed as pending) |
+| `make test-def-layers` | the fault cases of the DEF layer comparison of a metal-only change (ECO 2), outside CI |
 
 Releases are rebuilt from their commits, which doc/releases.rst lists with
-their runs: `make signoff` in a checkout of commit `e9a8741` builds release
-1.5 (release 1.4's layout with ECO 2, runs r031 and r032), of `c38c047`
-release 1.4 (runs r029 and r030), of `2c2aaf0` release 1.2's layout with ECO
-1 (release 1.3, runs r027 and r028), and of `bf89541`, `bc9336c` and
-`ed6aced` releases 1.2, 1.1 and 1.0. Git tags `release-1.0` to `release-1.6`
-name the same commits where a checkout has them.
+their runs: `make signoff` in a checkout of commit `cb6f766` builds release
+1.6 (runs r033 and r034), of `e9a8741` release 1.5 (release 1.4's layout
+with ECO 2, runs r031 and r032), of `c38c047` release 1.4 (runs r029 and
+r030), of `2c2aaf0` release 1.2's layout with ECO 1 (release 1.3, runs r027
+and r028), and of `bf89541`, `bc9336c` and `ed6aced` releases 1.2, 1.1 and
+1.0. Git tags `release-1.0` to `release-1.7` name the same commits where a
+checkout has them. The scripts of the two ECOs stay in `flow/` outside the
+build and CI and run at their releases' commits: ECO 1's
+(`flow/eco_function.tcl`, `flow/eco_cone.py`) at `2c2aaf0`, ECO 2's
+(`flow/eco_spares.py`, `flow/eco_def.py`, `flow/eco_metal.tcl`,
+`flow/eco_final.tcl`, `flow/def_layers.py`) at `e9a8741`.
 
 The bench (tb/fpe_tb.sv) has these runs, from design.json:
 
@@ -223,7 +286,12 @@ The bench (tb/fpe_tb.sv) has these runs, from design.json:
 | `+case=reset +seed=10 +bubble=30 +bp=40` | the same with bubbles |
 | `+case=stall +sink_wait=4` | a report written while a long cell sums, so the stall begins in the cycle after an ACC read |
 | `+case=handover +bp_sweep=300` | 29 short cells back to back, TREADY dropped for one cycle and for 300 at every offset from a report's header to ten cycles after its last beat |
-| `+case=threshold +seed=11 +bubble=30 +bp=30` | a peak exactly at the threshold before a higher one, the only peak at the threshold (status bit [54] clears), a peak one LSB below it, threshold 0 and the largest threshold, then the header's peak count 4, 0, 1, 2 and 3 and a partial and a no-seed cell at 0, under bubbles and backpressure |
+| `+case=threshold +seed=11 +bubble=30 +bp=30` | thresholds just below a peak before a higher one, the only peak exactly at the threshold (status bit [54] clears), threshold 0 and the largest threshold, then the header's peak count 4, 0, 1, 2 and 3 and a partial and a no-seed cell at 0, under bubbles and backpressure |
+
+Beside them, `make test-separation` runs the case `+case=separation +seed=12
++bubble=20 +bp=20` on the same bench: two clean paths 32 and 64 positions
+apart, the earlier one weaker, under bubbles and backpressure. The sign-off
+allows the bench twelve runs, so it runs as a test of its own.
 
 
 ## Tools
