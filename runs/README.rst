@@ -6,9 +6,9 @@ OCV and 20 ps setup uncertainty; before the clock tree the clock is ideal.
 Area is the placed design's area as the layout tool reports it, macros
 (9,581 um2) included. Each run has a record beside this table.
 
-CI's wall time of release 1.7: ``.ci/run`` took 856 s on this machine in a
-fresh clone of commit ``5d55255`` with an empty HOME, beside run r036, and
-passed. That is the package install, the RTL checks (model, case, unit, SRAM
+CI's wall time of release 1.7: ``.ci/run`` took 958 s on this machine in a
+fresh clone of commit ``36aad67`` with an empty HOME, beside run r037, and
+passed (856 s on commit ``5d55255`` beside run r036). It was not timed alone. That is the package install, the RTL checks (model, case, unit, SRAM
 wrapper fault, seed race, separation and lane-count tests, four-state
 simulation, bench, coverage and mutants) and, beside them, the flow at full
 size to GDS with its checks, the views, the early sign-off of the placed DEF,

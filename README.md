@@ -204,8 +204,9 @@ Known weaknesses, not failures:
   of the SLVT scan flop to take a clock-pin energy from), so release 1.7's
   power was not split by unit.
 - The release run (`signoff run --release`) of release 1.7 was not made.
-- CI took 856 s on commit `5d55255` beside the sign-off run r036, against
-  an aim of 30 minutes; the flow half sets the time.
+- CI took 958 s on commit `36aad67` beside the release run r037 (856 s on
+  commit `5d55255` beside run r036), against an aim of 30 minutes; the flow
+  half sets the time. It was not timed alone.
 
 ## Building and testing
 
