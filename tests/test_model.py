@@ -142,6 +142,16 @@ def test_weak_path_keeps_its_column():
     assert result["first"]["delay"] == 92
 
 
+# Entries 0, 8, 16 and 24 of two steering vectors 32 or 64 positions apart share one phase ratio,
+# so a start on those columns has rank one and loses the earlier path.
+@pytest.mark.parametrize("early, spacing", [(85, 32), (173, 64), (20, 96), (40, 128)])
+def test_earlier_path_of_a_grid_spaced_pair(early, spacing):
+    cell = path_cell(256, [(0.5, float(early)), (1.0, float(early + spacing))], 12000)
+    result = fpe.process_cell(cell, config(256, iterations=8, window=(early - 40) % 256, threshold=8 * ONE),
+                              SEEDS, True)
+    assert result["first"] is not None and result["first"]["delay"] == early
+
+
 def test_energy_bounded_for_rank_two():
     sys.path.insert(0, HERE)
     import gen_cases
