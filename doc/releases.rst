@@ -49,7 +49,7 @@ fresh checkout may lack them, so the commit is the reference.
        workload against 120.81 mW.
    * - 1.7
      - ``637077a``
-     - r035, r036
+     - r035, r036, r037
      - Three function defects of release 1.6 mended (the seed flag, the port
        registers in the internal reset's first cycle, the start columns of
        the orthogonal iteration), laid out anew in the same outline with the

@@ -388,3 +388,13 @@ alone (commit ``cb6f766``).
      - 0
      - 53,460 die, 25,087 um2 cells
      - SIGNOFF FAIL: the mutant check stopped with an error in the command's own read of the RTL (a memory write of u_subspace.u_gs.tag lost; 'tool:' row); 27 passed; its rerun alone on the same build: OPEN, 24 of 30, the same six survivors; 71.33 mW at TT, goal 80.0 passed; IR VDD 1.03%, VSS 0.87%, goal 2.4% passed; hold buffers 1,028 (673 on SRAM inputs); LEF byte for byte release 1.5's; 1 h 57 min; see the record
+   * - r037
+     - 36aad67
+     - release run of fpe on the r036 build
+     - +23.0 (func, SS, extracted)
+     - 0
+     - +3.4 (FF)
+     - 0
+     - 0
+     - 53,460 die, 25,087 um2 cells
+     - SIGNOFF FAIL on the release bars: mutants (24 of 30, the same six survivors); 28 passed, record 20 of 20; 2 h 10 min; see r036's record

@@ -113,13 +113,13 @@ script and sources::
 
 ``signoff run signoff/fpe.toml --only mutants -j 2 --out
 build/signoff/mutants_retry`` on the same build, beside the run, read the
-RTL as CI did (36 cells, 0.7 GB) and ended SIGNOFF OPEN: 24 of 30 caught,
+RTL as CI did (36 cells, 0.7 GB peak) and ended SIGNOFF OPEN: 24 of 30 caught,
 the same six survivors as runs r025 to r033, with control survivor 90 in
 lane 6's stage-5 enable. The fault is the command's, so the error item
 stands in signoff/pending as a ``tool:`` row beside the score. The goals
 passed: 16,166 cycles a cell, 71.33 mW at TT, and 1.03% IR drop against the
 block's share of 2.4%. The run took 1 h 57 min, with CI and the rerun beside
-it for part of that time. The release run was not made.
+it for part of that time.
 
 =====================================  ==================  ===================  ==================
 Figure                                 Release 1.6 (r033)  First layout (r035)  Release 1.7 (r036)
@@ -146,6 +146,26 @@ The mends cost nothing in timing or power beyond the noise of a new layout.
 The reset mend adds a term to two port registers, the seed mend one register
 (``seed_closing``, so 30,962 registers and one more flop in chain 1) and the
 start a four-entry table of column indices. The cycles per cell stay 16,166.
+
+Run r037: the release run
+-------------------------
+
+``signoff run signoff/fpe.toml --release -j 2 --out build/signoff/fpe_release``
+on run r036's build, in its checkout brought to commit ``36aad67``, which
+holds run r036's rows and changes no stage input (the make targets before it
+rebuilt nothing but the equivalence check and the cases)::
+
+    FAIL  mutants      1 of 2 items passed, 7779 s
+            fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF FAIL fpe (not signed off): 28 passed; failed: mutants
+
+The release bars fail on the mutant score alone, the same six survivors; the
+record check matches run r036's rows, and this time the command's read of the
+RTL for the mutants was right (36 unused cells removed, 12.8 GB peak, so the
+memory peak does not tell a good read from a bad one). The run took 2 h 10 min,
+with CI beside it for 16 minutes.
 
 Unchecked or weak:
 

@@ -47,7 +47,7 @@ Release 1.6's figure (run r033) is given where it differs.
 | Cycles a cell (workload) | <= 17,850 | 16,166 | r036 |
 | Cells | about 82,000 placed | 141,596 synthesized by the command's count, 160,452 routed with the 2,220 spare cells and the taps | r036 |
 | Bench, bit-exact | every run | 15 of 15 items (12 runs); gate simulation 24 of 24; the separation case and the seed race bench pass (own) | r036 |
-| Mutants | 26 of 30 | 24 of 30 (open), the same six survivors, in a rerun of the check alone on the same build; in run r036 itself the check stopped with an error (below) | r012, r015, r016, r036 |
+| Mutants | 26 of 30 | 24 of 30 (open), the same six survivors, in the release run r037 and a rerun of the check alone; in run r036 itself the check stopped with an error (below) | r012, r015, r016, r036, r037 |
 | Wire length | | 943,939 um (947,689) | r036 |
 
 Power by mode at TT: 71.33 mW in `func` on the workload, 782 nJ a cell and
@@ -97,10 +97,11 @@ Gram-Schmidt unit, so with no mutant on every bench run hung. The same read
 was right in CI's run of that commit and in a rerun of the check alone on
 the same build, which caught 24 of 30 mutants with the same six survivors
 (SIGNOFF OPEN on that check). The error stands in signoff/pending as a
-`tool:` row. The run recorded its figures in runs/signoff.csv. The release
-run (`--release`), which compares against those rows, was not made; it takes
-about two hours more. The run took 1 h 57 min, with CI and the
-rerun of the mutant check beside it for part of that time.
+`tool:` row. The run recorded its figures in runs/signoff.csv and took
+1 h 57 min. The release run on the same build (run r037, commit `36aad67`,
+`--release`) ended in SIGNOFF FAIL on the mutant score alone: 28 passed, the
+record check matched run r036's rows (20 of 20), and its read of the RTL for
+the mutants was right.
 
 The outline is frozen in the floorplan script: a die of 292.464 x 182.790 um
 (53,459.5 um2), aspect 1.6000. The design has one level, so flat timing is
@@ -203,7 +204,6 @@ Known weaknesses, not failures:
 - `make power-breakdown` stops on run r036's power folder (no held register
   of the SLVT scan flop to take a clock-pin energy from), so release 1.7's
   power was not split by unit.
-- The release run (`signoff run --release`) of release 1.7 was not made.
 - CI took 958 s on commit `36aad67` beside the release run r037 (856 s on
   commit `5d55255` beside run r036), against an aim of 30 minutes; the flow
   half sets the time. It was not timed alone.
