@@ -17,7 +17,7 @@ include tools/tools.mk
 .DEFAULT_GOAL := place
 
 .PHONY: synth die macros pdn pins floorplan scan global-place stitch spares place route_check image check-floorplan test-floorplan-check clean FORCE \
-	test-model test-cases test-units test-sram-faults test-seed-race test-stall-reads test-lanes bench function early ci lane-paths fourstate equiv signoff
+	test-model test-cases test-units test-sram-faults test-seed-race test-stall-reads test-separation test-four-paths test-start-sweep test-lanes bench function early ci lane-paths fourstate equiv signoff
 
 synth: $(BUILD_DIR)/synth.v
 die: $(BUILD_DIR)/2_1_floorplan.odb
@@ -252,6 +252,15 @@ test-stall-reads:
 test-separation:
 	PYTHON=$(PYTHON) bash tests/run_bench.sh -o build/bench-separation "+case=separation +seed=12 +bubble=20 +bp=20"
 
+# Every set of four delays whose start columns are nearly singular, in the model at two and eight
+# iterations: each path must reach the subspace.
+test-start-sweep:
+	$(PYTHON) tests/start/sweep.py --jobs 4
+
+# Four clean paths whose start columns are singular or nearly so, beside the bench's runs as well.
+test-four-paths:
+	PYTHON=$(PYTHON) bash tests/run_bench.sh -o build/bench-four-paths "+case=four_paths +seed=13 +bubble=20 +bp=20"
+
 test-lanes:
 	PYTHON=$(PYTHON) bash tests/lanes/run.sh
 
@@ -275,7 +284,7 @@ early: $(BUILD_DIR)/placed.def
 
 # What CI runs on every landing. The RTL checks and the flow share no files, so they run side by
 # side, each in order; the RTL side writes build/ci-function.log.
-CI_FUNCTION := test-model test-cases test-units test-sram-faults test-seed-race test-separation test-lanes fourstate function
+CI_FUNCTION := test-model test-cases test-units test-sram-faults test-seed-race test-separation test-four-paths test-start-sweep test-lanes fourstate function
 CI_FLOW := place check-floorplan route_check lane-paths check-scan test-scan-check scan-sim gds \
 	equiv route-gate test-route-gate targets test-target-checks views test-views early test-spare-table gate-slack
 

@@ -7,8 +7,9 @@ import sys
 
 APERTURE = 32
 COLUMNS = 4
-# Start columns of the first product. Spacings 7, 9 and 9 share no factor with 256, so two
-# paths at any separation give a start of rank two.
+# Start columns of the first product. Four paths on a grid of 8 positions can still give a start
+# of rank three, so a column that Gram-Schmidt drops is copied again in the next product, from
+# column (start + iteration) mod 32 of R.
 START_COLUMNS = (0, 7, 16, 25)
 POSITIONS = 256
 ONE_Q14 = 1 << 14
@@ -195,13 +196,20 @@ def covariance(h, n):
     return r, upper, e_cov, averaged, lane
 
 
-def product(lane, subspace, first):
+def copied_column(c, iteration, dropped):
+    if iteration == 0 or dropped[c]:
+        return (START_COLUMNS[c] + iteration) % APERTURE
+    return None
+
+
+def product(lane, subspace, iteration, dropped):
     columns = []
     for c in range(COLUMNS):
+        copied = copied_column(c, iteration, dropped)
         column = []
         for i in range(APERTURE):
-            if first:
-                entry = lane[i][START_COLUMNS[c]]
+            if copied is not None:
+                entry = lane[i][copied]
                 column.append((entry[0] << 15, entry[1] << 15))
             else:
                 acc = (0, 0)
@@ -344,11 +352,13 @@ def process_cell(sums, config, seeds, seeded, lanes=8, trace=False, trace_positi
     r, upper, e_cov, averaged, lane = covariance(h, n)
 
     subspace = None
+    dropped = [False] * COLUMNS
     iterations = []
     for iteration in range(config["iterations"]):
-        raw = product(lane, subspace, iteration == 0)
+        raw = product(lane, subspace, iteration, dropped)
         scaled, exponents = scale_columns(raw, lanes)
         subspace, details = gram_schmidt(scaled)
+        dropped = details["dropped"]
         if trace:
             iterations.append(dict(P=raw, exponents=exponents, a=scaled, q=subspace, **details))
 

@@ -148,6 +148,8 @@ module fpe_subspace #(
     .stall_q         (stall_q),
     .start           (product_start),
     .copy            (product_copy),
+    .iteration       (iteration),
+    .dropped         (dropped),
     .drain_idle      (drain_idle),
     .issue_done      (product_done),
     .lane_valid      (lane_valid),

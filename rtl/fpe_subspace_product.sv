@@ -7,6 +7,8 @@ module fpe_subspace_product #(
   input  logic        stall_q,
   input  logic        start,
   input  logic        copy,            // first product, a copy of four columns
+  input  logic [3:0]  iteration,
+  input  logic [3:0]  dropped,         // columns that the last Gram-Schmidt set to zero
   input  logic        drain_idle,
   output logic        issue_done,      // every pass and the flush issued
   output logic        lane_valid,
@@ -39,6 +41,7 @@ module fpe_subspace_product #(
   logic        active;
   state_t      state;
   logic        copy_q;
+  logic        copy_column;
   logic [1:0]  column;
   logic        pass;
   logic [6:0]  index;
@@ -54,10 +57,12 @@ module fpe_subspace_product #(
   logic        issue;
   logic        high_pipe [2];
   logic [4:0]  start_column;
+  logic [4:0]  copied_column;
 
   // START COLUMNS
-  // The first product copies columns 0, 7, 16 and 25 of R. Their spacings share no factor with
-  // the 256 delays, so two paths at any separation give a start of rank two.
+  // The first product copies columns 0, 7, 16 and 25 of R. Four paths on a grid of 8 positions
+  // can still give a start of rank three, so a column that Gram-Schmidt dropped is copied again
+  // in the next product from column start + iteration, and a lost path can enter there.
   always_comb begin
     case (column)
       2'd0:    start_column = 5'd0;
@@ -67,17 +72,20 @@ module fpe_subspace_product #(
     endcase
   end
 
+  assign copied_column = start_column + 5'(iteration);
+
   assign active = !stall_q;
 
   // OPERATION FIELDS
-  assign a        = index[1:0];
-  assign j        = copy_q ? start_column : index[6:2];
-  assign base     = 6'(ROWS) * 6'(pass) + 6'(UNITS) * 6'(a);
-  assign pass_end = (copy_q || state == FLUSH) ? (index == 7'd3) : (index == 7'd127);
-  assign hold     = (index == 7'd0) && has_previous && !drain_idle;
-  assign issue    = (state == RUN || state == FLUSH) && !hold;
+  assign copy_column = copy_q || dropped[column];
+  assign a           = index[1:0];
+  assign j           = copy_column ? copied_column : index[6:2];
+  assign base        = 6'(ROWS) * 6'(pass) + 6'(UNITS) * 6'(a);
+  assign pass_end    = (copy_column || state == FLUSH) ? (index == 7'd3) : (index == 7'd127);
+  assign hold        = (index == 7'd0) && has_previous && !drain_idle;
+  assign issue       = (state == RUN || state == FLUSH) && !hold;
 
-  assign read_next      = active && state == RUN && !copy_q && !hold && a == 2'd0 && !j[0];
+  assign read_next      = active && state == RUN && !copy_column && !hold && a == 2'd0 && !j[0];
   assign read_addr_next = {1'b0, column, j[4:1]};
 
   // SEQUENCE
@@ -140,9 +148,9 @@ module fpe_subspace_product #(
       cov_rd_ce  <= '0;
     end else if (active) begin
       lane_valid <= issue;
-      lane_op    <= (state == RUN && !copy_q) ? OP_MUL : OP_LOAD;
+      lane_op    <= (state == RUN && !copy_column) ? OP_MUL : OP_LOAD;
       lane_acc   <= a;
-      lane_clear <= (state == FLUSH) || copy_q || (j == 5'd0);
+      lane_clear <= (state == FLUSH) || copy_column || (j == 5'd0);
       lane_local <= (state == FLUSH) ? LOCAL_HOLD : LOCAL_COV;
       lane_cov_offset <= base[2:0];
       for (int bank = 0; bank < 8; bank++) begin

@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
 import argparse
-import contextlib
 import math
 import os
 import re
@@ -27,22 +26,6 @@ def standard_seeds(offset=0.0):
 
 
 SEEDS = standard_seeds()
-
-# The thresholds of the threshold rows and the plateau channel were searched on the spectra of
-# the first product's earlier start columns. The case inputs are fixed, so those searches still
-# run on that start, and only the expected beats follow the model's start.
-DRAWN_START_COLUMNS = (0, 8, 16, 24)
-
-
-@contextlib.contextmanager
-def drawn_start():
-    current = fpe.START_COLUMNS
-    fpe.START_COLUMNS = DRAWN_START_COLUMNS
-    try:
-        yield
-    finally:
-        fpe.START_COLUMNS = current
-
 
 def describe_threshold(level, energies, peaks):
     new = first_path(energies, peaks, level)
@@ -287,6 +270,36 @@ def separation():
     return script
 
 
+# Entries j and j + 16 of the steering vectors of paths on one grid of 16 positions share one phase
+# ratio, so start columns 0 and 16 are proportional and the start has rank three. Offsets 57, 142
+# and 199 give a start that is nearly singular.
+FOUR_PATH_CELLS = ((9, (32, 64, 96)), (155, (16, 32, 48)), (24, (57, 142, 199)))
+
+
+def four_paths():
+    script = Script("four_paths", "Four clean paths, the earliest 6 dB weaker, on a nearly singular start")
+    script.seeds()
+    rng = np.random.default_rng(67)
+    k = np.arange(256)
+    for number, (early, offsets) in enumerate(FOUR_PATH_CELLS):
+        window = (early - 40) % fpe.POSITIONS
+        script.config(256, 2, window=window, iterations=8, comb=3, threshold=8 * ENERGY_ONE)
+        delays = [early] + [early + o for o in offsets]
+        amplitudes = [3000, 6000, 6000, 6000]
+        phases = rng.uniform(0, 2 * np.pi, 4)
+        clean = sum(a * np.exp(-2j * np.pi * k * d / fpe.POSITIONS + 1j * p)
+                    for a, d, p in zip(amplitudes, delays, phases))
+        samples = []
+        for _ in range(2):
+            noisy = clean + 20 * (rng.standard_normal(256) + 1j * rng.standard_normal(256))
+            samples.append([(int(np.round(v.real)), int(np.round(v.imag))) for v in noisy])
+        script.cell(number, samples)
+        script.note(f"paths at offsets 0, {', '.join(str(o) for o in offsets)}, amplitudes 3,000 and 6,000, noise 20",
+                    "256 x 2, 8 it", ", ".join(str(d) for d in delays), samples, window, 8 * ENERGY_ONE)
+    script.end()
+    return script
+
+
 # Sidelobe peaks of a path between grid points often tie with their neighbour.
 def find_plateau():
     config = {"n": 32, "reps": 1, "window": 0, "iterations": 1, "comb": 0, "threshold": 0}
@@ -339,16 +352,14 @@ def corners():
     # threshold equal to the first path's energy
     paths = [(1.0, 40.0), (1.0, 60.0)]
     config = {"n": 64, "reps": 1, "window": 0, "iterations": 2, "comb": 1, "threshold": HALF_SCALE}
-    with drawn_start():
-        for seed in range(20, 60):
-            samples = repetitions(64, 1, paths, 7000, snr_db=15, seed=seed)
-            result = fpe.process_cell(samples[0], config, SEEDS, True, trace=True)
-            energies = result["trace_spectrum"]["E"]
-            peaks = [s for s in result["trace_spectrum"]["peak_positions"] if energies[s] > HALF_SCALE]
-            if len(peaks) >= 2 and energies[peaks[1]] > energies[peaks[0]]:
-                break
+    for seed in range(20, 60):
+        samples = repetitions(64, 1, paths, 7000, snr_db=15, seed=seed)
+        result = fpe.process_cell(samples[0], config, SEEDS, True, trace=True)
+        energies = result["trace_spectrum"]["E"]
+        peaks = [s for s in result["trace_spectrum"]["peak_positions"] if energies[s] > HALF_SCALE]
+        if len(peaks) >= 2 and energies[peaks[1]] > energies[peaks[0]]:
+            break
     threshold = energies[peaks[0]]
-    result = fpe.process_cell(samples[0], config, SEEDS, True, trace=True)
     script.config(64, 1, window=0, iterations=2, comb=1, threshold=threshold)
     script.cell(5, samples)
     script.note(describe_threshold(threshold, result["trace_spectrum"]["E"],
@@ -369,8 +380,7 @@ def corners():
         script.note(purpose, "64 x 1, 2 it", ", ".join(f"{d % 256}" for d in delays), samples, window)
 
     # plateau on a sidelobe peak
-    with drawn_start():
-        samples, delay, position, energy = find_plateau()
+    samples, delay, position, energy = find_plateau()
     window = (position - 4) % 256
     threshold = energy - 1
     script.config(32, 1, window=window, iterations=1, comb=1, threshold=threshold)
@@ -621,13 +631,11 @@ def threshold():
             spectra[truth] = (result["trace_spectrum"]["E"], result["trace_spectrum"]["peak_positions"])
         return spectra
 
-    with drawn_start():
-        drawn = spectra_of_channels()
     spectra = spectra_of_channels()
 
-    energies, peaks = drawn["30, 52"]
+    energies, peaks = spectra["30, 52"]
     early = next(s for s in peaks if energies[s] > HALF_SCALE)
-    single, single_peaks = drawn["50.5"]
+    single, single_peaks = spectra["50.5"]
     top = max(single_peaks, key=lambda s: single[s])
     cells = [
         ("30, 52", energies[early]),
@@ -648,7 +656,13 @@ def threshold():
             purpose = f"threshold 0: the first peak is the first path, {new}"
         elif level == 0xFFFFF:
             purpose = "threshold 0xFFFFF, above every energy: no first path"
+        elif level == energies[early] + 1 and truth == "30, 52":
+            if new == early:
+                raise RuntimeError(f"threshold row {number}: one LSB above the peak at {early} still takes it")
+            purpose = f"threshold one LSB above the energy at delay {early}: first path {new}"
         else:
+            if new is None or cell_energies[new] != level:
+                raise RuntimeError(f"threshold row {number}: the threshold equals no peak's energy")
             purpose = describe_threshold(level, cell_energies, cell_peaks)
         script.note(purpose, "64 x 1, 1 it", truth, channels[truth], 0, level)
     add_peak_counts(script, len(cells))
@@ -710,7 +724,7 @@ def add_peak_counts(script, first):
     script.note("seed packet started and not finished, no seeds", "64 x 2, 2 it", truth, two)
 
 
-GROUPS = [workload, multipath, separation, corners, framing, reset, stall, handover, threshold]
+GROUPS = [workload, multipath, separation, four_paths, corners, framing, reset, stall, handover, threshold]
 
 
 def write_readme(scripts):

@@ -152,6 +152,35 @@ def test_earlier_path_of_a_grid_spaced_pair(early, spacing):
     assert result["first"] is not None and result["first"]["delay"] == early
 
 
+# Columns 0 and 16 of the start are proportional for paths on one grid of 16 positions, and 0, 57,
+# 142 and 199 give a nearly singular start. The dropped column must be copied again.
+@pytest.mark.parametrize("offsets", [(32, 64, 96), (16, 32, 48), (57, 142, 199), (8, 24, 40)])
+@pytest.mark.parametrize("iterations, lanes", [(2, 8), (8, 8), (8, 4)])
+def test_four_paths_on_a_nearly_singular_start_keep_every_path(offsets, iterations, lanes):
+    early = 30
+    delays = [early] + [early + o for o in offsets]
+    paths = [(0.5, float(delays[0]))] + [(1.0, float(d)) for d in delays[1:]]
+    window = (early - 20) % 256
+    result = fpe.process_cell(path_cell(256, paths, 5000),
+                              config(256, iterations=iterations, window=window, threshold=8 * ONE),
+                              SEEDS, True, lanes, trace=True)
+    energies = result["trace_spectrum"]["E"]
+    assert min(energies[(d - window) % 256] for d in delays) >= 16 * ONE
+    assert result["first"] is not None and result["first"]["delay"] == early
+
+
+def test_dropped_column_is_copied_again():
+    result, _ = iterate(path_cell(64, [(1.0, 70.0)], 14000), 64, 3)
+    trace = result["trace"]
+    for iteration in (1, 2):
+        previous = trace["iterations"][iteration - 1]["dropped"]
+        assert previous == [False, True, True, True]
+        raw = trace["iterations"][iteration]["P"]
+        for c in (1, 2, 3):
+            j = (fpe.START_COLUMNS[c] + iteration) % 32
+            assert raw[c] == [(x[0] << 15, x[1] << 15) for x in (row[j] for row in trace["R16"])]
+
+
 def test_energy_bounded_for_rank_two():
     sys.path.insert(0, HERE)
     import gen_cases

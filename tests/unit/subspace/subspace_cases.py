@@ -70,11 +70,13 @@ def cov_image(a):
 def expected(a, lanes, iterations):
     lane = [[model.cshift_sat(a[i][j], 8, 16) for j in range(APERTURE)] for i in range(APERTURE)]
     subspace = None
+    dropped = [False] * 4
     lines = []
     for iteration in range(iterations):
-        raw = model.product(lane, subspace, iteration == 0)
+        raw = model.product(lane, subspace, iteration, dropped)
         scaled, exponents = model.scale_columns(raw, lanes)
         subspace, details = model.gram_schmidt(scaled)
+        dropped = details["dropped"]
         lines.append(f"iteration {iteration}")
         for c in range(4):
             for k in range(16):
