@@ -20,6 +20,23 @@ proc sram_clock_arrival {pin} {
     return [expr {($early + $late) / 2}]
 }
 
+# A leaf buffer's input net and up to three nets above it, less those already tried
+proc sram_clock_feeds {leaf tried} {
+    set feeds {}
+    set net [[$leaf findITerm A] getNet]
+    while {[llength $feeds] < 4} {
+        if {[lsearch -exact $tried $net] < 0} {
+            lappend feeds $net
+        }
+        set output [$net getFirstOutput]
+        if {$output eq "NULL" || [[$output getInst] findITerm A] eq "NULL"} {
+            break
+        }
+        set net [[[$output getInst] findITerm A] getNet]
+    }
+    return $feeds
+}
+
 # Leaf buffers of free registers
 set leaf_drivers {}
 foreach inst $free_registers {
@@ -74,27 +91,18 @@ foreach iterm $sram_pins gate_clock $sram_gates {
     # Feeds
     # The gate and its buffer take about 70 ps at SS, more than a leaf buffer, so the feed may
     # lie up to three levels above the leaf. A gate clock pin loads that net by about 1 fF only.
-    set nearest_distance 1e12
+    set by_distance {}
     dict for {name driver} $leaf_drivers {
         lassign [$driver getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$distance < $nearest_distance} {
-            set nearest_distance $distance
-            set nearest $driver
-        }
+        lappend by_distance [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $driver]
     }
-    set feeds {}
-    set net [[$nearest findITerm A] getNet]
-    while {[llength $feeds] < 4} {
-        lappend feeds $net
-        set output [$net getFirstOutput]
-        if {$output eq "NULL" || [[$output getInst] findITerm A] eq "NULL"} {
-            break
-        }
-        set net [[[$output getInst] findITerm A] getNet]
+    set nearest_leaves {}
+    foreach entry [lsort -real -index 0 $by_distance] {
+        lappend nearest_leaves [lindex $entry 1]
     }
 
     # Buffer
+    set feeds [sram_clock_feeds [lindex $nearest_leaves 0] {}]
     $gate_clock connect [lindex $feeds 0]
     set suffix [string map {. _ [ _ ] _} [lindex [split $macro .] 0]]
     insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $clock_pin \
@@ -110,25 +118,36 @@ foreach iterm $sram_pins gate_clock $sram_gates {
     # A pin that trails its neighbours costs hold buffers on each of its inputs (241 on
     # u_acc_ram_0 at 6.9 ps behind), so a lead of up to 20 ps, half the stage's skew goal, is
     # taken before any lag. Buffers below BUFx4f give the pin over 80 ps of slew.
+    # When the nearest leaf's branch gives no lead, the branches of the next three leaves by
+    # distance are tried in turn until one does. On the nearest branch alone the SUB pair trailed
+    # by 3 and 11 ps, and its 386 hold buffers were a third of those on SRAM inputs.
     set target [expr {$median - 4}]
     set best_error 1e12
     set best_lead_error 1e12
-    foreach feed $feeds {
-        $gate_clock disconnect
-        $gate_clock connect $feed
-        foreach cell {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} {
-            replace_cell [$buffer getName] $cell
-            estimate_parasitics -placement
-            set arrival [sram_clock_arrival $clock_pin]
-            set error [expr {abs($arrival - $target)}]
-            if {$error < $best_error} {
-                set best_error $error
-                set best [list $feed $cell $arrival]
-            }
-            set lead [expr {$median - $arrival}]
-            if {$lead >= 0 && $lead <= 20 && $error < $best_lead_error} {
-                set best_lead_error $error
-                set best_lead [list $feed $cell $arrival]
+    set tried {}
+    foreach leaf [lrange $nearest_leaves 0 3] {
+        if {$leaf ne [lindex $nearest_leaves 0] && $best_lead_error < 1e12} {
+            break
+        }
+        set feeds [sram_clock_feeds $leaf $tried]
+        foreach feed $feeds {
+            lappend tried $feed
+            $gate_clock disconnect
+            $gate_clock connect $feed
+            foreach cell {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} {
+                replace_cell [$buffer getName] $cell
+                estimate_parasitics -placement
+                set arrival [sram_clock_arrival $clock_pin]
+                set error [expr {abs($arrival - $target)}]
+                if {$error < $best_error} {
+                    set best_error $error
+                    set best [list $feed $cell $arrival]
+                }
+                set lead [expr {$median - $arrival}]
+                if {$lead >= 0 && $lead <= 20 && $error < $best_lead_error} {
+                    set best_lead_error $error
+                    set best_lead [list $feed $cell $arrival]
+                }
             }
         }
     }
