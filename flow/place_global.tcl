@@ -8,13 +8,13 @@ read_sdc constraints/fpe_func.sdc
 # broadcast spine. The slots fill the height from the SUB pair's top to the core's top in equal
 # parts. A region is closed to every other cell, so it takes the lane's registers and the logic
 # of their fan-in cones, and the spine and clock buffers stay in the gap between the columns. The
-# gap is 6 um: at 4 um the folded netlist's lane 7 leaned past the floorplan check's lane bound
-# (specification, section Lane slots).
+# gap is 8 um, because lane 7 leans towards the spine and passed the floorplan check's lane bound
+# at 4 um and again at 6 um with a later netlist (specification, section Lane slots).
 source flow/units.tcl
 set block [ord::get_db_block]
 set halo 2.0
 set channel 8.0
-set spine_gap 6.0
+set spine_gap 8.0
 set core_top [ord::dbu_to_microns [[$block getCoreArea] yMax]]
 
 proc macro_box {pattern} {
