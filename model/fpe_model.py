@@ -9,11 +9,13 @@ APERTURE = 32
 COLUMNS = 4
 # Start columns of the first product. Four paths on a grid of 8 positions can still give a start
 # of rank three, so a column that Gram-Schmidt drops is copied again in the next product, from
-# column (start + iteration) mod 32 of R.
+# column (start + iteration) mod 32 of R. A copy must keep 2^-16 of its energy rather than 2^-22,
+# because in a cell of fewer than four paths its residue after projection lies near 2^-22.
 START_COLUMNS = (0, 7, 16, 25)
 POSITIONS = 256
 ONE_Q14 = 1 << 14
 DROP_SHIFT = 22  # column dropped when its residual energy is below 2^-22 of E0
+COPY_DROP_SHIFT = 16  # the same for a column copied in place of a dropped one
 
 KIND_ESTIMATE = 0
 KIND_CONFIG = 1
@@ -196,20 +198,20 @@ def covariance(h, n):
     return r, upper, e_cov, averaged, lane
 
 
-def copied_column(c, iteration, dropped):
-    if iteration == 0 or dropped[c]:
+def copied_column(c, iteration, copied):
+    if iteration == 0 or copied[c]:
         return (START_COLUMNS[c] + iteration) % APERTURE
     return None
 
 
-def product(lane, subspace, iteration, dropped):
+def product(lane, subspace, iteration, copied):
     columns = []
     for c in range(COLUMNS):
-        copied = copied_column(c, iteration, dropped)
+        copied_from = copied_column(c, iteration, copied)
         column = []
         for i in range(APERTURE):
-            if copied is not None:
-                entry = lane[i][copied]
+            if copied_from is not None:
+                entry = lane[i][copied_from]
                 column.append((entry[0] << 15, entry[1] << 15))
             else:
                 acc = (0, 0)
@@ -248,7 +250,7 @@ def scale_columns(columns, lanes):
     return scaled, exponents
 
 
-def gram_schmidt(columns):
+def gram_schmidt(columns, copied=(False,) * COLUMNS):
     a = [list(column) for column in columns]
     e0 = [sum(energy(x) for x in column) for column in a]
     q = []
@@ -258,7 +260,8 @@ def gram_schmidt(columns):
     for c in range(COLUMNS):
         n = sum(energy(x) for x in a[c])
         norms.append(n)
-        if n == 0 or (n << DROP_SHIFT) < e0[c]:
+        limit = COPY_DROP_SHIFT if copied[c] else DROP_SHIFT
+        if n == 0 or (n << limit) < e0[c]:
             dropped.append(True)
             roots.append(None)
             q.append([(0, 0)] * APERTURE)
@@ -352,13 +355,13 @@ def process_cell(sums, config, seeds, seeded, lanes=8, trace=False, trace_positi
     r, upper, e_cov, averaged, lane = covariance(h, n)
 
     subspace = None
-    dropped = [False] * COLUMNS
+    copied = [False] * COLUMNS
     iterations = []
     for iteration in range(config["iterations"]):
-        raw = product(lane, subspace, iteration, dropped)
+        raw = product(lane, subspace, iteration, copied)
         scaled, exponents = scale_columns(raw, lanes)
-        subspace, details = gram_schmidt(scaled)
-        dropped = details["dropped"]
+        subspace, details = gram_schmidt(scaled, copied)
+        copied = details["dropped"]
         if trace:
             iterations.append(dict(P=raw, exponents=exponents, a=scaled, q=subspace, **details))
 

@@ -50,6 +50,7 @@ module fpe_subspace #(
   logic        gs_done;
   logic        gs_busy;
   logic [3:0]  dropped;
+  logic [3:0]  copied;
 
   logic        product_read;
   logic [6:0]  product_read_addr;
@@ -113,6 +114,7 @@ module fpe_subspace #(
             iteration     <= '0;
             product_start <= 1'b1;
             product_copy  <= 1'b1;
+            copied        <= '0;
           end
         end
         PRODUCT: begin
@@ -128,6 +130,7 @@ module fpe_subspace #(
               iteration     <= iteration + 4'd1;
               product_start <= 1'b1;
               product_copy  <= 1'b0;
+              copied        <= dropped;
             end else begin
               state <= IDLE;
               done  <= 1'b1;
@@ -149,7 +152,7 @@ module fpe_subspace #(
     .start           (product_start),
     .copy            (product_copy),
     .iteration       (iteration),
-    .dropped         (dropped),
+    .copied          (copied),
     .drain_idle      (drain_idle),
     .issue_done      (product_done),
     .lane_valid      (lane_valid),
@@ -205,6 +208,7 @@ module fpe_subspace #(
     .early_ready     (passes_done >= 4'(3 * PASSES)),
     .all_ready       (passes_done >= 4'(4 * PASSES)),
     .pass_exponent   (pass_exponent),
+    .copied          (copied),
     .sub_rdata0      (sub_rdata0),
     .sub_rdata1      (sub_rdata1),
     .read_next       (gs_read),

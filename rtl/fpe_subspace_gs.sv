@@ -10,6 +10,7 @@ module fpe_subspace_gs #(
   input  logic        early_ready,      // columns 0 to 2 written by the drain
   input  logic        all_ready,        // every column written
   input  logic [4:0]  pass_exponent [8],
+  input  logic [3:0]  copied,           // columns copied in place of dropped ones
   input  logic [63:0] sub_rdata0,
   input  logic [63:0] sub_rdata1,
   output logic        read_next,        // request for the SUB request registers
@@ -85,6 +86,7 @@ module fpe_subspace_gs #(
   logic               root_start;
   logic [36:0]        root_energy;
   logic [36:0]        root_energy_first;
+  logic               root_copied;
   logic               root_ready;
   logic               root_dropped;
   logic [15:0]        root;
@@ -459,10 +461,12 @@ module fpe_subspace_gs #(
       if (tag[7].valid && tag[7].last && tag[7].kind == ENERGY && tag[7].target == 2'd0) begin
         root_energy       <= energy_sum;
         root_energy_first <= energy_sum;
+        root_copied       <= copied[0];
       end
       if (tag[11].valid && tag[11].last && tag[11].kind == UPDATE && tag[11].energy) begin
         root_energy       <= energy_sum;
         root_energy_first <= energy_first[tag[11].target];
+        root_copied       <= copied[tag[11].target];
       end
     end
   end
@@ -475,6 +479,7 @@ module fpe_subspace_gs #(
     .start        (root_start),
     .energy       (root_energy),
     .energy_first (root_energy_first),
+    .copied       (root_copied),
     .ready        (root_ready),
     .dropped      (root_dropped),
     .root         (root),

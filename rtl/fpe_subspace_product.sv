@@ -8,7 +8,7 @@ module fpe_subspace_product #(
   input  logic        start,
   input  logic        copy,            // first product, a copy of four columns
   input  logic [3:0]  iteration,
-  input  logic [3:0]  dropped,         // columns that the last Gram-Schmidt set to zero
+  input  logic [3:0]  copied,          // columns that the last Gram-Schmidt dropped
   input  logic        drain_idle,
   output logic        issue_done,      // every pass and the flush issued
   output logic        lane_valid,
@@ -77,7 +77,7 @@ module fpe_subspace_product #(
   assign active = !stall_q;
 
   // OPERATION FIELDS
-  assign copy_column = copy_q || dropped[column];
+  assign copy_column = copy_q || copied[column];
   assign a           = index[1:0];
   assign j           = copy_column ? copied_column : index[6:2];
   assign base        = 6'(ROWS) * 6'(pass) + 6'(UNITS) * 6'(a);

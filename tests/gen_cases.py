@@ -276,8 +276,15 @@ def separation():
 FOUR_PATH_CELLS = ((9, (32, 64, 96)), (155, (16, 32, 48)), (24, (57, 142, 199)))
 
 
+# In a cell of fewer than four paths a copy of a dropped column holds rounding residue and noise
+# near the 2^-22 limit, so a copy must keep 2^-16 of its energy. With the plain limit these two
+# cells let such a copy in and report a sidelobe before the main path as the first path.
+RESIDUE_CELLS = ((36, [(1.0, 69.4), (0.31, 88.2)], 454), (64, [(1.0, 46.5), (0.78, 60.1)], 880))
+
+
 def four_paths():
-    script = Script("four_paths", "Four clean paths, the earliest 6 dB weaker, on a nearly singular start")
+    script = Script("four_paths", "Copies of dropped subspace columns: four clean paths, the earliest 6 dB "
+                    "weaker, on a nearly singular start, and two-path cells whose copies hold residue")
     script.seeds()
     rng = np.random.default_rng(67)
     k = np.arange(256)
@@ -296,6 +303,12 @@ def four_paths():
         script.cell(number, samples)
         script.note(f"paths at offsets 0, {', '.join(str(o) for o in offsets)}, amplitudes 3,000 and 6,000, noise 20",
                     "256 x 2, 8 it", ", ".join(str(d) for d in delays), samples, window, 8 * ENERGY_ONE)
+    for number, (n, paths, seed) in enumerate(RESIDUE_CELLS, len(FOUR_PATH_CELLS)):
+        script.config(n, 1, window=0, iterations=8, comb=3, threshold=8 * ENERGY_ONE)
+        samples = repetitions(n, 1, paths, 5000, snr_db=30, seed=seed)
+        script.cell(number, samples)
+        script.note("two paths at 30 dB SNR, whose copied columns hold only residue", f"{n} x 1, 8 it",
+                    ", ".join(f"{d:g}" for _, d in paths), samples, 0, 8 * ENERGY_ONE)
     script.end()
     return script
 

@@ -181,6 +181,22 @@ def test_dropped_column_is_copied_again():
             assert raw[c] == [(x[0] << 15, x[1] << 15) for x in (row[j] for row in trace["R16"])]
 
 
+# A copy in a cell of two paths holds residue near 2^-22 of its energy. With the start's limit it
+# enters the subspace and a sidelobe before the main path becomes the first path.
+@pytest.mark.parametrize("n, paths, seed, main", [(36, [(1.0, 69.4), (0.31, 88.2)], 454, 69),
+                                                  (64, [(1.0, 46.5), (0.78, 60.1)], 880, 46)])
+def test_copies_of_residue_stay_out(n, paths, seed, main):
+    sys.path.insert(0, HERE)
+    import gen_cases
+
+    samples = gen_cases.repetitions(n, 1, paths, 5000, snr_db=30, seed=seed)
+    for iterations in (2, 8):
+        result = fpe.process_cell(samples[0], config(n, iterations=iterations, threshold=8 * ONE), SEEDS, True,
+                                  trace=True)
+        assert result["first"]["delay"] == main
+        assert max(result["trace_spectrum"]["E"]) <= 32 * ONE + 512
+
+
 def test_energy_bounded_for_rank_two():
     sys.path.insert(0, HERE)
     import gen_cases

@@ -15,7 +15,9 @@ REPO = os.path.dirname(os.path.dirname(HERE))
 POSITIONS = 256
 ONE = 1 << 14
 SINGULAR_LIMIT = 1e-3
-RESOLVED_SEPARATION = 3
+RESOLVED_SEPARATION = 5
+WEAK_SETS = ((0, 32, 64, 96), (0, 16, 32, 48), (0, 57, 142, 199))
+WEAK_LEVELS = (12, 18, 21)
 
 model = None
 
@@ -49,14 +51,14 @@ def separation(offsets):
 
 
 # CELLS
-# The earliest path is 6 dB weaker than the other three, with noise of 20 on I and Q drawn anew
-# in each of two repetitions.
+# The earliest path is 6 dB or more weaker than the other three, with noise of 20 on I and Q
+# drawn anew in each of two repetitions.
 def run_cell(job):
-    offsets, iterations, lanes = job
-    rng = np.random.default_rng(list(offsets) + [iterations, lanes])
+    offsets, iterations, lanes, below, draw = job
+    rng = np.random.default_rng(list(offsets) + [iterations, lanes, below, draw])
     early = int(rng.integers(0, POSITIONS))
     delays = [(early + o) % POSITIONS for o in offsets]
-    amplitudes = [3000, 6000, 6000, 6000]
+    amplitudes = [6000 * 10 ** (-below / 20), 6000, 6000, 6000]
     phases = rng.uniform(0, 2 * np.pi, 4)
     k = np.arange(256)
     clean = sum(a * np.exp(-2j * np.pi * k * d / POSITIONS + 1j * p)
@@ -74,7 +76,7 @@ def run_cell(job):
     energies = result["trace_spectrum"]["E"]
     weakest = min(energies[(d - window) % POSITIONS] for d in delays)
     first = result["first"]["delay"] if result["first"] else None
-    return offsets, iterations, lanes, weakest, first == early
+    return (iterations, lanes, below), offsets, weakest, first == early
 
 
 def init(folder):
@@ -92,16 +94,19 @@ def main():
 
     init(args.model)
     sets = nearly_singular_sets(model.START_COLUMNS)
-    jobs = [(offsets, int(t), int(l)) for offsets in sets
+    jobs = [(offsets, int(t), int(l), 6, 0) for offsets in sets
             for t in args.iterations.split(",") for l in args.lanes.split(",")]
     print(f"{len(sets)} delay sets with a nearly singular start, {len(jobs)} cells")
+
+    # The earliest path further below the others, on the three sets of the four-path case
+    jobs += [(offsets, int(t), 8, below, draw) for offsets in WEAK_SETS for below in WEAK_LEVELS
+             for t in args.iterations.split(",") for draw in range(10)]
 
     lost = {}
     missed = {}
     counts = {}
     with Pool(args.jobs, initializer=init, initargs=(args.model,)) as pool:
-        for offsets, iterations, lanes, weakest, right in pool.imap_unordered(run_cell, jobs, chunksize=8):
-            key = (iterations, lanes)
+        for key, offsets, weakest, right in pool.imap_unordered(run_cell, jobs, chunksize=8):
             counts[key] = counts.get(key, 0) + 1
             if weakest < 16 * ONE:
                 lost.setdefault(key, []).append((offsets, weakest))
@@ -110,10 +115,10 @@ def main():
 
     failed = False
     for key in sorted(counts):
-        iterations, lanes = key
+        iterations, lanes, below = key
         paths_lost = lost.get(key, [])
         first_missed = missed.get(key, [])
-        print(f"iterations {iterations} lanes {lanes}: {counts[key]} cells, "
+        print(f"iterations {iterations} lanes {lanes}, earliest {below} dB below: {counts[key]} cells, "
               f"{len(paths_lost)} with a path below E 16, "
               f"{len(first_missed)} with paths {RESOLVED_SEPARATION} or more apart and another first path")
         for offsets, weakest in paths_lost[:3]:

@@ -75,7 +75,7 @@ def expected(a, lanes, iterations):
     for iteration in range(iterations):
         raw = model.product(lane, subspace, iteration, dropped)
         scaled, exponents = model.scale_columns(raw, lanes)
-        subspace, details = model.gram_schmidt(scaled)
+        subspace, details = model.gram_schmidt(scaled, dropped)
         dropped = details["dropped"]
         lines.append(f"iteration {iteration}")
         for c in range(4):
