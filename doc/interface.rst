@@ -252,10 +252,11 @@ Orthogonal iteration
 The subspace has four columns V[.][c], c = 0 to 3, of 32 entries each, Q1.15.
 Let U = min(LANES, 8).
 
-Products. The first product copies columns j_c = 0, 7, 16 and 25 of R16:
-P[i][c] = R16[i][j_c] * 2^15. Two spacings of these columns (7 and 9) are odd,
-so for two paths at any separation the four start columns have rank two.
-Each later product is
+Products. Product t of a cell counts from t = 0. Column c of product t is a
+copy of one column of R16 when t = 0, or when Gram-Schmidt dropped column c in
+product t - 1:
+P[i][c] = R16[i][j] * 2^15, with j = (j_c + t) mod 32 and j_c = 0, 7, 16 and
+25 for c = 0 to 3. Every other column is
 P[i][c] = sum over j = 0 to 31 of R16[i][j] V[j][c], accumulated in order of j
 as sat40(acc + term). The product is formed on the lanes in passes of 4U rows:
 row i of pass p is i = 4Up + Ua + l, with a = 0 to 3 and l = 0 to U-1 (rows
@@ -271,7 +272,9 @@ Modified Gram-Schmidt. E0_c = sum over i of \|a_c[i]\|^2 (exact) is taken
 before any projection. Then, for c = 0 to 3 in order:
 
 1. n_c = sum over i of \|a_c[i]\|^2 (exact, with a_c as updated so far).
-2. If n_c = 0 or n_c * 2^22 < E0_c, the column is dropped: q_c = 0.
+2. If n_c = 0 or n_c * 2^L < E0_c, the column is dropped: q_c = 0. L is 22,
+   or 16 for a column of product t >= 1 that is a copy in place of a
+   dropped column.
 3. Else q_c[i] = sat16(rshr(a_c[i] * y, 7 + t/2)), with y and t from the
    reciprocal square root of n_c below.
 4. If q_c is not zero, for each k = c+1 to 3:
@@ -280,10 +283,40 @@ before any projection. Then, for c = 0 to 3 in order:
    a_k[i] = sat16(a_k[i] - rshr(r20 q_c[i], 15)) for every i, with the
    shifted term exact.
 
-The new subspace is V[.][c] = q_c. A dropped column stays zero in every later
-iteration, because its product is zero. A column that depends on earlier ones
-keeps about 2^-25.4 of its energy after this fixed-point Gram-Schmidt, mostly
-from the 16-bit rounding of q (measured with the model on rank-1 cells). The
+The new subspace is V[.][c] = q_c. The spectrum uses the subspace of the last
+iteration, in which a dropped column is zero.
+
+The start can have rank below four for four distinct delays. For paths on one
+grid of 16 positions, entries j and j + 16 of every steering vector differ by
+one common factor, so start columns 0 and 16 are proportional (for example
+paths 32, 64 and 96 positions after the first). Other sets, such as offsets 0,
+57, 142 and 199, give a start that is nearly singular. Gram-Schmidt then drops
+a column, and its copy of another column of R16 in the next product brings the
+missing path into the subspace. So in a cell of two or more iterations and N of
+36 or more, each of up to four paths at distinct delays that stands clear of
+the noise, and within about 20 dB of the strongest path in power, reaches the
+subspace, and the earliest path that stands at least 5 positions clear of the
+others is the first path. A path lost by the start that lies further below the
+strongest gives its copy less than 2^-16 of the copy's energy and stays lost.
+In a cell of fewer than four paths a copy holds only rounding residue and
+noise, mostly below 2^-22 of its energy but at times just above it, so a copy
+has the higher limit. A cell of one iteration
+has its start alone and can lose a path when the start is singular or nearly
+so. At N = 32 the covariance has rank two at most, whatever the start.
+
+We ran the model on each of the 528 delay sets whose start has a smallest
+singular value below 10^-3 of its largest (``make test-start-sweep``), at
+LANES = 4, 6 and 8, with N = 256, two repetitions, amplitude 3,000 for the
+earliest path and 6,000 for the others, and noise of 20 on I and Q. At two and
+at eight iterations every path has E of 16 or more at its delay, and the first
+path is the earliest wherever the paths are 5 or more positions apart. The
+same holds on offsets 0, 32, 64, 96, on 0, 16, 32, 48 and on 0, 57, 142, 199
+with the earliest path 12, 18 and 21 dB below the others. After one iteration 176 to 179 of the 528 sets
+lose a path (run r038's record).
+
+A column that depends on earlier ones keeps about 2^-25.4 of its energy after
+this fixed-point Gram-Schmidt, mostly from the 16-bit rounding of q (measured
+with the model on rank-1 cells). The
 limit 2^-22 lies about ten times above that floor. A path 30 dB below the main
 one and one IFFT bin earlier leaves about 2^-19.2 in its start column, and half
 a bin earlier about 2^-21.9, so its column is kept. After a single iteration a
