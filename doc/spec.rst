@@ -193,18 +193,21 @@ Phase      Work                                                         Budget  
 LAG        4 passes of K = 993 products, chain fill and drain           4,050   4,030
 REC        diagonal 0 for the exponent, 528 entries, averaging and      1,100   622
            writes of 1,024 entries
-ITER       copy of 4 columns, 7 products of 4 x 128 ops, 8 Gram-        7,400   7,197
+ITER       copy of 4 columns, 7 products of 4 x 128 ops, 8 Gram-        7,400   6,525
            Schmidt passes of about 414 cycles
 SPEC       32 batches of 128 ops and 4 idle cycles, seed preload        4,300   4,307
 other      starts, last drains, report                                  100     about 11
-total                                                                   16,950  16,166
+total                                                                   16,950  15,494
 =========  ===========================================================  ======  ========
 
 The measured column comes from the unit benches and the workload run of the
-bench at LANES = 8 (run r002).
+bench at LANES = 8 (runs r002 and r038). A column that Gram-Schmidt dropped is
+copied in the next product in 4 ops a pass instead of 128, so ITER takes 7,197
+cycles when no column drops and 672 fewer in the workload, whose cells of two
+paths drop columns.
 
 The goal is at most 17,850 cycles a cell in the sustained workload. The bench
-measures 16,166 cycles at LANES = 8, the default (runs r002 and r010). At
+measures 15,494 cycles at LANES = 8, the default (run r038). At
 LANES = 4 it took 27,878, and no schedule at four lanes can meet the goal: the
 lanes carry about 97,000 complex MACs a cell, at least 24,300 cycles on four.
 
@@ -576,13 +579,13 @@ covariance builder and the subspace unit are left to the placer, which puts
 the builder west of the SUB pair between the ACC buffer and the input pins,
 and the subspace unit under the SUB pair.
 
-From release 1.4 the gap is 6 um, so a slot is 71.8 um wide and its
-placement density 0.85 to 0.86. After ECO 1 was folded into the RTL, the new
-netlist's lanes 3 and 7 leaned 7 to 7.5 um from their slots' centres towards
-the spine, and lane 7's centre came to 62.2 um from its bank, over the bound
-below, with or without spares (trials before run r029). The wider gap moves
-each slot's spine edge 1 um towards its bank: lanes 3 and 7 then stood at
-60.4 and 61.6 um.
+The lanes' slots are drawn with a wider gap than the plan's 4 um, because
+lanes 3 and 7 lean 7 to 8 um from their slots' centres towards the spine, and
+lane 7's centre passes the bound below by a few tenths of a micron at 4 um
+(run r029) and again at 6 um with release 1.8's netlist (62.0 um, run r038).
+From release 1.8 the gap is 8 um, so a slot is 70.8 um wide and its placement
+density 0.86 to 0.87, and lanes 3 and 7 stand 59.6 and 61.3 um from their
+banks (run r038).
 
 The floorplan check holds each lane to its bank. It takes the centre of the
 lane's registers and fails when it lies more than 62 um (Manhattan) from the
@@ -711,9 +714,10 @@ Use. A metal-only change follows these rules (ECO 2, run r031):
 The scripts of a metal-only change stay in the flow (``flow/eco_cone.py``,
 ``flow/eco_spares.py``, ``flow/eco_def.py``, ``flow/eco_metal.tcl``,
 ``flow/eco_final.tcl`` and the layer comparison ``flow/def_layers.py``, whose
-fault cases CI runs on the routed DEF). ECO 2's own make rules, patches and
-sign-off configuration are in release 1.5's commit (doc/releases.rst), from
-which release 1.5 is rebuilt; a later change gets rules of its own.
+fault cases ``make test-def-layers`` runs on the routed DEF outside CI).
+ECO 2's own make rules, patches and sign-off configuration are in release
+1.5's commit (doc/releases.rst), from which release 1.5 is rebuilt; a later
+change gets rules of its own.
 
 RTL freeze
 ----------
@@ -750,3 +754,16 @@ two paths 32 and 64 positions apart, whose earlier path the start of columns
 0, 8, 16 and 24 lost. The start columns change the reported values of most
 cells, so the cases' expected beats were written again from the model; their
 inputs are unchanged.
+
+RTL freeze moves to commit ``01a8c19``, the second of the two RTL commits of
+release 1.8 (``f1d495c`` and ``01a8c19``). Four clean paths whose start
+columns are singular or nearly so (offsets 0, 32, 64 and 96, 0, 16, 32 and
+48, or 0, 57, 142 and 199) lost the earliest path, because the column that
+Gram-Schmidt dropped stayed zero. A dropped column is now copied again in the
+next product, and a copy must keep 2^-16 of its energy (interface, section
+Orthogonal iteration). The failing tests on release 1.7's RTL are the bench
+case ``four_paths`` (``make test-four-paths``, first path 41 for 9 in its
+first cell) and the subspace unit bench's rank-1 and weak cases. The case's
+last two cells fail on the RTL with the copy limit at 2^-22. The expected beats of every case
+were written again from the model, and the threshold rows and plateau channel
+of the corners and threshold cases were drawn again on the model's start.
