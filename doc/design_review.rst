@@ -388,3 +388,63 @@ mended together in release 1.7, which was laid out anew.
        iteration).
      - The bench case ``separation`` (two paths 32 and 64 positions apart,
        the earlier weaker); the multipath case's weak-path rows.
+
+Defect of release 1.7
+---------------------
+
+One function defect was found in release 1.7 after its sign-off run, with a
+failing input worked through the interface's arithmetic. Its mend changes the
+orthogonal iteration, so the mend was reviewed once from the interface, the
+model and the subspace unit's RTL. The reviewer worked cases with the model
+and by reading the RTL, and ran no flow. Release 1.8 carries the mend and was
+laid out anew.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 34
+     - Four clean paths, the earliest 6 dB weaker, at offsets 0, 32, 64 and
+       96 (also 0, 16, 32, 48 and 0, 57, 142, 199): start columns 0 and 16
+       are proportional for paths on a grid of 16 positions, or the start is
+       nearly singular, Gram-Schmidt dropped a column, and the dropped column
+       stayed zero. The subspace held three paths and the first path was 41
+       for 9.
+     - serious
+     - A dropped column is copied again in the next product from column
+       (j_c + t) mod 32 of R16, so a path that the start left out enters in
+       a later iteration (interface, section Orthogonal iteration). A cell of
+       one iteration keeps its start.
+     - The bench case ``four_paths`` (``make test-four-paths``); the model's
+       tests of four-path cells; ``make test-start-sweep`` over the 528
+       nearly singular delay sets.
+   * - 35
+     - Review of the mend: in a cell of one to three paths a copy holds only
+       rounding residue and noise, near the drop limit of 2^-22. A copy that
+       passed the limit raised the energy above 32, or grew into a noise
+       direction whose sidelobe became the first path (N = 36, one
+       repetition, paths at 90.26 and 121.56, 30 dB: first path 2 for 90, at
+       2 to 15 iterations). About 3 to 5 of 1,000 random cells.
+     - serious
+     - A copied column must keep 2^-16 of its energy. In 4,000 random model
+       cells of one to three paths the first paths then equal those without
+       the copy.
+     - Two cells of the ``four_paths`` case and the model test of the same
+       cells, both failing with the limit at 2^-22.
+   * - 36
+     - Review of the mend: a path lost by the start recovers only while its
+       copy carries it above the limit, so an earliest path 32 dB below three
+       others on a nearly singular start stays lost; at N = 32 the
+       covariance has rank two; a cluster of four paths 3 positions apart
+       reports the second position. Each case fails without the copy too.
+     - lesser
+     - The interface states the bounds: N of 36 or more, about 20 dB of
+       power below the strongest path, and 5 positions between paths for the
+       first path.
+     - ``make test-start-sweep`` at 12, 18 and 21 dB below, and the first
+       path wherever the paths are 5 or more positions apart.
