@@ -177,13 +177,19 @@ expect_fail spare_moved "spare cells changed since placement, such as \['${first
 # SPARES AFTER A CHANGE
 # Three gates of one set wired as a metal-only change wires them: AO32x1 inputs A1 and A2 on the
 # first two nets of the design, its output and the INVx1 input on a new net, and NAND2x1 input B
-# on a new net from the set's TIEHIx1. The sets are the control unit's first and last, taken from
-# the listing, because set numbers follow the placement.
-control_sets=$(awk '$1 == "cell" && $2 ~ /^spare_control_[0-9]+_/ { name = $2; sub(/_[^_]*$/, "", name); print name }' "$spares" | sort -u)
-eco_set=$(echo "$control_sets" | head -n 1)
-far_set=$(echo "$control_sets" | tail -n 1)
+# on a new net from the set's TIEHIx1. The sets are the first and last of the control unit, taken
+# from the listing, because set numbers follow the placement. A placement can leave the control
+# unit fewer than two sets, and then the next small unit's are taken.
+for unit in control report spectrum stream; do
+    unit_sets=$(awk -v unit="$unit" '$1 == "cell" && $2 ~ ("^spare_" unit "_[0-9]+_") { name = $2; sub(/_[^_]*$/, "", name); print name }' "$spares" | sort -u)
+    eco_set=$(echo "$unit_sets" | head -n 1)
+    far_set=$(echo "$unit_sets" | tail -n 1)
+    if [ -n "$eco_set" ] && [ "$eco_set" != "$far_set" ]; then
+        break
+    fi
+done
 if [ -z "$eco_set" ] || [ "$eco_set" = "$far_set" ]; then
-    echo "fewer than two control spare sets in $spares"
+    echo "no unit of control, report, spectrum and stream has two spare sets in $spares"
     exit 1
 fi
 ${PYTHON:-python3} - "$placed" "$work/eco.def" "$eco_set" <<'END_PYTHON'
