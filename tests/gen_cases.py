@@ -246,6 +246,15 @@ def multipath():
     return script
 
 
+# Two repetitions of a clean channel of 256 subcarriers, each with fresh noise of 20 on I and Q
+def noisy_repetitions(clean, rng):
+    samples = []
+    for _ in range(2):
+        noisy = clean + 20 * (rng.standard_normal(256) + 1j * rng.standard_normal(256))
+        samples.append([(int(np.round(v.real)), int(np.round(v.imag))) for v in noisy])
+    return samples
+
+
 # Entries 0, 8, 16 and 24 of two steering vectors whose delays differ by a multiple of 32 have one
 # phase ratio, so these pairs need a start whose column spacings share no factor with 256.
 def separation():
@@ -259,10 +268,7 @@ def separation():
         phases = rng.uniform(0, 2 * np.pi, 2)
         clean = (3000 * np.exp(-2j * np.pi * k * early / fpe.POSITIONS + 1j * phases[0])
                  + 6000 * np.exp(-2j * np.pi * k * (early + spacing) / fpe.POSITIONS + 1j * phases[1]))
-        samples = []
-        for _ in range(2):
-            noisy = clean + 20 * (rng.standard_normal(256) + 1j * rng.standard_normal(256))
-            samples.append([(int(np.round(v.real)), int(np.round(v.imag))) for v in noisy])
+        samples = noisy_repetitions(clean, rng)
         script.cell(number, samples)
         script.note(f"paths {spacing} positions apart, amplitudes 3,000 and 6,000, noise 20",
                     "256 x 2, 8 it", f"{early}, {early + spacing}", samples, window, 8 * ENERGY_ONE)
@@ -296,10 +302,7 @@ def four_paths():
         phases = rng.uniform(0, 2 * np.pi, 4)
         clean = sum(a * np.exp(-2j * np.pi * k * d / fpe.POSITIONS + 1j * p)
                     for a, d, p in zip(amplitudes, delays, phases))
-        samples = []
-        for _ in range(2):
-            noisy = clean + 20 * (rng.standard_normal(256) + 1j * rng.standard_normal(256))
-            samples.append([(int(np.round(v.real)), int(np.round(v.imag))) for v in noisy])
+        samples = noisy_repetitions(clean, rng)
         script.cell(number, samples)
         script.note(f"paths at offsets 0, {', '.join(str(o) for o in offsets)}, amplitudes 3,000 and 6,000, noise 20",
                     "256 x 2, 8 it", ", ".join(str(d) for d in delays), samples, window, 8 * ENERGY_ONE)
