@@ -6,14 +6,15 @@ OCV and 20 ps setup uncertainty; before the clock tree the clock is ideal.
 Area is the placed design's area as the layout tool reports it, macros
 (9,581 um2) included. Each run has a record beside this table.
 
-CI's wall time of release 1.7: ``.ci/run`` took 958 s on this machine in a
-fresh clone of commit ``36aad67`` with an empty HOME, beside run r037, and
-passed (856 s on commit ``5d55255`` beside run r036). It was not timed alone. That is the package install, the RTL checks (model, case, unit, SRAM
-wrapper fault, seed race, separation and lane-count tests, four-state
-simulation, bench, coverage and mutants) and, beside them, the flow at full
-size to GDS with its checks, the views, the early sign-off of the placed DEF,
-the spare table and the SRAM gate report. Release 1.6's CI took 1,549 s
-alone (commit ``cb6f766``).
+CI's wall time of release 1.8: ``.ci/run`` took 16 min 19 s on this machine
+in a fresh clone of commit ``44b1f9c`` with an empty HOME, beside run r039,
+and passed. It was not timed alone. That is the package install, the RTL
+checks (model, case, unit, SRAM wrapper fault, seed race, separation and
+four-path cases, the start sweep, lane-count tests, four-state simulation,
+bench, coverage and mutants) and, beside them, the flow at full size to GDS
+with its checks, the views, the early sign-off of the placed DEF, the spare
+table and the SRAM gate report. Release 1.7's CI took 958 s beside its
+release run (commit ``36aad67``).
 
 .. list-table::
    :header-rows: 1
@@ -398,3 +399,23 @@ alone (commit ``cb6f766``).
      - 0
      - 53,460 die, 25,087 um2 cells
      - SIGNOFF FAIL on the release bars: mutants (24 of 30, the same six survivors); 28 passed, record 20 of 20; 2 h 10 min; see r036's record
+   * - r038
+     - f1d495c to 01a8c19
+     - release 1.8's layouts of the mended RTL (a dropped subspace column copied again), in the working tree
+     - +16.33 (ECO stage, SS), +18.55 on the final RTL and flow
+     - 0
+     - +4.85 (FF, ECO stage), +4.84
+     - 0
+     - 0
+     - 53,460 die
+     - through release 1.7's flow: lane 7 62.0 um from its bank (bound 62) and 1,506 hold buffers, 1,141 on SRAM inputs (SUB pair 3 and 11 ps behind); with further clock branches for SRAM pins and an 8 um spine gap: 61.2 um and 965 (750); see the record
+   * - r039
+     - 2f16aa9
+     - release 1.8: the copy of dropped subspace columns laid out anew with further SRAM clock branches and an 8 um spine gap, make signoff from a clean checkout, record run at two jobs
+     - +23.4 (func, SS, extracted)
+     - 0
+     - +2.9 (FF)
+     - 0
+     - 0
+     - 53,460 die, 25,141 um2 cells
+     - SIGNOFF OPEN: mutants (24 of 30, the same six survivors); 27 passed; the command's read of the RTL right, its tool row removed; 68.41 mW at TT, goal 80.0 passed; IR VDD 1.10%, VSS 1.27%, goal 2.4% passed; hold buffers 965 (750 on SRAM inputs); 15,494 cycles a cell; LEF byte for byte release 1.5's; 2 h 34 min; see r038's record
