@@ -5,17 +5,69 @@ Surgeonfish-FPE, the PRS first-path estimator, goes to the modem top as one
 hard macro, ``fpe_top``. It is a single flat level in ASAP7 with 15 SRAM
 macros. ``core_clk`` runs at 1.475 GHz (678 ps at SS) in the functional mode
 ``func`` and at 200 MHz in the scan mode ``shift``. The current hand-off is
-release 1.7: a new layout in the frozen outline that mends three function
-defects of release 1.6, with the same pins and LEF.
+release 1.8: a new layout in the frozen outline that mends a function defect
+of release 1.7, with the same pins and LEF.
 
-Unless a figure names another run or build, it comes from the release 1.7
-build of commit ``2582d35`` in a work tree, whose stage inputs are those of
-commit ``5d55255``: its routed layout, the clock tree stage's log, the target
-checks and route gate, and ``make views``, ``make port-table``, ``make
-hold-buffers``, ``make gate-slack`` and ``make spare-table`` on that build.
-Figures that only the sign-off gives come from run r036. Figures of earlier
-releases name their runs. The block is not signed off: every whole sign-off
-run so far ended open on the mutant score (section Weaknesses and open items).
+Unless a figure names another run or build, it comes from the release 1.8
+build of commit ``d9e37b8`` in the work tree: its routed layout, the clock
+tree stage's log, the target checks, and ``make views``, ``make port-table``,
+``make hold-buffers``, ``make gate-slack`` and ``make spare-table`` on that
+build. Its layout is byte for byte that of run r039, the sign-off run on a
+clean checkout of commit ``2f16aa9`` (``final.def`` with MD5
+``077195230c658f89e09911af135b8b4a`` in both). Figures that only the sign-off
+gives, and the route gate's, come from run r039. Figures of earlier releases
+name their runs. The block is not signed off: every whole sign-off run so far
+ended open or failed on the mutant check, and run r039 ended open on that
+check alone (section Weaknesses and open items).
+
+Release 1.8
+-----------
+
+Release 1.8 changes what the block reports in some cells, so a sink or a
+model of the top must take release 1.8's interface. The change mends a
+defect of release 1.7, and the bench case ``four_paths`` fails on release
+1.7's RTL (specification, section RTL freeze):
+
+- When Gram-Schmidt drops a subspace column, the next product copies a
+  column of R16 into it again, column (j_c + t) mod 32 in product t. A copied
+  column must keep 2^-16 of its energy, not 2^-22, or it is dropped
+  (interface, section Orthogonal iteration). Release 1.7 left a dropped
+  column at zero for the rest of the cell, so four clean paths whose start
+  columns are singular or nearly so (offsets 0, 32, 64 and 96, or 0, 16, 32
+  and 48, or 0, 57, 142 and 199) lost the earliest path. Release 1.8 keeps
+  it.
+- Cells of one iteration, and cells in which Gram-Schmidt drops no column
+  before the last iteration, report exactly what release 1.7 reports. Other
+  cells of two or more iterations can report other values. Every expected
+  beat of the bench cases was written again from the model.
+- A copied column takes 4 lane ops a pass instead of 128. The workload's
+  cells of two paths drop columns, so the workload takes 15,494 cycles a cell
+  (16,166 in release 1.7).
+
+For the top:
+
+- The LEF ``fpe_top.lef`` and the pin-order file ``fpe.pins`` are release
+  1.5's byte for byte, as in releases 1.6 and 1.7 (the views check fails on
+  any other LEF), so the top keeps its floorplan.
+- Every mask is new, and every other view must be taken together from
+  release 1.8's build: the GDS, both SPEF files, ``fpe_top.v``, both Liberty
+  models, both SDCs and the chain list. The port budgets of the SDCs now name
+  the clock pin of ``u_lanes.g_lane[3].u_lane.stage5_carry_imag[0]`` as the
+  mean arrival, 220.8 ps after an ideal edge at SS (244.0 ps for release
+  1.7's register).
+- Release 1.8 has ten flops more, the subspace unit's records of dropped and
+  copied columns. The chains keep their ports, but chains 0 to 3 now hold
+  3,872 flops and do not invert, chains 4 to 7 hold 3,871 and invert, and the
+  order is new. Patterns written for release 1.7 do not apply (section Scan).
+- When the nearest leaf's branch gives an SRAM clock pin no lead on its
+  neighbours, the clock tree stage now tries the branches of the next three
+  leaves by distance (section Clock). The spine gap of the lane slots is
+  8 um instead of 6 um (specification, section Lane slots).
+- The spare sets were placed again under the same rules, 227 full sets this
+  time (section Spare cells).
+- The input stream and ``rst_n`` keep only about 3 ps of hold at FF in the
+  block's own flat timing, so the top must check hold on them flat (section
+  Port timing).
 
 Release 1.7
 -----------
@@ -62,11 +114,12 @@ Power and energy by mode
 ------------------------
 
 Power is given at TT. In ``func`` it is the sign-off's figure on the workload,
-the bench run ``+case=workload`` (38,708 cycles with the reset, two cells and
-the bench's quiet tail). In ``shift`` it comes from ``make power-shift`` on
-this build, in which the routed netlist shifts random bits at 200 MHz and the
-power is read once every chain has filled. The macro figures rest on the
-SRAMs' typical views and are estimates (section Estimates).
+the bench run ``+case=workload`` (37,364 cycles with the reset, two cells
+and the bench's quiet tail). In ``shift`` it comes from ``make power-shift``
+on release 1.7's build (the layout of run r036), in which the routed netlist
+shifts random bits at 200 MHz and the power is read once every chain has
+filled. It was not measured again for release 1.8. The macro figures rest on
+the SRAMs' typical views and are estimates (section Estimates).
 
 .. list-table::
    :header-rows: 1
@@ -74,50 +127,51 @@ SRAMs' typical views and are estimates (section Estimates).
 
    * - Mode
      - Figure
-     - Release 1.7
-     - Release 1.6 (run r033)
+     - Release 1.8
+     - Release 1.7 (run r036)
    * - ``func``
      - workload power
-     - 71.33 mW (run r036)
-     - 71.08 mW
+     - 68.41 mW (run r039)
+     - 71.33 mW
    * - ``func``
      - of it in the macros
-     - 29.86 mW
+     - 27.23 mW
      - 29.86 mW
    * - ``func``
      - leakage
+     - 2.21 mW
      - 2.19 mW
-     - 2.22 mW
    * - ``func``
-     - energy per cell of 16,166 cycles
-     - 782 nJ
-     - 779 nJ
+     - energy per cell of 15,494 cycles
+     - 719 nJ
+     - 782 nJ (16,166 cycles)
    * - ``func``
      - energy per occasion of 64 cells
+     - 46.0 uJ
      - 50.0 uJ
-     - 49.9 uJ
    * - ``shift``
      - power at 200 MHz
+     - not measured again
      - 39.7 mW, 10.0 mW of it in the macros
-     - 39.7 mW, 10.0 mW
    * - ``shift``
-     - energy per chain load of 3,871 cycles
-     - 768 nJ
-     - 768 nJ
+     - energy per chain load of 3,872 cycles
+     - not measured again
+     - 768 nJ (3,871 cycles)
 
-By the sign-off's groups the workload's 71.33 mW are 35.52 mW internal,
-16.12 mW switching and 2.19 mW leakage power, with the macros' fixed figures
-making up the rest. By kind of cell they are 10.47 mW in the clock tree,
-15.59 mW in registers, 15.41 mW in other logic and 29.86 mW in the macros.
-``make power-breakdown``, which splits these by unit, stops on run r036's
-power folder (no held register of the SLVT scan flop to take a clock-pin
-energy from), so the split by unit was not made for release 1.7.
+By the sign-off's groups the workload's 68.41 mW are 32.48 mW internal,
+16.22 mW switching and 2.21 mW leakage power, with the macros' fixed figures
+making up the rest. By kind of cell they are 9.85 mW in the clock tree,
+15.17 mW in registers, 16.16 mW in other logic and 27.23 mW in the macros
+(run r039). ``make power-breakdown``, which splits these by unit, stopped on
+run r036's power folder (no held register of the SLVT scan flop to take a
+clock-pin energy from), so no split by unit was made for release 1.7 or 1.8.
 
-A cell of 16,166 cycles at 678 ps lasts 10.96 us, an occasion of 64 cells
-back to back 701.5 us, and a chain load of 3,871 shift cycles at 5 ns
-19.36 us. Each energy is the mode's mean power over that time. The
-workload's mean includes the reset and the quiet tail, in which the gated
-macros are idle, so it is a little low for a sustained stream. By the enable
+A cell of 15,494 cycles at 678 ps lasts 10.50 us and an occasion of 64 cells
+back to back 672.3 us. Each energy is the mode's mean power over that time.
+A chain load of 3,872 shift cycles at 5 ns lasts 19.36 us, which at release
+1.7's shift power comes to about 769 nJ. The workload's mean includes the
+reset and the quiet tail, in which the gated macros are idle, so it is a
+little low for a sustained stream. By the enable
 counts of release 1.6 the 15 macro clock pins draw 12.34 mW in the steady
 window against 10.33 mW over the run (specification, section Power, an
 estimate). The sign-off configuration holds the workload to at most 80.0 mW
@@ -136,9 +190,9 @@ whose enable is the request without the stall and whose test enable is
 ``scan_en`` (specification, section Memories), which took the workload from
 120.81 to 71.08 mW at TT (runs r031 and r033). It carried ECO 2's peak count
 in the RTL and was laid out anew with release 1.5's LEF and ``fpe.pins``.
-Release 1.7 keeps the gates, and the top sees nothing of them at the pins.
-``scan_en`` must stay low in ``func``, because held high it opens every gate
-and the macros draw their ungated power.
+Releases 1.7 and 1.8 keep the gates, and the top sees nothing of them at the
+pins. ``scan_en`` must stay low in ``func``, because held high it opens every
+gate and the macros draw their ungated power.
 
 Release 1.5
 -----------
@@ -147,8 +201,8 @@ Release 1.5 sets bits [18:16] of the report header (beat 0) to the number of
 peaks that beats 2 and 3 report as valid, 0 to 4, and to 0 for a partial cell
 and a cell without seeds (interface, section Report stream). Bits [20:19]
 stay 0 and nothing else in the report changes. A sink that ignored bits
-[20:16] of release 1.4's header needs no change, and release 1.6 keeps the
-field.
+[20:16] of release 1.4's header needs no change, and every later release
+keeps the field.
 
 Release 1.5 made the change as ECO 2, in metal alone on release 1.4's routed
 design and its spare cells (run r031). M1 to M4 and V1 to V3 changed, while
@@ -254,36 +308,37 @@ pin. The top only has to bring the edge to the pin.
 ==================  ================================  ==============
 Model               ``core_clk`` capacitance          Minimum period
 ==================  ================================  ==============
-``fpe_top_ss.lib``  12.513 fF (rise 11.95 to 12.51)   660.7 ps
-``fpe_top_ff.lib``  12.973 fF (rise 12.41 to 12.97)   377.5 ps
+``fpe_top_ss.lib``  15.781 fF (rise 15.21 to 15.78)   659.7 ps
+``fpe_top_ff.lib``  16.240 fF (rise 15.67 to 16.24)   389.0 ps
 ==================  ================================  ==============
 
-The insertion delay below runs from the pin to the 30,962 registers and 15
+The insertion delay below runs from the pin to the 30,972 registers and 15
 SRAM clock pins. The first four columns come from the target checks, which
 drive the pin through the BUFx4 that the SDC sets on every input. The models
 count from an ideal edge at the pin instead. The port budgets count from the
 register that the SDCs name as the mean arrival
-(``u_covariance.h_low_q[224]``), and the last column
+(``u_lanes.g_lane[3].u_lane.stage5_carry_imag[0]``), and the last column
 gives its arrival from an ideal edge (``make port-table``, the midpoint of
 its early and late arrival). TT has no port table.
 
 ======  ========  ========  ========  =======  ==========================
 Corner  Earliest  Mean      Latest    Skew     Budget reference, ideal edge
 ======  ========  ========  ========  =======  ==========================
-SS      250.5 ps  270.2 ps  303.2 ps  52.6 ps  244.0 ps
-TT      182.3 ps  200.1 ps  231.8 ps  49.5 ps  not computed
-FF      143.6 ps  160.5 ps  191.6 ps  48.0 ps  149.6 ps
+SS      240.2 ps  256.6 ps  282.4 ps  42.2 ps  220.8 ps
+TT      175.7 ps  189.5 ps  210.0 ps  34.3 ps  not computed
+FF      139.7 ps  152.4 ps  169.5 ps  29.8 ps  137.0 ps
 ======  ========  ========  ========  =======  ==========================
 
 The skew limit is 60 ps at every corner, and the tree is built for 40 ps
-(specification, section Clock tree budget). At every corner the earliest
-sink is ``u_seed_ram``'s clock pin, which the clock tree stage gave a lead of
-18.7 ps on its neighbours, and the latest is the accumulator register
-``u_accumulator.part_length[39]``, 33 ps after the mean at SS. At the clock
-tree stage the register tree had 23.2 ps of skew (275.9 to 299.1 ps at SS on
-placement wires). The routed skew is 17.2 ps more than release 1.6's at SS
-(35.4 ps), and how much of that the accumulator's late leaf takes was not
-looked into.
+(specification, section Clock tree budget). The earliest sink is
+``u_acc_ram_3``'s clock pin at SS and TT and ``u_cov_ram_2``'s at FF, the two
+SRAMs to which the clock tree stage gave the largest leads on their
+neighbours (16.9 and 15.7 ps). The latest sink at every corner is the
+covariance builder's register ``u_covariance.op_element_b_q[2][10]``, 25.8 ps
+after the mean at SS. At the clock tree stage the register tree had 24.5 ps
+of skew (256.4 to 280.9 ps at SS on placement wires). The routed skew at SS
+is 10.4 ps less than release 1.7's (52.6 ps) but still above the 40 ps that
+the tree is built for.
 
 The clock tree stage takes the 15 SRAM clock gates off ``core_clk`` before
 the tree is built and places each beside its macro's clock pin, which it
@@ -292,12 +347,16 @@ the gate's feed (the input net of the nearest leaf of ungated registers, or
 one of the three nets above it) and the buffer's size (BUFx4f to BUFx12f), so
 that the macro pin arrives 4 ps before the median clock arrival of its
 neighbours. Where no choice lands near that, it takes the nearest lead of up
-to 20 ps before any lag (specification, section Clock tree budget). The
-neighbours are the registers that launch into the SRAM's address,
-data and enable pins and those that capture its read data. The lead helps
-hold into the macros, whose inputs need 50 ps of hold, at a small cost in
-setup into them (run r021). In release 1.1 every SRAM arrived 18 to 36 ps
-after its neighbours.
+to 20 ps before any lag (specification, section Clock tree budget). When no
+feed of the nearest leaf gives a lead, the stage tries the feeds of the next
+three leaves by distance in turn and keeps the first leaf that gives one. On
+the first layout of release 1.8's RTL, with the nearest leaf alone, the SUB
+pair's pins trailed their neighbours by 3 and 11 ps (run r038). The
+neighbours are the registers that launch into the SRAM's address, data and
+enable pins and those that capture its read data. The lead helps hold into
+the macros, whose inputs need 50 ps of hold, at a small cost in setup into
+them (run r021). In release 1.1 every SRAM arrived 18 to 36 ps after its
+neighbours.
 
 The table gives each SRAM at SS. The buffer and the first four times come
 from the clock tree stage's log, on placement wires, and the lead is the
@@ -308,57 +367,60 @@ of the macro pin from the clock check.
 SRAM             Buffer    Gate,     Pin,      Neighbours,  Lead   Routed
                            stage     stage     median       (ps)   pin
 ===============  ========  ========  ========  ===========  =====  ========
-``u_seed_ram``   BUFx4f    188.4 ps  261.0 ps  279.7 ps     18.7   250.5 ps
-``u_cov_ram_4``  BUFx4f    191.6 ps  265.2 ps  277.4 ps     12.2   252.5 ps
-``u_acc_ram_3``  BUFx8     208.1 ps  274.3 ps  279.2 ps     4.9    260.6 ps
-``u_cov_ram_3``  BUFx8     210.5 ps  272.9 ps  279.0 ps     6.1    263.0 ps
-``u_cov_ram_7``  BUFx8     211.5 ps  273.6 ps  280.3 ps     6.7    263.4 ps
-``u_cov_ram_6``  BUFx6f    212.5 ps  274.3 ps  278.1 ps     3.8    264.2 ps
-``u_acc_ram_0``  BUFx4f    193.3 ps  264.4 ps  280.4 ps     16.0   264.3 ps
-``u_acc_ram_1``  BUFx4f    195.3 ps  266.9 ps  280.4 ps     13.5   264.7 ps
-``u_cov_ram_5``  BUFx8     211.6 ps  273.6 ps  281.8 ps     8.2    265.8 ps
-``u_acc_ram_2``  BUFx4f    202.6 ps  275.6 ps  277.8 ps     2.2    269.7 ps
-``u_sub_ram_0``  BUFx8     213.2 ps  276.2 ps  282.1 ps     5.9    271.3 ps
-``u_cov_ram_2``  BUFx12f   220.0 ps  279.7 ps  281.7 ps     2.0    271.4 ps
-``u_sub_ram_1``  BUFx8     216.8 ps  280.4 ps  284.4 ps     4.0    272.9 ps
-``u_cov_ram_0``  BUFx4f    216.8 ps  289.0 ps  304.2 ps     15.2   281.1 ps
-``u_cov_ram_1``  BUFx4f    217.2 ps  288.1 ps  290.2 ps     2.1    281.8 ps
+``u_acc_ram_3``  BUFx4f    171.5 ps  245.0 ps  261.9 ps     16.9   240.2 ps
+``u_sub_ram_1``  BUFx4f    171.9 ps  245.3 ps  259.5 ps     14.2   242.5 ps
+``u_cov_ram_2``  BUFx4f    175.1 ps  247.0 ps  262.7 ps     15.7   244.7 ps
+``u_cov_ram_6``  BUFx4f    173.4 ps  246.4 ps  259.9 ps     13.5   244.9 ps
+``u_cov_ram_5``  BUFx4f    179.8 ps  254.2 ps  264.5 ps     10.3   248.0 ps
+``u_cov_ram_7``  BUFx4f    179.6 ps  253.5 ps  262.4 ps     8.9    248.5 ps
+``u_cov_ram_4``  BUFx4f    178.6 ps  252.7 ps  264.3 ps     11.6   248.6 ps
+``u_cov_ram_3``  BUFx4f    175.8 ps  247.9 ps  260.5 ps     12.6   249.1 ps
+``u_acc_ram_2``  BUFx12f   198.8 ps  261.1 ps  264.8 ps     3.7    252.3 ps
+``u_sub_ram_0``  BUFx12f   197.5 ps  256.2 ps  259.2 ps     3.0    253.3 ps
+``u_seed_ram``   BUFx4f    181.7 ps  256.0 ps  269.1 ps     13.1   257.0 ps
+``u_acc_ram_1``  BUFx4f    189.3 ps  263.4 ps  265.0 ps     1.6    262.0 ps
+``u_cov_ram_1``  BUFx12f   204.9 ps  264.3 ps  266.3 ps     2.0    265.5 ps
+``u_cov_ram_0``  BUFx12f   204.5 ps  262.6 ps  266.7 ps     4.1    265.8 ps
+``u_acc_ram_0``  BUFx4f    186.8 ps  259.1 ps  261.7 ps     2.6    270.3 ps
 ===============  ========  ========  ========  ===========  =====  ========
 
-At the stage every SRAM leads its neighbours, by 2.0 to 18.7 ps (median
-6.1 ps). Eleven keep at least the 4 ps aimed for, and four fall short of it
-without trailing: ``u_acc_ram_2`` (2.2 ps), ``u_cov_ram_1`` (2.1 ps),
-``u_cov_ram_2`` (2.0 ps) and ``u_cov_ram_6`` (3.8 ps). Five lead by more
-than 12 ps (``u_seed_ram``, ``u_acc_ram_0``, ``u_acc_ram_1``, ``u_cov_ram_0``
-and ``u_cov_ram_4``), because the feeds lie about 34 ps apart and the buffer
-sizes span about 10 ps. The gate's clock pin leads its macro pin by 59.7 to
-73.6 ps at the stage, the delay of the gate and the buffer. Every SRAM
-arrives 0.1 to 13.7 ps earlier on the routed layout than at the stage (the
-last column), and the neighbours' routed median was not computed.
+At the stage every SRAM leads its neighbours, by 1.6 to 16.9 ps (median
+10.3 ps). Ten keep at least the 4 ps aimed for, and five fall short of it
+without trailing: ``u_acc_ram_1`` (1.6 ps), ``u_cov_ram_1`` (2.0 ps),
+``u_acc_ram_0`` (2.6 ps), ``u_sub_ram_0`` (3.0 ps) and ``u_acc_ram_2``
+(3.7 ps). Six lead by more than 12 ps (``u_acc_ram_3``, ``u_cov_ram_2``,
+``u_sub_ram_1``, ``u_cov_ram_6``, ``u_seed_ram`` and ``u_cov_ram_3``),
+because the feeds lie about 34 ps apart and the buffer sizes span about
+10 ps. The gate's clock pin leads its macro pin by 58.1 to 74.4 ps at the
+stage, the delay of the gate and the buffer. On the routed layout ten SRAMs
+arrive 1.4 to 8.8 ps earlier than at the stage and five arrive later, by up
+to 11.2 ps on ``u_acc_ram_0`` (the last column). The neighbours' routed
+median was not computed, so whether ``u_acc_ram_0`` still leads once routed
+is not known.
 
 The gate's lead is taken from the setup of its enable, the request, which
 the wrapper drives ahead of the stall and of any hold buffer on the macro's
 own enable. ``make gate-slack`` times each gate's enable on the routed design
-in ``func``: the worst gate keeps +124.1 ps of setup at SS
-(``u_seed_ram``) and +100.0 ps of hold at FF (``u_sub_ram_0``). In ``shift``
+in ``func``: the worst gate keeps +121.6 ps of setup at SS
+(``u_cov_ram_5``) and +100.7 ps of hold at FF (``u_cov_ram_0``). In ``shift``
 the gates are held open and only the sign-off times them (section Weaknesses
 and open items).
 
-``make hold-buffers`` counts 1,028 hold buffers on the routed design, 673 of
-them on SRAM inputs (631 on data, 34 on address and 8 on enable pins),
-against 1,213 and 794 in release 1.6. On the paths into the SRAMs that needed
-a buffer, it finds at FF the SRAM clock a median of 4.5 ps ahead of the
-launching register on data pins (22.3 ps ahead to 3.3 ps behind), 2.3 ps
-ahead on address pins (17.7 ps ahead to 7.5 ps behind) and 1.2 ps behind on
-enable pins (7.0 ps ahead to 6.5 ps behind).
+``make hold-buffers`` counts 965 hold buffers on the routed design, 750 of
+them on SRAM inputs (702 on data, 45 on address and 3 on enable pins),
+against 1,028 and 673 in release 1.7. On the paths into the SRAMs that needed
+a buffer, it finds at FF the SRAM clock a median of 4.2 ps ahead of the
+launching register on data pins (15.5 ps ahead to 2.9 ps behind), 0.4 ps
+ahead on address pins (13.9 ps ahead to 0.6 ps behind) and 1.1 ps ahead on
+enable pins (1.4 ps ahead to 0.5 ps behind).
 
 Hold is repaired mainly in the ECO stage on extracted wires, where the repair
-keeps 20 ps of setup slack and puts in 678 of the buffers. The setup repairs
+keeps 20 ps of setup slack and puts in 534 of the buffers. The setup repairs
 of the clock tree and global route stages run a hold pass of their own: the
-first put 56 buffers on SRAM data pins, the second 294 (143 on input ports,
-106 on SRAM data pins and the rest on register pins). For the ECO's repair
-only, each class of endpoint gets a margin on top of the SDC's 8 ps hold
-uncertainty (run r023):
+first put 66 buffers on SRAM inputs (64 on data and 2 on address pins), the
+second 365 (309 on SRAM data pins, 23 on SRAM address pins, 24 on scan SI
+pins and 9 on input ports). For the ECO's repair only, each class of
+endpoint gets a margin on top of the SDC's 8 ps hold uncertainty (run r023):
 
 =========================  ===========  ===============================================
 Endpoints                  Margin       Reason
@@ -393,7 +455,7 @@ The specification budgets each port from the block's mean clock arrival, not
 from the pin. An input may arrive up to its budget after the mean arrival of
 the launching edge, and an output must be valid no later than its budget
 before the mean arrival of the capturing edge. The SDCs place that mean on
-the register named above, which at SS arrives 244.0 ps after an ideal edge at
+the register named above, which at SS arrives 220.8 ps after an ideal edge at
 the pin, and the top
 should balance the flops that face the block against it. In ``shift`` the SDC
 gives every port half of the 5 ns period each way. The streams and the reset
@@ -406,7 +468,7 @@ clock-to-output times the late derate of 1.05). The models are read at 0 ps
 transitions on clock and data, and outputs at the SDC's load (4 fF, 10 fF on
 the report stream) plus the pin's own capacitance. "Flat" is the worst slack
 of the group in the block's own flat timing with the written SDC of its mode.
-``make port-table`` computes every column from release 1.7's views.
+``make port-table`` computes every column from release 1.8's views.
 
 .. list-table:: Setup at SS
    :header-rows: 1
@@ -422,63 +484,62 @@ of the group in the block's own flat timing with the written SDC of its mode.
        ``s_axis_tvalid`` (inputs)
      - func
      - 270 ps
-     - setup 83.1 ps (``s_axis_tuser[5]``)
-     - 60.8 ps
-     - 32.3 ps
+     - setup 61.1 ps (``s_axis_tuser[3]``)
+     - 106.1 ps
+     - 70.9 ps
    * - ``s_axis_tready`` (output)
      - func
      - 270 ps
-     - clock-to-output 454.7 ps, 477.4 ps derated
-     - 154.6 ps
-     - 144.7 ps
+     - clock-to-output 444.3 ps, 466.5 ps derated
+     - 142.2 ps
+     - 128.2 ps
    * - ``m_axis_tdata``, ``m_axis_tlast``, ``m_axis_tvalid`` (outputs)
      - func
      - 340 ps
-     - clock-to-output 470.1 ps (``m_axis_tdata[3]``), 493.6 ps derated
-     - 68.4 ps
-     - 53.5 ps
+     - clock-to-output 455.6 ps (``m_axis_tdata[5]``), 478.4 ps derated
+     - 60.4 ps
+     - 52.1 ps
    * - ``m_axis_tready`` (input)
      - func
      - 340 ps
-     - setup 8.2 ps
-     - 65.7 ps
-     - 37.4 ps
+     - setup 18.4 ps
+     - 78.9 ps
+     - 46.1 ps
    * - ``rst_n`` (input)
      - func
      - 270 ps
-     - setup -64.7 ps
-     - 208.6 ps
-     - 180.3 ps
+     - setup -92.7 ps
+     - 259.9 ps
+     - 230.8 ps
    * - ``scan_in`` (inputs)
      - shift
      - 2,500 ps
-     - setup -34.0 ps (``scan_in[7]``)
-     - 2,270.0 ps
-     - 2,242.4 ps
+     - setup -0.8 ps (``scan_in[2]``)
+     - 2,260.0 ps
+     - 2,231.8 ps
    * - ``scan_out`` (outputs)
      - shift
      - 2,500 ps
-     - clock-to-output 525.6 ps (``scan_out[3]``), 551.8 ps derated
-     - 2,172.2 ps
-     - 2,157.5 ps
+     - clock-to-output 494.2 ps (``scan_out[5]``), 518.9 ps derated
+     - 2,181.9 ps
+     - 2,168.0 ps
 
 The timer derates the reference register's arrival like any clock path, late
 where it launches an input and early where it captures an output. With the
-SDC's BUFx4 drivers as well, the block's own flat check therefore reads 27.6
-to 28.5 ps less than the arithmetic on every input group, ``scan_in``
-included, and 9.9 to 14.9 ps less on outputs, as the last column shows. Why
-the groups differ was not looked into. The input stream is the tightest input
-group (60.8 ps left) and the report stream the tightest output group
-(68.4 ps left).
+SDC's BUFx4 drivers as well, the block's own flat check therefore reads 28.2
+to 35.2 ps less than the arithmetic on every input group, ``scan_in``
+included, and 8.3 to 14.0 ps less on outputs, as the last column shows. Why
+the groups differ was not looked into. ``m_axis_tready`` is the tightest
+input (78.9 ps left) and the report stream the tightest output group
+(60.4 ps left).
 
 The input setup grows with the data transition. At 40 ps the setup of
-``s_axis_tuser[5]`` is 98.0 ps and at 80 ps it is 110.2 ps (read from the SS
-model at a sharp clock edge), which leaves 46.0 and 33.7 ps in the table's
-terms. An 80 ps edge thus costs 27.1 ps of the 32.3 ps of the block's own
-check. The top must
-drive ``s_axis_*`` with sharp edges.
+``s_axis_tuser[3]`` is 75.7 ps and at 80 ps it is 88.2 ps (read from the SS
+model at a sharp clock edge), which leaves 91.5 and 79.0 ps in the table's
+terms. An 80 ps edge thus costs 27.1 ps of the 70.9 ps of the block's own
+check, so the top should still drive ``s_axis_*`` with sharp edges.
 
-Hold is read at FF from the same register, which arrives 149.6 ps after an
+Hold is read at FF from the same register, which arrives 137.0 ps after an
 ideal edge there, with the SDC's
 minimum delay of 0 and 8 ps of hold uncertainty. Outputs take the models'
 early clock-to-output times the early derate of 0.95.
@@ -486,21 +547,30 @@ early clock-to-output times the early derate of 0.95.
 ============================  ==========================================  ========  ========
 Ports                         Model at FF, worst port                     Left      Flat
 ============================  ==========================================  ========  ========
-input stream                  hold 110.8 ps (``s_axis_tdata[14]``)        30.8 ps   20.9 ps
-``s_axis_tready``             early clock-to-output 227.1 ps              69.5 ps   64.7 ps
-report stream                 early clock-to-output 204.9 ps              47.3 ps   39.5 ps
-                              (``m_axis_tdata[50]``)
-``m_axis_tready``             hold 109.6 ps                               32.0 ps   22.0 ps
-``rst_n``                     hold 106.5 ps                               35.0 ps   25.1 ps
-``scan_in``                   hold 116.1 ps (``scan_in[1]``)              25.5 ps   23.9 ps
-``scan_out``                  early clock-to-output 241.0 ps              83.4 ps   75.5 ps
-                              (``scan_out[1]``)
+input stream                  hold 115.3 ps (``s_axis_tdata[101]``)       13.7 ps   3.1 ps
+``s_axis_tready``             early clock-to-output 233.7 ps              77.0 ps   68.9 ps
+report stream                 early clock-to-output 199.9 ps              44.9 ps   39.9 ps
+                              (``m_axis_tdata[51]``)
+``m_axis_tready``             hold 96.0 ps                                33.1 ps   23.6 ps
+``rst_n``                     hold 114.9 ps                               14.1 ps   3.3 ps
+``scan_in``                   hold 120.2 ps (``scan_in[0]``)              8.8 ps    7.1 ps
+``scan_out``                  early clock-to-output 241.5 ps              84.4 ps   76.3 ps
+                              (``scan_out[0]``)
 ============================  ==========================================  ========  ========
 
+Three input groups keep less hold than in release 1.7, where the input
+stream, ``rst_n`` and ``scan_in`` had 30.8, 35.0 and 25.5 ps left (20.9, 25.1
+and 23.9 ps flat). The reference register arrives 12.6 ps earlier at FF, and
+the worst hold arcs of these inputs grew by 4.1 to 8.4 ps. The input stream
+and ``rst_n`` keep 3.1 and 3.3 ps in the block's own flat timing, less than
+the 4 to 6 ps by which flat timing at the top is taken to read port paths
+worse (section Clock), so the top must check hold on these inputs in its own
+flat timing.
+
 The views check holds each model within 3 ps of flat timing at its corner.
-Release 1.7's models come within 0.5 ps: setup within +0.00 to +0.20 ps at SS
-and -0.01 to +0.12 ps at FF, clock-to-output within -0.02 to +0.41 ps at SS
-and +0.12 to +0.34 ps at FF.
+Release 1.8's models come within 0.6 ps: setup within +0.00 to +0.28 ps at SS
+and +0.00 to +0.14 ps at FF, clock-to-output within +0.15 to +0.53 ps at SS
+and +0.19 to +0.42 ps at FF.
 
 Reset
 -----
@@ -540,7 +610,7 @@ arrived as well.
 Scan
 ----
 
-The block has full scan in eight chains of SDFH flops, 30,962 flops in all.
+The block has full scan in eight chains of SDFH flops, 30,972 flops in all.
 In ``shift`` the tester runs ``core_clk`` at 200 MHz (5 ns) with ``scan_en``
 high, and ``scan_en`` must be held low throughout functional operation. The
 RTL ties ``scan_out`` low and leaves ``scan_in`` unread, because the chains
@@ -551,88 +621,92 @@ build finds the routed netlist equivalent to the RTL with ``scan_en`` at 0.
 =====  ===============  ================  ======  ===============
 Chain  Input            Output            Flops   Output polarity
 =====  ===============  ================  ======  ===============
-0      ``scan_in[0]``   ``scan_out[0]``   3,871   1
-1      ``scan_in[1]``   ``scan_out[1]``   3,871   1
-2      ``scan_in[2]``   ``scan_out[2]``   3,870   0
-3      ``scan_in[3]``   ``scan_out[3]``   3,870   0
-4      ``scan_in[4]``   ``scan_out[4]``   3,870   0
-5      ``scan_in[5]``   ``scan_out[5]``   3,870   0
-6      ``scan_in[6]``   ``scan_out[6]``   3,870   0
-7      ``scan_in[7]``   ``scan_out[7]``   3,870   0
+0      ``scan_in[0]``   ``scan_out[0]``   3,872   0
+1      ``scan_in[1]``   ``scan_out[1]``   3,872   0
+2      ``scan_in[2]``   ``scan_out[2]``   3,872   0
+3      ``scan_in[3]``   ``scan_out[3]``   3,872   0
+4      ``scan_in[4]``   ``scan_out[4]``   3,871   1
+5      ``scan_in[5]``   ``scan_out[5]``   3,871   1
+6      ``scan_in[6]``   ``scan_out[6]``   3,871   1
+7      ``scan_in[7]``   ``scan_out[7]``   3,871   1
 =====  ===============  ================  ======  ===============
 
 The chains are stitched after the first global placement, by clock gate.
 The flops behind each register clock gate follow each other, and the flops
-without a gate are grouped by 25 um tiles, 479 groups in all. The groups are
+without a gate are grouped by 25 um tiles, 475 groups in all. The groups are
 cut into the eight chains from south to north and run from west to east
 within a chain. A group that falls on a cut is split, so one gate can feed
 two chains. The tree clusters the flops of each gate, so a shift hop inside
-one group meets hold without a buffer. The order by clock gate took 39 hold
-buffers on scan SI pins in release 1.7 (56 in release 1.6). Release 1.7 has
-one flop more than release 1.6 (the decoder's record that a packet's last
-beat is still writing), so chain 1 is one flop longer and now inverts, and
-the order is new: patterns written for release 1.6 do not apply.
+one group meets hold without a buffer. The order by clock gate took 34 hold
+buffers on scan SI pins in release 1.8 (39 in release 1.7). Release 1.8 has
+ten flops more than release 1.7 (the subspace unit's records of dropped and
+copied columns), so chains 0 to 3 are one flop longer than chains 4 to 7,
+and the order is new. Patterns written for release 1.7 do not apply.
 
 An SDFH has only a QN output, and each flop drives the next one's SI from QN,
 so every stage inverts. The chain list ``fpe_scan_chains.txt`` gives each flop
 in shift order with its polarity, which is 1 where the flop holds the bit
 entered at ``scan_in`` inverted. The output polarity says whether a bit leaves
-at ``scan_out`` inverted, so the odd chains 0 and 1 invert and the others do
-not. Pattern tools must take both from the list.
+at ``scan_out`` inverted, so chains 4 to 7, of odd length, invert and chains
+0 to 3 do not. Pattern tools must take both from the list.
 
-``scan_en`` drives 31,386 pins (the SE pin of every flop and the test enable
+``scan_en`` drives 31,396 pins (the SE pin of every flop and the test enable
 of 424 clock gates, the 15 SRAM clock gates among them) through a port buffer
 and a tree of four levels: 1,000 BUFx4 leaves of up to 32 loads each under
 66, 6 and 1 BUFx8. The SDCs hold ``scan_en`` by case analysis (0 in
 ``func``, 1 in ``shift``), so no check of the block times it. Launched at an
-ideal edge at the pin, it reaches its loads 398.9 to 655.6 ps later at SS and
-211.9 to 367.0 ps later at FF, the earliest and latest arrivals with the
+ideal edge at the pin, it reaches its loads 368.1 to 640.4 ps later at SS and
+186.4 to 362.0 ps later at FF, the earliest and latest arrivals with the
 SDC's derates (``make port-table``). Switched at the end of the 2.5 ns shift
-budget after the reference register's 244.0 ps, it therefore settles at its
+budget after the reference register's 220.8 ps, it therefore settles at its
 last load about 1.6 ns before the next edge at SS. At FF its shortest path
-reaches a load 361.5 ps after an ideal edge (149.6 + 211.9 ps), while the
-latest sink's clock arrives at 191.6 ps, so it covers hold by more than
+reaches a load 323.4 ps after an ideal edge (137.0 + 186.4 ps), while the
+latest sink's clock arrives at 169.5 ps, so it covers hold by more than
 150 ps. Because ``scan_en`` also opens the SRAM clock gates, the macros are
 clocked on every cycle while it is high.
 
-In ``shift`` the route gate reads +2,124.4 ps of setup at SS and +5.04 ps of
-hold at FF (+2,125.4 and +5.09 ps in release 1.5).
+In ``shift`` the route gate reads +2,162.9 ps of setup at SS and +4.84 ps of
+hold at FF (run r039, against +2,124.3 and +4.92 ps in release 1.7, run
+r036).
 
 Spare cells
 -----------
 
-The block holds 222 full sets of spare cells, 2,220 cells with 220.1 um2 of
+The block holds 227 full sets of spare cells, 2,270 cells with 225.1 um2 of
 area. A set is one TIELOx1, TIEHIx1, AO32x1, OA222x2, OA332x1, AO332x1,
 INVx1, NAND2x1, NOR2x1 and BUFx2 in one row. Every input is tied to the set's
 TIELOx1 and every output is left open, and each cell is dont_touch and locked
-in place. The spare stage placed the sets on release 1.7's placement by the
-rules of releases 1.4 to 1.6, 203 on the lattice and 19 for coverage. The
+in place. The spare stage placed the sets on release 1.8's placement by the
+rules of releases 1.4 to 1.7, 204 on the lattice and 23 for coverage. The
 sets stand among the registers of their units, and every register lies
-within 14 um (Manhattan) of each cell of its nearest full set (13.72 um at
+within 14 um (Manhattan) of each cell of its nearest full set (13.66 um at
 most). A unit's sets have the Vt that its critical paths need
 (specification, section Spare cells). The counts come from ``make
 spare-table``:
 
 ======================================================  ====  ===========  ====
-Unit                                                    Sets  Release 1.6  Vt
+Unit                                                    Sets  Release 1.7  Vt
 ======================================================  ====  ===========  ====
-covariance builder                                      60    59           SLVT
-subspace unit                                           47    50           SLVT
-stream units (decoder, accumulator, ACC buffer)         25    28           SLVT
-spectrum and peak unit (with the seed table)            6     4            SLVT
-lanes 0 to 7 (12, 12, 7, 9, 11, 12, 8 and 9 sets)       80    81           SLVT
-control (sequencer, stall, reset registers, spine)      2     2            RVT
+covariance builder                                      61    60           SLVT
+subspace unit                                           53    47           SLVT
+stream units (decoder, accumulator, ACC buffer)         27    25           SLVT
+spectrum and peak unit (with the seed table)            5     6            SLVT
+lanes 0 to 7 (11, 12, 7, 10, 10, 12, 8 and 9 sets)      79    80           SLVT
+control (sequencer, stall, reset registers, spine)      0     2            RVT
 report unit                                             2     2            RVT
-all                                                     222   226
+all                                                     227   222
 ======================================================  ====  ===========  ====
 
-The 222 sets leak 4.78 uW at TT with every input low, as tied.
+No lattice square of release 1.8's placement is held mostly by control's
+registers, so control has no set of its own this time. Its registers lie
+within the distance bound of other units' sets. The 227 sets leak
+4.93 uW at TT with every input low, as tied.
 
 The sets are there so that a change of function of ECO 1's size can be made
 in metal alone. Such a change takes its cells from these sets and changes no
 base layer of the block, so the top would take new metal and via layers and
-new views on release 1.7's base. ECO 2 did so on release 1.4's sets (release
-1.5, run r031). Release 1.7 uses none of its sets, and all 2,220 spare cells
+new views on release 1.8's base. ECO 2 did so on release 1.4's sets (release
+1.5, run r031). Release 1.8 uses none of its sets, and all 2,270 spare cells
 are free.
 
 The spare cells stand in ``fpe_top.v`` as instances
@@ -670,11 +744,15 @@ macro view that takes the block past its share fails the sign-off. The top
 keeps 3% less the block's drop:
 
 ====  ===================================  ======================  ==========
-Rail  Static drop, release 1.7 (run r036)  Release 1.6 (run r033)  Block goal
+Rail  Static drop, release 1.8 (run r039)  Release 1.7 (run r036)  Block goal
 ====  ===================================  ======================  ==========
-VDD   1.03% (7.2 mV, at ``u_cov_ram_4``)   1.02% (7.1 mV)          2.4%
-VSS   0.87% (6.1 mV)                       1.19% (8.3 mV)          2.4%
+VDD   1.10% (7.7 mV)                       1.03% (7.2 mV)          2.4%
+VSS   1.27% (8.9 mV)                       0.87% (6.1 mV)          2.4%
 ====  ===================================  ======================  ==========
+
+In run r039 the worst point of both rails lies in the channel between ACC
+banks 0 and 1, near x = 33 um and y = 153 um (a leaf buffer of the clock tree
+on VDD). In run r036 the worst VDD drop was at ``u_cov_ram_4``.
 
 Release 1.0 left the top 0.02% on VDD (2.98%, run r013). In run r025 the
 worst drop was at the supply pins of the east COV banks (COV bank 4 in the
@@ -706,7 +784,7 @@ Macros                         Count  Specification, each  Clock pin,    Clock p
 The specification's fixed figures (17.5 mW for the 15 macros) thus outweigh
 the clock pins (about 10.3 mW) in release 1.6's analysis, so the drop at the
 macros rests more on those assumed figures than before. The macros' leakage
-was 1.93 mW in run r031. The spare sets leak 4.78 uW of the block's leakage
+was 1.93 mW in run r031. The spare sets leak 4.93 uW of the block's leakage
 (section Spare cells).
 
 Estimates
@@ -720,9 +798,9 @@ Some figures rest on assumptions rather than on views of the kit:
   rests on that derate.
 - The saving from gating the macro clocks rests on the fakeram views'
   clock-pin energy, 1.345 pJ on each edge in every state, from the typical
-  views only. Every macro power figure of section Release 1.6 (the workload
-  in ``func``, the 10.0 mW of the macros in ``shift``, the 71.6 mW estimate)
-  is as good as those views.
+  views only. Every macro power figure of section Power and energy by mode
+  (the workload in ``func`` and the 10.0 mW of the macros in ``shift``) is as
+  good as those views.
 - Static IR drop and power rest on the macros' Liberty power and the
   specification's macro powers above.
 - The kit has no LVS deck, so LVS at sign-off traces metal and vias to the
@@ -741,89 +819,102 @@ Weaknesses and open items
   checks (run r016). No input reached any survivor, but the assertions check
   simulated runs and are not a proof, and the item stays on the sign-off
   pending list. Runs r025 to r033 give the same score with the same six
-  survivors. On release 1.7's RTL the check stopped with an error in run r036, in the command's own read of the RTL (signoff/pending, a ``tool:`` row); a rerun of the check alone on the same build gives 24 of 30 with the same six survivors.
+  survivors. On release 1.7's RTL the check stopped once with an error in
+  the command's own read of the RTL (run r036). The read was right in runs
+  r037 and r039 and in every CI run since, so that ``tool:`` row left the
+  pending list. Run r039 on release 1.8's RTL gives 24 of 30 again, with the
+  same six survivors.
 - Stalls that begin on a read. The SRAM clock gates leave the stall out of
   their enable, so a stalled request still clocks its macro with the enable
   low (specification, section Memories). In the top-level bench only 4 of the
   15 SRAMs, the four ACC banks, see a stall of two cycles or more that begins
-  on a read (``make test-stall-reads``, in the run ``+case=stall
-  +sink_wait=4``). The stall rises only in the sequencer's REPORT state, when
-  no COV, SUB or seed request is issued, so no bench run reaches the other
-  eleven. The wrapper's unit bench covers stalls of 1, 2 and many cycles that
-  begin on a read for all three wrapper types, gated and clocked, with the
+  on a read (``make test-stall-reads`` on release 1.8's RTL, as on release
+  1.7's, in the run ``+case=stall +sink_wait=4``). The stall rises only in
+  the sequencer's REPORT state, when no COV, SUB or seed request is issued,
+  so no bench run reaches the other eleven. The wrapper's unit bench covers
+  stalls of 1, 2 and many cycles that begin on a read for all three wrapper
+  types, gated and clocked, with the
   behavioural SRAM models and with models whose read data lasts one cycle of
   the free clock. The item is on the sign-off pending list.
 - SRAM clock gates in ``shift``. ``make gate-slack`` times the 15 gates'
   enables in ``func`` only. In ``shift`` ``scan_en`` holds every gate open,
   and the flow's timer treats such a gate as passing no edge at its enable
   check, so the flow reports nothing there. Only the sign-off times the gates
-  in that mode (run r036: the slack check passed 36 of 36 items, both modes at SS, TT and FF).
+  in that mode (run r039: the slack check passed 36 of 36 items, both modes
+  at SS, TT and FF).
 - SRAM clock lead. At the clock tree stage every SRAM leads its neighbours'
-  median, but four fall short of the 4 ps aimed for: ``u_acc_ram_2``
-  (2.2 ps), ``u_cov_ram_1`` (2.1 ps), ``u_cov_ram_2`` (2.0 ps) and
-  ``u_cov_ram_6`` (3.8 ps) (section Clock). The four feeds and four buffer
-  sizes that the stage tries do not always reach the aim, and five SRAMs
-  lead by more than 12 ps. ``u_seed_ram``, at 18.7 ps, is the earliest sink
-  at every corner and sets the skew with the accumulator's latest register.
-- Size. The design synthesizes to 141,611 cells by synthesis's own report and
-  to 141,596 by the sign-off's count, with 30,962 registers at LANES = 8,
+  median, but five fall short of the 4 ps aimed for: ``u_acc_ram_1``
+  (1.6 ps), ``u_cov_ram_1`` (2.0 ps), ``u_acc_ram_0`` (2.6 ps),
+  ``u_sub_ram_0`` (3.0 ps) and ``u_acc_ram_2`` (3.7 ps) (section Clock). The
+  feeds and buffer sizes that the stage tries do not always reach the aim,
+  and six SRAMs lead by more than 12 ps. ``u_acc_ram_3``, at 16.9 ps, is the
+  earliest sink at SS and TT and sets the skew there with the covariance
+  builder's latest register. ``u_acc_ram_0`` arrives 11.2 ps later on the
+  routed layout than at the stage, and its routed lead was not computed.
+- Size. The design synthesizes to 141,403 cells by synthesis's own report and
+  to 141,388 by the sign-off's count, with 30,972 registers at LANES = 8,
   against the plan's estimate of about 82,000 cells. The routed design holds
-  160,452 cells with taps, buffers and the 2,220 spare cells, as the finish
-  stage counts them without fill and decap cells, beside 173,196 fill and
-  decap cells. Run r036 gives a cell area of 25,087 um2 and a wire length of
-  943,939 um. The plan's estimate would have given a die of about 244 x 153 um.
-- Utilization. The routed cells, spares included, take 65.16% of the die
+  159,994 cells with taps, buffers and the 2,270 spare cells, as the finish
+  stage counts them without fill and decap cells, beside 156,961 fill and
+  decap cells. Run r039 gives a cell area of 25,141 um2 and a wire length of
+  936,980 um. The plan's estimate would have given a die of about 244 x 153 um.
+- Utilization. The routed cells, spares included, take 65.26% of the die
   with the macros, within the floorplan check's range of 61.5% to 67%. The
-  netlist with its scan twins and the macros takes 61.98% of the frozen die,
-  and 62.40% with the spare cells, against a bound of 62.5%.
-- Hold buffers. The routed design holds 1,028 hold buffers, spares not
-  counted (1,213 in release 1.6, run r033, and 15,036 in release 1.1, run
-  r020), by class of endpoint as ``make hold-buffers`` counts them at FF:
+  netlist with its scan twins and the macros takes 61.95% of the frozen die,
+  and 62.37% with the spare cells, against a bound of 62.5%.
+- Hold buffers. The routed design holds 965 hold buffers, spares not counted
+  (1,028 in release 1.7 and 15,036 in release 1.1, run r020), by class of
+  endpoint as ``make hold-buffers`` counts them at FF:
 
   ======================  =======  ======================  ===========
-  Class                   Buffers  Below 0 before repair,  Release 1.6
+  Class                   Buffers  Below 0 before repair,  Release 1.7
                                    of governing
   ======================  =======  ======================  ===========
-  SRAM data pins          631      107 of 523              724
-  SRAM address pins       34       7 of 22                 65
-  SRAM enable pins        8        2 of 7                  5
-  input ports             288      85 of 149               343
-  scan SI pins            39       9 of 31                 56
-  D pins inside one unit  10       0 of 10                 20
-  D pins between units    18       0 of 10                 0
-  all                     1,028    210 of 752              1,213
+  SRAM data pins          702      175 of 490              631
+  SRAM address pins       45       15 of 23                34
+  SRAM enable pins        3        0 of 3                  8
+  input ports             181      104 of 140              288
+  scan SI pins            34       11 of 28                39
+  D pins inside one unit  0        none                    10
+  D pins between units    0        none                    18
+  all                     965      305 of 684              1,028
   ======================  =======  ======================  ===========
 
-  The setup repairs of the clock tree and global route stages put 56 and 294
-  of them, and the ECO's hold repair 678 (section Clock). The input ports'
+  The setup repairs of the clock tree and global route stages put 66 and 365
+  of them, and the ECO's hold repair 534 (section Clock). The input ports'
   capture registers, above all the 128 ``u_decoder.in_data`` registers behind
   the clock gate ``u_decoder.u_in_gate.u_icg``, hang on a long branch of the
-  tree that is built for the frozen outline (run r022). The input ports keep
-  at least 20.9 ps of hold at FF in the block's flat timing (section Port
-  timing).
-- Hold at FF. The route gate reads +4.92 ps at FF in both modes, on a scan SI
-  pin in lane 1's accumulator
-  (``u_lanes.g_lane[1].u_lane.g_accumulator[1].total[9]``). The ECO's repair
+  tree that is built for the frozen outline (run r022).
+- Input port hold. The input stream and ``rst_n`` keep only 3.1 and 3.3 ps
+  of hold at FF in the block's flat timing, against 20.9 and 25.1 ps in
+  release 1.7 (section Port timing). That is less than the 4 to 6 ps that the
+  port margins allow for flat timing at the top. How the ECO's own port
+  reference register compares with the SDCs' on this layout was not looked
+  into.
+- Hold at FF. The route gate reads +4.84 ps at FF in both modes (run r039),
+  on a scan SI pin in lane 1's rotator
+  (``u_lanes.g_lane[1].u_lane.u_rotator.stage2_kind``). The ECO's repair
   does not pad endpoints that meet their margin, so the worst endpoint lies
   about 2 ps above the 3 ps margin of register pins. Sign-off's parasitics
   read hold on scan SI pins up to 5.5 ps worse than the flow's extraction (run
-  r023), so this endpoint has little room. Sign-off reads +3.4 ps at FF in both modes (run r036).
+  r023), so this endpoint has little room. Sign-off reads +2.9 ps at FF in both modes (run
+  r039), on a D pin in the accumulator (``u_accumulator.addr3[5]``).
 
   Paths inside the block keep their timing at the top, where the clock tree
-  is the block's own, and the port margins cover flat timing at the top
-  (section Clock). The models hold no internal path, so a top that wants to
-  see hold inside the block must time it flat with ``fpe_top.v`` and the
-  SPEF.
-- Setup at SS. The route gate reads +17.65 ps in the functional mode, on
-  ``u_lanes.g_lane[3].u_lane.u_rotator.stage2_carry[14]`` in lane 3's
-  rotator. Sign-off reads +23.0 ps on the same path (run r036).
-- Clock skew. 52.6 ps at SS (49.5 ps at TT, 48.0 ps at FF), within the limit
-  of 60 ps but above the 40 ps that the tree is built for, and up from
-  35.4 ps in release 1.6 (section Clock).
+  is the block's own. The port margins are meant to cover flat timing at the
+  top (section Clock), which the input ports above no longer do. The models
+  hold no internal path, so a top that wants to see hold inside the block
+  must time it flat with ``fpe_top.v`` and the SPEF.
+- Setup at SS. The route gate reads +18.30 ps in the functional mode (run
+  r039), on ``u_subspace.u_gs.u_rsqrt.part_high[19]`` in the subspace unit's
+  reciprocal square root. Sign-off reads +23.4 ps on the same endpoint (run r039).
+- Clock skew. 42.2 ps at SS, within the limit of 60 ps but above the 40 ps
+  that the tree is built for, and down from 52.6 ps in release 1.7. At TT and
+  FF it is 34.3 and 29.8 ps (section Clock).
 - Placement. The covariance builder and the subspace unit have no region and
   spill into the south strip beside the stream pins, which the plan kept for
   the streams. The port budgets are met as placed.
-- Spare cells. No metal-only change has been made on release 1.7's sets.
+- Spare cells. No metal-only change has been made on release 1.8's sets.
   ECO 2 on release 1.4's sets is the only measured case of their cost in
   wire and timing (run r031).
 
@@ -832,7 +923,7 @@ Views
 
 ``make views`` builds the views into ``build/fpe/views/`` from the final
 routed database. The views are not committed, so the top takes them from a
-build of the release's commit. Every file below is new in release 1.7 but
+build of the release's commit. Every file below is new in release 1.8 but
 the LEF and ``fpe.pins``, which are release 1.5's byte for byte, and
 ``fpe_func_model.sdc``, whose constraints did not change.
 
@@ -879,6 +970,14 @@ Views of earlier releases
 The outline, the pins, the LEF's supply shapes on M8 and M9 and its
 obstructions have not changed since release 1.0. Each release's views were
 taken from its own build, and the figures below are kept for reference only.
+
+Release 1.7 had release 1.6's outline, pins and LEF. Its layout held 160,452
+cells, 1,028 of them hold buffers, with a skew of 52.6 ps at SS, the
+reference register ``u_covariance.h_low_q[224]`` (244.0 ps at SS) and models
+with 12.51 fF on ``core_clk`` at SS and a minimum period of 660.7 ps. Its
+30,962 flops ran in chains of 3,870 and 3,871 flops, of which chains 0 and 1
+inverted, and its 222 spare sets held 2,220 cells. The workload drew
+71.33 mW at TT (run r036).
 
 Release 1.2 kept release 1.1's RTL, bench, constraints and grid. Its SRAM
 clock hookup, hold repair and scan order gave a new layout of 158,224 cells,
