@@ -38,8 +38,8 @@ Size
 
 At LANES = 8 the whole design synthesized to 141,632 cells, 30,961 registers
 and 21,312 um2 of cells (30,600 um2 with the 15 macros) when the die was
-fixed. Release 1.7 synthesizes to 141,611 cells and 30,962 registers
-(21,299 um2), within 0.1% of that. The plan's estimate
+fixed. Release 1.8 synthesizes to 141,403 cells and 30,972 registers,
+within 0.2% of that. The plan's estimate
 was about 82,000 placed cells and 13,500 um2; the design is 1.7 and 1.6 times
 that, and every unit in it serves the function. The breakdown comes from one
 synthesis run that keeps the hierarchy of the units below. It gives 144,705
@@ -291,8 +291,12 @@ not set the skew at SS. The feeds lie about 34 ps apart, and the buffer
 sizes span only about 10 ps, so a pin can miss the aim by up to 12 ps either
 way. A pin that trails costs a hold buffer on each of its inputs (241 on
 ``u_acc_ram_0`` at 6.9 ps behind, release 1.7's first layout), so a lead of up
-to 20 ps, half the tree builder's bound, is taken before any lag. Smaller
-buffers would fill the gaps but give the macro pin 80 to 120 ps of slew.
+to 20 ps, half the tree builder's bound, is taken before any lag. When the
+branch of the nearest leaf gives no lead at all, the branches of the next
+three leaves by distance are tried in turn (release 1.8's first layout left
+the SUB pair 3 and 11 ps behind, with 386 hold buffers on the two banks).
+Smaller buffers would fill the gaps but give the macro pin 80 to 120 ps of
+slew.
 
 Hold is repaired once, in the ECO stage on extracted wires, with margins
 added to the SDC's 8 ps hold uncertainty by class of endpoint:
@@ -655,7 +659,7 @@ sets kept clear). The plan sets r = 11.5 um, the least radius in steps of
 0.5 um whose sets fit the budget on release 1.4's placement: at 11.0 um that
 placement needed 241 sets (238.9 um2), at 11.5 um 228 sets (226.0 um2: 204 on
 the lattice and 24 for coverage). The count follows the placement, and
-release 1.7's gives 222 sets at 11.5 um (220.1 um2: 203 on the lattice and 19
+release 1.8's gives 227 sets at 11.5 um (225.1 um2: 204 on the lattice and 23
 for coverage). The distance bound is
 r + 0.5 um plus half a set's row (1.84 um): every register of the block lies
 within 14.0 um (Manhattan, centre to centre) of each cell of its nearest full
