@@ -54,6 +54,13 @@ fresh checkout may lack them, so the commit is the reference.
        registers in the internal reset's first cycle, the start columns of
        the orthogonal iteration), laid out anew in the same outline with the
        same LEF, the SRAM pins given a lead before a lag.
+   * - 1.8
+     - ``27446ac``
+     - r038, r039, r040
+     - A dropped subspace column copied again in the next product, so four
+       paths on a nearly singular start keep the earliest path, laid out anew
+       in the same outline with the same LEF, further clock branches for the
+       SRAM pins and an 8 um spine gap.
 
 A release's commit builds only its own configurations. Release 1.3's checkout
 builds release 1.2's layout and ECO 1 on it; release 1.5's builds release
