@@ -56,7 +56,7 @@ fresh checkout may lack them, so the commit is the reference.
        same LEF, the SRAM pins given a lead before a lag.
    * - 1.8
      - ``27446ac``
-     - r038, r039, r040
+     - r038, r039
      - A dropped subspace column copied again in the next product, so four
        paths on a nearly singular start keep the earliest path, laid out anew
        in the same outline with the same LEF, further clock branches for the

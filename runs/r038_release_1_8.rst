@@ -143,9 +143,12 @@ line 93 to line 95 of ``fpe_rsqrt.sv`` with the copied-column input. The
 command's read of the RTL for the mutants removed 36 unused cells, as in its
 good reads before, so the fault of run r036 did not recur (nor in run r037 or
 in any CI run since) and its ``tool:`` row left signoff/pending. The record
-run exits 0 on an open item, so ``make`` went on to the release step, which
-was stopped at once, because the release run r040 had already been started
-on the same build in a folder of its own.
+run exits 0 on an open item, so ``make`` went on to the release step. That step
+was stopped at once, and a release run started by hand on the same build in
+a folder of its own 5 minutes before the record run ended was stopped after
+10 minutes (lock, grid, LVS, crossings and equivalence had passed), because
+it would have ended after the session that built the release. So the release
+bars and the record check were not run for release 1.8.
 
 ==========================  =================  ==================
 Sign-off figure             r036, release 1.7  r039, release 1.8

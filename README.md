@@ -99,7 +99,11 @@ its record run in SIGNOFF OPEN: 27 checks passed, and the mutant score is
 open at 24 of 30 with the same six survivors, as listed in signoff/pending.
 The command's own read of the RTL for the mutants was right, so the `tool:`
 row of run r036's failed read left signoff/pending. The record run took
-2 h 34 min beside CI and wrote its figures to runs/signoff.csv.
+2 h 34 min beside CI and wrote its figures to runs/signoff.csv. The second
+step of `make signoff`, the release run with `--release`, was not made for
+release 1.8: a start on the same build would have ended after the session
+that built it, so it was stopped after ten minutes and its checks up to then
+are not counted.
 
 The outline is frozen in the floorplan script: a die of 292.464 x 182.790 um
 (53,459.5 um2), aspect 1.6000. The design has one level, so flat timing is
@@ -264,8 +268,8 @@ order and the scan chain list into `build/fpe/views/`. Other reports:
 | `make test-def-layers` | the fault cases of the DEF layer comparison of a metal-only change (ECO 2), outside CI |
 
 Releases are rebuilt from their commits, which doc/releases.rst lists with
-their runs. `make signoff` in this checkout builds release 1.8 (runs r038 to
-r040), in a checkout of commit `637077a` release 1.7 (runs r035 to r037), of
+their runs. `make signoff` in this checkout builds release 1.8 (runs r038 and
+r039), in a checkout of commit `637077a` release 1.7 (runs r035 to r037), of
 `cb6f766` release 1.6 (runs r033 and r034), of `e9a8741` release 1.5
 (release 1.4's layout with ECO 2, runs r031 and r032), of `c38c047` release
 1.4 (runs r029 and r030), of `2c2aaf0` release 1.2's layout with ECO 1
