@@ -116,9 +116,8 @@ Power and energy by mode
 Power is given at TT. In ``func`` it is the sign-off's figure on the workload,
 the bench run ``+case=workload`` (37,364 cycles with the reset, two cells
 and the bench's quiet tail). In ``shift`` it comes from ``make power-shift``
-on release 1.7's build (the layout of run r036), in which the routed netlist
-shifts random bits at 200 MHz and the power is read once every chain has
-filled. It was not measured again for release 1.8. The macro figures rest on
+on this build, in which the routed netlist shifts random bits at 200 MHz and
+the power is read once every chain has filled. The macro figures rest on
 the SRAMs' typical views and are estimates (section Estimates).
 
 .. list-table::
@@ -151,11 +150,11 @@ the SRAMs' typical views and are estimates (section Estimates).
      - 50.0 uJ
    * - ``shift``
      - power at 200 MHz
-     - not measured again
-     - 39.7 mW, 10.0 mW of it in the macros
+     - 39.9 mW, 10.0 mW of it in the macros
+     - 39.7 mW, 10.0 mW
    * - ``shift``
      - energy per chain load of 3,872 cycles
-     - not measured again
+     - 772 nJ
      - 768 nJ (3,871 cycles)
 
 By the sign-off's groups the workload's 68.41 mW are 32.48 mW internal,
@@ -168,8 +167,8 @@ clock-pin energy from), so no split by unit was made for release 1.7 or 1.8.
 
 A cell of 15,494 cycles at 678 ps lasts 10.50 us and an occasion of 64 cells
 back to back 672.3 us. Each energy is the mode's mean power over that time.
-A chain load of 3,872 shift cycles at 5 ns lasts 19.36 us, which at release
-1.7's shift power comes to about 769 nJ. The workload's mean includes the
+A chain load of 3,872 shift cycles at 5 ns lasts 19.36 us. The workload's
+mean includes the
 reset and the quiet tail, in which the gated macros are idle, so it is a
 little low for a sustained stream. By the enable
 counts of release 1.6 the 15 macro clock pins draw 12.34 mW in the steady

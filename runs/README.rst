@@ -6,9 +6,10 @@ OCV and 20 ps setup uncertainty; before the clock tree the clock is ideal.
 Area is the placed design's area as the layout tool reports it, macros
 (9,581 um2) included. Each run has a record beside this table.
 
-CI's wall time of release 1.8: ``.ci/run`` took 16 min 19 s on this machine
-in a fresh clone of commit ``44b1f9c`` with an empty HOME, beside run r039,
-and passed. It was not timed alone. That is the package install, the RTL
+CI's wall time of release 1.8: ``.ci/run`` took 13 min 30 s on this machine
+in a fresh clone of commit ``b314b0a`` with an empty HOME, and passed, with
+the project's shift power report running beside it (16 min 19 s on commit
+``44b1f9c`` beside run r039). It was not timed alone. That is the package install, the RTL
 checks (model, case, unit, SRAM wrapper fault, seed race, separation and
 four-path cases, the start sweep, lane-count tests, four-state simulation,
 bench, coverage and mutants) and, beside them, the flow at full size to GDS

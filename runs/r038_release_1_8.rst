@@ -178,7 +178,8 @@ Unchecked or weak:
   top. The SDCs' reference register for the port budgets arrives 23.2 ps
   earlier than release 1.7's at SS, which moves the input data as much
   earlier; that this is the whole cause was not confirmed.
-- ``make power-breakdown`` and ``make power-shift`` were not run on this
-  layout.
+- ``make power-breakdown`` was not run on this layout. ``make power-shift``
+  on the work tree's build gives 39.9 mW in shift at 200 MHz (39.7 mW in
+  release 1.7).
 - The sign-off's mutant and gate checks run the twelve bench runs only, so
   they do not see the four-path case.

@@ -53,9 +53,9 @@ differs.
 | Wire length | | 936,980 um (943,939) | r039 |
 
 Power by mode at TT: 68.41 mW in `func` on the workload, 719 nJ a cell and
-46.0 uJ an occasion of 64 cells (run r039). The power in `shift` was not
-measured again (39.7 mW at 200 MHz on release 1.7's layout, `make
-power-shift`). The integration notes give the breakdown.
+46.0 uJ an occasion of 64 cells (run r039); 39.9 mW in `shift` at 200 MHz
+(`make power-shift`, on the same layout). The integration notes give the
+breakdown.
 
 Equivalence of release 1.8 (all with scan_en held at 0, so the scan paths
 are not compared): the command's `rtl` check passed with 796 of 94,337
@@ -209,11 +209,10 @@ Known weaknesses, not failures:
   runs only, so they do not see the separation and four-path cases or the
   seed race bench.
 - `make power-breakdown` was not run on release 1.8 (it stopped on release
-  1.7's power folder), and `make power-shift` was not run again, so neither
-  the split by unit nor the shift power is release 1.8's.
-- CI took 16 min 19 s on commit `44b1f9c` beside the sign-off run r039,
-  against an aim of 30 minutes; the flow half sets the time. It was not timed
-  alone.
+  1.7's power folder), so the power is not split by unit.
+- CI took 13 min 30 s on commit `b314b0a` (16 min 19 s on commit `44b1f9c`
+  beside the sign-off run r039), against an aim of 30 minutes; the flow half
+  sets the time. Neither run was alone on the machine.
 
 ## Building and testing
 
