@@ -9,13 +9,16 @@ APERTURE = 32
 COLUMNS = 4
 # Start columns of the first product. Four paths on a grid of 8 positions can still give a start
 # of rank three, so a column that Gram-Schmidt drops is copied again in the next product, from
-# column (start + iteration) mod 32 of R. A copy must keep 2^-16 of its energy rather than 2^-22,
-# because in a cell of fewer than four paths its residue after projection lies near 2^-22.
+# column (start + iteration) mod 32 of R. A copy keeps the start's limit of 2^-22, so a weak path
+# comes back over the same range of power. In a cell of fewer than four paths a copy can hold
+# rounding residue or noise just above that limit, so a kept copy is checked once more in the
+# next product against the largest column energy of that product, and a copy kept late in the
+# cell gets one more product than configured.
 START_COLUMNS = (0, 7, 16, 25)
 POSITIONS = 256
 ONE_Q14 = 1 << 14
 DROP_SHIFT = 22  # column dropped when its residual energy is below 2^-22 of E0
-COPY_DROP_SHIFT = 16  # the same for a column copied in place of a dropped one
+CHECK_SHIFT = 22  # kept copy dropped when its residual level is 22 bits below the largest E0
 
 KIND_ESTIMATE = 0
 KIND_CONFIG = 1
@@ -250,9 +253,14 @@ def scale_columns(columns, lanes):
     return scaled, exponents
 
 
-def gram_schmidt(columns, copied=(False,) * COLUMNS):
+def level(value, exponent):
+    return bitlen(value) + 2 * exponent
+
+
+def gram_schmidt(columns, checked=(False,) * COLUMNS, exponents=(0,) * COLUMNS):
     a = [list(column) for column in columns]
     e0 = [sum(energy(x) for x in column) for column in a]
+    largest = max(level(e, x) for e, x in zip(e0, exponents))
     q = []
     norms = []
     dropped = []
@@ -260,8 +268,8 @@ def gram_schmidt(columns, copied=(False,) * COLUMNS):
     for c in range(COLUMNS):
         n = sum(energy(x) for x in a[c])
         norms.append(n)
-        limit = COPY_DROP_SHIFT if copied[c] else DROP_SHIFT
-        if n == 0 or (n << limit) < e0[c]:
+        weak = checked[c] and c > 0 and level(n, exponents[c]) + CHECK_SHIFT < largest
+        if n == 0 or (n << DROP_SHIFT) < e0[c] or weak:
             dropped.append(True)
             roots.append(None)
             q.append([(0, 0)] * APERTURE)
@@ -283,6 +291,32 @@ def gram_schmidt(columns, copied=(False,) * COLUMNS):
             a[k] = [csat((a[k][i][0] - rshr(p[0], 15), a[k][i][1] - rshr(p[1], 15)), 16)
                     for i, p in ((i, cmul(r20, column[i])) for i in range(APERTURE))]
     return q, {"E0": e0, "n": norms, "dropped": dropped, "rsqrt": roots}
+
+
+def orthogonal_iteration(lane, count, lanes):
+    subspace = None
+    copied = [False] * COLUMNS
+    checked = [False] * COLUMNS
+    products = []
+    iteration = 0
+    while True:
+        raw = product(lane, subspace, iteration, copied)
+        scaled, exponents = scale_columns(raw, lanes)
+        column_exponents = [x["column"] for x in exponents]
+        subspace, details = gram_schmidt(scaled, checked, column_exponents)
+        products.append(dict(P=raw, exponents=exponents, a=scaled, q=subspace, checked=checked,
+                             **details))
+        kept = [iteration > 0 and copied[c] and not details["dropped"][c] for c in range(COLUMNS)]
+        held = [checked[c] and not details["dropped"][c] for c in range(COLUMNS)]
+        checked = kept
+        iteration += 1
+        # A copy kept in one of the last two products gets one more product, which copies nothing.
+        if iteration < count:
+            copied = details["dropped"]
+        elif iteration == count and (any(kept) or any(held)):
+            copied = [False] * COLUMNS
+        else:
+            return subspace, products
 
 
 def rot(a, b):
@@ -354,16 +388,8 @@ def process_cell(sums, config, seeds, seeded, lanes=8, trace=False, trace_positi
     h = [cshift_sat(x, e_in, 16) for x in sums[:n]]
     r, upper, e_cov, averaged, lane = covariance(h, n)
 
-    subspace = None
-    copied = [False] * COLUMNS
-    iterations = []
-    for iteration in range(config["iterations"]):
-        raw = product(lane, subspace, iteration, copied)
-        scaled, exponents = scale_columns(raw, lanes)
-        subspace, details = gram_schmidt(scaled, copied)
-        copied = details["dropped"]
-        if trace:
-            iterations.append(dict(P=raw, exponents=exponents, a=scaled, q=subspace, **details))
+    subspace, products = orthogonal_iteration(lane, config["iterations"], lanes)
+    iterations = products if trace else []
 
     result = {"e_in": e_in, "e_cov": e_cov, "spectrum": seeded, "first": None, "peaks": []}
     if seeded:

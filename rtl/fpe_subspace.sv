@@ -51,6 +51,10 @@ module fpe_subspace #(
   logic        gs_busy;
   logic [3:0]  dropped;
   logic [3:0]  copied;
+  logic [3:0]  checked;
+  logic [3:0]  kept_copies;
+  logic [3:0]  held_copies;
+  logic        extra;
 
   logic        product_read;
   logic [6:0]  product_read_addr;
@@ -96,7 +100,13 @@ module fpe_subspace #(
   // ITERATIONS
   // Each iteration is a product on the lanes, then Gram-Schmidt. Gram-Schmidt
   // starts once the last pass is issued and begins with the energies of the
-  // columns that are already drained.
+  // columns that are already drained. A copy kept by one of the last two
+  // configured products gets one more product, which copies nothing, so that
+  // every copy in the final subspace has been checked against the largest
+  // column energy and has had two products to converge.
+  assign kept_copies = copied & ~dropped;
+  assign held_copies = checked & ~dropped;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state         <= IDLE;
@@ -115,6 +125,8 @@ module fpe_subspace #(
             product_start <= 1'b1;
             product_copy  <= 1'b1;
             copied        <= '0;
+            checked       <= '0;
+            extra         <= 1'b0;
           end
         end
         PRODUCT: begin
@@ -125,12 +137,20 @@ module fpe_subspace #(
         end
         default: begin
           if (gs_done) begin
-            if (iteration + 4'd1 < cfg_iterations) begin
+            if (iteration + 4'd1 < cfg_iterations && !extra) begin
               state         <= PRODUCT;
               iteration     <= iteration + 4'd1;
               product_start <= 1'b1;
               product_copy  <= 1'b0;
               copied        <= dropped;
+              checked       <= kept_copies;
+            end else if (!extra && (kept_copies != '0 || held_copies != '0)) begin
+              state         <= PRODUCT;
+              extra         <= 1'b1;
+              product_start <= 1'b1;
+              product_copy  <= 1'b0;
+              copied        <= '0;
+              checked       <= kept_copies;
             end else begin
               state <= IDLE;
               done  <= 1'b1;
@@ -208,7 +228,7 @@ module fpe_subspace #(
     .early_ready     (passes_done >= 4'(3 * PASSES)),
     .all_ready       (passes_done >= 4'(4 * PASSES)),
     .pass_exponent   (pass_exponent),
-    .copied          (copied),
+    .checked         (checked),
     .sub_rdata0      (sub_rdata0),
     .sub_rdata1      (sub_rdata1),
     .read_next       (gs_read),

@@ -10,7 +10,7 @@ module fpe_subspace_gs #(
   input  logic        early_ready,      // columns 0 to 2 written by the drain
   input  logic        all_ready,        // every column written
   input  logic [4:0]  pass_exponent [8],
-  input  logic [3:0]  copied,           // columns copied in place of dropped ones
+  input  logic [3:0]  checked,          // copies that the last product kept
   input  logic [63:0] sub_rdata0,
   input  logic [63:0] sub_rdata1,
   output logic        read_next,        // request for the SUB request registers
@@ -82,11 +82,13 @@ module fpe_subspace_gs #(
   logic signed [39:0] r_sum_im;
   logic [36:0]        energy_sum;
   logic [36:0]        energy_first [4];
+  logic [7:0]         level_first [4];  // bit length of E0 plus twice the column exponent
+  logic [7:0]         level_largest;
   logic               root_pending;
   logic               root_start;
   logic [36:0]        root_energy;
   logic [36:0]        root_energy_first;
-  logic               root_copied;
+  logic               root_far_below;
   logic               root_ready;
   logic               root_dropped;
   logic [15:0]        root;
@@ -431,6 +433,35 @@ module fpe_subspace_gs #(
     end
   end
 
+  // CHECK OF KEPT COPIES
+  // A copy kept by the last product is dropped when its residual energy lies
+  // 22 bits or more below the largest E0 of this product, both scaled by their
+  // column exponents. E0 of every column is known before the root of column 1.
+  function automatic logic [4:0] exponent_of_column(input logic [1:0] column);
+    exponent_of_column = pass_exponent[2 * column];
+    if (PASSES > 1 && pass_exponent[2 * column + 1] > exponent_of_column) begin
+      exponent_of_column = pass_exponent[2 * column + 1];
+    end
+  endfunction
+
+  function automatic logic [7:0] energy_level(input logic [36:0] value, input logic [4:0] exponent);
+    energy_level = {exponent, 1'b0};
+    for (int bit_index = 0; bit_index < 37; bit_index++) begin
+      if (value[bit_index]) begin
+        energy_level = 8'(bit_index + 1) + {2'b00, exponent, 1'b0};
+      end
+    end
+  endfunction
+
+  always_comb begin
+    level_largest = level_first[0];
+    for (int column = 1; column < 4; column++) begin
+      if (level_first[column] > level_largest) begin
+        level_largest = level_first[column];
+      end
+    end
+  end
+
   // ENERGY SUMS AND ROOT REQUESTS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -457,16 +488,18 @@ module fpe_subspace_gs #(
       end
       if (tag[7].valid && tag[7].last && (tag[7].kind == ENERGY || (tag[7].kind == DOT && tag[7].energy))) begin
         energy_first[tag[7].target] <= energy_sum;
+        level_first[tag[7].target]  <= energy_level(energy_sum, exponent_of_column(tag[7].target));
       end
       if (tag[7].valid && tag[7].last && tag[7].kind == ENERGY && tag[7].target == 2'd0) begin
         root_energy       <= energy_sum;
         root_energy_first <= energy_sum;
-        root_copied       <= copied[0];
+        root_far_below    <= 1'b0;
       end
       if (tag[11].valid && tag[11].last && tag[11].kind == UPDATE && tag[11].energy) begin
         root_energy       <= energy_sum;
         root_energy_first <= energy_first[tag[11].target];
-        root_copied       <= copied[tag[11].target];
+        root_far_below    <= checked[tag[11].target]
+                             && (energy_level(energy_sum, exponent_of_column(tag[11].target)) + 8'd22 < level_largest);
       end
     end
   end
@@ -479,7 +512,7 @@ module fpe_subspace_gs #(
     .start        (root_start),
     .energy       (root_energy),
     .energy_first (root_energy_first),
-    .copied       (root_copied),
+    .far_below    (root_far_below),
     .ready        (root_ready),
     .dropped      (root_dropped),
     .root         (root),

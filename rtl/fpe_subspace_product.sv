@@ -62,7 +62,8 @@ module fpe_subspace_product #(
   // START COLUMNS
   // The first product copies columns 0, 7, 16 and 25 of R. Four paths on a grid of 8 positions
   // can still give a start of rank three, so a column that Gram-Schmidt dropped is copied again
-  // in the next product from column start + iteration, and a lost path can enter there.
+  // in the next product from column start + iteration. The copy has the start's drop limit, so a
+  // lost path enters there over the same range of power as a start column keeps.
   always_comb begin
     case (column)
       2'd0:    start_column = 5'd0;
