@@ -282,14 +282,23 @@ def separation():
 FOUR_PATH_CELLS = ((9, (32, 64, 96)), (155, (16, 32, 48)), (24, (57, 142, 199)))
 
 
-# In a cell of fewer than four paths a copy of a dropped column holds rounding residue and noise
-# near the 2^-22 limit, so a copy must keep 2^-16 of its energy. With the plain limit these two
+# In a cell of fewer than four paths a copy of a dropped column can hold rounding residue and noise
+# just above the 2^-22 limit. Unless a kept copy is checked again in the next product, these two
 # cells let such a copy in and report a sidelobe before the main path as the first path.
 RESIDUE_CELLS = ((36, [(1.0, 69.4), (0.31, 88.2)], 454), (64, [(1.0, 46.5), (0.78, 60.1)], 880))
 
+# The earliest path far below the other three: earliest delay, offsets, its amplitude, iterations.
+# Its copy keeps about 2^-18 to 2^-20 of the copy's energy.
+WEAK_PATH_CELLS = ((20, (57, 142, 199), 337, 8), (234, (8, 24, 32), 337, 8), (254, (11, 42, 62), 337, 8),
+                   (3, (57, 142, 199), 476, 2), (181, (32, 64, 96), 238, 8))
+
+# Four paths one to two IFFT bins apart in 36 subcarriers: five snapshots leave the fourth eigenvalue
+# small, and the start drops a column. The draw is one in which a copy held to 2^-16 loses the path.
+SHORT_CELL = (106, 36, [(3000, 76), (6000, 84), (6000, 100), (6000, 108)])
+
 
 def four_paths():
-    script = Script("four_paths", "Copies of dropped subspace columns: four clean paths, the earliest 6 dB "
+    script = Script("four_paths", "Copies of dropped subspace columns: four clean paths, the earliest 6 to 28 dB "
                     "weaker, on a nearly singular start, and two-path cells whose copies hold residue")
     script.seeds()
     rng = np.random.default_rng(67)
@@ -312,6 +321,36 @@ def four_paths():
         script.cell(number, samples)
         script.note("two paths at 30 dB SNR, whose copied columns hold only residue", f"{n} x 1, 8 it",
                     ", ".join(f"{d:g}" for _, d in paths), samples, 0, 8 * ENERGY_ONE)
+
+    rng = np.random.default_rng(73)
+    first = len(FOUR_PATH_CELLS) + len(RESIDUE_CELLS)
+    for number, (early, offsets, amplitude, iterations) in enumerate(WEAK_PATH_CELLS, first):
+        window = (early - 40) % fpe.POSITIONS
+        script.config(256, 2, window=window, iterations=iterations, comb=3, threshold=8 * ENERGY_ONE)
+        delays = [early] + [(early + o) % fpe.POSITIONS for o in offsets]
+        amplitudes = [amplitude, 6000, 6000, 6000]
+        phases = rng.uniform(0, 2 * np.pi, 4)
+        clean = sum(a * np.exp(-2j * np.pi * k * d / fpe.POSITIONS + 1j * p)
+                    for a, d, p in zip(amplitudes, delays, phases))
+        samples = noisy_repetitions(clean, rng)
+        script.cell(number, samples)
+        below = 20 * math.log10(6000 / amplitude)
+        script.note(f"paths at offsets 0, {', '.join(str(o) for o in offsets)}, the earliest {below:.0f} dB "
+                    "below the others (6,000), noise 20", f"256 x 2, {iterations} it",
+                    ", ".join(str(d) for d in delays), samples, window, 8 * ENERGY_ONE)
+
+    seed, n, paths = SHORT_CELL
+    rng = np.random.default_rng(seed)
+    k_short = np.arange(n)
+    script.config(n, 1, window=36, iterations=2, comb=3, threshold=8 * ENERGY_ONE)
+    phases = rng.uniform(0, 2 * np.pi, 4)
+    clean = sum(a * np.exp(-2j * np.pi * k_short * d / fpe.POSITIONS + 1j * p)
+                for (a, d), p in zip(paths, phases))
+    noisy = clean + 20 * (rng.standard_normal(n) + 1j * rng.standard_normal(n))
+    samples = [[(int(np.round(v.real)), int(np.round(v.imag))) for v in noisy]]
+    script.cell(first + len(WEAK_PATH_CELLS), samples)
+    script.note("four paths, the earliest 6 dB below the others, noise 20", f"{n} x 1, 2 it",
+                ", ".join(str(d) for _, d in paths), samples, 36, 8 * ENERGY_ONE)
     script.end()
     return script
 

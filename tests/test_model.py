@@ -197,6 +197,57 @@ def test_copies_of_residue_stay_out(n, paths, seed, main):
         assert max(result["trace_spectrum"]["E"]) <= 32 * ONE + 512
 
 
+# A path 25 dB below the other three keeps only 2^-18 to 2^-21 of its copy's energy, so the copy must
+# keep the start's limit and not a higher one. 28 dB holds from eight iterations.
+WEAK_PATH_CASES = [(cell + run) for cell in ((20, (57, 142, 199), 25), (234, (8, 24, 32), 25),
+                                             (254, (11, 42, 62), 25))
+                   for run in ((3, 8), (8, 8), (8, 6))] + [(181, (32, 64, 96), 28, 8, 8)]
+
+
+@pytest.mark.parametrize("early, offsets, below, iterations, lanes", WEAK_PATH_CASES)
+def test_weak_earliest_path_returns_through_its_copy(early, offsets, below, iterations, lanes):
+    delays = [early] + [(early + o) % 256 for o in offsets]
+    paths = [(0.4 * 10 ** (-below / 20), float(delays[0]))] + [(0.4, float(d)) for d in delays[1:]]
+    window = (early - 40) % 256
+    result = fpe.process_cell(path_cell(256, paths, 5000),
+                              config(256, iterations=iterations, window=window, threshold=8 * ONE),
+                              SEEDS, True, lanes, trace=True)
+    energies = result["trace_spectrum"]["E"]
+    assert min(energies[(d - window) % 256] for d in delays) >= 16 * ONE
+    assert result["first"] is not None and result["first"]["delay"] == early
+
+
+def test_copy_kept_in_the_last_product_gets_one_more():
+    paths = [(0.4 * 10 ** (-22 / 20), 3.0)] + [(0.4, float(3 + o)) for o in (57, 142, 199)]
+    result = fpe.process_cell(path_cell(256, paths, 5000), config(256, iterations=2, window=219,
+                                                                  threshold=8 * ONE), SEEDS, True, trace=True)
+    products = result["trace"]["iterations"]
+    assert len(products) == 3
+    assert any(products[2]["checked"])
+    assert not any(products[2]["dropped"][c] for c in range(4) if products[2]["checked"][c])
+    assert result["first"]["delay"] == 3
+
+
+def test_copy_kept_in_the_second_last_product_gets_one_more():
+    paths = [(0.4 * 10 ** (-25 / 20), 20.0)] + [(0.4, float(20 + o)) for o in (57, 142, 199)]
+    result = fpe.process_cell(path_cell(256, paths, 5000), config(256, iterations=3, window=236,
+                                                                  threshold=8 * ONE), SEEDS, True, trace=True)
+    products = result["trace"]["iterations"]
+    assert len(products) == 4
+    assert any(products[2]["checked"]) and not any(products[3]["checked"])
+    assert result["first"]["delay"] == 20
+
+
+def test_kept_copy_far_below_the_largest_column_is_dropped():
+    big = [(20000, -3000)] * 32
+    small = [(0, 0)] * 31 + [(400, 0)]
+    for exponents, checked, dropped in (((4, 0, 0, 0), (False, True, False, False), True),
+                                        ((4, 0, 0, 0), (False, False, False, False), False),
+                                        ((0, 0, 0, 0), (False, True, False, False), False)):
+        _, details = fpe.gram_schmidt([big, small, [(0, 0)] * 32, [(0, 0)] * 32], checked, exponents)
+        assert details["dropped"][1] == dropped
+
+
 def test_energy_bounded_for_rank_two():
     sys.path.insert(0, HERE)
     import gen_cases

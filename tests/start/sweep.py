@@ -17,7 +17,10 @@ ONE = 1 << 14
 SINGULAR_LIMIT = 1e-3
 RESOLVED_SEPARATION = 5
 WEAK_SETS = ((0, 32, 64, 96), (0, 16, 32, 48), (0, 57, 142, 199))
-WEAK_LEVELS = (12, 18, 21)
+WEAK_LEVELS = (12, 18, 21, 22, 25)
+FAR_LEVELS = (22, 25)
+RANDOM_SETS = 400
+RANDOM_SEPARATION = 8
 
 model = None
 
@@ -46,6 +49,19 @@ def nearly_singular_sets(start):
     return sorted(sets)
 
 
+def random_sets(count):
+    rng = np.random.default_rng(2024)
+    sets = []
+    while len(sets) < count:
+        row = [0] + sorted(int(d) for d in rng.choice(np.arange(1, POSITIONS), 3, replace=False))
+        if separation(row) < RANDOM_SEPARATION:
+            continue
+        gaps = [(row[(i + 1) % 4] - row[i]) % POSITIONS for i in range(4)]
+        first = row[(gaps.index(max(gaps)) + 1) % 4]
+        sets.append(tuple(sorted((d - first) % POSITIONS for d in row)))
+    return sets
+
+
 def separation(offsets):
     return min((offsets[(i + 1) % 4] - offsets[i]) % POSITIONS for i in range(4))
 
@@ -54,7 +70,7 @@ def separation(offsets):
 # The earliest path is 6 dB or more weaker than the other three, with noise of 20 on I and Q
 # drawn anew in each of two repetitions.
 def run_cell(job):
-    offsets, iterations, lanes, below, draw = job
+    kind, offsets, iterations, lanes, below, draw = job
     rng = np.random.default_rng(list(offsets) + [iterations, lanes, below, draw])
     early = int(rng.integers(0, POSITIONS))
     delays = [(early + o) % POSITIONS for o in offsets]
@@ -76,7 +92,7 @@ def run_cell(job):
     energies = result["trace_spectrum"]["E"]
     weakest = min(energies[(d - window) % POSITIONS] for d in delays)
     first = result["first"]["delay"] if result["first"] else None
-    return (iterations, lanes, below), offsets, weakest, first == early
+    return (kind, iterations, lanes, below), offsets, weakest, first == early
 
 
 def init(folder):
@@ -90,17 +106,29 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--iterations", default="2,8")
     parser.add_argument("--lanes", default="4,6,8")
+    parser.add_argument("--far-iterations", default="3,8")
     args = parser.parse_args()
 
     init(args.model)
     sets = nearly_singular_sets(model.START_COLUMNS)
-    jobs = [(offsets, int(t), int(l), 6, 0) for offsets in sets
+    jobs = [("singular", offsets, int(t), int(l), 6, 0) for offsets in sets
             for t in args.iterations.split(",") for l in args.lanes.split(",")]
     print(f"{len(sets)} delay sets with a nearly singular start, {len(jobs)} cells")
 
     # The earliest path further below the others, on the three sets of the four-path case
-    jobs += [(offsets, int(t), 8, below, draw) for offsets in WEAK_SETS for below in WEAK_LEVELS
-             for t in args.iterations.split(",") for draw in range(10)]
+    jobs += [("four-path case", offsets, int(t), 8, below, draw) for offsets in WEAK_SETS
+             for below in WEAK_LEVELS for t in args.iterations.split(",") for draw in range(10)]
+
+    # The earliest path 22 and 25 dB below, on the nearly singular sets whose paths are resolved and
+    # on random sets
+    resolved = [offsets for offsets in sets if separation(offsets) >= RESOLVED_SEPARATION]
+    drawn = random_sets(RANDOM_SETS)
+    jobs += [("singular", offsets, int(t), 8, below, 0) for offsets in resolved
+             for below in FAR_LEVELS for t in args.far_iterations.split(",")]
+    jobs += [("random", offsets, int(t), 8, below, 1) for offsets in drawn
+             for below in FAR_LEVELS for t in args.far_iterations.split(",")]
+    print(f"{len(resolved)} of them with paths {RESOLVED_SEPARATION} or more apart, and {len(drawn)} random sets "
+          f"with paths {RANDOM_SEPARATION} or more apart, {len(jobs)} cells in all")
 
     lost = {}
     missed = {}
@@ -115,10 +143,10 @@ def main():
 
     failed = False
     for key in sorted(counts):
-        iterations, lanes, below = key
+        kind, iterations, lanes, below = key
         paths_lost = lost.get(key, [])
         first_missed = missed.get(key, [])
-        print(f"iterations {iterations} lanes {lanes}, earliest {below} dB below: {counts[key]} cells, "
+        print(f"{kind} sets, iterations {iterations} lanes {lanes}, earliest {below} dB below: {counts[key]} cells, "
               f"{len(paths_lost)} with a path below E 16, "
               f"{len(first_missed)} with paths {RESOLVED_SEPARATION} or more apart and another first path")
         for offsets, weakest in paths_lost[:3]:

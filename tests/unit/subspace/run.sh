@@ -35,13 +35,19 @@ wait $build4
 failed=0
 for lanes in 8 4; do
   seed=1
-  for name in full rank1 weak; do
+  for name in full rank1 weak residue copy held; do
+    count=8
+    if [ $name = copy ]; then
+      count=2
+    elif [ $name = held ]; then
+      count=3
+    fi
     for stall in 0 1; do
       seed=$((seed + 1))
       result=$build/$name.lanes$lanes.stall$stall.txt
       log=$build/$name.lanes$lanes.stall$stall.log
       if ! "$build/lanes$lanes/sim" +cov="$cases/$name.cov.hex" +out="$result" \
-           +stall=$stall +verilator+rand+reset+2 +verilator+seed+$((lanes * 100 + seed)) > "$log" 2>&1; then
+           +stall=$stall +iterations=$count +verilator+rand+reset+2 +verilator+seed+$((lanes * 100 + seed)) > "$log" 2>&1; then
         echo "FAIL $name lanes $lanes stall $stall (simulation)"; tail -5 "$log"; failed=1; continue
       fi
       if grep -q "%Error\|Assertion failed" "$log"; then

@@ -13,6 +13,7 @@ import fpe_model as model  # noqa: E402
 
 APERTURE = 32
 LIMIT = (1 << 23) - 1
+CASE_ITERATIONS = {"copy": 2, "held": 3}
 
 
 def steering(delay):
@@ -55,7 +56,38 @@ def make_case(name, rng):
         return quantize(outer_sum([(1.0, steering(20.3))], 0.0))
     if name == "weak":
         return quantize(outer_sum([(1.0, steering(20.3)), (1e-3, steering(35.7))], 1e-6))
+    if name == "residue":
+        return averaged_covariance(noisy_cell(64, [(1.0, 46.5), (0.78, 60.1)], 880), 64)
+    if name == "copy":
+        paths = [(0.4 * 10 ** (-22 / 20), 3.0)] + [(0.4, 3.0 + offset) for offset in (57, 142, 199)]
+        return averaged_covariance(clean_cell(256, paths), 256)
+    if name == "held":
+        paths = [(0.4 * 10 ** (-25 / 20), 20.0)] + [(0.4, 20.0 + offset) for offset in (57, 142, 199)]
+        return averaged_covariance(clean_cell(256, paths), 256)
     raise ValueError(name)
+
+
+# A two-path cell of 64 subcarriers at 30 dB SNR, whose copies hold residue that a check drops
+def noisy_cell(n, paths, seed):
+    sys.path.insert(0, os.path.join(HERE, "..", ".."))
+    import gen_cases
+    return gen_cases.repetitions(n, 1, paths, 5000, snr_db=30, seed=seed)[0]
+
+
+# Four clean paths, the earliest 22 or 25 dB below the others, whose copy is kept in the last or
+# second last product
+def clean_cell(n, paths):
+    samples = []
+    for k in range(n):
+        value = sum(g * cmath.exp(-2j * cmath.pi * k * d / 256) for g, d in paths)
+        samples.append((round(5000 * value.real), round(5000 * value.imag)))
+    return samples
+
+
+def averaged_covariance(samples, n):
+    e_in = model.input_exponent(samples)
+    h = [model.cshift_sat(x, e_in, 16) for x in samples[:n]]
+    return model.covariance(h, n)[3]
 
 
 def cov_image(a):
@@ -69,14 +101,10 @@ def cov_image(a):
 
 def expected(a, lanes, iterations):
     lane = [[model.cshift_sat(a[i][j], 8, 16) for j in range(APERTURE)] for i in range(APERTURE)]
-    subspace = None
-    dropped = [False] * 4
+    _, products = model.orthogonal_iteration(lane, iterations, lanes)
     lines = []
-    for iteration in range(iterations):
-        raw = model.product(lane, subspace, iteration, dropped)
-        scaled, exponents = model.scale_columns(raw, lanes)
-        subspace, details = model.gram_schmidt(scaled, dropped)
-        dropped = details["dropped"]
+    for iteration, result in enumerate(products):
+        subspace = result["q"]
         lines.append(f"iteration {iteration}")
         for c in range(4):
             for k in range(16):
@@ -84,8 +112,9 @@ def expected(a, lanes, iterations):
                 for half, (re, im) in enumerate(subspace[c][2 * k:2 * k + 2]):
                     word |= (((im & 0xFFFF) << 16) | (re & 0xFFFF)) << (32 * half)
                 lines.append(f"{word:016x}")
-        lines.append("exponents " + " ".join(str(e) for x in exponents for e in x["pass"]))
-        lines.append("dropped " + " ".join(str(int(d)) for d in details["dropped"]))
+        lines.append("exponents " + " ".join(str(e) for x in result["exponents"] for e in x["pass"]))
+        lines.append("dropped " + " ".join(str(int(d)) for d in result["dropped"]))
+    details = products[-1]
     lines.append("done v_bank 0")
     return lines, details
 
@@ -93,12 +122,12 @@ def expected(a, lanes, iterations):
 def generate(out_dir, iterations):
     rng = random.Random(7)
     os.makedirs(out_dir, exist_ok=True)
-    for name in ("full", "rank1", "weak"):
+    for name in ("full", "rank1", "weak", "residue", "copy", "held"):
         a = make_case(name, rng)
         with open(os.path.join(out_dir, f"{name}.cov.hex"), "w") as handle:
             handle.write("".join(f"{word:016x}\n" for word in cov_image(a)))
         for lanes in (8, 4):
-            lines, details = expected(a, lanes, iterations)
+            lines, details = expected(a, lanes, CASE_ITERATIONS.get(name, iterations))
             with open(os.path.join(out_dir, f"{name}.lanes{lanes}.exp"), "w") as handle:
                 handle.write("\n".join(lines) + "\n")
             print(f"{name} lanes {lanes}: dropped {details['dropped']}")
