@@ -463,9 +463,11 @@ module fpe_accumulator (
   // FINISH
   logic [4:0] magnitude_length;
 
+  // Only bits 13 up can give an exponent, so the length is taken from them alone. Synthesis then
+  // drops the lower bits of every part however it treats the rest of the design.
   always_comb begin
     magnitude_length = 5'd0;
-    for (int b = 0; b < 24; b++) begin
+    for (int b = 13; b < 24; b++) begin
       if (cell_magnitude[b]) begin
         magnitude_length = 5'(b + 1);
       end

@@ -82,8 +82,9 @@ module fpe_subspace_gs #(
   logic signed [39:0] r_sum_im;
   logic [36:0]        energy_sum;
   logic [36:0]        energy_first [4];
-  logic [7:0]         level_first [4];  // bit length of E0 plus twice the column exponent
-  logic [7:0]         level_largest;
+  logic               level_update;     // energy_sum holds a residual energy, not an E0
+  logic [7:0]         level;            // bit length of energy_sum plus twice the column exponent
+  logic [7:0]         level_largest;    // largest level of E0 in this Gram-Schmidt
   logic               root_pending;
   logic               root_start;
   logic [36:0]        root_energy;
@@ -434,9 +435,10 @@ module fpe_subspace_gs #(
   end
 
   // CHECK OF KEPT COPIES
-  // A copy kept by the last product is dropped when its residual energy lies
-  // 22 bits or more below the largest E0 of this product, both scaled by their
-  // column exponents. E0 of every column is known before the root of column 1.
+  // A copy kept by the last product is dropped when the bit length of its residual energy plus
+  // twice its column exponent lies 22 or more below the largest such level of E0 in this product.
+  // E0 of every column is known before the root of column 1. One bit length serves both, since
+  // energy_sum holds one energy at a time.
   function automatic logic [4:0] exponent_of_column(input logic [1:0] column);
     exponent_of_column = pass_exponent[2 * column];
     if (PASSES > 1 && pass_exponent[2 * column + 1] > exponent_of_column) begin
@@ -444,22 +446,19 @@ module fpe_subspace_gs #(
     end
   endfunction
 
-  function automatic logic [7:0] energy_level(input logic [36:0] value, input logic [4:0] exponent);
-    energy_level = {exponent, 1'b0};
-    for (int bit_index = 0; bit_index < 37; bit_index++) begin
-      if (value[bit_index]) begin
-        energy_level = 8'(bit_index + 1) + {2'b00, exponent, 1'b0};
-      end
-    end
-  endfunction
+  assign level_update = tag[11].valid && tag[11].last && tag[11].kind == UPDATE && tag[11].energy;
 
   always_comb begin
-    level_largest = level_first[0];
-    for (int column = 1; column < 4; column++) begin
-      if (level_first[column] > level_largest) begin
-        level_largest = level_first[column];
+    logic [5:0] length;
+    logic [1:0] column;
+    length = '0;
+    for (int bit_index = 0; bit_index < 37; bit_index++) begin
+      if (energy_sum[bit_index]) begin
+        length = 6'(bit_index + 1);
       end
     end
+    column = level_update ? tag[11].target : tag[7].target;
+    level  = {2'b00, length} + {2'b00, exponent_of_column(column), 1'b0};
   end
 
   // ENERGY SUMS AND ROOT REQUESTS
@@ -488,7 +487,9 @@ module fpe_subspace_gs #(
       end
       if (tag[7].valid && tag[7].last && (tag[7].kind == ENERGY || (tag[7].kind == DOT && tag[7].energy))) begin
         energy_first[tag[7].target] <= energy_sum;
-        level_first[tag[7].target]  <= energy_level(energy_sum, exponent_of_column(tag[7].target));
+        if (tag[7].kind == ENERGY || level > level_largest) begin
+          level_largest <= level;
+        end
       end
       if (tag[7].valid && tag[7].last && tag[7].kind == ENERGY && tag[7].target == 2'd0) begin
         root_energy       <= energy_sum;
@@ -498,8 +499,7 @@ module fpe_subspace_gs #(
       if (tag[11].valid && tag[11].last && tag[11].kind == UPDATE && tag[11].energy) begin
         root_energy       <= energy_sum;
         root_energy_first <= energy_first[tag[11].target];
-        root_far_below    <= checked[tag[11].target]
-                             && (energy_level(energy_sum, exponent_of_column(tag[11].target)) + 8'd22 < level_largest);
+        root_far_below    <= checked[tag[11].target] && (level + 8'd22 < level_largest);
       end
     end
   end
@@ -554,6 +554,9 @@ module fpe_subspace_gs #(
         assert (r_valid[tag[2].target])
           else $error("fpe_subspace_gs: update before its dot product");
       end
+      assert (!(level_update && tag[7].valid && tag[7].last
+                && (tag[7].kind == ENERGY || (tag[7].kind == DOT && tag[7].energy))))
+        else $error("fpe_subspace_gs: E0 and a residual energy leave the sum in one cycle");
     end
   end
 
