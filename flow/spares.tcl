@@ -244,7 +244,9 @@ dict for {key members} $squares {
 set lattice_sets [llength $sets]
 
 # COVERAGE
-# A register whose nearest set centre lies farther than the reach gets a set of its own unit beside it.
+# A register whose nearest set centre lies farther than the reach gets a set of its own unit. The
+# set goes to the place, among that unit's uncovered registers within the reach of it, that covers
+# the most uncovered registers, so that a cluster of strays shares one set.
 proc nearest_set {x y} {
     set best 1e9
     foreach set_ $::sets {
@@ -256,15 +258,50 @@ proc nearest_set {x y} {
     }
     return $best
 }
+set uncovered {}
+foreach register $registers {
+    lassign $register unit x y
+    if {[nearest_set $x $y] > $reach} {
+        lappend uncovered $register
+    }
+}
+while {[llength $uncovered] > 0} {
+    lassign [lindex $uncovered 0] unit x y
+    set best_count 0
+    set best_point [list $x $y]
+    foreach candidate $uncovered {
+        lassign $candidate cunit cx cy
+        if {$cunit ne $unit || abs($cx - $x) + abs($cy - $y) > $reach} {
+            continue
+        }
+        set count 0
+        foreach other $uncovered {
+            lassign $other - ox oy
+            if {abs($ox - $cx) + abs($oy - $cy) <= $reach} {
+                incr count
+            }
+        }
+        if {$count > $best_count} {
+            set best_count $count
+            set best_point [list $cx $cy]
+        }
+    }
+    place_set $unit {*}$best_point
+
+    # The rows may push a set off its point, so the register that asked for it is done either way.
+    set remaining {}
+    foreach register [lrange $uncovered 1 end] {
+        lassign $register - rx ry
+        if {[nearest_set $rx $ry] > $reach} {
+            lappend remaining $register
+        }
+    }
+    set uncovered $remaining
+}
 set worst 0.0
 foreach register $registers {
     lassign $register unit x y
-    set distance [nearest_set $x $y]
-    if {$distance > $reach} {
-        place_set $unit $x $y
-        set distance [nearest_set $x $y]
-    }
-    set worst [expr {max($worst, $distance)}]
+    set worst [expr {max($worst, [nearest_set $x $y])}]
 }
 
 # BUDGET AND REPORT
