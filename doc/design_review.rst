@@ -431,11 +431,13 @@ laid out anew.
        repetition, paths at 90.26 and 121.56, 30 dB: first path 2 for 90, at
        2 to 15 iterations). About 3 to 5 of 1,000 random cells.
      - serious
-     - A copied column must keep 2^-16 of its energy. In 4,000 random model
-       cells of one to three paths the first paths then equal those without
-       the copy.
+     - A kept copy is checked in the next product against the largest
+       column energy, and a copy kept late gets one more product (row 37).
+       The limit of 2^-16 that release 1.8 gave a copy instead lost weak
+       paths.
      - Two cells of the ``four_paths`` case and the model test of the same
-       cells, both failing with the limit at 2^-22.
+       cells, both failing with the copy held to 2^-22 and no check; the
+       subspace unit bench's residue case.
    * - 36
      - Review of the mend: a path lost by the start recovers only while its
        copy carries it above the limit, so an earliest path 32 dB below three
@@ -443,8 +445,51 @@ laid out anew.
        covariance has rank two; a cluster of four paths 3 positions apart
        reports the second position. Each case fails without the copy too.
      - lesser
-     - The interface states the bounds: N of 36 or more, about 20 dB of
-       power below the strongest path, and 5 positions between paths for the
-       first path.
-     - ``make test-start-sweep`` at 12, 18 and 21 dB below, and the first
-       path wherever the paths are 5 or more positions apart.
+     - The interface states the bounds as a table of N, iterations and
+       power below the strongest path, with 5 positions between paths
+       (row 37).
+     - ``make test-start-sweep`` at 12 to 25 dB below, and the first path
+       wherever the paths are 5 or more positions apart.
+
+Defect of release 1.8
+---------------------
+
+One function defect was found in release 1.8, with failing inputs worked
+through the interface's arithmetic. Its mend changes the orthogonal iteration
+again, so the mend was reviewed once from the requirements, the plan, the
+interface and the model. The reviewer worked cases with the model and ran no
+flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 37
+     - Four paths whose start is singular or nearly so, the earliest 25 dB
+       below the other three (offsets 57, 142 and 199: first path d + 57; 8,
+       24 and 32: d + 8; 11, 42 and 62: d + 11), or 22 dB below at two
+       iterations; and at N = 36, four paths 8 to 32 positions apart with
+       the earliest 6 dB below, where five snapshots make the start drop a
+       column (first path 74 for 76). The copy held to 2^-16 kept the weak
+       path only within about 20 dB.
+     - serious
+     - A copy keeps the start's limit of 2^-22. A kept copy is checked in the
+       next product: it is dropped when the level of its residual energy
+       (bit length plus twice the column exponent) lies 22 or more below the
+       largest level of E0, so copies of residue and noise stay out. A copy
+       kept in the last configured product, or kept in the one before and
+       kept again, gets one more product, which copies nothing. The
+       interface gives the ranges by N and iterations (interface, section
+       Orthogonal iteration).
+     - Five cells of the ``four_paths`` case; the subspace unit bench's copy,
+       held and residue cases; the model's tests of weak earliest paths and
+       of the extra product; ``make test-start-sweep`` at 22 and 25 dB on
+       the 415 resolved singular sets and 400 random sets. Each fails on
+       release 1.8's RTL or model. A sixth cell and its model test, 28 dB
+       on offsets 32, 64 and 96, pass on both.
+

@@ -252,9 +252,11 @@ Orthogonal iteration
 The subspace has four columns V[.][c], c = 0 to 3, of 32 entries each, Q1.15.
 Let U = min(LANES, 8).
 
-Products. Product t of a cell counts from t = 0. Column c of product t is a
-copy of one column of R16 when t = 0, or when Gram-Schmidt dropped column c in
-product t - 1:
+Products. Product t of a cell counts from t = 0. A cell of T configured
+iterations has products 0 to T - 1, and one more, product T, when Gram-Schmidt
+kept a copy (below) in product T - 1, or kept in product T - 1 a column that it
+checked there. Column c of product t is a copy of one column of R16 when t = 0,
+or when t < T and Gram-Schmidt dropped column c in product t - 1:
 P[i][c] = R16[i][j] * 2^15, with j = (j_c + t) mod 32 and j_c = 0, 7, 16 and
 25 for c = 0 to 3. Every other column is
 P[i][c] = sum over j = 0 to 31 of R16[i][j] V[j][c], accumulated in order of j
@@ -269,12 +271,14 @@ ec = max over p of epc, and the column is a_c[i] = sat16(rshr(s[i][c], ec - epc)
 At U = 8 each column is one pass, so a_c = s.
 
 Modified Gram-Schmidt. E0_c = sum over i of \|a_c[i]\|^2 (exact) is taken
-before any projection. Then, for c = 0 to 3 in order:
+before any projection. The level of an energy x of column c is
+bitlen(x) + 2 ec, and G is the largest level of E0_k over k = 0 to 3. Column c
+is checked when c >= 1 and it was a copy in product t - 1 that Gram-Schmidt
+kept. Then, for c = 0 to 3 in order:
 
 1. n_c = sum over i of \|a_c[i]\|^2 (exact, with a_c as updated so far).
-2. If n_c = 0 or n_c * 2^L < E0_c, the column is dropped: q_c = 0. L is 22,
-   or 16 for a column of product t >= 1 that is a copy in place of a
-   dropped column.
+2. If n_c = 0, or n_c * 2^22 < E0_c, or column c is checked and the level of
+   n_c plus 22 is below G, the column is dropped: q_c = 0.
 3. Else q_c[i] = sat16(rshr(a_c[i] * y, 7 + t/2)), with y and t from the
    reciprocal square root of n_c below.
 4. If q_c is not zero, for each k = c+1 to 3:
@@ -290,29 +294,71 @@ The start can have rank below four for four distinct delays. For paths on one
 grid of 16 positions, entries j and j + 16 of every steering vector differ by
 one common factor, so start columns 0 and 16 are proportional (for example
 paths 32, 64 and 96 positions after the first). Other sets, such as offsets 0,
-57, 142 and 199, give a start that is nearly singular. Gram-Schmidt then drops
-a column, and its copy of another column of R16 in the next product brings the
-missing path into the subspace. So in a cell of two or more iterations and N of
-36 or more, each of up to four paths at distinct delays that stands clear of
-the noise, and within about 20 dB of the strongest path in power, reaches the
-subspace, and the earliest path that stands at least 5 positions clear of the
-others is the first path. A path lost by the start that lies further below the
-strongest gives its copy less than 2^-16 of the copy's energy and stays lost.
-In a cell of fewer than four paths a copy holds only rounding residue and
-noise, mostly below 2^-22 of its energy but at times just above it, so a copy
-has the higher limit. A cell of one iteration
-has its start alone and can lose a path when the start is singular or nearly
-so. At N = 32 the covariance has rank two at most, whatever the start.
+57, 142 and 199, give a start that is nearly singular, and at N = 36 a
+covariance of five snapshots can leave the fourth eigenvalue so small that the
+start drops a column too. The copy of another column of R16 in the next
+product then brings the missing path into the subspace. A column of R16 holds
+each path with a weight of about its power, so a copy keeps a path P dB below
+the strongest with about 10^(-2P/10) of its energy. A copy has the start's
+limit of 2^-22, so it keeps such a path over the same range of power as a
+start column does.
 
-We ran the model on each of the 528 delay sets whose start has a smallest
-singular value below 10^-3 of its largest (``make test-start-sweep``), at
-LANES = 4, 6 and 8, with N = 256, two repetitions, amplitude 3,000 for the
-earliest path and 6,000 for the others, and noise of 20 on I and Q. At two and
-at eight iterations every path has E of 16 or more at its delay, and the first
-path is the earliest wherever the paths are 5 or more positions apart. The
-same holds on offsets 0, 32, 64, 96, on 0, 16, 32, 48 and on 0, 57, 142, 199
-with the earliest path 12, 18 and 21 dB below the others. After one iteration 176 to 179 of the 528 sets
-lose a path (run r038's record).
+In a cell of fewer than four paths a copy holds only rounding residue and
+noise, at times just above 2^-22 of its energy. Such a column would converge to
+a noise eigenvector in later products and can put a sidelobe above the
+threshold before the main path. The check in the next product tells the two
+apart: there the column's residual energy is about the square of its
+eigenvalue, which for a path 30 dB below the strongest lies about 2^-20 below
+the largest column energy and for noise at least 2^-23 below it in the cells
+we ran. The extra product gives a copy that is kept late its check and a
+second product to converge, so no unchecked copy reaches the spectrum.
+
+Each of up to four paths at distinct delays, 5 or more positions apart and
+clear of the noise, reaches the subspace within the following range of power
+below the strongest path, and then the earliest path is the first path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - N
+     - iterations
+     - range
+   * - 36 to 47
+     - 2 or more
+     - 15 dB
+   * - 48 to 63
+     - 2 or more
+     - 18 dB
+   * - 64 or more
+     - 2
+     - 22 dB
+   * - 64 or more
+     - 3
+     - 25 dB
+   * - 64 or more
+     - 4 or more
+     - 28 dB
+
+A cell of one iteration has its start alone and can lose a path when the start
+is singular or nearly so. At N = 32 the covariance has rank two at most,
+whatever the start.
+
+We ran the model on the 415 delay sets whose start has a smallest singular
+value below 10^-3 of its largest and whose paths are 5 or more positions
+apart, and on 400 random sets with paths 8 or more apart, with two repetitions,
+amplitude 6,000 for the three later paths and noise of 20 on I and Q, the
+earliest path 12 to 30 dB below the others, at N = 36, 48, 64, 128 and 256
+and at 2, 3, 4 and 8 iterations, one draw of phases and noise a cell. Within
+the ranges above no cell leaves a path below E = 16 or reports another first
+path. Beyond them at N = 64 or more, 28 dB at three iterations loses a path in
+up to 5 of 815 sets and 30 dB at four in up to 11. At eight iterations 30 dB
+still holds for every set at N = 128 and 256, and fails in 2 at N = 64. The
+same ranges at 25 dB and three iterations held on three further draws of every
+set. ``make test-start-sweep`` repeats part of this on every landing: the 528
+nearly singular sets at 6 dB and 2 and 8 iterations at LANES = 4, 6 and 8, the
+three sets of the four-path case at 12 to 25 dB, and the 415 and 400 sets at
+22 and 25 dB at 3 and 8 iterations. After one iteration 176 to 179 of the 528
+sets lose a path at 6 dB.
 
 A column that depends on earlier ones keeps about 2^-25.4 of its energy after
 this fixed-point Gram-Schmidt, mostly from the 16-bit rounding of q (measured

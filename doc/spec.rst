@@ -38,8 +38,12 @@ Size
 
 At LANES = 8 the whole design synthesized to 141,632 cells, 30,961 registers
 and 21,312 um2 of cells (30,600 um2 with the 15 macros) when the die was
-fixed. Release 1.8 synthesizes to 141,403 cells and 30,972 registers,
-within 0.2% of that. The plan's estimate
+fixed. Release 1.9 synthesizes to 141,724 cells and 31,005 registers,
+within 0.2% of that. The accumulator takes the input exponent's bit length
+from magnitude bits 13 up, since no lower bit can change the exponent, so
+synthesis drops the low bits of the eight magnitude parts (117 registers)
+however it treats the rest of the design. A first synthesis of release 1.9's
+RTL kept them and placed 62.51% of the frozen die. The plan's estimate
 was about 82,000 placed cells and 13,500 um2; the design is 1.7 and 1.6 times
 that, and every unit in it serves the function. The breakdown comes from one
 synthesis run that keeps the hierarchy of the units below. It gives 144,705
@@ -201,13 +205,17 @@ total                                                                   16,950  
 =========  ===========================================================  ======  ========
 
 The measured column comes from the unit benches and the workload run of the
-bench at LANES = 8 (runs r002 and r038). A column that Gram-Schmidt dropped is
-copied in the next product in 4 ops a pass instead of 128, so ITER takes 7,197
-cycles when no column drops and 672 fewer in the workload, whose cells of two
-paths drop columns.
+bench at LANES = 8 (runs r002, r038 and r041). A column that Gram-Schmidt
+dropped is copied in the next product in 4 ops a pass instead of 128, so ITER
+takes 7,197 cycles when no column drops and 672 fewer in the workload, whose
+cells of two paths drop columns. A cell whose last products keep a copy gets
+one product more, about 930 cycles at eight lanes (the subspace unit bench
+takes 13,728 cycles for 15 iterations and 7,197 for 8), so the longest cell of
+8 iterations takes about 16,170 - 124 + 930, or 16,980 cycles, within the
+goal. The workload keeps no copy and takes no extra product.
 
 The goal is at most 17,850 cycles a cell in the sustained workload. The bench
-measures 15,494 cycles at LANES = 8, the default (run r038). At
+measures 15,494 cycles at LANES = 8, the default (runs r038 and r041). At
 LANES = 4 it took 27,878, and no schedule at four lanes can meet the goal: the
 lanes carry about 97,000 complex MACs a cell, at least 24,300 cycles on four.
 
@@ -652,15 +660,19 @@ r and puts one set in each square that holds registers: for the unit that
 owns most of them, at the centre of their bounding diamond, which lies within
 r of each, or at the nearest point of the box of that unit's registers, 1 um
 in from its sides, so that a lane's sets stand in its slot. A register whose
-nearest set centre is then farther than r + 0.5 um gets a set of its own unit
-beside it. A set's ten cells stand side by side in one row, 3.7 um long, at
+nearest set centre is then farther than r + 0.5 um gets a set of its own unit,
+and strays that lie close together share it: the set goes to the uncovered
+register of that unit, within r + 0.5 um of the one that asks for it, that
+covers the most uncovered registers. A set's ten cells stand side by side in one row, 3.7 um long, at
 the free place nearest its point (macros with their halos, taps and other
 sets kept clear). The plan sets r = 11.5 um, the least radius in steps of
 0.5 um whose sets fit the budget on release 1.4's placement: at 11.0 um that
 placement needed 241 sets (238.9 um2), at 11.5 um 228 sets (226.0 um2: 204 on
 the lattice and 24 for coverage). The count follows the placement, and
-release 1.8's gives 227 sets at 11.5 um (225.1 um2: 204 on the lattice and 23
-for coverage). The distance bound is
+release 1.9's gives 232 sets at 11.5 um (230.0 um2: 205 on the lattice and 27
+for coverage). With one coverage set a stray register, the placement of the
+first synthesis of release 1.9 needed 244 sets (241.9 um2), over the budget.
+The distance bound is
 r + 0.5 um plus half a set's row (1.84 um): every register of the block lies
 within 14.0 um (Manhattan, centre to centre) of each cell of its nearest full
 set. ECO 1's legalizer put its cells up to 9.5 um from their spot (run r027),
@@ -682,11 +694,11 @@ their lanes' registers; and, on the routed design, every spare where
 placement left it. Figures that count cells say whether spares are in them:
 the SLVT share is held with them (the vt check prints it without them too),
 the hold buffer count is of the repair's hold buffers only, and the routed
-cell count includes the 2,220 spare cells.
+cell count includes the 2,320 spare cells of release 1.9.
 
 Leakage. ``make spare-table`` gives each unit's sets with their leakage at TT
-with every input low, as tied: about 4.8 uW for all 222 sets (2,180 SLVT
-cells, 40 RVT), against the block's 2.2 mW of leakage.
+with every input low, as tied: about 5.0 uW for release 1.9's 232 sets (2,260
+SLVT cells, 60 RVT), against the block's 2.2 mW of leakage.
 
 Use. A metal-only change follows these rules (ECO 2, run r031):
 
@@ -764,10 +776,26 @@ release 1.8 (``f1d495c`` and ``01a8c19``). Four clean paths whose start
 columns are singular or nearly so (offsets 0, 32, 64 and 96, 0, 16, 32 and
 48, or 0, 57, 142 and 199) lost the earliest path, because the column that
 Gram-Schmidt dropped stayed zero. A dropped column is now copied again in the
-next product, and a copy must keep 2^-16 of its energy (interface, section
-Orthogonal iteration). The failing tests on release 1.7's RTL are the bench
+next product, with a drop limit of its own (interface, section Orthogonal
+iteration). The failing tests on release 1.7's RTL are the bench
 case ``four_paths`` (``make test-four-paths``, first path 41 for 9 in its
 first cell) and the subspace unit bench's rank-1 and weak cases. The case's
-last two cells fail on the RTL with the copy limit at 2^-22. The expected beats of every case
-were written again from the model, and the threshold rows and plateau channel
-of the corners and threshold cases were drawn again on the model's start.
+fourth and fifth cells fail on the RTL with the copy limit at 2^-22 and no check. The expected
+beats of every case were written again from the model, and the threshold rows and plateau
+channel of the corners and threshold cases were drawn again on the model's start.
+
+RTL freeze moves to commit ``1652d9a``, the second of the two RTL commits of
+release 1.9 (``eaec0bf`` and ``1652d9a``). A path that the start dropped came
+back only while its copy kept 2^-16 of the copy's energy, so on a singular or
+nearly singular start an earliest path more than about 20 dB below the others
+was lost, and at N = 36 one 6 dB below. A copy now keeps the start's limit, a
+kept copy is checked in the next product, and a copy kept late gets one more
+product (interface, section Orthogonal iteration). The failing tests on
+release 1.8's RTL are five cells of the bench case ``four_paths`` (first path
+d + 57, d + 8 and d + 11 for d at 25 dB below, d + 57 at 22 dB and two
+iterations, and 74 for 76 at N = 36), the subspace unit bench's copy, held
+and residue cases, and ``make test-start-sweep``. The accumulator takes the
+input exponent's bit length from magnitude bits 13 up, the same function, so
+that synthesis drops the unused low bits (section Size). Only the
+``four_paths`` case's expected beats changed; no other case holds a kept
+copy.
