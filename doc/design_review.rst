@@ -456,9 +456,9 @@ Defect of release 1.8
 
 One function defect was found in release 1.8, with failing inputs worked
 through the interface's arithmetic. Its mend changes the orthogonal iteration
-again, so the mend was reviewed once from the requirements, the plan, the
-interface and the model. The reviewer worked cases with the model and ran no
-flow.
+again, so the mend was reviewed once from the interface and the model by a
+reviewer who had no part in it. The reviewer worked about 35,000 cells with
+the model, ran no RTL simulation and no flow, and found rows 38 to 43.
 
 .. list-table::
    :header-rows: 1
@@ -492,4 +492,69 @@ flow.
        the 415 resolved singular sets and 400 random sets. Each fails on
        release 1.8's RTL or model. A sixth cell and its model test, 28 dB
        on offsets 32, 64 and 96, pass on both.
+   * - 38
+     - Review of the mend: a copy of noise in a cell of fewer than four paths
+       is checked only once, one product after it is kept, while it can still
+       lie 21 or 22 bits below the largest level, and it then converges to a
+       noise vector. Two paths at 164.16 and 189.01 (1.6 dB apart), N = 36,
+       one repetition, 30 dB SNR, 4 iterations, LANES = 4: first path 49 for
+       164. In 21,870 random cells of one to three paths at N = 36 to 64 the
+       copies made 3 first paths wrong and 4 right against arithmetic without
+       copies, at a threshold of 8.0.
+     - lesser
+     - None in release 1.9. The interface states the counts. A check in
+       every product while a copy is young, or a check limit of 2^-23, was
+       not tried.
+     - Not covered by a test; the interface's list of exceptions.
+   * - 39
+     - Review of the mend: the extra product acts as one more iteration on
+       start columns that hold noise, even when its check drops the copy.
+       One path at 144.02, N = 36, 25 dB SNR, 2 iterations, LANES = 6,
+       threshold 16.0: first path 59 for 144.
+     - lesser
+     - None; a cell of three configured iterations gives the same. Stated in
+       the interface.
+     - Not covered by a test.
+   * - 40
+     - Review of the mend: the energy passes 32 + 512 LSB after more than one
+       iteration, in 587 of the 21,870 cells, 574 of them without copies as
+       well (33.94 at two iterations, one path at 159.5, N = 36); copies
+       alone raised it in 13 (33.64).
+     - lesser
+     - None; the interface no longer limits the overshoot to one iteration.
+     - ``test_copies_of_residue_stay_out`` holds the bound on the case's two
+       residue cells only.
+   * - 41
+     - Review of the mend: the first table of ranges promised 15 dB at N = 36.
+       Four paths 5 to 8 positions apart fail in up to 33 of 240 cells at
+       15 dB there and in 6 of 480 at 0 and 6 dB. The fourth eigenvalue of
+       such a cluster can lie more than 33 dB below the largest while every
+       path is clear of the noise, and the check then drops the held copy of
+       a real path (delays 247, 255, 261, 268, the third 15 dB below, 8
+       iterations: E 1.96 at 261, 31.79 with the copy and no check).
+     - serious
+     - The table starts at N = 48, where no cell of the review's sweep
+       failed but for row 43; the cases below N = 48 are stated as
+       exceptions. No range is promised below N = 48.
+     - The interface's table and exceptions; the four-path case's N = 36 cell
+       (6 dB, paths 8 to 32 apart).
+   * - 42
+     - Review of the mend: the interface and the model disagreed on the extra
+       product. The model counts a kept copy in column 0 as held, which the
+       interface excluded, and the interface called the start columns copies,
+       which read literally gives every one-iteration cell a second product.
+     - lesser
+     - The interface defines a copy (products 1 to T - 1) and a held column as
+       the model and the RTL do; only the level check skips column 0.
+     - The model's tests of the extra product; the subspace unit bench's held
+       case.
+   * - 43
+     - Review of the mend: paths exactly 5 positions apart (offsets 0, 5, 10,
+       15) at two or three iterations and LANES = 6 give a first path one
+       position late at N of 44 or more (203 for 202 at N = 64, 52 for 51 at
+       N = 256). Every form of the arithmetic does, release 1.8 too; the
+       float reference finds the true delay.
+     - lesser
+     - None; stated in the interface.
+     - Not covered by a test.
 

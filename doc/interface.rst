@@ -252,13 +252,15 @@ Orthogonal iteration
 The subspace has four columns V[.][c], c = 0 to 3, of 32 entries each, Q1.15.
 Let U = min(LANES, 8).
 
-Products. Product t of a cell counts from t = 0. A cell of T configured
-iterations has products 0 to T - 1, and one more, product T, when Gram-Schmidt
-kept a copy (below) in product T - 1, or kept in product T - 1 a column that it
-checked there. Column c of product t is a copy of one column of R16 when t = 0,
-or when t < T and Gram-Schmidt dropped column c in product t - 1:
+Products. Product t of a cell counts from t = 0. Column c of product t is a
+copy of one column of R16 when t = 0 (a start column), or when 1 <= t < T and
+Gram-Schmidt dropped column c in product t - 1 (a copy):
 P[i][c] = R16[i][j] * 2^15, with j = (j_c + t) mod 32 and j_c = 0, 7, 16 and
-25 for c = 0 to 3. Every other column is
+25 for c = 0 to 3. A column of product t >= 1 is held when it was a copy in
+product t - 1 that Gram-Schmidt kept. A cell of T configured iterations has
+products 0 to T - 1, and one more, product T, which copies nothing, when
+Gram-Schmidt kept a copy or a held column in product T - 1. Every other column
+is
 P[i][c] = sum over j = 0 to 31 of R16[i][j] V[j][c], accumulated in order of j
 as sat40(acc + term). The product is formed on the lanes in passes of 4U rows:
 row i of pass p is i = 4Up + Ua + l, with a = 0 to 3 and l = 0 to U-1 (rows
@@ -272,13 +274,13 @@ At U = 8 each column is one pass, so a_c = s.
 
 Modified Gram-Schmidt. E0_c = sum over i of \|a_c[i]\|^2 (exact) is taken
 before any projection. The level of an energy x of column c is
-bitlen(x) + 2 ec, and G is the largest level of E0_k over k = 0 to 3. Column c
-is checked when c >= 1 and it was a copy in product t - 1 that Gram-Schmidt
-kept. Then, for c = 0 to 3 in order:
+bitlen(x) + 2 ec, and G is the largest level of E0_k over k = 0 to 3. Then,
+for c = 0 to 3 in order:
 
 1. n_c = sum over i of \|a_c[i]\|^2 (exact, with a_c as updated so far).
-2. If n_c = 0, or n_c * 2^22 < E0_c, or column c is checked and the level of
-   n_c plus 22 is below G, the column is dropped: q_c = 0.
+2. If n_c = 0, or n_c * 2^22 < E0_c, or c >= 1 and column c is held and the
+   level of n_c plus 22 is below G, the column is dropped: q_c = 0. Column 0
+   is never checked this way, because nothing is projected out of it.
 3. Else q_c[i] = sat16(rshr(a_c[i] * y, 7 + t/2)), with y and t from the
    reciprocal square root of n_c below.
 4. If q_c is not zero, for each k = c+1 to 3:
@@ -306,16 +308,19 @@ start column does.
 In a cell of fewer than four paths a copy holds only rounding residue and
 noise, at times just above 2^-22 of its energy. Such a column would converge to
 a noise eigenvector in later products and can put a sidelobe above the
-threshold before the main path. The check in the next product tells the two
-apart: there the column's residual energy is about the square of its
-eigenvalue, which for a path 30 dB below the strongest lies about 2^-20 below
-the largest column energy and for noise at least 2^-23 below it in the cells
-we ran. The extra product gives a copy that is kept late its check and a
-second product to converge, so no unchecked copy reaches the spectrum.
+threshold before the main path. The check of a held column tells the two
+apart in most cells: there the column's residual energy is about the square
+of its eigenvalue, which for a path 30 dB below the strongest and well apart
+from the others lies about 2^-20 below the largest column energy, and for
+noise mostly 2^-23 or more below it. The check runs once, one product after
+the copy, while a noise column can still lie only 21 or 22 bits below. The
+extra product gives a copy that is kept late its check and a second product
+to converge, so no copy reaches the spectrum without a check.
 
-Each of up to four paths at distinct delays, 5 or more positions apart and
-clear of the noise, reaches the subspace within the following range of power
-below the strongest path, and then the earliest path is the first path:
+Within the following ranges of power below the strongest path, each of up to
+four paths at distinct delays, 5 or more positions apart and clear of the
+noise, reached the subspace (E of 16 or more at its delay) in every cell of
+the model sweep described below, and the earliest path was the first path:
 
 .. list-table::
    :header-rows: 1
@@ -323,42 +328,64 @@ below the strongest path, and then the earliest path is the first path:
    * - N
      - iterations
      - range
-   * - 36 to 47
-     - 2 or more
-     - 15 dB
+     - cells run a row, failed
    * - 48 to 63
-     - 2 or more
+     - 3 and 8
      - 18 dB
-   * - 64 or more
-     - 2
-     - 22 dB
+     - 2,445 at N = 48, none
    * - 64 or more
      - 3
      - 25 dB
+     - 2,445 at each of N = 64, 128 and 256, none
    * - 64 or more
-     - 4 or more
+     - 4 and 8
      - 28 dB
+     - 2,445 at each of N = 64, 128 and 256, at 4 and 8 iterations, none
+
+These are measured ranges, not proven ones. The exceptions found so far:
+
+- At two iterations a weak path's column can collapse in the last product,
+  where no copy can follow. At N = 64 one of 2,445 cells at 18 dB lost its
+  earliest path (offsets 0, 97, 112 and 129) and 2 of 1,630 at 22 dB, and at
+  N = 48 none of 2,445 at 18 dB. At N = 128 and 256 none of 2,445 failed at
+  22 dB.
+- Paths exactly 5 positions apart (offsets 0, 5, 10 and 15) at two or three
+  iterations and LANES = 6 can give a first path one position late at N of
+  44 or more (203 for 202 at N = 64). The float reference finds the true
+  delay.
+- Below N = 48 no range holds for every set. At N = 36 four paths 5 to 8
+  positions apart fail in 6 of 480 cells at 0 and 6 dB (another first path)
+  and in up to 33 of 240 at 15 dB. There the fourth eigenvalue of a tight
+  cluster can lie more than 33 dB below the largest although every path is
+  clear of the noise, and the check then drops the held copy of a real path
+  (delays 247, 255, 261 and 268, the third 15 dB below: E 1.96 at 261, 31.79
+  with the copy and no check). N = 40 failed in none of 480 cells at 0 and
+  6 dB.
+- In cells of one to three paths the copies are not free of effect: among
+  21,870 random cells (N = 36 to 64, one or two repetitions, SNR 20 to
+  40 dB, 2, 3 and 8 iterations), at a threshold of 8.0 the first path went
+  wrong in 3 cells where arithmetic without copies was right, and right in 4
+  where it was wrong. The cells shown were at N = 36, where a noise copy was
+  held 21 or 22 bits below the largest level, or where the extra product
+  acted as one more iteration on start columns that hold noise.
 
 A cell of one iteration has its start alone and can lose a path when the start
 is singular or nearly so. At N = 32 the covariance has rank two at most,
 whatever the start.
 
-We ran the model on the 415 delay sets whose start has a smallest singular
-value below 10^-3 of its largest and whose paths are 5 or more positions
-apart, and on 400 random sets with paths 8 or more apart, with two repetitions,
-amplitude 6,000 for the three later paths and noise of 20 on I and Q, the
-earliest path 12 to 30 dB below the others, at N = 36, 48, 64, 128 and 256
-and at 2, 3, 4 and 8 iterations, one draw of phases and noise a cell. Within
-the ranges above no cell leaves a path below E = 16 or reports another first
-path. Beyond them at N = 64 or more, 28 dB at three iterations loses a path in
-up to 5 of 815 sets and 30 dB at four in up to 11. At eight iterations 30 dB
-still holds for every set at N = 128 and 256, and fails in 2 at N = 64. The
-same ranges at 25 dB and three iterations held on three further draws of every
-set. ``make test-start-sweep`` repeats part of this on every landing: the 528
-nearly singular sets at 6 dB and 2 and 8 iterations at LANES = 4, 6 and 8, the
-three sets of the four-path case at 12 to 25 dB, and the 415 and 400 sets at
-22 and 25 dB at 3 and 8 iterations. After one iteration 176 to 179 of the 528
-sets lose a path at 6 dB.
+The sweep: the 415 delay sets whose start has a smallest singular value below
+10^-3 of its largest and whose paths are 5 or more positions apart, and 400
+random sets with paths 8 or more apart, with two repetitions, amplitude 6,000
+for the three later paths and noise of 20 on I and Q, the earliest path 12 to
+30 dB below the others, at N = 36, 48, 64, 128 and 256 and at 2, 3, 4 and 8
+iterations, three draws of phases and noise a set (one draw for some rows),
+at LANES = 8. Beyond the ranges at N = 64 or more, 28 dB at three iterations
+lost a path in 3 to 14 of 1,630 cells and 30 dB at eight iterations in 3 of
+1,630 at N = 64 and none at N = 128 and 256. ``make test-start-sweep`` repeats
+part of this on every landing: the 528 nearly singular sets at 6 dB and 2 and
+8 iterations at LANES = 4, 6 and 8, the three sets of the four-path case at 12
+to 25 dB, and the 415 and 400 sets at 22 and 25 dB at 3 and 8 iterations.
+After one iteration 176 to 179 of the 528 sets lose a path at 6 dB.
 
 A column that depends on earlier ones keeps about 2^-25.4 of its energy after
 this fixed-point Gram-Schmidt, mostly from the 16-bit rounding of q (measured
@@ -368,6 +395,10 @@ one and one IFFT bin earlier leaves about 2^-19.2 in its start column, and half
 a bin earlier about 2^-21.9, so its column is kept. After a single iteration a
 cell of rank two can keep a column of rounding residue just above the limit
 (about 2^-20.8 at N = 32 and one repetition), and its energy can then exceed 32.
+It can after more iterations too: in the 21,870 random cells of one to three
+paths above the energy passed 32 + 512 LSB in 587 cells, in 574 of them
+without copies as well (up to 33.94 at two iterations and N = 36), and the
+copies alone raised it past that in 13 (up to 33.64).
 
 Reciprocal square root of n >= 1:
 
