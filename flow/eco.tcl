@@ -17,8 +17,10 @@ close $report
 # The routed wires are extracted, so the last misses are mended on what sign-off will see. Setup
 # is aimed 5 ps past zero. Hold margins go by class of endpoint and are added to the SDC's 8 ps
 # uncertainty for this session only:
-# - register D and SI pins, 3 ps: sign-off's FF parasitics read their hold up to 2.9 ps worse
-#   than this extraction at the 99.9th percentile (run r023)
+# - register D and SI pins, 8 ps: sign-off's FF parasitics read their hold up to 2.9 ps worse
+#   than this extraction at the 99.9th percentile and up to 5.5 ps on scan SI pins (run r023),
+#   and 6.8 ps on one scan SI pin of release 1.9's first layout, which missed by 0.15 ps (run r042),
+#   so the margin covers that with 1.2 ps to spare
 # - SRAM inputs, 8 ps: on the macros' pins that difference reaches 7.6 ps
 # - input ports, 16 ps more: flat timing at the modem top reads port paths 4 to 6 ps worse
 #   than the block alone, and this session's port reference register reads about 8 ps later at
@@ -29,7 +31,7 @@ close $report
 # and pads none that meet them. It keeps 20 ps of setup slack, because a path from s_axis_tvalid
 # lost 18 ps between the repair's view of its new nets and extraction after routing.
 set macro_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*"] -filter "name == clk"]
-set_clock_uncertainty -hold 11 [get_clocks core_clk]
+set_clock_uncertainty -hold 16 [get_clocks core_clk]
 set_clock_uncertainty -hold 16 $macro_clocks
 set_input_delay {*}$outside -min -16 [all_inputs -no_clocks]
 set_output_delay {*}$outside -min -6 [all_outputs]
