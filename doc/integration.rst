@@ -5,20 +5,63 @@ Surgeonfish-FPE, the PRS first-path estimator, goes to the modem top as one
 hard macro, ``fpe_top``. It is a single flat level in ASAP7 with 15 SRAM
 macros. ``core_clk`` runs at 1.475 GHz (678 ps at SS) in the functional mode
 ``func`` and at 200 MHz in the scan mode ``shift``. The current hand-off is
-release 1.8: a new layout in the frozen outline that mends a function defect
-of release 1.7, with the same pins and LEF.
+release 1.9: a new layout in the frozen outline that mends a function defect
+of release 1.8, with the same pins and LEF.
 
-Unless a figure names another run or build, it comes from the release 1.8
-build of commit ``d9e37b8`` in the work tree: its routed layout, the clock
-tree stage's log, the target checks, and ``make views``, ``make port-table``,
-``make hold-buffers``, ``make gate-slack`` and ``make spare-table`` on that
-build. Its layout is byte for byte that of run r039, the sign-off run on a
-clean checkout of commit ``2f16aa9`` (``final.def`` with MD5
-``077195230c658f89e09911af135b8b4a`` in both). Figures that only the sign-off
-gives, and the route gate's, come from run r039. Figures of earlier releases
-name their runs. The block is not signed off: every whole sign-off run so far
+Unless a figure names another run or build, it comes from run r041, the
+release 1.9 build of commit ``bad409c`` on a clean checkout: its routed
+layout, the clock tree stage's log, the target checks, the route gate, and
+``make views``, ``make port-table``, ``make hold-buffers``, ``make
+gate-slack`` and ``make spare-table`` on that build. Its layout is byte for
+byte that of run r042, the sign-off run on another clean checkout of the same
+commit (``final.def`` with MD5 ``5d1e2b55c81437322062c48a93cc12a2`` in both).
+Figures that only the sign-off gives come from run r042. Figures of earlier
+releases name their runs. The block is not signed off: every whole sign-off run so far
 ended open or failed on the mutant check, and run r039 ended open on that
 check alone (section Weaknesses and open items).
+
+Release 1.9
+-----------
+
+Release 1.9 changes what the block reports in some cells of four paths, so a
+sink or a model of the top must take release 1.9's interface. The change
+mends a defect of release 1.8, and five cells of the bench case
+``four_paths`` fail on release 1.8's RTL (specification, section RTL
+freeze):
+
+- A copy of a dropped subspace column keeps the start's limit of 2^-22, not
+  2^-16, so a path that the start left out comes back over the same range of
+  power as a start column keeps it. A copy that Gram-Schmidt keeps is
+  checked in the next product against the largest column energy, and a copy
+  kept in one of the last two configured products gets one more product
+  (interface, section Orthogonal iteration). The interface gives the range
+  of power by N and iterations: 25 dB from three iterations at N of 64 or
+  more. Release 1.8 lost an earliest path more than about 20 dB below the
+  others on a singular start, and at N = 36 one 6 dB below.
+- Cells in which no copy is kept report what release 1.8 reports. Only the
+  ``four_paths`` case's expected beats changed.
+- The workload keeps no copy and still takes 15,494 cycles a cell. A cell
+  that gets the extra product takes about 930 cycles more, about 16,980 at
+  most for eight iterations.
+
+For the top:
+
+- The LEF ``fpe_top.lef`` and the pin-order file ``fpe.pins`` are release
+  1.5's byte for byte, as in releases 1.6 to 1.8, so the top keeps its
+  floorplan.
+- Every mask is new, and every other view must be taken together from
+  release 1.9's build: the GDS, both SPEF files, ``fpe_top.v``, both Liberty
+  models, both SDCs and the chain list. The port budgets of the SDCs now name
+  the clock pin of ``u_decoder.cell_open`` as the mean arrival, 229.7 ps
+  after an ideal edge at SS.
+- Release 1.9 has 31,005 flops, 33 more than release 1.8. Chains 0 to 4 now
+  hold 3,876 flops and do not invert, chains 5 to 7 hold 3,875 and invert,
+  and the order is new (section Scan).
+- A coverage spare set now serves nearby strays together (section Spare
+  cells), and the sets were placed again: 232 full sets.
+- The input stream and ``rst_n`` keep 20.6 and 27.0 ps of hold at FF in the
+  block's own flat timing, so the flat check at the top that release 1.8
+  asked for on them is no longer needed (section Port timing).
 
 Release 1.8
 -----------
@@ -29,9 +72,8 @@ defect of release 1.7, and the bench case ``four_paths`` fails on release
 1.7's RTL (specification, section RTL freeze):
 
 - When Gram-Schmidt drops a subspace column, the next product copies a
-  column of R16 into it again, column (j_c + t) mod 32 in product t. A copied
-  column must keep 2^-16 of its energy, not 2^-22, or it is dropped
-  (interface, section Orthogonal iteration). Release 1.7 left a dropped
+  column of R16 into it again, column (j_c + t) mod 32 in product t, with a
+  drop limit of 2^-16 (replaced in release 1.9). Release 1.7 left a dropped
   column at zero for the rest of the cell, so four clean paths whose start
   columns are singular or nearly so (offsets 0, 32, 64 and 96, or 0, 16, 32
   and 48, or 0, 57, 142 and 199) lost the earliest path. Release 1.8 keeps
@@ -307,37 +349,34 @@ pin. The top only has to bring the edge to the pin.
 ==================  ================================  ==============
 Model               ``core_clk`` capacitance          Minimum period
 ==================  ================================  ==============
-``fpe_top_ss.lib``  15.781 fF (rise 15.21 to 15.78)   659.7 ps
-``fpe_top_ff.lib``  16.240 fF (rise 15.67 to 16.24)   389.0 ps
+``fpe_top_ss.lib``  12.184 fF (rise 11.62 to 12.18)   672.2 ps
+``fpe_top_ff.lib``  12.644 fF (rise 12.08 to 12.64)   383.0 ps
 ==================  ================================  ==============
 
-The insertion delay below runs from the pin to the 30,972 registers and 15
+The insertion delay below runs from the pin to the 31,005 registers and 15
 SRAM clock pins. The first four columns come from the target checks, which
 drive the pin through the BUFx4 that the SDC sets on every input. The models
 count from an ideal edge at the pin instead. The port budgets count from the
 register that the SDCs name as the mean arrival
-(``u_lanes.g_lane[3].u_lane.stage5_carry_imag[0]``), and the last column
+(``u_decoder.cell_open``), and the last column
 gives its arrival from an ideal edge (``make port-table``, the midpoint of
 its early and late arrival). TT has no port table.
 
 ======  ========  ========  ========  =======  ==========================
 Corner  Earliest  Mean      Latest    Skew     Budget reference, ideal edge
 ======  ========  ========  ========  =======  ==========================
-SS      240.2 ps  256.6 ps  282.4 ps  42.2 ps  220.8 ps
-TT      175.7 ps  189.5 ps  210.0 ps  34.3 ps  not computed
-FF      139.7 ps  152.4 ps  169.5 ps  29.8 ps  137.0 ps
+SS      245.7 ps  259.6 ps  275.6 ps  29.9 ps  229.7 ps
+TT      183.2 ps  193.0 ps  206.4 ps  23.2 ps  not computed
+FF      145.7 ps  155.4 ps  168.0 ps  22.3 ps  139.8 ps
 ======  ========  ========  ========  =======  ==========================
 
 The skew limit is 60 ps at every corner, and the tree is built for 40 ps
-(specification, section Clock tree budget). The earliest sink is
-``u_acc_ram_3``'s clock pin at SS and TT and ``u_cov_ram_2``'s at FF, the two
-SRAMs to which the clock tree stage gave the largest leads on their
-neighbours (16.9 and 15.7 ps). The latest sink at every corner is the
-covariance builder's register ``u_covariance.op_element_b_q[2][10]``, 25.8 ps
-after the mean at SS. At the clock tree stage the register tree had 24.5 ps
-of skew (256.4 to 280.9 ps at SS on placement wires). The routed skew at SS
-is 10.4 ps less than release 1.7's (52.6 ps) but still above the 40 ps that
-the tree is built for.
+(specification, section Clock tree budget). The earliest sink is the
+covariance builder's register ``u_covariance.lag_q[0][70]`` at SS and TT and
+``u_cov_ram_3``'s clock pin at FF. The latest sink at every corner is
+``u_cov_ram_6.u_port.hold_q[8]``, a capture register of COV bank 6, 16.0 ps
+after the mean at SS. The routed skew at SS is within the 40 ps that the tree
+is built for (42.2 ps in release 1.8).
 
 The clock tree stage takes the 15 SRAM clock gates off ``core_clk`` before
 the tree is built and places each beside its macro's clock pin, which it
@@ -348,88 +387,81 @@ that the macro pin arrives 4 ps before the median clock arrival of its
 neighbours. Where no choice lands near that, it takes the nearest lead of up
 to 20 ps before any lag (specification, section Clock tree budget). When no
 feed of the nearest leaf gives a lead, the stage tries the feeds of the next
-three leaves by distance in turn and keeps the first leaf that gives one. On
-the first layout of release 1.8's RTL, with the nearest leaf alone, the SUB
-pair's pins trailed their neighbours by 3 and 11 ps (run r038). The
+three leaves by distance in turn and keeps the first leaf that gives one. The
 neighbours are the registers that launch into the SRAM's address, data and
 enable pins and those that capture its read data. The lead helps hold into
 the macros, whose inputs need 50 ps of hold, at a small cost in setup into
 them (run r021). In release 1.1 every SRAM arrived 18 to 36 ps after its
 neighbours.
 
-The table gives each SRAM at SS. The buffer and the first four times come
-from the clock tree stage's log, on placement wires, and the lead is the
-median less the macro pin's arrival. The last column is the routed arrival
-of the macro pin from the clock check.
+The table gives each SRAM at SS, from the clock tree stage's log on
+placement wires. The lead is the median less the macro pin's arrival.
 
-===============  ========  ========  ========  ===========  =====  ========
-SRAM             Buffer    Gate,     Pin,      Neighbours,  Lead   Routed
-                           stage     stage     median       (ps)   pin
-===============  ========  ========  ========  ===========  =====  ========
-``u_acc_ram_3``  BUFx4f    171.5 ps  245.0 ps  261.9 ps     16.9   240.2 ps
-``u_sub_ram_1``  BUFx4f    171.9 ps  245.3 ps  259.5 ps     14.2   242.5 ps
-``u_cov_ram_2``  BUFx4f    175.1 ps  247.0 ps  262.7 ps     15.7   244.7 ps
-``u_cov_ram_6``  BUFx4f    173.4 ps  246.4 ps  259.9 ps     13.5   244.9 ps
-``u_cov_ram_5``  BUFx4f    179.8 ps  254.2 ps  264.5 ps     10.3   248.0 ps
-``u_cov_ram_7``  BUFx4f    179.6 ps  253.5 ps  262.4 ps     8.9    248.5 ps
-``u_cov_ram_4``  BUFx4f    178.6 ps  252.7 ps  264.3 ps     11.6   248.6 ps
-``u_cov_ram_3``  BUFx4f    175.8 ps  247.9 ps  260.5 ps     12.6   249.1 ps
-``u_acc_ram_2``  BUFx12f   198.8 ps  261.1 ps  264.8 ps     3.7    252.3 ps
-``u_sub_ram_0``  BUFx12f   197.5 ps  256.2 ps  259.2 ps     3.0    253.3 ps
-``u_seed_ram``   BUFx4f    181.7 ps  256.0 ps  269.1 ps     13.1   257.0 ps
-``u_acc_ram_1``  BUFx4f    189.3 ps  263.4 ps  265.0 ps     1.6    262.0 ps
-``u_cov_ram_1``  BUFx12f   204.9 ps  264.3 ps  266.3 ps     2.0    265.5 ps
-``u_cov_ram_0``  BUFx12f   204.5 ps  262.6 ps  266.7 ps     4.1    265.8 ps
-``u_acc_ram_0``  BUFx4f    186.8 ps  259.1 ps  261.7 ps     2.6    270.3 ps
-===============  ========  ========  ========  ===========  =====  ========
+===============  ========  ========  ========  ===========  =====
+SRAM             Buffer    Gate,     Pin,      Neighbours,  Lead
+                           stage     stage     median       (ps)
+===============  ========  ========  ========  ===========  =====
+``u_cov_ram_3``  BUFx4f    184.8 ps  255.2 ps  266.4 ps     11.2
+``u_cov_ram_2``  BUFx4f    185.7 ps  257.9 ps  267.5 ps     9.6
+``u_acc_ram_0``  BUFx8     196.2 ps  258.1 ps  266.6 ps     8.5
+``u_cov_ram_5``  BUFx4f    186.8 ps  258.1 ps  268.3 ps     10.2
+``u_seed_ram``   BUFx4f    187.0 ps  258.4 ps  266.3 ps     7.9
+``u_sub_ram_1``  BUFx4f    187.3 ps  258.9 ps  272.0 ps     13.1
+``u_cov_ram_6``  BUFx4f    188.6 ps  260.3 ps  266.1 ps     5.8
+``u_acc_ram_2``  BUFx4f    191.0 ps  261.4 ps  266.3 ps     4.9
+``u_acc_ram_3``  BUFx4f    190.9 ps  262.8 ps  267.5 ps     4.7
+``u_cov_ram_4``  BUFx4f    190.8 ps  262.9 ps  264.6 ps     1.7
+``u_sub_ram_0``  BUFx4f    192.3 ps  264.5 ps  265.1 ps     0.6
+``u_cov_ram_1``  BUFx8     200.6 ps  265.0 ps  270.5 ps     5.5
+``u_cov_ram_7``  BUFx4f    193.5 ps  266.0 ps  266.8 ps     0.8
+``u_cov_ram_0``  BUFx4f    197.2 ps  268.7 ps  270.5 ps     1.8
+``u_acc_ram_1``  BUFx4f    198.2 ps  269.5 ps  271.7 ps     2.2
+===============  ========  ========  ========  ===========  =====
 
-At the stage every SRAM leads its neighbours, by 1.6 to 16.9 ps (median
-10.3 ps). Ten keep at least the 4 ps aimed for, and five fall short of it
-without trailing: ``u_acc_ram_1`` (1.6 ps), ``u_cov_ram_1`` (2.0 ps),
-``u_acc_ram_0`` (2.6 ps), ``u_sub_ram_0`` (3.0 ps) and ``u_acc_ram_2``
-(3.7 ps). Six lead by more than 12 ps (``u_acc_ram_3``, ``u_cov_ram_2``,
-``u_sub_ram_1``, ``u_cov_ram_6``, ``u_seed_ram`` and ``u_cov_ram_3``),
-because the feeds lie about 34 ps apart and the buffer sizes span about
-10 ps. The gate's clock pin leads its macro pin by 58.1 to 74.4 ps at the
-stage, the delay of the gate and the buffer. On the routed layout ten SRAMs
-arrive 1.4 to 8.8 ps earlier than at the stage and five arrive later, by up
-to 11.2 ps on ``u_acc_ram_0`` (the last column). The neighbours' routed
-median was not computed, so whether ``u_acc_ram_0`` still leads once routed
-is not known.
+At the stage every SRAM leads its neighbours, by 0.6 to 13.1 ps (median
+5.8 ps). Ten keep at least the 4 ps aimed for, and five fall short of it
+without trailing: ``u_sub_ram_0`` (0.6 ps), ``u_cov_ram_7`` (0.8 ps),
+``u_cov_ram_4`` (1.7 ps), ``u_cov_ram_0`` (1.8 ps) and ``u_acc_ram_1``
+(2.2 ps). Only ``u_sub_ram_1`` leads by more than 12 ps. The gate's clock
+pin leads its macro pin by 61.9 to 72.5 ps at the stage, the delay of the
+gate and the buffer. The routed arrivals of the macro pins were not computed
+for this release.
 
 The gate's lead is taken from the setup of its enable, the request, which
 the wrapper drives ahead of the stall and of any hold buffer on the macro's
 own enable. ``make gate-slack`` times each gate's enable on the routed design
-in ``func``: the worst gate keeps +121.6 ps of setup at SS
-(``u_cov_ram_5``) and +100.7 ps of hold at FF (``u_cov_ram_0``). In ``shift``
+in ``func``: the worst gate keeps +107.9 ps of setup at SS
+(``u_seed_ram``) and +113.5 ps of hold at FF (``u_cov_ram_3``). In ``shift``
 the gates are held open and only the sign-off times them (section Weaknesses
 and open items).
 
-``make hold-buffers`` counts 965 hold buffers on the routed design, 750 of
-them on SRAM inputs (702 on data, 45 on address and 3 on enable pins),
-against 1,028 and 673 in release 1.7. On the paths into the SRAMs that needed
-a buffer, it finds at FF the SRAM clock a median of 4.2 ps ahead of the
-launching register on data pins (15.5 ps ahead to 2.9 ps behind), 0.4 ps
-ahead on address pins (13.9 ps ahead to 0.6 ps behind) and 1.1 ps ahead on
-enable pins (1.4 ps ahead to 0.5 ps behind).
+``make hold-buffers`` counts 926 hold buffers on the routed design, 489 of
+them on SRAM inputs (465 on data, 20 on address and 4 on enable pins),
+against 965 and 750 in release 1.8. On the paths into the SRAMs that needed
+a buffer, it finds at FF the SRAM clock a median of 5.9 ps ahead of the
+launching register on data pins (11.3 ps ahead to 1.4 ps behind), 6.7 ps
+ahead on address pins (8.7 to 3.5 ps ahead) and 5.1 ps ahead on enable pins
+(14.1 to 3.6 ps ahead). The input ports take 367 buffers (181 in release
+1.8), 245 of them from the global route stage's repair.
 
 Hold is repaired mainly in the ECO stage on extracted wires, where the repair
-keeps 20 ps of setup slack and puts in 534 of the buffers. The setup repairs
+keeps 20 ps of setup slack and puts in 499 of the buffers. The setup repairs
 of the clock tree and global route stages run a hold pass of their own: the
-first put 66 buffers on SRAM inputs (64 on data and 2 on address pins), the
-second 365 (309 on SRAM data pins, 23 on SRAM address pins, 24 on scan SI
-pins and 9 on input ports). For the ECO's repair only, each class of
+first put in 11 buffers (10 on SRAM data pins), the second 414 (143 on SRAM
+data pins, 245 on input ports, 20 on scan SI pins and 6 on other register
+pins). Placement put in 2, on input ports. For the ECO's repair only, each class of
 endpoint gets a margin on top of the SDC's 8 ps hold uncertainty (run r023):
 
 =========================  ===========  ===============================================
 Endpoints                  Margin       Reason
 =========================  ===========  ===============================================
-register D and SI pins     3 ps         sign-off's parasitics read hold up to 2.9 ps
-                                        worse than the flow's extraction (0.1% tail)
+register D and SI pins     8 ps         sign-off's parasitics read hold up to 6.8 ps
+                                        worse than the flow's extraction on a scan
+                                        SI pin (run r042), 2.9 ps at the 0.1% tail
 SRAM inputs                8 ps         the same difference reaches 7.6 ps on macro pins
-input ports                3 + 16 ps    10 ps for the repair's own port reference
+input ports                8 + 16 ps    10 ps for the repair's own port reference
                                         register, 6 ps for flat timing at the top
-output ports               3 + 6 ps     flat timing at the top
+output ports               8 + 6 ps     flat timing at the top
 =========================  ===========  ===============================================
 
 Only the port margins concern the top. They assume that flat timing at the
@@ -454,7 +486,7 @@ The specification budgets each port from the block's mean clock arrival, not
 from the pin. An input may arrive up to its budget after the mean arrival of
 the launching edge, and an output must be valid no later than its budget
 before the mean arrival of the capturing edge. The SDCs place that mean on
-the register named above, which at SS arrives 220.8 ps after an ideal edge at
+the register named above, which at SS arrives 229.7 ps after an ideal edge at
 the pin, and the top
 should balance the flops that face the block against it. In ``shift`` the SDC
 gives every port half of the 5 ns period each way. The streams and the reset
@@ -467,7 +499,7 @@ clock-to-output times the late derate of 1.05). The models are read at 0 ps
 transitions on clock and data, and outputs at the SDC's load (4 fF, 10 fF on
 the report stream) plus the pin's own capacitance. "Flat" is the worst slack
 of the group in the block's own flat timing with the written SDC of its mode.
-``make port-table`` computes every column from release 1.8's views.
+``make port-table`` computes every column from release 1.9's views.
 
 .. list-table:: Setup at SS
    :header-rows: 1
@@ -483,62 +515,62 @@ of the group in the block's own flat timing with the written SDC of its mode.
        ``s_axis_tvalid`` (inputs)
      - func
      - 270 ps
-     - setup 61.1 ps (``s_axis_tuser[3]``)
-     - 106.1 ps
-     - 70.9 ps
+     - setup 92.6 ps (``s_axis_tuser[0]``)
+     - 65.7 ps
+     - 38.3 ps
    * - ``s_axis_tready`` (output)
      - func
      - 270 ps
-     - clock-to-output 444.3 ps, 466.5 ps derated
-     - 142.2 ps
-     - 128.2 ps
+     - clock-to-output 422.3 ps, 443.4 ps derated
+     - 174.3 ps
+     - 182.2 ps
    * - ``m_axis_tdata``, ``m_axis_tlast``, ``m_axis_tvalid`` (outputs)
      - func
      - 340 ps
-     - clock-to-output 455.6 ps (``m_axis_tdata[5]``), 478.4 ps derated
-     - 60.4 ps
-     - 52.1 ps
+     - clock-to-output 473.9 ps (``m_axis_tdata[56]``), 497.6 ps derated
+     - 50.1 ps
+     - 36.1 ps
    * - ``m_axis_tready`` (input)
      - func
      - 340 ps
-     - setup 18.4 ps
-     - 78.9 ps
-     - 46.1 ps
+     - setup 14.2 ps
+     - 74.1 ps
+     - 46.2 ps
    * - ``rst_n`` (input)
      - func
      - 270 ps
-     - setup -92.7 ps
-     - 259.9 ps
-     - 230.8 ps
+     - setup -46.0 ps
+     - 204.4 ps
+     - 177.0 ps
    * - ``scan_in`` (inputs)
      - shift
      - 2,500 ps
-     - setup -0.8 ps (``scan_in[2]``)
-     - 2,260.0 ps
-     - 2,231.8 ps
+     - setup -21.3 ps (``scan_in[5]``)
+     - 2,271.7 ps
+     - 2,245.9 ps
    * - ``scan_out`` (outputs)
      - shift
      - 2,500 ps
-     - clock-to-output 494.2 ps (``scan_out[5]``), 518.9 ps derated
-     - 2,181.9 ps
-     - 2,168.0 ps
+     - clock-to-output 531.2 ps (``scan_out[7]``), 557.8 ps derated
+     - 2,151.9 ps
+     - 2,137.9 ps
 
 The timer derates the reference register's arrival like any clock path, late
 where it launches an input and early where it captures an output. With the
-SDC's BUFx4 drivers as well, the block's own flat check therefore reads 28.2
-to 35.2 ps less than the arithmetic on every input group, ``scan_in``
-included, and 8.3 to 14.0 ps less on outputs, as the last column shows. Why
-the groups differ was not looked into. ``m_axis_tready`` is the tightest
-input (78.9 ps left) and the report stream the tightest output group
-(60.4 ps left).
+SDC's BUFx4 drivers as well, the block's own flat check therefore reads 25.8
+to 27.9 ps less than the arithmetic on every input group, ``scan_in``
+included, and 14.0 ps less on the report stream and ``scan_out``, as the
+last column shows. On ``s_axis_tready`` it reads 7.9 ps more. Why the groups
+differ was not looked into. The input stream is the tightest input (65.7 ps
+left) and the report stream the tightest output group (50.1 ps left).
 
-The input setup grows with the data transition. At 40 ps the setup of
-``s_axis_tuser[3]`` is 75.7 ps and at 80 ps it is 88.2 ps (read from the SS
-model at a sharp clock edge), which leaves 91.5 and 79.0 ps in the table's
-terms. An 80 ps edge thus costs 27.1 ps of the 70.9 ps of the block's own
-check, so the top should still drive ``s_axis_*`` with sharp edges.
+The input setup grows with the data transition. In release 1.8's SS model an
+80 ps edge cost the worst input 27.1 ps against a sharp one (read at a sharp
+clock edge). Release 1.9's model was not read at other transitions, but the
+input stream's 38.3 ps in the block's own check leaves less room, so the top
+should drive ``s_axis_*`` with sharp edges.
 
-Hold is read at FF from the same register, which arrives 137.0 ps after an
+Hold is read at FF from the same register, which arrives 139.8 ps after an
 ideal edge there, with the SDC's
 minimum delay of 0 and 8 ps of hold uncertainty. Outputs take the models'
 early clock-to-output times the early derate of 0.95.
@@ -546,30 +578,28 @@ early clock-to-output times the early derate of 0.95.
 ============================  ==========================================  ========  ========
 Ports                         Model at FF, worst port                     Left      Flat
 ============================  ==========================================  ========  ========
-input stream                  hold 115.3 ps (``s_axis_tdata[101]``)       13.7 ps   3.1 ps
-``s_axis_tready``             early clock-to-output 233.7 ps              77.0 ps   68.9 ps
-report stream                 early clock-to-output 199.9 ps              44.9 ps   39.9 ps
-                              (``m_axis_tdata[51]``)
-``m_axis_tready``             hold 96.0 ps                                33.1 ps   23.6 ps
-``rst_n``                     hold 114.9 ps                               14.1 ps   3.3 ps
-``scan_in``                   hold 120.2 ps (``scan_in[0]``)              8.8 ps    7.1 ps
-``scan_out``                  early clock-to-output 241.5 ps              84.4 ps   76.3 ps
+input stream                  hold 104.0 ps (``s_axis_tdata[94]``)        27.8 ps   20.6 ps
+``s_axis_tready``             early clock-to-output 221.4 ps              62.6 ps   67.5 ps
+report stream                 early clock-to-output 212.2 ps              53.8 ps   46.4 ps
+                              (``m_axis_tdata[48]``)
+``m_axis_tready``             hold 96.1 ps                                35.7 ps   26.3 ps
+``rst_n``                     hold 95.4 ps                                36.4 ps   27.0 ps
+``scan_in``                   hold 106.3 ps (``scan_in[3]``)              25.5 ps   24.6 ps
+``scan_out``                  early clock-to-output 243.9 ps              84.0 ps   76.7 ps
                               (``scan_out[0]``)
 ============================  ==========================================  ========  ========
 
-Three input groups keep less hold than in release 1.7, where the input
-stream, ``rst_n`` and ``scan_in`` had 30.8, 35.0 and 25.5 ps left (20.9, 25.1
-and 23.9 ps flat). The reference register arrives 12.6 ps earlier at FF, and
-the worst hold arcs of these inputs grew by 4.1 to 8.4 ps. The input stream
-and ``rst_n`` keep 3.1 and 3.3 ps in the block's own flat timing, less than
-the 4 to 6 ps by which flat timing at the top is taken to read port paths
-worse (section Clock), so the top must check hold on these inputs in its own
-flat timing.
+Every input group keeps at least 20.6 ps of hold in the block's own flat
+timing, more than the 4 to 6 ps by which flat timing at the top is taken to
+read port paths worse (section Clock). In release 1.8 the input stream and
+``rst_n`` kept only 3.1 and 3.3 ps there. The hold arcs of these inputs are
+11 to 20 ps shorter than release 1.8's, and the global route stage's repair
+put 245 hold buffers on input ports, where release 1.8 had 181 in all.
 
 The views check holds each model within 3 ps of flat timing at its corner.
-Release 1.8's models come within 0.6 ps: setup within +0.00 to +0.28 ps at SS
-and +0.00 to +0.14 ps at FF, clock-to-output within +0.15 to +0.53 ps at SS
-and +0.19 to +0.42 ps at FF.
+Release 1.9's models come within 0.4 ps: setup within +0.00 to +0.40 ps at SS
+and +0.00 to +0.12 ps at FF, clock-to-output within -0.02 to +0.32 ps at SS
+and +0.15 to +0.36 ps at FF.
 
 Reset
 -----
@@ -609,7 +639,7 @@ arrived as well.
 Scan
 ----
 
-The block has full scan in eight chains of SDFH flops, 30,972 flops in all.
+The block has full scan in eight chains of SDFH flops, 31,005 flops in all.
 In ``shift`` the tester runs ``core_clk`` at 200 MHz (5 ns) with ``scan_en``
 high, and ``scan_en`` must be held low throughout functional operation. The
 RTL ties ``scan_out`` low and leaves ``scan_in`` unread, because the chains
@@ -620,47 +650,48 @@ build finds the routed netlist equivalent to the RTL with ``scan_en`` at 0.
 =====  ===============  ================  ======  ===============
 Chain  Input            Output            Flops   Output polarity
 =====  ===============  ================  ======  ===============
-0      ``scan_in[0]``   ``scan_out[0]``   3,872   0
-1      ``scan_in[1]``   ``scan_out[1]``   3,872   0
-2      ``scan_in[2]``   ``scan_out[2]``   3,872   0
-3      ``scan_in[3]``   ``scan_out[3]``   3,872   0
-4      ``scan_in[4]``   ``scan_out[4]``   3,871   1
-5      ``scan_in[5]``   ``scan_out[5]``   3,871   1
-6      ``scan_in[6]``   ``scan_out[6]``   3,871   1
-7      ``scan_in[7]``   ``scan_out[7]``   3,871   1
+0      ``scan_in[0]``   ``scan_out[0]``   3,876   0
+1      ``scan_in[1]``   ``scan_out[1]``   3,876   0
+2      ``scan_in[2]``   ``scan_out[2]``   3,876   0
+3      ``scan_in[3]``   ``scan_out[3]``   3,876   0
+4      ``scan_in[4]``   ``scan_out[4]``   3,876   0
+5      ``scan_in[5]``   ``scan_out[5]``   3,875   1
+6      ``scan_in[6]``   ``scan_out[6]``   3,875   1
+7      ``scan_in[7]``   ``scan_out[7]``   3,875   1
 =====  ===============  ================  ======  ===============
 
 The chains are stitched after the first global placement, by clock gate.
 The flops behind each register clock gate follow each other, and the flops
-without a gate are grouped by 25 um tiles, 475 groups in all. The groups are
+without a gate are grouped by 25 um tiles. The groups are
 cut into the eight chains from south to north and run from west to east
 within a chain. A group that falls on a cut is split, so one gate can feed
 two chains. The tree clusters the flops of each gate, so a shift hop inside
-one group meets hold without a buffer. The order by clock gate took 34 hold
-buffers on scan SI pins in release 1.8 (39 in release 1.7). Release 1.8 has
-ten flops more than release 1.7 (the subspace unit's records of dropped and
-copied columns), so chains 0 to 3 are one flop longer than chains 4 to 7,
-and the order is new. Patterns written for release 1.7 do not apply.
+one group meets hold without a buffer. Release 1.9 has 479 groups, and the
+order by clock gate took 40 hold buffers on scan SI pins (34 in release 1.8).
+Release 1.9 has 33 flops more than release 1.8 (the subspace unit's check of
+kept copies and the column exponents that it reads), so chains 0 to 4 are
+one flop longer than chains 5 to 7, and the order is new. Patterns written
+for release 1.8 do not apply.
 
 An SDFH has only a QN output, and each flop drives the next one's SI from QN,
 so every stage inverts. The chain list ``fpe_scan_chains.txt`` gives each flop
 in shift order with its polarity, which is 1 where the flop holds the bit
 entered at ``scan_in`` inverted. The output polarity says whether a bit leaves
-at ``scan_out`` inverted, so chains 4 to 7, of odd length, invert and chains
-0 to 3 do not. Pattern tools must take both from the list.
+at ``scan_out`` inverted, so chains 5 to 7, of odd length, invert and chains
+0 to 4 do not. Pattern tools must take both from the list.
 
-``scan_en`` drives 31,396 pins (the SE pin of every flop and the test enable
+``scan_en`` drives 31,429 pins (the SE pin of every flop and the test enable
 of 424 clock gates, the 15 SRAM clock gates among them) through a port buffer
 and a tree of four levels: 1,000 BUFx4 leaves of up to 32 loads each under
 66, 6 and 1 BUFx8. The SDCs hold ``scan_en`` by case analysis (0 in
 ``func``, 1 in ``shift``), so no check of the block times it. Launched at an
-ideal edge at the pin, it reaches its loads 368.1 to 640.4 ps later at SS and
-186.4 to 362.0 ps later at FF, the earliest and latest arrivals with the
+ideal edge at the pin, it reaches its loads 387.9 to 618.1 ps later at SS and
+199.0 to 327.4 ps later at FF, the earliest and latest arrivals with the
 SDC's derates (``make port-table``). Switched at the end of the 2.5 ns shift
-budget after the reference register's 220.8 ps, it therefore settles at its
+budget after the reference register's 229.7 ps, it therefore settles at its
 last load about 1.6 ns before the next edge at SS. At FF its shortest path
-reaches a load 323.4 ps after an ideal edge (137.0 + 186.4 ps), while the
-latest sink's clock arrives at 169.5 ps, so it covers hold by more than
+reaches a load 338.8 ps after an ideal edge (139.8 + 199.0 ps), while the
+latest sink's clock arrives at 168.0 ps, so it covers hold by more than
 150 ps. Because ``scan_en`` also opens the SRAM clock gates, the macros are
 clocked on every cycle while it is high.
 
@@ -671,41 +702,39 @@ r036).
 Spare cells
 -----------
 
-The block holds 227 full sets of spare cells, 2,270 cells with 225.1 um2 of
+The block holds 232 full sets of spare cells, 2,320 cells with 230.0 um2 of
 area. A set is one TIELOx1, TIEHIx1, AO32x1, OA222x2, OA332x1, AO332x1,
 INVx1, NAND2x1, NOR2x1 and BUFx2 in one row. Every input is tied to the set's
 TIELOx1 and every output is left open, and each cell is dont_touch and locked
-in place. The spare stage placed the sets on release 1.8's placement by the
-rules of releases 1.4 to 1.7, 204 on the lattice and 23 for coverage. The
-sets stand among the registers of their units, and every register lies
-within 14 um (Manhattan) of each cell of its nearest full set (13.66 um at
-most). A unit's sets have the Vt that its critical paths need
-(specification, section Spare cells). The counts come from ``make
-spare-table``:
+in place. The spare stage placed the sets on release 1.9's placement, 205 on
+the lattice and 27 for coverage. A register that lies too far from every
+lattice set gets a coverage set of its own unit, and since release 1.9 strays
+that lie close together share one. The sets stand among the registers of
+their units, and every register lies within 14 um (Manhattan) of each cell
+of its nearest full set (13.77 um at most on the routed layout). A unit's
+sets have the Vt that its critical paths need (specification, section Spare
+cells). The counts come from ``make spare-table``:
 
 ======================================================  ====  ===========  ====
-Unit                                                    Sets  Release 1.7  Vt
+Unit                                                    Sets  Release 1.8  Vt
 ======================================================  ====  ===========  ====
-covariance builder                                      61    60           SLVT
-subspace unit                                           53    47           SLVT
-stream units (decoder, accumulator, ACC buffer)         27    25           SLVT
-spectrum and peak unit (with the seed table)            5     6            SLVT
-lanes 0 to 7 (11, 12, 7, 10, 10, 12, 8 and 9 sets)      79    80           SLVT
-control (sequencer, stall, reset registers, spine)      0     2            RVT
-report unit                                             2     2            RVT
-all                                                     227   222
+covariance builder                                      57    61           SLVT
+subspace unit                                           53    53           SLVT
+stream units (decoder, accumulator, ACC buffer)         30    27           SLVT
+spectrum and peak unit (with the seed table)            6     5            SLVT
+lanes 0 to 7 (12, 12, 8, 10, 10, 12, 7 and 9 sets)      80    79           SLVT
+control (sequencer, stall, reset registers, spine)      3     0            RVT
+report unit                                             3     2            RVT
+all                                                     232   227
 ======================================================  ====  ===========  ====
 
-No lattice square of release 1.8's placement is held mostly by control's
-registers, so control has no set of its own this time. Its registers lie
-within the distance bound of other units' sets. The 227 sets leak
-4.93 uW at TT with every input low, as tied.
+The 232 sets leak 4.95 uW at TT with every input low, as tied.
 
 The sets are there so that a change of function of ECO 1's size can be made
 in metal alone. Such a change takes its cells from these sets and changes no
 base layer of the block, so the top would take new metal and via layers and
-new views on release 1.8's base. ECO 2 did so on release 1.4's sets (release
-1.5, run r031). Release 1.8 uses none of its sets, and all 2,270 spare cells
+new views on release 1.9's base. ECO 2 did so on release 1.4's sets (release
+1.5, run r031). Release 1.9 uses none of its sets, and all 2,320 spare cells
 are free.
 
 The spare cells stand in ``fpe_top.v`` as instances

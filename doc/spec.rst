@@ -312,12 +312,14 @@ added to the SDC's 8 ps hold uncertainty by class of endpoint:
 ================  ======  =====================================================
 Endpoints         Margin  Reason
 ================  ======  =====================================================
-register pins     3 ps    sign-off's parasitics read hold up to 2.9 ps worse
-                          than the flow's extraction (0.1% tail)
+register pins     8 ps    sign-off's parasitics read hold up to 2.9 ps worse
+                          than the flow's extraction (0.1% tail), but up to
+                          5.5 ps on scan SI pins (run r023) and 6.8 ps on one
+                          of release 1.9's first layout (run r042)
 SRAM inputs       8 ps    the same difference reaches 7.6 ps on macro pins
-input ports       19 ps   3 ps as above, 10 ps for the flow's port reference
+input ports       24 ps   8 ps as above, 10 ps for the flow's port reference
                           register at FF, 6 ps for flat timing at the top
-output ports      9 ps    3 ps as above, 6 ps for flat timing at the top
+output ports      14 ps   8 ps as above, 6 ps for flat timing at the top
 ================  ======  =====================================================
 
 Flat timing at the modem top reads port paths 4 to 6 ps worse than the block
