@@ -502,9 +502,10 @@ the model, ran no RTL simulation and no flow, and found rows 38 to 43.
        copies made 3 first paths wrong and 4 right against arithmetic without
        copies, at a threshold of 8.0.
      - lesser
-     - None in release 1.9. The interface states the counts. A check in
-       every product while a copy is young, or a check limit of 2^-23, was
-       not tried.
+     - None in release 1.9. The interface states the counts. In the model a
+       check in every later product, with the limit at 22 or 23 bits, mends
+       the case above but neither of two further cells at N = 36 with a
+       threshold of 16.0, so it was not taken.
      - Not covered by a test; the interface's list of exceptions.
    * - 39
      - Review of the mend: the extra product acts as one more iteration on

@@ -59,7 +59,7 @@ For the top:
   and the order is new (section Scan).
 - A coverage spare set now serves nearby strays together (section Spare
   cells), and the sets were placed again: 232 full sets.
-- The input stream and ``rst_n`` keep 20.6 and 27.0 ps of hold at FF in the
+- The input stream and ``rst_n`` keep 24.8 and 27.0 ps of hold at FF in the
   block's own flat timing, so the flat check at the top that release 1.8
   asked for on them is no longer needed (section Port timing).
 
@@ -431,21 +431,22 @@ The gate's lead is taken from the setup of its enable, the request, which
 the wrapper drives ahead of the stall and of any hold buffer on the macro's
 own enable. ``make gate-slack`` times each gate's enable on the routed design
 in ``func``: the worst gate keeps +107.9 ps of setup at SS
-(``u_seed_ram``) and +113.5 ps of hold at FF (``u_cov_ram_3``). In ``shift``
+(``u_seed_ram``) and +112.6 ps of hold at FF (``u_cov_ram_3``). In ``shift``
 the gates are held open and only the sign-off times them (section Weaknesses
 and open items).
 
-``make hold-buffers`` counts 926 hold buffers on the routed design, 489 of
+``make hold-buffers`` counts 1,105 hold buffers on the routed design, 489 of
 them on SRAM inputs (465 on data, 20 on address and 4 on enable pins),
 against 965 and 750 in release 1.8. On the paths into the SRAMs that needed
 a buffer, it finds at FF the SRAM clock a median of 5.9 ps ahead of the
 launching register on data pins (11.3 ps ahead to 1.4 ps behind), 6.7 ps
 ahead on address pins (8.7 to 3.5 ps ahead) and 5.1 ps ahead on enable pins
-(14.1 to 3.6 ps ahead). The input ports take 367 buffers (181 in release
-1.8), 245 of them from the global route stage's repair.
+(14.1 to 3.6 ps ahead). The input ports take 404 buffers (181 in release
+1.8), 245 of them from the global route stage's repair, scan SI pins 85 and
+other register pins 127.
 
 Hold is repaired mainly in the ECO stage on extracted wires, where the repair
-keeps 20 ps of setup slack and puts in 499 of the buffers. The setup repairs
+keeps 20 ps of setup slack and puts in 678 of the buffers. The setup repairs
 of the clock tree and global route stages run a hold pass of their own: the
 first put in 11 buffers (10 on SRAM data pins), the second 414 (143 on SRAM
 data pins, 245 on input ports, 20 on scan SI pins and 6 on other register
@@ -515,9 +516,9 @@ of the group in the block's own flat timing with the written SDC of its mode.
        ``s_axis_tvalid`` (inputs)
      - func
      - 270 ps
-     - setup 92.6 ps (``s_axis_tuser[0]``)
-     - 65.7 ps
-     - 38.3 ps
+     - setup 88.3 ps (``s_axis_tvalid``)
+     - 70.1 ps
+     - 42.5 ps
    * - ``s_axis_tready`` (output)
      - func
      - 270 ps
@@ -528,7 +529,7 @@ of the group in the block's own flat timing with the written SDC of its mode.
      - func
      - 340 ps
      - clock-to-output 473.9 ps (``m_axis_tdata[56]``), 497.6 ps derated
-     - 50.1 ps
+     - 50.0 ps
      - 36.1 ps
    * - ``m_axis_tready`` (input)
      - func
@@ -559,15 +560,16 @@ The timer derates the reference register's arrival like any clock path, late
 where it launches an input and early where it captures an output. With the
 SDC's BUFx4 drivers as well, the block's own flat check therefore reads 25.8
 to 27.9 ps less than the arithmetic on every input group, ``scan_in``
-included, and 14.0 ps less on the report stream and ``scan_out``, as the
-last column shows. On ``s_axis_tready`` it reads 7.9 ps more. Why the groups
-differ was not looked into. The input stream is the tightest input (65.7 ps
-left) and the report stream the tightest output group (50.1 ps left).
+included, and 13.9 to 14.0 ps less on the report stream and ``scan_out``, as
+the last column shows. On ``s_axis_tready`` it reads 7.9 ps more. Why the
+groups differ was not looked into. The input stream is the tightest input
+(70.1 ps left) and the report stream the tightest output group (50.0 ps
+left).
 
 The input setup grows with the data transition. In release 1.8's SS model an
 80 ps edge cost the worst input 27.1 ps against a sharp one (read at a sharp
 clock edge). Release 1.9's model was not read at other transitions, but the
-input stream's 38.3 ps in the block's own check leaves less room, so the top
+input stream's 42.5 ps in the block's own check leaves less room, so the top
 should drive ``s_axis_*`` with sharp edges.
 
 Hold is read at FF from the same register, which arrives 139.8 ps after an
@@ -578,27 +580,27 @@ early clock-to-output times the early derate of 0.95.
 ============================  ==========================================  ========  ========
 Ports                         Model at FF, worst port                     Left      Flat
 ============================  ==========================================  ========  ========
-input stream                  hold 104.0 ps (``s_axis_tdata[94]``)        27.8 ps   20.6 ps
+input stream                  hold 98.2 ps (``s_axis_tdata[95]``)         33.6 ps   24.8 ps
 ``s_axis_tready``             early clock-to-output 221.4 ps              62.6 ps   67.5 ps
 report stream                 early clock-to-output 212.2 ps              53.8 ps   46.4 ps
                               (``m_axis_tdata[48]``)
 ``m_axis_tready``             hold 96.1 ps                                35.7 ps   26.3 ps
 ``rst_n``                     hold 95.4 ps                                36.4 ps   27.0 ps
-``scan_in``                   hold 106.3 ps (``scan_in[3]``)              25.5 ps   24.6 ps
+``scan_in``                   hold 106.3 ps (``scan_in[3]``)              25.5 ps   27.4 ps
 ``scan_out``                  early clock-to-output 243.9 ps              84.0 ps   76.7 ps
                               (``scan_out[0]``)
 ============================  ==========================================  ========  ========
 
-Every input group keeps at least 20.6 ps of hold in the block's own flat
+Every input group keeps at least 24.8 ps of hold in the block's own flat
 timing, more than the 4 to 6 ps by which flat timing at the top is taken to
 read port paths worse (section Clock). In release 1.8 the input stream and
 ``rst_n`` kept only 3.1 and 3.3 ps there. The hold arcs of these inputs are
-11 to 20 ps shorter than release 1.8's, and the global route stage's repair
-put 245 hold buffers on input ports, where release 1.8 had 181 in all.
+11 to 20 ps shorter than release 1.8's, and the repairs put 404 hold buffers
+on input ports, where release 1.8 had 181.
 
 The views check holds each model within 3 ps of flat timing at its corner.
-Release 1.9's models come within 0.4 ps: setup within +0.00 to +0.40 ps at SS
-and +0.00 to +0.12 ps at FF, clock-to-output within -0.02 to +0.32 ps at SS
+Release 1.9's models come within 0.4 ps: setup within +0.00 to +0.25 ps at SS
+and -0.01 to +0.15 ps at FF, clock-to-output within -0.02 to +0.32 ps at SS
 and +0.15 to +0.36 ps at FF.
 
 Reset
