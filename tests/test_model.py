@@ -157,16 +157,18 @@ def test_earlier_path_of_a_grid_spaced_pair(early, spacing):
 @pytest.mark.parametrize("offsets", [(32, 64, 96), (16, 32, 48), (57, 142, 199), (8, 24, 40)])
 @pytest.mark.parametrize("iterations, lanes", [(2, 8), (8, 8), (8, 4)])
 def test_four_paths_on_a_nearly_singular_start_keep_every_path(offsets, iterations, lanes):
-    early = 30
-    delays = [early] + [early + o for o in offsets]
+    delays = [30] + [30 + o for o in offsets]
     paths = [(0.5, float(delays[0]))] + [(1.0, float(d)) for d in delays[1:]]
-    window = (early - 20) % 256
+    assert_every_path_kept(paths, delays, 10, iterations, lanes)
+
+
+def assert_every_path_kept(paths, delays, window, iterations, lanes):
     result = fpe.process_cell(path_cell(256, paths, 5000),
                               config(256, iterations=iterations, window=window, threshold=8 * ONE),
                               SEEDS, True, lanes, trace=True)
     energies = result["trace_spectrum"]["E"]
     assert min(energies[(d - window) % 256] for d in delays) >= 16 * ONE
-    assert result["first"] is not None and result["first"]["delay"] == early
+    assert result["first"] is not None and result["first"]["delay"] == delays[0]
 
 
 def test_dropped_column_is_copied_again():
@@ -208,13 +210,7 @@ WEAK_PATH_CASES = [(cell + run) for cell in ((20, (57, 142, 199), 25), (234, (8,
 def test_weak_earliest_path_returns_through_its_copy(early, offsets, below, iterations, lanes):
     delays = [early] + [(early + o) % 256 for o in offsets]
     paths = [(0.4 * 10 ** (-below / 20), float(delays[0]))] + [(0.4, float(d)) for d in delays[1:]]
-    window = (early - 40) % 256
-    result = fpe.process_cell(path_cell(256, paths, 5000),
-                              config(256, iterations=iterations, window=window, threshold=8 * ONE),
-                              SEEDS, True, lanes, trace=True)
-    energies = result["trace_spectrum"]["E"]
-    assert min(energies[(d - window) % 256] for d in delays) >= 16 * ONE
-    assert result["first"] is not None and result["first"]["delay"] == early
+    assert_every_path_kept(paths, delays, (early - 40) % 256, iterations, lanes)
 
 
 def test_copy_kept_in_the_last_product_gets_one_more():
