@@ -8,16 +8,18 @@ macros. ``core_clk`` runs at 1.475 GHz (678 ps at SS) in the functional mode
 release 1.9: a new layout in the frozen outline that mends a function defect
 of release 1.8, with the same pins and LEF.
 
-Unless a figure names another run or build, it comes from run r041, the
-release 1.9 build of commit ``bad409c`` on a clean checkout: its routed
+Unless a figure names another run or build, it comes from run r041's final
+build of release 1.9, commit ``cf6e228`` on a clean checkout: its routed
 layout, the clock tree stage's log, the target checks, the route gate, and
 ``make views``, ``make port-table``, ``make hold-buffers``, ``make
-gate-slack`` and ``make spare-table`` on that build. Its layout is byte for
-byte that of run r042, the sign-off run on another clean checkout of the same
-commit (``final.def`` with MD5 ``5d1e2b55c81437322062c48a93cc12a2`` in both).
-Figures that only the sign-off gives come from run r042. Figures of earlier
-releases name their runs. The block is not signed off: every whole sign-off run so far
-ended open or failed on the mutant check, and run r039 ended open on that
+gate-slack``, ``make spare-table`` and ``make power-shift`` on that build.
+Its layout is byte for byte that of run r043, the sign-off run on another
+clean checkout of the same commit (``final.def`` with MD5
+``80fdea65fb8cdeea21c355755aefe3da`` in both). Figures that only the
+sign-off gives come from run r043. Figures of earlier releases name their
+runs. The block is not signed off: every whole sign-off run so far ended
+open or failed on the mutant check or was stopped after another miss (run
+r042 failed hold at FF by 0.15 ps), and run r043 ended open on the mutant
 check alone (section Weaknesses and open items).
 
 Release 1.9
@@ -168,48 +170,49 @@ the SRAMs' typical views and are estimates (section Estimates).
 
    * - Mode
      - Figure
-     - Release 1.8
-     - Release 1.7 (run r036)
+     - Release 1.9
+     - Release 1.8 (run r039)
    * - ``func``
      - workload power
-     - 68.41 mW (run r039)
-     - 71.33 mW
+     - 69.09 mW (run r043)
+     - 68.41 mW
    * - ``func``
      - of it in the macros
      - 27.23 mW
-     - 29.86 mW
+     - 27.23 mW
    * - ``func``
      - leakage
+     - 2.18 mW
      - 2.21 mW
-     - 2.19 mW
    * - ``func``
      - energy per cell of 15,494 cycles
+     - 726 nJ
      - 719 nJ
-     - 782 nJ (16,166 cycles)
    * - ``func``
      - energy per occasion of 64 cells
+     - 46.4 uJ
      - 46.0 uJ
-     - 50.0 uJ
    * - ``shift``
      - power at 200 MHz
-     - 39.9 mW, 10.0 mW of it in the macros
-     - 39.7 mW, 10.0 mW
+     - 40.0 mW, 10.0 mW of it in the macros
+     - 39.9 mW, 10.0 mW
    * - ``shift``
-     - energy per chain load of 3,872 cycles
-     - 772 nJ
-     - 768 nJ (3,871 cycles)
+     - energy per chain load of 3,876 cycles
+     - 775 nJ
+     - 772 nJ (3,872 cycles)
 
-By the sign-off's groups the workload's 68.41 mW are 32.48 mW internal,
-16.22 mW switching and 2.21 mW leakage power, with the macros' fixed figures
-making up the rest. By kind of cell they are 9.85 mW in the clock tree,
-15.17 mW in registers, 16.16 mW in other logic and 27.23 mW in the macros
-(run r039). ``make power-breakdown``, which splits these by unit, stopped on
+By the sign-off's groups the workload's 69.09 mW are 33.23 mW internal,
+16.17 mW switching and 2.18 mW leakage power, with the macros' fixed figures
+making up the rest. By kind of cell they are 10.45 mW in the clock tree,
+15.27 mW in registers, 16.14 mW in other logic and 27.23 mW in the macros
+(run r043). ``make power-breakdown``, which splits these by unit, stopped on
 run r036's power folder (no held register of the SLVT scan flop to take a
-clock-pin energy from), so no split by unit was made for release 1.7 or 1.8.
+clock-pin energy from), so no split by unit was made for releases 1.7 to
+1.9.
 
 A cell of 15,494 cycles at 678 ps lasts 10.50 us and an occasion of 64 cells
 back to back 672.3 us. Each energy is the mode's mean power over that time.
-A chain load of 3,872 shift cycles at 5 ns lasts 19.36 us. The workload's
+A chain load of 3,876 shift cycles at 5 ns lasts 19.38 us. The workload's
 mean includes the
 reset and the quiet tail, in which the gated macros are idle, so it is a
 little low for a sustained stream. By the enable
@@ -231,7 +234,7 @@ whose enable is the request without the stall and whose test enable is
 ``scan_en`` (specification, section Memories), which took the workload from
 120.81 to 71.08 mW at TT (runs r031 and r033). It carried ECO 2's peak count
 in the RTL and was laid out anew with release 1.5's LEF and ``fpe.pins``.
-Releases 1.7 and 1.8 keep the gates, and the top sees nothing of them at the
+Releases 1.7 to 1.9 keep the gates, and the top sees nothing of them at the
 pins. ``scan_en`` must stay low in ``func``, because held high it opens every
 gate and the macros draw their ungated power.
 
@@ -697,9 +700,9 @@ latest sink's clock arrives at 168.0 ps, so it covers hold by more than
 150 ps. Because ``scan_en`` also opens the SRAM clock gates, the macros are
 clocked on every cycle while it is high.
 
-In ``shift`` the route gate reads +2,162.9 ps of setup at SS and +4.84 ps of
-hold at FF (run r039, against +2,124.3 and +4.92 ps in release 1.7, run
-r036).
+In ``shift`` the sign-off reads +2,136.8 ps of setup at SS and +7.3 ps of
+hold at FF (run r043, against +2,162.9 and +4.84 ps from release 1.8's route
+gate, run r039).
 
 Spare cells
 -----------
@@ -774,15 +777,16 @@ macro view that takes the block past its share fails the sign-off. The top
 keeps 3% less the block's drop:
 
 ====  ===================================  ======================  ==========
-Rail  Static drop, release 1.8 (run r039)  Release 1.7 (run r036)  Block goal
+Rail  Static drop, release 1.9 (run r043)  Release 1.8 (run r039)  Block goal
 ====  ===================================  ======================  ==========
-VDD   1.10% (7.7 mV)                       1.03% (7.2 mV)          2.4%
-VSS   1.27% (8.9 mV)                       0.87% (6.1 mV)          2.4%
+VDD   0.96% (6.75 mV)                      1.10% (7.7 mV)          2.4%
+VSS   1.00% (7.01 mV)                      1.27% (8.9 mV)          2.4%
 ====  ===================================  ======================  ==========
 
-In run r039 the worst point of both rails lies in the channel between ACC
-banks 0 and 1, near x = 33 um and y = 153 um (a leaf buffer of the clock tree
-on VDD). In run r036 the worst VDD drop was at ``u_cov_ram_4``.
+In run r043 the worst VSS point lies at a leaf buffer of the clock tree in
+the channel between ACC banks 0 and 1 (x = 32.6 um, y = 142.6 um), and the
+worst VDD point at a cell near x = 257.1 um and y = 168.8 um, beside COV
+bank 4. In run r039 the worst point of both rails lay in the same channel.
 
 Release 1.0 left the top 0.02% on VDD (2.98%, run r013). In run r025 the
 worst drop was at the supply pins of the east COV banks (COV bank 4 in the
@@ -853,7 +857,10 @@ Weaknesses and open items
   the command's own read of the RTL (run r036). The read was right in runs
   r037 and r039 and in every CI run since, so that ``tool:`` row left the
   pending list. Run r039 on release 1.8's RTL gives 24 of 30 again, with the
-  same six survivors.
+  same six survivors. Run r043 on release 1.9's RTL gives 25 of 30 and proves
+  one more equivalent: the accumulator's survivor, because the input
+  exponent now reads the magnitude from bit 13 up. The other five remain,
+  and the release run r044 fails on this item alone.
 - Stalls that begin on a read. The SRAM clock gates leave the stall out of
   their enable, so a stalled request still clocks its macro with the enable
   low (specification, section Memories). In the top-level bench only 4 of the
@@ -870,81 +877,74 @@ Weaknesses and open items
   enables in ``func`` only. In ``shift`` ``scan_en`` holds every gate open,
   and the flow's timer treats such a gate as passing no edge at its enable
   check, so the flow reports nothing there. Only the sign-off times the gates
-  in that mode (run r039: the slack check passed 36 of 36 items, both modes
+  in that mode (run r043: the slack check passed 36 of 36 items, both modes
   at SS, TT and FF).
 - SRAM clock lead. At the clock tree stage every SRAM leads its neighbours'
-  median, but five fall short of the 4 ps aimed for: ``u_acc_ram_1``
-  (1.6 ps), ``u_cov_ram_1`` (2.0 ps), ``u_acc_ram_0`` (2.6 ps),
-  ``u_sub_ram_0`` (3.0 ps) and ``u_acc_ram_2`` (3.7 ps) (section Clock). The
-  feeds and buffer sizes that the stage tries do not always reach the aim,
-  and six SRAMs lead by more than 12 ps. ``u_acc_ram_3``, at 16.9 ps, is the
-  earliest sink at SS and TT and sets the skew there with the covariance
-  builder's latest register. ``u_acc_ram_0`` arrives 11.2 ps later on the
-  routed layout than at the stage, and its routed lead was not computed.
-- Size. The design synthesizes to 141,403 cells by synthesis's own report and
-  to 141,388 by the sign-off's count, with 30,972 registers at LANES = 8,
+  median, but five fall short of the 4 ps aimed for: ``u_sub_ram_0``
+  (0.6 ps), ``u_cov_ram_7`` (0.8 ps), ``u_cov_ram_4`` (1.7 ps),
+  ``u_cov_ram_0`` (1.8 ps) and ``u_acc_ram_1`` (2.2 ps) (section Clock). The
+  feeds and buffer sizes that the stage tries do not always reach the aim.
+  The routed leads were not computed for this release.
+- Size. The design synthesizes to 141,724 cells by synthesis's own report and
+  to 141,709 by the sign-off's count, with 31,005 registers at LANES = 8,
   against the plan's estimate of about 82,000 cells. The routed design holds
-  159,994 cells with taps, buffers and the 2,270 spare cells, as the finish
-  stage counts them without fill and decap cells, beside 156,961 fill and
-  decap cells. Run r039 gives a cell area of 25,141 um2 and a wire length of
-  936,980 um. The plan's estimate would have given a die of about 244 x 153 um.
-- Utilization. The routed cells, spares included, take 65.26% of the die
+  160,472 cells with taps, buffers and the 2,320 spare cells, as the finish
+  stage counts them without fill and decap cells. Run r043 gives a cell area
+  of 25,085 um2 and a wire length of 951,571 um. The plan's estimate would
+  have given a die of about 244 x 153 um.
+- Utilization. The routed cells, spares included, take 65.15% of the die
   with the macros, within the floorplan check's range of 61.5% to 67%. The
-  netlist with its scan twins and the macros takes 61.95% of the frozen die,
-  and 62.37% with the spare cells, against a bound of 62.5%.
-- Hold buffers. The routed design holds 965 hold buffers, spares not counted
-  (1,028 in release 1.7 and 15,036 in release 1.1, run r020), by class of
-  endpoint as ``make hold-buffers`` counts them at FF:
+  netlist with its scan twins and the macros takes 62.04% of the frozen die,
+  and 62.47% with the spare cells, against a bound of 62.5%, so a change
+  that adds logic has about 16 um2 left.
+- Hold buffers. The routed design holds 1,105 hold buffers, spares not
+  counted (965 in release 1.8 and 15,036 in release 1.1, run r020), by class
+  of endpoint as ``make hold-buffers`` counts them at FF:
 
   ======================  =======  ======================  ===========
-  Class                   Buffers  Below 0 before repair,  Release 1.7
+  Class                   Buffers  Below 0 before repair,  Release 1.8
                                    of governing
   ======================  =======  ======================  ===========
-  SRAM data pins          702      175 of 490              631
-  SRAM address pins       45       15 of 23                34
-  SRAM enable pins        3        0 of 3                  8
-  input ports             181      104 of 140              288
-  scan SI pins            34       11 of 28                39
-  D pins inside one unit  0        none                    10
-  D pins between units    0        none                    18
-  all                     965      305 of 684              1,028
+  SRAM data pins          465      61 of 364               702
+  SRAM address pins       20       1 of 17                 45
+  SRAM enable pins        4        0 of 4                  3
+  input ports             404      117 of 149              181
+  scan SI pins            85       5 of 77                 34
+  D pins inside one unit  127      0 of 124                0
+  all                     1,105    184 of 735              965
   ======================  =======  ======================  ===========
 
-  The setup repairs of the clock tree and global route stages put 66 and 365
-  of them, and the ECO's hold repair 534 (section Clock). The input ports'
-  capture registers, above all the 128 ``u_decoder.in_data`` registers behind
-  the clock gate ``u_decoder.u_in_gate.u_icg``, hang on a long branch of the
-  tree that is built for the frozen outline (run r022).
-- Input port hold. The input stream and ``rst_n`` keep only 3.1 and 3.3 ps
-  of hold at FF in the block's flat timing, against 20.9 and 25.1 ps in
-  release 1.7 (section Port timing). That is less than the 4 to 6 ps that the
-  port margins allow for flat timing at the top. How the ECO's own port
-  reference register compares with the SDCs' on this layout was not looked
-  into.
-- Hold at FF. The route gate reads +4.84 ps at FF in both modes (run r039),
-  on a scan SI pin in lane 1's rotator
-  (``u_lanes.g_lane[1].u_lane.u_rotator.stage2_kind``). The ECO's repair
-  does not pad endpoints that meet their margin, so the worst endpoint lies
-  about 2 ps above the 3 ps margin of register pins. Sign-off's parasitics
-  read hold on scan SI pins up to 5.5 ps worse than the flow's extraction (run
-  r023), so this endpoint has little room. Sign-off reads +2.9 ps at FF in both modes (run
-  r039), on a D pin in the accumulator (``u_accumulator.addr3[5]``).
+  The setup repairs of the clock tree and global route stages put 11 and 414
+  of them, placement 2, and the ECO's hold repair 678 (section Clock). The
+  ECO's margin on register pins went from 3 to 8 ps after run r042, which
+  adds the buffers on scan SI and D pins. The input ports' capture registers,
+  above all the 128 ``u_decoder.in_data`` registers behind the clock gate
+  ``u_decoder.u_in_gate.u_icg``, hang on a long branch of the tree that is
+  built for the frozen outline (run r022).
+- Hold at FF. The route gate reads +8.25 ps at FF in the functional mode,
+  after the ECO's margin on register pins went from 3 to 8 ps, and sign-off
+  reads +7.3 ps in both modes (run r043), on SRAM data pin
+  ``u_acc_ram_2.u_macro/wd_in[48]``. Run r042 had failed by 0.15 ps on a scan
+  SI pin in the covariance builder (``u_covariance.lag_q[24][24]``) that the
+  flow read at +6.6 ps.
 
   Paths inside the block keep their timing at the top, where the clock tree
   is the block's own. The port margins are meant to cover flat timing at the
-  top (section Clock), which the input ports above no longer do. The models
-  hold no internal path, so a top that wants to see hold inside the block
-  must time it flat with ``fpe_top.v`` and the SPEF.
-- Setup at SS. The route gate reads +18.30 ps in the functional mode (run
-  r039), on ``u_subspace.u_gs.u_rsqrt.part_high[19]`` in the subspace unit's
-  reciprocal square root. Sign-off reads +23.4 ps on the same endpoint (run r039).
-- Clock skew. 42.2 ps at SS, within the limit of 60 ps but above the 40 ps
-  that the tree is built for, and down from 52.6 ps in release 1.7. At TT and
-  FF it is 34.3 and 29.8 ps (section Clock).
+  top (section Clock). The models hold no internal path, so a top that wants
+  to see hold inside the block must time it flat with ``fpe_top.v`` and the
+  SPEF.
+- Setup at SS. The route gate reads +5.93 ps in the functional mode, on
+  lane 1's rotator (``stage1_factor`` to ``stage2_sum``). Sign-off reads
+  +14.6 ps (run r043), on the covariance builder's ACC read address
+  (``u_covariance.k_q[0]`` to ``acc_rd_addr0[3]``). Release 1.8 had +23.4 ps;
+  the worst paths lie outside the changed logic.
+- Clock skew. 29.9 ps at SS, within the limit of 60 ps and the 40 ps that
+  the tree is built for (42.2 ps in release 1.8). At TT and FF it is 23.2 and
+  22.3 ps (section Clock).
 - Placement. The covariance builder and the subspace unit have no region and
   spill into the south strip beside the stream pins, which the plan kept for
   the streams. The port budgets are met as placed.
-- Spare cells. No metal-only change has been made on release 1.8's sets.
+- Spare cells. No metal-only change has been made on release 1.9's sets.
   ECO 2 on release 1.4's sets is the only measured case of their cost in
   wire and timing (run r031).
 
@@ -953,7 +953,7 @@ Views
 
 ``make views`` builds the views into ``build/fpe/views/`` from the final
 routed database. The views are not committed, so the top takes them from a
-build of the release's commit. Every file below is new in release 1.8 but
+build of the release's commit. Every file below is new in release 1.9 but
 the LEF and ``fpe.pins``, which are release 1.5's byte for byte, and
 ``fpe_func_model.sdc``, whose constraints did not change.
 

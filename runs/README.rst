@@ -6,16 +6,16 @@ OCV and 20 ps setup uncertainty; before the clock tree the clock is ideal.
 Area is the placed design's area as the layout tool reports it, macros
 (9,581 um2) included. Each run has a record beside this table.
 
-CI's wall time of release 1.8: ``.ci/run`` took 13 min 30 s on this machine
-in a fresh clone of commit ``b314b0a`` with an empty HOME, and passed, with
-the project's shift power report running beside it (16 min 19 s on commit
-``44b1f9c`` beside run r039). It was not timed alone. That is the package install, the RTL
-checks (model, case, unit, SRAM wrapper fault, seed race, separation and
-four-path cases, the start sweep, lane-count tests, four-state simulation,
-bench, coverage and mutants) and, beside them, the flow at full size to GDS
-with its checks, the views, the early sign-off of the placed DEF, the spare
-table and the SRAM gate report. Release 1.7's CI took 958 s beside its
-release run (commit ``36aad67``).
+CI's wall time of release 1.9: ``.ci/run`` took 14 min 45 s on this machine
+in a fresh clone of commit ``0574ebb`` with an empty HOME, and passed, beside
+the record run r043 and the release run r044 (19 min 15 s on commit
+``d33cb28`` beside run r042). It was not timed alone. That is the package
+install, the RTL checks (model, case, unit, SRAM wrapper fault, seed race,
+separation and four-path cases, the start sweep, lane-count tests,
+four-state simulation, bench, coverage and mutants) and, beside them, the
+flow at full size to GDS with its checks, the views, the early sign-off of
+the placed DEF, the spare table and the SRAM gate report. Release 1.8's CI
+took 13 min 30 s (commit ``b314b0a``).
 
 .. list-table::
    :header-rows: 1
@@ -420,3 +420,43 @@ release run (commit ``36aad67``).
      - 0
      - 53,460 die, 25,141 um2 cells
      - SIGNOFF OPEN: mutants (24 of 30, the same six survivors); 27 passed; the command's read of the RTL right, its tool row removed; 68.41 mW at TT, goal 80.0 passed; IR VDD 1.10%, VSS 1.27%, goal 2.4% passed; hold buffers 965 (750 on SRAM inputs); 15,494 cycles a cell; LEF byte for byte release 1.5's; 2 h 34 min; see r038's record
+   * - r041
+     - eaec0bf to cf6e228
+     - release 1.9's layouts of the mended RTL (a copy held to the start's limit, checked, and an extra product), in clean checkouts
+     - +5.98 (ECO stage, SS)
+     - 0
+     - +4.99 (FF, ECO stage at 3 ps), +8.25 at 8 ps
+     - 0
+     - 0
+     - 53,460 die
+     - first synthesis kept 117 dead accumulator bits: 244 spare sets over budget, then 62.51% netlist utilization; with the shared bit length, the exponent from bit 13 and shared coverage sets: 62.47% and 232 sets; see the record
+   * - r042
+     - bad409c
+     - make signoff from a clean checkout, record run at two jobs, stopped after 67 min
+     - not reached
+     - 0
+     - -0.15 (FF, scan SI of u_covariance.lag_q[24][24]; the flow read +6.64)
+     - 0
+     - not reached
+     - 53,460 die
+     - SIGNOFF FAIL on slack (34 of 36); 22 checks passed before the stop; mutants, gate simulation and DRC not finished; led to the 8 ps register hold margin; see r041's record
+   * - r043
+     - cf6e228
+     - release 1.9: the mend laid out anew with an 8 ps register hold margin in the ECO, make signoff from a clean checkout, record run at two jobs
+     - +14.6 (func, SS, extracted)
+     - 0
+     - +7.3 (FF)
+     - 0
+     - 0
+     - 53,460 die, 25,085 um2 cells
+     - SIGNOFF OPEN: mutants (25 of 30 and one proved equivalent, five survivors); 27 passed; 69.09 mW at TT, goal 80.0 passed; IR VDD 0.96%, VSS 1.00%, goal 2.4% passed; hold buffers 1,105 (489 on SRAM inputs); 15,494 cycles a cell; LEF byte for byte release 1.5's; 2 h 6 min; see r041's record
+   * - r044
+     - cf6e228
+     - release run of fpe on the r043 build, beside run r043
+     - +14.6 (func, SS, extracted)
+     - 0
+     - +7.3 (FF)
+     - 0
+     - 0
+     - 53,460 die, 25,085 um2 cells
+     - SIGNOFF FAIL on the release bars: mutants; 28 passed, record 20 of 20; 2 h 7 min; see r041's record

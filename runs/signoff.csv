@@ -5,18 +5,18 @@ fpe,bench_accumulate_cycles_cell0,4095
 fpe,bench_accumulate_cycles_cell1,4095
 fpe,bench_cycles_per_cell,15494
 fpe,bench_drain_cycles_cell1,26903
-fpe,cell_area_um2,25140.6
+fpe,cell_area_um2,25085.4
 fpe,core_area_um2,52437.6
 fpe,die_area_um2,53459.5
 fpe,excepted_endpoints,0
 fpe,exceptions,2
-fpe,hold_slack_ns,0.00292
+fpe,hold_slack_ns,0.007252
 fpe,period_ns,0.678
-fpe,power_mw,68.4053
-fpe,setup_slack_ns,0.023418
-fpe,synth_cells,141388
-fpe,timed_endpoints,126338
-fpe,wire_length_um,936980
+fpe,power_mw,69.085
+fpe,setup_slack_ns,0.014555
+fpe,synth_cells,141709
+fpe,timed_endpoints,126470
+fpe,wire_length_um,951571
 fpe_eco2,bench_accumulate_beats_cell0,2048
 fpe_eco2,bench_accumulate_beats_cell1,2048
 fpe_eco2,bench_accumulate_cycles_cell0,4095

@@ -11,54 +11,54 @@ with 15 SRAM macros, an AXI4-Stream input of 128 bits and a report stream of
 
 ![Floorplan of the routed design](doc/fpe_floorplan.png)
 
-The picture shows the cells of release 1.8's routed design by unit, with the
+The picture shows the cells of release 1.9's routed design by unit, with the
 routing left out: lanes 0 to 3 in greens and 4 to 7 in blues, each in front
 of its COV bank; the covariance builder cyan, the subspace unit yellow, the
 spectrum unit magenta, the report buffer purple, the accumulator and decoder
-red, other cells grey, the 227 spare sets as black dashes, and each SRAM's
+red, other cells grey, the 232 spare sets as black dashes, and each SRAM's
 clock gate with its buffer in orange at the macro's clock pin. The ACC buffer
 is in the north-west, the SUB pair at the foot of the broadcast spine, the
 seed table at the east edge, and every signal pin on the south edge.
 
 ## Targets
 
-Figures come from run r039, the whole sign-off run of release 1.8 from a
-clean checkout of commit `2f16aa9` at two jobs (`make signoff`, whose first
+Figures come from run r043, the whole sign-off run of release 1.9 from a
+clean checkout of commit `cf6e228` at two jobs (`make signoff`, whose first
 step is `signoff run signoff/fpe.toml --record`). Rows marked "own" come from
 the project's checks on the same layout (`make targets`, `make hold-buffers`,
-`make gate-slack` and the like, on a work-tree build whose `final.def` is byte
-for byte run r039's). Release 1.7's figure (run r036) is given where it
-differs.
+`make gate-slack` and the like, on a clean checkout's build whose `final.def`
+is byte for byte run r043's). Release 1.8's figure (run r039) is given where
+it differs.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Power, workload | at most 80.0 mW at TT (goal) | 68.41 mW (71.33); macros 27.23 mW of it, by Liberty plus the specification's figures (estimate); leakage 2.21 mW | r039 |
-| Setup at SS, routed | >= 0 at 678 ps | +23.4 ps (func), extracted, both modes pass (+23.0) | r039 |
-| Hold at FF | >= 0 | +2.9 ps in both modes, extracted (+3.4) | r039 |
-| SRAM clock gates | clock-gating checks at every corner in both modes | pass at sign-off; in func +121.6 ps setup at SS and +100.7 ps hold at FF (own) | r039 |
-| Clock skew | <= 60 ps; the clock tree stage's goal 40 ps | 42.2 / 34.3 / 29.8 ps at SS / TT / FF (own; 52.6 ps at SS), 41.3 ps by the command | r039 |
-| Hold buffers | at most release 1.5's 1,281, 797 on SRAM inputs | 965, 750 on SRAM inputs, 34 on scan SI (own; 1,028 and 673) | r039 |
-| Port budgets | 270 ps input stream, 340 ps report stream, 2.5 ns in shift | pass in both modes | r039 |
-| Outline, pins | frozen die; south edge, M4 and M6, pin-order file; LEF of release 1.5 | 292.464 x 182.790 um; the LEF and pin order release 1.5's byte for byte (own) | r039 |
-| Spare cells | full sets of the specification's kinds; every register within 14 um of a full set | 227 sets (2,270 cells) placed again by the same rules, every register within 13.66 um (own; 222 sets) | r039 |
-| SLVT share | <= 28% of cells | 11.97% with the spare cells (own; 11.14%) | r039 |
-| Signal layers | M1 to M7 | M1 to M7, 0 router and deck DRC (the deck on 114 of 570 windows) | r039 |
-| Static IR drop | <= 3% a rail; the block's share 2.4% a rail (goal) | VDD 1.10%, VSS 1.27% (8.9 mV); the goal of 2.4% passes (1.03% and 0.87%) | r039 |
-| Scan | 8 balanced chains | 8 chains of 3,871 and 3,872 flops; shift simulation passes (own) | r039 |
-| Equivalence | routed netlist equal to the RTL | proved with scan_en at 0, but for 796 compare points that rest on simulation (below) | r039 |
-| Cycles a cell (workload) | <= 17,850 | 15,494 (16,166) | r039 |
-| Cells | about 82,000 placed | 141,388 synthesized by the command's count, 159,994 routed with the 2,270 spare cells and the taps | r039 |
-| Bench, bit-exact | every run | 15 of 15 items (12 runs); gate simulation 24 of 24; the separation and four-path cases and the seed race bench pass (own) | r039 |
-| Mutants | 26 of 30 | 24 of 30 (open), the same six survivors | r012, r015, r016, r039 |
-| Wire length | | 936,980 um (943,939) | r039 |
+| Power, workload | at most 80.0 mW at TT (goal) | 69.09 mW (68.41); macros 27.23 mW of it, by Liberty plus the specification's figures (estimate); leakage 2.18 mW | r043 |
+| Setup at SS, routed | >= 0 at 678 ps | +14.6 ps (func), extracted, both modes pass (+23.4) | r043 |
+| Hold at FF | >= 0 | +7.3 ps in both modes, extracted (+2.9) | r043 |
+| SRAM clock gates | clock-gating checks at every corner in both modes | pass at sign-off; in func +107.9 ps setup at SS and +112.6 ps hold at FF (own) | r043 |
+| Clock skew | <= 60 ps; the clock tree stage's goal 40 ps | 29.9 / 23.2 / 22.3 ps at SS / TT / FF (own; 42.2 ps at SS), 28.9 ps by the command | r043 |
+| Hold buffers | at most release 1.5's 1,281, 797 on SRAM inputs | 1,105, 489 on SRAM inputs, 85 on scan SI (own; 965 and 750) | r043 |
+| Port budgets | 270 ps input stream, 340 ps report stream, 2.5 ns in shift | pass in both modes | r043 |
+| Outline, pins | frozen die; south edge, M4 and M6, pin-order file; LEF of release 1.5 | 292.464 x 182.790 um; the LEF and pin order release 1.5's byte for byte (own) | r043 |
+| Spare cells | full sets of the specification's kinds; every register within 14 um of a full set | 232 sets (2,320 cells) placed again, strays sharing coverage sets, every register within 13.77 um (own; 227 sets) | r043 |
+| SLVT share | <= 28% of cells | 11.40% with the spare cells (own; 11.97%) | r043 |
+| Signal layers | M1 to M7 | M1 to M7, 0 router and deck DRC (the deck on 114 of 570 windows) | r043 |
+| Static IR drop | <= 3% a rail; the block's share 2.4% a rail (goal) | VDD 0.96%, VSS 1.00% (7.0 mV); the goal of 2.4% passes (1.10% and 1.27%) | r043 |
+| Scan | 8 balanced chains | 8 chains of 3,875 and 3,876 flops; shift simulation passes (own) | r043 |
+| Equivalence | routed netlist equal to the RTL | proved with scan_en at 0, but for 794 compare points that rest on simulation (below) | r043 |
+| Cycles a cell (workload) | <= 17,850 | 15,494 (the same); about 16,980 at most for a cell of 8 iterations that takes the extra product (specification, section Cycle budget) | r043 |
+| Cells | about 82,000 placed | 141,709 synthesized by the command's count, 160,472 routed with the 2,320 spare cells and the taps | r043 |
+| Bench, bit-exact | every run | 15 of 15 items (12 runs); gate simulation 24 of 24; the separation and four-path cases and the seed race bench pass (own) | r043 |
+| Mutants | 26 of 30 | 25 of 30 (open) and one proved equivalent; the same five survivors | r012, r015, r016, r043 |
+| Wire length | | 951,571 um (936,980) | r043 |
 
-Power by mode at TT: 68.41 mW in `func` on the workload, 719 nJ a cell and
-46.0 uJ an occasion of 64 cells (run r039); 39.9 mW in `shift` at 200 MHz
+Power by mode at TT: 69.09 mW in `func` on the workload, 726 nJ a cell and
+46.4 uJ an occasion of 64 cells (run r043); 40.0 mW in `shift` at 200 MHz
 (`make power-shift`, on the same layout). The integration notes give the
 breakdown.
 
-Equivalence of release 1.8 (all with scan_en held at 0, so the scan paths
-are not compared): the command's `rtl` check passed with 796 of 94,337
+Equivalence of release 1.9 (all with scan_en held at 0, so the scan paths
+are not compared): the command's `rtl` check passed with 794 of 94,436
 compare points undecided, which rest on random simulation (the multipliers'
 products and partial sums, as in earlier releases), so it is not a full
 proof; its `equiv` check proved every point, and the project's `make equiv`
@@ -66,44 +66,57 @@ found the routed netlist EQUIVALENT to a reference synthesized from the RTL.
 
 ## Status
 
-The design is **not signed off**. Release 1.8 mends a function defect of
-release 1.7 and is laid out anew in the frozen outline with the same pins
-and LEF. Four clean paths whose start columns were singular or nearly so
-(paths on a grid of 16 positions, or offsets such as 0, 57, 142 and 199) lost
-the earliest path, because the column that Gram-Schmidt dropped stayed zero
-for the rest of the cell. A dropped column is now copied again from the
-covariance in the next product, and a copy must keep 2^-16 of its energy so
-that rounding residue of cells with fewer than four paths stays out
-(interface, section Orthogonal iteration). A cell of one iteration keeps its
-start. The interface states within which bounds every path reaches the
-subspace.
+The design is **not signed off**. Release 1.9 mends a function defect of
+release 1.8 and is laid out anew in the frozen outline with the same pins
+and LEF. A path that the start columns left out came back through the copy
+of a dropped column only while the copy kept 2^-16 of its energy, so on a
+singular or nearly singular start an earliest path more than about 20 dB
+below the others was lost, and at N = 36 one only 6 dB below. A copy now
+keeps the start's limit of 2^-22; a copy that Gram-Schmidt keeps is checked
+in the next product against the largest column energy, so copies of residue
+and noise in cells of fewer than four paths stay out; and a copy kept late in
+a cell gets one more product (interface, section Orthogonal iteration). The
+interface gives the range of power within which every path reached the
+subspace in the model's sweep, by N and iterations: 25 dB at three iterations
+and 28 dB at four and eight for N of 64 or more, 18 dB for N of 48 to 63. No
+range is promised below N = 48 or at two iterations, and a review of the
+mend found exceptions, which the interface lists (design review, rows 38 to
+43).
 
-The new bench case `four_paths` (`make test-four-paths`) fails on release
-1.7's RTL (first path 41 for 9), and its two cells of two paths fail on the
-mended RTL with the copy limit put back to 2^-22. The subspace unit bench and
-the model's tests fail on release 1.7's arithmetic too, and `make
-test-start-sweep` runs the model on all 528 delay sets whose start is nearly
-singular: none loses a path at two or eight iterations, against 193 to 195
-with release 1.7's arithmetic (run r038's record). RTL freeze moved to commit
-`01a8c19` (specification, section RTL freeze). The corners and threshold
-cases' threshold rows and plateau channel were drawn again on the model's
-start, and every expected beat was written again from the model.
+Five new cells of the bench case `four_paths` (`make test-four-paths`) fail
+on release 1.8's RTL (first path d + 57, d + 8 and d + 11 for an earliest
+path 25 dB below, d + 57 at 22 dB and two iterations, 74 for 76 at N = 36),
+and so do the subspace unit bench's copy, held and residue cases and the
+model's new tests. `make test-start-sweep` now also runs the 415 resolved
+nearly singular delay sets and 400 random sets at 22 and 25 dB: none loses a
+path at three or eight iterations, against up to 263 of 415 with release
+1.8's arithmetic (run r041's record). RTL freeze moved to commit `1652d9a`
+(specification, section RTL freeze). Only the four-path case's expected beats
+changed.
 
-The flow changed in two places for this layout: the clock tree stage tries
-the branches of further leaves when the nearest gives an SRAM pin no lead,
-and the lane slots' spine gap is 8 um instead of 6 um, which keeps lane 7
-within the floorplan check's bound (run r038's record gives the reasons).
+Two changes keep the layout in the frozen die. A first synthesis of the
+mended RTL kept 117 dead low bits of the accumulator's magnitude, and its
+placement needed 244 spare sets, over their area budget. The accumulator now
+takes the input exponent from magnitude bits 13 up, the same function, and
+the check of kept copies shares one bit length, so the placed netlist takes
+62.47% of the die (bound 62.5%). The spare stage now lets nearby stray
+registers share a coverage set: 232 sets (run r041's record).
 
-`make signoff` from a clean checkout of commit `2f16aa9` (run r039) ended
-its record run in SIGNOFF OPEN: 27 checks passed, and the mutant score is
-open at 24 of 30 with the same six survivors, as listed in signoff/pending.
-The command's own read of the RTL for the mutants was right, so the `tool:`
-row of run r036's failed read left signoff/pending. The record run took
-2 h 34 min beside CI and wrote its figures to runs/signoff.csv. The second
-step of `make signoff`, the release run with `--release`, was not made for
-release 1.8: a start on the same build would have ended after the session
-that built it, so it was stopped after ten minutes and its checks up to then
-are not counted.
+`make signoff` from a clean checkout of commit `bad409c` (run r042) failed
+its record run on hold at FF: one scan SI pin missed by 0.15 ps, where the
+flow's extraction read +6.6 ps, more than the ECO's 3 ps margin on register
+pins had allowed for. The margin is now 8 ps (1,105 hold buffers). `make
+signoff` from a clean checkout of commit `cf6e228` (run r043) then ended its
+record run in SIGNOFF OPEN: 27 checks passed, and the mutant score is open at
+25 of 30, with one more mutant proved equivalent and the same five survivors
+as before, as listed in signoff/pending. The record run took 2 h 6 min and
+wrote its figures to runs/signoff.csv. The release run (`--release`, run
+r044) was started by hand on the same build in a folder of its own,
+alongside the record run, because run after it, as `make signoff` does, it
+would have ended after this session; `make signoff`'s own release step was
+stopped as it began. Run r044 ended in SIGNOFF FAIL on the release bars: the
+mutant score, as expected, with 28 checks passed and the record check 20 of
+20 against the record run's figures.
 
 The outline is frozen in the floorplan script: a die of 292.464 x 182.790 um
 (53,459.5 um2), aspect 1.6000. The design has one level, so flat timing is
@@ -111,24 +124,29 @@ the level's own timing.
 
 Closed:
 
-- The four-path defect, with its failing tests (above).
+- The weak-path defect of release 1.8 within the interface's ranges, with
+  its failing tests (above); the exceptions the review found stay listed
+  below.
 - The IR-drop share: the sign-off configuration holds the block's worst rail
   to its 2.4% share as a goal (`ir_drop_pct`) beside the locked 3%, and run
-  r039 checks it (1.27%).
+  r043 checks it (1.00%).
 - Setup and hold in both modes at SS, TT and FF, the gates' checks among
   them; clock skew; slew, capacitance and fanout; port budgets; scan; routing,
   GDS with no router or deck DRC violation; LVS as the command traces it;
   static IR drop; coverage; the views with the LEF held to release 1.5's.
-- Power: 68.41 mW at TT on the workload against the goal of 80.0 mW.
-- Hold buffers: 965, 750 on SRAM inputs, within release 1.5's 1,281 and 797.
+- Power: 69.09 mW at TT on the workload against the goal of 80.0 mW.
+- Hold buffers: 1,105, 489 on SRAM inputs, within release 1.5's 1,281 and
+  797.
 - Throughput: 15,494 cycles a cell against the goal of 17,850, and every
   bench run bit-exact.
 
 Open (in signoff/pending):
 
-- Mutants, 24 of 30 caught against a bar of 26, the same six survivors since
-  run r025, after three attempts (runs r012, r015, r016); signoff/pending
-  gives each survivor's invariant and assertion.
+- Mutants, 25 of 30 caught against a bar of 26 and one proved equivalent,
+  the same five other survivors since run r025, after three attempts (runs
+  r012, r015, r016); signoff/pending gives each survivor's invariant and
+  assertion.
+- The release bars, which fail on the open mutant score (run r044).
 - `stall_reads`: only the four ACC banks see a stall of two cycles or more
   that begins on a read in the top-level bench. The stall rises only in the
   sequencer's REPORT state, when no COV, SUB or seed request is issued, so no
@@ -137,35 +155,45 @@ Open (in signoff/pending):
 
 Known weaknesses, not failures:
 
-- The copy of a dropped subspace column recovers a path that the start left
-  out only within the interface's bounds: two or more iterations, N of 36 or
-  more, and power within about 20 dB of the strongest path. A cell of one
+- The ranges within which every path reaches the subspace are measured in the
+  model, not proven (interface, section Orthogonal iteration). Below N = 48
+  none holds for every set: at N = 36 four paths 5 to 8 positions apart fail
+  in up to 33 of 240 cells at 15 dB and in 6 of 480 at 0 and 6 dB, and the
+  check of a held copy drops a real path where a tight cluster's eigenvalues
+  spread more than about 33 dB. At two iterations a weak path's column can
+  collapse in the last product (1 of 2,445 cells at 18 dB and N = 64). Paths
+  exactly 5 apart can give a first path one position late. A cell of one
   iteration keeps its start, and after one iteration 176 to 179 of the 528
-  nearly singular delay sets still lose a path in the model. Four paths 3
-  positions apart report the second position, with or without the copy.
+  nearly singular delay sets still lose a path. Four paths 3 positions apart
+  report the second position, with or without the copy.
+- Copies of noise are not always kept out: the check runs once, one product
+  after the copy is kept, and a noise copy can still lie 21 or 22 bits below
+  the largest level then. In 21,870 random model cells of one to three paths
+  at N = 36 to 64 the copies made 3 first paths wrong and 4 right against
+  arithmetic without copies (threshold 8.0), and the extra product acts as
+  one more iteration on start columns that hold noise (design review, rows
+  38 and 39).
 - After a single iteration, a cell of rank two can keep a column of rounding
   residue just above the Gram-Schmidt limit, and its energy then passes 32
   (interface, section Orthogonal iteration): 26 of the cases' 50
   one-iteration cells with a first path report an energy above 32.5 (up to
-  55.7). Every such first path is at its true delay, and no cell of several
+  55.7). After more iterations it passes 32 + 512 LSB too, in 587 of the
+  review's 21,870 random cells, 574 of them without copies as well (up to
+  33.94), and in 13 because of the copies (up to 33.64). Every such first path is at its true delay, and no cell of several
   iterations in the cases passes 32.5. Start columns 0, 5, 16 and 27 and 0, 8,
   15 and 23 kept fewer such columns in random cells but were not swept (run
   r036's record).
 - A path 30 dB below the main one and half an IFFT bin earlier keeps its
   start column by a small margin: about 2^-21.9 of its energy against the
   limit of 2^-22.
-- The copy limit of 2^-16 rests on model cells: in 4,000 random cells of one
-  to three paths no copy changed a first path, and two cells of the
-  `four_paths` case hold the limit in the RTL. A copy whose residue passes
-  2^-16 would enter the subspace (run r038's record).
-- In the block's flat timing at FF the input stream keeps about 3.1 ps of
-  hold and `rst_n` 3.3 ps (20.9 and 25.1 ps in release 1.7), below the 4 to
-  6 ps that the port margins allow for flat timing at the top, so the top
-  must check hold on them flat (integration notes, section Port timing). The
-  SDCs' reference register for the port budgets now arrives 23.2 ps earlier
-  than release 1.7's (220.8 against 244.0 ps at SS), which moves the input
-  data as much earlier against the capturing clock; that this is the whole
-  cause was not confirmed.
+- The check's limit of 22 bits and the extra product rest on model cells and
+  the review's sweep, and the RTL holds them in the four-path case's residue
+  cells and the subspace unit bench's residue, copy and held cases.
+- The input ports took 404 hold buffers (181 in release 1.8), 245 of them in
+  the global route stage's repair, and the ECO's hold margin on register
+  pins went from 3 to 8 ps after run r042 missed hold on one scan SI pin by
+  0.15 ps: 1,105 hold buffers in all against release 1.5's bound of 1,281.
+  The input stream keeps 24.8 ps of flat hold at FF (3.1 ps in release 1.8).
 - The seed race bench fills the table with the standard seeds and assumes
   unwritten entries read as zero, tests the last beat only at even offsets
   (the block takes a beat every other cycle), and names two internal signals
@@ -180,27 +208,28 @@ Known weaknesses, not failures:
 - The flow's timer does not time the SRAM gates in `shift`, where scan_en
   holds them open; only the sign-off does.
 - SRAM clock lead: at the clock tree stage every SRAM leads its neighbours,
-  but five fall short of the 4 ps aimed for (1.6 to 3.7 ps) and six lead by
-  more than 12 ps. `u_acc_ram_3` leads by 16.9 ps and is the earliest sink at
-  SS, which sets the skew with the covariance builder's latest register
-  (42.2 ps at SS). `u_acc_ram_0` arrives 11.2 ps later once routed than at
-  the stage, and its routed lead was not computed.
+  but five fall short of the 4 ps aimed for (0.6 to 2.2 ps) and one leads by
+  more than 12 ps. The routed leads were not computed.
 - No clock gate's enable was narrowed: the lanes, lag chain and subspace MACs
   are clocked only in their phases, and about 1.1 mW of ungated registers
   outside their phases is left (specification, section Power).
-- Hold at FF is +2.9 ps at sign-off; the repair does not pad endpoints that
-  meet their margin (run r023).
+- Hold at FF is +7.3 ps at sign-off, on an SRAM data pin; the repair does not
+  pad endpoints that meet their margin (run r023). Setup at SS is +14.6 ps
+  at sign-off (+23.4 in release 1.8), on the covariance builder's ACC read
+  address.
 - The setup repairs of the clock tree and global route stages run hold
-  passes of their own and put 431 of the 965 hold buffers in (66 and 365).
-  The input ports keep 181 hold buffers, because the tree reaches the
+  passes of their own and put 425 of the 1,105 hold buffers in (11 and
+  414). The input ports keep 404 hold buffers, because the tree reaches the
   decoder's input registers by a long branch in the frozen outline (run
   r022).
-- The spare rule gives 227 sets on this placement by the same radius (222 in
-  release 1.7, 228 in releases 1.4 and 1.5), none of them on the sequencer's
-  registers this time; every register is within the bound.
+- The spare rule gives 232 sets on this placement by the same radius (227 in
+  release 1.8, 228 in releases 1.4 and 1.5), with strays sharing coverage
+  sets; every register is within the bound (13.77 um against 14.0). The
+  placed netlist with its spares takes 62.47% of the die against a bound of
+  62.5%, so little room is left for a change that adds logic.
 - The deck DRC ran on 114 of the die's 570 windows; the router's check of
   the whole die found no violation.
-- The design is 141,388 synthesized cells, 1.7 times the plan's estimate of
+- The design is 141,709 synthesized cells, 1.7 times the plan's estimate of
   about 82,000 (the specification, section Size).
 - The covariance builder and the subspace unit have no region and spill into
   the south strip beside the stream pins. The port budgets are met as placed.
@@ -208,11 +237,12 @@ Known weaknesses, not failures:
   catch a mutant. The sign-off's mutant and gate checks run the twelve bench
   runs only, so they do not see the separation and four-path cases or the
   seed race bench.
-- `make power-breakdown` was not run on release 1.8 (it stopped on release
-  1.7's power folder), so the power is not split by unit.
-- CI took 13 min 30 s on commit `b314b0a` (16 min 19 s on commit `44b1f9c`
-  beside the sign-off run r039), against an aim of 30 minutes; the flow half
-  sets the time. Neither run was alone on the machine.
+- `make power-breakdown` was not run on releases 1.8 and 1.9 (it stopped on
+  release 1.7's power folder), so the power is not split by unit, and `make
+  power-shift` was not run on release 1.9.
+- CI took 14 min 45 s on commit `0574ebb` beside the sign-off runs r043 and
+  r044 (19 min 15 s on commit `d33cb28` beside run r042), against an aim of
+  30 minutes; the flow half sets the time. It was not timed alone.
 
 ## Building and testing
 
@@ -267,13 +297,14 @@ order and the scan chain list into `build/fpe/views/`. Other reports:
 | `make test-def-layers` | the fault cases of the DEF layer comparison of a metal-only change (ECO 2), outside CI |
 
 Releases are rebuilt from their commits, which doc/releases.rst lists with
-their runs. `make signoff` in this checkout builds release 1.8 (runs r038 and
-r039), in a checkout of commit `637077a` release 1.7 (runs r035 to r037), of
+their runs. `make signoff` in this checkout builds release 1.9 (runs r041 to
+r044), in a checkout of commit `27446ac` release 1.8 (runs r038 and r039), of
+`637077a` release 1.7 (runs r035 to r037), of
 `cb6f766` release 1.6 (runs r033 and r034), of `e9a8741` release 1.5
 (release 1.4's layout with ECO 2, runs r031 and r032), of `c38c047` release
 1.4 (runs r029 and r030), of `2c2aaf0` release 1.2's layout with ECO 1
 (release 1.3, runs r027 and r028), and of `bf89541`, `bc9336c` and `ed6aced`
-releases 1.2, 1.1 and 1.0. Git tags `release-1.0` to `release-1.8` name the
+releases 1.2, 1.1 and 1.0. Git tags `release-1.0` to `release-1.9` name the
 same commits where a checkout has them. The scripts of the two ECOs stay in
 `flow/` outside the build and CI and run at their releases' commits: ECO 1's
 (`flow/eco_function.tcl`, `flow/eco_cone.py`) at `2c2aaf0`, ECO 2's
@@ -300,12 +331,15 @@ The bench (tb/fpe_tb.sv) has these runs, from design.json:
 Beside them, `make test-separation` runs the case `+case=separation +seed=12
 +bubble=20 +bp=20` on the same bench (two clean paths 32 and 64 positions
 apart, the earlier one weaker), and `make test-four-paths` runs
-`+case=four_paths +seed=13 +bubble=20 +bp=20` (four clean paths, the earliest
-6 dB weaker, at offsets 0, 32, 64, 96, at 0, 16, 32, 48 and at 0, 57, 142,
-199, and two cells of two paths whose copied columns hold only residue), both
-under bubbles and backpressure. The sign-off allows the bench twelve runs, so
-they run as tests of their own. `make test-start-sweep` runs the model on the
-528 delay sets whose start columns are nearly singular.
+`+case=four_paths +seed=13 +bubble=20 +bp=20` (four paths whose start columns
+are singular or nearly so, the earliest 6 to 28 dB weaker, among them 25 dB
+at offsets 0, 57, 142, 199, at 0, 8, 24, 32 and at 0, 11, 42, 62, 22 dB at two
+iterations, and four paths at N = 36; and two cells of two paths whose copied
+columns hold only residue), both under bubbles and backpressure. The sign-off
+allows the bench twelve runs, so they run as tests of their own. `make
+test-start-sweep` runs the model on the 528 delay sets whose start columns are
+nearly singular, and at 22 and 25 dB on the 415 of them whose paths are
+resolved and on 400 random sets.
 
 
 ## Tools
