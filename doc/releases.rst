@@ -61,6 +61,15 @@ fresh checkout may lack them, so the commit is the reference.
        paths on a nearly singular start keep the earliest path, laid out anew
        in the same outline with the same LEF, further clock branches for the
        SRAM pins and an 8 um spine gap.
+   * - 1.9
+     - ``0132676``
+     - r041, r042, r043, r044
+     - A copy of a dropped subspace column held to the start's limit and
+       checked in the next product, with one more product for a copy kept
+       late, so weak earliest paths on a singular start are kept; laid out
+       anew in the same outline with the same LEF, the accumulator's
+       exponent from bit 13 up, shared coverage spare sets and an 8 ps hold
+       margin on register pins in the ECO.
 
 A release's commit builds only its own configurations. Release 1.3's checkout
 builds release 1.2's layout and ECO 1 on it; release 1.5's builds release
@@ -74,3 +83,6 @@ Release 1.7's runs were built from ``5d55255``; the commits up to ``637077a``
 add a pending row, a fix of the power report, the case listing's wording, the
 picture and documents, change no stage input, and give the same ``final.def``
 byte for byte.
+Release 1.9's runs r043 and r044 were built from ``cf6e228``; the commits up
+to ``0132676`` add a model test's form, the pending rows' text, the picture,
+records and documents, and change no input of a layout stage.
