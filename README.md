@@ -73,9 +73,10 @@ of a dropped column only while the copy kept 2^-16 of its energy, so on a
 singular or nearly singular start an earliest path more than about 20 dB
 below the others was lost, and at N = 36 one only 6 dB below. A copy now
 keeps the start's limit of 2^-22; a copy that Gram-Schmidt keeps is checked
-in the next product against the largest column energy, so copies of residue
-and noise in cells of fewer than four paths stay out; and a copy kept late in
-a cell gets one more product (interface, section Orthogonal iteration). The
+in the next product against the largest column energy, which keeps most
+copies of residue and noise in cells of fewer than four paths out; and a copy
+kept late in a cell gets one more product (interface, section Orthogonal
+iteration). The
 interface gives the range of power within which every path reached the
 subspace in the model's sweep, by N and iterations: 25 dB at three iterations
 and 28 dB at four and eight for N of 64 or more, 18 dB for N of 48 to 63. No
