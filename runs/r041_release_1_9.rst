@@ -219,8 +219,8 @@ no longer reads the low bits; the other five survivors are the same.
 
 Run r044 is the release step: ``signoff run signoff/fpe.toml --release -j 2``
 on the same build, started by hand in a folder of its own five minutes after
-the record run, because after it, as ``make signoff`` runs it, it would have
-ended after the session that built the release. ``make signoff``'s own
+the record run, because after it, as ``make signoff`` runs it, the two take
+over four hours. ``make signoff``'s own
 release step was stopped as it began. A watchdog would have stopped run r044
 had the machine's free memory fallen below 5 GB; it did not act. Run r044
 took 2 h 7 min::

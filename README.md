@@ -113,9 +113,9 @@ record run in SIGNOFF OPEN: 27 checks passed, and the mutant score is open at
 as before, as listed in signoff/pending. The record run took 2 h 6 min and
 wrote its figures to runs/signoff.csv. The release run (`--release`, run
 r044) was started by hand on the same build in a folder of its own,
-alongside the record run, because run after it, as `make signoff` does, it
-would have ended after this session; `make signoff`'s own release step was
-stopped as it began. Run r044 ended in SIGNOFF FAIL on the release bars: the
+alongside the record run, because run after it, as `make signoff` does,
+the two take over four hours; `make signoff`'s own release step was stopped
+as it began. Run r044 ended in SIGNOFF FAIL on the release bars: the
 mutant score, as expected, with 28 checks passed and the record check 20 of
 20 against the record run's figures.
 
