@@ -6,10 +6,11 @@ OCV and 20 ps setup uncertainty; before the clock tree the clock is ideal.
 Area is the placed design's area as the layout tool reports it, macros
 (9,581 um2) included. Each run has a record beside this table.
 
-CI's wall time of release 1.9: ``.ci/run`` took 14 min 45 s on this machine
-in a fresh clone of commit ``0574ebb`` with an empty HOME, and passed, beside
-the record run r043 and the release run r044 (19 min 15 s on commit
-``d33cb28`` beside run r042). It was not timed alone. That is the package
+CI's wall time of release 1.9: ``.ci/run`` took 13 min 25 s on this machine
+in a fresh clone of commit ``b920d33`` with an empty HOME, and passed, with no
+sign-off run beside it (14 min 45 s on commit ``0574ebb`` beside the record
+run r043 and the release run r044, 19 min 15 s on commit ``d33cb28`` beside
+run r042). That is the package
 install, the RTL checks (model, case, unit, SRAM wrapper fault, seed race,
 separation and four-path cases, the start sweep, lane-count tests,
 four-state simulation, bench, coverage and mutants) and, beside them, the

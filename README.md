@@ -241,9 +241,10 @@ Known weaknesses, not failures:
 - `make power-breakdown` was not run on releases 1.8 and 1.9 (it stopped on
   release 1.7's power folder), so the power is not split by unit, and `make
   power-shift` was not run on release 1.9.
-- CI took 14 min 45 s on commit `0574ebb` beside the sign-off runs r043 and
-  r044 (19 min 15 s on commit `d33cb28` beside run r042), against an aim of
-  30 minutes; the flow half sets the time. It was not timed alone.
+- CI took 13 min 25 s on commit `b920d33` with no sign-off run beside it,
+  14 min 45 s on commit `0574ebb` beside the sign-off runs r043 and r044, and
+  19 min 15 s on commit `d33cb28` beside run r042, against an aim of 30
+  minutes; the flow half sets the time.
 
 ## Building and testing
 
