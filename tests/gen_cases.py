@@ -65,10 +65,10 @@ def repetitions(n, reps, paths, amplitude, snr_db=None, seed=0):
     return out
 
 
-def float_reference(samples, window, threshold):
-    h = np.sum(np.array([[complex(i, q) for i, q in rep] for rep in samples]), axis=0)
-    n = len(h)
-    k_count = n - fpe.APERTURE + 1
+def float_spectrum(h, window):
+    """Energy at each delay of the window on the float covariance's four eigenvectors above 2^-22 of the largest."""
+    h = np.asarray(h, dtype=complex)
+    k_count = len(h) - fpe.APERTURE + 1
     snapshots = np.array([h[k:k + fpe.APERTURE] for k in range(k_count)])
     covariance = snapshots.T @ snapshots.conj()
     exchange = np.eye(fpe.APERTURE)[::-1]
@@ -79,12 +79,30 @@ def float_reference(samples, window, threshold):
     keep = [c for c in range(fpe.APERTURE - 1, fpe.APERTURE - 1 - fpe.COLUMNS, -1)
             if values[c] > values[-1] * 2.0 ** -22]
     basis = vectors[:, keep]
-    n_index = np.arange(fpe.APERTURE)
-    energies = []
-    for s in range(fpe.POSITIONS):
-        m = (window + s) % fpe.POSITIONS
-        steering = np.exp(-2j * np.pi * m * n_index / fpe.POSITIONS)
-        energies.append(float(np.sum(np.abs(basis.conj().T @ steering) ** 2)))
+    delays = (window + np.arange(fpe.POSITIONS)) % fpe.POSITIONS
+    steering = np.exp(-2j * np.pi * np.outer(np.arange(fpe.APERTURE), delays) / fpe.POSITIONS)
+    return [float(e) for e in np.sum(np.abs(basis.conj().T @ steering) ** 2, axis=0)]
+
+
+def float_first_path(h, window, threshold):
+    """First peak at or above the threshold under the design's peak rule, and how far it stands above the
+    lowest energy between it and the next peak (or the window's end)."""
+    energies = float_spectrum(h, window)
+    if energies is None:
+        return None, 0.0
+    peaks = fpe.find_peaks(energies)
+    for number, s in enumerate(peaks):
+        if energies[s] >= threshold / ENERGY_ONE:
+            end = peaks[number + 1] if number + 1 < len(peaks) else fpe.POSITIONS - 1
+            return (window + s) % fpe.POSITIONS, energies[s] - min(energies[s:end + 1])
+    return None, 0.0
+
+
+def float_reference(samples, window, threshold):
+    h = np.sum(np.array([[complex(i, q) for i, q in rep] for rep in samples]), axis=0)
+    energies = float_spectrum(h, window)
+    if energies is None:
+        return None
     for s in range(1, fpe.POSITIONS - 1):
         if energies[s] > energies[s - 1] and energies[s] > energies[s + 1]:
             if energies[s] >= threshold / ENERGY_ONE:

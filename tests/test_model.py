@@ -213,6 +213,80 @@ def test_weak_earliest_path_returns_through_its_copy(early, offsets, below, iter
     assert_every_path_kept(paths, delays, (early - 40) % 256, iterations, lanes)
 
 
+# Four clean paths 5 to 8 positions apart at N = 36. The fourth eigenvalue lies 37 to 43 dB below the
+# largest, so a start column or copy of R16 holds the fourth path with 2^-24 to 2^-29 of its energy and
+# Gram-Schmidt drops it. The float reference resolves the earliest path in every cell, 0.5 to 1.2 above
+# the dip to the next peak. Release 1.9 reports another first path, so these are listed misses.
+TIGHT_CLEAN = ((66, 73, 78, 83), (4.8133, 1.1510, 5.5542, 0.6205))
+TIGHT_NOISY = [((148, 155, 160, 165), 6000, 10), ((196, 203, 209, 217), 6000, 4),
+               ((28, 34, 41, 48), 3000, 7), ((142, 150, 155, 160), 3000, 35),
+               ((189, 196, 202, 208), 3000, 34)]
+TIGHT_MISS = pytest.mark.xfail(strict=True, reason="listed miss: the subspace loses the fourth path of a "
+                                                   "tight cluster at N = 36")
+
+
+def tight_clean_cell():
+    delays, angles = TIGHT_CLEAN
+    samples = []
+    for k in range(36):
+        value = sum(6000 * complex(math.cos(-2 * math.pi * k * d / 256 + a), math.sin(-2 * math.pi * k * d / 256 + a))
+                    for d, a in zip(delays, angles))
+        samples.append((round(value.real), round(value.imag)))
+    return samples
+
+
+def tight_noisy_cell(delays, early, seed):
+    import numpy as np
+
+    rng = np.random.default_rng(seed)
+    phases = rng.uniform(0, 2 * math.pi, 4)
+    k = np.arange(36)
+    clean = sum(a * np.exp(-2j * np.pi * k * d / 256 + 1j * p)
+                for a, d, p in zip([early, 6000, 6000, 6000], delays, phases))
+    sums = np.zeros(36, dtype=complex)
+    for _ in range(2):
+        noisy = clean + 20 * (rng.standard_normal(36) + 1j * rng.standard_normal(36))
+        sums += np.round(noisy.real) + 1j * np.round(noisy.imag)
+    return [(int(v.real), int(v.imag)) for v in sums]
+
+
+def tight_cells():
+    delays, _ = TIGHT_CLEAN
+    yield tight_clean_cell(), delays, 34
+    for delays, early, seed in TIGHT_NOISY:
+        yield tight_noisy_cell(delays, early, seed), delays, delays[0] - 32
+
+
+def test_float_reference_resolves_the_tight_clusters():
+    sys.path.insert(0, HERE)
+    import gen_cases
+
+    for samples, delays, window in tight_cells():
+        first, clearance = gen_cases.float_first_path([complex(*x) for x in samples], window, 8 * ONE)
+        assert first == delays[0] and clearance >= 0.4, (delays, first, clearance)
+
+
+@TIGHT_MISS
+@pytest.mark.parametrize("lanes", [8, 6, 4])
+def test_tight_clean_cluster_keeps_every_path(lanes):
+    samples, delays, window = next(tight_cells())
+    result = fpe.process_cell(samples, config(36, iterations=8, window=window, threshold=8 * ONE), SEEDS, True,
+                              lanes, trace=True)
+    energies = result["trace_spectrum"]["E"]
+    assert min(energies[(d - window) % 256] for d in delays) >= 16 * ONE
+    assert result["first"] is not None and result["first"]["delay"] == delays[0]
+
+
+@TIGHT_MISS
+@pytest.mark.parametrize("cell", range(len(TIGHT_NOISY)))
+def test_tight_noisy_cluster_reports_the_earliest_path(cell):
+    delays, early, seed = TIGHT_NOISY[cell]
+    window = delays[0] - 32
+    result = fpe.process_cell(tight_noisy_cell(delays, early, seed),
+                              config(36, iterations=8, window=window, threshold=8 * ONE, reps=2), SEEDS, True)
+    assert result["first"] is not None and result["first"]["delay"] == delays[0]
+
+
 def test_copy_kept_in_the_last_product_gets_one_more():
     paths = [(0.4 * 10 ** (-22 / 20), 3.0)] + [(0.4, float(3 + o)) for o in (57, 142, 199)]
     result = fpe.process_cell(path_cell(256, paths, 5000), config(256, iterations=2, window=219,

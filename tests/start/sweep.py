@@ -9,6 +9,9 @@ from multiprocessing import Pool
 
 import numpy as np
 
+sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+import gen_cases  # noqa: E402
+
 HERE = os.path.dirname(os.path.abspath(__file__))
 REPO = os.path.dirname(os.path.dirname(HERE))
 
@@ -21,8 +24,22 @@ WEAK_LEVELS = (12, 18, 21, 22, 25)
 FAR_LEVELS = (22, 25)
 RANDOM_SETS = 400
 RANDOM_SEPARATION = 8
+CLUSTER_SIZES = (36, 40, 44)
+CLUSTER_LEVELS = (0, 6)
+CLUSTER_CELLS = 200
+CLEARANCE = 0.4
+# Cells of release 1.9 in which the float reference stands clear at the earliest path and the model
+# reports another first path. They are listed misses until the subspace keeps a tight cluster's fourth
+# path; a count above the list fails.
+CLUSTER_MISSES = {(36, 0): 1, (36, 6): 4, (40, 0): 0, (40, 6): 1, (44, 0): 0, (44, 6): 0}
+FEW_PATH_CELLS = 1000
+# Cells of one to three paths in which the float reference finds the earliest path and release 1.9's
+# arithmetic does not. No change to the subspace may raise this count.
+FEW_PATH_BOUND = 21
 
 model = None
+SEEDS = [(round(16384 * math.cos(-2 * math.pi * m / POSITIONS)), round(16384 * math.sin(-2 * math.pi * m / POSITIONS)))
+         for m in range(POSITIONS)]
 
 
 def load_model(folder):
@@ -95,6 +112,66 @@ def run_cell(job):
     return (kind, iterations, lanes, below), offsets, weakest, first == early
 
 
+# Four paths 5 to 8 positions apart at N = 36 to 44, the earliest 0 or 6 dB below the others, with two
+# repetitions of noise 20. A miss is a cell whose float reference stands clear at the earliest path
+# while the model reports another first path.
+def run_cluster(job):
+    n, below, draw = job
+    rng = np.random.default_rng([n, below, draw, 46])
+    gaps = rng.integers(5, 9, 3)
+    early = int(rng.integers(0, POSITIONS))
+    delays = [early] + [int(early + g) % POSITIONS for g in np.cumsum(gaps)]
+    amplitudes = [6000 * 10 ** (-below / 20), 6000, 6000, 6000]
+    phases = rng.uniform(0, 2 * np.pi, 4)
+    k = np.arange(n)
+    clean = sum(a * np.exp(-2j * np.pi * k * d / POSITIONS + 1j * p) for a, d, p in zip(amplitudes, delays, phases))
+    sums = np.zeros(n, dtype=complex)
+    for _ in range(2):
+        noisy = clean + 20 * (rng.standard_normal(n) + 1j * rng.standard_normal(n))
+        sums += np.round(noisy.real) + 1j * np.round(noisy.imag)
+    window = (early - 32) % POSITIONS
+    reference, clearance = gen_cases.float_first_path(sums, window, 8 * ONE)
+    first = model_first_path(sums, n, 2, window, 8)
+    missed = reference == early and clearance >= CLEARANCE and first != early
+    return ("cluster", n, below), delays, missed
+
+
+# One to three paths 8 or more apart, the others 0 to 20 dB below the strongest, SNR 20 to 40 dB of the
+# strongest path, one or two repetitions, N = 36 to 64 and 2, 3 or 8 iterations.
+def run_few_paths(draw):
+    rng = np.random.default_rng([draw, 11])
+    n = int(rng.choice([36, 40, 44, 48, 56, 64]))
+    reps = int(rng.integers(1, 3))
+    count = int(rng.integers(1, 4))
+    iterations = int(rng.choice([2, 3, 8]))
+    snr = rng.uniform(20, 40)
+    while True:
+        delays = sorted(int(d) for d in rng.choice(POSITIONS, count, replace=False))
+        if count == 1 or (min(np.diff(delays)) >= 8 and delays[0] + POSITIONS - delays[-1] >= 64):
+            break
+    below = [0.0] + list(rng.uniform(0, 20, count - 1))
+    rng.shuffle(below)
+    amplitudes = [6000 / reps * 10 ** (-b / 20) for b in below]
+    phases = rng.uniform(0, 2 * np.pi, count)
+    sigma = 6000 / reps / math.sqrt(2 * 10 ** (snr / 10))
+    k = np.arange(n)
+    clean = sum(a * np.exp(-2j * np.pi * k * d / POSITIONS + 1j * p) for a, d, p in zip(amplitudes, delays, phases))
+    sums = np.zeros(n, dtype=complex)
+    for _ in range(reps):
+        noisy = clean + sigma * (rng.standard_normal(n) + 1j * rng.standard_normal(n))
+        sums += np.round(noisy.real) + 1j * np.round(noisy.imag)
+    window = (delays[0] - 32) % POSITIONS
+    reference, _ = gen_cases.float_first_path(sums, window, 8 * ONE)
+    first = model_first_path(sums, n, reps, window, iterations)
+    return reference == delays[0], first == delays[0], (n, reps, iterations, round(snr, 1), delays)
+
+
+def model_first_path(sums, n, reps, window, iterations):
+    config = {"n": n, "reps": reps, "window": window, "iterations": iterations, "comb": 0, "threshold": 8 * ONE}
+    result = model.process_cell([(int(v.real), int(v.imag)) for v in sums], config, SEEDS, True, 8)
+    return result["first"]["delay"] if result["first"] else None
+
+
 def init(folder):
     global model
     model = load_model(folder)
@@ -154,6 +231,31 @@ def main():
         for offsets in first_missed[:3]:
             print(f"  first path: offsets {offsets}")
         failed = failed or bool(paths_lost) or bool(first_missed)
+    # Tight clusters below N = 48 and cells of one to three paths
+    jobs = [(n, below, draw) for n in CLUSTER_SIZES for below in CLUSTER_LEVELS for draw in range(CLUSTER_CELLS)]
+    misses = {}
+    with Pool(args.jobs, initializer=init, initargs=(args.model,)) as pool:
+        for key, delays, missed in pool.imap_unordered(run_cluster, jobs, chunksize=4):
+            misses.setdefault(key, [])
+            if missed:
+                misses[key].append(delays)
+        few = list(pool.imap_unordered(run_few_paths, range(FEW_PATH_CELLS), chunksize=8))
+    for key in sorted(misses):
+        _, n, below = key
+        listed = CLUSTER_MISSES[(n, below)]
+        print(f"four paths 5 to 8 apart, N {n}, iterations 8, earliest {below} dB below: {CLUSTER_CELLS} cells, "
+              f"{len(misses[key])} with the float reference clear at the earliest path and another first path "
+              f"(listed misses {listed})")
+        for delays in misses[key][:3]:
+            print(f"  miss: delays {delays}")
+        failed = failed or len(misses[key]) > listed
+    wrong = [cell for reference, right, cell in few if reference and not right]
+    print(f"one to three paths: {FEW_PATH_CELLS} cells, float reference right in {sum(r for r, _, _ in few)}, "
+          f"model right in {sum(m for _, m, _ in few)}, {len(wrong)} wrong where the float reference is right "
+          f"(bound {FEW_PATH_BOUND})")
+    for cell in wrong[:3]:
+        print(f"  wrong: N, repetitions, iterations, SNR, delays {cell}")
+    failed = failed or len(wrong) > FEW_PATH_BOUND
     print("FAIL" if failed else "PASS")
     return 1 if failed else 0
 
