@@ -353,14 +353,22 @@ These are measured ranges, not proven ones. The exceptions found so far:
   iterations and LANES = 6 can give a first path one position late at N of
   44 or more (203 for 202 at N = 64). The float reference finds the true
   delay.
-- Below N = 48 no range holds for every set. At N = 36 four paths 5 to 8
-  positions apart fail in 6 of 480 cells at 0 and 6 dB (another first path)
-  and in up to 33 of 240 at 15 dB. There the fourth eigenvalue of a tight
-  cluster can lie more than 33 dB below the largest although every path is
-  clear of the noise, and the check then drops the held copy of a real path
-  (delays 247, 255, 261 and 268, the third 15 dB below: E 1.96 at 261, 31.79
-  with the copy and no check). N = 40 failed in none of 480 cells at 0 and
-  6 dB.
+- Below N = 48 no range holds for every set. Here the float reference is the
+  first peak at or above the threshold, under the peak rule below, of the
+  energy on the four eigenvectors above 2^-22 of the largest of the float
+  covariance of the same sums, and it stands clear when its energy lies 0.4
+  or more above the lowest energy before the next peak. The fourth
+  eigenvalue of a tight cluster can lie 37 to 43 dB below the largest at 0 and 6 dB, so a
+  start column or copy keeps the fourth path with only 2^-24 to 2^-29 of its
+  energy and Gram-Schmidt drops it, and the check drops a held copy of a real
+  path whose eigenvalue lies more than about 33 dB below the largest. Of 200
+  clusters of four paths 5 to 8 positions apart with two repetitions of
+  noise 20 and eight iterations, the first path was another one although the
+  float reference stood clear at the earliest path in 1 cell at
+  N = 36 and 0 dB, 4 at N = 36 and 6 dB and 1 at N = 40 and 6 dB (none at
+  N = 44), and up to 33 of 240 clusters failed at 15 dB at N = 36. For
+  example, clean paths of 6,000 at 66, 73, 78 and 83 with N = 36 and one
+  repetition give a first path of 69.
 - In cells of one to three paths the copies are not free of effect: among
   21,870 random cells (N = 36 to 64, one or two repetitions, SNR 20 to
   40 dB, 2, 3 and 8 iterations), at a threshold of 8.0 the first path went
@@ -384,7 +392,13 @@ lost a path in 3 to 14 of 1,630 cells and 30 dB at eight iterations in 3 of
 1,630 at N = 64 and none at N = 128 and 256. ``make test-start-sweep`` repeats
 part of this on every landing: the 528 nearly singular sets at 6 dB and 2 and
 8 iterations at LANES = 4, 6 and 8, the three sets of the four-path case at 12
-to 25 dB, and the 415 and 400 sets at 22 and 25 dB at 3 and 8 iterations.
+to 25 dB, the 415 and 400 sets at 22 and 25 dB at 3 and 8 iterations, the
+200 clusters a row at N = 36, 40 and 44 above, whose misses may not rise
+above the counts given there, and 1,000 random cells of one to three paths
+(N = 36 to 64, one or two repetitions, SNR 20 to 40 dB of the strongest
+path, the others 0 to 20 dB below it, 2, 3 or 8 iterations, threshold 8.0),
+in which the first path may be wrong where the float reference is right in
+at most 21 cells, the count of this arithmetic.
 After one iteration 176 to 179 of the 528 sets lose a path at 6 dB.
 
 A column that depends on earlier ones keeps about 2^-25.4 of its energy after

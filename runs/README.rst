@@ -461,3 +461,13 @@ took 13 min 30 s (commit ``b314b0a``).
      - 0
      - 53,460 die, 25,085 um2 cells
      - SIGNOFF FAIL on the release bars: mutants; 28 passed, record 20 of 20; 2 h 7 min; see r041's record
+   * - r045
+     - 1209068
+     - model only: tests of tight clusters at N = 36 and a study of mends on copies of the model; no RTL, layout or sign-off
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - none
+     - release 1.9 misses 1, 4 and 1 clear clusters (200 a row at N = 36 0 and 6 dB, N = 40 6 dB) and is wrong in 21 of 1,000 cells of one to three paths where the float reference is right; the best prototype (unit copies, a probe of the noise level) misses 1 and 1 and 0 of 1,000, but fails the residue cell of design review row 35; see the record

@@ -66,9 +66,24 @@ found the routed netlist EQUIVALENT to a reference synthesized from the RTL.
 
 ## Status
 
-The design is **not signed off**. Release 1.9 mends a function defect of
-release 1.8 and is laid out anew in the frozen outline with the same pins
-and LEF. A path that the start columns left out came back through the copy
+The design is **not signed off**, and it has an open function defect. Four
+clean paths 5 to 8 positions apart at N = 36 can still lose one subspace
+column, so another first path is reported where the float reference of the
+same sums finds the earliest one (for example 69 for 66 with paths at 66, 73,
+78 and 83). The model's tests hold six such cells as listed misses (strict
+expected failures), and `make test-start-sweep` counts them: of 200 clusters
+a row, release 1.9 misses 1 at N = 36 and 0 dB, 4 at N = 36 and 6 dB and 1
+at N = 40 and 6 dB. A model study (run r045) found why: the fourth path
+keeps only 2^-24 to 2^-29 of a copied column's energy, and no limit against
+the largest column can tell it from noise. Copying a unit vector and judging
+each column against a measured noise level mends most cells in the model,
+but no rule has yet passed every case, so no RTL change was made. The last
+finished layout is therefore release 1.9's, from commit `cf6e228` (run
+r043), carrying the RTL of commit `1652d9a`, and the figures above and below
+are its.
+
+Release 1.9 mends a function defect of release 1.8 and is laid out anew in
+the frozen outline with the same pins and LEF. A path that the start columns left out came back through the copy
 of a dropped column only while the copy kept 2^-16 of its energy, so on a
 singular or nearly singular start an earliest path more than about 20 dB
 below the others was lost, and at N = 36 one only 6 dB below. A copy now
@@ -141,6 +156,11 @@ Closed:
 - Throughput: 15,494 cycles a cell against the goal of 17,850, and every
   bench run bit-exact.
 
+Open:
+
+- Function: tight clusters of four paths at N = 36 to 40 (above, and the
+  interface, section Orthogonal iteration).
+
 Open (in signoff/pending):
 
 - Mutants, 25 of 30 caught against a bar of 26 and one proved equivalent,
@@ -158,10 +178,8 @@ Known weaknesses, not failures:
 
 - The ranges within which every path reaches the subspace are measured in the
   model, not proven (interface, section Orthogonal iteration). Below N = 48
-  none holds for every set: at N = 36 four paths 5 to 8 positions apart fail
-  in up to 33 of 240 cells at 15 dB and in 6 of 480 at 0 and 6 dB, and the
-  check of a held copy drops a real path where a tight cluster's eigenvalues
-  spread more than about 33 dB. At two iterations a weak path's column can
+  none holds for every set (the open defect above; up to 33 of 240 tight
+  clusters fail at 15 dB at N = 36). At two iterations a weak path's column can
   collapse in the last product (1 of 2,445 cells at 18 dB and N = 64). Paths
   exactly 5 apart can give a first path one position late. A cell of one
   iteration keeps its start, and after one iteration 176 to 179 of the 528
@@ -340,8 +358,11 @@ iterations, and four paths at N = 36; and two cells of two paths whose copied
 columns hold only residue), both under bubbles and backpressure. The sign-off
 allows the bench twelve runs, so they run as tests of their own. `make
 test-start-sweep` runs the model on the 528 delay sets whose start columns are
-nearly singular, and at 22 and 25 dB on the 415 of them whose paths are
-resolved and on 400 random sets.
+nearly singular, at 22 and 25 dB on the 415 of them whose paths are resolved
+and on 400 random sets, on 200 tight clusters a row at N = 36, 40 and 44
+against the float reference (release 1.9's misses listed), and on 1,000 cells
+of one to three paths, where the count of wrong first paths against the
+float reference may not rise above release 1.9's 21.
 
 
 ## Tools
