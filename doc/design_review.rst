@@ -534,11 +534,14 @@ the model, ran no RTL simulation and no flow, and found rows 38 to 43.
        a real path (delays 247, 255, 261, 268, the third 15 dB below, 8
        iterations: E 1.96 at 261, 31.79 with the copy and no check).
      - serious
-     - The table starts at N = 48, where no cell of the review's sweep
-       failed but for row 43; the cases below N = 48 are stated as
-       exceptions. No range is promised below N = 48.
-     - The interface's table and exceptions; the four-path case's N = 36 cell
-       (6 dB, paths 8 to 32 apart).
+     - Open. The table starts at N = 48, where no cell of the review's
+       sweep failed but for row 43, and no range is promised below it. A
+       mend needs a measure of the noise level, since no limit against the
+       largest column tells the fourth path from noise (run r045).
+     - The model's six tight-cluster cells, listed misses;
+       ``make test-start-sweep``'s clusters at N = 36, 40 and 44 against the
+       float reference (misses 1, 4 and 1 listed); the four-path case's
+       N = 36 cell (6 dB, paths 8 to 32 apart).
    * - 42
      - Review of the mend: the interface and the model disagreed on the extra
        product. The model counts a kept copy in column 0 as held, which the
