@@ -7,18 +7,26 @@ import sys
 
 APERTURE = 32
 COLUMNS = 4
-# Start columns of the first product. Four paths on a grid of 8 positions can still give a start
-# of rank three, so a column that Gram-Schmidt drops is copied again in the next product, from
-# column (start + iteration) mod 32 of R. A copy keeps the start's limit of 2^-22, so a weak path
-# comes back over the same range of power. In a cell of fewer than four paths a copy can hold
-# rounding residue or noise just above that limit, so a kept copy is checked once more in the
-# next product against the largest column energy of that product, and a copy kept late in the
-# cell gets one more product than configured.
+# Start columns of the first product. A start of rank below four, or a path whose eigenvalue lies
+# so far below the largest that a column of R keeps it under the limit, loses a column there. A
+# dropped column is replaced in the next product by the unit vector e_j, j = start + iteration,
+# which Gram-Schmidt makes orthogonal to the kept columns; the product after it multiplies that
+# vector by R on the wide accumulators, so a weak path holds most of the column's energy.
 START_COLUMNS = (0, 7, 16, 25)
 POSITIONS = 256
 ONE_Q14 = 1 << 14
 DROP_SHIFT = 22  # column dropped when its residual energy is below 2^-22 of E0
-CHECK_SHIFT = 22  # kept copy dropped when its residual level is 22 bits below the largest E0
+UNIT = (1 << 15) - 1  # entry of a unit copy
+# After the last product, R times a unit vector orthogonal to the subspace gives the level of the
+# noise and rounding that the columns hold. Columns 1 to 3 must stand this far above it, and within
+# the floor of the largest column level, or they are dropped from the final subspace.
+PROBE_COLUMN = 16
+PROBE_PRODUCTS = 2
+PROBE_CAP = 3
+PROBE_FLOOR_GAP = 30
+PROBE_MARGIN_FLOOR = 2
+PROBE_MARGIN_NOISE = 6
+PROBE_KEEP = 18
 
 KIND_ESTIMATE = 0
 KIND_CONFIG = 1
@@ -207,22 +215,34 @@ def copied_column(c, iteration, copied):
     return None
 
 
+def unit_column(j):
+    column = [(0, 0)] * APERTURE
+    column[j] = (UNIT, 0)
+    return column
+
+
+def multiply(lane, vector):
+    column = []
+    for i in range(APERTURE):
+        acc = (0, 0)
+        row = lane[i]
+        for j in range(APERTURE):
+            acc = cadd_sat(acc, cmul(row[j], vector[j]), 40)
+        column.append(acc)
+    return column
+
+
 def product(lane, subspace, iteration, copied):
     columns = []
     for c in range(COLUMNS):
         copied_from = copied_column(c, iteration, copied)
-        column = []
-        for i in range(APERTURE):
-            if copied_from is not None:
-                entry = lane[i][copied_from]
-                column.append((entry[0] << 15, entry[1] << 15))
-            else:
-                acc = (0, 0)
-                row = lane[i]
-                for j in range(APERTURE):
-                    acc = cadd_sat(acc, cmul(row[j], subspace[c][j]), 40)
-                column.append(acc)
-        columns.append(column)
+        if iteration == 0:
+            columns.append([(lane[i][copied_from][0] << 15, lane[i][copied_from][1] << 15)
+                            for i in range(APERTURE)])
+        elif copied_from is not None:
+            columns.append(unit_column(copied_from))
+        else:
+            columns.append(multiply(lane, subspace[c]))
     return columns
 
 
@@ -257,10 +277,25 @@ def level(value, exponent):
     return bitlen(value) + 2 * exponent
 
 
-def gram_schmidt(columns, checked=(False,) * COLUMNS, exponents=(0,) * COLUMNS):
+def project(column, q):
+    total = (0, 0)
+    for i in range(APERTURE):
+        term = cmul(conj_exact(q[i]), column[i])
+        total = (total[0] + term[0], total[1] + term[1])
+    r20 = cshift_sat(total, 15, 20)
+    return [csat((column[i][0] - rshr(p[0], 15), column[i][1] - rshr(p[1], 15)), 16)
+            for i, p in ((i, cmul(r20, q[i])) for i in range(APERTURE))]
+
+
+def normalize(column, n):
+    y, t = rsqrt(n)
+    shift = 7 + t // 2
+    return [cshift_sat((x[0] * y, x[1] * y), shift, 16) for x in column], {"y": y, "t": t}
+
+
+def gram_schmidt(columns, exponents=(0,) * COLUMNS):
     a = [list(column) for column in columns]
     e0 = [sum(energy(x) for x in column) for column in a]
-    largest = max(level(e, x) for e, x in zip(e0, exponents))
     q = []
     norms = []
     dropped = []
@@ -268,55 +303,86 @@ def gram_schmidt(columns, checked=(False,) * COLUMNS, exponents=(0,) * COLUMNS):
     for c in range(COLUMNS):
         n = sum(energy(x) for x in a[c])
         norms.append(n)
-        weak = checked[c] and c > 0 and level(n, exponents[c]) + CHECK_SHIFT < largest
-        if n == 0 or (n << DROP_SHIFT) < e0[c] or weak:
+        if n == 0 or (n << DROP_SHIFT) < e0[c]:
             dropped.append(True)
             roots.append(None)
             q.append([(0, 0)] * APERTURE)
             continue
-        y, t = rsqrt(n)
-        shift = 7 + t // 2
-        column = [cshift_sat((x[0] * y, x[1] * y), shift, 16) for x in a[c]]
+        column, root = normalize(a[c], n)
         dropped.append(False)
-        roots.append({"y": y, "t": t})
+        roots.append(root)
         q.append(column)
         if not any(x != (0, 0) for x in column):
             continue
         for k in range(c + 1, COLUMNS):
-            total = (0, 0)
-            for i in range(APERTURE):
-                term = cmul(conj_exact(column[i]), a[k][i])
-                total = (total[0] + term[0], total[1] + term[1])
-            r20 = cshift_sat(total, 15, 20)
-            a[k] = [csat((a[k][i][0] - rshr(p[0], 15), a[k][i][1] - rshr(p[1], 15)), 16)
-                    for i, p in ((i, cmul(r20, column[i])) for i in range(APERTURE))]
-    return q, {"E0": e0, "n": norms, "dropped": dropped, "rsqrt": roots}
+            a[k] = project(a[k], column)
+    levels = [level(n, x) for n, x in zip(norms, exponents)]
+    largest = max(level(e, x) for e, x in zip(e0, exponents))
+    return q, {"E0": e0, "n": norms, "dropped": dropped, "rsqrt": roots, "levels": levels, "largest": largest}
+
+
+def probe_pass(column, subspace):
+    e0 = sum(energy(x) for x in column)
+    for k in range(COLUMNS):
+        column = project(column, subspace[k])
+    return column, e0, sum(energy(x) for x in column)
+
+
+def probe_check(lane, subspace, last, lanes):
+    u, e0, n = probe_pass(unit_column(PROBE_COLUMN), subspace)
+    passes = []
+    for _ in range(PROBE_PRODUCTS):
+        if n == 0 or (n << DROP_SHIFT) < e0:
+            u = [(0, 0)] * APERTURE
+        else:
+            u, _ = normalize(u, n)
+        raw = multiply(lane, u)
+        scaled, exponents = scale_columns([raw], lanes)
+        u, e0, n = probe_pass(scaled[0], subspace)
+        passes.append({"P": raw, "exponents": exponents[0], "a": scaled[0], "n": n,
+                       "level": level(n, exponents[0]["column"])})
+    reference = min(passes[-1]["level"], passes[0]["level"] + PROBE_CAP)
+    levels = last["levels"]
+    final = list(last["dropped"])
+    near = sum(1 for c in range(1, COLUMNS) if not final[c] and levels[c] < reference + PROBE_MARGIN_NOISE)
+    floor = last["largest"] - reference >= PROBE_FLOOR_GAP and near <= 1
+    margin = PROBE_MARGIN_FLOOR if floor else PROBE_MARGIN_NOISE
+    for c in range(1, COLUMNS):
+        if not final[c] and levels[c] < reference + margin and levels[c] + PROBE_KEEP < last["largest"]:
+            final[c] = True
+    checked = [[(0, 0)] * APERTURE if final[c] else subspace[c] for c in range(COLUMNS)]
+    return checked, {"passes": passes, "reference": reference, "margin": margin, "dropped": final}
 
 
 def orthogonal_iteration(lane, count, lanes):
     subspace = None
     copied = [False] * COLUMNS
-    checked = [False] * COLUMNS
+    held = [False] * COLUMNS
     products = []
     iteration = 0
     while True:
         raw = product(lane, subspace, iteration, copied)
         scaled, exponents = scale_columns(raw, lanes)
         column_exponents = [x["column"] for x in exponents]
-        subspace, details = gram_schmidt(scaled, checked, column_exponents)
-        products.append(dict(P=raw, exponents=exponents, a=scaled, q=subspace, checked=checked,
+        subspace, details = gram_schmidt(scaled, column_exponents)
+        products.append(dict(P=raw, exponents=exponents, a=scaled, q=subspace, copied=copied, held=held,
                              **details))
         kept = [iteration > 0 and copied[c] and not details["dropped"][c] for c in range(COLUMNS)]
-        held = [checked[c] and not details["dropped"][c] for c in range(COLUMNS)]
-        checked = kept
+        kept_held = [held[c] and not details["dropped"][c] for c in range(COLUMNS)]
         iteration += 1
-        # A copy kept in one of the last two products gets one more product, which copies nothing.
+        # A unit copy needs two products by R after it, so one kept in either of the last two configured
+        # products gets one more product, which copies nothing. From eight iterations on no copy is made
+        # in the last two products instead, which keeps those cells within the cycle budget.
         if iteration < count:
-            copied = details["dropped"]
-        elif iteration == count and (any(kept) or any(held)):
+            copied = details["dropped"] if count < 8 or iteration < count - 2 else [False] * COLUMNS
+            held = kept
+        elif iteration == count and (any(kept) or any(kept_held)):
             copied = [False] * COLUMNS
+            held = kept
         else:
-            return subspace, products
+            break
+    subspace, probe = probe_check(lane, subspace, products[-1], lanes)
+    return subspace, products, probe
 
 
 def rot(a, b):
@@ -388,7 +454,7 @@ def process_cell(sums, config, seeds, seeded, lanes=8, trace=False, trace_positi
     h = [cshift_sat(x, e_in, 16) for x in sums[:n]]
     r, upper, e_cov, averaged, lane = covariance(h, n)
 
-    subspace, products = orthogonal_iteration(lane, config["iterations"], lanes)
+    subspace, products, probe = orthogonal_iteration(lane, config["iterations"], lanes)
     iterations = products if trace else []
 
     result = {"e_in": e_in, "e_cov": e_cov, "spectrum": seeded, "first": None, "peaks": []}
@@ -403,7 +469,7 @@ def process_cell(sums, config, seeds, seeded, lanes=8, trace=False, trace_positi
                                         "peak_positions": peaks}
     if trace:
         result["trace"] = {"h": h, "r": r, "R": upper, "e_cov": e_cov, "A": averaged,
-                           "R16": lane, "iterations": iterations}
+                           "R16": lane, "iterations": iterations, "probe": probe}
     return result
 
 

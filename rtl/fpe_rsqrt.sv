@@ -7,7 +7,6 @@ module fpe_rsqrt (
   input  logic        start,
   input  logic [36:0] energy,        // n, the residual energy
   input  logic [36:0] energy_first,  // E0, the energy before any projection
-  input  logic        far_below,     // kept copy far below the largest column
   output logic        ready,         // result valid, cleared by start
   output logic        dropped,
   output logic [15:0] root,          // y, 0 for a dropped column
@@ -23,7 +22,6 @@ module fpe_rsqrt (
   logic [36:0]        n_q;
   logic [36:0]        e0_q;
   logic               drop_q;
-  logic               far_below_q;
   logic signed [5:0]  t_q;
   logic [17:0]        shifted_q;
   logic               direct_q;
@@ -96,7 +94,6 @@ module fpe_rsqrt (
     if (start) begin
       n_q         <= energy;
       e0_q        <= energy_first;
-      far_below_q <= far_below;
     end
 
     if (state == NORMALIZE) begin
@@ -105,7 +102,7 @@ module fpe_rsqrt (
           logic signed [6:0] t;
           t = 7'(bit_length(n_q)) - 7'sd16;
           t_q    <= t[0] ? 6'(t + 7'sd1) : 6'(t);
-          drop_q <= (n_q == '0) || ((n_q[36:15] == '0) && ({n_q[14:0], 22'b0} < e0_q)) || far_below_q;
+          drop_q <= (n_q == '0) || ((n_q[36:15] == '0) && ({n_q[14:0], 22'b0} < e0_q));
         end
         5'd1: begin
           direct_q <= (t_q <= 0);

@@ -36,6 +36,7 @@ module fpe_subspace #(
 
   localparam int UNITS  = (LANES < 8) ? LANES : 8;
   localparam int PASSES = (32 + 4 * UNITS - 1) / (4 * UNITS);
+  localparam logic [1:0] PROBE_PRODUCTS = 2'd2;  // products of the probe's vector by R
 
   typedef enum logic [1:0] {IDLE, PRODUCT, ORTHOGONALIZE} state_t;
 
@@ -51,10 +52,13 @@ module fpe_subspace #(
   logic        gs_busy;
   logic [3:0]  dropped;
   logic [3:0]  copied;
-  logic [3:0]  checked;
+  logic [3:0]  held;
   logic [3:0]  kept_copies;
   logic [3:0]  held_copies;
   logic        extra;
+  logic        probing;
+  logic [1:0]  probe_count;
+  logic [1:0]  gs_phase;
 
   logic        product_read;
   logic [6:0]  product_read_addr;
@@ -100,12 +104,15 @@ module fpe_subspace #(
   // ITERATIONS
   // Each iteration is a product on the lanes, then Gram-Schmidt. Gram-Schmidt
   // starts once the last pass is issued and begins with the energies of the
-  // columns that are already drained. A copy kept by one of the last two
-  // configured products gets one more product, which copies nothing, so that
-  // every copy in the final subspace has been checked against the largest
-  // column energy and has had two products to converge.
+  // columns that are already drained. A dropped column is copied in the next
+  // product as a unit vector, which needs two products by R after it, so a copy
+  // kept by one of the last two configured products gets one more product,
+  // which copies nothing. From eight iterations on no copy is made in the last
+  // two products instead, to keep those cells within the cycle budget. Then the
+  // probe: a unit vector made orthogonal to the subspace and multiplied by R
+  // twice gives the level against which columns 1 to 3 are kept.
   assign kept_copies = copied & ~dropped;
-  assign held_copies = checked & ~dropped;
+  assign held_copies = held & ~dropped;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -125,35 +132,53 @@ module fpe_subspace #(
             product_start <= 1'b1;
             product_copy  <= 1'b1;
             copied        <= '0;
-            checked       <= '0;
+            held          <= '0;
             extra         <= 1'b0;
+            probing       <= 1'b0;
+            probe_count   <= '0;
           end
         end
         PRODUCT: begin
           if (product_done && !product_start) begin
             state    <= ORTHOGONALIZE;
             gs_start <= 1'b1;
+            if (!probing) begin
+              gs_phase <= 2'd0;
+            end else if (probe_count == '0) begin
+              gs_phase <= 2'd1;
+            end else if (probe_count == PROBE_PRODUCTS) begin
+              gs_phase <= 2'd3;
+            end else begin
+              gs_phase <= 2'd2;
+            end
           end
         end
         default: begin
           if (gs_done) begin
-            if (iteration + 4'd1 < cfg_iterations && !extra) begin
-              state         <= PRODUCT;
-              iteration     <= iteration + 4'd1;
-              product_start <= 1'b1;
-              product_copy  <= 1'b0;
-              copied        <= dropped;
-              checked       <= kept_copies;
+            state         <= PRODUCT;
+            product_start <= 1'b1;
+            product_copy  <= 1'b0;
+            copied        <= '0;
+            if (probing) begin
+              if (probe_count == PROBE_PRODUCTS) begin
+                state         <= IDLE;
+                product_start <= 1'b0;
+                done          <= 1'b1;
+              end
+              probe_count <= probe_count + 2'd1;
+            end else if (iteration + 4'd1 < cfg_iterations && !extra) begin
+              iteration <= iteration + 4'd1;
+              held      <= kept_copies;
+              if (cfg_iterations < 4'd8 || 5'(iteration) + 5'd3 < 5'(cfg_iterations)) begin
+                copied <= dropped;
+              end
             end else if (!extra && (kept_copies != '0 || held_copies != '0)) begin
-              state         <= PRODUCT;
-              extra         <= 1'b1;
-              product_start <= 1'b1;
-              product_copy  <= 1'b0;
-              copied        <= '0;
-              checked       <= kept_copies;
+              extra <= 1'b1;
+              held  <= kept_copies;
             end else begin
-              state <= IDLE;
-              done  <= 1'b1;
+              probing      <= 1'b1;
+              product_copy <= 1'b1;
+              copied       <= 4'b0001;
             end
           end
         end
@@ -171,6 +196,7 @@ module fpe_subspace #(
     .stall_q         (stall_q),
     .start           (product_start),
     .copy            (product_copy),
+    .single          (probing),
     .iteration       (iteration),
     .copied          (copied),
     .drain_idle      (drain_idle),
@@ -202,6 +228,9 @@ module fpe_subspace #(
     .stall_q        (stall_q),
     .scan_en        (scan_en),
     .clear          (product_start),
+    .unit           (copied),
+    .iteration      (iteration),
+    .probe          (probing),
     .trigger        (trigger),
     .trigger_column (trigger_column),
     .trigger_pass   (trigger_pass),
@@ -225,10 +254,10 @@ module fpe_subspace #(
     .stall_q         (stall_q),
     .scan_en         (scan_en),
     .start           (gs_start),
+    .phase           (gs_phase),
     .early_ready     (passes_done >= 4'(3 * PASSES)),
-    .all_ready       (passes_done >= 4'(4 * PASSES)),
+    .all_ready       (probing ? (passes_done >= 4'(PASSES)) : (passes_done >= 4'(4 * PASSES))),
     .pass_exponent   (pass_exponent),
-    .checked         (checked),
     .sub_rdata0      (sub_rdata0),
     .sub_rdata1      (sub_rdata1),
     .read_next       (gs_read),

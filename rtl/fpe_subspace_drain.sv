@@ -7,6 +7,9 @@ module fpe_subspace_drain #(
   input  logic        stall_q,
   input  logic        scan_en,
   input  logic        clear,          // start of a product
+  input  logic [3:0]  unit,           // columns drained as a unit vector
+  input  logic [3:0]  iteration,
+  input  logic        probe,          // column 0 is the probe's unit vector
   input  logic        trigger,        // a pass was moved to the shadows this cycle
   input  logic [1:0]  trigger_column,
   input  logic        trigger_pass,
@@ -84,6 +87,8 @@ module fpe_subspace_drain #(
   logic        shift_clk;
   logic        round_clk;
   logic        write_clk;
+
+  logic [4:0]  unit_row;
 
   assign active = !stall_q;
   assign row    = 6'(ROWS) * 6'(pass) + offset;
@@ -187,9 +192,28 @@ module fpe_subspace_drain #(
     .gated_clk   (data_clk)
   );
 
+  // A copied column is the unit vector e_j, j = start column + iteration, in place of what the
+  // lanes loaded, so its exponent comes out 0 and its entries exact.
+  always_comb begin
+    case (data_column[1])
+      2'd0:    unit_row = probe ? 5'd16 : 5'd0;
+      2'd1:    unit_row = 5'd7;
+      2'd2:    unit_row = 5'd16;
+      default: unit_row = 5'd25;
+    endcase
+    if (!probe) begin
+      unit_row = unit_row + 5'(iteration);
+    end
+  end
+
   always_ff @(posedge data_clk) begin
-    data_re <= drain_data[39:0];
-    data_im <= drain_data[79:40];
+    if (unit[data_column[1]]) begin
+      data_re <= (data_row[1] == unit_row) ? 40'sd32767 : 40'sd0;
+      data_im <= '0;
+    end else begin
+      data_re <= drain_data[39:0];
+      data_im <= drain_data[79:40];
+    end
   end
 
   // PASS EXPONENT

@@ -7,10 +7,10 @@ module fpe_subspace_gs #(
   input  logic        stall_q,
   input  logic        scan_en,
   input  logic        start,
+  input  logic [1:0]  phase,            // main, or one of the probe's passes
   input  logic        early_ready,      // columns 0 to 2 written by the drain
-  input  logic        all_ready,        // every column written
+  input  logic        all_ready,        // every column of the product written
   input  logic [4:0]  pass_exponent [8],
-  input  logic [3:0]  checked,          // copies that the last product kept
   input  logic [63:0] sub_rdata0,
   input  logic [63:0] sub_rdata1,
   output logic        read_next,        // request for the SUB request registers
@@ -28,11 +28,21 @@ module fpe_subspace_gs #(
   localparam int UNITS  = (LANES < 8) ? LANES : 8;
   localparam int PASSES = (32 + 4 * UNITS - 1) / (4 * UNITS);
   localparam int DEPTH  = 12;           // read issue to the last result register
-  localparam int LAST_STEP = 16;
+  localparam logic [1:0] MAIN        = 2'd0;
+  localparam logic [1:0] PROBE_UNIT  = 2'd1;  // the unit vector made orthogonal to the subspace
+  localparam logic [1:0] PROBE_FIRST = 2'd2;  // the first product of the probe
+  localparam logic [1:0] PROBE_LAST  = 2'd3;
+  // Levels of the final check, in bits of energy
+  localparam logic [7:0] PROBE_CAP          = 8'd3;   // the reference stays within this of the first product's level
+  localparam logic [7:0] PROBE_FLOOR_GAP    = 8'd30;  // a reference this far below the largest E0 is the rounding floor
+  localparam logic [7:0] PROBE_MARGIN_FLOOR = 8'd2;
+  localparam logic [7:0] PROBE_MARGIN_NOISE = 8'd6;
+  localparam logic [7:0] PROBE_KEEP         = 8'd18;  // a column within this of the largest E0 is kept
 
   typedef enum logic [1:0] {ENERGY, SCALE, DOT, UPDATE} kind_t;
   typedef enum logic [1:0] {WRITE_NONE, WRITE_SCALED, WRITE_KEPT, WRITE_UPDATED} write_t;
   typedef enum logic [1:0] {WAIT_NONE, WAIT_EARLY, WAIT_ALL, WAIT_OPERAND} wait_t;
+  typedef enum logic [1:0] {ROOT, ONE, ZERO} factor_t;
 
   typedef struct packed {
     kind_t      kind;
@@ -44,6 +54,8 @@ module fpe_subspace_gs #(
     logic       write_bank;
     logic       energy;     // also sum the energy of what is read or written
     wait_t      wait_for;
+    factor_t    factor;     // of a scale: the root, one (q into the kept column) or zero
+    logic       from_q;     // reads q of the column, not the target column
   } step_t;
 
   typedef struct packed {
@@ -59,13 +71,18 @@ module fpe_subspace_gs #(
     write_t     write;
     logic       write_bank;
     logic       energy;
+    factor_t    factor;
   } tag_t;
 
   typedef enum logic [1:0] {IDLE, RUN, FINISH} state_t;
 
   logic               active;
   state_t             state;
-  logic [4:0]         step_index;
+  logic [5:0]         step_index;
+  logic [5:0]         next_step;
+  logic [5:0]         last_step;
+  logic [1:0]         phase_q;
+  logic               skip;
   logic [3:0]         word;
   step_t              step;
   logic               step_ready;
@@ -85,11 +102,18 @@ module fpe_subspace_gs #(
   logic               level_update;     // energy_sum holds a residual energy, not an E0
   logic [7:0]         level;            // bit length of energy_sum plus twice the column exponent
   logic [7:0]         level_largest;    // largest level of E0 in this Gram-Schmidt
+  logic [7:0]         level_column [1:3];  // residual levels of columns 1 to 3
+  logic [3:0]         dropped_final;    // dropped by the probe
+  logic [7:0]         level_probe;      // level after the probe's first product
+  logic [1:0]         decide;           // steps of the final check
+  logic [7:0]         reference;
+  logic [1:0]         near;             // kept columns less than the noise margin above the reference
+  logic               at_floor;         // the small margin applies
+  logic [7:0]         margin;
   logic               root_pending;
   logic               root_start;
   logic [36:0]        root_energy;
   logic [36:0]        root_energy_first;
-  logic               root_far_below;
   logic               root_ready;
   logic               root_dropped;
   logic [15:0]        root;
@@ -131,28 +155,66 @@ module fpe_subspace_gs #(
   // written later with the first dot product, and q1 likewise because column 1
   // is in bank 0 by then. E0 of columns 1 to 3 is summed during their first
   // dot product, which reads them before any update.
+  //
+  // A probe pass (steps 17 to 29) projects the single column of the probe
+  // product, drained to column 0's place in bank 1, against q0 to q3 in turn,
+  // each q first moved into the kept column, and writes the normalized rest to
+  // column 0's place in bank 0, from where the next probe product reads it. The
+  // last probe pass stops at its residual energy and writes zeros over the q
+  // columns that the probe drops.
   always_comb begin
     step = '{kind: ENERGY, column: 2'd0, target: 2'd0, read_bank: 1'b1, align: 1'b1,
-             write: WRITE_NONE, write_bank: 1'b0, energy: 1'b1, wait_for: WAIT_EARLY};
+             write: WRITE_NONE, write_bank: 1'b0, energy: 1'b1, wait_for: WAIT_EARLY,
+             factor: ROOT, from_q: 1'b0};
     case (step_index)
-      5'd1:  step = '{SCALE,  2'd0, 2'd0, 1'b1, 1'b1, WRITE_NONE,    1'b0, 1'b0, WAIT_OPERAND};
-      5'd2:  step = '{DOT,    2'd0, 2'd1, 1'b1, 1'b1, WRITE_KEPT,    1'b0, 1'b1, WAIT_ALL};
-      5'd3:  step = '{DOT,    2'd0, 2'd2, 1'b1, 1'b1, WRITE_NONE,    1'b0, 1'b1, WAIT_NONE};
-      5'd4:  step = '{DOT,    2'd0, 2'd3, 1'b0, 1'b1, WRITE_NONE,    1'b0, 1'b1, WAIT_NONE};
-      5'd5:  step = '{UPDATE, 2'd0, 2'd1, 1'b1, 1'b1, WRITE_UPDATED, 1'b0, 1'b1, WAIT_OPERAND};
-      5'd6:  step = '{UPDATE, 2'd0, 2'd2, 1'b1, 1'b1, WRITE_UPDATED, 1'b0, 1'b0, WAIT_OPERAND};
-      5'd7:  step = '{UPDATE, 2'd0, 2'd3, 1'b0, 1'b1, WRITE_UPDATED, 1'b1, 1'b0, WAIT_OPERAND};
-      5'd8:  step = '{SCALE,  2'd1, 2'd1, 1'b0, 1'b0, WRITE_NONE,    1'b0, 1'b0, WAIT_OPERAND};
-      5'd9:  step = '{DOT,    2'd1, 2'd2, 1'b0, 1'b0, WRITE_NONE,    1'b0, 1'b0, WAIT_NONE};
-      5'd10: step = '{DOT,    2'd1, 2'd3, 1'b1, 1'b0, WRITE_KEPT,    1'b0, 1'b0, WAIT_NONE};
-      5'd11: step = '{UPDATE, 2'd1, 2'd2, 1'b0, 1'b0, WRITE_UPDATED, 1'b1, 1'b1, WAIT_OPERAND};
-      5'd12: step = '{UPDATE, 2'd1, 2'd3, 1'b1, 1'b0, WRITE_UPDATED, 1'b0, 1'b0, WAIT_OPERAND};
-      5'd13: step = '{SCALE,  2'd2, 2'd2, 1'b1, 1'b0, WRITE_SCALED,  1'b0, 1'b0, WAIT_OPERAND};
-      5'd14: step = '{DOT,    2'd2, 2'd3, 1'b0, 1'b0, WRITE_NONE,    1'b0, 1'b0, WAIT_NONE};
-      5'd15: step = '{UPDATE, 2'd2, 2'd3, 1'b0, 1'b0, WRITE_UPDATED, 1'b1, 1'b1, WAIT_OPERAND};
-      5'd16: step = '{SCALE,  2'd3, 2'd3, 1'b1, 1'b0, WRITE_SCALED,  1'b0, 1'b0, WAIT_OPERAND};
+      6'd1:  step = '{SCALE,  2'd0, 2'd0, 1'b1, 1'b1, WRITE_NONE,    1'b0, 1'b0, WAIT_OPERAND, ROOT, 1'b0};
+      6'd2:  step = '{DOT,    2'd0, 2'd1, 1'b1, 1'b1, WRITE_KEPT,    1'b0, 1'b1, WAIT_ALL,     ROOT, 1'b0};
+      6'd3:  step = '{DOT,    2'd0, 2'd2, 1'b1, 1'b1, WRITE_NONE,    1'b0, 1'b1, WAIT_NONE,    ROOT, 1'b0};
+      6'd4:  step = '{DOT,    2'd0, 2'd3, 1'b0, 1'b1, WRITE_NONE,    1'b0, 1'b1, WAIT_NONE,    ROOT, 1'b0};
+      6'd5:  step = '{UPDATE, 2'd0, 2'd1, 1'b1, 1'b1, WRITE_UPDATED, 1'b0, 1'b1, WAIT_OPERAND, ROOT, 1'b0};
+      6'd6:  step = '{UPDATE, 2'd0, 2'd2, 1'b1, 1'b1, WRITE_UPDATED, 1'b0, 1'b0, WAIT_OPERAND, ROOT, 1'b0};
+      6'd7:  step = '{UPDATE, 2'd0, 2'd3, 1'b0, 1'b1, WRITE_UPDATED, 1'b1, 1'b0, WAIT_OPERAND, ROOT, 1'b0};
+      6'd8:  step = '{SCALE,  2'd1, 2'd1, 1'b0, 1'b0, WRITE_NONE,    1'b0, 1'b0, WAIT_OPERAND, ROOT, 1'b0};
+      6'd9:  step = '{DOT,    2'd1, 2'd2, 1'b0, 1'b0, WRITE_NONE,    1'b0, 1'b0, WAIT_NONE,    ROOT, 1'b0};
+      6'd10: step = '{DOT,    2'd1, 2'd3, 1'b1, 1'b0, WRITE_KEPT,    1'b0, 1'b0, WAIT_NONE,    ROOT, 1'b0};
+      6'd11: step = '{UPDATE, 2'd1, 2'd2, 1'b0, 1'b0, WRITE_UPDATED, 1'b1, 1'b1, WAIT_OPERAND, ROOT, 1'b0};
+      6'd12: step = '{UPDATE, 2'd1, 2'd3, 1'b1, 1'b0, WRITE_UPDATED, 1'b0, 1'b0, WAIT_OPERAND, ROOT, 1'b0};
+      6'd13: step = '{SCALE,  2'd2, 2'd2, 1'b1, 1'b0, WRITE_SCALED,  1'b0, 1'b0, WAIT_OPERAND, ROOT, 1'b0};
+      6'd14: step = '{DOT,    2'd2, 2'd3, 1'b0, 1'b0, WRITE_NONE,    1'b0, 1'b0, WAIT_NONE,    ROOT, 1'b0};
+      6'd15: step = '{UPDATE, 2'd2, 2'd3, 1'b0, 1'b0, WRITE_UPDATED, 1'b1, 1'b1, WAIT_OPERAND, ROOT, 1'b0};
+      6'd16: step = '{SCALE,  2'd3, 2'd3, 1'b1, 1'b0, WRITE_SCALED,  1'b0, 1'b0, WAIT_OPERAND, ROOT, 1'b0};
+      // PROBE PASS
+      6'd17: step = '{SCALE,  2'd0, 2'd0, 1'b0, 1'b0, WRITE_NONE,    1'b0, 1'b0, WAIT_NONE,    ONE,  1'b1};
+      6'd18: step = '{DOT,    2'd0, 2'd0, 1'b1, 1'b1, WRITE_NONE,    1'b0, 1'b1, WAIT_ALL,     ROOT, 1'b0};
+      6'd19: step = '{UPDATE, 2'd0, 2'd0, 1'b1, 1'b1, WRITE_UPDATED, 1'b0, 1'b0, WAIT_OPERAND, ROOT, 1'b0};
+      6'd20: step = '{SCALE,  2'd1, 2'd0, 1'b0, 1'b0, WRITE_NONE,    1'b0, 1'b0, WAIT_NONE,    ONE,  1'b1};
+      6'd21: step = '{DOT,    2'd1, 2'd0, 1'b0, 1'b0, WRITE_NONE,    1'b0, 1'b0, WAIT_NONE,    ROOT, 1'b0};
+      6'd22: step = '{UPDATE, 2'd1, 2'd0, 1'b0, 1'b0, WRITE_UPDATED, 1'b1, 1'b0, WAIT_OPERAND, ROOT, 1'b0};
+      6'd23: step = '{SCALE,  2'd2, 2'd0, 1'b0, 1'b0, WRITE_NONE,    1'b0, 1'b0, WAIT_NONE,    ONE,  1'b1};
+      6'd24: step = '{DOT,    2'd2, 2'd0, 1'b1, 1'b0, WRITE_NONE,    1'b0, 1'b0, WAIT_NONE,    ROOT, 1'b0};
+      6'd25: step = '{UPDATE, 2'd2, 2'd0, 1'b1, 1'b0, WRITE_UPDATED, 1'b0, 1'b0, WAIT_OPERAND, ROOT, 1'b0};
+      6'd26: step = '{SCALE,  2'd3, 2'd0, 1'b0, 1'b0, WRITE_NONE,    1'b0, 1'b0, WAIT_NONE,    ONE,  1'b1};
+      6'd27: step = '{DOT,    2'd3, 2'd0, 1'b0, 1'b0, WRITE_NONE,    1'b0, 1'b0, WAIT_NONE,    ROOT, 1'b0};
+      6'd28: step = '{UPDATE, 2'd3, 2'd0, 1'b0, 1'b0, WRITE_UPDATED, 1'b1, 1'b1, WAIT_OPERAND, ROOT, 1'b0};
+      6'd29: step = '{SCALE,  2'd0, 2'd0, 1'b1, 1'b0, WRITE_UPDATED, 1'b0, 1'b0, WAIT_OPERAND, ROOT, 1'b0};
+      // ZEROS OVER THE COLUMNS THAT THE PROBE DROPS
+      6'd30: step = '{SCALE,  2'd1, 2'd0, 1'b1, 1'b0, WRITE_SCALED,  1'b0, 1'b0, WAIT_OPERAND, ZERO, 1'b0};
+      6'd31: step = '{SCALE,  2'd2, 2'd0, 1'b1, 1'b0, WRITE_SCALED,  1'b0, 1'b0, WAIT_OPERAND, ZERO, 1'b0};
+      6'd32: step = '{SCALE,  2'd3, 2'd0, 1'b1, 1'b0, WRITE_SCALED,  1'b0, 1'b0, WAIT_OPERAND, ZERO, 1'b0};
       default: begin
       end
+    endcase
+  end
+
+  always_comb begin
+    next_step = step_index + 6'd1;
+    if (phase_q == PROBE_LAST && step_index == 6'd28) begin
+      next_step = 6'd30;
+    end
+    case (phase_q)
+      MAIN:       last_step = 6'd16;
+      PROBE_LAST: last_step = 6'd32;
+      default:    last_step = 6'd29;
     endcase
   end
 
@@ -176,11 +238,14 @@ module fpe_subspace_gs #(
     endcase
   end
 
-  assign issue = (state == RUN) && (word != 4'd0 || step_ready);
+  // A zero step of a column that the probe keeps is passed over.
+  assign skip  = (state == RUN) && word == 4'd0 && step_ready && step.factor == ZERO
+                 && !dropped_final[step.column];
+  assign issue = (state == RUN) && (word != 4'd0 || (step_ready && !skip));
 
   assign read_next      = active && issue;
   assign read_bank_next = step.read_bank;
-  assign read_addr_next = {1'b1, step.target, word};
+  assign read_addr_next = step.from_q ? {1'b0, step.column, word} : {1'b1, step.target, word};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -201,18 +266,19 @@ module fpe_subspace_gs #(
         IDLE: begin
           if (start) begin
             state      <= RUN;
-            step_index <= '0;
+            phase_q    <= phase;
+            step_index <= (phase == MAIN) ? 6'd0 : 6'd17;
             word       <= '0;
           end
         end
         RUN: begin
           if (issue) begin
             word <= word + 4'd1;
-            if (word == 4'd15) begin
-              step_index <= step_index + 5'd1;
-              if (step_index == 5'(LAST_STEP)) begin
-                state <= FINISH;
-              end
+          end
+          if ((issue && word == 4'd15) || skip) begin
+            step_index <= next_step;
+            if (step_index == last_step) begin
+              state <= FINISH;
             end
           end
         end
@@ -246,7 +312,7 @@ module fpe_subspace_gs #(
       tag[0] <= '{valid: issue, first: word == 4'd0, last: word == 4'd15, kind: step.kind,
                   column: step.column, target: step.target, word: word,
                   read_bank: step.read_bank, align: step.align, write: step.write,
-                  write_bank: step.write_bank, energy: step.energy};
+                  write_bank: step.write_bank, energy: step.energy, factor: step.factor};
       for (int stage = 1; stage < DEPTH; stage++) begin
         tag[stage] <= tag[stage-1];
       end
@@ -296,7 +362,7 @@ module fpe_subspace_gs #(
       kept_im[entry]  = kept[tag[2].word][32*entry+16 +: 16];
       case (tag[2].kind)
         SCALE: begin
-          mac_x_re[entry] = 20'(root);
+          mac_x_re[entry] = (tag[2].factor == ONE) ? 20'd32768 : (tag[2].factor == ZERO) ? 20'd0 : 20'(root);
           mac_x_im[entry] = '0;
           mac_b_re[entry] = entry_re[entry];
           mac_b_im[entry] = entry_im[entry];
@@ -336,7 +402,7 @@ module fpe_subspace_gs #(
       .b_im        (mac_b_im[entry]),
       .a_re        (entry_re[entry]),
       .a_im        (entry_im[entry]),
-      .scale_shift (root_shift),
+      .scale_shift ((tag[2].factor == ONE) ? 5'd15 : root_shift),
       .out_re      (mac_out_re[entry]),
       .out_im      (mac_out_im[entry]),
       .acc_re      (mac_acc_re[entry]),
@@ -434,11 +500,9 @@ module fpe_subspace_gs #(
     end
   end
 
-  // CHECK OF KEPT COPIES
-  // A copy kept by the last product is dropped when the bit length of its residual energy plus
-  // twice its column exponent lies 22 or more below the largest such level of E0 in this product.
-  // E0 of every column is known before the root of column 1. One bit length serves both, since
-  // energy_sum holds one energy at a time.
+  // LEVELS
+  // The level of an energy is its bit length plus twice its column exponent. One bit length serves
+  // E0 and the residual energies, since energy_sum holds one energy at a time.
   function automatic logic [4:0] exponent_of_column(input logic [1:0] column);
     exponent_of_column = pass_exponent[2 * column];
     if (PASSES > 1 && pass_exponent[2 * column + 1] > exponent_of_column) begin
@@ -487,19 +551,20 @@ module fpe_subspace_gs #(
       end
       if (tag[7].valid && tag[7].last && (tag[7].kind == ENERGY || (tag[7].kind == DOT && tag[7].energy))) begin
         energy_first[tag[7].target] <= energy_sum;
-        if (tag[7].kind == ENERGY || level > level_largest) begin
+        if (phase_q == MAIN && (tag[7].kind == ENERGY || level > level_largest)) begin
           level_largest <= level;
         end
       end
       if (tag[7].valid && tag[7].last && tag[7].kind == ENERGY && tag[7].target == 2'd0) begin
         root_energy       <= energy_sum;
         root_energy_first <= energy_sum;
-        root_far_below    <= 1'b0;
       end
-      if (tag[11].valid && tag[11].last && tag[11].kind == UPDATE && tag[11].energy) begin
+      if (level_update) begin
         root_energy       <= energy_sum;
         root_energy_first <= energy_first[tag[11].target];
-        root_far_below    <= checked[tag[11].target] && (level + 8'd22 < level_largest);
+        if (phase_q == MAIN && tag[11].target != 2'd0) begin
+          level_column[tag[11].target] <= level;
+        end
       end
     end
   end
@@ -512,7 +577,6 @@ module fpe_subspace_gs #(
     .start        (root_start),
     .energy       (root_energy),
     .energy_first (root_energy_first),
-    .far_below    (root_far_below),
     .ready        (root_ready),
     .dropped      (root_dropped),
     .root         (root),
@@ -520,14 +584,66 @@ module fpe_subspace_gs #(
   );
 
   // DROPPED COLUMNS
+  // The probe's reference is the level after its last product, held within PROBE_CAP of the level
+  // after its first, which a complement still holding part of a path can push up. Columns 1 to 3
+  // that Gram-Schmidt kept must stand PROBE_MARGIN_NOISE above it, or PROBE_MARGIN_FLOOR where the
+  // reference is the rounding floor of R16 and at most one column lies near it, and a column within
+  // PROBE_KEEP of the largest E0 is always kept. Sample noise of a few snapshots has a spread of
+  // eigenvalues, so a noise column stands a few bits above the reference, while near the floor a
+  // weak path stands only a little above it. The decision takes three registered steps, which end
+  // long before the zero steps wait out their root.
+  always_comb begin
+    near = '0;
+    for (int column = 1; column < 4; column++) begin
+      if (!dropped[column] && level_column[column] < reference + PROBE_MARGIN_NOISE) begin
+        near = near + 2'd1;
+      end
+    end
+  end
+
+  assign margin = at_floor ? PROBE_MARGIN_FLOOR : PROBE_MARGIN_NOISE;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      dropped <= '0;
+      decide <= '0;
     end else if (active) begin
-      if (start) begin
+      decide <= {decide[0], level_update && phase_q == PROBE_LAST};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (active) begin
+      if (level_update && phase_q == PROBE_LAST) begin
+        reference <= (level < level_probe + PROBE_CAP) ? level : level_probe + PROBE_CAP;
+      end
+      if (decide[0]) begin
+        at_floor <= level_largest >= reference + PROBE_FLOOR_GAP && near <= 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dropped       <= '0;
+      dropped_final <= '0;
+    end else if (active) begin
+      if (start && phase == MAIN) begin
         dropped <= '0;
-      end else if (issue && word == 4'd0 && step.kind == SCALE) begin
+      end else if (issue && word == 4'd0 && step.kind == SCALE && phase_q == MAIN) begin
         dropped[step.column] <= root_dropped;
+      end
+      if (start) begin
+        dropped_final <= '0;
+      end else if (level_update && phase_q == PROBE_FIRST) begin
+        level_probe <= level;
+      end else if (decide[1]) begin
+        for (int column = 1; column < 4; column++) begin
+          if (!dropped[column] && level_column[column] < reference + margin
+              && level_column[column] + PROBE_KEEP < level_largest) begin
+            dropped_final[column] <= 1'b1;
+            dropped[column]       <= 1'b1;
+          end
+        end
       end
     end
   end
@@ -554,6 +670,8 @@ module fpe_subspace_gs #(
         assert (r_valid[tag[2].target])
           else $error("fpe_subspace_gs: update before its dot product");
       end
+      assert (!((issue || skip) && word == 4'd0 && step.factor == ZERO && decide != '0))
+        else $error("fpe_subspace_gs: zero step before the final check");
       assert (!(level_update && tag[7].valid && tag[7].last
                 && (tag[7].kind == ENERGY || (tag[7].kind == DOT && tag[7].energy))))
         else $error("fpe_subspace_gs: E0 and a residual energy leave the sum in one cycle");

@@ -7,6 +7,7 @@ module fpe_subspace_product #(
   input  logic        stall_q,
   input  logic        start,
   input  logic        copy,            // first product, a copy of four columns
+  input  logic        single,          // column 0 alone, for the probe
   input  logic [3:0]  iteration,
   input  logic [3:0]  copied,          // columns that the last Gram-Schmidt dropped
   input  logic        drain_idle,
@@ -41,6 +42,7 @@ module fpe_subspace_product #(
   logic        active;
   state_t      state;
   logic        copy_q;
+  logic        single_q;
   logic        copy_column;
   logic [1:0]  column;
   logic        pass;
@@ -60,10 +62,9 @@ module fpe_subspace_product #(
   logic [4:0]  copied_column;
 
   // START COLUMNS
-  // The first product copies columns 0, 7, 16 and 25 of R. Four paths on a grid of 8 positions
-  // can still give a start of rank three, so a column that Gram-Schmidt dropped is copied again
-  // in the next product from column start + iteration. The copy has the start's drop limit, so a
-  // lost path enters there over the same range of power as a start column keeps.
+  // The first product copies columns 0, 7, 16 and 25 of R. A column that Gram-Schmidt dropped is
+  // copied again in the next product, and the drain puts the unit vector e_j, j = start +
+  // iteration, in place of what the lanes loaded.
   always_comb begin
     case (column)
       2'd0:    start_column = 5'd0;
@@ -87,7 +88,7 @@ module fpe_subspace_product #(
   assign issue       = (state == RUN || state == FLUSH) && !hold;
 
   assign read_next      = active && state == RUN && !copy_column && !hold && a == 2'd0 && !j[0];
-  assign read_addr_next = {1'b0, column, j[4:1]};
+  assign read_addr_next = {single_q, column, j[4:1]};  // the probe's vector sits at word 64
 
   // SEQUENCE
   // A pass starts only when the drain has finished the one before the last,
@@ -99,6 +100,7 @@ module fpe_subspace_product #(
       trigger      <= 1'b0;
       has_previous <= 1'b0;
       copy_q       <= 1'b0;
+      single_q     <= 1'b0;
       column       <= '0;
       pass         <= '0;
       index        <= '0;
@@ -108,6 +110,7 @@ module fpe_subspace_product #(
         state        <= RUN;
         issue_done   <= 1'b0;
         copy_q       <= copy;
+        single_q     <= single;
         column       <= '0;
         pass         <= '0;
         index        <= '0;
@@ -131,7 +134,7 @@ module fpe_subspace_product #(
             pass <= pass + 1'b1;
           end else begin
             pass <= '0;
-            if (column == 2'd3) begin
+            if (column == 2'd3 || single_q) begin
               state <= FLUSH;
             end else begin
               column <= column + 2'd1;

@@ -300,13 +300,12 @@ def separation():
 FOUR_PATH_CELLS = ((9, (32, 64, 96)), (155, (16, 32, 48)), (24, (57, 142, 199)))
 
 
-# In a cell of fewer than four paths a copy of a dropped column can hold rounding residue and noise
-# just above the 2^-22 limit. Unless a kept copy is checked again in the next product, these two
-# cells let such a copy in and report a sidelobe before the main path as the first path.
+# In a cell of fewer than four paths a copied column holds rounding residue and noise. Unless the
+# probe drops such a column from the final subspace, these two cells report a sidelobe before the
+# main path as the first path.
 RESIDUE_CELLS = ((36, [(1.0, 69.4), (0.31, 88.2)], 454), (64, [(1.0, 46.5), (0.78, 60.1)], 880))
 
 # The earliest path far below the other three: earliest delay, offsets, its amplitude, iterations.
-# Its copy keeps about 2^-18 to 2^-20 of the copy's energy.
 WEAK_PATH_CELLS = ((20, (57, 142, 199), 337, 8), (234, (8, 24, 32), 337, 8), (254, (11, 42, 62), 337, 8),
                    (3, (57, 142, 199), 476, 2), (181, (32, 64, 96), 238, 8))
 
@@ -314,10 +313,38 @@ WEAK_PATH_CELLS = ((20, (57, 142, 199), 337, 8), (234, (8, 24, 32), 337, 8), (25
 # small, and the start drops a column. The draw is one in which a copy held to 2^-16 loses the path.
 SHORT_CELL = (106, 36, [(3000, 76), (6000, 84), (6000, 100), (6000, 108)])
 
+# Four paths 5 to 8 positions apart in 36 subcarriers, whose fourth eigenvalue lies 37 to 43 dB below
+# the largest: one clean cell of one repetition (delays and phases), and five cells of two repetitions
+# with noise 20 (delays, amplitude of the earliest path, seed of the phases and the noise).
+TIGHT_CLEAN = ((66, 73, 78, 83), (4.8133, 1.1510, 5.5542, 0.6205))
+TIGHT_NOISY = (((148, 155, 160, 165), 6000, 10), ((196, 203, 209, 217), 6000, 4),
+               ((28, 34, 41, 48), 3000, 7), ((142, 150, 155, 160), 3000, 35),
+               ((189, 196, 202, 208), 3000, 34))
+
+
+def tight_cells():
+    """Repetitions, delays and window of each tight-cluster cell."""
+    delays, angles = TIGHT_CLEAN
+    k = np.arange(36)
+    clean = sum(6000 * np.exp(-2j * np.pi * k * d / fpe.POSITIONS + 1j * a) for d, a in zip(delays, angles))
+    cells = [([[(int(np.round(v.real)), int(np.round(v.imag))) for v in clean]], delays, 34)]
+    for delays, early, seed in TIGHT_NOISY:
+        rng = np.random.default_rng(seed)
+        phases = rng.uniform(0, 2 * np.pi, 4)
+        clean = sum(a * np.exp(-2j * np.pi * k * d / fpe.POSITIONS + 1j * p)
+                    for a, d, p in zip([early, 6000, 6000, 6000], delays, phases))
+        samples = []
+        for _ in range(2):
+            noisy = clean + 20 * (rng.standard_normal(36) + 1j * rng.standard_normal(36))
+            samples.append([(int(np.round(v.real)), int(np.round(v.imag))) for v in noisy])
+        cells.append((samples, delays, (delays[0] - 32) % fpe.POSITIONS))
+    return cells
+
 
 def four_paths():
-    script = Script("four_paths", "Copies of dropped subspace columns: four clean paths, the earliest 6 to 28 dB "
-                    "weaker, on a nearly singular start, and two-path cells whose copies hold residue")
+    script = Script("four_paths", "Copies of dropped subspace columns and the probe: four clean paths, the earliest "
+                    "6 to 28 dB weaker, on a nearly singular start, two-path cells whose copies hold residue, and "
+                    "tight clusters at N = 36")
     script.seeds()
     rng = np.random.default_rng(67)
     k = np.arange(256)
@@ -369,6 +396,14 @@ def four_paths():
     script.cell(first + len(WEAK_PATH_CELLS), samples)
     script.note("four paths, the earliest 6 dB below the others, noise 20", f"{n} x 1, 2 it",
                 ", ".join(str(d) for _, d in paths), samples, 36, 8 * ENERGY_ONE)
+
+    first += len(WEAK_PATH_CELLS) + 1
+    for number, (samples, delays, window) in enumerate(tight_cells(), first):
+        script.config(36, len(samples), window=window, iterations=8, comb=3, threshold=8 * ENERGY_ONE)
+        script.cell(number, samples)
+        noise = "noise 20" if len(samples) > 1 else "no noise"
+        script.note(f"four paths 5 to 8 positions apart, {noise}", f"36 x {len(samples)}, 8 it",
+                    ", ".join(str(d) for d in delays), samples, window, 8 * ENERGY_ONE)
     script.end()
     return script
 

@@ -171,16 +171,27 @@ def assert_every_path_kept(paths, delays, window, iterations, lanes):
     assert result["first"] is not None and result["first"]["delay"] == delays[0]
 
 
-def test_dropped_column_is_copied_again():
+def test_dropped_column_is_copied_as_a_unit_vector():
     result, _ = iterate(path_cell(64, [(1.0, 70.0)], 14000), 64, 3)
-    trace = result["trace"]
-    for iteration in (1, 2):
-        previous = trace["iterations"][iteration - 1]["dropped"]
-        assert previous == [False, True, True, True]
-        raw = trace["iterations"][iteration]["P"]
-        for c in (1, 2, 3):
-            j = (fpe.START_COLUMNS[c] + iteration) % 32
-            assert raw[c] == [(x[0] << 15, x[1] << 15) for x in (row[j] for row in trace["R16"])]
+    products = result["trace"]["iterations"]
+    assert products[0]["dropped"] == [False, True, True, True]
+    for c in (1, 2, 3):
+        j = (fpe.START_COLUMNS[c] + 1) % 32
+        assert products[1]["copied"][c]
+        assert products[1]["P"][c] == [((1 << 15) - 1, 0) if i == j else (0, 0) for i in range(32)]
+        assert not products[2]["copied"][c]
+        assert products[2]["P"][c] == fpe.multiply(result["trace"]["R16"], products[1]["q"][c])
+
+
+# From eight iterations on no column is copied in the last two products, so no such cell takes an extra
+# product. An empty cell drops every column whenever its input is zero.
+@pytest.mark.parametrize("iterations", [8, 12])
+def test_no_copy_in_the_last_two_products(iterations):
+    result, _ = iterate([(0, 0)] * 64, 64, iterations)
+    products = result["trace"]["iterations"]
+    assert len(products) == iterations
+    assert any(products[1]["copied"])
+    assert not any(products[-1]["copied"]) and not any(products[-2]["copied"])
 
 
 # A copy in a cell of two paths holds residue near 2^-22 of its energy. With the start's limit it
@@ -214,62 +225,31 @@ def test_weak_earliest_path_returns_through_its_copy(early, offsets, below, iter
 
 
 # Four clean paths 5 to 8 positions apart at N = 36. The fourth eigenvalue lies 37 to 43 dB below the
-# largest, so a start column or copy of R16 holds the fourth path with 2^-24 to 2^-29 of its energy and
-# Gram-Schmidt drops it. The float reference resolves the earliest path in every cell, 0.5 to 1.2 above
-# the dip to the next peak. Release 1.9 reports another first path, so these are listed misses.
-TIGHT_CLEAN = ((66, 73, 78, 83), (4.8133, 1.1510, 5.5542, 0.6205))
-TIGHT_NOISY = [((148, 155, 160, 165), 6000, 10), ((196, 203, 209, 217), 6000, 4),
-               ((28, 34, 41, 48), 3000, 7), ((142, 150, 155, 160), 3000, 35),
-               ((189, 196, 202, 208), 3000, 34)]
-TIGHT_MISS = pytest.mark.xfail(strict=True, reason="listed miss: the subspace loses the fourth path of a "
-                                                   "tight cluster at N = 36")
-
-
-def tight_clean_cell():
-    delays, angles = TIGHT_CLEAN
-    samples = []
-    for k in range(36):
-        value = sum(6000 * complex(math.cos(-2 * math.pi * k * d / 256 + a), math.sin(-2 * math.pi * k * d / 256 + a))
-                    for d, a in zip(delays, angles))
-        samples.append((round(value.real), round(value.imag)))
-    return samples
-
-
-def tight_noisy_cell(delays, early, seed):
-    import numpy as np
-
-    rng = np.random.default_rng(seed)
-    phases = rng.uniform(0, 2 * math.pi, 4)
-    k = np.arange(36)
-    clean = sum(a * np.exp(-2j * np.pi * k * d / 256 + 1j * p)
-                for a, d, p in zip([early, 6000, 6000, 6000], delays, phases))
-    sums = np.zeros(36, dtype=complex)
-    for _ in range(2):
-        noisy = clean + 20 * (rng.standard_normal(36) + 1j * rng.standard_normal(36))
-        sums += np.round(noisy.real) + 1j * np.round(noisy.imag)
-    return [(int(v.real), int(v.imag)) for v in sums]
-
-
+# largest, so a start column of R16 holds the fourth path with 2^-24 to 2^-29 of its energy and
+# Gram-Schmidt drops it. Its unit copy brings it back, and the probe keeps it. The float reference
+# resolves the earliest path in every cell, 0.5 to 1.2 above the dip to the next peak. Release 1.9
+# reported another first path in each.
 def tight_cells():
-    delays, _ = TIGHT_CLEAN
-    yield tight_clean_cell(), delays, 34
-    for delays, early, seed in TIGHT_NOISY:
-        yield tight_noisy_cell(delays, early, seed), delays, delays[0] - 32
+    sys.path.insert(0, HERE)
+    import gen_cases
+
+    for samples, delays, window in gen_cases.tight_cells():
+        sums = [(sum(rep[k][0] for rep in samples), sum(rep[k][1] for rep in samples)) for k in range(36)]
+        yield sums, delays, window, len(samples)
 
 
 def test_float_reference_resolves_the_tight_clusters():
     sys.path.insert(0, HERE)
     import gen_cases
 
-    for samples, delays, window in tight_cells():
+    for samples, delays, window, _ in tight_cells():
         first, clearance = gen_cases.float_first_path([complex(*x) for x in samples], window, 8 * ONE)
         assert first == delays[0] and clearance >= 0.4, (delays, first, clearance)
 
 
-@TIGHT_MISS
 @pytest.mark.parametrize("lanes", [8, 6, 4])
 def test_tight_clean_cluster_keeps_every_path(lanes):
-    samples, delays, window = next(tight_cells())
+    samples, delays, window, _ = next(tight_cells())
     result = fpe.process_cell(samples, config(36, iterations=8, window=window, threshold=8 * ONE), SEEDS, True,
                               lanes, trace=True)
     energies = result["trace_spectrum"]["E"]
@@ -277,13 +257,11 @@ def test_tight_clean_cluster_keeps_every_path(lanes):
     assert result["first"] is not None and result["first"]["delay"] == delays[0]
 
 
-@TIGHT_MISS
-@pytest.mark.parametrize("cell", range(len(TIGHT_NOISY)))
+@pytest.mark.parametrize("cell", range(1, 6))
 def test_tight_noisy_cluster_reports_the_earliest_path(cell):
-    delays, early, seed = TIGHT_NOISY[cell]
-    window = delays[0] - 32
-    result = fpe.process_cell(tight_noisy_cell(delays, early, seed),
-                              config(36, iterations=8, window=window, threshold=8 * ONE, reps=2), SEEDS, True)
+    samples, delays, window, reps = list(tight_cells())[cell]
+    result = fpe.process_cell(samples, config(36, iterations=8, window=window, threshold=8 * ONE, reps=reps),
+                              SEEDS, True)
     assert result["first"] is not None and result["first"]["delay"] == delays[0]
 
 
@@ -293,8 +271,7 @@ def test_copy_kept_in_the_last_product_gets_one_more():
                                                                   threshold=8 * ONE), SEEDS, True, trace=True)
     products = result["trace"]["iterations"]
     assert len(products) == 3
-    assert any(products[2]["checked"])
-    assert not any(products[2]["dropped"][c] for c in range(4) if products[2]["checked"][c])
+    assert any(products[1]["copied"]) and any(products[2]["held"])
     assert result["first"]["delay"] == 3
 
 
@@ -304,18 +281,86 @@ def test_copy_kept_in_the_second_last_product_gets_one_more():
                                                                   threshold=8 * ONE), SEEDS, True, trace=True)
     products = result["trace"]["iterations"]
     assert len(products) == 4
-    assert any(products[2]["checked"]) and not any(products[3]["checked"])
+    assert any(products[1]["copied"]) and any(products[2]["held"]) and not any(products[3]["held"])
     assert result["first"]["delay"] == 20
 
 
-def test_kept_copy_far_below_the_largest_column_is_dropped():
-    big = [(20000, -3000)] * 32
-    small = [(0, 0)] * 31 + [(400, 0)]
-    for exponents, checked, dropped in (((4, 0, 0, 0), (False, True, False, False), True),
-                                        ((4, 0, 0, 0), (False, False, False, False), False),
-                                        ((0, 0, 0, 0), (False, True, False, False), False)):
-        _, details = fpe.gram_schmidt([big, small, [(0, 0)] * 32, [(0, 0)] * 32], checked, exponents)
-        assert details["dropped"][1] == dropped
+# A cluster at 22, 29, 34 and 41 at N = 36, the earliest 6 dB below, whose fourth eigenvalue lies
+# 47 dB below the largest, 2 dB above the rounding floor of R16. Its column stands 2 bits above the
+# probe's reference, so only the small margin keeps it.
+def test_probe_keeps_a_weak_path_at_the_rounding_floor():
+    import numpy as np
+
+    rng = np.random.default_rng([36, 6, 160, 46])
+    gaps = rng.integers(5, 9, 3)
+    early = int(rng.integers(0, 256))
+    delays = [early] + [int(early + g) % 256 for g in np.cumsum(gaps)]
+    assert delays == [22, 29, 34, 41]
+    amplitudes = [6000 * 10 ** (-6 / 20), 6000, 6000, 6000]
+    phases = rng.uniform(0, 2 * np.pi, 4)
+    k = np.arange(36)
+    clean = sum(a * np.exp(-2j * np.pi * k * d / 256 + 1j * p) for a, d, p in zip(amplitudes, delays, phases))
+    sums = np.zeros(36, dtype=complex)
+    for _ in range(2):
+        noisy = clean + 20 * (rng.standard_normal(36) + 1j * rng.standard_normal(36))
+        sums += np.round(noisy.real) + 1j * np.round(noisy.imag)
+    window = (early - 32) % 256
+    result = fpe.process_cell([(int(v.real), int(v.imag)) for v in sums],
+                              config(36, iterations=8, window=window, threshold=8 * ONE, reps=2), SEEDS, True,
+                              trace=True)
+    probe = result["trace"]["probe"]
+    last = result["trace"]["iterations"][-1]
+    assert last["largest"] - probe["reference"] >= fpe.PROBE_FLOOR_GAP
+    assert probe["margin"] == fpe.PROBE_MARGIN_FLOOR
+    assert last["levels"][3] < probe["reference"] + fpe.PROBE_MARGIN_NOISE
+    assert probe["dropped"] == [False] * 4
+    assert result["first"]["delay"] == early
+
+
+# Noise of five snapshots leaves a column 4 to 8 bits above the probe in the residue cell at N = 36,
+# which the noise margin drops, with the probe's two products.
+def test_probe_drops_a_noise_column():
+    sys.path.insert(0, HERE)
+    import gen_cases
+
+    samples = gen_cases.repetitions(36, 1, [(1.0, 69.4), (0.31, 88.2)], 5000, snr_db=30, seed=454)
+    result = fpe.process_cell(samples[0], config(36, iterations=8, threshold=8 * ONE), SEEDS, True, trace=True)
+    probe = result["trace"]["probe"]
+    last = result["trace"]["iterations"][-1]
+    assert not any(last["dropped"])
+    assert probe["margin"] == fpe.PROBE_MARGIN_NOISE
+    assert probe["dropped"][2] and probe["dropped"][3]
+    assert result["first"]["delay"] == 69
+
+
+# After three iterations the subspace of four paths with the earliest 22 dB below has not settled, and
+# what the complement still holds of the paths lifts the probe's reference above the weak path's
+# column. A column within 18 bits of the largest E0 is kept.
+def test_probe_keeps_a_column_near_the_largest():
+    import numpy as np
+
+    offsets = (0, 27, 39, 111)
+    rng = np.random.default_rng(list(offsets) + [3, 8, 22, 1])
+    early = int(rng.integers(0, 256))
+    delays = [(early + o) % 256 for o in offsets]
+    amplitudes = [6000 * 10 ** (-22 / 20), 6000, 6000, 6000]
+    phases = rng.uniform(0, 2 * np.pi, 4)
+    k = np.arange(256)
+    clean = sum(a * np.exp(-2j * np.pi * k * d / 256 + 1j * p) for a, d, p in zip(amplitudes, delays, phases))
+    sums = np.zeros(256, dtype=complex)
+    for _ in range(2):
+        noisy = clean + 20 * (rng.standard_normal(256) + 1j * rng.standard_normal(256))
+        sums += np.round(noisy.real) + 1j * np.round(noisy.imag)
+    window = (early - 32) % 256
+    result = fpe.process_cell([(int(v.real), int(v.imag)) for v in sums],
+                              config(256, iterations=3, window=window, threshold=8 * ONE, reps=2), SEEDS, True,
+                              trace=True)
+    probe = result["trace"]["probe"]
+    last = result["trace"]["iterations"][-1]
+    assert last["levels"][3] < probe["reference"] + probe["margin"]
+    assert last["levels"][3] + fpe.PROBE_KEEP >= last["largest"]
+    assert not probe["dropped"][3]
+    assert result["first"]["delay"] == early
 
 
 def test_energy_bounded_for_rank_two():

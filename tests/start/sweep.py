@@ -28,10 +28,10 @@ CLUSTER_SIZES = (36, 40, 44)
 CLUSTER_LEVELS = (0, 6)
 CLUSTER_CELLS = 200
 CLEARANCE = 0.4
-# Cells of release 1.9 in which the float reference stands clear at the earliest path and the model
-# reports another first path. They are listed misses until the subspace keeps a tight cluster's fourth
-# path; a count above the list fails.
-CLUSTER_MISSES = {(36, 0): 1, (36, 6): 4, (40, 0): 0, (40, 6): 1, (44, 0): 0, (44, 6): 0}
+# Cells in which the float reference stands clear at the earliest path and the model reports another
+# first path. Release 1.9 missed 1 and 4 at N = 36 and 1 at N = 40 and 6 dB; a count above the list
+# fails.
+CLUSTER_MISSES = {(36, 0): 0, (36, 6): 0, (40, 0): 0, (40, 6): 0, (44, 0): 0, (44, 6): 0}
 FEW_PATH_CELLS = 1000
 # Cells of one to three paths in which the float reference finds the earliest path and release 1.9's
 # arithmetic does not. No change to the subspace may raise this count.

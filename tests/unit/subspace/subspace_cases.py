@@ -99,24 +99,31 @@ def cov_image(a):
     return words
 
 
+def subspace_words(subspace):
+    lines = []
+    for c in range(4):
+        for k in range(16):
+            word = 0
+            for half, (re, im) in enumerate(subspace[c][2 * k:2 * k + 2]):
+                word |= (((im & 0xFFFF) << 16) | (re & 0xFFFF)) << (32 * half)
+            lines.append(f"{word:016x}")
+    return lines
+
+
 def expected(a, lanes, iterations):
     lane = [[model.cshift_sat(a[i][j], 8, 16) for j in range(APERTURE)] for i in range(APERTURE)]
-    _, products = model.orthogonal_iteration(lane, iterations, lanes)
+    final, products, probe = model.orthogonal_iteration(lane, iterations, lanes)
     lines = []
     for iteration, result in enumerate(products):
-        subspace = result["q"]
         lines.append(f"iteration {iteration}")
-        for c in range(4):
-            for k in range(16):
-                word = 0
-                for half, (re, im) in enumerate(subspace[c][2 * k:2 * k + 2]):
-                    word |= (((im & 0xFFFF) << 16) | (re & 0xFFFF)) << (32 * half)
-                lines.append(f"{word:016x}")
+        lines += subspace_words(result["q"])
         lines.append("exponents " + " ".join(str(e) for x in result["exponents"] for e in x["pass"]))
         lines.append("dropped " + " ".join(str(int(d)) for d in result["dropped"]))
-    details = products[-1]
+    lines.append("final")
+    lines += subspace_words(final)
+    lines.append("dropped " + " ".join(str(int(d)) for d in probe["dropped"]))
     lines.append("done v_bank 0")
-    return lines, details
+    return lines, probe
 
 
 def generate(out_dir, iterations):

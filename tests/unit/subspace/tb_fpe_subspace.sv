@@ -171,8 +171,9 @@ module tb_fpe_subspace;
   end
 
   // RESULTS
-  // After each Gram-Schmidt the subspace in bank 0, the pass exponents and the
-  // dropped columns are written out for the Python check.
+  // After each Gram-Schmidt of a product the subspace in bank 0, the pass
+  // exponents and the dropped columns are written out for the Python check, and
+  // after the probe the final subspace and the columns it drops.
   localparam int PASSES = (32 + 4 * ((LANES < 8) ? LANES : 8) - 1) / (4 * ((LANES < 8) ? LANES : 8));
 
   int out_file;
@@ -192,7 +193,7 @@ module tb_fpe_subspace;
       $display("PHASE %s at active cycle %0d",
                dut.product_start ? "product" : dut.gs_start ? "gram-schmidt" : "end", active_cycles);
     end
-    if (rst_n && !dut.stall_q && dut.u_gs.done) begin
+    if (rst_n && !dut.stall_q && dut.u_gs.done && !dut.probing) begin
       $fdisplay(out_file, "iteration %0d", iteration_count);
       for (int word = 0; word < 64; word++) begin
         $fdisplay(out_file, "%016h", u_sub0.u_macro.memory[word]);
@@ -248,6 +249,15 @@ module tb_fpe_subspace;
     end
     counting = 1'b0;
     @(negedge clk);
+    $fdisplay(out_file, "final");
+    for (int word = 0; word < 64; word++) begin
+      $fdisplay(out_file, "%016h", u_sub0.u_macro.memory[word]);
+    end
+    $fwrite(out_file, "dropped");
+    for (int column = 0; column < 4; column++) begin
+      $fwrite(out_file, " %0d", dut.dropped[column]);
+    end
+    $fwrite(out_file, "\n");
     $fdisplay(out_file, "done v_bank %0d", v_bank);
     $fclose(out_file);
     $display("CYCLES lanes=%0d iterations=%0d active=%0d total=%0d", LANES, iterations,
