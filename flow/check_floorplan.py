@@ -7,10 +7,10 @@ import re
 import sys
 
 UTILIZATION = 0.62
-# The outline was frozen with the RTL at 62.01% for that netlist. A later netlist may fill the
-# frozen die to half a point over the target, because the routed design of that netlist already
-# reads 66.65% against the routed bound of 67% below.
-NETLIST_BOUND = 0.625
+# The outline was frozen with the RTL at 62.01% for that netlist. A later netlist, spare cells
+# included, may fill the frozen die to 0.8 point over the target: the routed design of release 1.9
+# reads 65.15% for 62.47% here, so 62.8% leaves about 1.5 points to the routed bound of 67% below.
+NETLIST_BOUND = 0.628
 # Placement adds taps (about 1.5 points) and the buffers and upsizing of timing repair (up to 5%
 # of the cell area, about 2.5 points), so a placed design may read up to 5 points over the target
 # and never under it. The routed design adds the

@@ -76,7 +76,7 @@ expect_fail small_die "FAIL utilization 0.6[89]"
 # netlist 4% larger than the present one, which no longer fits the frozen die
 cp "$placed" "$work/large_netlist.def"
 awk '$1 == "cell_area_um2" { $2 = $2 * 1.04 } { print }' "$size_report" > "$work/large_netlist.txt"
-expect_fail large_netlist "netlist utilization 0.6[3-9][0-9]* over 0.625" --size-report "$work/large_netlist.txt"
+expect_fail large_netlist "netlist utilization 0.6[3-9][0-9]* over 0.628" --size-report "$work/large_netlist.txt"
 
 # MACROS AND CELLS
 # the first standard cell put 1 um west of COV bank 7
