@@ -34,10 +34,10 @@ verilator --binary --timing --assert -j "$threads" -Wno-fatal -Wno-lint -Wno-sty
 }
 
 # RUNS
-# The raced cell's subspace ends about 1,420 cycles after its last beat on this design, so the
-# sweep puts the packet's last beat on each cycle from well before to well after that point.
-# Runs go on after an RTL assertion, so that its report beats are checked too.
-delays=${DELAYS:-$(seq 1390 1450)}
+# The raced cell's subspace, its probe included, ends about 2,775 cycles after its last beat on this
+# design, so the sweep puts the packet's last beat on each cycle from well before to well after that
+# point. Runs go on after an RTL assertion, so that its report beats are checked too.
+delays=${DELAYS:-$(seq 2745 2805)}
 for delay in $delays; do
   while (( $(jobs -rp | wc -l) >= threads )); do
     wait -n || true
