@@ -357,7 +357,7 @@ def probe_check(lane, subspace, last, lanes):
 def orthogonal_iteration(lane, count, lanes):
     subspace = None
     copied = [False] * COLUMNS
-    held = [False] * COLUMNS
+    late = False
     products = []
     iteration = 0
     while True:
@@ -365,20 +365,19 @@ def orthogonal_iteration(lane, count, lanes):
         scaled, exponents = scale_columns(raw, lanes)
         column_exponents = [x["column"] for x in exponents]
         subspace, details = gram_schmidt(scaled, column_exponents)
-        products.append(dict(P=raw, exponents=exponents, a=scaled, q=subspace, copied=copied, held=held,
-                             **details))
-        kept = [iteration > 0 and copied[c] and not details["dropped"][c] for c in range(COLUMNS)]
-        kept_held = [held[c] and not details["dropped"][c] for c in range(COLUMNS)]
+        products.append(dict(P=raw, exponents=exponents, a=scaled, q=subspace, copied=copied, **details))
+        kept = any(iteration > 0 and copied[c] and not details["dropped"][c] for c in range(COLUMNS))
+        late = late or (kept and iteration + 3 >= count)
         iteration += 1
-        # A unit copy needs two products by R after it, so one kept in either of the last two configured
-        # products gets one more product, which copies nothing. From eight iterations on no copy is made
-        # in the last two products instead, which keeps those cells within the cycle budget.
+        # A unit copy comes one product later than a copy of a column of R would, and a path that it
+        # moves to another column needs the products after it. Below eight iterations a copy kept in
+        # one of the last three configured products therefore gets one more product, which copies
+        # nothing. From eight iterations on no copy is made in the last two products, which keeps
+        # those cells within the cycle budget.
         if iteration < count:
             copied = details["dropped"] if count < 8 or iteration < count - 2 else [False] * COLUMNS
-            held = kept
-        elif iteration == count and (any(kept) or any(kept_held)):
+        elif iteration == count and late and count < 8:
             copied = [False] * COLUMNS
-            held = kept
         else:
             break
     subspace, probe = probe_check(lane, subspace, products[-1], lanes)

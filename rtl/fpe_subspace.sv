@@ -52,9 +52,8 @@ module fpe_subspace #(
   logic        gs_busy;
   logic [3:0]  dropped;
   logic [3:0]  copied;
-  logic [3:0]  held;
   logic [3:0]  kept_copies;
-  logic [3:0]  held_copies;
+  logic        late;           // a copy kept in one of the last three configured products
   logic        extra;
   logic        probing;
   logic [1:0]  probe_count;
@@ -105,14 +104,14 @@ module fpe_subspace #(
   // Each iteration is a product on the lanes, then Gram-Schmidt. Gram-Schmidt
   // starts once the last pass is issued and begins with the energies of the
   // columns that are already drained. A dropped column is copied in the next
-  // product as a unit vector, which needs two products by R after it, so a copy
-  // kept by one of the last two configured products gets one more product,
-  // which copies nothing. From eight iterations on no copy is made in the last
-  // two products instead, to keep those cells within the cycle budget. Then the
-  // probe: a unit vector made orthogonal to the subspace and multiplied by R
-  // twice gives the level against which columns 1 to 3 are kept.
+  // product as a unit vector, one product later than a copy of a column of R
+  // would come, so below eight iterations a copy kept by one of the last three
+  // configured products gets one more product, which copies nothing. From eight
+  // iterations on no copy is made in the last two products instead, to keep
+  // those cells within the cycle budget. Then the probe: a unit vector made
+  // orthogonal to the subspace and multiplied by R twice gives the level
+  // against which columns 1 to 3 are kept.
   assign kept_copies = copied & ~dropped;
-  assign held_copies = held & ~dropped;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -132,7 +131,7 @@ module fpe_subspace #(
             product_start <= 1'b1;
             product_copy  <= 1'b1;
             copied        <= '0;
-            held          <= '0;
+            late          <= 1'b0;
             extra         <= 1'b0;
             probing       <= 1'b0;
             probe_count   <= '0;
@@ -168,13 +167,14 @@ module fpe_subspace #(
               probe_count <= probe_count + 2'd1;
             end else if (iteration + 4'd1 < cfg_iterations && !extra) begin
               iteration <= iteration + 4'd1;
-              held      <= kept_copies;
+              if (kept_copies != '0 && 5'(iteration) + 5'd3 >= 5'(cfg_iterations)) begin
+                late <= 1'b1;
+              end
               if (cfg_iterations < 4'd8 || 5'(iteration) + 5'd3 < 5'(cfg_iterations)) begin
                 copied <= dropped;
               end
-            end else if (!extra && (kept_copies != '0 || held_copies != '0)) begin
+            end else if (!extra && cfg_iterations < 4'd8 && (late || kept_copies != '0)) begin
               extra <= 1'b1;
-              held  <= kept_copies;
             end else begin
               probing      <= 1'b1;
               product_copy <= 1'b1;

@@ -271,7 +271,7 @@ def test_copy_kept_in_the_last_product_gets_one_more():
                                                                   threshold=8 * ONE), SEEDS, True, trace=True)
     products = result["trace"]["iterations"]
     assert len(products) == 3
-    assert any(products[1]["copied"]) and any(products[2]["held"])
+    assert any(products[1]["copied"]) and not any(products[2]["copied"])
     assert result["first"]["delay"] == 3
 
 
@@ -281,8 +281,37 @@ def test_copy_kept_in_the_second_last_product_gets_one_more():
                                                                   threshold=8 * ONE), SEEDS, True, trace=True)
     products = result["trace"]["iterations"]
     assert len(products) == 4
-    assert any(products[1]["copied"]) and any(products[2]["held"]) and not any(products[3]["held"])
+    assert any(products[1]["copied"])
     assert result["first"]["delay"] == 20
+
+
+# Paths on one grid of 16 positions drop start column 2, and the missing strong path enters through
+# the unit copy of product 1 only in product 2, where it moves the weak path, 28 dB below, to column
+# 3. At four iterations that leaves the weak path two products, and its peak came out one position
+# late (78 for 77) until a copy kept in one of the last three products got one more product.
+def test_copy_kept_in_the_third_last_product_gets_one_more():
+    import numpy as np
+
+    offsets = (0, 64, 96, 176)
+    rng = np.random.default_rng(list(offsets) + [64, 28, 4, 2, 5])
+    early = int(rng.integers(0, 256))
+    delays = [(early + o) % 256 for o in offsets]
+    amplitudes = [6000 * 10 ** (-28 / 20), 6000, 6000, 6000]
+    phases = rng.uniform(0, 2 * np.pi, 4)
+    k = np.arange(64)
+    clean = sum(a * np.exp(-2j * np.pi * k * d / 256 + 1j * p) for a, d, p in zip(amplitudes, delays, phases))
+    sums = np.zeros(64, dtype=complex)
+    for _ in range(2):
+        noisy = clean + 20 * (rng.standard_normal(64) + 1j * rng.standard_normal(64))
+        sums += np.round(noisy.real) + 1j * np.round(noisy.imag)
+    window = (early - 32) % 256
+    result = fpe.process_cell([(int(v.real), int(v.imag)) for v in sums],
+                              config(64, iterations=4, window=window, threshold=8 * ONE, reps=2), SEEDS, True,
+                              trace=True)
+    products = result["trace"]["iterations"]
+    assert early == 77 and products[0]["dropped"][2] and any(products[1]["copied"])
+    assert len(products) == 5
+    assert result["first"]["delay"] == early
 
 
 # A cluster at 22, 29, 34 and 41 at N = 36, the earliest 6 dB below, whose fourth eigenvalue lies
