@@ -26,7 +26,7 @@ PROBE_CAP = 3
 PROBE_FLOOR_GAP = 30
 PROBE_MARGIN_FLOOR = 2
 PROBE_MARGIN_NOISE = 6
-PROBE_KEEP = 18
+PROBE_KEEP = 22
 
 KIND_ESTIMATE = 0
 KIND_CONFIG = 1
@@ -332,10 +332,8 @@ def probe_check(lane, subspace, last, lanes):
     u, e0, n = probe_pass(unit_column(PROBE_COLUMN), subspace)
     passes = []
     for _ in range(PROBE_PRODUCTS):
-        if n == 0 or (n << DROP_SHIFT) < e0:
-            u = [(0, 0)] * APERTURE
-        else:
-            u, _ = normalize(u, n)
+        # The rest is what the subspace leaves out, however little of the product that is.
+        u = [(0, 0)] * APERTURE if n == 0 else normalize(u, n)[0]
         raw = multiply(lane, u)
         scaled, exponents = scale_columns([raw], lanes)
         u, e0, n = probe_pass(scaled[0], subspace)

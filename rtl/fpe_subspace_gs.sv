@@ -37,7 +37,7 @@ module fpe_subspace_gs #(
   localparam logic [7:0] PROBE_FLOOR_GAP    = 8'd30;  // a reference this far below the largest E0 is the rounding floor
   localparam logic [7:0] PROBE_MARGIN_FLOOR = 8'd2;
   localparam logic [7:0] PROBE_MARGIN_NOISE = 8'd6;
-  localparam logic [7:0] PROBE_KEEP         = 8'd18;  // a column within this of the largest E0 is kept
+  localparam logic [7:0] PROBE_KEEP         = 8'd22;  // a column within this of the largest E0 is kept
 
   typedef enum logic [1:0] {ENERGY, SCALE, DOT, UPDATE} kind_t;
   typedef enum logic [1:0] {WRITE_NONE, WRITE_SCALED, WRITE_KEPT, WRITE_UPDATED} write_t;
@@ -559,9 +559,10 @@ module fpe_subspace_gs #(
         root_energy       <= energy_sum;
         root_energy_first <= energy_sum;
       end
+      // The probe's rest is normalized however little of its product it is, so only a zero rest drops.
       if (level_update) begin
         root_energy       <= energy_sum;
-        root_energy_first <= energy_first[tag[11].target];
+        root_energy_first <= (phase_q == MAIN) ? energy_first[tag[11].target] : '0;
         if (phase_q == MAIN && tag[11].target != 2'd0) begin
           level_column[tag[11].target] <= level;
         end
