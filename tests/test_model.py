@@ -362,6 +362,20 @@ def test_probe_drops_a_noise_column():
     assert result["first"]["delay"] == 69
 
 
+# In a noiseless cell of one path the rest of the probe's first product keeps less than 2^-22 of the
+# product. Dropped by Gram-Schmidt's test, it left a reference of 0 and rounding columns put a peak
+# ahead of the path (20 for 36, 158 for 185), so the rest is normalized unless it is zero.
+@pytest.mark.parametrize("n, iterations, delay", [(256, 5, 36), (48, 15, 185)])
+def test_probe_rest_is_normalized(n, iterations, delay):
+    result = fpe.process_cell(path_cell(n, [(1.0, float(delay))], 6000),
+                              config(n, iterations=iterations, window=delay - 32, threshold=8 * ONE), SEEDS, True,
+                              trace=True)
+    probe = result["trace"]["probe"]
+    assert probe["passes"][0]["n"] << fpe.DROP_SHIFT < sum(fpe.energy(x) for x in probe["passes"][0]["a"])
+    assert probe["reference"] > 0
+    assert result["first"]["delay"] == delay
+
+
 # After three iterations the subspace of four paths with the earliest 22 dB below has not settled, and
 # what the complement still holds of the paths lifts the probe's reference above the weak path's
 # column. A column within 18 bits of the largest E0 is kept.
