@@ -502,19 +502,22 @@ the model, ran no RTL simulation and no flow, and found rows 38 to 43.
        copies made 3 first paths wrong and 4 right against arithmetic without
        copies, at a threshold of 8.0.
      - lesser
-     - None in release 1.9. The interface states the counts. In the model a
-       check in every later product, with the limit at 22 or 23 bits, mends
-       the case above but neither of two further cells at N = 36 with a
-       threshold of 16.0, so it was not taken.
-     - Not covered by a test; the interface's list of exceptions.
+     - None in release 1.9. In release 1.10 the probe replaced the check and
+       judges every column 1 to 3 after the last product (row 44); the cell
+       above was not run again, because its draw was not kept.
+     - ``make test-start-sweep``'s 1,000 cells of one to three paths, which
+       hold the count of wrong first paths where the float reference is right
+       to release 1.9's 21 (release 1.10: 8).
    * - 39
      - Review of the mend: the extra product acts as one more iteration on
        start columns that hold noise, even when its check drops the copy.
        One path at 144.02, N = 36, 25 dB SNR, 2 iterations, LANES = 6,
        threshold 16.0: first path 59 for 144.
      - lesser
-     - None; a cell of three configured iterations gives the same. Stated in
-       the interface.
+     - None in release 1.9. In release 1.10 the extra product follows a copy
+       kept in one of the last three configured products, below eight
+       iterations only; the cell was not run again, because its draw was not
+       kept.
      - Not covered by a test.
    * - 40
      - Review of the mend: the energy passes 32 + 512 LSB after more than one
@@ -534,14 +537,12 @@ the model, ran no RTL simulation and no flow, and found rows 38 to 43.
        a real path (delays 247, 255, 261, 268, the third 15 dB below, 8
        iterations: E 1.96 at 261, 31.79 with the copy and no check).
      - serious
-     - Open. The table starts at N = 48, where no cell of the review's
-       sweep failed but for row 43, and no range is promised below it. A
-       mend needs a measure of the noise level, since no limit against the
-       largest column tells the fourth path from noise (run r045).
-     - The model's six tight-cluster cells, listed misses;
+     - Release 1.10: a dropped column is copied as a unit vector and a probe
+       of what the subspace leaves out decides which columns stay (row 44).
+       The interface states a range at N = 36 to 47.
+     - The six tight-cluster cells of ``four_paths`` and the model's tests;
        ``make test-start-sweep``'s clusters at N = 36, 40 and 44 against the
-       float reference (misses 1, 4 and 1 listed); the four-path case's
-       N = 36 cell (6 dB, paths 8 to 32 apart).
+       float reference; the four-path case's N = 36 cell.
    * - 42
      - Review of the mend: the interface and the model disagreed on the extra
        product. The model counts a kept copy in column 0 as held, which the
@@ -549,7 +550,9 @@ the model, ran no RTL simulation and no flow, and found rows 38 to 43.
        which read literally gives every one-iteration cell a second product.
      - lesser
      - The interface defines a copy (products 1 to T - 1) and a held column as
-       the model and the RTL do; only the level check skips column 0.
+       the model and the RTL do; only the level check skips column 0. Release
+       1.10 has no held column: the extra product follows a copy kept in one
+       of the last three configured products.
      - The model's tests of the extra product; the subspace unit bench's held
        case.
    * - 43
@@ -562,3 +565,83 @@ the model, ran no RTL simulation and no flow, and found rows 38 to 43.
      - None; stated in the interface.
      - Not covered by a test.
 
+Defect of release 1.9
+---------------------
+
+One function defect was found in release 1.9, with failing inputs worked
+through the interface's arithmetic: four clean paths 5 to 8 positions apart at
+N = 36 lost their fourth path (row 41). The mend changes the orthogonal
+iteration again and adds a probe, so it was reviewed once by a reviewer who
+had no part in it, from the interface, the model and the RTL. The reviewer
+wrote an implementation from the interface's text alone and compared it with
+the model on 900 cells, ran about 7,000 model cells against release 1.9's
+model and the float reference, and ran the bench on 18 cells at LANES = 8 and
+4, and found rows 45 to 48.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 44
+     - Four paths 5 to 8 positions apart at N = 36, clear of the noise: the
+       fourth eigenvalue lies 37 to 43 dB below the largest, a start column
+       or copy keeps the fourth path with 2^-24 to 2^-29 of its energy, and
+       the check of a held copy cannot tell it from noise. Paths of 6,000 at
+       66, 73, 78 and 83 (one repetition, window 34, 8 iterations, threshold
+       8.0): first path 69.
+     - serious
+     - A dropped column is replaced by a unit vector, which the product after
+       it multiplies by R16; the probe's reference decides which of columns 1
+       to 3 stay (interface, section Orthogonal iteration; run r045).
+     - Cells 14 to 19 of ``four_paths`` (each fails on release 1.9's RTL);
+       the model's tests of the six cells; ``make test-start-sweep``'s
+       clusters.
+   * - 45
+     - Review of the mend: in noiseless one-path cells of five or more
+       iterations the rest of the probe's first product kept less than 2^-22
+       of the product and was dropped, the reference fell to 0 and no column
+       was dropped. One path of 6,000 at 36, N = 256, 5 iterations: first
+       path 20; 54 of 1,740 such cells wrong that release 1.9 got right.
+     - serious
+     - The probe's rest is normalized unless it is zero (``3f56ab7``): none
+       of 600 such cells is wrong that release 1.9 gets right.
+     - ``test_probe_rest_is_normalized`` (one path at 36, N = 256, 5
+       iterations, and at 185, N = 48, 15 iterations), which fails with the
+       drop test.
+   * - 46
+     - Review of the mend: a weak earliest path 24 to 28 dB below three
+       paths at SNR 22 to 32 dB lies 19 to 21 bits below the largest E0 and
+       4 to 5 bits above the reference, and the noise margin dropped it.
+       N = 64, 8 iterations, paths at 133, 151, 183 and 217, the first
+       27.5 dB below, SNR 25.3 dB: first path 151; 21 of 400 clear cells
+       wrong against 1 for release 1.9.
+     - serious
+     - A column within 22 bits of the largest E0 is kept (``3f56ab7``): 1 of
+       400 wrong.
+     - ``test_probe_keeps_a_column_near_the_largest``; the table's sweep at
+       25 and 28 dB (interface).
+   * - 47
+     - Review of the mend: a noise column is taken for the rounding floor. A
+       reference 32 bits below the largest E0 with one column near it gets
+       the small margin. N = 40, 8 iterations, paths at 41, 128 and 161 (0,
+       5.8 and 7.9 dB), SNR 37.6 dB: first path 19 for 41.
+     - lesser
+     - None; in the reviewer's 600 cells of one to three paths the change
+       was wrong in 3 that release 1.9 got right (the float reference is
+       wrong in each) and right in 26 that release 1.9 got wrong. Stated in
+       the interface.
+     - ``make test-start-sweep``'s bound on cells of one to three paths.
+   * - 48
+     - Review of the mend: the specification said that a unit copy takes as
+       long as any other column and that the workload's cells are the
+       longest of eight iterations. A unit copy is 4 ops in its own product,
+       so a cell with no dropped column takes longer: 17,518 cycles at
+       N = 1,024 against the workload's 17,460.
+     - lesser
+     - The specification's cycle budget states the longer cell (run r045).
+     - The bench's workload figure; the longer cell was run once.

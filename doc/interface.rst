@@ -252,15 +252,17 @@ Orthogonal iteration
 The subspace has four columns V[.][c], c = 0 to 3, of 32 entries each, Q1.15.
 Let U = min(LANES, 8).
 
-Products. Product t of a cell counts from t = 0. Column c of product t is a
-copy of one column of R16 when t = 0 (a start column), or when 1 <= t < T and
-Gram-Schmidt dropped column c in product t - 1 (a copy):
-P[i][c] = R16[i][j] * 2^15, with j = (j_c + t) mod 32 and j_c = 0, 7, 16 and
-25 for c = 0 to 3. A column of product t >= 1 is held when it was a copy in
-product t - 1 that Gram-Schmidt kept. A cell of T configured iterations has
-products 0 to T - 1, and one more, product T, which copies nothing, when
-Gram-Schmidt kept a copy or a held column in product T - 1. Every other column
-is
+Products. Product t of a cell counts from t = 0. Column c of product 0 is a
+start column, a copy of column j_c of R16: P[i][c] = R16[i][j_c] * 2^15, with
+j_c = 0, 7, 16 and 25 for c = 0 to 3. Column c of product t >= 1 is a unit
+copy when Gram-Schmidt dropped column c in product t - 1 and t is a copy
+product: P[i][c] = 2^15 - 1 for i = (j_c + t) mod 32 and 0 for every other i.
+With T configured iterations, products 1 to T - 1 are copy products for T
+below 8, and products 1 to T - 3 from T = 8 on. A column of product t >= 1 is
+held when it was a unit copy in product t - 1 that Gram-Schmidt kept. A cell
+has products 0 to T - 1, and one more, product T, which copies nothing, when
+Gram-Schmidt kept a unit copy or a held column in product T - 1 (this happens
+only for T below 8). Every other column is
 P[i][c] = sum over j = 0 to 31 of R16[i][j] V[j][c], accumulated in order of j
 as sat40(acc + term). The product is formed on the lanes in passes of 4U rows:
 row i of pass p is i = 4Up + Ua + l, with a = 0 to 3 and l = 0 to U-1 (rows
@@ -270,7 +272,7 @@ Column scaling. For each column c and pass p, Mpc is the largest \|I\| or \|Q\|
 of P over the pass's rows, epc = max(0, bitlen(Mpc) - 15) and the stored value
 is s[i][c] = sat16(rshr(P[i][c], epc)). The column exponent is
 ec = max over p of epc, and the column is a_c[i] = sat16(rshr(s[i][c], ec - epc)).
-At U = 8 each column is one pass, so a_c = s.
+At U = 8 each column is one pass, so a_c = s. A unit copy has ec = 0.
 
 Modified Gram-Schmidt. E0_c = sum over i of \|a_c[i]\|^2 (exact) is taken
 before any projection. The level of an energy x of column c is
@@ -278,104 +280,136 @@ bitlen(x) + 2 ec, and G is the largest level of E0_k over k = 0 to 3. Then,
 for c = 0 to 3 in order:
 
 1. n_c = sum over i of \|a_c[i]\|^2 (exact, with a_c as updated so far).
-2. If n_c = 0, or n_c * 2^22 < E0_c, or c >= 1 and column c is held and the
-   level of n_c plus 22 is below G, the column is dropped: q_c = 0. Column 0
-   is never checked this way, because nothing is projected out of it.
+   L_c is the level of n_c.
+2. If n_c = 0 or n_c * 2^22 < E0_c, the column is dropped: q_c = 0.
 3. Else q_c[i] = sat16(rshr(a_c[i] * y, 7 + t/2)), with y and t from the
    reciprocal square root of n_c below.
-4. If q_c is not zero, for each k = c+1 to 3:
+4. If q_c is not zero, for each k = c+1 to 3, a_k is projected on q_c:
    r = sum over i of conj(q_c[i]) a_k[i] (exact complex),
    r20 = sat20(rshr(r, 15)), and
    a_k[i] = sat16(a_k[i] - rshr(r20 q_c[i], 15)) for every i, with the
    shifted term exact.
 
-The new subspace is V[.][c] = q_c. The spectrum uses the subspace of the last
-iteration, in which a dropped column is zero.
+The new subspace is V[.][c] = q_c.
 
-The start can have rank below four for four distinct delays. For paths on one
-grid of 16 positions, entries j and j + 16 of every steering vector differ by
-one common factor, so start columns 0 and 16 are proportional (for example
-paths 32, 64 and 96 positions after the first). Other sets, such as offsets 0,
-57, 142 and 199, give a start that is nearly singular, and at N = 36 a
-covariance of five snapshots can leave the fourth eigenvalue so small that the
-start drops a column too. The copy of another column of R16 in the next
-product then brings the missing path into the subspace. A column of R16 holds
-each path with a weight of about its power, so a copy keeps a path P dB below
-the strongest with about 10^(-2P/10) of its energy. A copy has the start's
-limit of 2^-22, so it keeps such a path over the same range of power as a
-start column does.
+Probe. After the last product, with V its subspace, a probe measures what the
+four columns leave of R16, and columns 1 to 3 that do not stand clear of it
+are dropped:
 
-In a cell of fewer than four paths a copy holds only rounding residue and
-noise, at times just above 2^-22 of its energy. Such a column would converge to
-a noise eigenvector in later products and can put a sidelobe above the
-threshold before the main path. The check of a held column tells the two
-apart in most cells: there the column's residual energy is about the square
-of its eigenvalue, which for a path 30 dB below the strongest and well apart
-from the others lies about 2^-20 below the largest column energy, and for
-noise mostly 2^-23 or more below it. The check runs once, one product after
-the copy, while a noise column can still lie only 21 or 22 bits below. The
-extra product gives a copy that is kept late its check and a second product
-to converge, so no copy reaches the spectrum without a check.
+1. u is the unit vector with 2^15 - 1 at entry 16, projected on q_0 to q_3 in
+   turn as in step 4 (a zero q_k leaves it unchanged). With E0 and n its
+   energies before and after, v = 0 if n = 0 or n * 2^22 < E0, else
+   v[i] = sat16(rshr(u[i] * y, 7 + t/2)) from the reciprocal square root of n.
+2. Probe product k = 1 and 2: p[i] = sum over j of R16[i][j] v[j] (as a
+   product column), scaled as a column (exponent e), then projected on q_0 to
+   q_3 as in 1. Its residual energy n_k gives the level L_pk = bitlen(n_k) +
+   2e. After probe product 1, v is formed from the projected column as in 1.
+3. The reference is L = min(L_p2, L_p1 + 3). A column c = 1 to 3 that
+   Gram-Schmidt kept is near when L_c < L + 6, with L_c and G from the last
+   product. The margin M is 2 when G >= L + 30 and at most one column is
+   near, and 6 otherwise.
+4. Each column c = 1 to 3 that Gram-Schmidt kept with L_c < L + M and
+   L_c + 18 < G is dropped: V[.][c] = 0.
+
+The spectrum uses this subspace, in which a dropped column is zero.
+
+The start can lose a path. For paths on one grid of 16 positions, entries j
+and j + 16 of every steering vector differ by one common factor, so start
+columns 0 and 16 are proportional, and other sets, such as offsets 0, 57, 142
+and 199, give a start that is nearly singular. A column of R16 also holds each
+path with a weight of its eigenvalue, so once the stronger columns are
+projected out, a path whose eigenvalue lies P dB below the largest keeps about
+10^(-2P/10) of the column's energy. In a tight cluster at N = 36 (five
+forward and five backward snapshots) the fourth eigenvalue lies 37 to 43 dB
+below the largest even at equal power, which leaves 2^-24 to 2^-29 of the
+column, below the drop limit. The unit copy that replaces a dropped column is
+made orthogonal to the kept columns by Gram-Schmidt, and the next product
+multiplies it by R16 on the 40-bit accumulators, so there the weakest path
+left holds most of the column's energy.
+
+In a cell of fewer than four paths a copied or start column holds noise or
+the rounding of R16 instead, which would put sidelobes above the threshold
+before the main path. No limit against the largest column tells such a
+column from a weak path, because both can lie 25 to 50 dB below it. What
+tells them apart is how far the column stands above what the subspace leaves
+out, which the probe measures: a vector orthogonal to the four columns,
+multiplied by R16 twice and projected again, approaches the largest
+eigenvalue left outside the subspace. The first product's level caps the
+reference, because after a few iterations the complement can still hold part
+of a strong path. Sample noise of a few snapshots spreads its eigenvalues, so
+a noise column stands 3 to 8 bits above the reference and the margin is
+6 bits. Where the reference lies 30 bits or more below G, it is the rounding
+floor of R16, whose eigenvalues lie close together; a weak path then stands
+only 2 to 5 bits above it, and the margin is 2 bits unless two or more columns
+lie near the reference. A column within 22 bits of G (an eigenvalue less than
+about 33 dB below the largest) is never dropped, as release 1.9 kept such a
+copy.
 
 Within the following ranges of power below the strongest path, each of up to
 four paths at distinct delays, 5 or more positions apart and clear of the
 noise, reached the subspace (E of 16 or more at its delay) in every cell of
-the model sweep described below, and the earliest path was the first path:
+the model sweep described below, and the earliest path was the first path.
+Below N = 48 the rows count the cells in which the float reference stands
+clear at the earliest path. The float reference is the first peak at or
+above the threshold, under the peak rule below, of the energy on the four
+eigenvectors above 2^-22 of the largest of the float covariance of the same
+sums, and it stands clear when that energy lies 0.4 or more above the lowest
+energy before the next peak.
 
 .. list-table::
    :header-rows: 1
 
    * - N
+     - paths
      - iterations
      - range
      - cells run a row, failed
+   * - 36 to 47
+     - four, 5 to 8 positions apart
+     - 3 and 8
+     - 10 dB
+     - 120 at each of N = 36, 40 and 44 at 0, 6 and 10 dB, none; 200 at 0
+       and 6 dB at 8 iterations, none
    * - 48 to 63
+     - four, 5 or more apart
      - 3 and 8
      - 18 dB
-     - 2,445 at N = 48, none
+     - 2,445 at N = 48 at 3 and at 8 iterations, none
    * - 64 or more
+     - four, 5 or more apart
      - 3
      - 25 dB
      - 2,445 at each of N = 64, 128 and 256, none
    * - 64 or more
+     - four, 5 or more apart
      - 4 and 8
      - 28 dB
-     - 2,445 at each of N = 64, 128 and 256, at 4 and 8 iterations, none
+     - 2,445 at each of N = 64, 128 and 256, at 4 and at 8 iterations,
+       none
 
 These are measured ranges, not proven ones. The exceptions found so far:
 
+- At N = 36 and 15 dB, 3 of 120 clusters at 3 and at 8 iterations report
+  another first path while the float reference stands clear. Near the
+  rounding floor of R16 a weak path and a noise column can stand equally far
+  above the probe's reference: a fourth path 47 dB below the largest
+  eigenvalue lies only 2 dB above R16's fifth.
+- A noise column can be taken for the rounding floor, where the reference
+  lies 30 bits or more below G with one column near it, and keep the small
+  margin: N = 40, 8 iterations, paths at 41, 128 and 161 (0, 5.8 and 7.9 dB
+  below), SNR 37.6 dB gives a first path of 19.
 - At two iterations a weak path's column can collapse in the last product,
-  where no copy can follow. At N = 64 one of 2,445 cells at 18 dB lost its
-  earliest path (offsets 0, 97, 112 and 129) and 2 of 1,630 at 22 dB, and at
-  N = 48 none of 2,445 at 18 dB. At N = 128 and 256 none of 2,445 failed at
-  22 dB.
-- Paths exactly 5 positions apart (offsets 0, 5, 10 and 15) at two or three
-  iterations and LANES = 6 can give a first path one position late at N of
-  44 or more (203 for 202 at N = 64). The float reference finds the true
-  delay.
-- Below N = 48 no range holds for every set. Here the float reference is the
-  first peak at or above the threshold, under the peak rule below, of the
-  energy on the four eigenvectors above 2^-22 of the largest of the float
-  covariance of the same sums, and it stands clear when its energy lies 0.4
-  or more above the lowest energy before the next peak. The fourth
-  eigenvalue of a tight cluster can lie 37 to 43 dB below the largest at 0 and 6 dB, so a
-  start column or copy keeps the fourth path with only 2^-24 to 2^-29 of its
-  energy and Gram-Schmidt drops it, and the check drops a held copy of a real
-  path whose eigenvalue lies more than about 33 dB below the largest. Of 200
-  clusters of four paths 5 to 8 positions apart with two repetitions of
-  noise 20 and eight iterations, the first path was another one although the
-  float reference stood clear at the earliest path in 1 cell at
-  N = 36 and 0 dB, 4 at N = 36 and 6 dB and 1 at N = 40 and 6 dB (none at
-  N = 44), and up to 33 of 240 clusters failed at 15 dB at N = 36. For
-  example, clean paths of 6,000 at 66, 73, 78 and 83 with N = 36 and one
-  repetition give a first path of 69.
-- In cells of one to three paths the copies are not free of effect: among
-  21,870 random cells (N = 36 to 64, one or two repetitions, SNR 20 to
-  40 dB, 2, 3 and 8 iterations), at a threshold of 8.0 the first path went
-  wrong in 3 cells where arithmetic without copies was right, and right in 4
-  where it was wrong. The cells shown were at N = 36, where a noise copy was
-  held 21 or 22 bits below the largest level, or where the extra product
-  acted as one more iteration on start columns that hold noise.
+  where no copy can follow: at N = 64, 1 of 2,445 cells lost its earliest
+  path at 18 dB (offsets 0, 80, 112 and 176) and 5 of 2,445 at 22 dB.
+- Clean paths exactly 5 positions apart (offsets 0, 5, 10 and 15) from 202
+  give a first path one position late (203) at N = 44, 64 and 128, 2, 3 and
+  8 iterations and LANES = 4, 6 and 8, as in release 1.9; from 77 the first
+  path is right. The float reference finds the true delay.
+- In cells of one to three paths the first path is wrong where the float
+  reference is right in 8 of the sweep's 1,000 cells (release 1.9: 21), and
+  in 43 in all (release 1.9: 89).
+- The energy passes 32 + 512 LSB in 138 of those 1,000 cells (up to 32.43;
+  release 1.9: 160, up to 32.54).
 
 A cell of one iteration has its start alone and can lose a path when the start
 is singular or nearly so. At N = 32 the covariance has rank two at most,
@@ -384,35 +418,24 @@ whatever the start.
 The sweep: the 415 delay sets whose start has a smallest singular value below
 10^-3 of its largest and whose paths are 5 or more positions apart, and 400
 random sets with paths 8 or more apart, with two repetitions, amplitude 6,000
-for the three later paths and noise of 20 on I and Q, the earliest path 12 to
-30 dB below the others, at N = 36, 48, 64, 128 and 256 and at 2, 3, 4 and 8
-iterations, three draws of phases and noise a set (one draw for some rows),
-at LANES = 8. Beyond the ranges at N = 64 or more, 28 dB at three iterations
-lost a path in 3 to 14 of 1,630 cells and 30 dB at eight iterations in 3 of
-1,630 at N = 64 and none at N = 128 and 256. ``make test-start-sweep`` repeats
-part of this on every landing: the 528 nearly singular sets at 6 dB and 2 and
-8 iterations at LANES = 4, 6 and 8, the three sets of the four-path case at 12
-to 25 dB, the 415 and 400 sets at 22 and 25 dB at 3 and 8 iterations, the
-200 clusters a row at N = 36, 40 and 44 above, whose misses may not rise
-above the counts given there, and 1,000 random cells of one to three paths
-(N = 36 to 64, one or two repetitions, SNR 20 to 40 dB of the strongest
-path, the others 0 to 20 dB below it, 2, 3 or 8 iterations, threshold 8.0),
-in which the first path may be wrong where the float reference is right in
-at most 21 cells, the count of this arithmetic.
-After one iteration 176 to 179 of the 528 sets lose a path at 6 dB.
+for the three later paths and noise of 20 on I and Q, the earliest path 18 to
+28 dB below the others, three draws of phases and noise a set, at LANES = 8;
+and clusters of four paths 5 to 8 positions apart at N = 36, 40 and 44, the
+earliest 0 to 15 dB below, with the same noise. ``make test-start-sweep``
+repeats part of this on every landing: the 528 nearly singular sets at 6 dB
+and 2 and 8 iterations at LANES = 4, 6 and 8, the three sets of the four-path
+case at 12 to 25 dB, the 415 and 400 sets at 22 and 25 dB at 3 and 8
+iterations, 200 clusters a row at N = 36, 40 and 44 at 0 and 6 dB, whose
+misses may not rise above the counts it lists, and 1,000 random cells of one
+to three paths (N = 36 to 64, one or two repetitions, SNR 20 to 40 dB of the
+strongest path, the others 0 to 20 dB below it, 2, 3 or 8 iterations,
+threshold 8.0), in which the first path may be wrong where the float
+reference is right in at most 21 cells, release 1.9's count.
 
 A column that depends on earlier ones keeps about 2^-25.4 of its energy after
 this fixed-point Gram-Schmidt, mostly from the 16-bit rounding of q (measured
-with the model on rank-1 cells). The
-limit 2^-22 lies about ten times above that floor. A path 30 dB below the main
-one and one IFFT bin earlier leaves about 2^-19.2 in its start column, and half
-a bin earlier about 2^-21.9, so its column is kept. After a single iteration a
-cell of rank two can keep a column of rounding residue just above the limit
-(about 2^-20.8 at N = 32 and one repetition), and its energy can then exceed 32.
-It can after more iterations too: in the 21,870 random cells of one to three
-paths above the energy passed 32 + 512 LSB in 587 cells, in 574 of them
-without copies as well (up to 33.94 at two iterations and N = 36), and the
-copies alone raised it past that in 13 (up to 33.64).
+with the model on rank-1 cells). The limit 2^-22 lies about ten times above
+that floor.
 
 Reciprocal square root of n >= 1:
 
