@@ -31,6 +31,10 @@ FAULTS = {
          "      if (read_done_q & stall_q & req_ce) begin"),
         ("    .enable      (read_done_q & stall_q),",
          "    .enable      (read_done_q & stall_q & req_ce),")]),
+    # the output register loads in reset, taking whatever the macro gives
+    "reset_load": ("caught", "caught", [(
+        "      read_done_q <= 1'b0;",
+        "      read_done_q <= 1'b1;")]),
     "gate_stall": ("caught", "caught", [(GATE, GATE.replace("(req_ce)", "(macro_ce)"))]),
     "gate_open": ("caught", "caught", [(GATE, GATE.replace("(req_ce)", "(1'b1)"))]),
     "gate_no_test": ("caught", "caught", [(GATE, GATE.replace("(scan_en)", "(1'b0)"))]),

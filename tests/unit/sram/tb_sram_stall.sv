@@ -343,6 +343,7 @@ module sram_bench #(
 
   initial begin : script
     int number;
+    logic [BITS-1:0] held_word;
 
     name = $sformatf("%0dx%0d", WORDS, BITS);
     failures = 0;
@@ -407,6 +408,28 @@ module sram_bench #(
     begin_scenario("after scan");
     for (int i = 0; i < 8; i++)
       ops.push_back(make_op(READ, i * 3, 0));
+    drain();
+    end_scenario();
+
+    // RESET IN TRAFFIC
+    // The reset clears control state only, so the bank output register keeps the word of the last
+    // read through it, after a write too, and a read in the first cycle after it is served.
+    begin_scenario("reset in traffic");
+    ops.push_back(make_op(READ, 5, 0));
+    ops.push_back(make_op(WRITE, 9, 77));
+    drain();
+    held_word = rdata;
+    rst_n = 1'b0;
+    repeat (3) begin
+      @(negedge clk);
+      if (rdata !== held_word)
+        fail($sformatf("bank output register changed to %h in reset, held %h", rdata, held_word));
+    end
+    rst_n = 1'b1;
+    ops.push_back(make_op(READ, 9, 0));
+    @(negedge clk);
+    if (rdata !== held_word)
+      fail($sformatf("bank output register changed to %h as the reset ended, held %h", rdata, held_word));
     drain();
     end_scenario();
 
