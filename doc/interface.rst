@@ -258,11 +258,10 @@ j_c = 0, 7, 16 and 25 for c = 0 to 3. Column c of product t >= 1 is a unit
 copy when Gram-Schmidt dropped column c in product t - 1 and t is a copy
 product: P[i][c] = 2^15 - 1 for i = (j_c + t) mod 32 and 0 for every other i.
 With T configured iterations, products 1 to T - 1 are copy products for T
-below 8, and products 1 to T - 3 from T = 8 on. A column of product t >= 1 is
-held when it was a unit copy in product t - 1 that Gram-Schmidt kept. A cell
-has products 0 to T - 1, and one more, product T, which copies nothing, when
-Gram-Schmidt kept a unit copy or a held column in product T - 1 (this happens
-only for T below 8). Every other column is
+below 8, and products 1 to T - 3 from T = 8 on. A cell has products 0 to
+T - 1, and for T below 8 one more, product T, which copies nothing, when
+Gram-Schmidt kept a unit copy in one of products T - 3 to T - 1. Every other
+column is
 P[i][c] = sum over j = 0 to 31 of R16[i][j] V[j][c], accumulated in order of j
 as sat40(acc + term). The product is formed on the lanes in passes of 4U rows:
 row i of pass p is i = 4Up + Ua + l, with a = 0 to 3 and l = 0 to U-1 (rows
