@@ -285,29 +285,34 @@ def test_copy_kept_in_the_second_last_product_gets_one_more():
     assert result["first"]["delay"] == 20
 
 
+# Four paths of 6,000, the earliest below the others, with two repetitions of noise 20, drawn as
+# the start sweep draws them (the seed list follows the offsets).
+def weak_earliest_cell(offsets, n, below, iterations, seed):
+    import numpy as np
+
+    rng = np.random.default_rng(list(offsets) + seed)
+    early = int(rng.integers(0, 256))
+    delays = [(early + o) % 256 for o in offsets]
+    amplitudes = [6000 * 10 ** (-below / 20), 6000, 6000, 6000]
+    phases = rng.uniform(0, 2 * np.pi, 4)
+    k = np.arange(n)
+    clean = sum(a * np.exp(-2j * np.pi * k * d / 256 + 1j * p) for a, d, p in zip(amplitudes, delays, phases))
+    sums = np.zeros(n, dtype=complex)
+    for _ in range(2):
+        noisy = clean + 20 * (rng.standard_normal(n) + 1j * rng.standard_normal(n))
+        sums += np.round(noisy.real) + 1j * np.round(noisy.imag)
+    result = fpe.process_cell([(int(v.real), int(v.imag)) for v in sums],
+                              config(n, iterations=iterations, window=(early - 32) % 256, threshold=8 * ONE, reps=2),
+                              SEEDS, True, trace=True)
+    return early, result
+
+
 # Paths on one grid of 16 positions drop start column 2, and the missing strong path enters through
 # the unit copy of product 1 only in product 2, where it moves the weak path, 28 dB below, to column
 # 3. At four iterations that leaves the weak path two products, and its peak came out one position
 # late (78 for 77) until a copy kept in one of the last three products got one more product.
 def test_copy_kept_in_the_third_last_product_gets_one_more():
-    import numpy as np
-
-    offsets = (0, 64, 96, 176)
-    rng = np.random.default_rng(list(offsets) + [64, 28, 4, 2, 5])
-    early = int(rng.integers(0, 256))
-    delays = [(early + o) % 256 for o in offsets]
-    amplitudes = [6000 * 10 ** (-28 / 20), 6000, 6000, 6000]
-    phases = rng.uniform(0, 2 * np.pi, 4)
-    k = np.arange(64)
-    clean = sum(a * np.exp(-2j * np.pi * k * d / 256 + 1j * p) for a, d, p in zip(amplitudes, delays, phases))
-    sums = np.zeros(64, dtype=complex)
-    for _ in range(2):
-        noisy = clean + 20 * (rng.standard_normal(64) + 1j * rng.standard_normal(64))
-        sums += np.round(noisy.real) + 1j * np.round(noisy.imag)
-    window = (early - 32) % 256
-    result = fpe.process_cell([(int(v.real), int(v.imag)) for v in sums],
-                              config(64, iterations=4, window=window, threshold=8 * ONE, reps=2), SEEDS, True,
-                              trace=True)
+    early, result = weak_earliest_cell((0, 64, 96, 176), 64, 28, 4, [64, 28, 4, 2, 5])
     products = result["trace"]["iterations"]
     assert early == 77 and products[0]["dropped"][2] and any(products[1]["copied"])
     assert len(products) == 5
@@ -378,26 +383,9 @@ def test_probe_rest_is_normalized(n, iterations, delay):
 
 # After three iterations the subspace of four paths with the earliest 22 dB below has not settled, and
 # what the complement still holds of the paths lifts the probe's reference above the weak path's
-# column. A column within 18 bits of the largest E0 is kept.
+# column. A column within 22 bits of the largest E0 is kept.
 def test_probe_keeps_a_column_near_the_largest():
-    import numpy as np
-
-    offsets = (0, 27, 39, 111)
-    rng = np.random.default_rng(list(offsets) + [3, 8, 22, 1])
-    early = int(rng.integers(0, 256))
-    delays = [(early + o) % 256 for o in offsets]
-    amplitudes = [6000 * 10 ** (-22 / 20), 6000, 6000, 6000]
-    phases = rng.uniform(0, 2 * np.pi, 4)
-    k = np.arange(256)
-    clean = sum(a * np.exp(-2j * np.pi * k * d / 256 + 1j * p) for a, d, p in zip(amplitudes, delays, phases))
-    sums = np.zeros(256, dtype=complex)
-    for _ in range(2):
-        noisy = clean + 20 * (rng.standard_normal(256) + 1j * rng.standard_normal(256))
-        sums += np.round(noisy.real) + 1j * np.round(noisy.imag)
-    window = (early - 32) % 256
-    result = fpe.process_cell([(int(v.real), int(v.imag)) for v in sums],
-                              config(256, iterations=3, window=window, threshold=8 * ONE, reps=2), SEEDS, True,
-                              trace=True)
+    early, result = weak_earliest_cell((0, 27, 39, 111), 256, 22, 3, [3, 8, 22, 1])
     probe = result["trace"]["probe"]
     last = result["trace"]["iterations"][-1]
     assert last["levels"][3] < probe["reference"] + probe["margin"]
