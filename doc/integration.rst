@@ -5,22 +5,56 @@ Surgeonfish-FPE, the PRS first-path estimator, goes to the modem top as one
 hard macro, ``fpe_top``. It is a single flat level in ASAP7 with 15 SRAM
 macros. ``core_clk`` runs at 1.475 GHz (678 ps at SS) in the functional mode
 ``func`` and at 200 MHz in the scan mode ``shift``. The current hand-off is
-release 1.9: a new layout in the frozen outline that mends a function defect
-of release 1.8, with the same pins and LEF.
+release 1.10: a new layout in the frozen outline that mends a function defect
+of release 1.9, with the same pins and LEF.
 
-Unless a figure names another run or build, it comes from run r041's final
-build of release 1.9, commit ``cf6e228`` on a clean checkout: its routed
+Unless a figure names another run or build, it comes from release 1.10's
+build of the RTL of commit ``3f56ab7`` in the working checkout: its routed
 layout, the clock tree stage's log, the target checks, the route gate, and
 ``make views``, ``make port-table``, ``make hold-buffers``, ``make
-gate-slack``, ``make spare-table`` and ``make power-shift`` on that build.
-Its layout is byte for byte that of run r043, the sign-off run on another
-clean checkout of the same commit (``final.def`` with MD5
-``80fdea65fb8cdeea21c355755aefe3da`` in both). Figures that only the
-sign-off gives come from run r043. Figures of earlier releases name their
-runs. The block is not signed off: every whole sign-off run so far ended
-open or failed on the mutant check or was stopped after another miss (run
-r042 failed hold at FF by 0.15 ps), and run r043 ended open on the mutant
-check alone (section Weaknesses and open items).
+gate-slack`` and ``make spare-table`` on that build. Its layout is byte for
+byte that of run r046, the sign-off run on a clean checkout of the same RTL
+(``final.def`` with MD5 ``30ff77ab6293bc3d80b788fae96d5c40`` in both).
+Figures that only the sign-off gives come from run r046. Figures of earlier
+releases name their runs. The block is not signed off (section Weaknesses
+and open items).
+
+Release 1.10
+------------
+
+Release 1.10 changes what the block reports in most cells, so a sink or a
+model of the top must take release 1.10's interface. The change mends a
+defect of release 1.9: four clean paths 5 to 8 positions apart at N = 36
+lost their fourth path, and six cells of the bench case ``four_paths`` fail
+on release 1.9's RTL (specification, section RTL freeze).
+
+- A dropped subspace column is replaced in the next product by a unit
+  vector, and after the last product a probe of what the subspace leaves out
+  decides which of columns 1 to 3 stay (interface, section Orthogonal
+  iteration). The interface gives the range of power by N and iterations,
+  now also for N of 36 to 47: four paths 5 to 8 positions apart, the
+  earliest up to 10 dB below.
+- The probe drops columns that hold only noise or rounding, so most cells
+  report other values than in release 1.9, and in the sweep's cells of one
+  to three paths fewer first paths are wrong.
+- The workload takes 17,460 cycles a cell (release 1.9: 15,494), and the
+  longest cell of eight iterations 17,518, against the goal of 17,850. A
+  cell of fewer than eight iterations that keeps a copy late gets one more
+  product, about 930 cycles.
+
+For the top:
+
+- The LEF ``fpe_top.lef`` and the pin-order file ``fpe.pins`` are release
+  1.5's byte for byte, as in releases 1.6 to 1.9, so the top keeps its
+  floorplan.
+- Every mask is new, and every other view must be taken together from
+  release 1.10's build: the GDS, both SPEF files, ``fpe_top.v``, both Liberty
+  models, both SDCs and the chain list. The port budgets of the SDCs now name
+  the clock pin of ``u_covariance.u_recursion.cov_addr[8]`` as the mean
+  arrival, 245.1 ps after an ideal edge at SS (section Clock).
+- Release 1.10 has 31,062 flops, 57 more than release 1.9, all in the
+  subspace unit. The chains and their order are new (section Scan).
+- The spare sets were placed again: 230 full sets (section Spare cells).
 
 Release 1.9
 -----------
@@ -158,11 +192,11 @@ Power and energy by mode
 ------------------------
 
 Power is given at TT. In ``func`` it is the sign-off's figure on the workload,
-the bench run ``+case=workload`` (37,364 cycles with the reset, two cells
-and the bench's quiet tail). In ``shift`` it comes from ``make power-shift``
-on this build, in which the routed netlist shifts random bits at 200 MHz and
-the power is read once every chain has filled. The macro figures rest on
-the SRAMs' typical views and are estimates (section Estimates).
+the bench run ``+case=workload`` (41,296 cycles with the reset, two cells
+and the bench's quiet tail). In ``shift`` it comes from ``make power-shift``,
+which was not run on release 1.10; the figures are release 1.9's. The macro
+figures rest on the SRAMs' typical views and are estimates (section
+Estimates).
 
 .. list-table::
    :header-rows: 1
@@ -170,57 +204,56 @@ the SRAMs' typical views and are estimates (section Estimates).
 
    * - Mode
      - Figure
-     - Release 1.9
-     - Release 1.8 (run r039)
+     - Release 1.10
+     - Release 1.9 (run r043)
    * - ``func``
      - workload power
-     - 69.09 mW (run r043)
-     - 68.41 mW
+     - 72.80 mW (run r046)
+     - 69.09 mW
    * - ``func``
      - of it in the macros
-     - 27.23 mW
+     - 29.41 mW
      - 27.23 mW
    * - ``func``
      - leakage
+     - 2.19 mW
      - 2.18 mW
-     - 2.21 mW
    * - ``func``
-     - energy per cell of 15,494 cycles
+     - energy per cell (17,460 and 15,494 cycles)
+     - 862 nJ
      - 726 nJ
-     - 719 nJ
    * - ``func``
      - energy per occasion of 64 cells
+     - 55.2 uJ
      - 46.4 uJ
-     - 46.0 uJ
    * - ``shift``
      - power at 200 MHz
+     - not run
      - 40.0 mW, 10.0 mW of it in the macros
-     - 39.9 mW, 10.0 mW
    * - ``shift``
      - energy per chain load of 3,876 cycles
+     - not run
      - 775 nJ
-     - 772 nJ (3,872 cycles)
 
-By the sign-off's groups the workload's 69.09 mW are 33.23 mW internal,
-16.17 mW switching and 2.18 mW leakage power, with the macros' fixed figures
-making up the rest. By kind of cell they are 10.45 mW in the clock tree,
-15.27 mW in registers, 16.14 mW in other logic and 27.23 mW in the macros
-(run r043). ``make power-breakdown``, which splits these by unit, stopped on
+By the sign-off's groups the workload's 72.80 mW are 36.15 mW internal,
+16.96 mW switching and 2.19 mW leakage power, with the macros' fixed figures
+making up the rest. By kind of cell they are 10.58 mW in the clock tree,
+15.91 mW in registers, 16.90 mW in other logic and 29.41 mW in the macros
+(run r046). ``make power-breakdown``, which splits these by unit, stopped on
 run r036's power folder (no held register of the SLVT scan flop to take a
 clock-pin energy from), so no split by unit was made for releases 1.7 to
-1.9.
+1.10.
 
-A cell of 15,494 cycles at 678 ps lasts 10.50 us and an occasion of 64 cells
-back to back 672.3 us. Each energy is the mode's mean power over that time.
+A cell of 17,460 cycles at 678 ps lasts 11.84 us and an occasion of 64 cells
+back to back 757.6 us. Each energy is the mode's mean power over that time.
 A chain load of 3,876 shift cycles at 5 ns lasts 19.38 us. The workload's
-mean includes the
-reset and the quiet tail, in which the gated macros are idle, so it is a
-little low for a sustained stream. By the enable
-counts of release 1.6 the 15 macro clock pins draw 12.34 mW in the steady
-window against 10.33 mW over the run (specification, section Power, an
-estimate). The sign-off configuration holds the workload to at most 80.0 mW
-at TT, beside the locked limits. Each macro gate left open adds about 3 mW,
-so a few of them fail the run.
+mean includes the reset and the quiet tail, in which the gated macros are
+idle, so it is a little low for a sustained stream. By the enable counts of
+release 1.6 the 15 macro clock pins draw 12.34 mW in the steady window
+against 10.33 mW over the run (specification, section Power, an estimate).
+The sign-off configuration holds the workload to at most 80.0 mW at TT,
+beside the locked limits. Each macro gate left open adds about 3 mW, so a few
+of them fail the run.
 
 In ``shift`` every macro is clocked on every cycle. By the fakeram views
 (1.345 pJ on each clock edge) their clock pins take about 8.1 mW at 200 MHz,
@@ -352,34 +385,33 @@ pin. The top only has to bring the edge to the pin.
 ==================  ================================  ==============
 Model               ``core_clk`` capacitance          Minimum period
 ==================  ================================  ==============
-``fpe_top_ss.lib``  12.184 fF (rise 11.62 to 12.18)   672.2 ps
-``fpe_top_ff.lib``  12.644 fF (rise 12.08 to 12.64)   383.0 ps
+``fpe_top_ss.lib``  13.022 fF (rise 12.45 to 13.02)   665.3 ps
+``fpe_top_ff.lib``  13.481 fF (rise 12.92 to 13.48)   388.4 ps
 ==================  ================================  ==============
 
-The insertion delay below runs from the pin to the 31,005 registers and 15
+The insertion delay below runs from the pin to the 31,062 registers and 15
 SRAM clock pins. The first four columns come from the target checks, which
 drive the pin through the BUFx4 that the SDC sets on every input. The models
 count from an ideal edge at the pin instead. The port budgets count from the
 register that the SDCs name as the mean arrival
-(``u_decoder.cell_open``), and the last column
+(``u_covariance.u_recursion.cov_addr[8]``), and the last column
 gives its arrival from an ideal edge (``make port-table``, the midpoint of
 its early and late arrival). TT has no port table.
 
 ======  ========  ========  ========  =======  ==========================
 Corner  Earliest  Mean      Latest    Skew     Budget reference, ideal edge
 ======  ========  ========  ========  =======  ==========================
-SS      245.7 ps  259.6 ps  275.6 ps  29.9 ps  229.7 ps
-TT      183.2 ps  193.0 ps  206.4 ps  23.2 ps  not computed
-FF      145.7 ps  155.4 ps  168.0 ps  22.3 ps  139.8 ps
+SS      254.0 ps  268.5 ps  291.5 ps  37.5 ps  245.1 ps
+TT      184.5 ps  198.7 ps  221.6 ps  37.1 ps  not computed
+FF      145.2 ps  159.1 ps  182.2 ps  37.0 ps  156.7 ps
 ======  ========  ========  ========  =======  ==========================
 
 The skew limit is 60 ps at every corner, and the tree is built for 40 ps
-(specification, section Clock tree budget). The earliest sink is the
-covariance builder's register ``u_covariance.lag_q[0][70]`` at SS and TT and
-``u_cov_ram_3``'s clock pin at FF. The latest sink at every corner is
-``u_cov_ram_6.u_port.hold_q[8]``, a capture register of COV bank 6, 16.0 ps
-after the mean at SS. The routed skew at SS is within the 40 ps that the tree
-is built for (42.2 ps in release 1.8).
+(specification, section Clock tree budget). The earliest sink at every
+corner is ``u_sub_ram_0``'s clock pin. The latest sink at every corner is
+``u_accumulator.acc_req_addr[3]``, a bit of the accumulator's ACC request
+address, 23.0 ps after the mean at SS. The routed skew at SS is within the
+40 ps that the tree is built for (29.9 ps in release 1.9).
 
 The clock tree stage takes the 15 SRAM clock gates off ``core_clk`` before
 the tree is built and places each beside its macro's clock pin, which it
@@ -404,56 +436,56 @@ placement wires. The lead is the median less the macro pin's arrival.
 SRAM             Buffer    Gate,     Pin,      Neighbours,  Lead
                            stage     stage     median       (ps)
 ===============  ========  ========  ========  ===========  =====
-``u_cov_ram_3``  BUFx4f    184.8 ps  255.2 ps  266.4 ps     11.2
-``u_cov_ram_2``  BUFx4f    185.7 ps  257.9 ps  267.5 ps     9.6
-``u_acc_ram_0``  BUFx8     196.2 ps  258.1 ps  266.6 ps     8.5
-``u_cov_ram_5``  BUFx4f    186.8 ps  258.1 ps  268.3 ps     10.2
-``u_seed_ram``   BUFx4f    187.0 ps  258.4 ps  266.3 ps     7.9
-``u_sub_ram_1``  BUFx4f    187.3 ps  258.9 ps  272.0 ps     13.1
-``u_cov_ram_6``  BUFx4f    188.6 ps  260.3 ps  266.1 ps     5.8
-``u_acc_ram_2``  BUFx4f    191.0 ps  261.4 ps  266.3 ps     4.9
-``u_acc_ram_3``  BUFx4f    190.9 ps  262.8 ps  267.5 ps     4.7
-``u_cov_ram_4``  BUFx4f    190.8 ps  262.9 ps  264.6 ps     1.7
-``u_sub_ram_0``  BUFx4f    192.3 ps  264.5 ps  265.1 ps     0.6
-``u_cov_ram_1``  BUFx8     200.6 ps  265.0 ps  270.5 ps     5.5
-``u_cov_ram_7``  BUFx4f    193.5 ps  266.0 ps  266.8 ps     0.8
-``u_cov_ram_0``  BUFx4f    197.2 ps  268.7 ps  270.5 ps     1.8
-``u_acc_ram_1``  BUFx4f    198.2 ps  269.5 ps  271.7 ps     2.2
+``u_sub_ram_0``  BUFx4f    187.6 ps  258.6 ps  274.5 ps     15.9
+``u_sub_ram_1``  BUFx4f    191.4 ps  261.9 ps  276.5 ps     14.6
+``u_cov_ram_1``  BUFx4f    194.4 ps  265.0 ps  281.8 ps     16.8
+``u_cov_ram_2``  BUFx4f    194.5 ps  265.2 ps  275.4 ps     10.2
+``u_cov_ram_0``  BUFx4f    193.6 ps  265.3 ps  280.5 ps     15.2
+``u_acc_ram_0``  BUFx4f    196.6 ps  268.1 ps  275.3 ps     7.2
+``u_acc_ram_2``  BUFx8     206.3 ps  270.4 ps  279.2 ps     8.8
+``u_acc_ram_1``  BUFx4f    198.3 ps  271.5 ps  281.0 ps     9.5
+``u_cov_ram_3``  BUFx4f    199.6 ps  272.4 ps  274.2 ps     1.8
+``u_cov_ram_5``  BUFx12f   214.1 ps  272.7 ps  274.6 ps     1.9
+``u_cov_ram_6``  BUFx12f   215.1 ps  274.3 ps  274.3 ps     0.0
+``u_cov_ram_7``  BUFx4f    203.9 ps  274.5 ps  276.2 ps     1.7
+``u_cov_ram_4``  BUFx12f   215.8 ps  275.0 ps  277.3 ps     2.3
+``u_seed_ram``   BUFx4f    205.1 ps  276.1 ps  280.7 ps     4.6
+``u_acc_ram_3``  BUFx8     212.5 ps  279.0 ps  285.1 ps     6.1
 ===============  ========  ========  ========  ===========  =====
 
-At the stage every SRAM leads its neighbours, by 0.6 to 13.1 ps (median
-5.8 ps). Ten keep at least the 4 ps aimed for, and five fall short of it
-without trailing: ``u_sub_ram_0`` (0.6 ps), ``u_cov_ram_7`` (0.8 ps),
-``u_cov_ram_4`` (1.7 ps), ``u_cov_ram_0`` (1.8 ps) and ``u_acc_ram_1``
-(2.2 ps). Only ``u_sub_ram_1`` leads by more than 12 ps. The gate's clock
-pin leads its macro pin by 61.9 to 72.5 ps at the stage, the delay of the
-gate and the buffer. The routed arrivals of the macro pins were not computed
-for this release.
+At the stage no SRAM trails its neighbours, and the leads run from 0.0 to
+16.8 ps (median 7.2 ps). Ten keep at least the 4 ps aimed for, and five fall
+short of it without trailing: ``u_cov_ram_6`` (0.0 ps), ``u_cov_ram_7``
+(1.7 ps), ``u_cov_ram_3`` (1.8 ps), ``u_cov_ram_5`` (1.9 ps) and
+``u_cov_ram_4`` (2.3 ps). Four lead by more than 12 ps: ``u_sub_ram_1``,
+``u_cov_ram_0``, ``u_sub_ram_0`` and ``u_cov_ram_1``. The gate's clock pin
+leads its macro pin by 58.6 to 73.2 ps at the stage, the delay of the gate
+and the buffer. The routed leads of the macro pins were not computed for this
+release.
 
 The gate's lead is taken from the setup of its enable, the request, which
 the wrapper drives ahead of the stall and of any hold buffer on the macro's
 own enable. ``make gate-slack`` times each gate's enable on the routed design
-in ``func``: the worst gate keeps +107.9 ps of setup at SS
-(``u_seed_ram``) and +112.6 ps of hold at FF (``u_cov_ram_3``). In ``shift``
+in ``func``: the worst gate keeps +110.9 ps of setup at SS
+(``u_cov_ram_3``) and +98.4 ps of hold at FF (``u_acc_ram_3``). In ``shift``
 the gates are held open and only the sign-off times them (section Weaknesses
 and open items).
 
-``make hold-buffers`` counts 1,105 hold buffers on the routed design, 489 of
-them on SRAM inputs (465 on data, 20 on address and 4 on enable pins),
-against 965 and 750 in release 1.8. On the paths into the SRAMs that needed
-a buffer, it finds at FF the SRAM clock a median of 5.9 ps ahead of the
-launching register on data pins (11.3 ps ahead to 1.4 ps behind), 6.7 ps
-ahead on address pins (8.7 to 3.5 ps ahead) and 5.1 ps ahead on enable pins
-(14.1 to 3.6 ps ahead). The input ports take 404 buffers (181 in release
-1.8), 245 of them from the global route stage's repair, scan SI pins 85 and
-other register pins 127.
+``make hold-buffers`` counts 1,143 hold buffers on the routed design, 623 of
+them on SRAM inputs (581 on data and 42 on address pins, none on enable
+pins), against 1,105 and 489 in release 1.9. On the paths into the SRAMs that
+needed a buffer, it finds at FF the SRAM clock a median of 4.3 ps ahead of
+the launching register on data pins (13.5 ps ahead to 3.1 ps behind) and
+6.5 ps ahead on address pins (13.0 ps ahead to 1.6 ps behind). The input
+ports take 361 buffers (404 in release 1.9), 16 of them from the global
+route stage's repair, scan SI pins 81 and other register pins 78.
 
 Hold is repaired mainly in the ECO stage on extracted wires, where the repair
-keeps 20 ps of setup slack and puts in 678 of the buffers. The setup repairs
-of the clock tree and global route stages run a hold pass of their own: the
-first put in 11 buffers (10 on SRAM data pins), the second 414 (143 on SRAM
-data pins, 245 on input ports, 20 on scan SI pins and 6 on other register
-pins). Placement put in 2, on input ports. For the ECO's repair only, each class of
+keeps 20 ps of setup slack and puts in 1,063 of the buffers. The setup
+repairs of the clock tree and global route stages run a hold pass of their
+own: the first put in 40 buffers (all on SRAM data pins), the second 34 (18
+on SRAM data pins and 16 on input ports). Placement put in 6, on input
+ports. For the ECO's repair only, each class of
 endpoint gets a margin on top of the SDC's 8 ps hold uncertainty (run r023):
 
 =========================  ===========  ===============================================
@@ -490,7 +522,7 @@ The specification budgets each port from the block's mean clock arrival, not
 from the pin. An input may arrive up to its budget after the mean arrival of
 the launching edge, and an output must be valid no later than its budget
 before the mean arrival of the capturing edge. The SDCs place that mean on
-the register named above, which at SS arrives 229.7 ps after an ideal edge at
+the register named above, which at SS arrives 245.1 ps after an ideal edge at
 the pin, and the top
 should balance the flops that face the block against it. In ``shift`` the SDC
 gives every port half of the 5 ns period each way. The streams and the reset
@@ -503,7 +535,7 @@ clock-to-output times the late derate of 1.05). The models are read at 0 ps
 transitions on clock and data, and outputs at the SDC's load (4 fF, 10 fF on
 the report stream) plus the pin's own capacitance. "Flat" is the worst slack
 of the group in the block's own flat timing with the written SDC of its mode.
-``make port-table`` computes every column from release 1.9's views.
+``make port-table`` computes every column from release 1.10's views.
 
 .. list-table:: Setup at SS
    :header-rows: 1
@@ -519,63 +551,61 @@ of the group in the block's own flat timing with the written SDC of its mode.
        ``s_axis_tvalid`` (inputs)
      - func
      - 270 ps
-     - setup 88.3 ps (``s_axis_tvalid``)
-     - 70.1 ps
-     - 42.5 ps
+     - setup 87.9 ps (``s_axis_tuser[18]``)
+     - 55.0 ps
+     - 26.6 ps
    * - ``s_axis_tready`` (output)
      - func
      - 270 ps
-     - clock-to-output 422.3 ps, 443.4 ps derated
-     - 174.3 ps
-     - 182.2 ps
+     - clock-to-output 423.7 ps, 444.8 ps derated
+     - 188.2 ps
+     - 173.8 ps
    * - ``m_axis_tdata``, ``m_axis_tlast``, ``m_axis_tvalid`` (outputs)
      - func
      - 340 ps
-     - clock-to-output 473.9 ps (``m_axis_tdata[56]``), 497.6 ps derated
-     - 50.0 ps
-     - 36.1 ps
+     - clock-to-output 463.3 ps (``m_axis_tdata[8]``), 486.5 ps derated
+     - 76.6 ps
+     - 62.2 ps
    * - ``m_axis_tready`` (input)
      - func
      - 340 ps
-     - setup 14.2 ps
-     - 74.1 ps
-     - 46.2 ps
+     - setup 28.4 ps
+     - 44.5 ps
+     - 17.6 ps
    * - ``rst_n`` (input)
      - func
      - 270 ps
-     - setup -46.0 ps
-     - 204.4 ps
-     - 177.0 ps
+     - setup -56.3 ps
+     - 199.3 ps
+     - 170.8 ps
    * - ``scan_in`` (inputs)
      - shift
      - 2,500 ps
-     - setup -21.3 ps (``scan_in[5]``)
-     - 2,271.7 ps
-     - 2,245.9 ps
+     - setup -18.0 ps (``scan_in[5]``)
+     - 2,252.9 ps
+     - 2,224.4 ps
    * - ``scan_out`` (outputs)
      - shift
      - 2,500 ps
-     - clock-to-output 531.2 ps (``scan_out[7]``), 557.8 ps derated
-     - 2,151.9 ps
-     - 2,137.9 ps
+     - clock-to-output 517.9 ps (``scan_out[3]``), 543.8 ps derated
+     - 2,181.3 ps
+     - 2,166.9 ps
 
 The timer derates the reference register's arrival like any clock path, late
 where it launches an input and early where it captures an output. With the
-SDC's BUFx4 drivers as well, the block's own flat check therefore reads 25.8
-to 27.9 ps less than the arithmetic on every input group, ``scan_in``
-included, and 13.9 to 14.0 ps less on the report stream and ``scan_out``, as
-the last column shows. On ``s_axis_tready`` it reads 7.9 ps more. Why the
-groups differ was not looked into. The input stream is the tightest input
-(70.1 ps left) and the report stream the tightest output group (50.0 ps
-left).
+SDC's BUFx4 drivers as well, the block's own flat check therefore reads 26.9
+to 28.5 ps less than the arithmetic on every input group, ``scan_in``
+included, and 14.4 ps less on every output group, as the last column shows.
+``m_axis_tready`` is the tightest input (44.5 ps left) and the report stream
+the tightest output group (76.6 ps left).
 
 The input setup grows with the data transition. In release 1.8's SS model an
 80 ps edge cost the worst input 27.1 ps against a sharp one (read at a sharp
-clock edge). Release 1.9's model was not read at other transitions, but the
-input stream's 42.5 ps in the block's own check leaves less room, so the top
+clock edge). Release 1.10's model was not read at other transitions, but the
+input stream's 26.6 ps in the block's own check leaves less room, so the top
 should drive ``s_axis_*`` with sharp edges.
 
-Hold is read at FF from the same register, which arrives 139.8 ps after an
+Hold is read at FF from the same register, which arrives 156.7 ps after an
 ideal edge there, with the SDC's
 minimum delay of 0 and 8 ps of hold uncertainty. Outputs take the models'
 early clock-to-output times the early derate of 0.95.
@@ -583,28 +613,29 @@ early clock-to-output times the early derate of 0.95.
 ============================  ==========================================  ========  ========
 Ports                         Model at FF, worst port                     Left      Flat
 ============================  ==========================================  ========  ========
-input stream                  hold 98.2 ps (``s_axis_tdata[95]``)         33.6 ps   24.8 ps
-``s_axis_tready``             early clock-to-output 221.4 ps              62.6 ps   67.5 ps
-report stream                 early clock-to-output 212.2 ps              53.8 ps   46.4 ps
-                              (``m_axis_tdata[48]``)
-``m_axis_tready``             hold 96.1 ps                                35.7 ps   26.3 ps
-``rst_n``                     hold 95.4 ps                                36.4 ps   27.0 ps
-``scan_in``                   hold 106.3 ps (``scan_in[3]``)              25.5 ps   27.4 ps
-``scan_out``                  early clock-to-output 243.9 ps              84.0 ps   76.7 ps
-                              (``scan_out[0]``)
+input stream                  hold 101.7 ps (``s_axis_tdata[72]``)        47.1 ps   36.5 ps
+``s_axis_tready``             early clock-to-output 224.8 ps              48.9 ps   40.6 ps
+report stream                 early clock-to-output 201.6 ps              26.8 ps   18.5 ps
+                              (``m_axis_tdata[50]``)
+``m_axis_tready``             hold 92.7 ps                                56.0 ps   45.0 ps
+``rst_n``                     hold 99.7 ps                                49.0 ps   38.3 ps
+``scan_in``                   hold 106.6 ps (``scan_in[4]``)              42.1 ps   41.3 ps
+``scan_out``                  early clock-to-output 239.0 ps              62.3 ps   54.0 ps
+                              (``scan_out[1]``)
 ============================  ==========================================  ========  ========
 
-Every input group keeps at least 24.8 ps of hold in the block's own flat
+Every input group keeps at least 36.5 ps of hold in the block's own flat
 timing, more than the 4 to 6 ps by which flat timing at the top is taken to
-read port paths worse (section Clock). In release 1.8 the input stream and
-``rst_n`` kept only 3.1 and 3.3 ps there. The hold arcs of these inputs are
-11 to 20 ps shorter than release 1.8's, and the repairs put 404 hold buffers
-on input ports, where release 1.8 had 181.
+read port paths worse (section Clock). In release 1.9 the input stream and
+``rst_n`` kept 24.8 and 27.0 ps there. The hold arcs of these inputs are 3.5
+and 4.3 ps longer than release 1.9's, and the repairs put 361 hold buffers on
+input ports, where release 1.9 had 404, but the reference register arrives
+16.9 ps later at FF.
 
 The views check holds each model within 3 ps of flat timing at its corner.
-Release 1.9's models come within 0.4 ps: setup within +0.00 to +0.25 ps at SS
-and -0.01 to +0.15 ps at FF, clock-to-output within -0.02 to +0.32 ps at SS
-and +0.15 to +0.36 ps at FF.
+Release 1.10's models come within 0.43 ps: setup within +0.00 to +0.26 ps at
+SS and +0.00 to +0.10 ps at FF, clock-to-output within -0.01 to +0.43 ps at SS
+and +0.06 to +0.25 ps at FF.
 
 Reset
 -----
@@ -644,7 +675,7 @@ arrived as well.
 Scan
 ----
 
-The block has full scan in eight chains of SDFH flops, 31,005 flops in all.
+The block has full scan in eight chains of SDFH flops, 31,062 flops in all.
 In ``shift`` the tester runs ``core_clk`` at 200 MHz (5 ns) with ``scan_en``
 high, and ``scan_en`` must be held low throughout functional operation. The
 RTL ties ``scan_out`` low and leaves ``scan_in`` unread, because the chains
@@ -655,14 +686,14 @@ build finds the routed netlist equivalent to the RTL with ``scan_en`` at 0.
 =====  ===============  ================  ======  ===============
 Chain  Input            Output            Flops   Output polarity
 =====  ===============  ================  ======  ===============
-0      ``scan_in[0]``   ``scan_out[0]``   3,876   0
-1      ``scan_in[1]``   ``scan_out[1]``   3,876   0
-2      ``scan_in[2]``   ``scan_out[2]``   3,876   0
-3      ``scan_in[3]``   ``scan_out[3]``   3,876   0
-4      ``scan_in[4]``   ``scan_out[4]``   3,876   0
-5      ``scan_in[5]``   ``scan_out[5]``   3,875   1
-6      ``scan_in[6]``   ``scan_out[6]``   3,875   1
-7      ``scan_in[7]``   ``scan_out[7]``   3,875   1
+0      ``scan_in[0]``   ``scan_out[0]``   3,883   1
+1      ``scan_in[1]``   ``scan_out[1]``   3,883   1
+2      ``scan_in[2]``   ``scan_out[2]``   3,883   1
+3      ``scan_in[3]``   ``scan_out[3]``   3,883   1
+4      ``scan_in[4]``   ``scan_out[4]``   3,883   1
+5      ``scan_in[5]``   ``scan_out[5]``   3,883   1
+6      ``scan_in[6]``   ``scan_out[6]``   3,882   0
+7      ``scan_in[7]``   ``scan_out[7]``   3,882   0
 =====  ===============  ================  ======  ===============
 
 The chains are stitched after the first global placement, by clock gate.
@@ -671,75 +702,74 @@ without a gate are grouped by 25 um tiles. The groups are
 cut into the eight chains from south to north and run from west to east
 within a chain. A group that falls on a cut is split, so one gate can feed
 two chains. The tree clusters the flops of each gate, so a shift hop inside
-one group meets hold without a buffer. Release 1.9 has 479 groups, and the
-order by clock gate took 40 hold buffers on scan SI pins (34 in release 1.8).
-Release 1.9 has 33 flops more than release 1.8 (the subspace unit's check of
-kept copies and the column exponents that it reads), so chains 0 to 4 are
-one flop longer than chains 5 to 7, and the order is new. Patterns written
-for release 1.8 do not apply.
+one group meets hold without a buffer. Release 1.10 has 477 groups, and the
+order by clock gate took 81 hold buffers on scan SI pins (85 in release 1.9).
+Release 1.10 has 57 flops more than release 1.9 (the subspace unit's probe,
+its levels and the registered steps of its decision, less the check of kept
+copies), so chains 0 to 5 are one flop longer than chains 6 and 7, and the
+order is new. Patterns written for release 1.9 do not apply.
 
 An SDFH has only a QN output, and each flop drives the next one's SI from QN,
 so every stage inverts. The chain list ``fpe_scan_chains.txt`` gives each flop
 in shift order with its polarity, which is 1 where the flop holds the bit
 entered at ``scan_in`` inverted. The output polarity says whether a bit leaves
-at ``scan_out`` inverted, so chains 5 to 7, of odd length, invert and chains
-0 to 4 do not. Pattern tools must take both from the list.
+at ``scan_out`` inverted, so chains 0 to 5, of odd length, invert and chains
+6 and 7 do not. Pattern tools must take both from the list.
 
-``scan_en`` drives 31,429 pins (the SE pin of every flop and the test enable
+``scan_en`` drives 31,486 pins (the SE pin of every flop and the test enable
 of 424 clock gates, the 15 SRAM clock gates among them) through a port buffer
-and a tree of four levels: 1,000 BUFx4 leaves of up to 32 loads each under
+and a tree of four levels: 999 BUFx4 leaves of up to 32 loads each under
 66, 6 and 1 BUFx8. The SDCs hold ``scan_en`` by case analysis (0 in
 ``func``, 1 in ``shift``), so no check of the block times it. Launched at an
-ideal edge at the pin, it reaches its loads 387.9 to 618.1 ps later at SS and
-199.0 to 327.4 ps later at FF, the earliest and latest arrivals with the
+ideal edge at the pin, it reaches its loads 388.8 to 638.2 ps later at SS and
+196.7 to 323.0 ps later at FF, the earliest and latest arrivals with the
 SDC's derates (``make port-table``). Switched at the end of the 2.5 ns shift
-budget after the reference register's 229.7 ps, it therefore settles at its
+budget after the reference register's 245.1 ps, it therefore settles at its
 last load about 1.6 ns before the next edge at SS. At FF its shortest path
-reaches a load 338.8 ps after an ideal edge (139.8 + 199.0 ps), while the
-latest sink's clock arrives at 168.0 ps, so it covers hold by more than
-150 ps. Because ``scan_en`` also opens the SRAM clock gates, the macros are
+reaches a load 353.4 ps after an ideal edge (156.7 + 196.7 ps), while the
+latest sink's clock arrives at 182.2 ps, so it covers hold by more than
+170 ps. Because ``scan_en`` also opens the SRAM clock gates, the macros are
 clocked on every cycle while it is high.
 
-In ``shift`` the sign-off reads +2,136.8 ps of setup at SS and +7.3 ps of
-hold at FF (run r043, against +2,162.9 and +4.84 ps from release 1.8's route
-gate, run r039).
+In ``shift`` the sign-off reads +2,129.5 ps of setup at SS and +5.5 ps of hold
+at FF (run r046, against +2,136.8 and +7.3 ps in release 1.9, run r043).
 
 Spare cells
 -----------
 
-The block holds 232 full sets of spare cells, 2,320 cells with 230.0 um2 of
+The block holds 230 full sets of spare cells, 2,300 cells with 228.0 um2 of
 area. A set is one TIELOx1, TIEHIx1, AO32x1, OA222x2, OA332x1, AO332x1,
 INVx1, NAND2x1, NOR2x1 and BUFx2 in one row. Every input is tied to the set's
 TIELOx1 and every output is left open, and each cell is dont_touch and locked
-in place. The spare stage placed the sets on release 1.9's placement, 205 on
-the lattice and 27 for coverage. A register that lies too far from every
+in place. The spare stage placed the sets on release 1.10's placement, 208 on
+the lattice and 22 for coverage. A register that lies too far from every
 lattice set gets a coverage set of its own unit, and since release 1.9 strays
 that lie close together share one. The sets stand among the registers of
 their units, and every register lies within 14 um (Manhattan) of each cell
-of its nearest full set (13.77 um at most on the routed layout). A unit's
+of its nearest full set (13.88 um at most on the routed layout). A unit's
 sets have the Vt that its critical paths need (specification, section Spare
 cells). The counts come from ``make spare-table``:
 
 ======================================================  ====  ===========  ====
-Unit                                                    Sets  Release 1.8  Vt
+Unit                                                    Sets  Release 1.9  Vt
 ======================================================  ====  ===========  ====
-covariance builder                                      57    61           SLVT
-subspace unit                                           53    53           SLVT
-stream units (decoder, accumulator, ACC buffer)         30    27           SLVT
-spectrum and peak unit (with the seed table)            6     5            SLVT
-lanes 0 to 7 (12, 12, 8, 10, 10, 12, 7 and 9 sets)      80    79           SLVT
-control (sequencer, stall, reset registers, spine)      3     0            RVT
-report unit                                             3     2            RVT
-all                                                     232   227
+covariance builder                                      63    57           SLVT
+subspace unit                                           52    53           SLVT
+stream units (decoder, accumulator, ACC buffer)         23    30           SLVT
+spectrum and peak unit (with the seed table)            6     6            SLVT
+lanes 0 to 7 (12, 12, 10, 10, 10, 11, 8 and 10 sets)    83    80           SLVT
+control (sequencer, stall, reset registers, spine)      0     3            RVT
+report unit                                             3     3            RVT
+all                                                     230   232
 ======================================================  ====  ===========  ====
 
-The 232 sets leak 4.95 uW at TT with every input low, as tied.
+The 230 sets leak 4.97 uW at TT with every input low, as tied.
 
 The sets are there so that a change of function of ECO 1's size can be made
 in metal alone. Such a change takes its cells from these sets and changes no
 base layer of the block, so the top would take new metal and via layers and
-new views on release 1.9's base. ECO 2 did so on release 1.4's sets (release
-1.5, run r031). Release 1.9 uses none of its sets, and all 2,320 spare cells
+new views on release 1.10's base. ECO 2 did so on release 1.4's sets (release
+1.5, run r031). Release 1.10 uses none of its sets, and all 2,300 spare cells
 are free.
 
 The spare cells stand in ``fpe_top.v`` as instances
@@ -776,17 +806,20 @@ as a goal (``ir_drop_pct`` at most 2.4) beside the locked 3%, so a grid or a
 macro view that takes the block past its share fails the sign-off. The top
 keeps 3% less the block's drop:
 
-====  ===================================  ======================  ==========
-Rail  Static drop, release 1.9 (run r043)  Release 1.8 (run r039)  Block goal
-====  ===================================  ======================  ==========
-VDD   0.96% (6.75 mV)                      1.10% (7.7 mV)          2.4%
-VSS   1.00% (7.01 mV)                      1.27% (8.9 mV)          2.4%
-====  ===================================  ======================  ==========
+====  ====================================  ======================  ==========
+Rail  Static drop, release 1.10 (run r046)  Release 1.9 (run r043)  Block goal
+====  ====================================  ======================  ==========
+VDD   1.06% (7.42 mV)                       0.96% (6.75 mV)         2.4%
+VSS   1.24% (8.71 mV)                       1.00% (7.01 mV)         2.4%
+====  ====================================  ======================  ==========
 
-In run r043 the worst VSS point lies at a leaf buffer of the clock tree in
-the channel between ACC banks 0 and 1 (x = 32.6 um, y = 142.6 um), and the
-worst VDD point at a cell near x = 257.1 um and y = 168.8 um, beside COV
-bank 4. In run r039 the worst point of both rails lay in the same channel.
+In run r046 both worst points lie at the clock tree's leaf buffer
+``clkbuf_leaf_0_core_clk`` (x = 33.1 um, y = 128.3 and 128.0 um). In run
+r043 the worst VSS point
+lay at a leaf buffer of the clock tree in the channel between ACC banks 0 and
+1 (x = 32.6 um, y = 142.6 um), and the worst VDD point at a cell near
+x = 257.1 um and y = 168.8 um, beside COV bank 4. In run r039 the worst point
+of both rails lay in the same channel.
 
 Release 1.0 left the top 0.02% on VDD (2.98%, run r013). In run r025 the
 worst drop was at the supply pins of the east COV banks (COV bank 4 in the
@@ -818,7 +851,7 @@ Macros                         Count  Specification, each  Clock pin,    Clock p
 The specification's fixed figures (17.5 mW for the 15 macros) thus outweigh
 the clock pins (about 10.3 mW) in release 1.6's analysis, so the drop at the
 macros rests more on those assumed figures than before. The macros' leakage
-was 1.93 mW in run r031. The spare sets leak 4.93 uW of the block's leakage
+was 1.93 mW in run r031. The spare sets leak 4.97 uW of the block's leakage
 (section Spare cells).
 
 Estimates
@@ -860,7 +893,12 @@ Weaknesses and open items
   same six survivors. Run r043 on release 1.9's RTL gives 25 of 30 and proves
   one more equivalent: the accumulator's survivor, because the input
   exponent now reads the magnitude from bit 13 up. The other five remain,
-  and the release run r044 fails on this item alone.
+  and the release run r044 fails on this item alone. Run r046 on release
+  1.10's RTL gives 24 of 30 and one proved equivalent: the five survivors,
+  and a sixth new to this draw, an ACC port's read flag set in reset, which
+  loads the bank output register while no read is due and which no
+  top-level bench run can see. The wrapper's unit bench catches it since
+  release 1.10, and the release run r047 fails on this item alone.
 - Stalls that begin on a read. The SRAM clock gates leave the stall out of
   their enable, so a stalled request still clocks its macro with the enable
   low (specification, section Memories). In the top-level bench only 4 of the
@@ -877,54 +915,56 @@ Weaknesses and open items
   enables in ``func`` only. In ``shift`` ``scan_en`` holds every gate open,
   and the flow's timer treats such a gate as passing no edge at its enable
   check, so the flow reports nothing there. Only the sign-off times the gates
-  in that mode (run r043: the slack check passed 36 of 36 items, both modes
-  at SS, TT and FF).
-- SRAM clock lead. At the clock tree stage every SRAM leads its neighbours'
-  median, but five fall short of the 4 ps aimed for: ``u_sub_ram_0``
-  (0.6 ps), ``u_cov_ram_7`` (0.8 ps), ``u_cov_ram_4`` (1.7 ps),
-  ``u_cov_ram_0`` (1.8 ps) and ``u_acc_ram_1`` (2.2 ps) (section Clock). The
+  in that mode (in runs r046 and r043 the slack check passed 36 of 36
+  items, both modes at SS, TT and FF).
+- SRAM clock lead. At the clock tree stage no SRAM trails its neighbours'
+  median, but five fall short of the 4 ps aimed for: ``u_cov_ram_6``
+  (0.0 ps), ``u_cov_ram_7`` (1.7 ps), ``u_cov_ram_3`` (1.8 ps),
+  ``u_cov_ram_5`` (1.9 ps) and ``u_cov_ram_4`` (2.3 ps) (section Clock). The
   feeds and buffer sizes that the stage tries do not always reach the aim.
   The routed leads were not computed for this release.
-- Size. The design synthesizes to 141,724 cells by synthesis's own report and
-  to 141,709 by the sign-off's count, with 31,005 registers at LANES = 8,
+- Size. The design synthesizes to 142,414 cells by synthesis's own report and
+  to 142,399 by the sign-off's count, with 31,062 registers at LANES = 8,
   against the plan's estimate of about 82,000 cells. The routed design holds
-  160,472 cells with taps, buffers and the 2,320 spare cells, as the finish
-  stage counts them without fill and decap cells. Run r043 gives a cell area
-  of 25,085 um2 and a wire length of 951,571 um. The plan's estimate would
+  161,510 cells with taps, buffers and the 2,300 spare cells, as the finish
+  stage counts them without fill and decap cells. Run r046 gives a cell area
+  of 25,237 um2 and a wire length of 946,715 um. The plan's estimate would
   have given a die of about 244 x 153 um.
-- Utilization. The routed cells, spares included, take 65.15% of the die
+- Utilization. The routed cells, spares included, take 65.44% of the die
   with the macros, within the floorplan check's range of 61.5% to 67%. The
-  netlist with its scan twins and the macros takes 62.04% of the frozen die,
-  and 62.47% with the spare cells, against a bound of 62.5%, so a change
-  that adds logic has about 16 um2 left.
-- Hold buffers. The routed design holds 1,105 hold buffers, spares not
-  counted (965 in release 1.8 and 15,036 in release 1.1, run r020), by class
+  netlist with its scan twins and the macros takes 62.15% of the frozen die,
+  and 62.58% with the spare cells, against a bound of 62.8%, so a change
+  that adds logic has about 119 um2 left.
+- Hold buffers. The routed design holds 1,143 hold buffers, spares not
+  counted (1,105 in release 1.9 and 15,036 in release 1.1, run r020), by class
   of endpoint as ``make hold-buffers`` counts them at FF:
 
   ======================  =======  ======================  ===========
-  Class                   Buffers  Below 0 before repair,  Release 1.8
+  Class                   Buffers  Below 0 before repair,  Release 1.9
                                    of governing
   ======================  =======  ======================  ===========
-  SRAM data pins          465      61 of 364               702
-  SRAM address pins       20       1 of 17                 45
-  SRAM enable pins        4        0 of 4                  3
-  input ports             404      117 of 149              181
-  scan SI pins            85       5 of 77                 34
-  D pins inside one unit  127      0 of 124                0
-  all                     1,105    184 of 735              965
+  SRAM data pins          581      141 of 450              465
+  SRAM address pins       42       0 of 32                 20
+  SRAM enable pins        0        0 of 0                  4
+  input ports             361      124 of 151              404
+  scan SI pins            81       7 of 78                 85
+  D pins inside one unit  73       9 of 73                 127
+  D pins between units    5        0 of 5                  0
+  all                     1,143    281 of 789              1,105
   ======================  =======  ======================  ===========
 
-  The setup repairs of the clock tree and global route stages put 11 and 414
-  of them, placement 2, and the ECO's hold repair 678 (section Clock). The
+  The setup repairs of the clock tree and global route stages put 40 and 34
+  of them, placement 6, and the ECO's hold repair 1,063 (section Clock). The
   ECO's margin on register pins went from 3 to 8 ps after run r042, which
   adds the buffers on scan SI and D pins. The input ports' capture registers,
   above all the 128 ``u_decoder.in_data`` registers behind the clock gate
   ``u_decoder.u_in_gate.u_icg``, hang on a long branch of the tree that is
   built for the frozen outline (run r022).
-- Hold at FF. The route gate reads +8.25 ps at FF in the functional mode,
-  after the ECO's margin on register pins went from 3 to 8 ps, and sign-off
-  reads +7.3 ps in both modes (run r043), on SRAM data pin
-  ``u_acc_ram_2.u_macro/wd_in[48]``. Run r042 had failed by 0.15 ps on a scan
+- Hold at FF. The route gate reads +8.15 ps at FF in the functional mode,
+  on SRAM data pin ``u_acc_ram_2.u_macro/wd_in[124]``, after the ECO's margin
+  on register pins went from 3 to 8 ps, and sign-off reads +5.5 ps (run r046,
+  against +7.3 ps in both modes in run r043, on SRAM data pin
+  ``u_acc_ram_2.u_macro/wd_in[48]``). Run r042 had failed by 0.15 ps on a scan
   SI pin in the covariance builder (``u_covariance.lag_q[24][24]``) that the
   flow read at +6.6 ps.
 
@@ -933,18 +973,19 @@ Weaknesses and open items
   top (section Clock). The models hold no internal path, so a top that wants
   to see hold inside the block must time it flat with ``fpe_top.v`` and the
   SPEF.
-- Setup at SS. The route gate reads +5.93 ps in the functional mode, on
-  lane 1's rotator (``stage1_factor`` to ``stage2_sum``). Sign-off reads
-  +14.6 ps (run r043), on the covariance builder's ACC read address
-  (``u_covariance.k_q[0]`` to ``acc_rd_addr0[3]``). Release 1.8 had +23.4 ps;
-  the worst paths lie outside the changed logic.
-- Clock skew. 29.9 ps at SS, within the limit of 60 ps and the 40 ps that
-  the tree is built for (42.2 ps in release 1.8). At TT and FF it is 23.2 and
-  22.3 ps (section Clock).
+- Setup at SS. The route gate reads +12.67 ps in the functional mode, in
+  the subspace unit's Gram-Schmidt MAC 1 (``sum_first`` to ``acc_re[39]``),
+  whose RTL release 1.10 did not change. Sign-off reads +16.5 ps (run r046),
+  on the Gram-Schmidt energy sum (``u_subspace.u_gs.g_energy[1]`` to
+  ``energy_sum[36]``). Release 1.9 had +14.6 ps (run r043), on the covariance builder's ACC
+  read address (``u_covariance.k_q[0]`` to ``acc_rd_addr0[3]``).
+- Clock skew. 37.5 ps at SS, within the limit of 60 ps and the 40 ps that
+  the tree is built for (29.9 ps in release 1.9). At TT and FF it is 37.1 and
+  37.0 ps (section Clock).
 - Placement. The covariance builder and the subspace unit have no region and
   spill into the south strip beside the stream pins, which the plan kept for
   the streams. The port budgets are met as placed.
-- Spare cells. No metal-only change has been made on release 1.9's sets.
+- Spare cells. No metal-only change has been made on release 1.10's sets.
   ECO 2 on release 1.4's sets is the only measured case of their cost in
   wire and timing (run r031).
 
@@ -953,7 +994,7 @@ Views
 
 ``make views`` builds the views into ``build/fpe/views/`` from the final
 routed database. The views are not committed, so the top takes them from a
-build of the release's commit. Every file below is new in release 1.9 but
+build of the release's commit. Every file below is new in release 1.10 but
 the LEF and ``fpe.pins``, which are release 1.5's byte for byte, and
 ``fpe_func_model.sdc``, whose constraints did not change.
 

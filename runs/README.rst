@@ -6,11 +6,10 @@ OCV and 20 ps setup uncertainty; before the clock tree the clock is ideal.
 Area is the placed design's area as the layout tool reports it, macros
 (9,581 um2) included. Each run has a record beside this table.
 
-CI's wall time of release 1.9: ``.ci/run`` took 13 min 25 s on this machine
-in a fresh clone of commit ``b920d33`` with an empty HOME, and passed, with no
-sign-off run beside it (14 min 45 s on commit ``0574ebb`` beside the record
-run r043 and the release run r044, 19 min 15 s on commit ``d33cb28`` beside
-run r042). That is the package
+CI's wall time of release 1.10: ``.ci/run`` took 20 min 1 s on this machine
+in a fresh clone of commit ``b09fc7b`` with an empty HOME, and passed, beside
+the sign-off runs r046 and r047 (release 1.9: 13 min 25 s on commit
+``b920d33`` with no sign-off run beside it). That is the package
 install, the RTL checks (model, case, unit, SRAM wrapper fault, seed race,
 separation and four-path cases, the start sweep, lane-count tests,
 four-state simulation, bench, coverage and mutants) and, beside them, the
@@ -462,12 +461,32 @@ took 13 min 30 s (commit ``b314b0a``).
      - 53,460 die, 25,085 um2 cells
      - SIGNOFF FAIL on the release bars: mutants; 28 passed, record 20 of 20; 2 h 7 min; see r041's record
    * - r045
-     - 1209068
-     - model only: tests of tight clusters at N = 36 and a study of mends on copies of the model; no RTL, layout or sign-off
-     - not run
-     - not run
-     - not run
-     - not run
-     - not run
-     - none
-     - release 1.9 misses 1, 4 and 1 clear clusters (200 a row at N = 36 0 and 6 dB, N = 40 6 dB) and is wrong in 21 of 1,000 cells of one to three paths where the float reference is right; the best prototype (unit copies, a probe of the noise level) misses 1 and 1 and 0 of 1,000, but fails the residue cell of design review row 35; see the record
+     - a7e5017 to 0dd4d06
+     - release 1.10: unit copies and the probe in the model and RTL, the review's fixes, the bench and unit benches; the layout of 3f56ab7 in the working checkout for the integration notes (final.def byte for byte run r046's)
+     - +12.79 (ECO stage, SS)
+     - 0
+     - +8.14 (FF, ECO stage)
+     - 0
+     - 0
+     - 53,460 die
+     - tight clusters at N = 36 to 44 no longer miss; 8 of 1,000 cells of one to three paths wrong where the float reference is right (release 1.9: 21); workload 17,460 cycles a cell, longest cell of eight iterations 17,518; netlist utilization 62.64% over the former bound of 62.5%, bound now 62.8%; 230 spare sets; 1,143 hold buffers; skew 37.5 ps at SS; see the record
+   * - r046
+     - 3f56ab7
+     - release 1.10: make signoff from a clean checkout, record run at two jobs
+     - +16.5 (func, SS, extracted)
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0
+     - 53,460 die, 25,237 um2 cells
+     - SIGNOFF OPEN: mutants (24 of 30 and one proved equivalent; six survivors, one new); 27 passed; 72.80 mW at TT, goal 80.0 passed; IR VDD 1.06%, VSS 1.24%, goal 2.4% passed; hold buffers 1,143 (623 on SRAM inputs); 17,460 cycles a cell; LEF byte for byte release 1.5's; 2 h 35 min; see r046's record
+   * - r047
+     - 3f56ab7
+     - release run of fpe on the r046 build, beside run r046
+     - +16.5 (func, SS, extracted)
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0
+     - 53,460 die, 25,237 um2 cells
+     - SIGNOFF FAIL on the release bars: mutants; 28 passed, record 20 of 20; see r046's record

@@ -11,54 +11,54 @@ with 15 SRAM macros, an AXI4-Stream input of 128 bits and a report stream of
 
 ![Floorplan of the routed design](doc/fpe_floorplan.png)
 
-The picture shows the cells of release 1.9's routed design by unit, with the
+The picture shows the cells of release 1.10's routed design by unit, with the
 routing left out: lanes 0 to 3 in greens and 4 to 7 in blues, each in front
 of its COV bank; the covariance builder cyan, the subspace unit yellow, the
 spectrum unit magenta, the report buffer purple, the accumulator and decoder
-red, other cells grey, the 232 spare sets as black dashes, and each SRAM's
+red, other cells grey, the 230 spare sets as black dashes, and each SRAM's
 clock gate with its buffer in orange at the macro's clock pin. The ACC buffer
 is in the north-west, the SUB pair at the foot of the broadcast spine, the
 seed table at the east edge, and every signal pin on the south edge.
 
 ## Targets
 
-Figures come from run r043, the whole sign-off run of release 1.9 from a
-clean checkout of commit `cf6e228` at two jobs (`make signoff`, whose first
+Figures come from run r046, the whole sign-off run of release 1.10 from a
+clean checkout of commit `3f56ab7` at two jobs (`make signoff`, whose first
 step is `signoff run signoff/fpe.toml --record`). Rows marked "own" come from
 the project's checks on the same layout (`make targets`, `make hold-buffers`,
-`make gate-slack` and the like, on a clean checkout's build whose `final.def`
-is byte for byte run r043's). Release 1.8's figure (run r039) is given where
+`make gate-slack` and the like, on a build of the same RTL whose `final.def`
+is byte for byte run r046's). Release 1.9's figure (run r043) is given where
 it differs.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Power, workload | at most 80.0 mW at TT (goal) | 69.09 mW (68.41); macros 27.23 mW of it, by Liberty plus the specification's figures (estimate); leakage 2.18 mW | r043 |
-| Setup at SS, routed | >= 0 at 678 ps | +14.6 ps (func), extracted, both modes pass (+23.4) | r043 |
-| Hold at FF | >= 0 | +7.3 ps in both modes, extracted (+2.9) | r043 |
-| SRAM clock gates | clock-gating checks at every corner in both modes | pass at sign-off; in func +107.9 ps setup at SS and +112.6 ps hold at FF (own) | r043 |
-| Clock skew | <= 60 ps; the clock tree stage's goal 40 ps | 29.9 / 23.2 / 22.3 ps at SS / TT / FF (own; 42.2 ps at SS), 28.9 ps by the command | r043 |
-| Hold buffers | at most release 1.5's 1,281, 797 on SRAM inputs | 1,105, 489 on SRAM inputs, 85 on scan SI (own; 965 and 750) | r043 |
-| Port budgets | 270 ps input stream, 340 ps report stream, 2.5 ns in shift | pass in both modes | r043 |
-| Outline, pins | frozen die; south edge, M4 and M6, pin-order file; LEF of release 1.5 | 292.464 x 182.790 um; the LEF and pin order release 1.5's byte for byte (own) | r043 |
-| Spare cells | full sets of the specification's kinds; every register within 14 um of a full set | 232 sets (2,320 cells) placed again, strays sharing coverage sets, every register within 13.77 um (own; 227 sets) | r043 |
-| SLVT share | <= 28% of cells | 11.40% with the spare cells (own; 11.97%) | r043 |
-| Signal layers | M1 to M7 | M1 to M7, 0 router and deck DRC (the deck on 114 of 570 windows) | r043 |
-| Static IR drop | <= 3% a rail; the block's share 2.4% a rail (goal) | VDD 0.96%, VSS 1.00% (7.0 mV); the goal of 2.4% passes (1.10% and 1.27%) | r043 |
-| Scan | 8 balanced chains | 8 chains of 3,875 and 3,876 flops; shift simulation passes (own) | r043 |
-| Equivalence | routed netlist equal to the RTL | proved with scan_en at 0, but for 794 compare points that rest on simulation (below) | r043 |
-| Cycles a cell (workload) | <= 17,850 | 15,494 (the same); about 16,980 at most for a cell of 8 iterations that takes the extra product (specification, section Cycle budget) | r043 |
-| Cells | about 82,000 placed | 141,709 synthesized by the command's count, 160,472 routed with the 2,320 spare cells and the taps | r043 |
-| Bench, bit-exact | every run | 15 of 15 items (12 runs); gate simulation 24 of 24; the separation and four-path cases and the seed race bench pass (own) | r043 |
-| Mutants | 26 of 30 | 25 of 30 (open) and one proved equivalent; the same five survivors | r012, r015, r016, r043 |
-| Wire length | | 951,571 um (936,980) | r043 |
+| Power, workload | at most 80.0 mW at TT (goal) | 72.80 mW (69.09); macros 29.41 mW of it, by Liberty plus the specification's figures (estimate); leakage 2.19 mW | r046 |
+| Setup at SS, routed | >= 0 at 678 ps | +16.5 ps (func), extracted, both modes pass (+14.6) | r046 |
+| Hold at FF | >= 0 | +5.5 ps in both modes, extracted (+7.3) | r046 |
+| SRAM clock gates | clock-gating checks at every corner in both modes | pass at sign-off; in func +110.9 ps setup at SS and +98.4 ps hold at FF (own) | r046 |
+| Clock skew | <= 60 ps; the clock tree stage's goal 40 ps | 37.5 / 37.1 / 37.0 ps at SS / TT / FF (own; 29.9 / 23.2 / 22.3), 35.1 ps by the command | r046 |
+| Hold buffers | at most release 1.5's 1,281, 797 on SRAM inputs | 1,143, 623 on SRAM inputs, 81 on scan SI (own; 1,105 and 489) | r046 |
+| Port budgets | 270 ps input stream, 340 ps report stream, 2.5 ns in shift | pass in both modes | r046 |
+| Outline, pins | frozen die; south edge, M4 and M6, pin-order file; LEF of release 1.5 | 292.464 x 182.790 um; the LEF and pin order release 1.5's byte for byte; the netlist with its spares fills 62.58% of the die, bound 62.8% (own; 62.47%) | r046 |
+| Spare cells | full sets of the specification's kinds; every register within 14 um of a full set | 230 sets (2,300 cells), every register within 13.88 um (own; 232 sets) | r046 |
+| SLVT share | <= 28% of cells | 11.33% with the spare cells (own; 11.40%) | r046 |
+| Signal layers | M1 to M7 | M1 to M7, 0 router and deck DRC (the deck on 114 of 570 windows) | r046 |
+| Static IR drop | <= 3% a rail; the block's share 2.4% a rail (goal) | VDD 1.06%, VSS 1.24% (8.7 mV); the goal of 2.4% passes (0.96% and 1.00%) | r046 |
+| Scan | 8 balanced chains | 8 chains of 3,882 and 3,883 flops; shift simulation passes (own) | r046 |
+| Equivalence | routed netlist equal to the RTL | proved with scan_en at 0, but for 800 compare points that rest on simulation (below) | r046 |
+| Cycles a cell (workload) | <= 17,850 | 17,460 (15,494); 17,518 for a cell of 8 iterations in which no column drops, the longest (specification, section Cycle budget) | r046, r045 |
+| Cells | about 82,000 placed | 142,399 synthesized by the command's count, 161,510 routed with the 2,300 spare cells and the taps | r046 |
+| Bench, bit-exact | every run | 15 of 15 items (12 runs); gate simulation 24 of 24; the separation and four-path cases and the seed race bench pass (own) | r046 |
+| Mutants | 26 of 30 | 24 of 30 (open) and one proved equivalent; six survivors, one of them new (below) | r012, r015, r016, r046 |
+| Wire length | | 946,715 um (951,571) | r046 |
 
-Power by mode at TT: 69.09 mW in `func` on the workload, 726 nJ a cell and
-46.4 uJ an occasion of 64 cells (run r043); 40.0 mW in `shift` at 200 MHz
-(`make power-shift`, on the same layout). The integration notes give the
-breakdown.
+Power by mode at TT: 72.80 mW in `func` on the workload, 862 nJ a cell and
+55.2 uJ an occasion of 64 cells (run r046); `make power-shift` was not run on
+release 1.10 (40.0 mW in `shift` at 200 MHz on release 1.9). The
+integration notes give the breakdown.
 
-Equivalence of release 1.9 (all with scan_en held at 0, so the scan paths
-are not compared): the command's `rtl` check passed with 794 of 94,436
+Equivalence of release 1.10 (all with scan_en held at 0, so the scan paths
+are not compared): the command's `rtl` check passed with 800 of 94,607
 compare points undecided, which rest on random simulation (the multipliers'
 products and partial sums, as in earlier releases), so it is not a full
 proof; its `equiv` check proved every point, and the project's `make equiv`
@@ -66,73 +66,48 @@ found the routed netlist EQUIVALENT to a reference synthesized from the RTL.
 
 ## Status
 
-The design is **not signed off**, and it has an open function defect. Four
-clean paths 5 to 8 positions apart at N = 36 can still lose one subspace
-column, so another first path is reported where the float reference of the
-same sums finds the earliest one (for example 69 for 66 with paths at 66, 73,
-78 and 83). The model's tests hold six such cells as listed misses (strict
-expected failures), and `make test-start-sweep` counts them: of 200 clusters
-a row, release 1.9 misses 1 at N = 36 and 0 dB, 4 at N = 36 and 6 dB and 1
-at N = 40 and 6 dB. A model study (run r045) found why: the fourth path
-keeps only 2^-24 to 2^-29 of a copied column's energy, and no limit against
-the largest column can tell it from noise. Copying a unit vector and judging
-each column against a measured noise level mends most cells in the model,
-but no rule has yet passed every case, so no RTL change was made. The last
-finished layout is therefore release 1.9's, from commit `cf6e228` (run
-r043), carrying the RTL of commit `1652d9a`, and the figures above and below
-are its.
+The design is **not signed off**. Release 1.10 mends a function defect of
+release 1.9 and is laid out anew in the frozen outline with the same pins and
+LEF (RTL freeze at commit `3f56ab7`, specification, section RTL freeze). Four
+clean paths 5 to 8 positions apart at N = 36 lost their fourth path, because
+a column of R16 holds each path with a weight of its eigenvalue and the
+fourth eigenvalue of such a cluster lies 37 to 43 dB below the largest. A
+dropped column is now replaced by a unit vector, which the next product
+multiplies by R16, and after the last product a probe of what the subspace
+leaves out decides which of columns 1 to 3 stay (interface, section
+Orthogonal iteration). The interface states the ranges within which every
+path reached the subspace in the model's sweep, now also for N of 36 to 47:
+four paths 5 to 8 positions apart, the earliest up to 10 dB below, at three
+and eight iterations, wherever the float reference stands clear. The six
+tight-cluster cells of the bench case `four_paths` fail on release 1.9's RTL
+(first paths 69 for 66, 147 for 148, 197 for 196, 32 for 28, 140 for 142 and
+188 for 189), and so do the model's tests of them and the cluster rows of
+`make test-start-sweep`. In that sweep's 1,000 cells of one to three paths
+the first path is wrong where the float reference is right in 8 (release
+1.9: 21). An independent review of the mend found four faults; the two
+serious ones were mended before the layout (design review, rows 45 to 48).
 
-Release 1.9 mends a function defect of release 1.8 and is laid out anew in
-the frozen outline with the same pins and LEF. A path that the start columns left out came back through the copy
-of a dropped column only while the copy kept 2^-16 of its energy, so on a
-singular or nearly singular start an earliest path more than about 20 dB
-below the others was lost, and at N = 36 one only 6 dB below. A copy now
-keeps the start's limit of 2^-22; a copy that Gram-Schmidt keeps is checked
-in the next product against the largest column energy, which keeps most
-copies of residue and noise in cells of fewer than four paths out; and a copy
-kept late in a cell gets one more product (interface, section Orthogonal
-iteration). The
-interface gives the range of power within which every path reached the
-subspace in the model's sweep, by N and iterations: 25 dB at three iterations
-and 28 dB at four and eight for N of 64 or more, 18 dB for N of 48 to 63. No
-range is promised below N = 48 or at two iterations, and a review of the
-mend found exceptions, which the interface lists (design review, rows 38 to
-43).
+The probe costs cycles and area. The workload takes 17,460 cycles a cell and
+the longest cell of eight iterations 17,518, against the goal of 17,850
+(release 1.9: 15,494). The netlist with its spares takes 62.64% of the
+frozen die, over the floorplan check's former bound of 62.5%, which rested
+on a routed fill of 66.65% that no longer holds; the bound is now 62.8%,
+which keeps about 1.5 points to the routed bound of 67% (specification,
+section Floorplan).
 
-Five new cells of the bench case `four_paths` (`make test-four-paths`) fail
-on release 1.8's RTL (first path d + 57, d + 8 and d + 11 for an earliest
-path 25 dB below, d + 57 at 22 dB and two iterations, 74 for 76 at N = 36),
-and so do the subspace unit bench's copy, held and residue cases and the
-model's new tests. `make test-start-sweep` now also runs the 415 resolved
-nearly singular delay sets and 400 random sets at 22 and 25 dB: none loses a
-path at three or eight iterations, against up to 263 of 415 with release
-1.8's arithmetic (run r041's record). RTL freeze moved to commit `1652d9a`
-(specification, section RTL freeze). Only the four-path case's expected beats
-changed.
-
-Two changes keep the layout in the frozen die. A first synthesis of the
-mended RTL kept 117 dead low bits of the accumulator's magnitude, and its
-placement needed 244 spare sets, over their area budget. The accumulator now
-takes the input exponent from magnitude bits 13 up, the same function, and
-the check of kept copies shares one bit length, so the placed netlist takes
-62.47% of the die (bound 62.5%). The spare stage now lets nearby stray
-registers share a coverage set: 232 sets (run r041's record).
-
-`make signoff` from a clean checkout of commit `bad409c` (run r042) failed
-its record run on hold at FF: one scan SI pin missed by 0.15 ps, where the
-flow's extraction read +6.6 ps, more than the ECO's 3 ps margin on register
-pins had allowed for. The margin is now 8 ps (1,105 hold buffers). `make
-signoff` from a clean checkout of commit `cf6e228` (run r043) then ended its
-record run in SIGNOFF OPEN: 27 checks passed, and the mutant score is open at
-25 of 30, with one more mutant proved equivalent and the same five survivors
-as before, as listed in signoff/pending. The record run took 2 h 6 min and
-wrote its figures to runs/signoff.csv. The release run (`--release`, run
-r044) was started by hand on the same build in a folder of its own,
-alongside the record run, because run after it, as `make signoff` does,
-the two take over four hours; `make signoff`'s own release step was stopped
-as it began. Run r044 ended in SIGNOFF FAIL on the release bars: the
-mutant score, as expected, with 28 checks passed and the record check 20 of
-20 against the record run's figures.
+`make signoff` from a clean checkout of commit `3f56ab7` (run r046) ended
+its record run in SIGNOFF OPEN: 27 checks passed, and only the mutant score
+is open, at 24 of 30 with one more proved equivalent. Five survivors are
+those of every run since r025; the sixth, new to this draw, sets an ACC
+port's read flag in reset, which no top-level bench run can see, and the
+wrapper's unit bench now catches it (signoff/pending). The record run took
+2 h 35 min and wrote its figures to runs/signoff.csv. The release run
+(`--release`, run r047) was started by hand on the same build in a folder of
+its own, two minutes after the record run, because run after it, as `make
+signoff` does, the two take over four hours; `make signoff`'s own release
+step was stopped as it began. Run r047 ended in SIGNOFF FAIL on the release
+bars, the mutant score alone, with 28 checks passed and the record check 20
+of 20.
 
 The outline is frozen in the floorplan script: a die of 292.464 x 182.790 um
 (53,459.5 um2), aspect 1.6000. The design has one level, so flat timing is
@@ -140,79 +115,60 @@ the level's own timing.
 
 Closed:
 
-- The weak-path defect of release 1.8 within the interface's ranges, with
-  its failing tests (above); the exceptions the review found stay listed
-  below.
-- The IR-drop share: the sign-off configuration holds the block's worst rail
-  to its 2.4% share as a goal (`ir_drop_pct`) beside the locked 3%, and run
-  r043 checks it (1.00%).
+- The tight-cluster defect of release 1.9 within the interface's ranges,
+  with its failing tests (above); the exceptions that the review and the
+  sweep found stay listed below.
+- The weak-path defect of release 1.8 within the interface's ranges.
 - Setup and hold in both modes at SS, TT and FF, the gates' checks among
   them; clock skew; slew, capacitance and fanout; port budgets; scan; routing,
   GDS with no router or deck DRC violation; LVS as the command traces it;
-  static IR drop; coverage; the views with the LEF held to release 1.5's.
-- Power: 69.09 mW at TT on the workload against the goal of 80.0 mW.
-- Hold buffers: 1,105, 489 on SRAM inputs, within release 1.5's 1,281 and
+  static IR drop and the block's 2.4% share of it; coverage; the views with
+  the LEF held to release 1.5's (run r046).
+- Power: 72.80 mW at TT on the workload against the goal of 80.0 mW.
+- Hold buffers: 1,143, 623 on SRAM inputs, within release 1.5's 1,281 and
   797.
-- Throughput: 15,494 cycles a cell against the goal of 17,850, and every
+- Throughput: 17,460 cycles a cell on the workload and 17,518 for the
+  longest cell of eight iterations, against the goal of 17,850, and every
   bench run bit-exact.
 
 Open:
 
-- Function: tight clusters of four paths at N = 36 to 40 (above, and the
-  interface, section Orthogonal iteration).
-
-Open (in signoff/pending):
-
-- Mutants, 25 of 30 caught against a bar of 26 and one proved equivalent,
-  the same five other survivors since run r025, after three attempts (runs
-  r012, r015, r016); signoff/pending gives each survivor's invariant and
-  assertion.
-- The release bars, which fail on the open mutant score (run r044).
-- `stall_reads`: only the four ACC banks see a stall of two cycles or more
-  that begins on a read in the top-level bench. The stall rises only in the
-  sequencer's REPORT state, when no COV, SUB or seed request is issued, so no
-  bench input can give it for the other eleven. The wrapper's unit bench
-  covers the case for all three wrapper types (`make test-sram-faults`).
+- Mutants, 24 of 30 caught against a bar of 26 and one proved equivalent,
+  after three attempts (runs r012, r015, r016) on the five survivors that
+  every run since r025 keeps; signoff/pending gives each survivor's invariant
+  and assertion, and the sixth survivor's unit test.
+- The release bars, which fail on the open mutant score (run r047).
+- `stall_reads`: no SRAM sees a stall of two cycles or more that begins on
+  a read in the top-level bench on release 1.10's RTL (the four ACC banks did
+  in release 1.9's). The stall rises only in the sequencer's REPORT state,
+  when no COV, SUB or seed request is issued. The wrapper's unit bench covers
+  the case for all three wrapper types (`make test-sram-faults`).
 
 Known weaknesses, not failures:
 
 - The ranges within which every path reaches the subspace are measured in the
-  model, not proven (interface, section Orthogonal iteration). Below N = 48
-  none holds for every set (the open defect above; up to 33 of 240 tight
-  clusters fail at 15 dB at N = 36). At two iterations a weak path's column can
-  collapse in the last product (1 of 2,445 cells at 18 dB and N = 64). Paths
-  exactly 5 apart can give a first path one position late. A cell of one
-  iteration keeps its start, and after one iteration 176 to 179 of the 528
-  nearly singular delay sets still lose a path. Four paths 3 positions apart
-  report the second position, with or without the copy.
-- Copies of noise are not always kept out: the check runs once, one product
-  after the copy is kept, and a noise copy can still lie 21 or 22 bits below
-  the largest level then. In 21,870 random model cells of one to three paths
-  at N = 36 to 64 the copies made 3 first paths wrong and 4 right against
-  arithmetic without copies (threshold 8.0), and the extra product acts as
-  one more iteration on start columns that hold noise (design review, rows
-  38 and 39).
-- After a single iteration, a cell of rank two can keep a column of rounding
-  residue just above the Gram-Schmidt limit, and its energy then passes 32
-  (interface, section Orthogonal iteration): 26 of the cases' 50
-  one-iteration cells with a first path report an energy above 32.5 (up to
-  55.7). After more iterations it passes 32 + 512 LSB too, in 587 of the
-  review's 21,870 random cells, 574 of them without copies as well (up to
-  33.94), and in 13 because of the copies (up to 33.64). Every such first path is at its true delay, and no cell of several
-  iterations in the cases passes 32.5. Start columns 0, 5, 16 and 27 and 0, 8,
-  15 and 23 kept fewer such columns in random cells but were not swept (run
-  r036's record).
-- A path 30 dB below the main one and half an IFFT bin earlier keeps its
-  start column by a small margin: about 2^-21.9 of its energy against the
-  limit of 2^-22.
-- The check's limit of 22 bits and the extra product rest on model cells and
-  the review's sweep, and the RTL holds them in the four-path case's residue
-  cells and the subspace unit bench's residue, copy and held cases.
-- The input ports took 404 hold buffers (181 in release 1.8), 245 of them in
-  the global route stage's repair, and the ECO's hold margin on register
-  pins went from 3 to 8 ps after run r042 missed hold on one scan SI pin by
-  0.15 ps: 1,105 hold buffers in all against release 1.5's bound of 1,281.
-  The input stream keeps 24.8 ps of flat hold at FF (3.1 ps in release 1.8).
+  model, not proven (interface, section Orthogonal iteration). At N = 36 and
+  15 dB, 3 of 120 tight clusters report another first path where the float
+  reference stands clear; near the rounding floor of R16 a weak path and a
+  noise column can stand equally far above the probe's reference. A noise
+  column can be taken for the rounding floor and keep the small margin
+  (design review, row 47). Paths exactly 5 apart can give a first path one
+  position late. A cell of one iteration keeps its start, and after one
+  iteration 176 to 179 of the 528 nearly singular delay sets still lose a
+  path. Four paths 3 positions apart report the second position.
+- The spectrum's energy passes 32 + 512 LSB in 138 of the sweep's 1,000
+  cells of one to three paths (up to 32.43; release 1.9: 160, up to 32.54).
+  A path 30 dB below the main one and half an IFFT bin earlier keeps its
+  start column by a small margin (about 2^-21.9 of its energy against the
+  limit of 2^-22), and a copy brings it back when it does not.
+- The probe's margins (6 bits, and 2 at R16's rounding floor with at most one
+  column near), its cap of 3 bits and the 22 bits within which a column is
+  kept rest on model cells and the sweeps of run r045, and the RTL holds them
+  in the four-path case and the subspace unit bench.
+- The hold buffers number 1,143 (release 1.9: 1,105), 623 of them on SRAM
+  inputs and 361 on the input ports, within release 1.5's bounds of 1,281
+  and 797; the ECO stage put in 1,063 of them, with its 8 ps hold margin on
+  register pins.
 - The seed race bench fills the table with the standard seeds and assumes
   unwritten entries read as zero, tests the last beat only at even offsets
   (the block takes a beat every other cycle), and names two internal signals
@@ -226,43 +182,38 @@ Known weaknesses, not failures:
   models catch it.
 - The flow's timer does not time the SRAM gates in `shift`, where scan_en
   holds them open; only the sign-off does.
-- SRAM clock lead: at the clock tree stage every SRAM leads its neighbours,
-  but five fall short of the 4 ps aimed for (0.6 to 2.2 ps) and one leads by
-  more than 12 ps. The routed leads were not computed.
+- SRAM clock lead: at the clock tree stage no SRAM trails its neighbours,
+  but five COV banks fall short of the 4 ps aimed for (0.0 to 2.3 ps) and
+  four SRAMs lead by more than 12 ps. The routed leads were not computed.
 - No clock gate's enable was narrowed: the lanes, lag chain and subspace MACs
   are clocked only in their phases, and about 1.1 mW of ungated registers
   outside their phases is left (specification, section Power).
-- Hold at FF is +7.3 ps at sign-off, on an SRAM data pin; the repair does not
-  pad endpoints that meet their margin (run r023). Setup at SS is +14.6 ps
-  at sign-off (+23.4 in release 1.8), on the covariance builder's ACC read
-  address.
-- The setup repairs of the clock tree and global route stages run hold
-  passes of their own and put 425 of the 1,105 hold buffers in (11 and
-  414). The input ports keep 404 hold buffers, because the tree reaches the
-  decoder's input registers by a long branch in the frozen outline (run
-  r022).
-- The spare rule gives 232 sets on this placement by the same radius (227 in
-  release 1.8, 228 in releases 1.4 and 1.5), with strays sharing coverage
-  sets; every register is within the bound (13.77 um against 14.0). The
-  placed netlist with its spares takes 62.47% of the die against a bound of
-  62.5%, so little room is left for a change that adds logic.
+- Hold at FF is +5.5 ps at sign-off, on an ACC data pin; the repair does not
+  pad endpoints that meet their margin (run r023). Setup at SS is +16.5 ps
+  at sign-off, in the Gram-Schmidt energy sum of the subspace unit.
+- The clock skew is 37.5 ps at SS in the routed layout (release 1.9: 29.9),
+  within the limit of 60 ps and the tree's goal of 40 ps.
+- The spare rule gives 230 sets on this placement by the same radius (232 in
+  release 1.9); every register is within the bound (13.88 um against 14.0).
+  The netlist with its spares takes 62.58% of the die in the routed layout's
+  check against the bound of 62.8%, which moved from 62.5% with release 1.10
+  (specification, section Floorplan).
 - The deck DRC ran on 114 of the die's 570 windows; the router's check of
   the whole die found no violation.
-- The design is 141,709 synthesized cells, 1.7 times the plan's estimate of
-  about 82,000 (the specification, section Size).
+- The design is 142,414 cells by synthesis's own report, 1.7 times the
+  plan's estimate of about 82,000 (the specification, section Size).
 - The covariance builder and the subspace unit have no region and spill into
   the south strip beside the stream pins. The port budgets are met as placed.
 - The mutants are simulated without the assertions, so an assertion does not
   catch a mutant. The sign-off's mutant and gate checks run the twelve bench
   runs only, so they do not see the separation and four-path cases or the
   seed race bench.
-- `make power-breakdown` was not run on releases 1.8 and 1.9 (it stopped on
+- `make power-breakdown` was not run on releases 1.8 to 1.10 (it stopped on
   release 1.7's power folder), so the power is not split by unit, and `make
-  power-shift` was not run on release 1.9.
-- CI took 13 min 25 s on commit `b920d33` with no sign-off run beside it,
-  14 min 45 s on commit `0574ebb` beside the sign-off runs r043 and r044, and
-  19 min 15 s on commit `d33cb28` beside run r042, against an aim of 30
-  minutes; the flow half sets the time.
+  power-shift` was not run on releases 1.9 and 1.10.
+- CI took 20 min 1 s on commit `b09fc7b` beside the sign-off runs r046 and
+  r047, against an aim of 30 minutes (13 min 25 s on commit `b920d33` of
+  release 1.9 with no sign-off run beside it); the flow half sets the time.
 
 ## Building and testing
 
@@ -273,7 +224,7 @@ packages). Two halves run side by side:
   test-separation test-four-paths test-start-sweep test-lanes fourstate
   function`: the model's tests, every case written again by the generator and
   compared with the committed one, the unit benches, the SRAM wrapper's bench
-  on seven faulty copies of its port with the kit's models and with models
+  on eight faulty copies of its port with the kit's models and with models
   whose read data lasts one cycle, the last beat of a seed packet swept
   across the start of a cell's spectrum, the separation and four-path cases
   on the top-level bench, the model on every nearly singular start, the lane
