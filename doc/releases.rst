@@ -70,6 +70,14 @@ fresh checkout may lack them, so the commit is the reference.
        anew in the same outline with the same LEF, the accumulator's
        exponent from bit 13 up, shared coverage spare sets and an 8 ps hold
        margin on register pins in the ECO.
+   * - 1.10
+     - ``15e574e``
+     - r045, r046, r047
+     - A dropped subspace column copied as a unit vector and a probe of what
+       the subspace leaves out deciding which columns stay, so the fourth
+       path of a tight cluster at N = 36 is kept; laid out anew in the same
+       outline with the same LEF, the netlist bound of the floorplan check at
+       62.8%.
 
 A release's commit builds only its own configurations. Release 1.3's checkout
 builds release 1.2's layout and ECO 1 on it; release 1.5's builds release
@@ -86,3 +94,7 @@ byte for byte.
 Release 1.9's runs r043 and r044 were built from ``cf6e228``; the commits up
 to ``0132676`` add a model test's form, the pending rows' text, the picture,
 records and documents, and change no input of a layout stage.
+Release 1.10's runs r046 and r047 were built from ``3f56ab7``; the commits up
+to its release commit add model tests, the seed race cases and sweep, the SRAM
+wrapper's reset test, the picture, records and documents, and change no input
+of a layout stage.
