@@ -6,10 +6,10 @@ OCV and 20 ps setup uncertainty; before the clock tree the clock is ideal.
 Area is the placed design's area as the layout tool reports it, macros
 (9,581 um2) included. Each run has a record beside this table.
 
-CI's wall time of release 1.10: ``.ci/run`` took 20 min 1 s on this machine
-in a fresh clone of commit ``b09fc7b`` with an empty HOME, and passed, beside
-the sign-off runs r046 and r047 (release 1.9: 13 min 25 s on commit
-``b920d33`` with no sign-off run beside it). That is the package
+CI's wall time of release 1.10: ``.ci/run`` took 20 min 18 s on this machine
+in a fresh clone of commit ``d8a2fc3`` with an empty HOME, and passed, with no
+sign-off run beside it (20 min 1 s on commit ``b09fc7b`` beside the sign-off
+runs r046 and r047; release 1.9: 13 min 25 s on commit ``b920d33``). That is the package
 install, the RTL checks (model, case, unit, SRAM wrapper fault, seed race,
 separation and four-path cases, the start sweep, lane-count tests,
 four-state simulation, bench, coverage and mutants) and, beside them, the

@@ -211,9 +211,11 @@ Known weaknesses, not failures:
 - `make power-breakdown` was not run on releases 1.8 to 1.10 (it stopped on
   release 1.7's power folder), so the power is not split by unit, and `make
   power-shift` was not run on releases 1.9 and 1.10.
-- CI took 20 min 1 s on commit `b09fc7b` beside the sign-off runs r046 and
-  r047, against an aim of 30 minutes (13 min 25 s on commit `b920d33` of
-  release 1.9 with no sign-off run beside it); the flow half sets the time.
+- CI took 20 min 18 s on commit `d8a2fc3` with no sign-off run beside it
+  and 20 min 1 s on commit `b09fc7b` beside the sign-off runs r046 and r047,
+  against an aim of 30 minutes (release 1.9: 13 min 25 s on commit
+  `b920d33`); the start sweep's new rows and the longer bench runs add to
+  the RTL half.
 
 ## Building and testing
 
