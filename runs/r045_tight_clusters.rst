@@ -154,8 +154,6 @@ netlist utilization with spares        62.47%        run r046 (bound now 62.8%)
 A unit copy is 4 ops in its own product, like the copy before it, so a cell
 of eight iterations with no dropped column is the longest: two cells of
 N = 1,024 and eight iterations in which no column drops (the workload's
-paths with noise at 0 dB SNR, a case the review wrote) took 17,518 cycles a
-cell on the bench::
-
-    PASS case=workload,case_dir=_tmp_review46_cases_nc      41412 cycles   1.89 s
-         FIGURE cycles_per_cell 17518
+paths with noise at 0 dB SNR, a case written for the review and not
+committed) took 17,518 cycles a cell on the bench (``FIGURE cycles_per_cell
+17518``).
